@@ -1,0 +1,317 @@
+Murmanite-TXS interface
+=======================
+
+Murmanite-TXS (level and top module ``txs``) is the transport-layer transmit
+scheduler of one USB4 port. Adapters on the west edge hand it packets, it holds
+them in a 32 KB buffer, and it sends them east to the logical layer with a
+transport header when the link partner has granted credit for them. This
+document gives what is seen at the ports and in the ring registers, fully
+enough to verify the block from. The internal plan is in the Murmanite-TXS
+specification (``doc/plan.rst``).
+
+Parameters
+----------
+
+============== ======= =====================================================
+name           value   meaning
+============== ======= =====================================================
+NUM_PATHS      32      path entries (16 to 48 allowed, fixed at synthesis)
+SCAN_CHAINS    24      scan chains, each at most 700 flops
+============== ======= =====================================================
+
+Sizes that follow from these: a block is 256 bytes, there are 128 blocks
+(32 KB), and a credit is 64 bytes of the link partner's receive buffer.
+
+Ports
+-----
+
+Every port is synchronous to ``core_clk`` except where the clock column says
+otherwise. ``a`` stands for each adapter: ``pcie``, ``usb3``, ``dp`` and
+``dma`` (adapter numbers 0 to 3 in that order).
+
+================== ===== ====== ========== ========================================
+port               dir   width  clock      function
+================== ===== ====== ========== ========================================
+core_clk           in    1      --         900 MHz datapath clock
+ring_clk           in    1      --         100 MHz register ring clock
+scan_clk           in    1      --         scan shift clock
+core_rst_n         in    1      async      core domain reset, active low
+ring_rst_n         in    1      async      ring domain reset, active low
+test_mode          in    1      static     1 selects scan_clk for every flop
+scan_en            in    1      scan_clk   scan shift enable, opens every clock gate
+scan_in            in    24     scan_clk   scan chain inputs
+scan_out           out   24     scan_clk   scan chain outputs
+in_a_valid         in    1      core_clk   ingress beat valid
+in_a_ready         out   1      core_clk   ingress beat accepted when valid and ready
+in_a_data          in    64     core_clk   payload beat, byte k in bits 8k+7..8k
+in_a_last          in    1      core_clk   last beat of the packet
+in_a_len           in    9      core_clk   payload bytes, 1 to 256
+in_a_hopid         in    11     core_clk   ingress HopID
+in_a_pdf           in    4      core_clk   protocol-defined field of the header
+in_path_full       out   32     core_clk   bit p: path p is at its block ceiling
+eg_valid           out   1      core_clk   egress word valid
+eg_ready           in    1      core_clk   egress word accepted when valid and ready
+eg_data            out   128    core_clk   egress word, packet byte k in bits 8k+7..8k
+eg_sop             out   1      core_clk   first word of a packet
+eg_eop             out   1      core_clk   last word of a packet
+eg_bytes           out   4      core_clk   bytes in the last word, 0 means 16
+cr_valid           in    1      core_clk   credit grant valid, one per cycle, no ready
+cr_pool            in    1      core_clk   grant to the shared pool
+cr_hopid           in    11     core_clk   egress HopID of the path granted
+cr_count           in    8      core_clk   credits granted
+ring_in_valid      in    1      ring_clk   ring transaction arrives
+ring_in_data       in    64     ring_clk   ring transaction
+ring_out_valid     out   1      ring_clk   ring transaction leaves
+ring_out_data      out   64     ring_clk   ring transaction
+================== ===== ====== ========== ========================================
+
+Pin sides: ``in_*`` on the west edge (four bands from north: pcie, usb3, dp,
+dma, then ``in_path_full``), ``eg_*`` in the middle of the east edge and
+``cr_*`` below them, ``ring_*``, clocks, resets and test pins on the south edge
+with ``core_clk`` in the middle.
+
+Ingress
+-------
+
+Each adapter sends a packet as ceil(len/8) beats. A beat moves when
+``in_a_valid`` and ``in_a_ready`` are both high at a rising edge of
+``core_clk``. ``in_a_len``, ``in_a_hopid`` and ``in_a_pdf`` must hold the same
+value on every beat of a packet; the block samples them on the first beat.
+Payload byte i is in beat i/8, bits 8(i mod 8)+7 to 8(i mod 8). Bytes past the
+length in the last beat are ignored. ``in_a_valid`` may be dropped between beats
+and ``in_a_ready`` may fall at any beat.
+
+The block classifies a packet by matching (adapter number, HopID) against the
+ingress adapter and ingress HopID of every enabled path. If several paths
+match, the lowest path number wins. The outcomes of a packet:
+
+================================ ===========================================
+case                             outcome
+================================ ===========================================
+matched, well formed             stored in one block and queued on the path
+no enabled path matches          every beat accepted, packet dropped,
+                                 ``DROP_COUNT`` of the adapter incremented
+length 0 or above 256            every beat accepted, packet dropped,
+                                 ``LEN_ERR_COUNT`` of the adapter incremented
+``in_a_last`` on a beat other    every beat up to ``in_a_last`` accepted,
+than beat ceil(len/8)-1          packet dropped, ``LEN_ERR_COUNT`` incremented
+path at its block ceiling        first beat held (``in_a_ready`` low) until the
+                                 path has room; never dropped
+no free block                    first beat held until a block is free
+================================ ===========================================
+
+A packet for a full path stalls its adapter, including packets behind it for
+other paths. ``in_path_full[p]`` is a registered copy of path p's full
+condition, so an adapter can offer packets for other paths first. The check is
+made when a packet is classified, and up to one packet per adapter can be past
+it, so a path holds at most its ceiling plus 3 blocks.
+
+While the core domain is in reset, every ``in_a_ready`` is low.
+
+Egress
+------
+
+A packet leaves as ceil((4 + pad4(len)) / 16) words, where pad4 rounds up to a
+multiple of 4. A word moves when ``eg_valid`` and ``eg_ready`` are both high at a
+rising edge. Packet bytes 0 to 3 are the transport header, most significant byte
+first (byte 0 is header bits 31 to 24). Payload byte i is packet byte 4+i.
+Padding bytes up to the next multiple of 4 are zero, and bytes past the end of
+the packet in the last word are zero. ``eg_sop`` marks the first word and
+``eg_eop`` the last (both on a one-word packet). ``eg_bytes`` gives the packet
+bytes in the last word, including padding (4, 8, 12, or 0 for 16); it is 0 on
+other words. Once ``eg_valid`` is high it stays high, with the same word, until
+the word moves.
+
+Header
+~~~~~~
+
+====== ======== ============================================================
+bits   field    value
+====== ======== ============================================================
+31:28  PDF      ``in_a_pdf`` of the packet
+27     SuppID   0
+26:16  HopID    egress HopID of the path (``PATH_HOPID`` bits 26:16)
+15:8   Length   payload bytes, modulo 256 (0 means 256)
+7:0    HEC      CRC-8 of bits 31:8
+====== ======== ============================================================
+
+The HEC uses the polynomial x^8 + x^2 + x + 1, an initial value of 0, no
+reflection and no final inversion, over header bits 31 down to 8, most
+significant bit first. For example, a header with PDF 1, HopID 8 and Length 64
+has bits 31:8 equal to 0x100840.
+
+Credits
+-------
+
+A packet of len bytes costs ceil(len/64) credits, 1 to 4. Each enabled path
+has a dedicated credit counter (10 bits) and a pool debt counter (12 bits), and
+the port has one shared pool counter (12 bits).
+
+A path is eligible when it is enabled, has a queued packet, the framer has
+room, and either its dedicated counter or the pool covers the cost of its head
+packet. The pool counts only if no other path holds the pool reservation. A
+pick spends the dedicated counter when it covers the whole cost; otherwise it
+spends the pool and adds the cost to the path's pool debt. Credit is never
+split between the two.
+
+A grant (``cr_valid`` high) with ``cr_pool`` high adds ``cr_count`` to the pool.
+A grant with ``cr_pool`` low goes to the enabled path whose egress HopID equals
+``cr_hopid`` (the lowest path number if several do): the part that the path
+owes the pool, at most ``cr_count``, is repaid to the pool and taken off its
+debt, and the rest is added to its dedicated counter. The link partner therefore
+counts a path's pool use as occupancy of its buffer above the path's dedicated
+allocation, and returns credit per path. A grant that matches no enabled path
+is dropped and counted in ``GRANT_DROP_COUNT``. A counter that would exceed its
+width saturates and sets the sticky bit ``CREDIT_OVF`` in ``STATUS``. No counter
+goes below zero.
+
+A grant and a pick on the same counter in one cycle both take effect. From a
+grant arriving at the port to a pick that uses it takes at most 5 cycles.
+
+While the core domain is in reset, grants are ignored. A core reset clears
+every counter, so it is allowed only together with a credit re-initialization
+of the link: software sets the allocations again and the partner's grants
+count from them.
+
+Scheduling
+----------
+
+Paths are in four priority groups (``PATH_CONFIG.PRIORITY``, 3 highest). The
+scheduler picks at most one packet a cycle: the eligible path of the highest
+group, and within a group by weighted round-robin over path numbers. A path
+keeps the turn for up to ``WEIGHT`` consecutive picks (0 counts as 1) while it
+stays eligible; the turn then moves to the next eligible path of the group in
+increasing path number, wrapping around.
+
+Pool reservation. When the first backlogged path in pick order (highest group,
+then round-robin) lacks only pool credit, and its cost is no more than
+``POOL_ALLOC``, the pool is reserved for it. While the pool is reserved, no
+other path spends pool credit. The reservation is held until that path is
+picked or disabled, and only a path of a higher group that also lacks only pool
+credit can take it over.
+
+Packets of one path leave in the order in which their last beats were
+accepted. Packets of different paths have no order between them.
+
+Path flush
+~~~~~~~~~~
+
+A path that is disabled is never picked. Setting ``FLUSH`` while ``ENABLE`` is
+low releases the path's queued blocks one a cycle without sending them or
+spending credit; a packet that was classified to the path before it was
+disabled is released as well when it completes. ``PATH_STATUS.EMPTY`` rises
+when the queue is empty. The egress HopID, ingress match and dedicated counter
+of a path may be written only while ``ENABLE`` is low and ``EMPTY`` is high;
+otherwise the write is refused with status 3. Writing ``ENABLE`` high with
+``FLUSH`` set is refused too.
+
+Register ring
+-------------
+
+The ring carries one transaction at a time from its master, which waits for it
+to come back. A transaction is one 64-bit word, sent with ``ring_in_valid`` high
+for one ``ring_clk`` cycle.
+
+====== ========= =========================================================
+bits   field     meaning
+====== ========= =========================================================
+63:56  HOPS      nodes to pass before the target; each node decrements it
+55     WRITE     1 write, 0 read
+54     DONE      set by the node that performed the transaction
+53:52  STATUS    0 not performed, 1 OK, 2 core in reset, 3 address or
+                 write refused
+51:48  --        0
+47:32  ADDRESS   register address
+31:0   DATA      write data, or read data on return
+====== ========= =========================================================
+
+A transaction with DONE set, or with HOPS above 0, is forwarded 2 ``ring_clk``
+cycles after it arrives, with HOPS decremented when DONE is clear. A
+transaction with DONE clear and HOPS equal to 0 is performed by this node: it
+is forwarded with DONE set, the status and, for a read, the data, when the core
+domain has answered. While the core domain is in reset the node answers at once
+with status 2 and does not reach the core. A write is applied in one core cycle,
+whole. Read data and status are held in registers with no reset, so only a new
+request changes them.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses below 0x1000 are global. Path p has its registers at 0x1000 + 16p + r.
+Unused addresses read 0 with status 3, and writes to them or to read-only
+registers are refused with status 3. Fields not listed read 0.
+
+======= =================== ==== ================================================
+address name                type fields
+======= =================== ==== ================================================
+0x000   ID                  RO   31:8 0x545853, 7:0 NUM_PATHS
+0x001   POOL_ALLOC          RW   11:0 pool allocation (reset 0)
+0x002   POOL_COUNT          RW   11:0 pool counter; a write loads it
+0x003   STATUS              W1C  0 CREDIT_OVF, sticky; 1 pool reserved (RO);
+                                 14:8 reserved path (RO)
+0x004   FREE_BLOCKS         RO   7:0 blocks on the free list
+0x005   GRANT_DROP_COUNT    RC   15:0 unmatched grants, saturating
+0x008+a DROP_COUNT a        RC   15:0 unmatched packets of adapter a, saturating
+0x00C+a LEN_ERR_COUNT a     RC   15:0 malformed packets of adapter a, saturating
+0x1000  PATH_CONFIG p       RW   0 ENABLE, 1 FLUSH, 3:2 ADAPTER, 5:4 PRIORITY,
+ +16p                            11:8 WEIGHT, 22:16 CEILING (blocks, 0 stops
+                                 the path accepting packets)
+0x1001  PATH_HOPID p        RW   10:0 ingress HopID, 26:16 egress HopID
+ +16p
+0x1002  PATH_CREDIT p       RW   9:0 dedicated counter; a write loads it
+ +16p
+0x1003  PATH_STATUS p       RO   7:0 queued blocks, 8 EMPTY, 9 holds the pool
+ +16p                            reservation, 27:16 pool debt
+======= =================== ==== ================================================
+
+RC registers clear when read. Every register resets to 0 on a core reset.
+A ring reset changes no register.
+
+Requests on one resource
+------------------------
+
+================================== ============================================
+requests in one cycle              outcome
+================================== ============================================
+grant and pick on one counter      both apply: counter + grant - spend
+ring write to ``POOL_COUNT`` and   the write wins; the pick's spend and the
+a pick or grant on the pool        grant of that cycle are lost to the pool
+ring write to ``PATH_CONFIG`` of   the pick uses the old configuration; the new
+a path being picked                one applies from the next cycle
+two adapters writing one bank      one waits (round-robin); a read beats both
+enqueue and head prefetch on one   both apply; the new packet queues behind
+path                               the prefetched one
+allocation and release of one      cannot happen: a block is released only
+block                              after it was allocated and sent or flushed
+two packets completing on one path queued in the order of their last beats;
+                                   two in the same cycle in adapter order
+two paths matching one packet      the lowest path number wins
+================================== ============================================
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and each passes a
+two-flop synchronizer in its own domain; everything behind it has a synchronous
+reset.
+
+============ =========================== =========================================
+reset        minimum length              a reset of this domain alone
+============ =========================== =========================================
+core_rst_n   40 ns (36 ``core_clk``,     clears queues, free list, counters and
+             4 ``ring_clk`` cycles)      configuration; every ``in_a_ready`` low,
+                                         grants ignored, egress idle; the ring
+                                         node answers status 2 while it lasts
+ring_rst_n   40 ns (4 ``ring_clk``       ends any ring transaction; no output
+             cycles)                     valid; core configuration kept; a write
+                                         under way is applied whole or not at all
+============ =========================== =========================================
+
+The minimum lengths come from the ring node, which must see a core reset
+through a two-flop synchronizer on ``ring_clk`` (up to 3 ``ring_clk`` cycles),
+and from the request handshake, which a ring reset must take back to idle.
+The first transfer at a port may come in the first cycle after a reset ends:
+a reset ends when its synchronizer releases, at the second rising edge of its
+clock after the pin rises. ``in_a_ready`` may rise in the cycle after that, and
+the ring node takes a transaction that arrives from the third ``ring_clk``
+rising edge after ``ring_rst_n`` rises.
