@@ -7,7 +7,7 @@ them in a 32 KB buffer, and it sends them east to the logical layer with a
 transport header when the link partner has granted credit for them. This
 document gives what is seen at the ports and in the ring registers, fully
 enough to verify the block from. The internal plan is in the Murmanite-TXS
-specification (``doc/plan.rst``).
+specification.
 
 Parameters
 ----------
@@ -27,7 +27,7 @@ Ports
 
 Every port is synchronous to ``core_clk`` except where the clock column says
 otherwise. ``a`` stands for each adapter: ``pcie``, ``usb3``, ``dp`` and
-``dma`` (adapter numbers 0 to 3 in that order).
+``dma`` (adapter numbers 0 to 3 in that order). P is ``NUM_PATHS``.
 
 ================== ===== ====== ========== ========================================
 port               dir   width  clock      function
@@ -48,7 +48,7 @@ in_a_last          in    1      core_clk   last beat of the packet
 in_a_len           in    9      core_clk   payload bytes, 1 to 256
 in_a_hopid         in    11     core_clk   ingress HopID
 in_a_pdf           in    4      core_clk   protocol-defined field of the header
-in_path_full       out   32     core_clk   bit p: path p is at its block ceiling
+in_path_full       out   P      core_clk   bit p: path p is at its block ceiling
 eg_valid           out   1      core_clk   egress word valid
 eg_ready           in    1      core_clk   egress word accepted when valid and ready
 eg_data            out   128    core_clk   egress word, packet byte k in bits 8k+7..8k
@@ -103,8 +103,9 @@ no free block                    first beat held until a block is free
 A packet for a full path stalls its adapter, including packets behind it for
 other paths. ``in_path_full[p]`` is a registered copy of path p's full
 condition, so an adapter can offer packets for other paths first. The check is
-made when a packet is classified, and up to one packet per adapter can be past
-it, so a path holds at most its ceiling plus 3 blocks.
+made when a packet is classified, and the count rises when the packet is
+queued, so packets between the two can pass it. A path holds at most its
+ceiling plus 8 blocks.
 
 While the core domain is in reset, every ``in_a_ready`` is low.
 
@@ -120,7 +121,8 @@ the packet in the last word are zero. ``eg_sop`` marks the first word and
 ``eg_eop`` the last (both on a one-word packet). ``eg_bytes`` gives the packet
 bytes in the last word, including padding (4, 8, 12, or 0 for 16); it is 0 on
 other words. Once ``eg_valid`` is high it stays high, with the same word, until
-the word moves.
+the word moves. A core reset is the one exception: it ends a packet under way
+without ``eg_eop``, and the logical layer discards such a packet.
 
 Header
 ~~~~~~
@@ -138,7 +140,7 @@ bits   field    value
 The HEC uses the polynomial x^8 + x^2 + x + 1, an initial value of 0, no
 reflection and no final inversion, over header bits 31 down to 8, most
 significant bit first. For example, a header with PDF 1, HopID 8 and Length 64
-has bits 31:8 equal to 0x100840.
+has bits 31:8 equal to 0x100840 and a HEC of 0xCD.
 
 Credits
 -------
@@ -161,7 +163,11 @@ owes the pool, at most ``cr_count``, is repaid to the pool and taken off its
 debt, and the rest is added to its dedicated counter. The link partner therefore
 counts a path's pool use as occupancy of its buffer above the path's dedicated
 allocation, and returns credit per path. A grant that matches no enabled path
-is dropped and counted in ``GRANT_DROP_COUNT``. A counter that would exceed its
+is dropped and counted in ``GRANT_DROP_COUNT``. A path whose ``FLUSH`` bit
+is set counts as enabled here, so the grants for packets that it sent before
+it was torn down still repay its pool debt. An entry that is reused before its
+debt (``PATH_STATUS`` bits 27:16) has reached 0 leaves the pool short by that
+debt. A counter that would exceed its
 width saturates and sets the sticky bit ``CREDIT_OVF`` in ``STATUS``. No counter
 goes below zero.
 
@@ -312,6 +318,7 @@ through a two-flop synchronizer on ``ring_clk`` (up to 3 ``ring_clk`` cycles),
 and from the request handshake, which a ring reset must take back to idle.
 The first transfer at a port may come in the first cycle after a reset ends:
 a reset ends when its synchronizer releases, at the second rising edge of its
-clock after the pin rises. ``in_a_ready`` may rise in the cycle after that, and
-the ring node takes a transaction that arrives from the third ``ring_clk``
-rising edge after ``ring_rst_n`` rises.
+clock after the pin rises (the third if the first stage resolves late).
+``in_a_ready`` may rise in the cycle after that, and the ring node takes a
+transaction that arrives from the fourth ``ring_clk`` rising edge after
+``ring_rst_n`` rises.
