@@ -1,0 +1,87 @@
+# Murmanite-TXS functional mode (ps, fF)
+
+# clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
+
+# mode
+# Functional mode: the root muxes pass core_clk and ring_clk, so scan_clk reaches no register.
+set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets TXS_SCAN_EN_FREE so that scan_en is timed and gets its buffer tree, and
+# shift paths get hold repair. Sign-off holds it low.
+if {[info exists ::env(TXS_SCAN_EN_FREE)] && $::env(TXS_SCAN_EN_FREE)} {
+  set scan_enable_free 1
+} else {
+  set scan_enable_free 0
+  # Functional mode: every scan flop takes D and every clock gate follows its own enable.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# port groups
+set west_inputs [get_ports -filter "direction == input" in_*]
+set west_outputs [get_ports -filter "direction == output" in_*]
+set east_inputs [get_ports {eg_ready cr_*}]
+set east_outputs [get_ports -filter "direction == output" eg_*]
+set ring_inputs [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+set resets [get_ports {core_rst_n ring_rst_n}]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# west ingress
+set_input_delay {*}$core_outside -max 500 $west_inputs
+set_input_delay {*}$core_outside -min 0 $west_inputs
+set_output_delay {*}$core_outside -max 450 $west_outputs
+set_output_delay {*}$core_outside -min 0 $west_outputs
+
+# east egress and credit grants
+set_input_delay {*}$core_outside -max 450 $east_inputs
+set_input_delay {*}$core_outside -min 0 $east_inputs
+set_output_delay {*}$core_outside -max 560 $east_outputs
+set_output_delay {*}$core_outside -min 0 $east_outputs
+
+# register ring
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# test pins
+set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 560 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {$scan_enable_free} {
+  set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
+
+# asynchronous resets
+# Both resets are asynchronous at the pins and enter two-flop synchronizers. The bound keeps
+# the pin-to-synchronizer wire within one core_clk period, and hold has no meaning there.
+set_max_delay 1111 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# ring_clk and core_clk crossing
+# The clocks are asynchronous. Requests and acknowledges pass two-flop synchronizers, and
+# address, data and status are held stable until the far side has synchronized the request,
+# so each path is only bounded to one core_clk period and hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
