@@ -58,5 +58,40 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
+
+# placed instances
+# Every leaf cell of the flat netlist is placed as it stands, macros and tie cells included.
+# The layout adds taps, port buffers, the clock tree and repair buffers on top.
+set total 0
+set macros 0
+set flops 0
+set gates 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  incr total
+  if {[get_property $cell is_macro]} {
+    incr macros
+    set macro_area [expr {$macro_area + [get_property $cell area]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [get_property $cell area]}]
+  if {[string match DFF* $master]} { incr flops }
+  if {[string match ICG* $master]} { incr gates }
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set summary [open $out_dir/summary.txt w]
+puts $summary "instances $total"
+puts $summary "macros $macros"
+puts $summary "flops $flops"
+puts $summary "clock_gates $gates"
+puts $summary "slvt_share [format %.3f [expr {double($slvt) / max(1, $total - $macros)}]]"
+puts $summary "cell_area_um2 [format %.1f $cell_area]"
+puts $summary "macro_area_um2 [format %.1f $macro_area]"
+puts $summary "worst_slack_ps [format %.1f [worst_slack -max]]"
+close $summary
+
+write_netlist $out_dir/$top.v
