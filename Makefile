@@ -1,0 +1,111 @@
+# Murmanite-TXS build, from the project's root
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+THREADS ?= 4
+TOP = txs
+CONFIG = signoff/txs.toml
+
+include tools/tools.mk
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMPS = build/stamps
+FUNC_SDC = constraints/txs_func.sdc
+SHIFT_SDC = constraints/txs_shift.sdc
+
+.PHONY: tool-check all rtl-lint bench model synth equiv early signoff views clean-syn FORCE
+FORCE:
+
+all: synth
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs' content and settings changes, so a
+# stage is redone after a real change and not after a touch or a fresh clone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# lint
+rtl-lint: $(STAMPS)/lint.ok
+
+$(STAMPS)/lint.sha: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(LINT_CMD),'$(LINT_VERSION)')
+
+$(STAMPS)/lint.ok: $(STAMPS)/lint.sha
+	$(LINT_CMD) build/lint $(TOP) $(RTL_FILES)
+	touch $@
+
+# testbench
+bench:
+	@if [ -f tb/bench.mk ]; then $(MAKE) --no-print-directory -f tb/bench.mk; \
+	elif [ -x tb/run_bench.sh ]; then tb/run_bench.sh; \
+	else echo "bench: neither tb/bench.mk nor tb/run_bench.sh is there"; exit 1; fi
+
+# protocol models
+ifneq ($(wildcard models/model.mk),)
+include models/model.mk
+else
+model:
+	@echo "model: models/model.mk is not there"; exit 1
+endif
+
+# synthesis
+SYNTH_DIR = build/syn
+SYNTH_EFFORT ?= high
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,'$(SYNTH_VERSION)' '$(SYNTH_EFFORT)')
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH_CMD) $(SYNTH_DIR)/run $(TOP) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/run/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/run/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/run/summary.txt $(SYNTH_DIR)/summary.txt
+	cat $(SYNTH_DIR)/summary.txt
+	mv $(SYNTH_DIR)/run/$(TOP).v $@
+
+# layout
+ifneq ($(wildcard flow/flow.mk),)
+PNR_NETLIST = $(SYNTH_NETLIST)
+include flow/flow.mk
+$(PNR_BUILD)/floorplan.inputs: $(SYNTH_NETLIST)
+endif
+PNR_BUILD ?= build/pnr
+PLACED_DEF = $(PNR_BUILD)/txs_place.def
+
+# equivalence of the last netlist of the placement with the RTL, scan held off
+EQUIV_DIR = build/equiv
+
+equiv: $(STAMPS)/equiv.ok
+
+$(STAMPS)/equiv.sha: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(PNR_BUILD)/txs_place.odb $(EQUIV_CMD),'$(EQUIV_VERSION)')
+
+$(STAMPS)/equiv.ok: $(STAMPS)/equiv.sha
+	$(EQUIV_CMD) $(EQUIV_DIR) $(TOP) $(PNR_BUILD)/txs_place.odb $(RTL_FILES)
+	touch $@
+
+# sign-off of the constraints on the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# release: a clean checkout rebuilt to GDS, then sign-off and the project's own checks
+OWN_CHECKS = check-floorplan
+
+signoff:
+	@git diff --quiet HEAD -- || { echo "signoff: the checkout has changes; commit them first"; exit 1; }
+	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views
+	$(MAKE) --no-print-directory final views
+	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+
+clean-syn:
+	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*

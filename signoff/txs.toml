@@ -1,0 +1,50 @@
+# Murmanite-TXS, one flat level
+include = "signoff/txs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/txs.v"
+def = "build/pnr/txs_final.def"
+gds = "build/pnr/results/asap7/txs/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_shift.sdc"]
+
+# macros: the kit's abstract and typical view, the project's own models
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins; in shift both synchronizers run on scan_clk"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains after global placement"
