@@ -1,0 +1,120 @@
+// Enqueue of completed packets, oldest first, with their DESC entries
+//
+// Each adapter offers at most one completed packet. An age matrix, updated a cycle
+// before a request appears, keeps them in completion order, and requests that appear
+// together go in adapter order. The chosen packet's descriptor is written to DESC in
+// the cycle it is chosen, and enq_valid follows in the next cycle. The unit also
+// holds the ingress clock enable.
+module txs_enqueue
+  import txs_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  gclk_ingress,
+  input  logic                                  rst,
+
+  input  logic [NUM_ADAPTERS-1:0]               cmp_req,
+  input  logic [NUM_ADAPTERS-1:0]               cmp_req_next,
+  input  logic [NUM_ADAPTERS-1:0][PATH_W-1:0]   cmp_path,
+  input  logic [NUM_ADAPTERS-1:0][BLOCK_W-1:0]  cmp_block,
+  input  logic [NUM_ADAPTERS-1:0][2:0]          cmp_cost,
+  input  logic [NUM_ADAPTERS-1:0][8:0]          cmp_len,
+  input  logic [NUM_ADAPTERS-1:0][10:0]         cmp_hopid,
+  input  logic [NUM_ADAPTERS-1:0][3:0]          cmp_pdf,
+  output logic [NUM_ADAPTERS-1:0]               cmp_ack,
+
+  output logic                                  enq_valid,
+  output logic [PATH_W-1:0]                     enq_path,
+  output logic [BLOCK_W-1:0]                    enq_block,
+  output logic [2:0]                            enq_cost,
+
+  output logic                                  desc_we,
+  output logic [6:0]                            desc_waddr,
+  output logic [63:0]                           desc_wdata,
+  output logic                                  desc_write_next,
+
+  input  logic [NUM_ADAPTERS-1:0]               ingress_active_next,
+  input  logic [NUM_ADAPTERS-1:0]               alloc_valid_next,
+  output logic                                  ingress_clk_en
+);
+
+  // older[i][j]: the request of adapter i came before that of adapter j
+  logic [NUM_ADAPTERS-1:0][NUM_ADAPTERS-1:0] older;
+  logic [NUM_ADAPTERS-1:0]                   arriving;
+
+  assign arriving = cmp_req_next & ~(cmp_req & ~cmp_ack);
+
+  always_ff @(posedge gclk_ingress) begin
+    for (int i = 0; i < NUM_ADAPTERS; i++)
+      for (int j = 0; j < NUM_ADAPTERS; j++)
+        if (rst || i == j)
+          older[i][j] <= 1'b0;
+        else if (arriving[i] || arriving[j])
+          older[i][j] <= arriving[j] && !(arriving[i] && i > j);
+  end
+
+  always_comb begin
+    for (int j = 0; j < NUM_ADAPTERS; j++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int i = 0; i < NUM_ADAPTERS; i++)
+        if (i != j && cmp_req[i] && older[i][j])
+          blocked = 1'b1;
+      cmp_ack[j] = cmp_req[j] && !blocked;
+    end
+  end
+
+  // chosen packet
+  logic [PATH_W-1:0]  chosen_path;
+  logic [BLOCK_W-1:0] chosen_block;
+  logic [2:0]         chosen_cost;
+  logic [8:0]         chosen_len;
+  logic [10:0]        chosen_hopid;
+  logic [3:0]         chosen_pdf;
+
+  always_comb begin
+    chosen_path = '0;
+    chosen_block = '0;
+    chosen_cost = '0;
+    chosen_len = '0;
+    chosen_hopid = '0;
+    chosen_pdf = '0;
+    for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
+      if (cmp_ack[adapter]) begin
+        chosen_path = cmp_path[adapter];
+        chosen_block = cmp_block[adapter];
+        chosen_cost = cmp_cost[adapter];
+        chosen_len = cmp_len[adapter];
+        chosen_hopid = cmp_hopid[adapter];
+        chosen_pdf = cmp_pdf[adapter];
+      end
+    end
+  end
+
+  assign desc_we = cmp_ack != '0;
+  assign desc_waddr = chosen_block;
+  assign desc_wdata = {40'd0, chosen_pdf, chosen_hopid, chosen_len};
+  assign desc_write_next = cmp_req_next != '0;
+
+  always_ff @(posedge gclk_ingress) begin
+    if (rst)
+      enq_valid <= 1'b0;
+    else
+      enq_valid <= desc_we;
+    if (desc_we) begin
+      enq_path <= chosen_path;
+      enq_block <= chosen_block;
+      enq_cost <= chosen_cost;
+    end
+  end
+
+  // The classifier settles an enqueue one cycle after enq_valid, so that cycle keeps
+  // the clock too.
+  always_ff @(posedge clk) begin
+    ingress_clk_en <= rst
+                   || ingress_active_next != '0
+                   || alloc_valid_next != '0
+                   || desc_we
+                   || enq_valid;
+  end
+
+endmodule

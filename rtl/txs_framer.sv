@@ -1,0 +1,432 @@
+// Framer: reads picked packets from the banks and sends them east with their header
+//
+// A pick is started at once when the framer is idle, and otherwise waits with its
+// descriptor in a four-entry queue. A packet takes one read slot per egress word: a
+// real bank read for each payload word, and an empty slot when the last word holds
+// only the tail of the payload. Slots pass a fixed pipeline (bank input register,
+// SRAM, crossing register) to the realignment stage, which puts the header in front,
+// shifts the payload by four bytes and zeroes the bytes past the end. The pick
+// capture and the read slot register run on the ungated clock, so a pick never waits
+// for the framer's clock gate.
+module txs_framer
+  import txs_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  gclk_framer,
+  input  logic                  rst,
+
+  input  logic                  pick_valid,
+  input  logic [BLOCK_W-1:0]    pick_block,
+  output logic                  framer_ready,
+
+  output logic                  desc_re,
+  output logic [6:0]            desc_raddr,
+  input  logic [23:0]           desc_rdata,
+
+  output logic                  rd_valid,
+  output logic [BLOCK_W-1:0]    rd_block,
+  output logic [3:0]            rd_word,
+  output logic [1:0]            rd_group_next,
+  output logic [2:0]            rd_sel,
+  input  logic [127:0]          rd_data,
+
+  output logic                  rel_valid,
+  output logic [BLOCK_W-1:0]    rel_block,
+  output logic                  rel_next,
+
+  output logic                  eg_valid,
+  input  logic                  eg_ready,
+  output logic [127:0]          eg_data,
+  output logic                  eg_sop,
+  output logic                  eg_eop,
+  output logic [3:0]            eg_bytes,
+
+  output logic                  framer_clk_en
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int EGRESS_DEPTH = 6;
+
+  typedef struct packed {
+    logic [3:0]  pdf;
+    logic [10:0] hopid;
+    logic [8:0]  length;
+  } desc_t;
+
+  // DESC is read in the pick cycle, and its data arrives in the next one.
+  assign desc_re = pick_valid;
+  assign desc_raddr = pick_block;
+
+  desc_t desc_arriving;
+
+  assign desc_arriving = desc_t'(desc_rdata);
+
+  // Pick capture and read slot (ungated clock)
+  logic               held_valid;
+  logic               held_started;
+  logic [BLOCK_W-1:0] held_block;
+  logic               slot_valid;
+  logic               slot_first;
+  logic               slot_bypass;
+  logic               slot_real;
+  logic               slot_last;
+  logic               slot_last_real;
+  logic [BLOCK_W-1:0] slot_block;
+  logic [3:0]         slot_index;
+
+  // queued picks
+  logic [BLOCK_W-1:0] queue_block [QUEUE_DEPTH];
+  desc_t              queue_desc [QUEUE_DEPTH];
+  logic [1:0]         queue_read;
+  logic [1:0]         queue_write;
+  logic [2:0]         queue_count;
+
+  // packet being read
+  logic               context_valid;
+  logic [BLOCK_W-1:0] context_block;
+  logic [4:0]         context_next;
+  logic [4:0]         context_last;
+  logic [4:0]         context_words;
+  desc_t              current_desc;
+
+  // words issued and not yet taken by the sink
+  logic [2:0]         egress_count;
+
+  // descriptor of the packet in the slot register
+  desc_t      slot_desc;
+  logic [4:0] slot_words;
+  logic [4:0] slot_slots;
+  logic [8:0] slot_padded;
+
+  assign slot_desc = (slot_valid && slot_first && slot_bypass) ? desc_arriving : current_desc;
+  assign slot_words = 5'((10'(slot_desc.length) + 10'd15) >> 4);
+  assign slot_padded = (slot_desc.length + 9'd3) & ~9'd3;
+  assign slot_slots = 5'((10'(slot_padded) + 10'd19) >> 4);
+
+  // next slot: continue the packet, or start the oldest pick
+  logic               opened;
+  logic               more;
+  logic [BLOCK_W-1:0] more_block;
+  logic [4:0]         more_next;
+  logic [4:0]         more_last;
+  logic [4:0]         more_words;
+  logic               credit;
+  logic               held_waiting;
+  logic               start;
+  logic               start_queue;
+  logic               start_held;
+  logic               start_pick;
+  logic               continue_packet;
+  logic [BLOCK_W-1:0] start_block;
+
+  assign opened = slot_valid && slot_first;
+  assign more = opened ? slot_slots != 5'd1 : context_valid;
+  assign more_block = opened ? slot_block : context_block;
+  assign more_next = opened ? 5'd1 : context_next;
+  assign more_last = opened ? slot_slots - 5'd1 : context_last;
+  assign more_words = opened ? slot_words : context_words;
+
+  assign credit = {1'b0, egress_count} + {3'd0, slot_valid} < 4'(EGRESS_DEPTH);
+  assign held_waiting = held_valid && !held_started;
+  assign continue_packet = more && credit;
+  assign start = !more && credit && (queue_count != 3'd0 || held_waiting || pick_valid);
+  assign start_queue = start && queue_count != 3'd0;
+  assign start_held = start && queue_count == 3'd0 && held_waiting;
+  assign start_pick = start && queue_count == 3'd0 && !held_waiting;
+  assign start_block = start_queue ? queue_block[queue_read] : (start_held ? held_block : pick_block);
+
+  logic               slot_valid_next;
+  logic               slot_real_next;
+  logic [BLOCK_W-1:0] slot_block_next;
+  logic [3:0]         slot_index_next;
+
+  always_comb begin
+    slot_valid_next = continue_packet || start;
+    slot_real_next = continue_packet ? more_next < more_words : 1'b1;
+    slot_block_next = continue_packet ? more_block : start_block;
+    slot_index_next = continue_packet ? more_next[3:0] : 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      slot_valid <= 1'b0;
+    end else begin
+      held_valid <= pick_valid;
+      slot_valid <= slot_valid_next;
+    end
+    held_block <= pick_block;
+    held_started <= start_pick;
+    slot_first <= start;
+    slot_bypass <= start_pick;
+    slot_real <= slot_real_next;
+    slot_last <= more_next == more_last;
+    slot_last_real <= more_next == more_words - 5'd1;
+    slot_block <= slot_block_next;
+    slot_index <= slot_index_next;
+  end
+
+  assign rd_valid = slot_valid && slot_real;
+  assign rd_block = slot_block;
+  assign rd_word = slot_index;
+
+  logic [2:0] next_read_bank;
+
+  assign next_read_bank = slot_block_next[2:0] + slot_index_next[2:0];
+
+  always_comb begin
+    rd_group_next = '0;
+    rd_group_next[next_read_bank >= 3'd4] = slot_valid_next && slot_real_next;
+  end
+
+  // queue and context
+  logic       queue_push;
+  logic [2:0] queue_count_next;
+  logic       context_valid_next;
+
+  assign queue_push = held_waiting && !start_held;
+  assign queue_count_next = queue_count + 3'(queue_push) - 3'(start_queue);
+
+  always_comb begin
+    if (more)
+      context_valid_next = !(continue_packet && more_next == more_last);
+    else
+      context_valid_next = 1'b0;
+  end
+
+  always_ff @(posedge gclk_framer) begin
+    if (rst) begin
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
+      context_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (queue_push)
+        queue_write <= queue_write + 2'd1;
+      if (start_queue)
+        queue_read <= queue_read + 2'd1;
+      context_valid <= context_valid_next;
+    end
+    if (queue_push) begin
+      queue_block[queue_write] <= held_block;
+      queue_desc[queue_write] <= desc_arriving;
+    end
+    if (more) begin
+      context_block <= more_block;
+      context_next <= continue_packet ? more_next + 5'd1 : more_next;
+      context_last <= more_last;
+      context_words <= more_words;
+    end
+    if (start_queue)
+      current_desc <= queue_desc[queue_read];
+    else if (start_held || (opened && slot_bypass))
+      current_desc <= desc_arriving;
+  end
+
+  // The scheduler may pick in this cycle and the next before it sees framer_ready
+  // fall, so room is kept for both besides the pick now being captured.
+  always_ff @(posedge clk) begin
+    framer_ready <= !rst
+                 && {1'b0, queue_count_next} + {3'd0, pick_valid} + {3'd0, framer_ready} + 4'd1
+                    <= 4'(QUEUE_DEPTH);
+  end
+
+  // Tag pipeline beside the bank read: stage 2 is the bank input register, stage 3
+  // the SRAM access, stage 4 the crossing register.
+  logic        stage2_valid;
+  logic        stage2_first;
+  logic        stage2_last;
+  logic        stage2_real;
+  logic        stage2_last_real;
+  logic [2:0]  stage2_bank;
+  desc_t       stage2_desc;
+
+  logic        stage3_valid;
+  logic        stage3_first;
+  logic        stage3_last;
+  logic        stage3_real;
+  logic [2:0]  stage3_bank;
+  logic [31:0] stage3_header;
+  logic [15:0] stage3_mask;
+  logic [3:0]  stage3_bytes;
+
+  logic         stage4_valid;
+  logic         stage4_first;
+  logic         stage4_last;
+  logic         stage4_real;
+  logic [31:0]  stage4_header;
+  logic [15:0]  stage4_mask;
+  logic [3:0]   stage4_bytes;
+  logic [127:0] stage4_data;
+
+  logic [31:0]  carry;
+
+  function automatic logic [7:0] header_check(input logic [23:0] bits);
+    logic [7:0] crc;
+    crc = 8'h00;
+    for (int index = 23; index >= 0; index--) begin
+      if (crc[7] ^ bits[index])
+        crc = {crc[6:0], 1'b0} ^ 8'h07;
+      else
+        crc = {crc[6:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  logic        release_next;
+  logic [23:0] header_fields;
+  logic [4:0]  valid_bytes;
+  logic [3:0]  tail_bytes;
+
+  assign release_next = slot_valid && slot_real && (opened ? slot_words == 5'd1 : slot_last_real);
+  assign rel_next = release_next;
+
+  assign header_fields = {stage2_desc.pdf, 1'b0, stage2_desc.hopid, stage2_desc.length[7:0]};
+  assign valid_bytes = stage2_last_real && stage2_desc.length[3:0] != 4'd0 ? {1'b0, stage2_desc.length[3:0]} : 5'd16;
+  assign tail_bytes = ((stage2_desc.length[3:0] + 4'd3) & 4'b1100) + 4'd4;
+
+  always_ff @(posedge gclk_framer) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+      rel_valid <= 1'b0;
+    end else begin
+      stage2_valid <= slot_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+      rel_valid <= release_next;
+    end
+
+    stage2_first <= slot_first;
+    stage2_last <= opened ? slot_slots == 5'd1 : slot_last;
+    stage2_real <= slot_real;
+    stage2_last_real <= opened ? slot_words == 5'd1 : slot_last_real;
+    stage2_bank <= slot_block[2:0] + slot_index[2:0];
+    stage2_desc <= slot_desc;
+    if (release_next)
+      rel_block <= slot_block;
+
+    stage3_first <= stage2_first;
+    stage3_last <= stage2_last;
+    stage3_real <= stage2_real;
+    stage3_bank <= stage2_bank;
+    stage3_header <= {header_fields, header_check(header_fields)};
+    for (int index = 0; index < 16; index++)
+      stage3_mask[index] <= 5'(index) < valid_bytes;
+    stage3_bytes <= stage2_last ? tail_bytes : 4'd0;
+
+    stage4_first <= stage3_first;
+    stage4_last <= stage3_last;
+    stage4_real <= stage3_real;
+    stage4_header <= stage3_header;
+    stage4_mask <= stage3_mask;
+    stage4_bytes <= stage3_bytes;
+    stage4_data <= rd_data;
+  end
+
+  assign rd_sel = stage3_bank;
+
+  // realignment
+  logic [127:0] payload;
+  logic [31:0]  front;
+  logic [127:0] word;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++)
+      payload[8*index +: 8] = stage4_real && stage4_mask[index] ? stage4_data[8*index +: 8] : 8'd0;
+    if (stage4_first)
+      front = {stage4_header[7:0], stage4_header[15:8], stage4_header[23:16], stage4_header[31:24]};
+    else
+      front = carry;
+    word = {payload[95:0], front};
+  end
+
+  always_ff @(posedge gclk_framer) begin
+    if (stage4_valid)
+      carry <= payload[127:96];
+  end
+
+  // egress FIFO in front of the output register, passed through when empty
+  localparam int FIFO_DEPTH = EGRESS_DEPTH - 1;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         sop;
+    logic         eop;
+    logic [3:0]   bytes;
+  } egress_t;
+
+  egress_t    fifo [FIFO_DEPTH];
+  logic [2:0] fifo_read;
+  logic [2:0] fifo_write;
+  logic [2:0] fifo_count;
+  egress_t    arriving;
+  logic       output_free;
+  logic       fifo_pop;
+  logic       fifo_push;
+
+  assign arriving = '{data: word, sop: stage4_first, eop: stage4_last, bytes: stage4_bytes};
+  assign output_free = !eg_valid || eg_ready;
+  assign fifo_pop = output_free && fifo_count != 3'd0;
+  assign fifo_push = stage4_valid && !(output_free && fifo_count == 3'd0);
+
+  function automatic logic [2:0] fifo_step(input logic [2:0] pointer);
+    return pointer == 3'(FIFO_DEPTH - 1) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  logic       eg_valid_next;
+  logic [2:0] egress_count_next;
+
+  assign eg_valid_next = output_free ? fifo_count != 3'd0 || stage4_valid : 1'b1;
+  assign egress_count_next = egress_count + 3'(slot_valid) - 3'(eg_valid && eg_ready);
+
+  always_ff @(posedge gclk_framer) begin
+    if (rst) begin
+      fifo_read <= 3'd0;
+      fifo_write <= 3'd0;
+      fifo_count <= 3'd0;
+      egress_count <= 3'd0;
+      eg_valid <= 1'b0;
+      eg_sop <= 1'b0;
+      eg_eop <= 1'b0;
+      eg_bytes <= 4'd0;
+    end else begin
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      if (fifo_push)
+        fifo_write <= fifo_step(fifo_write);
+      if (fifo_pop)
+        fifo_read <= fifo_step(fifo_read);
+      egress_count <= egress_count_next;
+      eg_valid <= eg_valid_next;
+      if (fifo_pop) begin
+        eg_sop <= fifo[fifo_read].sop;
+        eg_eop <= fifo[fifo_read].eop;
+        eg_bytes <= fifo[fifo_read].bytes;
+      end else if (output_free && stage4_valid) begin
+        eg_sop <= arriving.sop;
+        eg_eop <= arriving.eop;
+        eg_bytes <= arriving.bytes;
+      end
+    end
+    if (fifo_push)
+      fifo[fifo_write] <= arriving;
+    if (fifo_pop)
+      eg_data <= fifo[fifo_read].data;
+    else if (output_free && stage4_valid)
+      eg_data <= arriving.data;
+  end
+
+  // clock enable
+  always_ff @(posedge clk) begin
+    framer_clk_en <= rst
+                  || pick_valid
+                  || slot_valid_next
+                  || queue_count_next != 3'd0
+                  || context_valid_next
+                  || egress_count_next != 3'd0
+                  || release_next;
+  end
+
+endmodule

@@ -1,0 +1,171 @@
+// Free-block bitmap with next-fit allocation to the four adapters
+//
+// The next block to hand out is found a cycle ahead and held as a candidate, so an
+// allocation only clears one bit and moves the candidate on to the next free block
+// above it. One adapter is served a cycle, in turn, and the framer's release and a
+// flush release can both set a bit in the same cycle.
+module txs_freelist
+  import txs_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  gclk_sched,
+  input  logic                                  rst,
+
+  input  logic [NUM_ADAPTERS-1:0]               alloc_req,
+  input  logic [NUM_ADAPTERS-1:0]               alloc_req_next,
+  output logic [NUM_ADAPTERS-1:0]               alloc_valid,
+  output logic [NUM_ADAPTERS-1:0]               alloc_valid_next,
+  output logic [BLOCK_W-1:0]                    alloc_block,
+  input  logic [NUM_ADAPTERS-1:0][1:0]          held_blocks,
+
+  input  logic                                  rel_valid,
+  input  logic [BLOCK_W-1:0]                    rel_block,
+  input  logic                                  rel_next,
+  input  logic                                  flush_rel_valid,
+  input  logic [BLOCK_W-1:0]                    flush_rel_block,
+  input  logic                                  desc_write_next,
+
+  output logic [7:0]                            free_blocks,
+  output logic                                  sched_region_req
+);
+
+  localparam int ADAPTER_W = $clog2(NUM_ADAPTERS);
+
+  logic [NUM_BLOCKS-1:0] free_map;
+  logic [7:0]            free_count;
+  logic                  candidate_valid;
+  logic [BLOCK_W-1:0]    candidate;
+  logic [ADAPTER_W-1:0]  turn;
+
+  // next free block above the candidate, wrapping round
+  logic [NUM_BLOCKS-1:0] searchable;
+  logic [NUM_BLOCKS-1:0] above;
+  logic                  found;
+  logic [BLOCK_W-1:0]    found_block;
+
+  function automatic logic [BLOCK_W-1:0] lowest_set(input logic [NUM_BLOCKS-1:0] bits);
+    lowest_set = '0;
+    for (int index = NUM_BLOCKS - 1; index >= 0; index--)
+      if (bits[index])
+        lowest_set = BLOCK_W'(index);
+  endfunction
+
+  always_comb begin
+    searchable = free_map;
+    if (candidate_valid)
+      searchable[candidate] = 1'b0;
+    for (int index = 0; index < NUM_BLOCKS; index++)
+      above[index] = index > int'(candidate);
+    found = searchable != '0;
+    if ((searchable & above) != '0)
+      found_block = lowest_set(searchable & above);
+    else
+      found_block = lowest_set(searchable);
+  end
+
+  // one adapter served per cycle, in turn
+  logic [NUM_ADAPTERS-1:0] waiting;
+  logic [NUM_ADAPTERS-1:0] grant;
+  logic [ADAPTER_W-1:0]    granted;
+
+  assign waiting = alloc_req & ~alloc_valid;
+
+  always_comb begin
+    grant = '0;
+    granted = '0;
+    for (int offset = 0; offset < NUM_ADAPTERS; offset++) begin
+      logic [ADAPTER_W-1:0] adapter;
+      adapter = turn + ADAPTER_W'(offset);
+      if (candidate_valid && grant == '0 && waiting[adapter]) begin
+        grant[adapter] = 1'b1;
+        granted = adapter;
+      end
+    end
+  end
+
+  assign alloc_valid_next = grant;
+
+  // bitmap and candidate
+  logic [NUM_BLOCKS-1:0] free_map_next;
+  logic [7:0]            free_count_next;
+  logic                  candidate_valid_next;
+  logic                  allocating;
+
+  assign allocating = grant != '0;
+
+  always_comb begin
+    free_map_next = free_map;
+    if (allocating)
+      free_map_next[candidate] = 1'b0;
+    if (rel_valid)
+      free_map_next[rel_block] = 1'b1;
+    if (flush_rel_valid)
+      free_map_next[flush_rel_block] = 1'b1;
+    free_count_next = free_count - 8'(allocating) + 8'(rel_valid) + 8'(flush_rel_valid);
+    candidate_valid_next = candidate_valid;
+    if (allocating || !candidate_valid)
+      candidate_valid_next = found;
+  end
+
+  always_ff @(posedge gclk_sched) begin
+    if (rst) begin
+      free_map <= '1;
+      free_count <= 8'(NUM_BLOCKS);
+      candidate_valid <= 1'b1;
+      candidate <= '0;
+      turn <= '0;
+      alloc_valid <= '0;
+    end else begin
+      free_map <= free_map_next;
+      free_count <= free_count_next;
+      candidate_valid <= candidate_valid_next;
+      if ((allocating || !candidate_valid) && found)
+        candidate <= found_block;
+      if (allocating)
+        turn <= granted + 1'b1;
+      alloc_valid <= grant;
+    end
+  end
+
+  always_ff @(posedge gclk_sched) begin
+    if (allocating)
+      alloc_block <= candidate;
+  end
+
+  // A released block must be in use, and the two releases of a cycle never name the same one.
+  always_ff @(posedge gclk_sched) begin
+    if (!rst && rel_valid)
+      assert (!free_map[rel_block]);
+    if (!rst && flush_rel_valid)
+      assert (!free_map[flush_rel_block]);
+    if (!rst && rel_valid && flush_rel_valid)
+      assert (rel_block != flush_rel_block);
+  end
+
+  // Prefetched blocks and one on its way to an adapter still count as free.
+  logic [7:0] held_total;
+
+  always_comb begin
+    held_total = 8'(alloc_valid != '0);
+    for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++)
+      held_total = held_total + 8'(held_blocks[adapter]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_blocks <= '0;
+    else
+      free_blocks <= free_count + held_total;
+  end
+
+  // The flush release needs no request here: it comes from a gclk_sched flop, which
+  // has the clock in every cycle it is high.
+  always_ff @(posedge clk) begin
+    sched_region_req <= rst
+                     || desc_write_next
+                     || rel_next
+                     || allocating
+                     || ((alloc_req_next != '0 || !candidate_valid_next) && free_count_next != '0);
+  end
+
+endmodule
