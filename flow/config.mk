@@ -1,0 +1,54 @@
+# OpenROAD-flow-scripts configuration of txs on ASAP7
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+TXS_ROOT := $(abspath $(FLOW_DIR)/..)
+PNR_BUILD ?= $(TXS_ROOT)/build/pnr
+
+export DESIGN_NAME = txs
+export DESIGN_NICKNAME = txs
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TXS_ROOT)/build/syn/txs.v
+export SDC_FILE ?= $(TXS_ROOT)/constraints/txs_func.sdc
+
+# Libraries: LVT base, SLVT for the critical loops, both corners loaded
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan: outline, halos and pins from flow/floorplan.py
+include $(PNR_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(PNR_BUILD)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PNR_BUILD)/floorplan/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers: M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+
+# Scan
+export SCAN_CHAINS = 24
+export SCAN_CHAIN_MAX = 700
+export SCAN_REPORT = $(PNR_BUILD)/scan_chains.tsv
+export SCAN_DOMAIN_CLOCKS = core_clk ring_clk
+export SCAN_ASYNC_INPUTS = core_rst_n ring_rst_n

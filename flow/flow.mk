@@ -1,0 +1,105 @@
+# Place-and-route stages of txs, run from the project's root
+#
+# Each stage keeps its database and a DEF in $(PNR_BUILD) (txs_STAGE.odb and
+# txs_STAGE.def).  A stage is redone when the content of its inputs changes.
+
+PNR_BUILD ?= build/pnr
+PNR_NETLIST ?= build/syn/txs.v
+PNR_SDC ?= constraints/txs_func.sdc
+PNR_THREADS ?= 4
+PNR_CELL_AREA ?=
+PNR_IMAGE_EXE ?= openroad
+PYTHON ?= python3
+
+PNR_RESULTS = $(PNR_BUILD)/results/asap7/txs/base
+PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin; SDFH stays free for sizing after the swap.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(PNR_BUILD)) \
+  PNR_BUILD=$(abspath $(PNR_BUILD)) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+  SDC_FILE=$(abspath $(PNR_SDC)) \
+  NUM_CORES=$(PNR_THREADS) \
+  DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE))
+
+PNR_WRITE_DEF = ODB_FILE=$< DEF_FILE=$@ $(or $(OPENROAD_EXE),openroad) -no_init -exit \
+  $(FLOW_HOME)/scripts/write_def.tcl
+
+PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.py flow/pdn.tcl \
+  flow/scan_swap.tcl
+PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.tcl
+PNR_CTS_INPUTS =
+PNR_ROUTE_INPUTS =
+
+.PHONY: floorplan place cts route final check-floorplan pnr-clean FORCE
+
+floorplan: $(PNR_BUILD)/txs_floorplan.def
+place: $(PNR_BUILD)/txs_place.def $(PNR_BUILD)/txs_place.png
+cts: $(PNR_BUILD)/txs_cts.def
+route: $(PNR_BUILD)/txs_route.def
+final: $(PNR_BUILD)/txs_final.def
+
+# Content stamps: rewritten only when a hash of the inputs changes
+$(PNR_BUILD)/%.inputs: FORCE
+	@mkdir -p $(PNR_BUILD)
+	@cat $(PNR_$(shell echo $* | tr a-z A-Z)_INPUTS) /dev/null | sha256sum > $@.new
+	@echo "$(PNR_THREADS) $(PNR_CELL_AREA) $(PNR_DONT_USE)" | sha256sum >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Floorplan: outline, pins, macros, scan swap, taps and the power grid
+$(PNR_BUILD)/floorplan/floorplan.mk: $(PNR_BUILD)/floorplan.inputs
+	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_BUILD)/floorplan \
+	  $(if $(PNR_CELL_AREA),--cell-area $(PNR_CELL_AREA)) \
+	  --lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PNR_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(PNR_PLATFORM)/lef/fakeram_256x128.lef \
+	    $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(PNR_BUILD)/txs_floorplan.odb: $(PNR_BUILD)/floorplan.inputs $(PNR_BUILD)/floorplan/floorplan.mk
+	rm -rf $(PNR_RESULTS) $(PNR_BUILD)/logs $(PNR_BUILD)/reports
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_ORFS) do-1_synth do-floorplan
+	cp $(PNR_RESULTS)/2_floorplan.odb $@
+
+# Placement: first placement and scan stitch, timing-driven placement, clock gates, repair
+$(PNR_BUILD)/txs_place.odb: $(PNR_BUILD)/txs_floorplan.odb $(PNR_BUILD)/place.inputs
+	$(PNR_ORFS) do-place
+	cp $(PNR_RESULTS)/3_place.odb $@
+
+$(PNR_BUILD)/txs_cts.odb: $(PNR_BUILD)/txs_place.odb $(PNR_BUILD)/cts.inputs
+	$(PNR_ORFS) do-cts
+	cp $(PNR_RESULTS)/4_cts.odb $@
+
+$(PNR_BUILD)/txs_route.odb: $(PNR_BUILD)/txs_cts.odb $(PNR_BUILD)/route.inputs
+	$(PNR_ORFS) do-route
+	cp $(PNR_RESULTS)/5_route.odb $@
+
+$(PNR_BUILD)/txs_final.odb: $(PNR_BUILD)/txs_route.odb
+	$(PNR_ORFS) do-finish
+	cp $(PNR_RESULTS)/6_final.odb $@
+
+$(PNR_BUILD)/txs_%.def: $(PNR_BUILD)/txs_%.odb
+	$(PNR_WRITE_DEF)
+
+# Picture of the placement
+$(PNR_BUILD)/txs_place.png: $(PNR_BUILD)/txs_place.def flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(PNR_PLATFORM) \
+	  $(PNR_IMAGE_EXE) -no_init -exit flow/save_image.tcl
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PNR_BUILD)/txs_place.def
+	$(PYTHON) flow/check_floorplan.py --def $< --config flow/config.mk \
+	  --scan-report $(PNR_BUILD)/scan_chains.tsv --lef-dir $(PNR_PLATFORM)/lef
+
+pnr-clean:
+	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \
+	  $(PNR_BUILD)/txs_* $(PNR_BUILD)/*.inputs $(PNR_BUILD)/floorplan
