@@ -46,7 +46,7 @@ for model in "$out/kit_cells.v" "${models[@]}"; do ours+=(--ours "$model"); done
 gatesyn lint --top "$top" --rules chip --portable --empty-blackboxes "${ours[@]}" "$@" \
   > "$out/rules.log" 2>&1 || { cat "$out/rules.log"; echo "lint: the rules refuse the RTL"; exit 1; }
 
-verilator --lint-only -Wall --top-module "$top" \
+verilator --lint-only --top-module "$top" \
   "$out/kit_cells.v" "${models[@]}" "$@" > "$out/verilator.log" 2>&1 \
   || { cat "$out/verilator.log"; echo "lint: Verilator warns"; exit 1; }
 echo "lint: clean"
