@@ -11,9 +11,11 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(TXS_ROOT)/build/syn/txs.v
 export SDC_FILE ?= $(TXS_ROOT)/constraints/txs_func.sdc
+export TXS_SCAN_EN_FREE = 1
 
-# Libraries: LVT base, SLVT for the critical loops, both corners loaded
-export ASAP7_USE_VT = LVT SLVT
+# Libraries: LVT base, SLVT for the critical loops, both corners loaded.  RVT is
+# read only for the cells that the RTL's wrappers place; repair never picks it.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

@@ -13,10 +13,12 @@ PYTHON ?= python3
 
 PNR_RESULTS = $(PNR_BUILD)/results/asap7/txs/base
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PNR_LEFS = $(foreach vt,L SL R,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PNR_PLATFORM)/lef/fakeram_256x128.lef $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin; SDFH stays free for sizing after the swap.
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
 
 PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -37,9 +39,9 @@ PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.t
 PNR_CTS_INPUTS =
 PNR_ROUTE_INPUTS =
 
-.PHONY: floorplan place cts route final check-floorplan pnr-clean FORCE
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-case pnr-clean FORCE
 
-floorplan: $(PNR_BUILD)/txs_floorplan.def
+floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
 place: $(PNR_BUILD)/txs_place.def $(PNR_BUILD)/txs_place.png
 cts: $(PNR_BUILD)/txs_cts.def
 route: $(PNR_BUILD)/txs_route.def
@@ -49,18 +51,14 @@ final: $(PNR_BUILD)/txs_final.def
 $(PNR_BUILD)/%.inputs: FORCE
 	@mkdir -p $(PNR_BUILD)
 	@cat $(PNR_$(shell echo $* | tr a-z A-Z)_INPUTS) /dev/null | sha256sum > $@.new
-	@echo "$(PNR_THREADS) $(PNR_CELL_AREA) $(PNR_DONT_USE)" | sha256sum >> $@.new
+	@echo "$(PNR_THREADS) $(PNR_CELL_AREA) $(PNR_DONT_USE) $(OPENROAD_EXE)" | sha256sum >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Floorplan: outline, pins, macros, scan swap, taps and the power grid
 $(PNR_BUILD)/floorplan/floorplan.mk: $(PNR_BUILD)/floorplan.inputs
 	$(PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --out $(PNR_BUILD)/floorplan \
 	  $(if $(PNR_CELL_AREA),--cell-area $(PNR_CELL_AREA)) \
-	  --lef $(PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $(PNR_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    $(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	    $(PNR_PLATFORM)/lef/fakeram_256x128.lef \
-	    $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
+	  --lef $(PNR_LEFS)
 
 $(PNR_BUILD)/txs_floorplan.odb: $(PNR_BUILD)/floorplan.inputs $(PNR_BUILD)/floorplan/floorplan.mk
 	rm -rf $(PNR_RESULTS) $(PNR_BUILD)/logs $(PNR_BUILD)/reports
@@ -69,6 +67,10 @@ $(PNR_BUILD)/txs_floorplan.odb: $(PNR_BUILD)/floorplan.inputs $(PNR_BUILD)/floor
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_ORFS) do-1_synth do-floorplan
 	cp $(PNR_RESULTS)/2_floorplan.odb $@
+
+# Feed points of the grid for the IR drop analysis
+$(PNR_BUILD)/floorplan/power_sources.txt: $(PNR_BUILD)/txs_floorplan.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py --def $< --out $@
 
 # Placement: first placement and scan stitch, timing-driven placement, clock gates, repair
 $(PNR_BUILD)/txs_place.odb: $(PNR_BUILD)/txs_floorplan.odb $(PNR_BUILD)/place.inputs
@@ -97,8 +99,21 @@ $(PNR_BUILD)/txs_place.png: $(PNR_BUILD)/txs_place.def flow/save_image.tcl
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PNR_BUILD)/txs_place.def
-	$(PYTHON) flow/check_floorplan.py --def $< --config flow/config.mk \
-	  --scan-report $(PNR_BUILD)/scan_chains.tsv --lef-dir $(PNR_PLATFORM)/lef
+	$(PYTHON) flow/check_floorplan.py --def $< --netlist $(PNR_NETLIST) --config flow/config.mk \
+	  --floorplan-settings $(PNR_BUILD)/floorplan/floorplan.mk \
+	  --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)
+
+# The check must fail on a layout that breaks the targets.
+check-floorplan-case:
+	mkdir -p $(PNR_BUILD)
+	status=0; $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad/layout.def \
+	  --netlist tests/cases/floorplan_bad/netlist.v --config flow/config.mk \
+	  --floorplan-settings tests/cases/floorplan_bad/floorplan.mk \
+	  --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS) \
+	  > $(PNR_BUILD)/check_floorplan_case.log || status=$$?; \
+	tail -1 $(PNR_BUILD)/check_floorplan_case.log; \
+	if [ $$status -eq 1 ]; then echo "check-floorplan-case: the bad layout fails, as it must"; \
+	else echo "check-floorplan-case: exit $$status on the bad layout"; exit 1; fi
 
 pnr-clean:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \

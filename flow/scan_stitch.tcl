@@ -115,7 +115,7 @@ proc clock_source {net} {
     }
     set input [single_input $master]
     if {$input ne ""} {
-      if {[string match "INV*" [$master getName]]} {
+      if {[string match "*INV*" [$master getName]]} {
         set inverted [expr {!$inverted}]
       }
       set net [[$inst findITerm $input] getNet]

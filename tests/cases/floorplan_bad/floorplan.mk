@@ -1,0 +1,2 @@
+export MACRO_ROWS_HALO_X = 4.05
+export MACRO_ROWS_HALO_Y = 1.08
