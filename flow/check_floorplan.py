@@ -471,21 +471,25 @@ class Netlist:
             frontier = following
         return ports
 
-    def data_source(self, net):
-        for _ in range(30):
-            driver = self.driver.get(net)
-            if driver is None:
-                return None
-            if driver[0] == "port":
-                return ("port", driver[1])
-            cell = driver[1]
-            if self.is_scan_flop(cell):
-                return ("flop", cell)
-            single = self.single_input(cell)
-            if not single:
-                return None
-            net = self.pin_net.get((cell, single))
-        return None
+    def cone_sources(self, net, depth):
+        """Flops and ports in the fan-in cone of a net, a few levels of logic back."""
+        sources, frontier = set(), [net]
+        for _ in range(depth + 1):
+            following = []
+            for current in frontier:
+                driver = self.driver.get(current)
+                if driver is None:
+                    continue
+                if driver[0] == "port":
+                    sources.add(("port", driver[1]))
+                    continue
+                cell = driver[1]
+                if self.is_scan_flop(cell):
+                    sources.add(("flop", cell))
+                elif not self.master_of(cell)["class"].startswith("BLOCK"):
+                    following += [self.pin_net.get((cell, pin)) for pin in self.inputs(cell)]
+            frontier = following
+        return sources
 
 
 def through_buffers(netlist, loads, net, wanted, depth=40):
@@ -540,13 +544,10 @@ def check_scan(report, layout, masters, settings):
 
     first_stages = set()
     for name in flops:
-        source = netlist.data_source(netlist.pin_net.get((name, "D")))
-        if source is None:
-            continue
-        if source[0] == "port" and source[1] in netlist.async_inputs:
-            first_stages.add(name)
-        elif source[0] == "flop" and source[1] in clocks and clocks[source[1]][0] != clocks[name][0]:
-            first_stages.add(name)
+        for kind, source in netlist.cone_sources(netlist.pin_net.get((name, "D")), 3):
+            if (kind == "port" and source in netlist.async_inputs) or \
+                    (kind == "flop" and source in clocks and clocks[source][0] != clocks[name][0]):
+                first_stages.add(name)
 
     # follow each chain from its scan_in port
     loads = defaultdict(list)

@@ -132,28 +132,39 @@ proc clock_source {net} {
   error "clock trace from [$net getName] does not end"
 }
 
-# The flop or port that drives a net, back through buffers and inverters
-proc data_source {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    lassign [net_driver $net] kind object
-    if {$kind eq "port"} {
-      return [list port $object]
+# Flops and ports in the fan-in cone of a net, a few levels of logic back
+proc cone_sources {net depth} {
+  set sources {}
+  set frontier [list $net]
+  for {set level 0} {$level <= $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach current $frontier {
+      lassign [net_driver $current] kind object
+      if {$kind eq "port"} {
+        lappend sources [list port $object]
+        continue
+      }
+      if {$kind eq ""} {
+        continue
+      }
+      set inst [$object getInst]
+      set master [$inst getMaster]
+      if {[is_scan_flop $master]} {
+        lappend sources [list flop [$inst getName]]
+        continue
+      }
+      if {[$master isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
     }
-    if {$kind eq ""} {
-      return {}
-    }
-    set inst [$object getInst]
-    set master [$inst getMaster]
-    if {[is_scan_flop $master]} {
-      return [list flop [$inst getName]]
-    }
-    set input [single_input $master]
-    if {$input eq ""} {
-      return {}
-    }
-    set net [[$inst findITerm $input] getNet]
+    set frontier $next
   }
-  return {}
+  return [lsort -unique $sources]
 }
 
 proc centre {inst} {
@@ -179,24 +190,36 @@ foreach inst [$block getInsts] {
   dict lappend groups [list $domain $gate $edge] $name
 }
 
-# synchronizer first stages and their second stages
-set second_stage {}
+# Synchronizer first stages: a flop with an asynchronous input or a flop of another domain
+# a few levels of logic behind its D pin.  Its second stage is the one flop of its own
+# domain that has the first stage right behind its D pin.
 set first_stage {}
+set second_stage {}
 foreach name [dict keys $flops] {
   set inst [dict get $flops $name inst]
-  lassign [data_source [[$inst findITerm D] getNet]] kind source
-  if {$kind eq "port" && [lsearch -exact $async_inputs $source] >= 0} {
-    dict set first_stage $name 1
-  } elseif {$kind eq "flop" && [dict exists $flops $source]
-            && [dict get $flops $source domain] ne [dict get $flops $name domain]} {
-    dict set first_stage $name 1
+  foreach source [cone_sources [[$inst findITerm D] getNet] 3] {
+    lassign $source kind object
+    if {($kind eq "port" && [lsearch -exact $async_inputs $object] >= 0)
+        || ($kind eq "flop" && [dict exists $flops $object]
+            && [dict get $flops $object domain] ne [dict get $flops $name domain])} {
+      dict set first_stage $name 1
+    }
   }
 }
+set candidates {}
 foreach name [dict keys $flops] {
   set inst [dict get $flops $name inst]
-  lassign [data_source [[$inst findITerm D] getNet]] kind source
-  if {$kind eq "flop" && [dict exists $first_stage $source] && ![dict exists $second_stage $source]} {
-    dict set second_stage $source $name
+  foreach source [cone_sources [[$inst findITerm D] getNet] 2] {
+    lassign $source kind object
+    if {$kind eq "flop" && $object ne $name && [dict exists $first_stage $object]
+        && [dict get $flops $object domain] eq [dict get $flops $name domain]} {
+      dict lappend candidates $object $name
+    }
+  }
+}
+dict for {first seconds} $candidates {
+  if {[llength $seconds] == 1} {
+    dict set second_stage $first [lindex $seconds 0]
   }
 }
 utl::info FLW 911 "Scan: [dict size $flops] flops in [dict size $groups] clock groups,\
