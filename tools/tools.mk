@@ -16,6 +16,7 @@ LINT_VERSION := $(SYNTH_VERSION)
 
 # layout: the stock flow runs on the router's own binary
 OPENROAD_EXE ?= $(LAYPNR)
+LAYOUT_CMD = $(LAYPNR) -threads $(THREADS) -exit
 LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 
 # equivalence of the placed netlist with the RTL
