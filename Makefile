@@ -81,6 +81,26 @@ endif
 PNR_BUILD ?= build/pnr
 PLACED_DEF = $(PNR_BUILD)/txs_place.def
 
+# hand-off views
+VIEWS_DIR = build/views
+FINAL_DEF = $(PNR_BUILD)/txs_final.def
+FINAL_GDS = $(PNR_BUILD)/results/asap7/txs/base/6_final.gds
+
+views: $(VIEWS_DIR)/views.ok
+
+$(FINAL_GDS): $(FINAL_DEF) ;
+
+$(VIEWS_DIR)/views.ok: $(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/txs_views.sdc
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(VIEWS_DIR)/txs_views.sdc \
+	    $(LAYOUT_CMD) scripts/write_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1; done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/txs.gds
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	touch $@
+
 # equivalence of the last netlist of the placement with the RTL, scan held off
 EQUIV_DIR = build/equiv
 
