@@ -17,6 +17,7 @@ SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 MIN_ROW_BESIDE_MACRO = 14.0
 CHANNEL_TRACKS_PER_UM = (1 / 0.036 + 1 / 0.048) * 0.70
 CORE_CLOCK_FROM_MIDDLE = 5.0
+M4_PITCH = 0.048
 SCAN_SHIFT_CLOCK = "scan_clk"
 
 # DEF orientation of a macro, and the edge on which a macro with pins at its
@@ -246,7 +247,8 @@ def check_macros(report, layout, masters, settings, core):
 
     boxes = {name: box(components[name], masters) for name in banks + links}
     north = core[3]
-    report.check(all(abs(boxes[name][3] - north) < 0.01 for name in banks + links),
+    # within one M4 pitch, which puts the pins on tracks
+    report.check(all(-1e-6 <= north - boxes[name][3] < M4_PITCH for name in banks + links),
                  "macros flush with the north edge of the core")
     report.check(all(b[0] >= core[0] - 1e-6 and b[2] <= core[2] + 1e-6 and b[1] >= core[1] - 1e-6
                      for b in boxes.values()), "macros inside the core")

@@ -33,6 +33,7 @@ export FOOTPRINT_TCL = $(PNR_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PNR_BUILD)/floorplan/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # Routing layers: M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER = M2

@@ -24,6 +24,12 @@ LINK_MEMORY = "fakeregfile_128x64"
 CHANNEL_TRACKS_PER_UM = (1 / 0.036 + 1 / 0.048) * 0.70
 CHANNEL_GRID = 10 * SITE_WIDTH
 
+# The macros' pins sit on M4 at 0.060 um plus multiples of 0.048 um from their
+# origin, so a macro row is lowered to put every pin on an M4 track.
+M4_TRACK_OFFSET = 0.012
+M4_TRACK_PITCH = 0.048
+MACRO_PIN_OFFSET = 0.060
+
 # Rows below the macros stay this far from their edges.
 MACRO_HALO_Y = 4 * ROW_HEIGHT
 
@@ -102,6 +108,12 @@ def outline(cell_area, macro_area):
     }
 
 
+def on_pin_tracks(y):
+    """Highest origin at or below y that puts the macro's M4 pins on tracks."""
+    offset = (M4_TRACK_OFFSET - MACRO_PIN_OFFSET) % M4_TRACK_PITCH
+    return round(math.floor((y - offset) / M4_TRACK_PITCH + 1e-9) * M4_TRACK_PITCH + offset, 4)
+
+
 def macro_row(plan, macros, west_share):
     """Banks as four face-to-face pairs flush with the north edge, then the link memories."""
     bank = macros[BANK]
@@ -119,14 +131,14 @@ def macro_row(plan, macros, west_share):
     for pair in range(4):
         left, right = 2 * pair, 2 * pair + 1
         placements.append({"macro": BANK, "index": left, "x": x,
-                           "y": round(core_y1 - bank["height"], 4), "orient": "MY"})
+                           "y": on_pin_tracks(core_y1 - bank["height"]), "orient": "MY"})
         x = round(x + bank["width"] + bank_channel, 4)
         placements.append({"macro": BANK, "index": right, "x": x,
-                           "y": round(core_y1 - bank["height"], 4), "orient": "R0"})
+                           "y": on_pin_tracks(core_y1 - bank["height"]), "orient": "R0"})
         x = round(x + bank["width"], 4)
     for index in range(2):
         placements.append({"macro": LINK_MEMORY, "index": index, "x": x,
-                           "y": round(core_y1 - link["height"], 4), "orient": "MY"})
+                           "y": on_pin_tracks(core_y1 - link["height"]), "orient": "MY"})
         x = round(x + link["width"] + link_channel, 4)
 
     plan["macros"] = placements

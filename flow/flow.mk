@@ -34,7 +34,7 @@ PNR_WRITE_DEF = ODB_FILE=$< DEF_FILE=$@ $(or $(OPENROAD_EXE),openroad) -no_init 
   $(FLOW_HOME)/scripts/write_def.tcl
 
 PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.py flow/pdn.tcl \
-  flow/scan_swap.tcl
+  flow/pdn_check.tcl flow/scan_swap.tcl
 PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.tcl
 PNR_CTS_INPUTS =
 PNR_ROUTE_INPUTS =

@@ -13,6 +13,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 utl::info FLW 931 "Placement violations [check_placement -verbose]."
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 log_cmd estimate_parasitics -placement
 report_tns
 report_wns
