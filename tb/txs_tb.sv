@@ -1,0 +1,2239 @@
+// Top-level testbench of txs
+module txs_tb;
+  import txs_ref_pkg::*;
+
+  localparam int P = txs_pkg::NUM_PATHS;
+  localparam int CHAINS = txs_pkg::SCAN_CHAINS;
+  localparam int CORE_RESET_NS = 40;
+  localparam int RING_RESET_NS = 40;
+
+  // Run selection
+  string test_name;
+  int seed;
+  real period_ns;
+  txs_rng rng;
+  txs_ref model;
+  txs_partner partner;
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    half = period_ns / 2.0;
+    #(0.5 * 1ns);
+    forever begin
+      core_clk = 1'b1;
+      #(half * 1ns);
+      core_clk = 1'b0;
+      #((period_ns - half) * 1ns);
+    end
+  end
+
+  // ring_clk is asynchronous; its phase is offset so that edges rarely meet core_clk edges
+  initial begin
+    #(3.141 * 1ns);
+    forever begin
+      ring_clk = 1'b1;
+      #(5.0 * 1ns);
+      ring_clk = 1'b0;
+      #(5.0 * 1ns);
+    end
+  end
+
+  // Ports
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  logic [3:0] in_valid = '0;
+  logic [3:0] in_ready;
+  logic [63:0] in_data [4];
+  logic [3:0] in_last = '0;
+  logic [8:0] in_len [4];
+  logic [10:0] in_hopid [4];
+  logic [3:0] in_pdf [4];
+  logic [P-1:0] in_path_full;
+
+  logic eg_valid;
+  logic eg_ready = 1'b0;
+  logic [127:0] eg_data;
+  logic eg_sop;
+  logic eg_eop;
+  logic [3:0] eg_bytes;
+
+  logic cr_valid = 1'b0;
+  logic cr_pool = 1'b0;
+  logic [10:0] cr_hopid = '0;
+  logic [7:0] cr_count = '0;
+
+  logic ring_in_valid = 1'b0;
+  logic [63:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [63:0] ring_out_data;
+
+  initial
+    for (int a = 0; a < 4; a++) begin
+      in_data[a] = '0;
+      in_len[a] = '0;
+      in_hopid[a] = '0;
+      in_pdf[a] = '0;
+    end
+
+  txs dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .in_pcie_valid(in_valid[0]),
+    .in_pcie_ready(in_ready[0]),
+    .in_pcie_data(in_data[0]),
+    .in_pcie_last(in_last[0]),
+    .in_pcie_len(in_len[0]),
+    .in_pcie_hopid(in_hopid[0]),
+    .in_pcie_pdf(in_pdf[0]),
+    .in_usb3_valid(in_valid[1]),
+    .in_usb3_ready(in_ready[1]),
+    .in_usb3_data(in_data[1]),
+    .in_usb3_last(in_last[1]),
+    .in_usb3_len(in_len[1]),
+    .in_usb3_hopid(in_hopid[1]),
+    .in_usb3_pdf(in_pdf[1]),
+    .in_dp_valid(in_valid[2]),
+    .in_dp_ready(in_ready[2]),
+    .in_dp_data(in_data[2]),
+    .in_dp_last(in_last[2]),
+    .in_dp_len(in_len[2]),
+    .in_dp_hopid(in_hopid[2]),
+    .in_dp_pdf(in_pdf[2]),
+    .in_dma_valid(in_valid[3]),
+    .in_dma_ready(in_ready[3]),
+    .in_dma_data(in_data[3]),
+    .in_dma_last(in_last[3]),
+    .in_dma_len(in_len[3]),
+    .in_dma_hopid(in_hopid[3]),
+    .in_dma_pdf(in_pdf[3]),
+    .in_path_full(in_path_full),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_data(eg_data),
+    .eg_sop(eg_sop),
+    .eg_eop(eg_eop),
+    .eg_bytes(eg_bytes),
+    .cr_valid(cr_valid),
+    .cr_pool(cr_pool),
+    .cr_hopid(cr_hopid),
+    .cr_count(cr_count),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // Failures
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d, test %s: %s", $realtime / 1ns, cycle, test_name, message);
+    if (errors >= 20)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("txs_tb: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Hopid plan: distinct ingress and egress HopIDs for every path
+  function automatic bit [10:0] hopid_in(int path);
+    return 11'(16 + 7 * path);
+  endfunction
+
+  function automatic bit [10:0] hopid_out(int path);
+    return 11'(1024 + 13 * path);
+  endfunction
+
+  function automatic bit [15:0] path_address(int path, int register);
+    return 16'(16'h1000 + 16 * path + register);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core clock domain: reset tracking, adapters, egress sink, partner
+  // ------------------------------------------------------------------
+  longint cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_seen = 0;
+  bit checking = 0;
+  bit core_active = 0;
+  event sampled;
+
+  // adapters
+  txs_packet adapter_queue[4][$];
+  txs_packet driving[4];
+  int driving_beat[4];
+  int gap_percent[4];
+  bit random_inputs = 0;
+  int serial = 0;
+  int accepted_packets[4];
+  longint last_accept_cycle[4];
+
+  // traffic generator
+  bit generate_on[4];
+  int generate_paths[4][$];
+  int generate_low[4];
+  int generate_high[4];
+  int generate_error_percent = 0;
+  int generate_limit[4];
+  int generated[4];
+
+  // egress
+  int sink_mode = 0;          // 0 always ready, 1 random, 2 never
+  int sink_percent = 50;
+  bit [7:0] egress_bytes[$];
+  bit in_packet = 0;
+  longint header_cycle = 0;
+  bit previous_stall = 0;
+  logic [127:0] previous_data;
+  logic previous_sop;
+  logic previous_eop;
+  logic [3:0] previous_bytes;
+  longint egress_words = 0;
+  longint egress_packets = 0;
+  longint egress_bits = 0;
+  longint last_egress_cycle = 0;
+  int path_picks[P];
+  longint max_header_latency = -1;
+  bit measure_latency = 0;
+  txs_packet last_delivered;
+
+  // throughput window
+  bit measure_on = 0;
+  int backlog_floor = 16;
+  longint window_cycles = 0;
+  longint window_words = 0;
+  longint window_bits = 0;
+  bit window_cut = 0;
+
+  // strict priority check: a lower group may not leave while an older packet of a higher group waits
+  bit priority_check = 0;
+  int priority_margin = 24;
+
+  // grants
+  bit grants_on = 1;
+  bit first_cycle_grant = 0;
+  txs_grant first_grant;
+  longint grant_cycle[int];
+  longint last_grant_cycle = 0;
+  int grants_sent = 0;
+
+  function automatic bit core_settled();
+    return core_active && in_valid == 0 && eg_valid === 1'b0;
+  endfunction
+
+  function automatic int adapter_backlog();
+    int total = 0;
+    for (int a = 0; a < 4; a++)
+      total += adapter_queue[a].size() + (driving[a] != null);
+    return total;
+  endfunction
+
+  function automatic txs_packet make_packet(int adapter, int length, bit [10:0] hopid, int beats = -1);
+    txs_packet packet;
+    serial++;
+    packet = new(serial, adapter, length, hopid, 4'(rng.next()), beats < 0 ? beats_of(length) : beats, rng);
+    return packet;
+  endfunction
+
+  task automatic send(int adapter, int length, bit [10:0] hopid, int beats = -1);
+    adapter_queue[adapter].push_back(make_packet(adapter, length, hopid, beats));
+  endtask
+
+  task automatic send_to_path(int path, int length);
+    send(model.adapter[path], length, model.in_hopid[path]);
+  endtask
+
+  task automatic adapter_step(int a);
+    txs_packet packet;
+    bit accepted;
+    accepted = in_valid[a] && in_ready[a] === 1'b1;
+
+    // reset of the core: the adapter gives up a packet that was partly taken
+    if (!core_rst_n) begin
+      if (driving[a] != null && (driving_beat[a] > 0 || accepted))
+        driving[a] = null;
+    end else if (core_active && accepted) begin
+      packet = driving[a];
+      if (driving_beat[a] == 0) begin
+        packet.path = model.classify(packet);
+        packet.first_cycle = cycle;
+      end
+      if (driving_beat[a] == packet.beats - 1) begin
+        packet.last_cycle = cycle;
+        model.accept(packet);
+        accepted_packets[a]++;
+        last_accept_cycle[a] = cycle;
+        driving[a] = null;
+      end else
+        driving_beat[a]++;
+    end else if (!core_active && accepted)
+      driving[a] = null;
+
+    if (random_inputs) begin
+      in_valid[a] <= rng.chance(50);
+      in_data[a] <= {rng.next(), rng.next()};
+      in_last[a] <= rng.chance(30);
+      in_len[a] <= 9'(rng.next());
+      in_hopid[a] <= 11'(rng.next());
+      in_pdf[a] <= 4'(rng.next());
+      return;
+    end
+
+    if (driving[a] == null && adapter_queue[a].size() > 0) begin
+      driving[a] = adapter_queue[a].pop_front();
+      driving_beat[a] = 0;
+    end
+
+    if (driving[a] == null || (!(in_valid[a] && !accepted) && rng.chance(gap_percent[a]))) begin
+      in_valid[a] <= 1'b0;
+      in_last[a] <= 1'b0;
+      in_data[a] <= {rng.next(), rng.next()};
+    end else begin
+      packet = driving[a];
+      in_valid[a] <= 1'b1;
+      in_data[a] <= packet.beat(driving_beat[a]);
+      in_last[a] <= driving_beat[a] == packet.beats - 1;
+      in_len[a] <= 9'(packet.length);
+      in_hopid[a] <= packet.hopid;
+      in_pdf[a] <= packet.pdf;
+    end
+  endtask
+
+  task automatic generate_step(int a);
+    int path;
+    int choices[$];
+    int length;
+    if (!generate_on[a] || adapter_queue[a].size() >= 2 || generate_paths[a].size() == 0)
+      return;
+    if (generate_limit[a] > 0 && generated[a] >= generate_limit[a])
+      return;
+    foreach (generate_paths[a][i])
+      if (in_path_full[generate_paths[a][i]] !== 1'b1)
+        choices.push_back(generate_paths[a][i]);
+    if (choices.size() == 0)
+      choices = generate_paths[a];
+    path = choices[rng.range(0, choices.size() - 1)];
+    length = rng.range(generate_low[a], generate_high[a]);
+    generated[a]++;
+    if (generate_error_percent > 0 && rng.chance(generate_error_percent)) begin
+      case (rng.range(0, 3))
+        0: send(a, length, 11'h7FF);
+        1: send(a, 0, model.in_hopid[path], 1);
+        2: send(a, rng.range(257, 511), model.in_hopid[path], rng.range(1, 40));
+        default: send(a, rng.range(9, 256), model.in_hopid[path], 1);
+      endcase
+    end else
+      send(a, length, model.in_hopid[path]);
+  endtask
+
+  task automatic egress_step();
+    bit stall_now;
+    txs_packet packet;
+
+    if (!core_active) begin
+      in_packet = 0;
+      previous_stall = 0;
+      if (core_reset_seen && ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)) &&
+          eg_valid !== 1'b0)
+        fail("eg_valid is not low while the core domain is in reset");
+      return;
+    end
+
+    if ($isunknown(eg_valid))
+      fail("eg_valid is unknown");
+    if (previous_stall && (eg_valid !== 1'b1 || eg_data !== previous_data || eg_sop !== previous_sop ||
+                           eg_eop !== previous_eop || eg_bytes !== previous_bytes))
+      fail("the egress word changed or was withdrawn before eg_ready took it");
+
+    if (eg_valid === 1'b1) begin
+      if ($isunknown({eg_sop, eg_eop, eg_bytes}))
+        fail("eg_sop, eg_eop or eg_bytes is unknown while eg_valid is high");
+      if (eg_sop === 1'b1 && !previous_stall)
+        header_cycle = cycle;
+    end
+
+    if (eg_valid === 1'b1 && eg_ready) begin
+      egress_words++;
+      if (measure_on)
+        window_words++;
+      last_egress_cycle = cycle;
+      if (eg_sop === 1'b1) begin
+        if (in_packet)
+          fail("eg_sop inside a packet");
+        in_packet = 1;
+        egress_bytes.delete();
+      end else if (!in_packet)
+        fail("egress word without eg_sop");
+      for (int k = 0; k < 16; k++)
+        egress_bytes.push_back(eg_data[8*k +: 8]);
+      if (eg_eop !== 1'b1 && eg_bytes !== 4'd0)
+        fail($sformatf("eg_bytes is %0d on a word that is not the last", eg_bytes));
+      if (eg_eop === 1'b1 && in_packet) begin
+        in_packet = 0;
+        packet = model.check(egress_bytes, int'(eg_bytes));
+        if (packet == null)
+          fail(model.error);
+        else
+          delivered(packet);
+      end
+    end
+
+    stall_now = eg_valid === 1'b1 && !eg_ready;
+    previous_stall = stall_now;
+    previous_data = eg_data;
+    previous_sop = eg_sop;
+    previous_eop = eg_eop;
+    previous_bytes = eg_bytes;
+  endtask
+
+  task automatic delivered(txs_packet packet);
+    longint latency;
+    packet.header_cycle = header_cycle;
+    packet.sent = 1;
+    egress_packets++;
+    egress_bits += 8 * (4 + packet.length);
+    if (measure_on)
+      window_bits += 8 * (4 + packet.length);
+    path_picks[packet.path]++;
+    last_delivered = packet;
+    latency = header_cycle - packet.last_cycle;
+    if (measure_latency && latency > max_header_latency)
+      max_header_latency = latency;
+    if (!partner.receive(packet.path, cost_of(packet.length), cycle))
+      fail(partner.error);
+    if (priority_check)
+      for (int p = 0; p < P; p++)
+        if (model.priority_group[p] > model.priority_group[packet.path] && model.expected[p].size() > 0 &&
+            model.expected[p][0].last_cycle <= header_cycle - priority_margin)
+          fail($sformatf("path %0d (group %0d) left while packet %0d of path %0d (group %0d) waited since cycle %0d",
+                         packet.path, model.priority_group[packet.path], model.expected[p][0].serial, p,
+                         model.priority_group[p], model.expected[p][0].last_cycle));
+  endtask
+
+  task automatic grant_step();
+    txs_grant entry;
+    partner.tick(cycle);
+    if (first_cycle_grant && core_rst_n && core_high_edges == 2) begin
+      first_cycle_grant = 0;
+      drive_grant(first_grant);
+      return;
+    end
+    if (grants_on && partner.grants.size() > 0 && partner.grants[0].due <= cycle) begin
+      entry = partner.grants.pop_front();
+      drive_grant(entry);
+    end else begin
+      cr_valid <= 1'b0;
+      cr_pool <= 1'(rng.next());
+      cr_hopid <= 11'(rng.next());
+      cr_count <= 8'(rng.next());
+    end
+  endtask
+
+  task automatic drive_grant(txs_grant entry);
+    cr_valid <= 1'b1;
+    cr_pool <= entry.pool;
+    cr_hopid <= entry.hopid;
+    cr_count <= 8'(entry.count);
+    // the block samples it at the next edge
+    if (entry.tag != 0)
+      grant_cycle[entry.tag] = cycle + 1;
+    if (entry.tag >= 0)
+      partner.granted_credits += entry.count;
+    last_grant_cycle = cycle + 1;
+    grants_sent++;
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      core_reset_seen = 1;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    core_active = checking && core_rst_n && core_high_edges > 2;
+
+    // ports held in reset
+    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)))
+      for (int a = 0; a < 4; a++)
+        if (in_ready[a] !== 1'b0)
+          fail($sformatf("in_ready of adapter %0d is not low while the core domain is in reset", a));
+    if (core_active && $isunknown(in_ready))
+      fail("in_ready is unknown");
+
+    for (int a = 0; a < 4; a++)
+      adapter_step(a);
+    egress_step();
+
+    // throughput window
+    if (measure_on) begin
+      window_cycles++;
+      if (model.outstanding() < backlog_floor) begin
+        measure_on = 0;
+        window_cut = 1;
+      end
+    end
+
+    for (int a = 0; a < 4; a++)
+      generate_step(a);
+
+    case (sink_mode)
+      0: eg_ready <= 1'b1;
+      1: eg_ready <= rng.chance(sink_percent);
+      default: eg_ready <= 1'b0;
+    endcase
+    if (random_inputs)
+      eg_ready <= rng.chance(50);
+
+    grant_step();
+    if (random_inputs)
+      cr_valid <= rng.chance(20);
+    -> sampled;
+  end
+
+  // ------------------------------------------------------------------
+  // Ring master
+  // ------------------------------------------------------------------
+  longint ring_cycle = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  bit ring_reset_seen = 0;
+  bit ring_active = 0;
+  bit ring_pending = 0;
+  bit ring_returned = 0;
+  bit ring_aborted = 0;
+  bit [63:0] ring_answer;
+  longint ring_sent_cycle = 0;
+  longint ring_answer_cycle = 0;
+  bit ring_random = 0;
+  bit ring_request = 0;
+  bit [63:0] ring_request_word;
+  event ring_sampled;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+      ring_reset_seen = 1;
+      if (ring_pending)
+        ring_aborted = 1;
+      ring_pending = 0;
+    end else begin
+      ring_high_edges++;
+      ring_low_edges = 0;
+    end
+    ring_active = checking && ring_rst_n && ring_high_edges > 2;
+
+    if (ring_reset_seen && ((!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_high_edges <= 2)) &&
+        ring_out_valid !== 1'b0)
+      fail("ring_out_valid is not low while the ring is in reset");
+    if (ring_active) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+      else if (ring_out_valid) begin
+        if (!ring_pending)
+          fail($sformatf("ring transaction %016h came back with none outstanding", ring_out_data));
+        else begin
+          ring_answer = ring_out_data;
+          ring_answer_cycle = ring_cycle;
+          ring_pending = 0;
+          ring_returned = 1;
+        end
+      end
+    end
+
+    // the master sends from the second edge after its reset, so the node sees it at the third
+    if (ring_random) begin
+      ring_in_valid <= rng.chance(10);
+      ring_in_data <= {rng.next(), rng.next()};
+    end else if (ring_request && ring_rst_n && ring_high_edges >= 2 && !ring_pending) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_request_word;
+      ring_request = 0;
+      ring_pending = 1;
+      ring_returned = 0;
+      ring_aborted = 0;
+      ring_sent_cycle = ring_cycle + 1;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= {rng.next(), rng.next()};
+    end
+    -> ring_sampled;
+  end
+
+  // ------------------------------------------------------------------
+  // Configuration as software does it
+  // ------------------------------------------------------------------
+  function automatic bit [31:0] config_word(bit enable, bit flush, int adapter, int group, int weight, int ceiling);
+    return {9'd0, 7'(ceiling), 4'd0, 4'(weight), 2'd0, 2'(group), 2'(adapter), flush, enable};
+  endfunction
+
+  task automatic grant(bit to_pool, int path, int count, int tag = 0, int delay = 0);
+    partner.grant(to_pool, to_pool ? 11'd0 : partner.hopid[path], count, cycle + delay, tag);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  task automatic lose_core_state();
+    model.clear();
+    partner.clear();
+    for (int a = 0; a < 4; a++) begin
+      adapter_queue[a].delete();
+      generate_on[a] = 0;
+      generate_paths[a].delete();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Figures
+  // ------------------------------------------------------------------
+  real min_words_per_cycle = 2.0;
+  longint max_credit_latency = -1000;
+
+  // ------------------------------------------------------------------
+  // Scenarios. They live in a class so that the simulator keeps each task as its own routine.
+  // ------------------------------------------------------------------
+  class txs_scenarios;
+
+  task automatic tick(int count = 1);
+    repeat (count) @(sampled);
+  endtask
+
+  // One transaction; status -1 when a ring reset ended it. The wait is bounded.
+  task automatic ring_access(bit write, bit [15:0] address, bit [31:0] data, output int status,
+                             output bit [31:0] read_data, input bit [7:0] hops = 0, input bit done = 0,
+                             input bit expect_abort = 0);
+    bit [63:0] word;
+    int waited;
+    status = -1;
+    read_data = '0;
+    while (ring_request || ring_pending)
+      @(ring_sampled);
+    word = ring_word(hops, write, address, data);
+    word[54] = done;
+    ring_request_word = word;
+    ring_request = 1;
+    while (ring_request)
+      @(ring_sampled);
+    waited = 0;
+    while (!ring_returned && !ring_aborted) begin
+      @(ring_sampled);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("ring transaction %016h did not come back in 400 ring cycles", word));
+        ring_pending = 0;
+        return;
+      end
+    end
+    if (ring_aborted) begin
+      if (!expect_abort)
+        fail($sformatf("ring transaction %016h ended by a ring reset", word));
+      return;
+    end
+
+    // fields that every node keeps
+    if (ring_answer[55] !== write || ring_answer[47:32] !== address || ring_answer[51:48] !== 4'h0)
+      fail($sformatf("ring transaction %016h came back as %016h", word, ring_answer));
+    if (done || hops != 0) begin
+      if (ring_answer[63:56] !== (done ? hops : hops - 8'd1) || ring_answer[54] !== done ||
+          ring_answer[53:52] !== 2'd0 || ring_answer[31:0] !== data)
+        fail($sformatf("forwarded transaction %016h came back as %016h", word, ring_answer));
+      if (ring_answer_cycle - ring_sent_cycle != 2)
+        fail($sformatf("forwarded transaction took %0d ring cycles, not 2", ring_answer_cycle - ring_sent_cycle));
+    end else if (ring_answer[63:56] !== 8'd0 || ring_answer[54] !== 1'b1 || ring_answer[53:52] == 2'd0)
+      fail($sformatf("transaction %016h came back as %016h, not performed", word, ring_answer));
+    status = int'(ring_answer[53:52]);
+    read_data = ring_answer[31:0];
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data, int expect_status = 1);
+    int status;
+    bit [31:0] ignored;
+    ring_access(1, address, data, status, ignored);
+    if (status != expect_status)
+      fail($sformatf("write of %08h to %04h: status %0d, expected %0d", data, address, status, expect_status));
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data, input int expect_status = 1);
+    int status;
+    ring_access(0, address, 0, status, data);
+    if (status != expect_status)
+      fail($sformatf("read of %04h: status %0d, expected %0d", address, status, expect_status));
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] value, string what = "");
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("register %04h %s reads %08h, expected %08h", address, what, data, value));
+  endtask
+
+  task automatic path_setup(int path, int adapter, int group, int weight, int ceiling, int credit,
+                            bit load_credit = 1);
+    reg_write(path_address(path, 1), {5'd0, hopid_out(path), 5'd0, hopid_in(path)});
+    if (load_credit)
+      reg_write(path_address(path, 2), credit);
+    reg_write(path_address(path, 0), config_word(1, 0, adapter, group, weight, ceiling));
+    model.enable[path] = 1;
+    model.adapter[path] = adapter;
+    model.priority_group[path] = group;
+    model.in_hopid[path] = hopid_in(path);
+    model.out_hopid[path] = hopid_out(path);
+    partner.hopid[path] = hopid_out(path);
+    partner.dedicated[path] = credit;
+    if (load_credit)
+      partner.advertise(path, credit);
+  endtask
+
+  task automatic path_disable(int path, int adapter, int group, int weight, int ceiling);
+    reg_write(path_address(path, 0), config_word(0, 0, adapter, group, weight, ceiling));
+    model.enable[path] = 0;
+  endtask
+
+  task automatic pool_setup(int allocation, int count);
+    reg_write(16'h001, allocation);
+    reg_write(16'h002, count);
+    partner.pool = count;
+    partner.advertise(-1, count);
+  endtask
+
+  // Assert core_rst_n a little after a core_clk edge and hold it for length_ns.
+  task automatic core_reset(real length_ns, real phase_ns = 0.3);
+    @(posedge core_clk);
+    #(phase_ns * 1ns);
+    core_rst_n = 1'b0;
+    lose_core_state();
+    #(length_ns * 1ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(real length_ns, real phase_ns = 1.7);
+    @(posedge ring_clk);
+    #(phase_ns * 1ns);
+    ring_rst_n = 1'b0;
+    #(length_ns * 1ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_active();
+    int waited = 0;
+    while (!core_active) begin
+      tick();
+      if (++waited > 1000) begin
+        fail("the core domain did not leave reset");
+        return;
+      end
+    end
+  endtask
+
+  // both resets from time zero, then the start of checking
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    checking = 1;
+    #(60.0 * 1ns);
+    #(0.37 * 1ns);
+    core_rst_n = 1'b1;
+    #(2.9 * 1ns);
+    ring_rst_n = 1'b1;
+    wait_core_active();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Waits
+  // ------------------------------------------------------------------
+  task automatic wait_drained(int limit, string what);
+    int waited = 0;
+    while (adapter_backlog() > 0 || model.outstanding() > 0 || in_packet) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles, %0d packets at adapters, %0d queued", what, limit,
+                       adapter_backlog(), model.outstanding()));
+        for (int p = 0; p < P; p++)
+          if (model.expected[p].size() > 0)
+            $display("  path %0d: %0d packets waiting, first %0d accepted in cycle %0d", p,
+                     model.expected[p].size(), model.expected[p][0].serial, model.expected[p][0].last_cycle);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_partner_idle(int limit);
+    int waited = 0;
+    while (!partner.idle()) begin
+      tick();
+      if (++waited > limit) begin
+        fail("the link partner still holds buffers or grants");
+        return;
+      end
+    end
+    tick(16);
+  endtask
+
+  task automatic wait_packet(txs_packet packet, int limit, string what);
+    int waited = 0;
+    while (!packet.sent) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("%s: packet %0d of path %0d not sent after %0d cycles", what, packet.serial, packet.path,
+                       limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int adapter, int count, int limit, string what);
+    int waited = 0;
+    while (accepted_packets[adapter] < count) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("%s: adapter %0d took %0d packets, not %0d, in %0d cycles", what, adapter,
+                       accepted_packets[adapter], count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Credit conservation at rest: every counter back at its allocation and no pool debt
+  task automatic check_credit_at_rest(int paths[$], int pool);
+    bit [31:0] data;
+    foreach (paths[i]) begin
+      reg_expect(path_address(paths[i], 2), partner.dedicated[paths[i]], $sformatf("(PATH_CREDIT %0d at rest)", paths[i]));
+      reg_read(path_address(paths[i], 3), data);
+      if (data[27:16] != 0 || data[7:0] != 0 || data[8] != 1)
+        fail($sformatf("PATH_STATUS %0d at rest reads %08h: blocks %0d, empty %0d, debt %0d", paths[i], data,
+                       data[7:0], data[8], data[27:16]));
+    end
+    reg_expect(16'h002, pool, "(POOL_COUNT at rest)");
+  endtask
+
+  task automatic note_credit_latency(int tag, txs_packet packet, string what);
+    longint latency;
+    if (!grant_cycle.exists(tag)) begin
+      fail($sformatf("%s: grant %0d was never driven", what, tag));
+      return;
+    end
+    latency = packet.header_cycle - grant_cycle[tag] - 5;
+    $display("credit latency %s: grant in cycle %0d, header in cycle %0d, %0d", what, grant_cycle[tag],
+             packet.header_cycle, latency);
+    if (latency > max_credit_latency)
+      max_credit_latency = latency;
+  endtask
+
+  // one window of backlogged traffic with the sink always ready
+  task automatic measure_window(int length, string what, output real words_per_cycle, output real gbps);
+    window_cycles = 0;
+    window_words = 0;
+    window_bits = 0;
+    window_cut = 0;
+    measure_on = 1;
+    while (measure_on && window_cycles < length)
+      tick();
+    measure_on = 0;
+    words_per_cycle = window_cycles > 0 ? real'(window_words) / real'(window_cycles) : 0.0;
+    gbps = window_cycles > 0 ? real'(window_bits) / (real'(window_cycles) * period_ns) : 0.0;
+    $display("window %s: %0d cycles%s, %0d words, %0.4f words a cycle, %0.2f Gbps", what, window_cycles,
+             window_cut ? " (backlog ran out)" : "", window_words, words_per_cycle, gbps);
+    if (window_cycles < length / 2)
+      fail($sformatf("%s: the backlog lasted only %0d of %0d cycles", what, window_cycles, length));
+    if (words_per_cycle < min_words_per_cycle)
+      min_words_per_cycle = words_per_cycle;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+  // a clean core domain: reset at its minimum length, then wait until the ring node sees it end
+  task automatic fresh_start();
+    core_reset(CORE_RESET_NS);
+    wait_core_active();
+    repeat (5)
+      @(ring_sampled);
+  endtask
+
+  task automatic stop_traffic();
+    for (int a = 0; a < 4; a++)
+      generate_on[a] = 0;
+  endtask
+
+  task automatic traffic(int adapter, int paths[$], int low, int high, int limit = 0);
+    generate_paths[adapter] = paths;
+    generate_low[adapter] = low;
+    generate_high[adapter] = high;
+    generate_limit[adapter] = limit;
+    generated[adapter] = 0;
+    generate_on[adapter] = 1;
+  endtask
+
+  task automatic check_id();
+    reg_expect(16'h000, {24'h545853, 8'(P)}, "(ID)");
+  endtask
+
+  task automatic check_drop_counters();
+    for (int a = 0; a < 4; a++) begin
+      reg_expect(16'(16'h008 + a), model.drops[a], $sformatf("(DROP_COUNT %0d)", a));
+      reg_expect(16'(16'h00C + a), model.length_errors[a], $sformatf("(LEN_ERR_COUNT %0d)", a));
+      model.drops[a] = 0;
+      model.length_errors[a] = 0;
+    end
+    // read clears them
+    for (int a = 0; a < 4; a++) begin
+      reg_expect(16'(16'h008 + a), 0, "(DROP_COUNT after a read)");
+      reg_expect(16'(16'h00C + a), 0, "(LEN_ERR_COUNT after a read)");
+    end
+  endtask
+
+  task automatic read_free_blocks(output int blocks);
+    bit [31:0] data;
+    reg_read(16'h004, data);
+    blocks = int'(data[7:0]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload: every path backlogged, 1 to 256 bytes, sink always ready
+  // ------------------------------------------------------------------
+  task automatic test_workload();
+    int paths[$];
+    int idle_blocks;
+    int waited;
+    real words;
+    real gbps;
+
+    power_on();
+    check_id();
+    read_free_blocks(idle_blocks);
+    pool_setup(64, 64);
+    for (int p = 0; p < P; p++) begin
+      path_setup(p, p % 4, (p / 4) % 4, 1 + p % 4, 6, 16);
+      paths.push_back(p);
+    end
+    partner.delay_low = 8;
+    partner.delay_high = 32;
+    for (int a = 0; a < 4; a++) begin
+      int own[$];
+      for (int p = a; p < P; p += 4)
+        own.push_back(p);
+      traffic(a, own, 1, 256);
+    end
+
+    waited = 0;
+    while (model.outstanding() < 48 && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    measure_window(10000, "sustained workload", words, gbps);
+    $display("FIGURE egress_gbps %0.2f", gbps);
+    $display("FIGURE egress_words_per_cycle %0.4f", words);
+
+    stop_traffic();
+    wait_drained(40000, "workload");
+    wait_partner_idle(4000);
+    check_credit_at_rest(paths, 64);
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS at rest)");
+    check_drop_counters();
+    $display("workload: %0d packets, %0d words", egress_packets, egress_words);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Short packets with one, two, three and four active paths
+  // ------------------------------------------------------------------
+  task automatic check_share(string what, int picks, int total, real expected);
+    real share;
+    share = total > 0 ? real'(picks) / real'(total) : 0.0;
+    $display("  %s: share %0.3f, expected %0.3f", what, share, expected);
+    if (share < expected - 0.05 || share > expected + 0.05)
+      fail($sformatf("%s: share %0.3f of %0d picks, expected %0.3f", what, share, total, expected));
+  endtask
+
+  task automatic test_short();
+    int picks[4];
+    power_on();
+
+    // one path, one beat a packet, so that one adapter keeps up with the egress
+    short_window("short, one path", 1, '{0}, '{1}, 4, 8, picks);
+
+    fresh_start();
+    short_window("short, two paths", 2, '{1, 1}, '{2, 1}, 4, 12, picks);
+    check_share("path 0 of two, weight 2 against 1", picks[0], picks[0] + picks[1], 2.0 / 3.0);
+
+    // one path in the top group, the rest share what it leaves
+    fresh_start();
+    short_window("short, three paths", 3, '{3, 1, 1}, '{1, 1, 3}, 4, 12, picks);
+    check_share("path 2 of the lower group, weight 3 against 1", picks[2], picks[1] + picks[2], 0.75);
+
+    // four adapters at once, 4 to 12 bytes, so that every packet is one word
+    fresh_start();
+    short_window("short, four paths", 4, '{2, 2, 2, 2}, '{1, 1, 1, 1}, 4, 12, picks);
+    for (int p = 0; p < 4; p++)
+      check_share($sformatf("path %0d of four equal paths", p), picks[p], picks[0] + picks[1] + picks[2] + picks[3],
+                  0.25);
+
+    $display("FIGURE egress_words_per_cycle %0.4f", min_words_per_cycle);
+  endtask
+
+  task automatic short_window(string what, int count, int groups[$], int weights[$], int low, int high,
+                              output int picks[4]);
+    int earlier[4];
+    int paths[$];
+    real words;
+    real gbps;
+    int waited;
+
+    for (int p = 0; p < count; p++) begin
+      path_setup(p, p, groups[p], weights[p], 100 / count, 0);
+      partner.dedicated[p] = 255;
+      paths.push_back(p);
+    end
+    partner.delay_low = 8;
+    partner.delay_high = 24;
+    for (int p = 0; p < count; p++)
+      traffic(p, '{p}, low, high);
+    waited = 0;
+    while (model.outstanding() < 90 && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    for (int p = 0; p < count; p++)
+      grant(0, p, 255);
+    while (egress_words == 0 || last_egress_cycle < cycle - 1)
+      tick();
+    for (int p = 0; p < 4; p++)
+      earlier[p] = path_picks[p];
+    priority_check = 1;
+    measure_window(1500, what, words, gbps);
+    priority_check = 0;
+    for (int p = 0; p < 4; p++) begin
+      picks[p] = path_picks[p] - earlier[p];
+      if (p < count)
+        $display("  path %0d group %0d weight %0d: %0d picks", p, groups[p], weights[p], picks[p]);
+    end
+    stop_traffic();
+    wait_drained(20000, what);
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Latency: header latency on every adapter, credit latency
+  // ------------------------------------------------------------------
+  task automatic wait_quiet();
+    int waited = 0;
+    int calm = 0;
+    while (calm < 30) begin
+      tick();
+      calm = (model.outstanding() == 0 && adapter_backlog() == 0 && partner.idle() && eg_valid === 1'b0) ? calm + 1 : 0;
+      if (++waited > 5000) begin
+        fail("the block did not come to rest");
+        return;
+      end
+    end
+  endtask
+
+  // the link partner frees the oldest buffer of a path now, with a tagged grant
+  task automatic partner_free(int path, int tag);
+    txs_held entry;
+    if (partner.held[path].size() == 0) begin
+      fail($sformatf("the link partner holds no buffer of path %0d", path));
+      return;
+    end
+    entry = partner.held[path].pop_front();
+    partner.occupancy[path] -= entry.cost;
+    grant(0, path, entry.cost, tag);
+  endtask
+
+  // a packet that waits for credit
+  task automatic send_waiting(int path, int length, output txs_packet packet);
+    packet = make_packet(model.adapter[path], length, model.in_hopid[path]);
+    adapter_queue[model.adapter[path]].push_back(packet);
+    while (packet.last_cycle == 0)
+      tick();
+    tick(60);
+    if (packet.sent)
+      fail($sformatf("packet %0d of path %0d left without credit", packet.serial, path));
+  endtask
+
+  task automatic test_latency();
+    int paths[$];
+    int lengths[2] = '{8, 256};
+    txs_packet packet;
+    txs_packet first;
+    txs_packet second;
+    int waited;
+
+    power_on();
+    for (int a = 0; a < 4; a++) begin
+      path_setup(a, a, 0, 1, 8, 64);
+      paths.push_back(a);
+    end
+
+    measure_latency = 1;
+    for (int round = 0; round < 3; round++)
+      for (int a = 0; a < 4; a++)
+        foreach (lengths[i]) begin
+          wait_quiet();
+          tick(rng.range(0, 7));
+          packet = make_packet(a, lengths[i], hopid_in(a));
+          adapter_queue[a].push_back(packet);
+          wait_packet(packet, 400, "header latency");
+          $display("header latency, adapter %0d, %0d bytes: %0d cycles", a, lengths[i],
+                   packet.header_cycle - packet.last_cycle);
+        end
+    measure_latency = 0;
+    $display("FIGURE header_latency_cycles %0d", max_header_latency);
+
+    // a dedicated grant of one credit
+    path_setup(4, 0, 0, 1, 8, 0);
+    partner.dedicated[4] = 8;
+    paths.push_back(4);
+    wait_quiet();
+    send_waiting(4, 64, packet);
+    grant(0, 4, 1, 1);
+    wait_packet(packet, 200, "dedicated grant");
+    note_credit_latency(1, packet, "dedicated grant, one credit");
+
+    // the last of four one-credit grants
+    wait_quiet();
+    send_waiting(4, 256, packet);
+    for (int k = 0; k < 3; k++)
+      grant(0, 4, 1);
+    tick(60);
+    if (packet.sent)
+      fail("a four-credit packet left on three credits");
+    grant(0, 4, 1, 2);
+    wait_packet(packet, 200, "fourth grant");
+    note_credit_latency(2, packet, "fourth one-credit grant");
+
+    // a pool grant
+    reg_write(16'h001, 8);
+    partner.pool = 5;
+    path_setup(5, 1, 0, 1, 8, 0);
+    paths.push_back(5);
+    partner.hold[5] = 1;
+    wait_quiet();
+    send_waiting(5, 64, packet);
+    grant(1, 0, 1, 3);
+    wait_packet(packet, 200, "pool grant");
+    note_credit_latency(3, packet, "pool grant");
+
+    // two pool-funded paths and a pool grant that covers one packet
+    path_setup(6, 2, 0, 1, 8, 0);
+    path_setup(7, 3, 0, 1, 8, 0);
+    paths.push_back(6);
+    paths.push_back(7);
+    partner.hold[6] = 1;
+    partner.hold[7] = 1;
+    first = make_packet(2, 256, hopid_in(6));
+    second = make_packet(3, 256, hopid_in(7));
+    adapter_queue[2].push_back(first);
+    adapter_queue[3].push_back(second);
+    while (first.last_cycle == 0 || second.last_cycle == 0)
+      tick();
+    tick(60);
+    if (first.sent || second.sent)
+      fail("a pool-funded packet left with the pool empty");
+    grant(1, 0, 4, 4);
+    waited = 0;
+    while (!first.sent && !second.sent && waited < 200) begin
+      tick();
+      waited++;
+    end
+    if (second.sent) begin
+      packet = first;
+      first = second;
+      second = packet;
+    end
+    if (!first.sent)
+      fail("no packet left after a pool grant of 4");
+    else
+      note_credit_latency(4, first, "pool grant, two paths waiting");
+    tick(150);
+    if (second.sent)
+      fail("both pool-funded packets left on one packet's pool credit");
+
+    // repaying the first path's debt refills the pool for the second
+    partner_free(first.path, 5);
+    wait_packet(second, 200, "debt repayment");
+    note_credit_latency(5, second, "repaid debt unblocks another path");
+    $display("FIGURE credit_latency_cycles %0d", max_credit_latency);
+
+    for (int p = 0; p < P; p++)
+      partner.release_path(p, cycle);
+    wait_drained(2000, "latency");
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 5);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Credit cases: pool reservation, double spend, fragmentation, debt, overflow
+  // ------------------------------------------------------------------
+
+  // O4: a lower group that returns one credit a packet must not keep the pool below a top-group packet's cost
+  task automatic credit_lower_group_starvation();
+    txs_packet big_packet;
+    txs_packet small_packet;
+    bit [31:0] data;
+    int lower_before;
+
+    fresh_start();
+    pool_setup(4, 4);
+    path_setup(0, 0, 3, 1, 20, 0);
+    path_setup(1, 1, 0, 1, 60, 0);
+    partner.delay_low = 30;
+    partner.delay_high = 30;
+    partner.hold[1] = 1;
+    small_packet = make_packet(1, 16, hopid_in(1));
+    adapter_queue[1].push_back(small_packet);
+    wait_packet(small_packet, 200, "O4 first lower-group packet");
+
+    big_packet = make_packet(0, 256, hopid_in(0));
+    adapter_queue[0].push_back(big_packet);
+    while (big_packet.last_cycle == 0)
+      tick();
+    lower_before = path_picks[1];
+    traffic(1, '{1}, 16, 64, 150);
+    tick(200);
+    if (big_packet.sent)
+      fail("O4: the top-group packet left on 3 pool credits");
+    if (path_picks[1] != lower_before)
+      fail($sformatf("O4: %0d lower-group packets took pool credit reserved for the top group",
+                     path_picks[1] - lower_before));
+    reg_read(16'h003, data);
+    if (data[1] !== 1'b1 || data[14:8] !== 7'd0)
+      fail($sformatf("O4: STATUS reads %08h, expected the pool reserved for path 0", data));
+    reg_read(path_address(0, 3), data);
+    if (data[9] !== 1'b1)
+      fail($sformatf("O4: PATH_STATUS 0 reads %08h, expected the reservation bit", data));
+
+    partner.release_path(1, cycle);
+    wait_packet(big_packet, 300, "O4 top-group packet");
+    if (path_picks[1] != lower_before)
+      fail("O4: a lower-group packet left earlier the top-group packet");
+    wait_drained(20000, "O4");
+    wait_partner_idle(2000);
+    check_credit_at_rest('{0, 1}, 4);
+    stop_traffic();
+  endtask
+
+  // L1: two pool-funded packets of cost 4 and a pool of 4
+  task automatic credit_double_spend();
+    txs_packet first;
+    txs_packet second;
+
+    fresh_start();
+    pool_setup(8, 4);
+    path_setup(0, 0, 2, 1, 8, 0);
+    path_setup(1, 1, 2, 1, 8, 0);
+    partner.hold[0] = 1;
+    partner.hold[1] = 1;
+    first = make_packet(0, 256, hopid_in(0));
+    second = make_packet(1, 256, hopid_in(1));
+    adapter_queue[0].push_back(first);
+    adapter_queue[1].push_back(second);
+    while (first.last_cycle == 0 || second.last_cycle == 0)
+      tick();
+    tick(150);
+    if (first.sent + second.sent != 1)
+      fail($sformatf("L1: %0d of two cost-4 packets left on a pool of 4", first.sent + second.sent));
+    partner.release_path(first.sent ? 0 : 1, cycle);
+    wait_packet(first.sent ? second : first, 300, "L1 second packet");
+    partner.release_path(0, cycle);
+    partner.release_path(1, cycle);
+    wait_drained(2000, "L1");
+    wait_partner_idle(2000);
+    check_credit_at_rest('{0, 1}, 4);
+  endtask
+
+  // L4: a cost-1 path and a cost-4 path of equal weight, the partner returning one credit per 64 bytes
+  task automatic credit_fragmentation();
+    int earlier[2];
+    int picks[2];
+
+    fresh_start();
+    pool_setup(4, 4);
+    path_setup(0, 0, 1, 1, 30, 0);
+    path_setup(1, 1, 1, 1, 30, 0);
+    partner.per_credit = 1;
+    partner.delay_low = 20;
+    partner.delay_high = 40;
+    traffic(0, '{0}, 33, 64);
+    traffic(1, '{1}, 193, 256);
+    tick(500);
+    earlier[0] = path_picks[0];
+    earlier[1] = path_picks[1];
+    tick(10000);
+    picks[0] = path_picks[0] - earlier[0];
+    picks[1] = path_picks[1] - earlier[1];
+    $display("L4: %0d cost-1 and %0d cost-4 picks in 10000 cycles", picks[0], picks[1]);
+    if (picks[0] + picks[1] < 50)
+      fail($sformatf("L4: only %0d picks in 10000 cycles", picks[0] + picks[1]));
+    check_share("L4 cost-4 path against a cost-1 path of equal weight", picks[1], picks[0] + picks[1], 0.5);
+    stop_traffic();
+    wait_drained(20000, "L4");
+    wait_partner_idle(4000);
+    partner.per_credit = 0;
+    check_credit_at_rest('{0, 1}, 4);
+  endtask
+
+  // The reservation holds while a third path moves the round-robin past the large packet
+  task automatic credit_reservation_third_path();
+    txs_packet big_packet;
+    txs_packet small_packet;
+    bit [31:0] data;
+    int before_small;
+    int before_third;
+
+    fresh_start();
+    pool_setup(4, 4);
+    path_setup(0, 0, 1, 1, 10, 0);
+    path_setup(1, 1, 1, 1, 40, 0);
+    path_setup(2, 2, 1, 1, 40, 200);
+    partner.hold[1] = 1;
+    small_packet = make_packet(1, 32, hopid_in(1));
+    adapter_queue[1].push_back(small_packet);
+    wait_packet(small_packet, 200, "reservation: first small_packet packet");
+
+    big_packet = make_packet(0, 256, hopid_in(0));
+    adapter_queue[0].push_back(big_packet);
+    while (big_packet.last_cycle == 0)
+      tick();
+    tick(20);
+    before_small = path_picks[1];
+    before_third = path_picks[2];
+    traffic(1, '{1}, 16, 64, 100);
+    traffic(2, '{2}, 16, 64, 400);
+    tick(300);
+    if (big_packet.sent)
+      fail("reservation: the cost-4 packet left on 3 pool credits");
+    if (path_picks[1] != before_small)
+      fail($sformatf("reservation: %0d pool-funded packets took pool credit reserved for path 0",
+                     path_picks[1] - before_small));
+    if (path_picks[2] - before_third < 50)
+      fail($sformatf("reservation: the dedicated-credit path sent only %0d packets", path_picks[2] - before_third));
+    reg_read(16'h003, data);
+    if (data[1] !== 1'b1 || data[14:8] !== 7'd0)
+      fail($sformatf("reservation: STATUS reads %08h, expected the pool reserved for path 0", data));
+
+    partner.release_path(1, cycle);
+    wait_packet(big_packet, 300, "reservation: cost-4 packet");
+    if (path_picks[1] != before_small)
+      fail("reservation: a pool-funded packet left earlier the reserved one");
+    wait_drained(20000, "reservation");
+    stop_traffic();
+    wait_partner_idle(4000);
+    check_credit_at_rest('{0, 1, 2}, 4);
+  endtask
+
+  // A grant repays the path's pool debt earlier it adds to the dedicated counter
+  task automatic credit_debt_first();
+    txs_packet packet;
+    bit [31:0] data;
+
+    fresh_start();
+    pool_setup(8, 8);
+    path_setup(0, 0, 0, 1, 8, 2);
+    partner.hold[0] = 1;
+    packet = make_packet(0, 256, hopid_in(0));
+    adapter_queue[0].push_back(packet);
+    wait_packet(packet, 200, "debt: pool-funded packet");
+    tick(20);
+    reg_expect(path_address(0, 2), 2, "(PATH_CREDIT, dedicated credit untouched by a pool pick)");
+    reg_read(path_address(0, 3), data);
+    if (data[27:16] != 4)
+      fail($sformatf("debt: PATH_STATUS reads %08h, expected a debt of 4", data));
+    reg_expect(16'h002, 4, "(POOL_COUNT after a pool pick)");
+
+    // the partner frees the packet and returns its 4 credits as 3 and 1
+    void'(partner.held[0].pop_front());
+    partner.occupancy[0] -= 4;
+    grant(0, 0, 3);
+    tick(20);
+    reg_read(path_address(0, 3), data);
+    if (data[27:16] != 1)
+      fail($sformatf("debt: PATH_STATUS reads %08h after a grant of 3, expected a debt of 1", data));
+    reg_expect(16'h002, 7, "(POOL_COUNT after a grant of 3 against a debt of 4)");
+    reg_expect(path_address(0, 2), 2, "(PATH_CREDIT after a grant of 3 against a debt of 4)");
+    grant(0, 0, 1);
+    tick(20);
+    reg_expect(16'h002, 8, "(POOL_COUNT with the debt repaid)");
+    reg_expect(path_address(0, 2), 2, "(PATH_CREDIT with the debt repaid)");
+
+    // dedicated credit covers a cost-2 packet, so no debt
+    packet = make_packet(0, 128, hopid_in(0));
+    adapter_queue[0].push_back(packet);
+    wait_packet(packet, 200, "debt: dedicated packet");
+    tick(20);
+    reg_expect(path_address(0, 2), 0, "(PATH_CREDIT after a dedicated pick)");
+    reg_expect(16'h002, 8, "(POOL_COUNT after a dedicated pick)");
+    partner.release_path(0, cycle);
+    wait_partner_idle(1000);
+    check_credit_at_rest('{0}, 8);
+  endtask
+
+  // Counters saturate and set CREDIT_OVF, which only a write of 1 clears
+  task automatic credit_overflow();
+    txs_packet packet;
+    bit [31:0] data;
+
+    fresh_start();
+    path_setup(0, 0, 0, 1, 8, 1000);
+    grant(0, 0, 100, -1);
+    tick(20);
+    reg_expect(path_address(0, 2), 1023, "(PATH_CREDIT saturated)");
+    reg_expect(16'h003, 1, "(STATUS with CREDIT_OVF)");
+    reg_write(16'h003, 0);
+    reg_expect(16'h003, 1, "(STATUS after writing 0)");
+    reg_write(16'h003, 1);
+    reg_expect(16'h003, 0, "(STATUS after writing 1)");
+
+    reg_write(16'h002, 4000);
+    grant(1, 0, 100, -1);
+    tick(20);
+    reg_expect(16'h002, 4095, "(POOL_COUNT saturated)");
+    reg_expect(16'h003, 1, "(STATUS with CREDIT_OVF from the pool)");
+    reg_write(16'h003, 1);
+
+    // a repayment that would lift the pool past its width
+    reg_write(16'h001, 8);
+    reg_write(16'h002, 8);
+    partner.pool = 8;
+    path_setup(1, 1, 0, 1, 8, 0);
+    partner.hold[1] = 1;
+    packet = make_packet(1, 256, hopid_in(1));
+    adapter_queue[1].push_back(packet);
+    wait_packet(packet, 200, "overflow: pool-funded packet");
+    tick(20);
+    reg_write(16'h002, 4094);
+    grant(0, 1, 4, -1);
+    tick(20);
+    reg_expect(16'h002, 4095, "(POOL_COUNT saturated by a repayment)");
+    reg_read(path_address(1, 3), data);
+    if (data[27:16] != 0)
+      fail($sformatf("overflow: PATH_STATUS 1 reads %08h, expected no debt", data));
+    reg_expect(16'h003, 1, "(STATUS with CREDIT_OVF from a repayment)");
+    partner.clear();
+  endtask
+
+  // Grants that match no enabled path are counted; the lowest of two matching paths takes a grant
+  task automatic credit_grant_matching();
+    fresh_start();
+    path_setup(0, 0, 0, 1, 8, 0);
+    reg_write(path_address(5, 1), {5'd0, hopid_out(0), 5'd0, hopid_in(5)});
+    reg_write(path_address(5, 0), config_word(1, 0, 1, 0, 1, 8));
+    reg_write(path_address(9, 1), {5'd0, hopid_out(9), 5'd0, hopid_in(9)});
+    grant(0, 0, 7, -1);
+    partner.grant(0, 11'h7FE, 3, cycle, -1);
+    partner.grant(0, hopid_out(9), 2, cycle, -1);
+    partner.grant(0, 11'h000, 1, cycle, -1);
+    grant(1, 0, 6, -1);
+    tick(30);
+    reg_expect(path_address(0, 2), 7, "(PATH_CREDIT of the lower of two paths with one egress HopID)");
+    reg_expect(path_address(5, 2), 0, "(PATH_CREDIT of the higher of two paths with one egress HopID)");
+    reg_expect(16'h005, 3, "(GRANT_DROP_COUNT)");
+    reg_expect(16'h005, 0, "(GRANT_DROP_COUNT after a read)");
+    reg_expect(16'h002, 6, "(POOL_COUNT after a pool grant)");
+    partner.clear();
+  endtask
+
+  task automatic test_credit();
+    power_on();
+    credit_lower_group_starvation();
+    credit_double_spend();
+    credit_reservation_third_path();
+    credit_fragmentation();
+    credit_debt_first();
+    credit_overflow();
+    credit_grant_matching();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Errors: unmatched and malformed packets, ceilings, a full buffer, flush and reuse
+  // ------------------------------------------------------------------
+  task automatic test_errors();
+    int paths[$];
+    int idle_blocks;
+    int blocks;
+    int earlier;
+    int stalled;
+    bit [31:0] data;
+    txs_packet slow;
+
+    power_on();
+    read_free_blocks(idle_blocks);
+    for (int p = 0; p < 4; p++) begin
+      path_setup(p, p, 0, 1, 16, 200);
+      paths.push_back(p);
+    end
+
+    // unmatched: wrong adapter, unknown HopID, disabled path
+    reg_write(path_address(8, 1), {5'd0, hopid_out(8), 5'd0, hopid_in(8)});
+    reg_write(path_address(8, 0), config_word(0, 0, 2, 0, 1, 8));
+    send(1, 64, hopid_in(0));
+    send(0, 64, 11'h7FF);
+    send(2, 200, hopid_in(8));
+    send(3, 1, hopid_in(2));
+    for (int a = 0; a < 4; a++)
+      send_to_path(a, rng.range(1, 256));
+    wait_drained(3000, "unmatched packets");
+    check_drop_counters();
+
+    // the lowest of two matching paths takes the packet
+    reg_write(path_address(10, 1), {5'd0, hopid_out(10), 5'd0, hopid_in(2)});
+    reg_write(path_address(10, 2), 200);
+    reg_write(path_address(10, 0), config_word(1, 0, 2, 0, 1, 16));
+    model.enable[10] = 1;
+    model.adapter[10] = 2;
+    model.in_hopid[10] = hopid_in(2);
+    model.out_hopid[10] = hopid_out(10);
+    partner.hopid[10] = hopid_out(10);
+    partner.dedicated[10] = 200;
+    partner.advertise(10, 200);
+    paths.push_back(10);
+    for (int k = 0; k < 4; k++)
+      send(2, 40, hopid_in(2));
+    wait_drained(3000, "two matching paths");
+    if (model.delivered[10] != 0)
+      fail("the higher of two matching paths took a packet");
+    path_disable(2, 2, 0, 1, 16);
+    for (int k = 0; k < 4; k++)
+      send(2, 40, hopid_in(2));
+    wait_drained(3000, "the remaining matching path");
+    if (model.delivered[10] != 4)
+      fail($sformatf("path 10 sent %0d packets, expected 4 once path 2 was disabled", model.delivered[10]));
+    path_setup(2, 2, 0, 1, 16, 200, 0);
+
+    // malformed: length 0, above 256, last too early, last too late
+    send(0, 0, hopid_in(0), 1);
+    send_to_path(0, 100);
+    send(0, 300, hopid_in(0), 38);
+    send_to_path(0, 8);
+    send(0, 100, hopid_in(0), 5);
+    send_to_path(0, 256);
+    send(0, 20, hopid_in(0), 5);
+    send_to_path(0, 17);
+    send(1, 511, hopid_in(1), 2);
+    send_to_path(1, 3);
+    wait_drained(3000, "malformed packets");
+    check_drop_counters();
+
+    // a path at its ceiling stalls its adapter, never drops, and raises in_path_full
+    path_setup(12, 3, 0, 1, 4, 0);
+    path_setup(13, 3, 0, 1, 8, 100);
+    partner.dedicated[12] = 40;
+    paths.push_back(12);
+    paths.push_back(13);
+    earlier = accepted_packets[3];
+    for (int k = 0; k < 12; k++)
+      send(3, 64, hopid_in(12));
+    for (int k = 0; k < 3; k++)
+      send(3, 64, hopid_in(13));
+    tick(300);
+    stalled = accepted_packets[3] - earlier;
+    if (stalled < 4 || stalled > 7)
+      fail($sformatf("ceiling 4: the adapter gave %0d packets to the full path earlier it stalled", stalled));
+    if (in_path_full[12] !== 1'b1)
+      fail("in_path_full of a path at its ceiling is low");
+    if (in_ready[3] !== 1'b0 || in_valid[3] !== 1'b1)
+      fail("the adapter of a full path is not held");
+    if (model.delivered[13] != 0)
+      fail("a packet behind a full path's packet went past it");
+    reg_read(path_address(12, 3), data);
+    if (data[7:0] < 4 || data[7:0] > 7)
+      fail($sformatf("PATH_STATUS of a path at ceiling 4 reads %08h", data));
+    grant(0, 12, 40);
+    wait_drained(3000, "full path");
+    tick(5);
+    if (in_path_full[12] !== 1'b0)
+      fail("in_path_full stays high on an empty path");
+
+    // ceiling 0 stops the path; raising it during traffic lets the packets in
+    reg_write(path_address(12, 0), config_word(1, 0, 3, 0, 1, 0));
+    earlier = accepted_packets[3];
+    send(3, 64, hopid_in(12));
+    send(3, 64, hopid_in(12));
+    tick(200);
+    if (accepted_packets[3] != earlier)
+      fail("a path with ceiling 0 accepted a packet");
+    if (in_path_full[12] !== 1'b1)
+      fail("in_path_full of a path with ceiling 0 is low");
+    reg_write(path_address(12, 0), config_word(1, 0, 3, 0, 1, 6));
+    wait_drained(3000, "ceiling raised");
+
+    // every block in use: adapters wait for a free block
+    for (int a = 0; a < 4; a++) begin
+      path_setup(16 + a, a, 0, 1, 127, 0);
+      partner.dedicated[16 + a] = 200;
+      paths.push_back(16 + a);
+    end
+    earlier = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3];
+    for (int k = 0; k < 40; k++)
+      for (int a = 0; a < 4; a++)
+        send(a, 8, hopid_in(16 + a));
+    tick(400);
+    stalled = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3] - earlier;
+    read_free_blocks(blocks);
+    $display("full buffer: %0d packets taken, FREE_BLOCKS %0d", stalled, blocks);
+    if (stalled > 128 || stalled < 120)
+      fail($sformatf("with no credit the buffer took %0d one-block packets", stalled));
+    if (blocks > 4)
+      fail($sformatf("FREE_BLOCKS reads %0d with the buffer full", blocks));
+    if (in_ready !== 4'b0000)
+      fail("an adapter is not held while no block is free");
+    for (int a = 0; a < 4; a++)
+      grant(0, 16 + a, 200);
+    wait_drained(5000, "full buffer");
+    tick(20);
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after the full buffer drained)");
+
+    // flush: disable a path with queued packets and one still arriving, release them, then use it again
+    path_setup(20, 0, 0, 1, 20, 0);
+    partner.dedicated[20] = 20;
+    earlier = accepted_packets[0];
+    for (int k = 0; k < 6; k++)
+      send(0, 64, hopid_in(20));
+    wait_accepted(0, earlier + 6, 1000, "flush");
+    gap_percent[0] = 90;
+    slow = make_packet(0, 256, hopid_in(20));
+    adapter_queue[0].push_back(slow);
+    while (!(driving[0] == slow && driving_beat[0] > 2))
+      tick();
+    path_disable(20, 0, 0, 1, 20);
+    reg_write(path_address(20, 0), config_word(1, 1, 0, 0, 1, 20), 3);
+    reg_write(path_address(20, 1), {5'd0, 11'h600, 5'd0, 11'h300}, 3);
+    reg_write(path_address(20, 2), 20, 3);
+    reg_write(path_address(20, 0), config_word(0, 1, 0, 0, 1, 20));
+    for (int k = 0; k < 40; k++) begin
+      reg_read(path_address(20, 3), data);
+      if (data[8])
+        break;
+    end
+    if (!data[8])
+      fail($sformatf("PATH_STATUS of a flushed path reads %08h, not EMPTY", data));
+    while (slow.last_cycle == 0)
+      tick();
+    gap_percent[0] = 0;
+    tick(50);
+    reg_read(path_address(20, 3), data);
+    if (data[8] !== 1'b1 || data[7:0] != 0)
+      fail($sformatf("PATH_STATUS after the flush reads %08h", data));
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush)");
+    if (model.delivered[20] != 0)
+      fail($sformatf("%0d packets of a flushed path were sent", model.delivered[20]));
+    model.expected[20].delete();
+    check_drop_counters();
+
+    reg_write(path_address(20, 0), config_word(0, 0, 0, 0, 1, 20));
+    reg_write(path_address(20, 1), {5'd0, 11'h600, 5'd0, 11'h300});
+    reg_write(path_address(20, 2), 20);
+    reg_write(path_address(20, 0), config_word(1, 0, 0, 0, 1, 20));
+    model.enable[20] = 1;
+    model.in_hopid[20] = 11'h300;
+    model.out_hopid[20] = 11'h600;
+    partner.hopid[20] = 11'h600;
+    partner.advertise(20, 20);
+    for (int k = 0; k < 5; k++)
+      send(0, rng.range(1, 256), 11'h300);
+    send(0, 64, hopid_in(20));
+    partner.grant(0, hopid_out(20), 1, cycle, -1);
+    wait_drained(3000, "reused path");
+    if (model.delivered[20] != 5)
+      fail($sformatf("the reused path sent %0d packets, expected 5", model.delivered[20]));
+    check_drop_counters();
+    reg_expect(16'h005, 1, "(GRANT_DROP_COUNT for the old egress HopID)");
+
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS at the end)");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Registers: reset values, fields, addresses, refusals, forwarding, writes during traffic
+  // ------------------------------------------------------------------
+  task automatic test_regs();
+    int checked[4];
+    int paths[$];
+    bit [15:0] unused[8];
+    bit [31:0] data;
+    int status;
+
+    power_on();
+    check_id();
+    foreach (checked[i])
+      checked[i] = 0;
+    checked[1] = 1;
+    checked[2] = P / 2;
+    checked[3] = P - 1;
+    for (int address = 1; address < 16; address++)
+      if (address != 4 && address != 6 && address != 7)
+        reg_expect(16'(address), 0, "(reset value)");
+    foreach (checked[i]) begin
+      for (int r = 0; r < 3; r++)
+        reg_expect(path_address(checked[i], r), 0, "(reset value)");
+      reg_read(path_address(checked[i], 3), data);
+      if (data[7:0] != 0 || data[27:16] != 0 || data[9] != 0)
+        fail($sformatf("PATH_STATUS %0d reads %08h after reset", checked[i], data));
+    end
+
+    // writable fields
+    reg_write(16'h001, 32'hFFFF_FFFF);
+    reg_expect(16'h001, 32'h0000_0FFF, "(POOL_ALLOC mask)");
+    reg_write(16'h001, 32'h0000_0A5A);
+    reg_expect(16'h001, 32'h0000_0A5A, "(POOL_ALLOC)");
+    reg_write(16'h002, 32'hFFFF_FFFF);
+    reg_expect(16'h002, 32'h0000_0FFF, "(POOL_COUNT mask)");
+    reg_write(16'h002, 32'h0000_05A5);
+    reg_expect(16'h002, 32'h0000_05A5, "(POOL_COUNT)");
+    reg_write(path_address(3, 0), 32'hFFFF_FFFE);
+    reg_expect(path_address(3, 0), 32'h007F_0F3E, "(PATH_CONFIG mask)");
+    reg_write(path_address(3, 0), 32'hFFFF_FFFF, 3);
+    reg_expect(path_address(3, 0), 32'h007F_0F3E, "(PATH_CONFIG after a refused ENABLE with FLUSH)");
+    reg_write(path_address(3, 0), 0);
+    reg_write(path_address(3, 1), 32'hFFFF_FFFF);
+    reg_expect(path_address(3, 1), 32'h07FF_07FF, "(PATH_HOPID mask)");
+    reg_write(path_address(3, 2), 32'hFFFF_FFFF);
+    reg_expect(path_address(3, 2), 32'h0000_03FF, "(PATH_CREDIT mask)");
+
+    // every path's registers at their own addresses
+    for (int p = 0; p < P; p++) begin
+      reg_write(path_address(p, 0), config_word(0, 0, p % 4, (p / 4) % 4, p % 16, p + 1));
+      reg_write(path_address(p, 1), {5'd0, 11'(2047 - 37 * p), 5'd0, 11'(5 + 61 * p)});
+      reg_write(path_address(p, 2), 32'(3 * p + 1));
+    end
+    for (int p = 0; p < P; p++) begin
+      reg_expect(path_address(p, 0), config_word(0, 0, p % 4, (p / 4) % 4, p % 16, p + 1), "(PATH_CONFIG)");
+      reg_expect(path_address(p, 1), {5'd0, 11'(2047 - 37 * p), 5'd0, 11'(5 + 61 * p)}, "(PATH_HOPID)");
+      reg_expect(path_address(p, 2), 32'(3 * p + 1), "(PATH_CREDIT)");
+    end
+
+    // unused addresses read 0 with status 3 and refuse writes
+    unused = '{16'h006, 16'h007, 16'h010, 16'h0FFF, 16'h1004, 16'h100F, path_address(P, 0), 16'hFFFF};
+    foreach (unused[i]) begin
+      reg_read(unused[i], data, 3);
+      if (data != 0)
+        fail($sformatf("unused address %04h reads %08h", unused[i], data));
+      reg_write(unused[i], 32'h1234_5678, 3);
+    end
+
+    // read-only registers refuse writes
+    reg_write(16'h000, 32'h0, 3);
+    check_id();
+    reg_write(16'h004, 32'h0, 3);
+    reg_write(path_address(2, 3), 32'hFFFF_FFFF, 3);
+    reg_read(path_address(2, 3), data);
+    if (data[7:0] != 0 || data[27:16] != 0)
+      fail($sformatf("PATH_STATUS 2 reads %08h after a refused write", data));
+
+    // an enabled path refuses new HopIDs and credit
+    reg_write(path_address(2, 0), config_word(1, 0, 2, 0, 1, 8));
+    reg_write(path_address(2, 1), 32'h0000_0001, 3);
+    reg_write(path_address(2, 2), 32'h0000_0001, 3);
+    reg_expect(path_address(2, 1), {5'd0, 11'(2047 - 37 * 2), 5'd0, 11'(5 + 61 * 2)}, "(PATH_HOPID after a refused write)");
+    reg_expect(path_address(2, 2), 7, "(PATH_CREDIT after a refused write)");
+
+    // transactions for other nodes pass with HOPS decremented; finished ones pass unchanged
+    ring_access(1, 16'h001, 32'h0000_0123, status, data, 1);
+    ring_access(0, 16'h001, 32'h0000_0000, status, data, 5);
+    ring_access(1, 16'h001, 32'h0000_0456, status, data, 0, 1);
+    ring_access(1, 16'h001, 32'h0000_0789, status, data, 3, 1);
+    reg_expect(16'h001, 32'h0000_0A5A, "(POOL_ALLOC after transactions for other nodes)");
+
+    // ring writes while traffic flows
+    fresh_start();
+    pool_setup(32, 32);
+    for (int p = 0; p < 8; p++) begin
+      path_setup(p, p % 4, p % 2, 1 + p % 3, 10, 12);
+      paths.push_back(p);
+    end
+    for (int a = 0; a < 4; a++)
+      traffic(a, '{a, a + 4}, 1, 256);
+    sink_mode = 1;
+    sink_percent = 80;
+    for (int k = 0; k < 24; k++) begin
+      int p = rng.range(0, 7);
+      int group = rng.range(0, 3);
+      reg_write(path_address(p, 0), config_word(1, 0, p % 4, group, rng.range(0, 15), rng.range(4, 16)));
+      model.priority_group[p] = group;
+      reg_read(16'h004, data);
+      reg_read(path_address(rng.range(0, 7), 3), data);
+      reg_read(16'h003, data);
+      reg_write(16'h001, rng.range(0, 64));
+    end
+    stop_traffic();
+    sink_mode = 0;
+    wait_drained(20000, "ring writes during traffic");
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 32);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random traffic with eg_ready toggled at random
+  // ------------------------------------------------------------------
+  task automatic test_stall();
+    int paths[$];
+    int idle_blocks;
+    int ready_levels[5] = '{50, 90, 10, 70, 30};
+
+    power_on();
+    read_free_blocks(idle_blocks);
+    pool_setup(48, 48);
+    for (int p = 0; p < 16; p++) begin
+      path_setup(p, p % 4, rng.range(0, 3), rng.range(0, 15), rng.range(3, 20), rng.range(0, 12));
+      paths.push_back(p);
+    end
+    partner.per_credit = seed % 2;
+    partner.delay_low = 4;
+    partner.delay_high = 60;
+    generate_error_percent = 3;
+    for (int a = 0; a < 4; a++) begin
+      gap_percent[a] = rng.range(0, 30);
+      traffic(a, '{a, a + 4, a + 8, a + 12}, 1, 256);
+      if (rng.chance(50)) begin
+        generate_low[a] = 1;
+        generate_high[a] = 16;
+      end
+    end
+    sink_mode = 1;
+    foreach (ready_levels[i]) begin
+      sink_percent = ready_levels[i];
+      for (int k = 0; k < 6; k++) begin
+        int p = rng.range(0, 15);
+        int group = rng.range(0, 3);
+        reg_write(path_address(p, 0), config_word(1, 0, p % 4, group, rng.range(0, 15), rng.range(3, 20)));
+        model.priority_group[p] = group;
+        tick(rng.range(100, 400));
+        for (int a = 0; a < 4; a++)
+          if (rng.chance(30)) begin
+            generate_low[a] = rng.chance(50) ? 1 : 200;
+            generate_high[a] = generate_low[a] == 1 ? 16 : 256;
+          end
+      end
+    end
+    stop_traffic();
+    generate_error_percent = 0;
+    sink_mode = 0;
+    wait_drained(40000, "random stalls");
+    wait_partner_idle(4000);
+    check_credit_at_rest(paths, 48);
+    check_drop_counters();
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS at the end)");
+    $display("stall: %0d packets, %0d words", egress_packets, egress_words);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  int traffic_paths[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+  // eight paths, with pool and dedicated credit, eg_ready at random
+  task automatic reset_traffic_start();
+    pool_setup(32, 32);
+    foreach (traffic_paths[i])
+      path_setup(traffic_paths[i], i % 4, i % 2, 1 + i % 3, 10, 12);
+    for (int a = 0; a < 4; a++)
+      traffic(a, '{a, a + 4}, 1, 256);
+    sink_mode = 1;
+    sink_percent = 80;
+  endtask
+
+  task automatic reset_traffic_end(string what);
+    stop_traffic();
+    sink_mode = 0;
+    wait_drained(20000, what);
+    wait_partner_idle(4000);
+    check_credit_at_rest(traffic_paths, 32);
+  endtask
+
+  // The ring node may still see the core in reset for a few ring cycles: status 2, or 1 with the right ID
+  task automatic ring_first_access(string what);
+    int status;
+    bit [31:0] data;
+    ring_access(0, 16'h000, 0, status, data);
+    if (!(status == 2 || (status == 1 && data == {24'h545853, 8'(P)})))
+      fail($sformatf("%s: the first ring access answered status %0d with %08h", what, status, data));
+  endtask
+
+  // Packets and a grant wait at the ports through a core reset; grants during it are ignored.
+  task automatic core_reset_with_access(real length_ns, real phase_ns, bit both, string what);
+    txs_packet waiting[4];
+    longint release_cycle;
+
+    @(posedge core_clk);
+    #(phase_ns * 1ns);
+    core_rst_n = 1'b0;
+    if (both)
+      ring_rst_n = 1'b0;
+    checking = 1;
+    random_inputs = 0;
+    ring_random = 0;
+    lose_core_state();
+    sink_mode = 1;
+    partner.grant(1, 0, 7, cycle + 5, -1);
+    partner.grant(0, hopid_out(0), 5, cycle + 6, -1);
+    for (int a = 0; a < 4; a++) begin
+      waiting[a] = make_packet(a, rng.range(1, 64), hopid_in(a));
+      adapter_queue[a].push_back(waiting[a]);
+    end
+    first_grant.pool = 1;
+    first_grant.hopid = 0;
+    first_grant.count = 3;
+    first_grant.tag = -1;
+    first_cycle_grant = 1;
+    #(length_ns * 1ns);
+    core_rst_n = 1'b1;
+    if (both)
+      ring_rst_n = 1'b1;
+    wait_core_active();
+    release_cycle = cycle;
+    ring_first_access(what);
+    wait_drained(2000, what);
+    for (int a = 0; a < 4; a++) begin
+      $display("%s: adapter %0d took its first beat %0d cycles after the first cycle out of reset", what, a,
+               waiting[a].first_cycle - release_cycle);
+      if (waiting[a].first_cycle - release_cycle > 16)
+        fail($sformatf("%s: adapter %0d waited %0d cycles after the reset", what, a,
+                       waiting[a].first_cycle - release_cycle));
+    end
+    repeat (5)
+      @(ring_sampled);
+    check_id();
+    check_drop_counters();
+    reg_expect(16'h002, 3, "(POOL_COUNT: the grant in the first cycle counts, those in reset do not)");
+    reg_expect(path_address(0, 2), 0, "(PATH_CREDIT after reset)");
+    reg_expect(path_address(0, 0), 0, "(PATH_CONFIG after reset)");
+  endtask
+
+  task automatic test_reset_core();
+    int idle_blocks;
+    int status;
+    bit [31:0] data;
+    real started;
+
+    // a random start: every input toggles with neither reset asserted
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    random_inputs = 1;
+    ring_random = 1;
+    #(300.0 * 1ns);
+
+    // both resets together at their minimum length
+    core_reset_with_access(CORE_RESET_NS, 0.2, 1, "both resets from a random state");
+    read_free_blocks(idle_blocks);
+    if (idle_blocks < 124)
+      fail($sformatf("FREE_BLOCKS reads %0d after reset", idle_blocks));
+
+    // core reset alone in mid-traffic; the partner re-initializes the link credit
+    reset_traffic_start();
+    tick(3000);
+    core_reset_with_access(CORE_RESET_NS, 0.6, 0, "core reset in mid-traffic");
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a core reset in mid-traffic)");
+    reset_traffic_start();
+    tick(3000);
+
+    // a long core reset: the ring node answers status 2 and does not reach the core
+    @(posedge core_clk);
+    #(0.5 * 1ns);
+    core_rst_n = 1'b0;
+    started = $realtime;
+    lose_core_state();
+    #(150.0 * 1ns);
+    ring_access(0, 16'h000, 0, status, data);
+    if (status != 2)
+      fail($sformatf("a ring read during a core reset answered status %0d", status));
+    ring_access(1, 16'h001, 77, status, data);
+    if (status != 2)
+      fail($sformatf("a ring write during a core reset answered status %0d", status));
+    if ($realtime - started < 300.0 * 1ns)
+      #(300.0 * 1ns - ($realtime - started));
+    core_rst_n = 1'b1;
+    wait_core_active();
+    repeat (5)
+      @(ring_sampled);
+    reg_expect(16'h001, 0, "(POOL_ALLOC after a write refused in reset)");
+
+    // both resets together at their minimum length in mid-traffic, with a ring read outstanding
+    reset_traffic_start();
+    tick(2000);
+    fork
+      ring_access(0, path_address(0, 3), 0, status, data, 0, 0, 1);
+      begin
+        wait (ring_pending);
+        @(ring_sampled);
+        core_reset_with_access(CORE_RESET_NS, 1.3, 1, "both resets in mid-traffic");
+      end
+    join
+
+    // ring reset alone in mid-traffic: the core keeps its configuration and traffic
+    reset_traffic_start();
+    tick(1500);
+    fork
+      ring_access(0, 16'h004, 0, status, data, 0, 0, 1);
+      begin
+        wait (ring_pending);
+        @(ring_sampled);
+        #(2.2 * 1ns);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_NS * 1ns);
+        ring_rst_n = 1'b1;
+      end
+    join
+    check_id();
+    foreach (traffic_paths[i])
+      reg_expect(path_address(traffic_paths[i], 0), config_word(1, 0, i % 4, i % 2, 1 + i % 3, 10),
+                 "(PATH_CONFIG after a ring reset)");
+    tick(1000);
+    reset_traffic_end("ring reset in mid-traffic");
+  endtask
+
+  // L2: a ring reset in each ring cycle of a write: configuration all old or all new
+  task automatic test_reset_ring();
+    int x;
+    int y;
+    int status;
+    int duration;
+    int outcome[3];
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+
+    power_on();
+    reset_traffic_start();
+    x = P - 2;
+    y = P - 1;
+    path_setup(y, 3, 0, 1, 8, 0);
+    tick(500);
+
+    reg_write(path_address(x, 1), 32'h0123_0456);
+    duration = int'(ring_answer_cycle - ring_sent_cycle);
+    $display("a ring write to this node takes %0d ring cycles", duration);
+    foreach (outcome[i])
+      outcome[i] = 0;
+
+    for (int k = 0; k <= duration + 1; k++)
+      for (int target = 0; target < 2; target++) begin
+        bit [15:0] address;
+        real phase;
+        phase = 0.5 + (k * 3.3 + target * 4.1) - 9.0 * $floor((k * 3.3 + target * 4.1) / 9.0);
+        if (target == 0) begin
+          address = path_address(x, 1);
+          old_value = {5'd0, 11'(100 + 3 * k), 5'd0, 11'(900 + 5 * k)};
+          new_value = {5'd0, 11'(1500 + 7 * k), 5'd0, 11'(40 + 11 * k)};
+        end else begin
+          address = path_address(y, 0);
+          old_value = config_word(1, 0, 3, k % 4, k % 16, 5 + k % 50);
+          new_value = config_word(1, 0, 3, (k + 2) % 4, (k + 7) % 16, 60 + k % 60);
+        end
+        reg_write(address, old_value);
+        fork
+          ring_access(1, address, new_value, status, data, 0, 0, 1);
+          begin
+            wait (ring_pending);
+            repeat (k)
+              @(ring_sampled);
+            #(phase * 1ns);
+            ring_rst_n = 1'b0;
+            #(RING_RESET_NS * 1ns);
+            ring_rst_n = 1'b1;
+          end
+        join
+        reg_read(address, data);
+        if (data == old_value && status != 1)
+          outcome[0]++;
+        else if (data == new_value)
+          outcome[1]++;
+        else
+          fail($sformatf("L2: ring reset %0d ring cycles into a write of %08h over %08h to %04h: reads %08h, status %0d",
+                         k, new_value, old_value, address, data, status));
+        if (status == 1)
+          outcome[2]++;
+      end
+    $display("L2 writes: %0d kept the old value, %0d took the new one, %0d finished earlier the reset", outcome[0],
+             outcome[1], outcome[2]);
+
+    // a transaction for the next node, and reads, cut by a ring reset
+    for (int k = 0; k <= duration + 1; k++) begin
+      bit [7:0] hops;
+      hops = k < 4 ? 8'd1 : 8'd0;
+      fork
+        ring_access(hops != 0, 16'h001, 32'h0000_0099, status, data, hops, 0, 1);
+        begin
+          wait (ring_pending);
+          repeat (k % (hops != 0 ? 4 : duration + 2))
+            @(ring_sampled);
+          #(1.1 * 1ns);
+          ring_rst_n = 1'b0;
+          #(RING_RESET_NS * 1ns);
+          ring_rst_n = 1'b1;
+        end
+      join
+      reg_expect(16'h001, 32, "(POOL_ALLOC after a ring reset)");
+    end
+
+    // an idle ring reset with traffic: configuration kept
+    ring_reset(RING_RESET_NS);
+    check_id();
+    reg_expect(path_address(y, 0), new_value, "(PATH_CONFIG after an idle ring reset)");
+    reset_traffic_end("ring resets");
+  endtask
+
+  // L5: a core reset in each core cycle of a ring transaction: the old value or an error status
+  task automatic test_reset_ack();
+    int status;
+    int duration;
+    int outcome[4];
+    bit [31:0] data;
+    bit [31:0] value;
+    real sent;
+
+    power_on();
+    reg_write(path_address(1, 1), 32'h0555_0333);
+    sent = $realtime;
+    reg_read(path_address(1, 1), data);
+    duration = int'((ring_answer_cycle - ring_sent_cycle + 1) * 10.0 / period_ns) + 2;
+    $display("a ring read to this node spans about %0d core cycles", duration);
+    foreach (outcome[i])
+      outcome[i] = 0;
+
+    for (int k = 0; k <= duration; k++) begin
+      value = {5'd0, 11'(1 + 13 * k), 5'd0, 11'(2047 - 3 * k)};
+      reg_write(path_address(1, 1), value);
+      fork
+        ring_access(0, path_address(1, 1), 0, status, data);
+        begin
+          wait (ring_pending);
+          @(ring_sampled);
+          tick(k);
+          #(0.3 * 1ns);
+          core_rst_n = 1'b0;
+          lose_core_state();
+          #(CORE_RESET_NS * 1ns);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (status == 1 && data == value)
+        outcome[0]++;
+      else if (status == 2)
+        outcome[1]++;
+      else
+        fail($sformatf("L5: core reset %0d core cycles into a read of %08h: status %0d, data %08h", k, value,
+                       status, data));
+      wait_core_active();
+      repeat (5)
+        @(ring_sampled);
+    end
+
+    for (int k = 0; k <= duration; k++) begin
+      value = {5'd0, 11'(7 + 17 * k), 5'd0, 11'(1000 + 5 * k)};
+      fork
+        ring_access(1, path_address(1, 1), value, status, data);
+        begin
+          wait (ring_pending);
+          @(ring_sampled);
+          tick(k);
+          #(0.3 * 1ns);
+          core_rst_n = 1'b0;
+          lose_core_state();
+          #(CORE_RESET_NS * 1ns);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_core_active();
+      repeat (5)
+        @(ring_sampled);
+      reg_read(path_address(1, 1), data);
+      if (status == 1 && (data == value || data == 0))
+        outcome[2]++;
+      else if (status == 2 && data == 0)
+        outcome[3]++;
+      else
+        fail($sformatf("L5: core reset %0d core cycles into a write of %08h: status %0d, then reads %08h", k, value,
+                       status, data));
+      if (data != 0)
+        reg_write(path_address(1, 1), 0);
+    end
+    $display("L5 reads: %0d old value, %0d status 2; writes: %0d status 1, %0d status 2", outcome[0], outcome[1],
+             outcome[2], outcome[3]);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "short": test_short();
+      "latency": test_latency();
+      "credit": test_credit();
+      "errors": test_errors();
+      "regs": test_regs();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_ack": test_reset_ack();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  endclass
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, limit_us));
+    finish_run();
+  end
+
+  txs_scenarios scenarios;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(longint'(seed));
+    model = new();
+    partner = new(rng);
+    for (int a = 0; a < 4; a++) begin
+      gap_percent[a] = 0;
+      generate_low[a] = 1;
+      generate_high[a] = 256;
+      generate_limit[a] = 0;
+    end
+    $display("txs_tb: test %s, seed %0d, core_clk period %0.4f ns, %0d paths", test_name, seed, period_ns, P);
+    scenarios = new();
+    scenarios.run_test();
+    finish_run();
+  end
+
+endmodule
