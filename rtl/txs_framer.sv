@@ -418,15 +418,13 @@ module txs_framer
       eg_data <= arriving.data;
   end
 
-  // clock enable
+  // Every slot counts in egress_count from the cycle after it is issued until its word
+  // leaves, and a pick that is not started at once finds a slot issued or the egress
+  // full. So these two terms hold the gate open whenever a gated flop can change.
   always_ff @(posedge clk) begin
     framer_clk_en <= rst
-                  || pick_valid
                   || slot_valid_next
-                  || queue_count_next != 3'd0
-                  || context_valid_next
-                  || egress_count_next != 3'd0
-                  || release_next;
+                  || egress_count_next != 3'd0;
   end
 
 endmodule

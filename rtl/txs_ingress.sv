@@ -418,11 +418,11 @@ module txs_ingress
   assign alloc_req_next = !spare_valid_next;
   assign held_blocks = 2'(spare_valid) + 2'(reuse_valid);
 
+  // A classification in flight, or an admission waiting for a block, always has its
+  // beat in the skid buffer or its packet open, so it needs no term of its own.
   assign active_next = accept
                     || skid_count_next != 2'd0
                     || in_packet_next
-                    || cls_req
-                    || admitted_next
                     || fifo_count_next != 3'd0
                     || record_valid_next
                     || drop_inc_next
