@@ -21,8 +21,8 @@ module txs_bufmgr
   output logic [NUM_ADAPTERS-1:0]            wr_grant,
 
   input  logic                               rd_valid,
-  input  logic [BLOCK_W-1:0]                 rd_block,
-  input  logic [3:0]                         rd_word,
+  input  logic [2:0]                         rd_bank,
+  input  logic [7:0]                         rd_row,
   input  logic [1:0]                         rd_group_next,
   input  logic [2:0]                         rd_sel,
   output logic [127:0]                       rd_data,
@@ -30,12 +30,6 @@ module txs_bufmgr
   output logic                               bank0_clk_en,
   output logic                               bank1_clk_en
 );
-
-  logic [2:0] read_bank;
-  logic [7:0] read_row;
-
-  assign read_bank = rd_block[2:0] + rd_word[2:0];
-  assign read_row = {rd_block, rd_word[3]};
 
   logic [NUM_BANKS-1:0][NUM_ADAPTERS-1:0] bank_request;
   logic [NUM_BANKS-1:0][NUM_ADAPTERS-1:0] bank_grant;
@@ -69,8 +63,8 @@ module txs_bufmgr
       .write_row     (wr_row),
       .write_data    (wr_data),
       .write_grant   (bank_grant[bank]),
-      .read_request  (rd_valid && read_bank == 3'(bank)),
-      .read_row      (read_row),
+      .read_request  (rd_valid && rd_bank == 3'(bank)),
+      .read_row      (rd_row),
       .read_data     (bank_read_data[bank])
     );
   end
@@ -82,7 +76,7 @@ module txs_bufmgr
 
   always_comb begin
     group_next = rd_group_next;
-    group_next[read_bank[2]] = group_next[read_bank[2]] | rd_valid;
+    group_next[rd_bank[2]] = group_next[rd_bank[2]] | rd_valid;
     for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++)
       group_next = group_next | wr_group_next[adapter];
   end

@@ -24,8 +24,8 @@ module txs_framer
   input  logic [23:0]           desc_rdata,
 
   output logic                  rd_valid,
-  output logic [BLOCK_W-1:0]    rd_block,
-  output logic [3:0]            rd_word,
+  output logic [2:0]            rd_bank,
+  output logic [7:0]            rd_row,
   output logic [1:0]            rd_group_next,
   output logic [2:0]            rd_sel,
   input  logic [127:0]          rd_data,
@@ -72,7 +72,7 @@ module txs_framer
   logic               slot_last;
   logic               slot_last_real;
   logic [BLOCK_W-1:0] slot_block;
-  logic [3:0]         slot_index;
+  logic [2:0]         slot_bank;
 
   // queued picks
   logic [BLOCK_W-1:0] queue_block [QUEUE_DEPTH];
@@ -119,12 +119,23 @@ module txs_framer
   logic               continue_packet;
   logic [BLOCK_W-1:0] start_block;
 
+  // For a packet opened in the last cycle the length has just come from DESC, so the
+  // decisions about its second slot are plain comparisons of the length: it has one if
+  // the length is over 12, the slot reads a word if the length is over 16, it is the
+  // last slot up to 28 bytes and the last read up to 32.
+  logic more_real;
+  logic more_is_last;
+  logic more_is_last_real;
+
   assign opened = slot_valid && slot_first;
-  assign more = opened ? slot_slots != 5'd1 : context_valid;
+  assign more = opened ? slot_desc.length > 9'd12 : context_valid;
   assign more_block = opened ? slot_block : context_block;
   assign more_next = opened ? 5'd1 : context_next;
   assign more_last = opened ? slot_slots - 5'd1 : context_last;
   assign more_words = opened ? slot_words : context_words;
+  assign more_real = opened ? slot_desc.length > 9'd16 : context_next < context_words;
+  assign more_is_last = opened ? slot_desc.length <= 9'd28 : context_next == context_last;
+  assign more_is_last_real = opened ? slot_desc.length <= 9'd32 : context_next == context_words - 5'd1;
 
   assign credit = {1'b0, egress_count} + {3'd0, slot_valid} < 4'(EGRESS_DEPTH);
   assign held_waiting = held_valid && !held_started;
@@ -139,12 +150,14 @@ module txs_framer
   logic               slot_real_next;
   logic [BLOCK_W-1:0] slot_block_next;
   logic [3:0]         slot_index_next;
+  logic [2:0]         slot_bank_next;
 
   always_comb begin
     slot_valid_next = continue_packet || start;
-    slot_real_next = continue_packet ? more_next < more_words : 1'b1;
+    slot_real_next = continue_packet ? more_real : 1'b1;
     slot_block_next = continue_packet ? more_block : start_block;
     slot_index_next = continue_packet ? more_next[3:0] : 4'd0;
+    slot_bank_next = slot_block_next[2:0] + slot_index_next[2:0];
   end
 
   always_ff @(posedge clk) begin
@@ -160,23 +173,19 @@ module txs_framer
     slot_first <= start;
     slot_bypass <= start_pick;
     slot_real <= slot_real_next;
-    slot_last <= more_next == more_last;
-    slot_last_real <= more_next == more_words - 5'd1;
+    slot_last <= more_is_last;
+    slot_last_real <= more_is_last_real;
     slot_block <= slot_block_next;
-    slot_index <= slot_index_next;
+    slot_bank <= slot_bank_next;
+    rd_row <= {slot_block_next, slot_index_next[3]};
   end
 
   assign rd_valid = slot_valid && slot_real;
-  assign rd_block = slot_block;
-  assign rd_word = slot_index;
-
-  logic [2:0] next_read_bank;
-
-  assign next_read_bank = slot_block_next[2:0] + slot_index_next[2:0];
+  assign rd_bank = slot_bank;
 
   always_comb begin
     rd_group_next = '0;
-    rd_group_next[next_read_bank >= 3'd4] = slot_valid_next && slot_real_next;
+    rd_group_next[slot_bank_next >= 3'd4] = slot_valid_next && slot_real_next;
   end
 
   // queue and context
@@ -279,7 +288,7 @@ module txs_framer
   logic [4:0]  valid_bytes;
   logic [3:0]  tail_bytes;
 
-  assign release_next = slot_valid && slot_real && (opened ? slot_words == 5'd1 : slot_last_real);
+  assign release_next = slot_valid && slot_real && (opened ? slot_desc.length <= 9'd16 : slot_last_real);
   assign rel_next = release_next;
 
   assign header_fields = {stage2_desc.pdf, 1'b0, stage2_desc.hopid, stage2_desc.length[7:0]};
@@ -300,10 +309,10 @@ module txs_framer
     end
 
     stage2_first <= slot_first;
-    stage2_last <= opened ? slot_slots == 5'd1 : slot_last;
+    stage2_last <= opened ? slot_desc.length <= 9'd12 : slot_last;
     stage2_real <= slot_real;
-    stage2_last_real <= opened ? slot_words == 5'd1 : slot_last_real;
-    stage2_bank <= slot_block[2:0] + slot_index[2:0];
+    stage2_last_real <= opened ? slot_desc.length <= 9'd16 : slot_last_real;
+    stage2_bank <= slot_bank;
     stage2_desc <= slot_desc;
     if (release_next)
       rel_block <= slot_block;

@@ -101,7 +101,7 @@ module txs_freelist
       free_map_next[rel_block] = 1'b1;
     if (flush_rel_valid)
       free_map_next[flush_rel_block] = 1'b1;
-    free_count_next = free_count - 8'(allocating) + 8'(rel_valid) + 8'(flush_rel_valid);
+    free_count_next = free_count - 8'(alloc_valid != '0) + 8'(rel_valid) + 8'(flush_rel_valid);
     candidate_valid_next = candidate_valid;
     if (allocating || !candidate_valid)
       candidate_valid_next = found;
@@ -142,11 +142,12 @@ module txs_freelist
       assert (rel_block != flush_rel_block);
   end
 
-  // Prefetched blocks and one on its way to an adapter still count as free.
+  // Prefetched blocks still count as free. The bitmap count drops one cycle after an
+  // allocation, when the block reaches its adapter, to keep the request path short.
   logic [7:0] held_total;
 
   always_comb begin
-    held_total = 8'(alloc_valid != '0);
+    held_total = '0;
     for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++)
       held_total = held_total + 8'(held_blocks[adapter]);
   end

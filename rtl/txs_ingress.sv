@@ -171,13 +171,14 @@ module txs_ingress
   assign admitted_now = admitted || result_admit;
   assign unmatched_now = unmatched || result_unmatched;
 
-  // block for a new packet: one left over from a dropped packet, the spare, or the
-  // allocation arriving now
+  // block for a new packet: one left over from a dropped packet, or the spare. An
+  // allocation goes into the spare register first, because it comes from the far side
+  // of the block.
   logic               block_ready;
   logic [BLOCK_W-1:0] block_choice;
 
-  assign block_ready = reuse_valid || spare_valid || alloc_valid;
-  assign block_choice = reuse_valid ? current_block : (spare_valid ? spare_block : alloc_block);
+  assign block_ready = reuse_valid || spare_valid;
+  assign block_choice = reuse_valid ? current_block : spare_block;
 
   // the beat at the head
   logic               starting;
@@ -277,15 +278,13 @@ module txs_ingress
   logic               len_err_inc_next;
   logic               cancel_next;
   logic               use_spare;
-  logic               use_allocation;
 
-  assign use_spare = start_store && !reuse_valid && spare_valid;
-  assign use_allocation = start_store && !reuse_valid && !spare_valid;
+  assign use_spare = start_store && !reuse_valid;
 
   always_comb begin
     in_packet_next = packet_live && !finish;
     admitted_next = finish ? 1'b0 : (packet_live ? final_admitted : admitted_now);
-    spare_valid_next = (spare_valid && !use_spare) || (alloc_valid && !use_allocation);
+    spare_valid_next = (spare_valid && !use_spare) || alloc_valid;
     reuse_valid_next = reuse_valid;
     if (start_store)
       reuse_valid_next = 1'b0;
@@ -348,7 +347,7 @@ module txs_ingress
     end
     if (start_store)
       current_block <= block_choice;
-    if (alloc_valid && !use_allocation)
+    if (alloc_valid)
       spare_block <= alloc_block;
     if (take && writes_now && !index_now[0])
       low_half <= head.data;
