@@ -31,6 +31,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 include $(PNR_BUILD)/floorplan/floorplan.mk
 export FOOTPRINT_TCL = $(PNR_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PNR_BUILD)/floorplan/macros.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
@@ -45,6 +46,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20

@@ -249,7 +249,8 @@ def write_makefile(plan, path):
         f"export DIE_AREA = {die}\n"
         f"export CORE_AREA = {core}\n"
         f"export MACRO_ROWS_HALO_X = {halo_x:g}\n"
-        f"export MACRO_ROWS_HALO_Y = {halo_y:g}\n")
+        f"export MACRO_ROWS_HALO_Y = {halo_y:g}\n"
+        f"export PNR_MACRO_HALO = {halo_x:g} {halo_y:g}\n")
 
 
 def write_pins(plan, path, source):

@@ -34,12 +34,12 @@ PNR_WRITE_DEF = ODB_FILE=$< DEF_FILE=$@ $(or $(OPENROAD_EXE),openroad) -no_init 
   $(FLOW_HOME)/scripts/write_def.tcl
 
 PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.py flow/pdn.tcl \
-  flow/pdn_check.tcl flow/scan_swap.tcl
+  flow/pdn_check.tcl flow/scan_swap.tcl flow/dont_use.tcl
 PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.tcl
 PNR_CTS_INPUTS =
 PNR_ROUTE_INPUTS =
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-case pnr-clean FORCE
+.PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE
 
 floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
 place: $(PNR_BUILD)/txs_place.def $(PNR_BUILD)/txs_place.png
@@ -91,6 +91,12 @@ $(PNR_BUILD)/txs_final.odb: $(PNR_BUILD)/txs_route.odb
 
 $(PNR_BUILD)/txs_%.def: $(PNR_BUILD)/txs_%.odb
 	$(PNR_WRITE_DEF)
+
+# Worst paths and congestion of the placement, for the run records
+place-review: $(PNR_BUILD)/txs_place.odb
+	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/place_review.tcl) RUN_LOG_NAME_STEM=3_place_review
+	grep -E "^worst slack|^tns|GRT-0096|^Total" $(PNR_BUILD)/logs/asap7/txs/base/3_place_review.log \
+	  $(PNR_RESULTS)/../../../../reports/asap7/txs/base/3_place_review.rpt || true
 
 # Picture of the placement
 $(PNR_BUILD)/txs_place.png: $(PNR_BUILD)/txs_place.def flow/save_image.tcl
