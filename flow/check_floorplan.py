@@ -473,6 +473,25 @@ class Netlist:
             frontier = following
         return ports
 
+    def flops_ahead(self, loads, net, depth):
+        """Flops whose D pins a net reaches, a few levels of logic ahead."""
+        found, frontier = set(), [net]
+        for _ in range(depth + 1):
+            following = []
+            for current in frontier:
+                for component, pin in loads.get(current, []):
+                    if component not in self.layout["components"]:
+                        continue
+                    if self.is_scan_flop(component):
+                        if pin == "D":
+                            found.add(component)
+                    elif not self.master_of(component)["class"].startswith("BLOCK"):
+                        outputs = [p for p, e in self.master_of(component)["pins"].items()
+                                   if e["direction"] == "OUTPUT"]
+                        following += [self.pin_net.get((component, p)) for p in outputs]
+            frontier = following
+        return found
+
     def cone_sources(self, net, depth):
         """Flops and ports in the fan-in cone of a net, a few levels of logic back."""
         sources, frontier = set(), [net]
@@ -544,18 +563,29 @@ def check_scan(report, layout, masters, settings):
     flops = [name for name in sequential if netlist.is_scan_flop(name)]
     clocks = {name: netlist.clock(name) for name in flops}
 
-    first_stages = set()
-    for name in flops:
-        for kind, source in netlist.cone_sources(netlist.pin_net.get((name, "D")), 3):
-            if (kind == "port" and source in netlist.async_inputs) or \
-                    (kind == "flop" and source in clocks and clocks[source][0] != clocks[name][0]):
-                first_stages.add(name)
-
-    # follow each chain from its scan_in port
+    # a first stage: a crossing within two levels behind D, one load ahead (scan input aside),
+    # and one flop of its own domain within two levels ahead
     loads = defaultdict(list)
     for net, entry in layout["nets"].items():
         for component, pin in entry["pins"]:
             loads[net].append((component, pin))
+    first_stages = set()
+    for name in flops:
+        crossing = any((kind == "port" and source in netlist.async_inputs) or
+                       (kind == "flop" and source in clocks and clocks[source][0] != clocks[name][0])
+                       for kind, source in netlist.cone_sources(netlist.pin_net.get((name, "D")), 2))
+        if not crossing:
+            continue
+        output = netlist.pin_net.get((name, "QN"))
+        fanout = [(c, p) for c, p in loads.get(output, []) if p != "SI" and c in components
+                  and netlist.master_of(c)["pins"].get(p, {}).get("direction") == "INPUT"]
+        ahead = [flop for flop in netlist.flops_ahead(loads, output, 2)
+                 if flop != name and clocks.get(flop, ("",))[0] == clocks[name][0]]
+        if len(fanout) == 1 and len(ahead) == 1:
+            first_stages.add(name)
+    print(f"note  {len(first_stages)} synchronizer first stages")
+
+    # follow each chain from its scan_in port
     seen = set()
     chains = 0
     for index in range(ports):

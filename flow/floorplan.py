@@ -38,6 +38,10 @@ WEST_UNITS = re.compile(r"ingress|classif", re.IGNORECASE)
 EAST_UNITS = re.compile(r"sched|credit|pathq|regs|freelist|framer|linkmem", re.IGNORECASE)
 MIN_SIDE_WIDTH = 20.0
 
+# Each bank's write path is held in a box just south of the bank, at this density at most.
+BANK_BOX_DENSITY = 0.45
+BANK_BOX_MIN_HEIGHT = 40 * ROW_HEIGHT
+
 PIN_LAYER_HORIZONTAL = "M4"
 PIN_LAYER_VERTICAL = "M5"
 PIN_PITCH_MIN = 0.25
@@ -147,6 +151,50 @@ def macro_row(plan, macros, west_share):
     plan["halo"] = [round(halo_x, 4), MACRO_HALO_Y]
     plan["row_west"] = placements[0]["x"]
     plan["row_east"] = round(placements[-1]["x"] + link["width"], 4)
+
+
+def common_suffix(names):
+    """Hierarchy levels that every name ends with (the macro inside its wrappers)."""
+    parts = [name.split(".") for name in names]
+    suffix = []
+    while all(len(p) > len(suffix) + 1 for p in parts) and \
+            len({p[-1 - len(suffix)] for p in parts}) == 1:
+        suffix.insert(0, parts[0][-1 - len(suffix)])
+    return suffix
+
+
+def bank_boxes(plan, macros, instances):
+    """A box south of each bank for the cells of that bank's own hierarchy."""
+    banks = sorted((name for master, name in instances if master == BANK), key=natural_key)
+    if len(banks) != 8:
+        raise SystemExit(f"expected 8 banks, found {len(banks)}")
+    depth = len(common_suffix(banks))
+    prefixes = [".".join(name.split(".")[:-depth]) + "." for name in banks]
+    area = {prefix: 0.0 for prefix in prefixes}
+    for master, name in instances:
+        if master in (BANK, LINK_MEMORY):
+            continue
+        for prefix in prefixes:
+            if name.startswith(prefix):
+                area[prefix] += macros[master]["width"] * macros[master]["height"]
+    half_channel = plan["bank_channel"] / 2
+    row_bottom = min(m["y"] for m in plan["macros"] if m["macro"] == BANK)
+    core_y0 = plan["core"][1]
+    top = core_y0 + math.floor((row_bottom - plan["halo"][1] - core_y0) / ROW_HEIGHT) * ROW_HEIGHT
+    boxes = []
+    for index, prefix in enumerate(prefixes):
+        entry = next(m for m in plan["macros"] if m["macro"] == BANK and m["index"] == index)
+        left = entry["x"] - (0 if entry["orient"] == "MY" else half_channel)
+        right = entry["x"] + macros[BANK]["width"] + (half_channel if entry["orient"] == "MY" else 0)
+        height = max(BANK_BOX_MIN_HEIGHT, area[prefix] / ((right - left) * BANK_BOX_DENSITY))
+        height = math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT
+        boxes.append({"index": index, "prefix_depth": depth, "area": round(area[prefix], 1),
+                      "box": [round(left, 3), round(top - height, 3), round(right, 3), round(top, 3)]})
+    plan["bank_boxes"] = boxes
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def spread(count, start, end):
@@ -342,6 +390,39 @@ def write_macros(plan, path, source):
                 lines.append("# link memories east of bank 7, pins facing east")
             lines.append(f"place_macro -macro_name [lindex $link_memories {entry['index']}] "
                          f"-location {{{entry['x']:g} {entry['y']:g}}} -orientation {entry['orient']} -exact")
+    lines += [
+        "",
+        "# Each bank's own write path (arbitration, crossbar and input registers) stays in a",
+        "# box just south of its bank, so that its 128-bit buses do not cross the row on M6.",
+        "# Other cells may share the boxes.",
+        "proc unit_prefix {name depth} {",
+        "  return \"[join [lrange [split $name .] 0 end-$depth] .].\"",
+        "}",
+        "",
+        "proc hold_in_box {region_name prefix box} {",
+        "  set block [ord::get_db_block]",
+        "  set units [[$block getTech] getLefUnits]",
+        "  set region [odb::dbRegion_create $block $region_name]",
+        "  $region setRegionType INCLUSIVE",
+        "  lassign $box x0 y0 x1 y1",
+        "  odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \\",
+        "    [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]",
+        "  set group [odb::dbGroup_create $region $region_name]",
+        "  set members 0",
+        "  foreach inst [$block getInsts] {",
+        "    if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {",
+        "      $group addInst $inst",
+        "      incr members",
+        "    }",
+        "  }",
+        "  utl::info FLW 941 \"Region $region_name: $members cells of $prefix in {$box} um.\"",
+        "}",
+        "",
+    ]
+    for entry in plan["bank_boxes"]:
+        box = " ".join(f"{value:g}" for value in entry["box"])
+        lines.append(f"hold_in_box bank{entry['index']}_write "
+                     f"[unit_prefix [lindex $banks {entry['index']}] {entry['prefix_depth']}] {{{box}}}")
     lines.append("")
     path.write_text("\n".join(lines))
 
@@ -367,8 +448,9 @@ def main():
     macro_area = sum(area(m) for m, _ in instances if m in (BANK, LINK_MEMORY))
     netlist_cell_area = sum(area(m) for m, _ in instances if m not in (BANK, LINK_MEMORY))
     cell_area = args.cell_area or netlist_cell_area
-    west_area = sum(area(m) for m, n in instances if WEST_UNITS.search(n))
-    east_area = sum(area(m) for m, n in instances if EAST_UNITS.search(n))
+    logic = [(m, n) for m, n in instances if m not in (BANK, LINK_MEMORY)]
+    west_area = sum(area(m) for m, n in logic if WEST_UNITS.search(n))
+    east_area = sum(area(m) for m, n in logic if EAST_UNITS.search(n))
 
     plan = outline(cell_area, macro_area)
     plan.update({"cell_area": round(cell_area, 1), "netlist_cell_area": round(netlist_cell_area, 1),
@@ -382,6 +464,7 @@ def main():
                     SITE_WIDTH)
         macro_row(plan, macros, (west - plan["core"][0]) / spare)
     pin_bands(plan, ports)
+    bank_boxes(plan, macros, instances)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

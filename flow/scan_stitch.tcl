@@ -190,36 +190,76 @@ foreach inst [$block getInsts] {
   dict lappend groups [list $domain $gate $edge] $name
 }
 
-# Synchronizer first stages: a flop with an asynchronous input or a flop of another domain
-# a few levels of logic behind its D pin.  Its second stage is the one flop of its own
-# domain that has the first stage right behind its D pin.
+# Flops whose D pins a net reaches, a few levels of logic ahead
+proc flops_ahead {net depth} {
+  set found {}
+  set frontier [list $net]
+  for {set level 0} {$level <= $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_scan_flop $master]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend found [$inst getName]
+          }
+        } elseif {![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $found]
+}
+
+# Synchronizer stages.  A first stage has an asynchronous input or a flop of another domain
+# within two levels of logic behind its D pin, and its output feeds one cell only, on the way
+# to its second stage, the one flop of its own domain within two levels ahead.  Crossing
+# data that is held stable (the ring's address and data) fans out, so it is not taken.
 set first_stage {}
 set second_stage {}
-foreach name [dict keys $flops] {
+foreach name [lsort [dict keys $flops]] {
   set inst [dict get $flops $name inst]
-  foreach source [cone_sources [[$inst findITerm D] getNet] 3] {
+  set crossing 0
+  foreach source [cone_sources [[$inst findITerm D] getNet] 2] {
     lassign $source kind object
     if {($kind eq "port" && [lsearch -exact $async_inputs $object] >= 0)
         || ($kind eq "flop" && [dict exists $flops $object]
             && [dict get $flops $object domain] ne [dict get $flops $name domain])} {
-      dict set first_stage $name 1
+      set crossing 1
     }
   }
-}
-set candidates {}
-foreach name [dict keys $flops] {
-  set inst [dict get $flops $name inst]
-  foreach source [cone_sources [[$inst findITerm D] getNet] 2] {
-    lassign $source kind object
-    if {$kind eq "flop" && $object ne $name && [dict exists $first_stage $object]
-        && [dict get $flops $object domain] eq [dict get $flops $name domain]} {
-      dict lappend candidates $object $name
+  if {!$crossing} {
+    continue
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      incr loads
     }
   }
-}
-dict for {first seconds} $candidates {
-  if {[llength $seconds] == 1} {
-    dict set second_stage $first [lindex $seconds 0]
+  set ahead {}
+  foreach candidate [flops_ahead $output 2] {
+    if {[dict get $flops $candidate domain] eq [dict get $flops $name domain] && $candidate ne $name} {
+      lappend ahead $candidate
+    }
+  }
+  if {$loads == 1 && [llength $ahead] == 1} {
+    dict set first_stage $name 1
+    dict set second_stage $name [lindex $ahead 0]
   }
 }
 utl::info FLW 911 "Scan: [dict size $flops] flops in [dict size $groups] clock groups,\
@@ -309,14 +349,18 @@ proc serpentine {units positions north} {
 
 set chains {}
 dict for {key members} $groups {
-  # synchronizer pairs travel as one unit
+  # synchronizer pairs travel as one unit; a flop joins one pair at most
   set glued {}
-  foreach name $members {
-    if {[dict exists $second_stage $name]} {
-      set second [dict get $second_stage $name]
-      if {[lsearch -exact $members $second] >= 0} {
-        dict set glued $second $name
-      }
+  set leading {}
+  foreach name [lsort $members] {
+    if {![dict exists $second_stage $name] || [dict exists $glued $name]} {
+      continue
+    }
+    set second [dict get $second_stage $name]
+    if {[lsearch -exact $members $second] >= 0 && ![dict exists $glued $second]
+        && ![dict exists $leading $second]} {
+      dict set glued $second $name
+      dict set leading $name $second
     }
   }
   set units {}
@@ -326,8 +370,8 @@ dict for {key members} $groups {
       continue
     }
     set unit [list $name]
-    if {[dict exists $second_stage $name] && [dict exists $glued [dict get $second_stage $name]]} {
-      lappend unit [dict get $second_stage $name]
+    if {[dict exists $leading $name]} {
+      lappend unit [dict get $leading $name]
     }
     lappend units $unit
     dict set positions $unit [dict get $flops [lindex $unit end] xy]
@@ -338,44 +382,45 @@ dict for {key members} $groups {
   foreach unit $units {
     lappend by_x [list [lindex [dict get $positions $unit] 0] $unit]
   }
-  set by_x [lsort -index 0 -real $by_x]
   set count [dict get $allotted $key]
   set size [llength $members]
-  set stripe {}
+  set stripes [lrepeat $count {}]
   set taken 0
-  set stripe_index 0
-  foreach item $by_x {
+  foreach item [lsort -index 0 -real $by_x] {
     set unit [lindex $item 1]
+    set index [expr {min($count - 1, $taken * $count / $size)}]
+    set stripe [lindex $stripes $index]
     lappend stripe $unit
+    lset stripes $index $stripe
     incr taken [llength $unit]
-    if {$taken >= ($stripe_index + 1) * $size / double($count) || $item eq [lindex $by_x end]} {
-      set xs {}
-      foreach member $stripe {
-        lappend xs [lindex [dict get $positions $member] 0]
-      }
-      set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
-      set west {}
-      set east {}
-      foreach member $stripe {
-        if {[lindex [dict get $positions $member] 0] < $middle} {
-          lappend west $member
-        } else {
-          lappend east $member
-        }
-      }
-      set order [concat [serpentine $west $positions 1] [serpentine $east $positions 0]]
-      set chain {}
-      foreach member $order {
-        lappend chain {*}$member
-      }
-      # a first stage whose second stage sits in another group must not end the chain
-      if {[dict exists $first_stage [lindex $chain end]] && [llength $chain] > 1} {
-        set chain [concat [lrange $chain 0 end-2] [list [lindex $chain end] [lindex $chain end-1]]]
-      }
-      lappend chains [list $key $chain]
-      set stripe {}
-      incr stripe_index
+  }
+  foreach stripe $stripes {
+    if {[llength $stripe] == 0} {
+      continue
     }
+    set xs {}
+    foreach member $stripe {
+      lappend xs [lindex [dict get $positions $member] 0]
+    }
+    set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+    set west {}
+    set east {}
+    foreach member $stripe {
+      if {[lindex [dict get $positions $member] 0] < $middle} {
+        lappend west $member
+      } else {
+        lappend east $member
+      }
+    }
+    set chain {}
+    foreach member [concat [serpentine $west $positions 1] [serpentine $east $positions 0]] {
+      lappend chain {*}$member
+    }
+    # a first stage whose second stage sits in another group must not end the chain
+    if {[dict exists $first_stage [lindex $chain end]] && [llength $chain] > 1} {
+      set chain [concat [lrange $chain 0 end-2] [list [lindex $chain end] [lindex $chain end-1]]]
+    }
+    lappend chains [list $key $chain]
   }
 }
 if {[llength $chains] > $chain_count} {
