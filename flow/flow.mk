@@ -95,8 +95,8 @@ $(PNR_BUILD)/txs_%.def: $(PNR_BUILD)/txs_%.odb
 # Worst paths and congestion of the placement, for the run records
 place-review: $(PNR_BUILD)/txs_place.odb
 	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/place_review.tcl) RUN_LOG_NAME_STEM=3_place_review
-	grep -E "^worst slack|^tns|GRT-0096|^Total" $(PNR_BUILD)/logs/asap7/txs/base/3_place_review.log \
-	  $(PNR_RESULTS)/../../../../reports/asap7/txs/base/3_place_review.rpt || true
+	grep -hE "^worst slack|^tns|GRT-9010|Percentage drop" $(PNR_BUILD)/reports/asap7/txs/base/3_place_review.rpt \
+	  $(PNR_BUILD)/logs/asap7/txs/base/3_place_review.log || true
 
 # Picture of the placement
 $(PNR_BUILD)/txs_place.png: $(PNR_BUILD)/txs_place.def flow/save_image.tcl

@@ -23,3 +23,19 @@ close $channel
 report_worst_slack -max >> $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+
+# Static IR drop estimate: default activity for the cells, the specification's power for the
+# macros.  M8 and M9 have no resistance in the platform, so they get the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+set_power_activity -input -activity 0.2
+foreach inst [[ord::get_db_block] getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { set_pdnsim_inst_power -inst [$inst getName] -power 0.004 }
+    fakeregfile_128x64 { set_pdnsim_inst_power -inst [$inst getName] -power 0.0015 }
+  }
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow \
+    -voltage_file $::env(REPORTS_DIR)/3_place_ir_[string tolower $net].csv
+}
