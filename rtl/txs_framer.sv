@@ -427,6 +427,14 @@ module txs_framer
       eg_data <= arriving.data;
   end
 
+  // framer_ready and the slot count keep both buffers from overflowing
+  always_ff @(posedge gclk_framer) begin
+    if (!rst && queue_push && !start_queue)
+      assert (queue_count != 3'(QUEUE_DEPTH));
+    if (!rst && fifo_push && !fifo_pop)
+      assert (fifo_count != 3'(FIFO_DEPTH));
+  end
+
   // Every slot counts in egress_count from the cycle after it is issued until its word
   // leaves, and a pick that is not started at once finds a slot issued or the egress
   // full. So these two terms hold the gate open whenever a gated flop can change.

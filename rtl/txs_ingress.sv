@@ -362,10 +362,13 @@ module txs_ingress
     end
   end
 
-  // An allocation only arrives while the spare slot is empty.
+  // An allocation only arrives while the spare slot is empty, and the registered ready
+  // never lets a third beat into the skid buffer.
   always_ff @(posedge gclk_ingress) begin
     if (!rst && alloc_valid)
       assert (!spare_valid);
+    if (!rst && skid_push)
+      assert (skid_count != 2'd2);
   end
 
   // write FIFO
