@@ -1,8 +1,7 @@
-// One payload bank with its arbitration and registered SRAM inputs
-//
-// A read always wins the bank, so the framer sees a fixed read latency. Otherwise the
-// writers take turns from a rotating pointer. The winner's row and word are registered
-// and reach the SRAM one cycle later, and read data appears the cycle after that.
+// One payload bank with its arbitration and registered SRAM inputs. A read always wins,
+// so the framer sees a fixed latency, and writers take turns from a rotating pointer.
+// The winner's row and word reach the SRAM one cycle later, and read data appears in
+// the cycle after that.
 module txs_bank
   import txs_pkg::*;
 (

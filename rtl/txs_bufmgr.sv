@@ -1,10 +1,9 @@
-// Payload buffer: eight banks, write crossbar, read mux and the bank group clock enables
-//
-// Word w of block b lives in bank (b + w) mod 8 at row {b, w div 8}. Banks 0 to 3 run on
-// gclk_bank0 and banks 4 to 7 on gclk_bank1. Each group's enable is registered one
-// cycle ahead from the writers' FIFO contents and the framer's next read, and stays up
-// for the cycle after a request so that the SRAM sees the access and its input
-// register clears.
+// Eight payload banks with the write crossbar, the read mux and the bank group clock
+// enables. Word w of block b lives in bank (b + w) mod 8 at row {b, w div 8}, with banks
+// 0 to 3 on gclk_bank0 and banks 4 to 7 on gclk_bank1. Each group's enable is registered
+// a cycle ahead from the writers' FIFO contents and the framer's next read, and stays up
+// for the cycle after a request so that the SRAM sees the access and its input register
+// clears.
 module txs_bufmgr
   import txs_pkg::*;
 (

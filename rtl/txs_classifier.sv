@@ -1,11 +1,10 @@
-// Path classification and ceiling admission for the four adapters
-//
-// Each request's (adapter, HopID) is compared with every enabled path at once, and the
-// lowest matching path wins. A match is admitted when the path is below its ceiling
-// and fewer than four admitted packets of that path are still outside its block
-// count. That count rises on admission and falls two cycles after the packet's
-// enqueue, when path_full has seen it, so a path never holds more than its ceiling
-// plus three blocks.
+// Classifies the four adapters' packets and admits them against the path ceilings.
+// Each request's adapter and HopID are compared with every enabled path at once, and
+// the lowest matching path wins. A match is admitted while its path is below the
+// ceiling and fewer than four admitted packets of the path are missing from its block
+// count, so a path holds at most its ceiling plus three blocks. An admission is
+// counted out two cycles after its enqueue, when path_full includes it, or when its
+// packet is dropped.
 module txs_classifier
   import txs_pkg::*;
 (
@@ -71,7 +70,7 @@ module txs_classifier
     end
   end
 
-  // Requests of one cycle for the same path are admitted in adapter order.
+  // admission, lowest adapter first
   logic [NUM_ADAPTERS-1:0] admit;
 
   always_comb begin
@@ -102,7 +101,7 @@ module txs_classifier
     end
   end
 
-  // admitted packets not yet in the path's block count
+  // admissions not yet counted
   always_ff @(posedge gclk_ingress) begin
     if (rst) begin
       settled_valid <= 1'b0;

@@ -1,10 +1,8 @@
-// Enqueue of completed packets, oldest first, with their DESC entries
-//
-// Each adapter offers at most one completed packet. An age matrix, updated a cycle
-// before a request appears, keeps them in completion order, and requests that appear
-// together go in adapter order. The chosen packet's descriptor is written to DESC in
-// the cycle it is chosen, and enq_valid follows in the next cycle. The unit also
-// holds the ingress clock enable.
+// Enqueues completed packets one a cycle, oldest first, and writes their DESC entries.
+// An age matrix, updated a cycle before a request appears, keeps the adapters' packets
+// in completion order, with packets that complete together in adapter order. The
+// descriptor is written in the cycle a packet is chosen and enq_valid follows in the
+// next, and the unit also holds the ingress clock enable.
 module txs_enqueue
   import txs_pkg::*;
 (
@@ -37,7 +35,7 @@ module txs_enqueue
   output logic                                  ingress_clk_en
 );
 
-  // older[i][j]: the request of adapter i came before that of adapter j
+  // age matrix, row older than column
   logic [NUM_ADAPTERS-1:0][NUM_ADAPTERS-1:0] older;
   logic [NUM_ADAPTERS-1:0]                   arriving;
 

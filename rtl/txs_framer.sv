@@ -1,13 +1,9 @@
-// Framer: reads picked packets from the banks and sends them east with their header
-//
-// A pick is started at once when the framer is idle, and otherwise waits with its
-// descriptor in a four-entry queue. A packet takes one read slot per egress word: a
-// real bank read for each payload word, and an empty slot when the last word holds
-// only the tail of the payload. Slots pass a fixed pipeline (bank input register,
-// SRAM, crossing register) to the realignment stage, which puts the header in front,
-// shifts the payload by four bytes and zeroes the bytes past the end. The pick
-// capture and the read slot register run on the ungated clock, so a pick never waits
-// for the framer's clock gate.
+// Reads picked packets from the banks and sends them east behind their header. A pick
+// starts at once when the framer is idle, and otherwise waits with its descriptor in a
+// four-entry queue. Each egress word takes one read slot, which is a bank read for
+// every payload word and an empty slot when the last word holds only the payload's
+// tail. The slots pass a fixed pipeline to the realignment stage, which puts the header
+// in front, shifts the payload by four bytes and zeroes the bytes past the end.
 module txs_framer
   import txs_pkg::*;
 (
@@ -53,7 +49,7 @@ module txs_framer
     logic [8:0]  length;
   } desc_t;
 
-  // DESC is read in the pick cycle, and its data arrives in the next one.
+  // DESC read at the pick
   assign desc_re = pick_valid;
   assign desc_raddr = pick_block;
 
@@ -61,7 +57,8 @@ module txs_framer
 
   assign desc_arriving = desc_t'(desc_rdata);
 
-  // Pick capture and read slot (ungated clock)
+  // pick capture and read slot
+  // These run on the ungated clock, so a pick never waits for the framer's clock gate.
   logic               held_valid;
   logic               held_started;
   logic [BLOCK_W-1:0] held_block;
@@ -119,10 +116,8 @@ module txs_framer
   logic               continue_packet;
   logic [BLOCK_W-1:0] start_block;
 
-  // For a packet opened in the last cycle the length has just come from DESC, so the
-  // decisions about its second slot are plain comparisons of the length: it has one if
-  // the length is over 12, the slot reads a word if the length is over 16, it is the
-  // last slot up to 28 bytes and the last read up to 32.
+  // The length of a packet opened in the last cycle comes straight from DESC, so its
+  // second slot is decided by comparing the length rather than through the slot counts.
   logic more_real;
   logic more_is_last;
   logic more_is_last_real;
@@ -241,8 +236,9 @@ module txs_framer
                     <= 4'(QUEUE_DEPTH);
   end
 
-  // Tag pipeline beside the bank read: stage 2 is the bank input register, stage 3
-  // the SRAM access, stage 4 the crossing register.
+  // tags beside the bank read
+  // Stage 2 is the bank input register, stage 3 the SRAM access and stage 4 the
+  // crossing register.
   logic        stage2_valid;
   logic        stage2_first;
   logic        stage2_last;
@@ -427,7 +423,7 @@ module txs_framer
       eg_data <= arriving.data;
   end
 
-  // framer_ready and the slot count keep both buffers from overflowing
+  // buffer bounds
   always_ff @(posedge gclk_framer) begin
     if (!rst && queue_push && !start_queue)
       assert (queue_count != 3'(QUEUE_DEPTH));

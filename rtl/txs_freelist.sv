@@ -1,9 +1,8 @@
-// Free-block bitmap with next-fit allocation to the four adapters
-//
-// The next block to hand out is found a cycle ahead and held as a candidate, so an
-// allocation only clears one bit and moves the candidate on to the next free block
-// above it. One adapter is served a cycle, in turn, and the framer's release and a
-// flush release can both set a bit in the same cycle.
+// Keeps the free-block bitmap and hands blocks to the four adapters, next-fit. The next
+// block is found a cycle ahead and held as a candidate, so an allocation only clears one
+// bit and moves the candidate to the next free block above it. One adapter is served a
+// cycle in turn, and the framer's release and a flush release can both set a bit in the
+// same cycle.
 module txs_freelist
   import txs_pkg::*;
 (
@@ -132,7 +131,7 @@ module txs_freelist
       alloc_block <= candidate;
   end
 
-  // A released block must be in use, and the two releases of a cycle never name the same one.
+  // release checks
   always_ff @(posedge gclk_sched) begin
     if (!rst && rel_valid)
       assert (!free_map[rel_block]);

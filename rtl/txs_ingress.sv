@@ -1,12 +1,9 @@
-// Ingress of one adapter: beat capture, classification, packing and block writes
-//
-// Beats are registered on the ungated clock and pass a two-entry skid buffer that is
-// bypassed when empty. A packet's first beat goes into the adapter's prefetched block
-// while the classifier answers, so a one-beat packet loses no cycle. A packet for a
-// full path is then held until the classifier admits it, and an unmatched or
-// malformed one is read out and dropped. Two beats make a 128-bit word, which waits in
-// a four-word FIFO for its bank, and the packet is offered for enqueue once its last
-// word has been granted.
+// Ingress of one adapter. Beats are registered on the ungated clock, pass a two-entry
+// skid buffer that is bypassed when empty, and are packed two to a 128-bit word for a
+// four-word write FIFO. A packet's first beat is written into the prefetched block
+// while the classifier answers, and the packet is then held if its path is full, or
+// read out and dropped if it is unmatched or malformed. A stored packet is offered for
+// enqueue once its last word has won its bank.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -90,7 +87,7 @@ module txs_ingress
     input_valid <= accept;
     if (accept)
       input_beat <= '{data: in_data, last: in_last, length: in_len, hopid: in_hopid, pdf: in_pdf};
-    ready_q <= !rst && {1'b0, skid_count_next} + {2'b0, accept} <= 3'd1;
+    ready_q <= !rst && ({1'b0, skid_count_next} + {2'b0, accept} <= 3'd1);
   end
 
   // skid buffer
@@ -171,9 +168,9 @@ module txs_ingress
   assign admitted_now = admitted || result_admit;
   assign unmatched_now = unmatched || result_unmatched;
 
-  // block for a new packet: one left over from a dropped packet, or the spare. An
-  // allocation goes into the spare register first, because it comes from the far side
-  // of the block.
+  // block for the next packet
+  // An allocation always goes into the spare register first, because it comes from the
+  // far side of the block.
   logic               block_ready;
   logic [BLOCK_W-1:0] block_choice;
 
@@ -217,13 +214,11 @@ module txs_ingress
   assign push = take && writes_now && completes_word;
   assign last_taken = take && head.last;
 
-  // A beat is wrong if it ends the packet early, or if it is the last expected beat
-  // and does not end it.
+  // length check
   assign length_wrong = take && (head.last ? index_now != expected_beats - 6'd1
                                            : index_now == expected_beats - 6'd1);
 
-  // classification requests: a new packet's first beat, then a poll every cycle while
-  // its path is full
+  // classifier requests and polls
   logic idle_request;
   logic poll_request;
 
@@ -232,7 +227,7 @@ module txs_ingress
   assign cls_req = idle_request || poll_request;
   assign cls_hopid = starting ? head.hopid : packet_hopid;
 
-  // packet outcome as of the end of this cycle
+  // packet outcome
   logic packet_live;
   logic final_admitted;
   logic final_unmatched;
@@ -362,8 +357,7 @@ module txs_ingress
     end
   end
 
-  // An allocation only arrives while the spare slot is empty, and the registered ready
-  // never lets a third beat into the skid buffer.
+  // protocol checks
   always_ff @(posedge gclk_ingress) begin
     if (!rst && alloc_valid)
       assert (!spare_valid);
@@ -393,7 +387,7 @@ module txs_ingress
   assign wr_row = fifo[fifo_read].row;
   assign wr_data = fifo[fifo_read].data;
 
-  // Every held word, and the one pushed now, may want its bank group next cycle.
+  // bank groups wanted next cycle
   always_comb begin
     wr_group_next = '0;
     if (push)
@@ -420,8 +414,8 @@ module txs_ingress
   assign alloc_req_next = !spare_valid_next;
   assign held_blocks = 2'(spare_valid) + 2'(reuse_valid);
 
-  // A classification in flight, or an admission waiting for a block, always has its
-  // beat in the skid buffer or its packet open, so it needs no term of its own.
+  // A classification in flight or an admission waiting for a block always has its beat
+  // in the skid buffer or its packet open, so it needs no term here.
   assign active_next = accept
                     || skid_count_next != 2'd0
                     || in_packet_next
