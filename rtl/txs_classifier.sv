@@ -3,8 +3,8 @@
 // the lowest matching path wins. A match is admitted while its path is below the
 // ceiling and fewer than four admitted packets of the path are missing from its block
 // count, so a path holds at most its ceiling plus three blocks. An admission is
-// counted out two cycles after its enqueue, when path_full includes it, or when its
-// packet is dropped.
+// counted out in the cycle of its enq_valid, since path_full includes that enqueue from
+// the next cycle, or when its packet is dropped.
 module txs_classifier
   import txs_pkg::*;
 (
@@ -33,8 +33,6 @@ module txs_classifier
   localparam int ADMIT_LIMIT = 4;
 
   logic [NUM_PATHS-1:0][2:0] outstanding;
-  logic                      settled_valid;
-  logic [PATH_W-1:0]         settled_path;
 
   // match every request against every path
   logic [NUM_ADAPTERS-1:0][NUM_PATHS-1:0] hit;
@@ -104,10 +102,8 @@ module txs_classifier
   // admissions not yet counted
   always_ff @(posedge gclk_ingress) begin
     if (rst) begin
-      settled_valid <= 1'b0;
       outstanding <= '0;
     end else begin
-      settled_valid <= enq_valid;
       for (int index = 0; index < NUM_PATHS; index++) begin
         logic [2:0] count;
         count = outstanding[index];
@@ -117,12 +113,11 @@ module txs_classifier
           if (cls_cancel[adapter] && cls_cancel_path[adapter] == PATH_W'(index))
             count = count - 3'd1;
         end
-        if (settled_valid && settled_path == PATH_W'(index))
+        if (enq_valid && enq_path == PATH_W'(index))
           count = count - 3'd1;
         outstanding[index] <= count;
       end
     end
-    settled_path <= enq_path;
   end
 
 endmodule

@@ -1,8 +1,8 @@
 // Enqueues completed packets one a cycle, oldest first, and writes their DESC entries.
-// An age matrix, updated a cycle before a request appears, keeps the adapters' packets
-// in completion order, with packets that complete together in adapter order. The
-// descriptor is written in the cycle a packet is chosen and enq_valid follows in the
-// next, and the unit also holds the ingress clock enable.
+// An age matrix keeps the adapters' offers in the order they appeared, with offers that
+// appear together in adapter order. The descriptor is written in the cycle a packet is
+// chosen and enq_valid follows in the next, and the unit also holds the ingress clock
+// enable.
 module txs_enqueue
   import txs_pkg::*;
 (
@@ -11,7 +11,7 @@ module txs_enqueue
   input  logic                                  rst,
 
   input  logic [NUM_ADAPTERS-1:0]               cmp_req,
-  input  logic [NUM_ADAPTERS-1:0]               cmp_req_next,
+  input  logic [NUM_ADAPTERS-1:0]               cmp_waiting_next,
   input  logic [NUM_ADAPTERS-1:0][PATH_W-1:0]   cmp_path,
   input  logic [NUM_ADAPTERS-1:0][BLOCK_W-1:0]  cmp_block,
   input  logic [NUM_ADAPTERS-1:0][2:0]          cmp_cost,
@@ -36,27 +36,37 @@ module txs_enqueue
 );
 
   // age matrix, row older than column
+  // An offer enters the matrix in the cycle after it appears, and until then it counts
+  // as younger than every offer already there.
   logic [NUM_ADAPTERS-1:0][NUM_ADAPTERS-1:0] older;
-  logic [NUM_ADAPTERS-1:0]                   arriving;
+  logic [NUM_ADAPTERS-1:0]                   seen;
+  logic [NUM_ADAPTERS-1:0]                   fresh;
 
-  assign arriving = cmp_req_next & ~(cmp_req & ~cmp_ack);
+  assign fresh = cmp_req & ~seen;
 
   always_ff @(posedge gclk_ingress) begin
+    if (rst)
+      seen <= '0;
+    else
+      seen <= cmp_req & ~cmp_ack;
     for (int i = 0; i < NUM_ADAPTERS; i++)
       for (int j = 0; j < NUM_ADAPTERS; j++)
-        if (rst || i == j)
-          older[i][j] <= 1'b0;
-        else if (arriving[i] || arriving[j])
-          older[i][j] <= arriving[j] && !(arriving[i] && i > j);
+        if (i != j && (fresh[i] || fresh[j]))
+          older[i][j] <= fresh[j] && (seen[i] || (fresh[i] && i < j));
   end
 
   always_comb begin
     for (int j = 0; j < NUM_ADAPTERS; j++) begin
       logic blocked;
       blocked = 1'b0;
-      for (int i = 0; i < NUM_ADAPTERS; i++)
-        if (i != j && cmp_req[i] && older[i][j])
-          blocked = 1'b1;
+      for (int i = 0; i < NUM_ADAPTERS; i++) begin
+        if (i != j && cmp_req[i]) begin
+          if (seen[i] && seen[j])
+            blocked = blocked || older[i][j];
+          else
+            blocked = blocked || seen[i] || (fresh[i] && fresh[j] && i < j);
+        end
+      end
       cmp_ack[j] = cmp_req[j] && !blocked;
     end
   end
@@ -91,7 +101,7 @@ module txs_enqueue
   assign desc_we = cmp_ack != '0;
   assign desc_waddr = chosen_block;
   assign desc_wdata = {40'd0, chosen_pdf, chosen_hopid, chosen_len};
-  assign desc_write_next = cmp_req_next != '0;
+  assign desc_write_next = cmp_waiting_next != '0;
 
   always_ff @(posedge gclk_ingress) begin
     if (rst)
@@ -105,14 +115,11 @@ module txs_enqueue
     end
   end
 
-  // The classifier settles an enqueue one cycle after enq_valid, so that cycle keeps
-  // the clock too.
   always_ff @(posedge clk) begin
     ingress_clk_en <= rst
                    || ingress_active_next != '0
                    || alloc_valid_next != '0
-                   || desc_we
-                   || enq_valid;
+                   || desc_we;
   end
 
 endmodule

@@ -1,8 +1,8 @@
-// Keeps the free-block bitmap and hands blocks to the four adapters, next-fit. The next
-// block is found a cycle ahead and held as a candidate, so an allocation only clears one
-// bit and moves the candidate to the next free block above it. One adapter is served a
-// cycle in turn, and the framer's release and a flush release can both set a bit in the
-// same cycle.
+// Keeps the free-block bitmap and keeps the four adapters' spare blocks topped up,
+// next-fit. The next block is found a cycle ahead and held as a candidate, so an
+// allocation only clears one bit and moves the candidate to the next free block above
+// it. One adapter with room for a spare is served a cycle in turn, and the framer's
+// release and a flush release can both set a bit in the same cycle.
 module txs_freelist
   import txs_pkg::*;
 (
@@ -10,12 +10,12 @@ module txs_freelist
   input  logic                                  gclk_sched,
   input  logic                                  rst,
 
-  input  logic [NUM_ADAPTERS-1:0]               alloc_req,
-  input  logic [NUM_ADAPTERS-1:0]               alloc_req_next,
+  input  logic [NUM_ADAPTERS-1:0][1:0]          spare_room,
+  input  logic [NUM_ADAPTERS-1:0][1:0]          spare_room_next,
   output logic [NUM_ADAPTERS-1:0]               alloc_valid,
   output logic [NUM_ADAPTERS-1:0]               alloc_valid_next,
   output logic [BLOCK_W-1:0]                    alloc_block,
-  input  logic [NUM_ADAPTERS-1:0][1:0]          held_blocks,
+  input  logic [NUM_ADAPTERS-1:0][2:0]          held_blocks,
 
   input  logic                                  rel_valid,
   input  logic [BLOCK_W-1:0]                    rel_block,
@@ -63,11 +63,19 @@ module txs_freelist
   end
 
   // one adapter served per cycle, in turn
+  // A block still in alloc_valid is not yet in the adapter's spare count, so it is
+  // taken off the room.
   logic [NUM_ADAPTERS-1:0] waiting;
+  logic [NUM_ADAPTERS-1:0] waiting_next;
   logic [NUM_ADAPTERS-1:0] grant;
   logic [ADAPTER_W-1:0]    granted;
 
-  assign waiting = alloc_req & ~alloc_valid;
+  always_comb begin
+    for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
+      waiting[adapter] = spare_room[adapter] > {1'b0, alloc_valid[adapter]};
+      waiting_next[adapter] = spare_room_next[adapter] > {1'b0, alloc_valid_next[adapter]};
+    end
+  end
 
   always_comb begin
     grant = '0;
@@ -165,7 +173,7 @@ module txs_freelist
                      || desc_write_next
                      || rel_next
                      || allocating
-                     || ((alloc_req_next != '0 || !candidate_valid_next) && free_count_next != '0);
+                     || ((waiting_next != '0 || !candidate_valid_next) && free_count_next != '0);
   end
 
 endmodule

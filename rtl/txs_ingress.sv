@@ -1,9 +1,9 @@
 // Ingress of one adapter. Beats are registered on the ungated clock, pass a two-entry
 // skid buffer that is bypassed when empty, and are packed two to a 128-bit word for a
-// four-word write FIFO. A packet's first beat is written into the prefetched block
-// while the classifier answers, and the packet is then held if its path is full, or
-// read out and dropped if it is unmatched or malformed. A stored packet is offered for
-// enqueue once its last word has won its bank.
+// four-word write FIFO. A packet's first beat is written into a prefetched block while
+// the classifier answers, so one adapter can start a packet every cycle, and the packet
+// is held if its path is full or read out and dropped if it is unmatched or malformed.
+// A stored packet is offered for enqueue once its last word has won its bank.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -28,11 +28,11 @@ module txs_ingress
   output logic                  cls_cancel,
   output logic [PATH_W-1:0]     cls_cancel_path,
 
-  output logic                  alloc_req,
-  output logic                  alloc_req_next,
+  output logic [1:0]            spare_room,
+  output logic [1:0]            spare_room_next,
   input  logic                  alloc_valid,
   input  logic [BLOCK_W-1:0]    alloc_block,
-  output logic [1:0]            held_blocks,
+  output logic [2:0]            held_blocks,
 
   output logic                  wr_req,
   output logic [2:0]            wr_bank,
@@ -42,7 +42,7 @@ module txs_ingress
   input  logic                  wr_grant,
 
   output logic                  cmp_req,
-  output logic                  cmp_req_next,
+  output logic                  cmp_waiting_next,
   output logic [PATH_W-1:0]     cmp_path,
   output logic [BLOCK_W-1:0]    cmp_block,
   output logic [2:0]            cmp_cost,
@@ -55,6 +55,12 @@ module txs_ingress
   output logic                  len_err_inc,
   output logic                  active_next
 );
+
+  // Three spare blocks cover the three cycles from taking a spare to its replacement
+  // being usable. Up to four packets are past their first beat and not yet enqueued.
+  localparam int SPARES = 3;
+  localparam int REUSE = 2;
+  localparam int RECORDS = 4;
 
   typedef struct packed {
     logic [63:0] data;
@@ -69,6 +75,14 @@ module txs_ingress
     logic [2:0]   bank;
     logic [7:0]   row;
   } word_t;
+
+  typedef struct packed {
+    logic [PATH_W-1:0]  path;
+    logic [BLOCK_W-1:0] block;
+    logic [8:0]         length;
+    logic [10:0]        hopid;
+    logic [3:0]         pdf;
+  } record_t;
 
   // input register
   beat_t      input_beat;
@@ -119,23 +133,27 @@ module txs_ingress
     end
   end
 
-  // packet state
-  logic               in_packet;
-  logic               done;
-  logic               cls_pending;
-  logic               admitted;
-  logic               unmatched;
-  logic               length_bad;
-  logic               holds_block;
-  logic [5:0]         beat_index;
-  logic [8:0]         packet_length;
-  logic [10:0]        packet_hopid;
-  logic [3:0]         packet_pdf;
-  logic [BLOCK_W-1:0] current_block;
-  logic               reuse_valid;
-  logic               spare_valid;
-  logic [BLOCK_W-1:0] spare_block;
-  logic [63:0]        low_half;
+  // spare and reused blocks
+  logic [SPARES-1:0]  spare_valid;
+  logic [BLOCK_W-1:0] spare_block [SPARES];
+  logic [REUSE-1:0]   reuse_valid;
+  logic [BLOCK_W-1:0] reuse_block [REUSE];
+  logic               block_ready;
+  logic               from_reuse;
+  logic               reuse_pick;
+  logic [1:0]         spare_pick;
+  logic [BLOCK_W-1:0] block_choice;
+
+  always_comb begin
+    spare_pick = '0;
+    for (int slot = SPARES - 1; slot >= 0; slot--)
+      if (spare_valid[slot])
+        spare_pick = 2'(slot);
+    from_reuse = reuse_valid != '0;
+    reuse_pick = !reuse_valid[0];
+    block_ready = from_reuse || spare_valid != '0;
+    block_choice = from_reuse ? reuse_block[reuse_pick] : spare_block[spare_pick];
+  end
 
   // write FIFO
   word_t      fifo [4];
@@ -146,43 +164,104 @@ module txs_ingress
 
   assign fifo_room = fifo_count != 3'd4;
 
-  // completed packet waiting for enqueue
-  logic               record_valid;
-  logic [2:0]         record_pending;
-  logic [PATH_W-1:0]  record_path;
-  logic [BLOCK_W-1:0] record_block;
-  logic [8:0]         record_length;
-  logic [10:0]        record_hopid;
-  logic [3:0]         record_pdf;
+  // completed packets waiting for enqueue
+  record_t    records [RECORDS];
+  logic [2:0] record_pending [RECORDS];
+  logic [1:0] record_read;
+  logic [1:0] record_write;
+  logic [2:0] record_count;
 
-  // classifier answer arriving this cycle
+  // packet being received
+  logic               in_packet;
+  logic               cls_pending;
+  logic               admitted;
+  logic               unmatched;
+  logic               length_bad;
+  logic               holds_block;
+  logic [5:0]         beat_index;
+  logic [8:0]         packet_length;
+  logic [10:0]        packet_hopid;
+  logic [3:0]         packet_pdf;
+  logic [BLOCK_W-1:0] current_block;
+  logic [63:0]        low_half;
+
+  // one-beat packet waiting for its classifier answer
+  logic               waiting_valid;
+  logic               waiting_length_bad;
+  logic [BLOCK_W-1:0] waiting_block;
+  logic [8:0]         waiting_length;
+  logic [10:0]        waiting_hopid;
+  logic [3:0]         waiting_pdf;
+  logic [2:0]         waiting_pending;
+
+  // first beat classified before it is taken, when no block is at hand
+  logic head_pending;
+  logic head_admitted;
+
+  // classifier answer
+  // Only one request is out at a time, and its answer belongs to the waiting packet,
+  // the packet being received, or the head beat.
   logic result_admit;
   logic result_full;
   logic result_unmatched;
-  logic admitted_now;
-  logic unmatched_now;
 
-  assign result_admit = cls_pending && cls_match && cls_admit;
-  assign result_full = cls_pending && cls_match && !cls_admit;
-  assign result_unmatched = cls_pending && !cls_match;
-  assign admitted_now = admitted || result_admit;
-  assign unmatched_now = unmatched || result_unmatched;
+  assign result_admit = cls_match && cls_admit;
+  assign result_full = cls_match && !cls_admit;
+  assign result_unmatched = !cls_match;
 
-  // block for the next packet
-  // An allocation always goes into the spare register first, because it comes from the
-  // far side of the block.
-  logic               block_ready;
-  logic [BLOCK_W-1:0] block_choice;
+  // waiting packet
+  logic waiting_poll;
+  logic waiting_stored;
+  logic waiting_dropped;
 
-  assign block_ready = reuse_valid || spare_valid;
-  assign block_choice = reuse_valid ? current_block : spare_block;
+  assign waiting_poll = waiting_valid && result_full && !waiting_length_bad;
+  assign waiting_stored = waiting_valid && result_admit && !waiting_length_bad;
+  assign waiting_dropped = waiting_valid && (result_unmatched || waiting_length_bad);
 
-  // the beat at the head
-  logic               starting;
-  logic               head_length_bad;
-  logic               fresh;
-  logic               start_drop;
-  logic               start_store;
+  // packet being received
+  logic rx_due;
+  logic rx_admitted;
+  logic rx_unmatched;
+  logic rx_hold;
+  logic rx_writes;
+
+  assign rx_due = in_packet && cls_pending;
+  assign rx_admitted = admitted || (rx_due && result_admit);
+  assign rx_unmatched = unmatched || (rx_due && result_unmatched);
+  assign rx_hold = rx_due && result_full && !length_bad;
+  assign rx_writes = !(rx_unmatched || length_bad || beat_index[5]);
+
+  // first beat of a packet
+  logic head_due;
+  logic head_admitted_now;
+  logic head_length_bad;
+  logic record_room;
+  logic start_malformed;
+  logic start_unmatched;
+  logic start_admitted;
+  logic start_fresh;
+  logic head_request;
+  logic start;
+
+  assign head_due = !in_packet && head_pending;
+  assign head_admitted_now = head_admitted || (head_due && result_admit);
+  assign head_length_bad = head.length == 9'd0 || head.length > 9'd256;
+  assign record_room = record_count + 3'(waiting_valid) < 3'(RECORDS);
+
+  assign start_malformed = !in_packet && head_valid && head_length_bad && !waiting_valid;
+  assign start_unmatched = head_due && result_unmatched;
+  assign start_admitted = !in_packet && head_valid && !head_length_bad && head_admitted_now
+                       && block_ready && record_room && (!head.last || fifo_room);
+  assign start_fresh = !in_packet && head_valid && !head_length_bad && !head_due && !head_admitted
+                    && !waiting_poll && block_ready && record_room && (!head.last || fifo_room);
+  assign head_request = !in_packet && head_valid && !head_length_bad
+                     && ((head_due && result_full) || (!head_due && !head_admitted && !waiting_poll && !block_ready));
+  assign start = start_malformed || start_unmatched || start_admitted || start_fresh;
+
+  assign cls_req = waiting_poll || rx_hold || start_fresh || head_request;
+  assign cls_hopid = waiting_poll ? waiting_hopid : (in_packet ? packet_hopid : head.hopid);
+
+  // beat taken
   logic               body_take;
   logic [5:0]         index_now;
   logic [8:0]         length_now;
@@ -191,66 +270,48 @@ module txs_ingress
   logic               writes_now;
   logic               completes_word;
   logic               push;
-  logic               last_taken;
   logic               length_wrong;
+  logic               uses_block;
 
-  assign starting = !in_packet;
-  assign head_length_bad = head.length == 9'd0 || head.length > 9'd256;
-  assign fresh = !cls_pending && !admitted;
-  assign index_now = starting ? 6'd0 : beat_index;
-  assign length_now = starting ? head.length : packet_length;
-  assign block_now = starting ? block_choice : current_block;
+  assign index_now = in_packet ? beat_index : 6'd0;
+  assign length_now = in_packet ? packet_length : head.length;
+  assign block_now = in_packet ? current_block : block_choice;
   assign expected_beats = 6'((10'(length_now) + 10'd7) >> 3);
-
-  assign start_drop = starting && head_valid && (head_length_bad || result_unmatched);
-  assign start_store = starting && head_valid && !head_length_bad && (fresh || admitted_now)
-                    && block_ready && (!head.last || fifo_room);
-
-  assign writes_now = starting ? start_store : !(unmatched_now || length_bad || beat_index[5]);
   assign completes_word = index_now[0] || head.last;
-  assign body_take = in_packet && !done && head_valid && !result_full
-                  && (!(writes_now && completes_word) || fifo_room);
-  assign take = start_drop || start_store || body_take;
+  assign body_take = in_packet && head_valid && !rx_hold && (!(rx_writes && completes_word) || fifo_room);
+  assign take = start || body_take;
+  assign uses_block = start_admitted || start_fresh;
+  assign writes_now = in_packet ? rx_writes : uses_block;
   assign push = take && writes_now && completes_word;
-  assign last_taken = take && head.last;
 
   // length check
   assign length_wrong = take && (head.last ? index_now != expected_beats - 6'd1
                                            : index_now == expected_beats - 6'd1);
 
-  // classifier requests and polls
-  logic idle_request;
-  logic poll_request;
-
-  assign idle_request = starting && head_valid && !head_length_bad && (fresh || result_full);
-  assign poll_request = in_packet && result_full && !length_bad;
-  assign cls_req = idle_request || poll_request;
-  assign cls_hopid = starting ? head.hopid : packet_hopid;
-
-  // packet outcome
-  logic packet_live;
+  // packet outcome at its last beat
+  // A one-beat packet started on a guess waits a cycle for its answer. Any other
+  // packet is settled by the time its last beat is taken.
+  logic finish_rx;
+  logic finish_head;
+  logic to_waiting;
+  logic finishing;
   logic final_admitted;
   logic final_unmatched;
   logic final_length_bad;
-  logic final_done;
+  logic final_holds;
   logic final_drop;
-  logic finish;
-  logic handover;
-  logic holds_block_now;
+  logic final_stored;
 
-  assign packet_live = in_packet || start_drop || start_store;
-  assign final_admitted = starting ? start_store && admitted_now : admitted_now;
-  assign final_unmatched = starting ? start_drop && result_unmatched : unmatched_now;
-  assign final_length_bad = (starting ? start_drop && head_length_bad : length_bad) || length_wrong;
-  assign final_done = (in_packet && done) || last_taken;
+  assign finish_rx = body_take && head.last;
+  assign to_waiting = start_fresh && head.last;
+  assign finish_head = start && head.last && !start_fresh;
+  assign finishing = finish_rx || finish_head;
+  assign final_admitted = finish_rx ? rx_admitted : start_admitted;
+  assign final_unmatched = finish_rx ? rx_unmatched : start_unmatched;
+  assign final_length_bad = (finish_rx ? length_bad : start_malformed) || length_wrong;
+  assign final_holds = finish_rx ? holds_block : start_admitted;
   assign final_drop = final_unmatched || final_length_bad;
-  assign holds_block_now = starting ? start_store : holds_block;
-
-  // A packet with a classification still outstanding is not finished, so an admission
-  // is never left behind.
-  assign finish = packet_live && final_done && !cls_req
-               && (final_drop || (final_admitted && !record_valid));
-  assign handover = finish && !final_drop;
+  assign final_stored = finishing && !final_drop;
 
   // packed word for the write FIFO
   word_t      push_word;
@@ -262,70 +323,106 @@ module txs_ingress
   assign push_word.row = {block_now, word_index[3]};
 
   // next state
-  logic               in_packet_next;
-  logic               admitted_next;
-  logic               spare_valid_next;
-  logic               reuse_valid_next;
+  logic               record_push;
+  record_t            record_new;
+  logic [2:0]         pending_new;
   logic [2:0]         fifo_count_next;
-  logic               record_valid_next;
-  logic [2:0]         record_pending_next;
+  logic [2:0]         record_count_next;
+  logic               in_packet_next;
+  logic               waiting_valid_next;
   logic               drop_inc_next;
   logic               len_err_inc_next;
   logic               cancel_next;
-  logic               use_spare;
+  logic               reuse_push;
+  logic [BLOCK_W-1:0] reuse_push_block;
+  logic [SPARES-1:0]  spare_valid_next;
+  logic [REUSE-1:0]   reuse_valid_next;
+  logic [SPARES-1:0]  spare_free;
+  logic [REUSE-1:0]   reuse_free;
+  logic [1:0]         spare_slot;
+  logic               reuse_slot;
 
-  assign use_spare = start_store && !reuse_valid;
+  assign fifo_count_next = fifo_count + 3'(push) - 3'(wr_grant);
+  assign record_push = final_stored || waiting_stored;
+  assign record_count_next = record_count + 3'(record_push) - 3'(cmp_ack);
+  assign in_packet_next = (in_packet && !finish_rx) || (start && !head.last);
+  assign waiting_valid_next = to_waiting || waiting_poll;
+  assign drop_inc_next = (finishing && final_unmatched && !final_length_bad)
+                      || (waiting_dropped && !waiting_length_bad);
+  assign len_err_inc_next = (finishing && final_length_bad) || (waiting_dropped && waiting_length_bad);
+  assign cancel_next = (finishing && final_length_bad && final_admitted)
+                    || (waiting_valid && result_admit && waiting_length_bad);
+  assign reuse_push = (finishing && final_drop && final_holds) || waiting_dropped;
+  assign reuse_push_block = waiting_dropped ? waiting_block : block_now;
 
   always_comb begin
-    in_packet_next = packet_live && !finish;
-    admitted_next = finish ? 1'b0 : (packet_live ? final_admitted : admitted_now);
-    spare_valid_next = (spare_valid && !use_spare) || alloc_valid;
-    reuse_valid_next = reuse_valid;
-    if (start_store)
-      reuse_valid_next = 1'b0;
-    if (finish && final_drop && holds_block_now)
-      reuse_valid_next = 1'b1;
-    fifo_count_next = fifo_count + 3'(push) - 3'(wr_grant);
-    record_valid_next = handover || (record_valid && !cmp_ack);
-    if (handover)
-      record_pending_next = fifo_count + 3'(push) - 3'(wr_grant);
-    else if (record_pending != 3'd0 && wr_grant)
-      record_pending_next = record_pending - 3'd1;
-    else
-      record_pending_next = record_pending;
-    drop_inc_next = finish && final_unmatched && !final_length_bad;
-    len_err_inc_next = finish && final_length_bad;
-    cancel_next = finish && final_length_bad && final_admitted;
+    if (waiting_stored) begin
+      record_new = '{path: cls_path, block: waiting_block, length: waiting_length,
+                     hopid: cls_out_hopid, pdf: waiting_pdf};
+      pending_new = waiting_pending - 3'(wr_grant && waiting_pending != 3'd0);
+    end else begin
+      record_new = '{path: cls_path, block: block_now, length: length_now,
+                     hopid: cls_out_hopid, pdf: in_packet ? packet_pdf : head.pdf};
+      pending_new = fifo_count_next;
+    end
+  end
+
+  // Blocks taken now are free for the arrival or the return of this cycle.
+  always_comb begin
+    spare_free = ~spare_valid;
+    reuse_free = ~reuse_valid;
+    if (uses_block && !from_reuse)
+      spare_free[spare_pick] = 1'b1;
+    if (uses_block && from_reuse)
+      reuse_free[reuse_pick] = 1'b1;
+    spare_slot = '0;
+    for (int slot = SPARES - 1; slot >= 0; slot--)
+      if (spare_free[slot])
+        spare_slot = 2'(slot);
+    reuse_slot = !reuse_free[0];
+    spare_valid_next = ~spare_free;
+    if (alloc_valid)
+      spare_valid_next[spare_slot] = 1'b1;
+    reuse_valid_next = ~reuse_free;
+    if (reuse_push)
+      reuse_valid_next[reuse_slot] = 1'b1;
   end
 
   always_ff @(posedge gclk_ingress) begin
     if (rst) begin
       in_packet <= 1'b0;
-      done <= 1'b0;
       cls_pending <= 1'b0;
       admitted <= 1'b0;
       unmatched <= 1'b0;
       length_bad <= 1'b0;
       holds_block <= 1'b0;
-      spare_valid <= 1'b0;
-      reuse_valid <= 1'b0;
-      record_valid <= 1'b0;
-      record_pending <= 3'd0;
+      head_pending <= 1'b0;
+      head_admitted <= 1'b0;
+      waiting_valid <= 1'b0;
+      spare_valid <= '0;
+      reuse_valid <= '0;
       drop_inc <= 1'b0;
       len_err_inc <= 1'b0;
       cls_cancel <= 1'b0;
     end else begin
       in_packet <= in_packet_next;
-      done <= final_done && !finish;
-      cls_pending <= cls_req;
-      admitted <= admitted_next;
-      unmatched <= final_unmatched && !finish;
-      length_bad <= final_length_bad && !finish;
-      holds_block <= holds_block_now && !finish;
+      if (in_packet) begin
+        cls_pending <= rx_hold;
+        admitted <= rx_admitted;
+        unmatched <= rx_unmatched;
+        length_bad <= length_bad || length_wrong;
+      end else begin
+        cls_pending <= start_fresh;
+        admitted <= start_admitted;
+        unmatched <= start_unmatched;
+        length_bad <= start_malformed || length_wrong;
+        holds_block <= uses_block;
+      end
+      head_pending <= head_request;
+      head_admitted <= !in_packet && !start && head_admitted_now;
+      waiting_valid <= waiting_valid_next;
       spare_valid <= spare_valid_next;
       reuse_valid <= reuse_valid_next;
-      record_valid <= record_valid_next;
-      record_pending <= record_pending_next;
       drop_inc <= drop_inc_next;
       len_err_inc <= len_err_inc_next;
       cls_cancel <= cancel_next;
@@ -335,34 +432,45 @@ module txs_ingress
   always_ff @(posedge gclk_ingress) begin
     if (take)
       beat_index <= index_now + 6'd1;
-    if (starting && take) begin
+    if (start) begin
       packet_length <= head.length;
       packet_hopid <= head.hopid;
       packet_pdf <= head.pdf;
     end
-    if (start_store)
+    if (uses_block)
       current_block <= block_choice;
-    if (alloc_valid)
-      spare_block <= alloc_block;
     if (take && writes_now && !index_now[0])
       low_half <= head.data;
+    if (alloc_valid)
+      spare_block[spare_slot] <= alloc_block;
+    if (reuse_push)
+      reuse_block[reuse_slot] <= reuse_push_block;
     if (cancel_next)
       cls_cancel_path <= cls_path;
-    if (handover) begin
-      record_path <= cls_path;
-      record_block <= block_now;
-      record_length <= length_now;
-      record_hopid <= cls_out_hopid;
-      record_pdf <= starting ? head.pdf : packet_pdf;
+    if (to_waiting) begin
+      waiting_length_bad <= length_wrong;
+      waiting_block <= block_choice;
+      waiting_length <= head.length;
+      waiting_hopid <= head.hopid;
+      waiting_pdf <= head.pdf;
+      waiting_pending <= fifo_count_next;
+    end else if (waiting_pending != 3'd0 && wr_grant) begin
+      waiting_pending <= waiting_pending - 3'd1;
     end
   end
 
   // protocol checks
   always_ff @(posedge gclk_ingress) begin
-    if (!rst && alloc_valid)
-      assert (!spare_valid);
     if (!rst && skid_push)
       assert (skid_count != 2'd2);
+    if (!rst && alloc_valid)
+      assert (spare_free != '0);
+    if (!rst && reuse_push)
+      assert (reuse_free != '0);
+    if (!rst && record_push)
+      assert (record_count != 3'(RECORDS) || cmp_ack);
+    if (!rst && finish_rx)
+      assert (rx_admitted || rx_unmatched || length_bad || length_wrong);
   end
 
   // write FIFO
@@ -400,27 +508,65 @@ module txs_ingress
     end
   end
 
-  // outputs
-  assign cmp_req = record_valid && record_pending == 3'd0;
-  assign cmp_req_next = record_valid_next && record_pending_next == 3'd0;
-  assign cmp_path = record_path;
-  assign cmp_block = record_block;
-  assign cmp_cost = 3'((10'(record_length) + 10'd63) >> 6);
-  assign cmp_len = record_length;
-  assign cmp_hopid = record_hopid;
-  assign cmp_pdf = record_pdf;
+  // record queue
+  // Each record counts the FIFO words up to its own last word, and every grant takes
+  // one off all of them.
+  always_ff @(posedge gclk_ingress) begin
+    if (rst) begin
+      record_read <= 2'd0;
+      record_write <= 2'd0;
+      record_count <= 3'd0;
+    end else begin
+      record_count <= record_count_next;
+      if (record_push)
+        record_write <= record_write + 2'd1;
+      if (cmp_ack)
+        record_read <= record_read + 2'd1;
+    end
+    for (int entry = 0; entry < RECORDS; entry++)
+      if (wr_grant && record_pending[entry] != 3'd0)
+        record_pending[entry] <= record_pending[entry] - 3'd1;
+    if (record_push) begin
+      records[record_write] <= record_new;
+      record_pending[record_write] <= pending_new;
+    end
+  end
 
-  assign alloc_req = !spare_valid;
-  assign alloc_req_next = !spare_valid_next;
-  assign held_blocks = 2'(spare_valid) + 2'(reuse_valid);
+  // outputs
+  assign cmp_req = record_count != 3'd0 && record_pending[record_read] == 3'd0;
+  assign cmp_waiting_next = record_count_next != 3'd0;
+  assign cmp_path = records[record_read].path;
+  assign cmp_block = records[record_read].block;
+  assign cmp_cost = 3'((10'(records[record_read].length) + 10'd63) >> 6);
+  assign cmp_len = records[record_read].length;
+  assign cmp_hopid = records[record_read].hopid;
+  assign cmp_pdf = records[record_read].pdf;
+
+  always_comb begin
+    spare_room = 2'(SPARES);
+    spare_room_next = 2'(SPARES);
+    for (int slot = 0; slot < SPARES; slot++) begin
+      spare_room = spare_room - 2'(spare_valid[slot]);
+      spare_room_next = spare_room_next - 2'(spare_valid_next[slot]);
+    end
+  end
+
+  always_comb begin
+    held_blocks = '0;
+    for (int slot = 0; slot < SPARES; slot++)
+      held_blocks = held_blocks + 3'(spare_valid[slot]);
+    for (int slot = 0; slot < REUSE; slot++)
+      held_blocks = held_blocks + 3'(reuse_valid[slot]);
+  end
 
   // A classification in flight or an admission waiting for a block always has its beat
-  // in the skid buffer or its packet open, so it needs no term here.
+  // in the skid buffer, its packet open or a packet waiting, so it needs no term here.
   assign active_next = accept
                     || skid_count_next != 2'd0
                     || in_packet_next
+                    || waiting_valid_next
                     || fifo_count_next != 3'd0
-                    || record_valid_next
+                    || record_count_next != 3'd0
                     || drop_inc_next
                     || len_err_inc_next
                     || cancel_next;
