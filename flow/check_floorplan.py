@@ -2,6 +2,7 @@
 """Holds a placed txs layout (DEF) and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -18,6 +19,7 @@ MIN_ROW_BESIDE_MACRO = 14.0
 CHANNEL_TRACKS_PER_UM = (1 / 0.036 + 1 / 0.048) * 0.70
 CORE_CLOCK_FROM_MIDDLE = 5.0
 M4_PITCH = 0.048
+MACRO_PIN_DEPTH = 0.024
 SCAN_SHIFT_CLOCK = "scan_clk"
 
 # DEF orientation of a macro, and the edge on which a macro with pins at its
@@ -97,13 +99,16 @@ def def_statements(lines, section):
 def read_def(path):
     lines = Path(path).read_text().splitlines()
     layout = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "special": {}, "vias": {}}
+              "special": {}, "vias": {}, "tracks": {}}
     for line in lines:
         if line.startswith("UNITS DISTANCE MICRONS"):
             layout["units"] = int(line.split()[3])
         elif line.startswith("DIEAREA"):
             numbers = [int(value) for value in re.findall(r"-?\d+", line)]
             layout["die"] = numbers[:4]
+        elif line.startswith("TRACKS "):
+            words = line.split()
+            layout["tracks"][(words[1], words[8])] = (int(words[2]), int(words[6]))
         elif line.startswith("ROW "):
             words = line.split()
             layout["rows"].append({"x": int(words[3]), "y": int(words[4]), "count": int(words[7]),
@@ -280,6 +285,20 @@ def check_macros(report, layout, masters, settings, core):
                  "link memories east of bank 7")
     report.check(all(PIN_EDGE.get(components[name]["orient"]) == "east" for name in links),
                  "link memory pins face east", " ".join(components[name]["orient"] for name in links))
+
+    # no M5 track may cross a macro's M4 pin column, where a via would crowd the macro's own
+    # supply stripe
+    if ("X", "M5") not in layout["tracks"]:
+        raise CheckError("the DEF has no M5 tracks")
+    offset, step = (value / float(layout["units"]) for value in layout["tracks"][("X", "M5")])
+    crossed = []
+    for name in banks + links:
+        left, _, right, _ = boxes[name]
+        near = right - MACRO_PIN_DEPTH if PIN_EDGE.get(components[name]["orient"]) == "east" else left
+        first = math.ceil((near - offset) / step - 1e-9)
+        if offset + first * step <= near + MACRO_PIN_DEPTH + 1e-9:
+            crossed.append(unescape(name))
+    report.check(not crossed, "no M5 track over a macro's pin column", ", ".join(crossed))
 
     # bank groups share a clock net each, group 0 in the west
     clock_nets = {}

@@ -29,6 +29,9 @@ CHANNEL_GRID = 10 * SITE_WIDTH
 M4_TRACK_OFFSET = 0.012
 M4_TRACK_PITCH = 0.048
 MACRO_PIN_OFFSET = 0.060
+M5_TRACK_OFFSET = 0.012
+M5_TRACK_PITCH = 0.048
+MACRO_PIN_DEPTH = 0.024
 
 # Rows below the macros stay this far from their edges.
 MACRO_HALO_Y = 4 * ROW_HEIGHT
@@ -118,37 +121,71 @@ def on_pin_tracks(y):
     return round(math.floor((y - offset) / M4_TRACK_PITCH + 1e-9) * M4_TRACK_PITCH + offset, 4)
 
 
+def lay_row(x, bank, link, bank_channel, link_channel, y_bank, y_link):
+    placements = []
+    for pair in range(4):
+        placements.append({"macro": BANK, "index": 2 * pair, "x": round(x, 4), "y": y_bank, "orient": "MY"})
+        x += bank["width"] + bank_channel
+        placements.append({"macro": BANK, "index": 2 * pair + 1, "x": round(x, 4), "y": y_bank, "orient": "R0"})
+        x += bank["width"]
+    for index in range(2):
+        placements.append({"macro": LINK_MEMORY, "index": index, "x": round(x, 4), "y": y_link, "orient": "MY"})
+        x += link["width"] + link_channel
+    return placements
+
+
+def pin_track_margin(placements, macros):
+    """Least distance from an M5 track to the M4 pin column of any macro (0 if one crosses it)."""
+    margin = M5_TRACK_PITCH
+    for entry in placements:
+        width = macros[entry["macro"]]["width"]
+        near = entry["x"] + width - MACRO_PIN_DEPTH if entry["orient"] == "MY" else entry["x"]
+        below = M5_TRACK_OFFSET + math.floor((near - M5_TRACK_OFFSET) / M5_TRACK_PITCH + 1e-9) * M5_TRACK_PITCH
+        above = below + M5_TRACK_PITCH
+        if above <= near + MACRO_PIN_DEPTH + 1e-9:
+            return 0.0
+        margin = min(margin, near - below, above - near - MACRO_PIN_DEPTH)
+    return margin
+
+
 def macro_row(plan, macros, west_share):
     """Banks as four face-to-face pairs flush with the north edge, then the link memories."""
     bank = macros[BANK]
     link = macros[LINK_MEMORY]
     bank_channel = channel_width(2 * bank["signal_pins"])
     link_channel = channel_width(link["signal_pins"])
-    halo_x = max(bank_channel, link_channel) / 2
 
     row_width = 8 * bank["width"] + 4 * bank_channel + 2 * link["width"] + link_channel
     core_x0, _, core_x1, core_y1 = plan["core"]
     spare = core_x1 - core_x0 - row_width
-    x = snap(core_x0 + spare * west_share, SITE_WIDTH)
+    target = core_x0 + spare * west_share
+    y_bank = on_pin_tracks(core_y1 - bank["height"])
+    y_link = on_pin_tracks(core_y1 - link["height"])
 
-    placements = []
-    for pair in range(4):
-        left, right = 2 * pair, 2 * pair + 1
-        placements.append({"macro": BANK, "index": left, "x": x,
-                           "y": on_pin_tracks(core_y1 - bank["height"]), "orient": "MY"})
-        x = round(x + bank["width"] + bank_channel, 4)
-        placements.append({"macro": BANK, "index": right, "x": x,
-                           "y": on_pin_tracks(core_y1 - bank["height"]), "orient": "R0"})
-        x = round(x + bank["width"], 4)
-    for index in range(2):
-        placements.append({"macro": LINK_MEMORY, "index": index, "x": x,
-                           "y": on_pin_tracks(core_y1 - link["height"]), "orient": "MY"})
-        x = round(x + link["width"] + link_channel, 4)
+    # The router reaches a macro pin through a via just outside it; an M5 track over the
+    # pin itself tempts it into a via that the macro's own M4 supply stripe is too near.
+    # So the row start and the channels move by a few nanometres to keep the M5 tracks
+    # as far from every pin column as the pitch allows.
+    start = snap(target, SITE_WIDTH)
+    steps = [i * MANUFACTURING_GRID for i in range(round(M5_TRACK_PITCH / MANUFACTURING_GRID))]
+    best = None
+    for widen in steps:
+        for widen_link in steps:
+            for shift in steps:
+                trial = lay_row(start + shift, bank, link, bank_channel + widen, link_channel + widen_link,
+                                y_bank, y_link)
+                score = (round(pin_track_margin(trial, macros), 4), -(widen + widen_link + shift))
+                if best is None or score > best[0]:
+                    best = (score, trial, widen, widen_link)
+    (margin, _), placements, widen, widen_link = best
+    if margin <= 0:
+        raise SystemExit("no row start and channel widths keep the macro pins off the M5 tracks")
+    plan["pin_track_margin"] = margin
 
     plan["macros"] = placements
-    plan["bank_channel"] = bank_channel
-    plan["link_channel"] = link_channel
-    plan["halo"] = [round(halo_x, 4), MACRO_HALO_Y]
+    plan["bank_channel"] = round(bank_channel + widen, 4)
+    plan["link_channel"] = round(link_channel + widen_link, 4)
+    plan["halo"] = [round(max(plan["bank_channel"], plan["link_channel"]) / 2, 4), MACRO_HALO_Y]
     plan["row_west"] = placements[0]["x"]
     plan["row_east"] = round(placements[-1]["x"] + link["width"], 4)
 

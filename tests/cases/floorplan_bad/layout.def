@@ -2,13 +2,14 @@
 # Planted faults: a 2.4:1 outline, bank 2 in R0, a buffer in the first pin channel,
 # eg_valid on the west edge, macros 1 to 9 without supply vias, and one chain that
 # crosses from core_clk to ring_clk, ends on a synchronizer's first stage and inverts,
-# and a second stage outside every chain.
+# a second stage outside every chain, and M5 tracks over five banks' pin columns.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN txs ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 240000 100000 ) ;
+TRACKS X 12 DO 5000 STEP 48 LAYER M5 ;
 ROW ROW_0 asap7sc7p5t 1350 1350 N DO 4394 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1350 98380 N DO 4394 BY 1 STEP 54 0 ;
 VIAS 1 ;
