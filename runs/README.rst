@@ -1,0 +1,15 @@
+Runs
+====
+
+Each decisive run has a line here and a short record beside this file. Slack is the worst at
+the slow corner with derates and uncertainty, in ps; hold is before the clock tree, with ideal
+clocks. Overflow counts the global-route edges over capacity.
+
+====== ============================== ================ ====== ======= ====== ========= ============ ==========================
+run    netlist                        stage reached    WNS    TNS     hold   overflow  area (um2)   record
+====== ============================== ================ ====== ======= ====== ========= ============ ==========================
+p01    datapath units, stand-in core  placement        +40    0       -7     1060      20,616 (57%) ``p01_bank_write_boxes.rst``
+p02    datapath units, stand-in core  placement        +43    0       -2     295       (57%)        ``p01_bank_write_boxes.rst``
+p03    datapath units, stand-in core  detailed routing                       252       (57%)        ``p03_macro_pin_tracks.rst``
+p04    datapath units, trial core     placement        +29    0       -3     193       22,901 (57%) ``p04_trial_core.rst``
+====== ============================== ================ ====== ======= ====== ========= ============ ==========================
