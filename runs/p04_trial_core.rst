@@ -13,6 +13,8 @@ die, core                                  287.28 x 143.64 um, 284.58 x 140.94 u
 utilization, start and placed              53%, 57.1% (with scan, taps and repair)
 worst setup slack, placement (SS, derated) +29 ps (``u_freelist.candidate``)
 worst setup slack after a global route     +2 ps
+pick loop, after placement                 +78 ps (``u_sched.spend_last`` to ``u_credit.pool``,
+                                           36 cells, all SLVT)
 crossing bound, worst                      +45 ps (``u_ring_node.reg_addr`` to ``u_regs.reg_rdata``)
 global-route edges over capacity           193
 scan                                       24 chains, longest 576 flops, 5 synchronizers
