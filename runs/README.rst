@@ -12,4 +12,5 @@ p01    datapath units, stand-in core  placement        +40    0       -7     106
 p02    datapath units, stand-in core  placement        +43    0       -2     295       (57%)        ``p01_bank_write_boxes.rst``
 p03    datapath units, stand-in core  detailed routing                       252       (57%)        ``p03_macro_pin_tracks.rst``
 p04    datapath units, trial core     placement        +29    0       -3     193       22,901 (57%) ``p04_trial_core.rst``
+s01    scheduling core alone          placement        +94                             3,622 (57%)  ``s01_sched_trial.rst``
 ====== ============================== ================ ====== ======= ====== ========= ============ ==========================
