@@ -29,3 +29,7 @@ the free list run from the scheduler's spend state into the register decode's ov
 (+48 ps) and its reservation owner into the read mux (+52 ps). Hold is not repaired before
 the clock tree, and none of the sign-off checks but the early run (constraints and taps, which
 passed on the p02 layout) were made.
+
+``txs_place.png`` beside this record is this layout after placement, as ``make place`` draws it
+with ``flow/save_image.tcl``: the bank row along the north edge with its pin channels, the
+link memories east of it, and the eight boxes of the bank write paths under the banks.
