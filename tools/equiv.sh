@@ -60,7 +60,16 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port "$scan_outputs" \
   --findings "$out/in/findings.txt" -o "$out/in/ref.v" "${sources[@]}" > "$out/ref.log" 2>&1
 
+# Synthesis stages guide the search when the netlist descends from that run.
+hints=""
+if [ -n "${EQUIV_HINTS:-}" ] && [ -d "$EQUIV_HINTS" ]; then
+  cp -r "$EQUIV_HINTS" "$out/in/stages"
+  hints="hints: ['in/stages']"
+fi
+
 # job
+# Both resets pass two-flop synchronizers before any register sees them, so the reset is held
+# long enough for every register behind them to be set.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -76,6 +85,9 @@ gatesyn ref --top "$top" "${lib_args[@]}" --remove-port "$scan_outputs" \
   echo "clock: ['core_clk', 'ring_clk', 'scan_clk']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"
+  echo "reset_cycles: 8"
+  [ -z "$hints" ] || echo "$hints"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
   echo "threads: ${THREADS:-4}"
