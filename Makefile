@@ -110,7 +110,7 @@ $(STAMPS)/equiv.sha: FORCE
 	$(call content_stamp,design.json $(RTL_FILES) $(PNR_BUILD)/txs_place.odb $(EQUIV_CMD),'$(EQUIV_VERSION)')
 
 $(STAMPS)/equiv.ok: $(STAMPS)/equiv.sha
-	$(EQUIV_CMD) $(EQUIV_DIR) $(TOP) $(PNR_BUILD)/txs_place.odb $(RTL_FILES)
+	EQUIV_HINTS=$(SYNTH_DIR)/run/stages $(EQUIV_CMD) $(EQUIV_DIR) $(TOP) $(PNR_BUILD)/txs_place.odb $(RTL_FILES)
 	touch $@
 
 # sign-off of the constraints on the placed design
