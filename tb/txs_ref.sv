@@ -273,10 +273,10 @@ package txs_ref_pkg;
     int peak_pool_use;
     bit check_enable;
     string error;
-    txs_rng rng;
+    txs_rng draw;
 
     function new(txs_rng generator);
-      rng = generator;
+      draw = generator;
       delay_low = 8;
       delay_high = 24;
       check_enable = 1;
@@ -321,7 +321,7 @@ package txs_ref_pkg;
       occupancy[path] += cost;
       received_credits += cost;
       entry.cost = cost;
-      entry.due = now + rng.range(delay_low, delay_high);
+      entry.due = now + draw.range(delay_low, delay_high);
       held[path].push_back(entry);
       if (pool_use() > peak_pool_use)
         peak_pool_use = pool_use();
@@ -369,7 +369,7 @@ package txs_ref_pkg;
     // release held buffers at once
     function void release_path(int path, longint now);
       hold[path] = 0;
-      foreach (held[path][i])
+      for (int i = 0; i < held[path].size(); i++)
         held[path][i].due = now;
     endfunction
   endclass

@@ -162,6 +162,74 @@ module txs_tb;
     $finish;
   endtask
 
+  // ------------------------------------------------------------------
+  // Bench state that the scenarios set. It sits in an object, because one simulator dropped
+  // stores from a class method to module variables when a later store in the same method followed.
+  // ------------------------------------------------------------------
+  class txs_control;
+    bit checking;
+    bit random_inputs;
+    bit ring_random;
+    int serial;
+
+    // adapters and traffic generator
+    int gap_percent[4];
+    bit generate_on[4];
+    int generate_paths[4][$];
+    int generate_low[4];
+    int generate_high[4];
+    int generate_limit[4];
+    int generated[4];
+    int generate_error_percent;
+
+    // egress sink: 0 always ready, 1 ready at random, 2 never
+    int sink_mode;
+    int sink_percent = 50;
+
+    // throughput window, open while the block and each of floor_paths hold a backlog
+    bit measure_on;
+    int backlog_floor = 16;
+    int floor_paths[$];
+    int path_floor = 4;
+    longint window_cycles;
+    longint window_words;
+    longint window_bits;
+    bit window_cut;
+
+    // A lower group may not leave while a packet of a higher group waits that was taken priority_margin
+    // cycles before. The margin covers enqueue behind other adapters' packets and the pick-to-header delay.
+    bit priority_check;
+    int priority_margin = 32;
+
+    // figures
+    bit measure_latency;
+    longint max_header_latency = -1;
+    longint max_credit_latency = -1000;
+    real min_words_per_cycle = 2.0;
+
+    // a grant for the first cycle after a core reset
+    bit first_cycle_grant;
+    txs_grant first_grant;
+
+    // ring master
+    bit ring_request;
+    bit [63:0] ring_request_word;
+    bit ring_pending;
+    bit ring_returned;
+    bit ring_aborted;
+    bit [63:0] ring_answer;
+    longint ring_sent_cycle;
+    longint ring_answer_cycle;
+
+    // reset pulses
+    bit reset_core;
+    bit reset_ring;
+    real reset_length_ns;
+    real reset_phase_ns;
+  endclass
+
+  txs_control ctl = new();
+
   // Hopid plan: distinct ingress and egress HopIDs for every path
   function automatic bit [10:0] hopid_in(int path);
     return 11'(16 + 7 * path);
@@ -182,7 +250,6 @@ module txs_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_reset_seen = 0;
-  bit checking = 0;
   bit core_active = 0;
   event sampled;
 
@@ -190,24 +257,12 @@ module txs_tb;
   txs_packet adapter_queue[4][$];
   txs_packet driving[4];
   int driving_beat[4];
-  int gap_percent[4];
-  bit random_inputs = 0;
-  int serial = 0;
   int accepted_packets[4];
   longint last_accept_cycle[4];
 
   // traffic generator
-  bit generate_on[4];
-  int generate_paths[4][$];
-  int generate_low[4];
-  int generate_high[4];
-  int generate_error_percent = 0;
-  int generate_limit[4];
-  int generated[4];
 
   // egress
-  int sink_mode = 0;          // 0 always ready, 1 random, 2 never
-  int sink_percent = 50;
   bit [7:0] egress_bytes[$];
   bit in_packet = 0;
   longint header_cycle = 0;
@@ -221,26 +276,13 @@ module txs_tb;
   longint egress_bits = 0;
   longint last_egress_cycle = 0;
   int path_picks[P];
-  longint max_header_latency = -1;
-  bit measure_latency = 0;
   txs_packet last_delivered;
 
   // throughput window
-  bit measure_on = 0;
-  int backlog_floor = 16;
-  longint window_cycles = 0;
-  longint window_words = 0;
-  longint window_bits = 0;
-  bit window_cut = 0;
 
   // strict priority check: a lower group may not leave while an older packet of a higher group waits
-  bit priority_check = 0;
-  int priority_margin = 24;
 
   // grants
-  bit grants_on = 1;
-  bit first_cycle_grant = 0;
-  txs_grant first_grant;
   longint grant_cycle[int];
   longint last_grant_cycle = 0;
   int grants_sent = 0;
@@ -256,10 +298,16 @@ module txs_tb;
     return total;
   endfunction
 
-  function automatic txs_packet make_packet(int adapter, int length, bit [10:0] hopid, int beats = -1);
+  // Arguments go through locals: one simulator resolved a constructor argument to the class member of that name.
+  function automatic txs_packet make_packet(int adapter_number, int payload_length, bit [10:0] ingress_hopid,
+                                            int beat_count = -1);
     txs_packet packet;
-    serial++;
-    packet = new(serial, adapter, length, hopid, 4'(rng.next()), beats < 0 ? beats_of(length) : beats, rng);
+    int count;
+    bit [3:0] field;
+    count = beat_count < 0 ? beats_of(payload_length) : beat_count;
+    field = 4'(rng.next());
+    ctl.serial++;
+    packet = new(ctl.serial, adapter_number, payload_length, ingress_hopid, field, count, rng);
     return packet;
   endfunction
 
@@ -297,7 +345,7 @@ module txs_tb;
     end else if (!core_active && accepted)
       driving[a] = null;
 
-    if (random_inputs) begin
+    if (ctl.random_inputs) begin
       in_valid[a] <= rng.chance(50);
       in_data[a] <= {rng.next(), rng.next()};
       in_last[a] <= rng.chance(30);
@@ -312,7 +360,7 @@ module txs_tb;
       driving_beat[a] = 0;
     end
 
-    if (driving[a] == null || (!(in_valid[a] && !accepted) && rng.chance(gap_percent[a]))) begin
+    if (driving[a] == null || (!(in_valid[a] && !accepted) && rng.chance(ctl.gap_percent[a]))) begin
       in_valid[a] <= 1'b0;
       in_last[a] <= 1'b0;
       in_data[a] <= {rng.next(), rng.next()};
@@ -331,19 +379,19 @@ module txs_tb;
     int path;
     int choices[$];
     int length;
-    if (!generate_on[a] || adapter_queue[a].size() >= 2 || generate_paths[a].size() == 0)
+    if (!ctl.generate_on[a] || adapter_queue[a].size() >= 2 || ctl.generate_paths[a].size() == 0)
       return;
-    if (generate_limit[a] > 0 && generated[a] >= generate_limit[a])
+    if (ctl.generate_limit[a] > 0 && ctl.generated[a] >= ctl.generate_limit[a])
       return;
-    foreach (generate_paths[a][i])
-      if (in_path_full[generate_paths[a][i]] !== 1'b1)
-        choices.push_back(generate_paths[a][i]);
+    foreach (ctl.generate_paths[a][i])
+      if (in_path_full[ctl.generate_paths[a][i]] !== 1'b1)
+        choices.push_back(ctl.generate_paths[a][i]);
     if (choices.size() == 0)
-      choices = generate_paths[a];
+      choices = ctl.generate_paths[a];
     path = choices[rng.range(0, choices.size() - 1)];
-    length = rng.range(generate_low[a], generate_high[a]);
-    generated[a]++;
-    if (generate_error_percent > 0 && rng.chance(generate_error_percent)) begin
+    length = rng.range(ctl.generate_low[a], ctl.generate_high[a]);
+    ctl.generated[a]++;
+    if (ctl.generate_error_percent > 0 && rng.chance(ctl.generate_error_percent)) begin
       case (rng.range(0, 3))
         0: send(a, length, 11'h7FF);
         1: send(a, 0, model.in_hopid[path], 1);
@@ -382,8 +430,8 @@ module txs_tb;
 
     if (eg_valid === 1'b1 && eg_ready) begin
       egress_words++;
-      if (measure_on)
-        window_words++;
+      if (ctl.measure_on)
+        ctl.window_words++;
       last_egress_cycle = cycle;
       if (eg_sop === 1'b1) begin
         if (in_packet)
@@ -420,19 +468,19 @@ module txs_tb;
     packet.sent = 1;
     egress_packets++;
     egress_bits += 8 * (4 + packet.length);
-    if (measure_on)
-      window_bits += 8 * (4 + packet.length);
+    if (ctl.measure_on)
+      ctl.window_bits += 8 * (4 + packet.length);
     path_picks[packet.path]++;
     last_delivered = packet;
     latency = header_cycle - packet.last_cycle;
-    if (measure_latency && latency > max_header_latency)
-      max_header_latency = latency;
+    if (ctl.measure_latency && latency > ctl.max_header_latency)
+      ctl.max_header_latency = latency;
     if (!partner.receive(packet.path, cost_of(packet.length), cycle))
       fail(partner.error);
-    if (priority_check)
+    if (ctl.priority_check)
       for (int p = 0; p < P; p++)
         if (model.priority_group[p] > model.priority_group[packet.path] && model.expected[p].size() > 0 &&
-            model.expected[p][0].last_cycle <= header_cycle - priority_margin)
+            model.expected[p][0].last_cycle <= header_cycle - ctl.priority_margin)
           fail($sformatf("path %0d (group %0d) left while packet %0d of path %0d (group %0d) waited since cycle %0d",
                          packet.path, model.priority_group[packet.path], model.expected[p][0].serial, p,
                          model.priority_group[p], model.expected[p][0].last_cycle));
@@ -441,12 +489,12 @@ module txs_tb;
   task automatic grant_step();
     txs_grant entry;
     partner.tick(cycle);
-    if (first_cycle_grant && core_rst_n && core_high_edges == 2) begin
-      first_cycle_grant = 0;
-      drive_grant(first_grant);
+    if (ctl.first_cycle_grant && core_rst_n && core_high_edges == 2) begin
+      ctl.first_cycle_grant = 0;
+      drive_grant(ctl.first_grant);
       return;
     end
-    if (grants_on && partner.grants.size() > 0 && partner.grants[0].due <= cycle) begin
+    if (partner.grants.size() > 0 && partner.grants[0].due <= cycle) begin
       entry = partner.grants.pop_front();
       drive_grant(entry);
     end else begin
@@ -481,7 +529,7 @@ module txs_tb;
       core_high_edges++;
       core_low_edges = 0;
     end
-    core_active = checking && core_rst_n && core_high_edges > 2;
+    core_active = ctl.checking && core_rst_n && core_high_edges > 2;
 
     // ports held in reset
     if (core_reset_seen && ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)))
@@ -496,27 +544,32 @@ module txs_tb;
     egress_step();
 
     // throughput window
-    if (measure_on) begin
-      window_cycles++;
-      if (model.outstanding() < backlog_floor) begin
-        measure_on = 0;
-        window_cut = 1;
+    if (ctl.measure_on) begin
+      ctl.window_cycles++;
+      if (model.outstanding() < ctl.backlog_floor) begin
+        ctl.measure_on = 0;
+        ctl.window_cut = 1;
       end
+      foreach (ctl.floor_paths[i])
+        if (model.expected[ctl.floor_paths[i]].size() < ctl.path_floor) begin
+          ctl.measure_on = 0;
+          ctl.window_cut = 1;
+        end
     end
 
     for (int a = 0; a < 4; a++)
       generate_step(a);
 
-    case (sink_mode)
+    case (ctl.sink_mode)
       0: eg_ready <= 1'b1;
-      1: eg_ready <= rng.chance(sink_percent);
+      1: eg_ready <= rng.chance(ctl.sink_percent);
       default: eg_ready <= 1'b0;
     endcase
-    if (random_inputs)
+    if (ctl.random_inputs)
       eg_ready <= rng.chance(50);
 
     grant_step();
-    if (random_inputs)
+    if (ctl.random_inputs)
       cr_valid <= rng.chance(20);
     -> sampled;
   end
@@ -529,15 +582,6 @@ module txs_tb;
   int ring_high_edges = 0;
   bit ring_reset_seen = 0;
   bit ring_active = 0;
-  bit ring_pending = 0;
-  bit ring_returned = 0;
-  bit ring_aborted = 0;
-  bit [63:0] ring_answer;
-  longint ring_sent_cycle = 0;
-  longint ring_answer_cycle = 0;
-  bit ring_random = 0;
-  bit ring_request = 0;
-  bit [63:0] ring_request_word;
   event ring_sampled;
 
   always @(posedge ring_clk) begin
@@ -546,14 +590,14 @@ module txs_tb;
       ring_low_edges++;
       ring_high_edges = 0;
       ring_reset_seen = 1;
-      if (ring_pending)
-        ring_aborted = 1;
-      ring_pending = 0;
+      if (ctl.ring_pending)
+        ctl.ring_aborted = 1;
+      ctl.ring_pending = 0;
     end else begin
       ring_high_edges++;
       ring_low_edges = 0;
     end
-    ring_active = checking && ring_rst_n && ring_high_edges > 2;
+    ring_active = ctl.checking && ring_rst_n && ring_high_edges > 2;
 
     if (ring_reset_seen && ((!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_high_edges <= 2)) &&
         ring_out_valid !== 1'b0)
@@ -562,29 +606,29 @@ module txs_tb;
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
       else if (ring_out_valid) begin
-        if (!ring_pending)
+        if (!ctl.ring_pending)
           fail($sformatf("ring transaction %016h came back with none outstanding", ring_out_data));
         else begin
-          ring_answer = ring_out_data;
-          ring_answer_cycle = ring_cycle;
-          ring_pending = 0;
-          ring_returned = 1;
+          ctl.ring_answer = ring_out_data;
+          ctl.ring_answer_cycle = ring_cycle;
+          ctl.ring_pending = 0;
+          ctl.ring_returned = 1;
         end
       end
     end
 
     // the master sends from the second edge after its reset, so the node sees it at the third
-    if (ring_random) begin
+    if (ctl.ring_random) begin
       ring_in_valid <= rng.chance(10);
       ring_in_data <= {rng.next(), rng.next()};
-    end else if (ring_request && ring_rst_n && ring_high_edges >= 2 && !ring_pending) begin
+    end else if (ctl.ring_request && ring_rst_n && ring_high_edges >= 2 && !ctl.ring_pending) begin
       ring_in_valid <= 1'b1;
-      ring_in_data <= ring_request_word;
-      ring_request = 0;
-      ring_pending = 1;
-      ring_returned = 0;
-      ring_aborted = 0;
-      ring_sent_cycle = ring_cycle + 1;
+      ring_in_data <= ctl.ring_request_word;
+      ctl.ring_request = 0;
+      ctl.ring_pending = 1;
+      ctl.ring_returned = 0;
+      ctl.ring_aborted = 0;
+      ctl.ring_sent_cycle = ring_cycle + 1;
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data <= {rng.next(), rng.next()};
@@ -611,16 +655,34 @@ module txs_tb;
     partner.clear();
     for (int a = 0; a < 4; a++) begin
       adapter_queue[a].delete();
-      generate_on[a] = 0;
-      generate_paths[a].delete();
+      ctl.generate_on[a] = 0;
+      ctl.generate_paths[a].delete();
     end
   endtask
 
   // ------------------------------------------------------------------
-  // Figures
+  // Reset pins, pulsed at the request of the scenarios
   // ------------------------------------------------------------------
-  real min_words_per_cycle = 2.0;
-  longint max_credit_latency = -1000;
+  event reset_request;
+  event reset_asserted;
+  event reset_released;
+
+  initial
+    forever begin
+      @(reset_request);
+      #(ctl.reset_phase_ns * 1ns);
+      if (ctl.reset_core)
+        core_rst_n = 1'b0;
+      if (ctl.reset_ring)
+        ring_rst_n = 1'b0;
+      -> reset_asserted;
+      #(ctl.reset_length_ns * 1ns);
+      if (ctl.reset_core)
+        core_rst_n = 1'b1;
+      if (ctl.reset_ring)
+        ring_rst_n = 1'b1;
+      -> reset_released;
+    end
 
   // ------------------------------------------------------------------
   // Scenarios. They live in a class so that the simulator keeps each task as its own routine.
@@ -639,43 +701,43 @@ module txs_tb;
     int waited;
     status = -1;
     read_data = '0;
-    while (ring_request || ring_pending)
+    while (ctl.ring_request || ctl.ring_pending)
       @(ring_sampled);
     word = ring_word(hops, write, address, data);
     word[54] = done;
-    ring_request_word = word;
-    ring_request = 1;
-    while (ring_request)
+    ctl.ring_request_word = word;
+    ctl.ring_request = 1;
+    while (ctl.ring_request)
       @(ring_sampled);
     waited = 0;
-    while (!ring_returned && !ring_aborted) begin
+    while (!ctl.ring_returned && !ctl.ring_aborted) begin
       @(ring_sampled);
       waited++;
       if (waited > 400) begin
         fail($sformatf("ring transaction %016h did not come back in 400 ring cycles", word));
-        ring_pending = 0;
+        ctl.ring_pending = 0;
         return;
       end
     end
-    if (ring_aborted) begin
+    if (ctl.ring_aborted) begin
       if (!expect_abort)
         fail($sformatf("ring transaction %016h ended by a ring reset", word));
       return;
     end
 
     // fields that every node keeps
-    if (ring_answer[55] !== write || ring_answer[47:32] !== address || ring_answer[51:48] !== 4'h0)
-      fail($sformatf("ring transaction %016h came back as %016h", word, ring_answer));
+    if (ctl.ring_answer[55] !== write || ctl.ring_answer[47:32] !== address || ctl.ring_answer[51:48] !== 4'h0)
+      fail($sformatf("ring transaction %016h came back as %016h", word, ctl.ring_answer));
     if (done || hops != 0) begin
-      if (ring_answer[63:56] !== (done ? hops : hops - 8'd1) || ring_answer[54] !== done ||
-          ring_answer[53:52] !== 2'd0 || ring_answer[31:0] !== data)
-        fail($sformatf("forwarded transaction %016h came back as %016h", word, ring_answer));
-      if (ring_answer_cycle - ring_sent_cycle != 2)
-        fail($sformatf("forwarded transaction took %0d ring cycles, not 2", ring_answer_cycle - ring_sent_cycle));
-    end else if (ring_answer[63:56] !== 8'd0 || ring_answer[54] !== 1'b1 || ring_answer[53:52] == 2'd0)
-      fail($sformatf("transaction %016h came back as %016h, not performed", word, ring_answer));
-    status = int'(ring_answer[53:52]);
-    read_data = ring_answer[31:0];
+      if (ctl.ring_answer[63:56] !== (done ? hops : hops - 8'd1) || ctl.ring_answer[54] !== done ||
+          ctl.ring_answer[53:52] !== 2'd0 || ctl.ring_answer[31:0] !== data)
+        fail($sformatf("forwarded transaction %016h came back as %016h", word, ctl.ring_answer));
+      if (ctl.ring_answer_cycle - ctl.ring_sent_cycle != 2)
+        fail($sformatf("forwarded transaction took %0d ring cycles, not 2", ctl.ring_answer_cycle - ctl.ring_sent_cycle));
+    end else if (ctl.ring_answer[63:56] !== 8'd0 || ctl.ring_answer[54] !== 1'b1 || ctl.ring_answer[53:52] == 2'd0)
+      fail($sformatf("transaction %016h came back as %016h, not performed", word, ctl.ring_answer));
+    status = int'(ctl.ring_answer[53:52]);
+    read_data = ctl.ring_answer[31:0];
   endtask
 
   task automatic reg_write(bit [15:0] address, bit [31:0] data, int expect_status = 1);
@@ -730,21 +792,37 @@ module txs_tb;
   endtask
 
   // Assert core_rst_n a little after a core_clk edge and hold it for length_ns.
+  // Assert the chosen resets phase_ns after now; the core's state is lost when its pin falls.
+  task automatic reset_start(bit core, bit ring, real length_ns, real phase_ns);
+    ctl.reset_core = core;
+    ctl.reset_ring = ring;
+    ctl.reset_length_ns = length_ns;
+    ctl.reset_phase_ns = phase_ns;
+    -> reset_request;
+    @(reset_asserted);
+    if (core) begin
+      ctl.checking = 1;
+      lose_core_state();
+    end
+  endtask
+
+  task automatic reset_end();
+    @(reset_released);
+  endtask
+
+  task automatic reset_pulse(bit core, bit ring, real length_ns, real phase_ns);
+    reset_start(core, ring, length_ns, phase_ns);
+    reset_end();
+  endtask
+
   task automatic core_reset(real length_ns, real phase_ns = 0.3);
     @(posedge core_clk);
-    #(phase_ns * 1ns);
-    core_rst_n = 1'b0;
-    lose_core_state();
-    #(length_ns * 1ns);
-    core_rst_n = 1'b1;
+    reset_pulse(1, 0, length_ns, phase_ns);
   endtask
 
   task automatic ring_reset(real length_ns, real phase_ns = 1.7);
     @(posedge ring_clk);
-    #(phase_ns * 1ns);
-    ring_rst_n = 1'b0;
-    #(length_ns * 1ns);
-    ring_rst_n = 1'b1;
+    reset_pulse(0, 1, length_ns, phase_ns);
   endtask
 
   task automatic wait_core_active();
@@ -760,14 +838,8 @@ module txs_tb;
 
   // both resets from time zero, then the start of checking
   task automatic power_on();
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    checking = 1;
-    #(60.0 * 1ns);
-    #(0.37 * 1ns);
-    core_rst_n = 1'b1;
-    #(2.9 * 1ns);
-    ring_rst_n = 1'b1;
+    ctl.checking = 1;
+    reset_pulse(1, 1, 60.37, 0.0);
     wait_core_active();
   endtask
 
@@ -848,28 +920,30 @@ module txs_tb;
     latency = packet.header_cycle - grant_cycle[tag] - 5;
     $display("credit latency %s: grant in cycle %0d, header in cycle %0d, %0d", what, grant_cycle[tag],
              packet.header_cycle, latency);
-    if (latency > max_credit_latency)
-      max_credit_latency = latency;
+    if (latency > ctl.max_credit_latency)
+      ctl.max_credit_latency = latency;
   endtask
 
   // one window of backlogged traffic with the sink always ready
   task automatic measure_window(int length, string what, output real words_per_cycle, output real gbps);
-    window_cycles = 0;
-    window_words = 0;
-    window_bits = 0;
-    window_cut = 0;
-    measure_on = 1;
-    while (measure_on && window_cycles < length)
+    ctl.window_cycles = 0;
+    ctl.window_words = 0;
+    ctl.window_bits = 0;
+    ctl.window_cut = 0;
+    ctl.measure_on = 1;
+    while (ctl.measure_on && ctl.window_cycles < length)
       tick();
-    measure_on = 0;
-    words_per_cycle = window_cycles > 0 ? real'(window_words) / real'(window_cycles) : 0.0;
-    gbps = window_cycles > 0 ? real'(window_bits) / (real'(window_cycles) * period_ns) : 0.0;
-    $display("window %s: %0d cycles%s, %0d words, %0.4f words a cycle, %0.2f Gbps", what, window_cycles,
-             window_cut ? " (backlog ran out)" : "", window_words, words_per_cycle, gbps);
-    if (window_cycles < length / 2)
-      fail($sformatf("%s: the backlog lasted only %0d of %0d cycles", what, window_cycles, length));
-    if (words_per_cycle < min_words_per_cycle)
-      min_words_per_cycle = words_per_cycle;
+    ctl.measure_on = 0;
+    words_per_cycle = ctl.window_cycles > 0 ? real'(ctl.window_words) / real'(ctl.window_cycles) : 0.0;
+    gbps = ctl.window_cycles > 0 ? real'(ctl.window_bits) / (real'(ctl.window_cycles) * period_ns) : 0.0;
+    $display("window %s: %0d cycles, %0d words, %0.4f words a cycle, %0.2f Gbps", what, ctl.window_cycles,
+             ctl.window_words, words_per_cycle, gbps);
+    if (ctl.window_cut)
+      $display("window %s: the backlog fell below %0d packets", what, ctl.backlog_floor);
+    if (ctl.window_cycles < length / 2)
+      fail($sformatf("%s: the backlog lasted only %0d of %0d cycles", what, ctl.window_cycles, length));
+    if (words_per_cycle < ctl.min_words_per_cycle)
+      ctl.min_words_per_cycle = words_per_cycle;
   endtask
 
   // ------------------------------------------------------------------
@@ -885,16 +959,16 @@ module txs_tb;
 
   task automatic stop_traffic();
     for (int a = 0; a < 4; a++)
-      generate_on[a] = 0;
+      ctl.generate_on[a] = 0;
   endtask
 
   task automatic traffic(int adapter, int paths[$], int low, int high, int limit = 0);
-    generate_paths[adapter] = paths;
-    generate_low[adapter] = low;
-    generate_high[adapter] = high;
-    generate_limit[adapter] = limit;
-    generated[adapter] = 0;
-    generate_on[adapter] = 1;
+    ctl.generate_paths[adapter] = paths;
+    ctl.generate_low[adapter] = low;
+    ctl.generate_high[adapter] = high;
+    ctl.generate_limit[adapter] = limit;
+    ctl.generated[adapter] = 0;
+    ctl.generate_on[adapter] = 1;
   endtask
 
   task automatic check_id();
@@ -981,29 +1055,31 @@ module txs_tb;
     int picks[4];
     power_on();
 
-    // one path, one beat a packet, so that one adapter keeps up with the egress
-    short_window("short, one path", 1, '{0}, '{1}, 4, 8, picks);
+    // One beat a packet where a path must keep up with its weight, since enqueue takes one packet a cycle
+    short_window("short, one path", 1, '{0}, '{1}, '{8}, '{0}, picks);
 
     fresh_start();
-    short_window("short, two paths", 2, '{1, 1}, '{2, 1}, 4, 12, picks);
+    short_window("short, two paths", 2, '{1, 1}, '{2, 1}, '{8, 8}, '{0, 1}, picks);
     check_share("path 0 of two, weight 2 against 1", picks[0], picks[0] + picks[1], 2.0 / 3.0);
 
-    // one path in the top group, the rest share what it leaves
+    // one path in the top group, the lower two share what it leaves
     fresh_start();
-    short_window("short, three paths", 3, '{3, 1, 1}, '{1, 1, 3}, 4, 12, picks);
+    short_window("short, three paths", 3, '{3, 1, 1}, '{1, 1, 3}, '{12, 8, 8}, '{1, 2}, picks);
     check_share("path 2 of the lower group, weight 3 against 1", picks[2], picks[1] + picks[2], 0.75);
 
-    // four adapters at once, 4 to 12 bytes, so that every packet is one word
+    // four adapters at once, 4 to 12 bytes, every packet one word
     fresh_start();
-    short_window("short, four paths", 4, '{2, 2, 2, 2}, '{1, 1, 1, 1}, 4, 12, picks);
+    short_window("short, four paths", 4, '{2, 2, 2, 2}, '{1, 1, 1, 1}, '{12, 12, 12, 12}, '{0, 1, 2, 3}, picks);
     for (int p = 0; p < 4; p++)
       check_share($sformatf("path %0d of four equal paths", p), picks[p], picks[0] + picks[1] + picks[2] + picks[3],
                   0.25);
 
-    $display("FIGURE egress_words_per_cycle %0.4f", min_words_per_cycle);
+    $display("FIGURE egress_words_per_cycle %0.4f", ctl.min_words_per_cycle);
   endtask
 
-  task automatic short_window(string what, int count, int groups[$], int weights[$], int low, int high,
+  // Paths 0 to count-1 on adapters of the same numbers. The window stays open while every path
+  // listed in floor holds a backlog, so that the shares are those of the weights.
+  task automatic short_window(string what, int count, int groups[$], int weights[$], int highs[$], int floor[$],
                               output int picks[4]);
     int earlier[4];
     int paths[$];
@@ -1019,7 +1095,7 @@ module txs_tb;
     partner.delay_low = 8;
     partner.delay_high = 24;
     for (int p = 0; p < count; p++)
-      traffic(p, '{p}, low, high);
+      traffic(p, '{p}, 4, highs[p]);
     waited = 0;
     while (model.outstanding() < 90 && waited < 3000) begin
       tick();
@@ -1031,9 +1107,11 @@ module txs_tb;
       tick();
     for (int p = 0; p < 4; p++)
       earlier[p] = path_picks[p];
-    priority_check = 1;
+    ctl.priority_check = 1;
+    ctl.floor_paths = floor;
     measure_window(1500, what, words, gbps);
-    priority_check = 0;
+    ctl.floor_paths.delete();
+    ctl.priority_check = 0;
     for (int p = 0; p < 4; p++) begin
       picks[p] = path_picks[p] - earlier[p];
       if (p < count)
@@ -1099,7 +1177,7 @@ module txs_tb;
       paths.push_back(a);
     end
 
-    measure_latency = 1;
+    ctl.measure_latency = 1;
     for (int round = 0; round < 3; round++)
       for (int a = 0; a < 4; a++)
         foreach (lengths[i]) begin
@@ -1111,12 +1189,12 @@ module txs_tb;
           $display("header latency, adapter %0d, %0d bytes: %0d cycles", a, lengths[i],
                    packet.header_cycle - packet.last_cycle);
         end
-    measure_latency = 0;
-    $display("FIGURE header_latency_cycles %0d", max_header_latency);
+    ctl.measure_latency = 0;
+    $display("FIGURE header_latency_cycles %0d", ctl.max_header_latency);
 
-    // a dedicated grant of one credit
+    // a dedicated grant of one credit; the partner has room for 4 and advertises it bit by bit
     path_setup(4, 0, 0, 1, 8, 0);
-    partner.dedicated[4] = 8;
+    partner.dedicated[4] = 4;
     paths.push_back(4);
     wait_quiet();
     send_waiting(4, 64, packet);
@@ -1124,10 +1202,10 @@ module txs_tb;
     wait_packet(packet, 200, "dedicated grant");
     note_credit_latency(1, packet, "dedicated grant, one credit");
 
-    // the last of four one-credit grants
+    // the last of four one-credit grants (the first came back with the packet above)
     wait_quiet();
     send_waiting(4, 256, packet);
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 2; k++)
       grant(0, 4, 1);
     tick(60);
     if (packet.sent)
@@ -1187,7 +1265,7 @@ module txs_tb;
     partner_free(first.path, 5);
     wait_packet(second, 200, "debt repayment");
     note_credit_latency(5, second, "repaid debt unblocks another path");
-    $display("FIGURE credit_latency_cycles %0d", max_credit_latency);
+    $display("FIGURE credit_latency_cycles %0d", ctl.max_credit_latency);
 
     for (int p = 0; p < P; p++)
       partner.release_path(p, cycle);
@@ -1526,6 +1604,7 @@ module txs_tb;
     wait_drained(3000, "two matching paths");
     if (model.delivered[10] != 0)
       fail("the higher of two matching paths took a packet");
+    wait_partner_idle(1000);
     path_disable(2, 2, 0, 1, 16);
     for (int k = 0; k < 4; k++)
       send(2, 40, hopid_in(2));
@@ -1598,9 +1677,10 @@ module txs_tb;
       paths.push_back(16 + a);
     end
     earlier = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3];
+    // four beats a packet, so that no packet fits whole in the port's own registers
     for (int k = 0; k < 40; k++)
       for (int a = 0; a < 4; a++)
-        send(a, 8, hopid_in(16 + a));
+        send(a, 32, hopid_in(16 + a));
     tick(400);
     stalled = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3] - earlier;
     read_free_blocks(blocks);
@@ -1624,7 +1704,7 @@ module txs_tb;
     for (int k = 0; k < 6; k++)
       send(0, 64, hopid_in(20));
     wait_accepted(0, earlier + 6, 1000, "flush");
-    gap_percent[0] = 90;
+    ctl.gap_percent[0] = 90;
     slow = make_packet(0, 256, hopid_in(20));
     adapter_queue[0].push_back(slow);
     while (!(driving[0] == slow && driving_beat[0] > 2))
@@ -1643,7 +1723,7 @@ module txs_tb;
       fail($sformatf("PATH_STATUS of a flushed path reads %08h, not EMPTY", data));
     while (slow.last_cycle == 0)
       tick();
-    gap_percent[0] = 0;
+    ctl.gap_percent[0] = 0;
     tick(50);
     reg_read(path_address(20, 3), data);
     if (data[8] !== 1'b1 || data[7:0] != 0)
@@ -1738,7 +1818,8 @@ module txs_tb;
     end
 
     // unused addresses read 0 with status 3 and refuse writes
-    unused = '{16'h006, 16'h007, 16'h010, 16'h0FFF, 16'h1004, 16'h100F, path_address(P, 0), 16'hFFFF};
+    unused = '{16'h006, 16'h007, 16'h010, 16'h0FFF, 16'h1004, 16'h100F, 16'h0000, 16'hFFFF};
+    unused[6] = path_address(P, 0);
     foreach (unused[i]) begin
       reg_read(unused[i], data, 3);
       if (data != 0)
@@ -1778,8 +1859,8 @@ module txs_tb;
     end
     for (int a = 0; a < 4; a++)
       traffic(a, '{a, a + 4}, 1, 256);
-    sink_mode = 1;
-    sink_percent = 80;
+    ctl.sink_mode = 1;
+    ctl.sink_percent = 80;
     for (int k = 0; k < 24; k++) begin
       int p = rng.range(0, 7);
       int group = rng.range(0, 3);
@@ -1791,7 +1872,7 @@ module txs_tb;
       reg_write(16'h001, rng.range(0, 64));
     end
     stop_traffic();
-    sink_mode = 0;
+    ctl.sink_mode = 0;
     wait_drained(20000, "ring writes during traffic");
     wait_partner_idle(2000);
     check_credit_at_rest(paths, 32);
@@ -1815,18 +1896,18 @@ module txs_tb;
     partner.per_credit = seed % 2;
     partner.delay_low = 4;
     partner.delay_high = 60;
-    generate_error_percent = 3;
+    ctl.generate_error_percent = 3;
     for (int a = 0; a < 4; a++) begin
-      gap_percent[a] = rng.range(0, 30);
+      ctl.gap_percent[a] = rng.range(0, 30);
       traffic(a, '{a, a + 4, a + 8, a + 12}, 1, 256);
       if (rng.chance(50)) begin
-        generate_low[a] = 1;
-        generate_high[a] = 16;
+        ctl.generate_low[a] = 1;
+        ctl.generate_high[a] = 16;
       end
     end
-    sink_mode = 1;
+    ctl.sink_mode = 1;
     foreach (ready_levels[i]) begin
-      sink_percent = ready_levels[i];
+      ctl.sink_percent = ready_levels[i];
       for (int k = 0; k < 6; k++) begin
         int p = rng.range(0, 15);
         int group = rng.range(0, 3);
@@ -1835,14 +1916,14 @@ module txs_tb;
         tick(rng.range(100, 400));
         for (int a = 0; a < 4; a++)
           if (rng.chance(30)) begin
-            generate_low[a] = rng.chance(50) ? 1 : 200;
-            generate_high[a] = generate_low[a] == 1 ? 16 : 256;
+            ctl.generate_low[a] = rng.chance(50) ? 1 : 200;
+            ctl.generate_high[a] = ctl.generate_low[a] == 1 ? 16 : 256;
           end
       end
     end
     stop_traffic();
-    generate_error_percent = 0;
-    sink_mode = 0;
+    ctl.generate_error_percent = 0;
+    ctl.sink_mode = 0;
     wait_drained(40000, "random stalls");
     wait_partner_idle(4000);
     check_credit_at_rest(paths, 48);
@@ -1863,13 +1944,13 @@ module txs_tb;
       path_setup(traffic_paths[i], i % 4, i % 2, 1 + i % 3, 10, 12);
     for (int a = 0; a < 4; a++)
       traffic(a, '{a, a + 4}, 1, 256);
-    sink_mode = 1;
-    sink_percent = 80;
+    ctl.sink_mode = 1;
+    ctl.sink_percent = 80;
   endtask
 
   task automatic reset_traffic_end(string what);
     stop_traffic();
-    sink_mode = 0;
+    ctl.sink_mode = 0;
     wait_drained(20000, what);
     wait_partner_idle(4000);
     check_credit_at_rest(traffic_paths, 32);
@@ -1890,30 +1971,22 @@ module txs_tb;
     longint release_cycle;
 
     @(posedge core_clk);
-    #(phase_ns * 1ns);
-    core_rst_n = 1'b0;
-    if (both)
-      ring_rst_n = 1'b0;
-    checking = 1;
-    random_inputs = 0;
-    ring_random = 0;
-    lose_core_state();
-    sink_mode = 1;
+    reset_start(1, both, length_ns, phase_ns);
+    ctl.random_inputs = 0;
+    ctl.ring_random = 0;
+    ctl.sink_mode = 1;
     partner.grant(1, 0, 7, cycle + 5, -1);
     partner.grant(0, hopid_out(0), 5, cycle + 6, -1);
     for (int a = 0; a < 4; a++) begin
       waiting[a] = make_packet(a, rng.range(1, 64), hopid_in(a));
       adapter_queue[a].push_back(waiting[a]);
     end
-    first_grant.pool = 1;
-    first_grant.hopid = 0;
-    first_grant.count = 3;
-    first_grant.tag = -1;
-    first_cycle_grant = 1;
-    #(length_ns * 1ns);
-    core_rst_n = 1'b1;
-    if (both)
-      ring_rst_n = 1'b1;
+    ctl.first_grant.pool = 1;
+    ctl.first_grant.hopid = 0;
+    ctl.first_grant.count = 3;
+    ctl.first_grant.tag = -1;
+    ctl.first_cycle_grant = 1;
+    reset_end();
     wait_core_active();
     release_cycle = cycle;
     ring_first_access(what);
@@ -1938,13 +2011,8 @@ module txs_tb;
     int idle_blocks;
     int status;
     bit [31:0] data;
-    real started;
 
-    // a random start: every input toggles with neither reset asserted
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    random_inputs = 1;
-    ring_random = 1;
+    // a random start: every input toggles with neither reset asserted (the pins are set at time 0)
     #(300.0 * 1ns);
 
     // both resets together at their minimum length
@@ -1963,10 +2031,7 @@ module txs_tb;
 
     // a long core reset: the ring node answers status 2 and does not reach the core
     @(posedge core_clk);
-    #(0.5 * 1ns);
-    core_rst_n = 1'b0;
-    started = $realtime;
-    lose_core_state();
+    reset_start(1, 0, 300.0, 0.5);
     #(150.0 * 1ns);
     ring_access(0, 16'h000, 0, status, data);
     if (status != 2)
@@ -1974,9 +2039,7 @@ module txs_tb;
     ring_access(1, 16'h001, 77, status, data);
     if (status != 2)
       fail($sformatf("a ring write during a core reset answered status %0d", status));
-    if ($realtime - started < 300.0 * 1ns)
-      #(300.0 * 1ns - ($realtime - started));
-    core_rst_n = 1'b1;
+    reset_end();
     wait_core_active();
     repeat (5)
       @(ring_sampled);
@@ -1988,7 +2051,7 @@ module txs_tb;
     fork
       ring_access(0, path_address(0, 3), 0, status, data, 0, 0, 1);
       begin
-        wait (ring_pending);
+        wait (ctl.ring_pending);
         @(ring_sampled);
         core_reset_with_access(CORE_RESET_NS, 1.3, 1, "both resets in mid-traffic");
       end
@@ -2000,12 +2063,9 @@ module txs_tb;
     fork
       ring_access(0, 16'h004, 0, status, data, 0, 0, 1);
       begin
-        wait (ring_pending);
+        wait (ctl.ring_pending);
         @(ring_sampled);
-        #(2.2 * 1ns);
-        ring_rst_n = 1'b0;
-        #(RING_RESET_NS * 1ns);
-        ring_rst_n = 1'b1;
+        reset_pulse(0, 1, RING_RESET_NS, 2.2);
       end
     join
     check_id();
@@ -2035,7 +2095,7 @@ module txs_tb;
     tick(500);
 
     reg_write(path_address(x, 1), 32'h0123_0456);
-    duration = int'(ring_answer_cycle - ring_sent_cycle);
+    duration = int'(ctl.ring_answer_cycle - ctl.ring_sent_cycle);
     $display("a ring write to this node takes %0d ring cycles", duration);
     foreach (outcome[i])
       outcome[i] = 0;
@@ -2058,13 +2118,10 @@ module txs_tb;
         fork
           ring_access(1, address, new_value, status, data, 0, 0, 1);
           begin
-            wait (ring_pending);
+            wait (ctl.ring_pending);
             repeat (k)
               @(ring_sampled);
-            #(phase * 1ns);
-            ring_rst_n = 1'b0;
-            #(RING_RESET_NS * 1ns);
-            ring_rst_n = 1'b1;
+            reset_pulse(0, 1, RING_RESET_NS, phase);
           end
         join
         reg_read(address, data);
@@ -2078,7 +2135,7 @@ module txs_tb;
         if (status == 1)
           outcome[2]++;
       end
-    $display("L2 writes: %0d kept the old value, %0d took the new one, %0d finished earlier the reset", outcome[0],
+    $display("L2 writes: %0d kept the old value, %0d took the new one, %0d finished before the reset", outcome[0],
              outcome[1], outcome[2]);
 
     // a transaction for the next node, and reads, cut by a ring reset
@@ -2088,13 +2145,10 @@ module txs_tb;
       fork
         ring_access(hops != 0, 16'h001, 32'h0000_0099, status, data, hops, 0, 1);
         begin
-          wait (ring_pending);
+          wait (ctl.ring_pending);
           repeat (k % (hops != 0 ? 4 : duration + 2))
             @(ring_sampled);
-          #(1.1 * 1ns);
-          ring_rst_n = 1'b0;
-          #(RING_RESET_NS * 1ns);
-          ring_rst_n = 1'b1;
+          reset_pulse(0, 1, RING_RESET_NS, 1.1);
         end
       join
       reg_expect(16'h001, 32, "(POOL_ALLOC after a ring reset)");
@@ -2120,7 +2174,7 @@ module txs_tb;
     reg_write(path_address(1, 1), 32'h0555_0333);
     sent = $realtime;
     reg_read(path_address(1, 1), data);
-    duration = int'((ring_answer_cycle - ring_sent_cycle + 1) * 10.0 / period_ns) + 2;
+    duration = int'((ctl.ring_answer_cycle - ctl.ring_sent_cycle + 1) * 10.0 / period_ns) + 2;
     $display("a ring read to this node spans about %0d core cycles", duration);
     foreach (outcome[i])
       outcome[i] = 0;
@@ -2131,14 +2185,10 @@ module txs_tb;
       fork
         ring_access(0, path_address(1, 1), 0, status, data);
         begin
-          wait (ring_pending);
+          wait (ctl.ring_pending);
           @(ring_sampled);
           tick(k);
-          #(0.3 * 1ns);
-          core_rst_n = 1'b0;
-          lose_core_state();
-          #(CORE_RESET_NS * 1ns);
-          core_rst_n = 1'b1;
+          reset_pulse(1, 0, CORE_RESET_NS, 0.3);
         end
       join
       if (status == 1 && data == value)
@@ -2158,14 +2208,10 @@ module txs_tb;
       fork
         ring_access(1, path_address(1, 1), value, status, data);
         begin
-          wait (ring_pending);
+          wait (ctl.ring_pending);
           @(ring_sampled);
           tick(k);
-          #(0.3 * 1ns);
-          core_rst_n = 1'b0;
-          lose_core_state();
-          #(CORE_RESET_NS * 1ns);
-          core_rst_n = 1'b1;
+          reset_pulse(1, 0, CORE_RESET_NS, 0.3);
         end
       join
       wait_core_active();
@@ -2204,13 +2250,21 @@ module txs_tb;
 
   endclass
 
-  // watchdog
+  // Watchdog, about four times the simulated length of each run
   initial begin
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 400.0;
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    case (name)
+      "workload", "credit", "reset_core", "reset_ack": limit_us = 120.0;
+      "regs": limit_us = 150.0;
+      "stall": limit_us = 100.0;
+      default: limit_us = 60.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1us);
-    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, limit_us));
+    fail($sformatf("watchdog: test %s still running after %0.1f us", name, limit_us));
     finish_run();
   end
 
@@ -2225,10 +2279,17 @@ module txs_tb;
     model = new();
     partner = new(rng);
     for (int a = 0; a < 4; a++) begin
-      gap_percent[a] = 0;
-      generate_low[a] = 1;
-      generate_high[a] = 256;
-      generate_limit[a] = 0;
+      ctl.gap_percent[a] = 0;
+      ctl.generate_low[a] = 1;
+      ctl.generate_high[a] = 256;
+      ctl.generate_limit[a] = 0;
+    end
+    // the random start of the reset test has neither reset asserted
+    if (test_name == "reset_core") begin
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      ctl.random_inputs = 1;
+      ctl.ring_random = 1;
     end
     $display("txs_tb: test %s, seed %0d, core_clk period %0.4f ns, %0d paths", test_name, seed, period_ns, P);
     scenarios = new();
