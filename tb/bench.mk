@@ -1,0 +1,45 @@
+# Bench runs in Verilator and in the four-state simulator, from the project's root
+# make -f tb/bench.mk [verilator | four-state]
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 4
+DESIGN ?= design.json
+BENCH_OUT = build/tb
+
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print($(1))')
+RTL_FILES := $(call design_field," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
+BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
+BENCH_TOP := $(call design_field,d["bench"]["top"])
+TIMESCALE := $(call design_field,d["bench"].get("timescale") or "1ns/1ps")
+
+.PHONY: all verilator four-state
+
+all: verilator four-state
+
+# Verilator, as the sign-off runs it
+$(BENCH_OUT)/verilator/$(BENCH_TOP): $(DESIGN) $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal --top-module $(BENCH_TOP) \
+	  -j $(THREADS) -Mdir $(BENCH_OUT)/verilator/obj -o ../$(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) \
+	  > $(BENCH_OUT)/verilator/build.log 2>&1 || { tail -n 30 $(BENCH_OUT)/verilator/build.log; exit 1; }
+
+verilator: $(BENCH_OUT)/verilator/$(BENCH_TOP)
+	tb/run_bench.sh verilator $(DESIGN) $<
+
+# The four-state simulator's command comes from the tool bindings:
+# SIM_BENCH takes a file list, the top and the timescale.
+$(BENCH_OUT)/files.f: $(DESIGN) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+four-state: $(BENCH_OUT)/files.f
+	$(if $(SIM_BENCH),,$(error SIM_BENCH, the four-state simulator's bench command, is not set in tools/tools.mk))
+	tb/run_bench.sh four-state $(DESIGN) $(call SIM_BENCH,$<,$(BENCH_TOP),$(TIMESCALE))
+
+.PHONY: FORCE
+FORCE:
