@@ -538,6 +538,8 @@ module txs_tb;
           fail($sformatf("in_ready of adapter %0d is not low while the core domain is in reset", a));
     if (core_active && $isunknown(in_ready))
       fail("in_ready is unknown");
+    if (core_active && $isunknown(in_path_full))
+      fail("in_path_full is unknown");
 
     for (int a = 0; a < 4; a++)
       adapter_step(a);
