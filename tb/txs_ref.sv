@@ -321,7 +321,7 @@ package txs_ref_pkg;
       occupancy[path] += cost;
       received_credits += cost;
       entry.cost = cost;
-      entry.due = now + draw.range(delay_low, delay_high);
+      entry.due = now + longint'(draw.range(delay_low, delay_high));
       held[path].push_back(entry);
       if (pool_use() > peak_pool_use)
         peak_pool_use = pool_use();

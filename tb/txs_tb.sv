@@ -144,6 +144,7 @@ module txs_tb;
 
   // Failures
   int errors = 0;
+  longint cycle = 0;
 
   task automatic fail(string message);
     errors++;
@@ -246,7 +247,6 @@ module txs_tb;
   // ------------------------------------------------------------------
   // Core clock domain: reset tracking, adapters, egress sink, partner
   // ------------------------------------------------------------------
-  longint cycle = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_reset_seen = 0;
@@ -256,8 +256,8 @@ module txs_tb;
   // adapters
   txs_packet adapter_queue[4][$];
   txs_packet driving[4];
-  int driving_beat[4];
-  int accepted_packets[4];
+  int driving_beat[4] = '{default: 0};
+  int accepted_packets[4] = '{default: 0};
   longint last_accept_cycle[4];
 
   // traffic generator
@@ -275,7 +275,7 @@ module txs_tb;
   longint egress_packets = 0;
   longint egress_bits = 0;
   longint last_egress_cycle = 0;
-  int path_picks[P];
+  int path_picks[P] = '{default: 0};
   txs_packet last_delivered;
 
   // throughput window
@@ -383,7 +383,7 @@ module txs_tb;
       return;
     if (ctl.generate_limit[a] > 0 && ctl.generated[a] >= ctl.generate_limit[a])
       return;
-    foreach (ctl.generate_paths[a][i])
+    for (int i = 0; i < ctl.generate_paths[a].size(); i++)
       if (in_path_full[ctl.generate_paths[a][i]] !== 1'b1)
         choices.push_back(ctl.generate_paths[a][i]);
     if (choices.size() == 0)
