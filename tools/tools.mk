@@ -24,7 +24,12 @@ EQUIV_CMD = tools/equiv.sh
 EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # four-state simulation
+# SIM_BENCH FILE_LIST,TOP,TIMESCALE: the kit's RVT models stand behind the cells that the RTL's
+# wrappers place, as a library whose modules are never tops.
 SIM_CMD = $(POPPY) sim
+SIM_CELLS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 OA_RVT_TT_201020,\
+  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+SIM_BENCH = $(SIM_CMD) -f $(1) --top $(2) --timescale $(3) -nospecify --threads $(THREADS) $(SIM_CELLS)
 
 tool-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
