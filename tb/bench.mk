@@ -20,11 +20,11 @@ TIMESCALE := $(call design_field,d["bench"].get("timescale") or "1ns/1ps")
 
 all: verilator four-state
 
-# Verilator, as the sign-off runs it
-$(BENCH_OUT)/verilator/$(BENCH_TOP): $(DESIGN) $(RTL_FILES) $(BENCH_FILES)
+# Verilator, as the sign-off runs it; the kit's cell models stand behind the wrappers' cells
+$(BENCH_OUT)/verilator/$(BENCH_TOP): tb/bench.mk $(DESIGN) $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal --top-module $(BENCH_TOP) \
-	  -j $(THREADS) -Mdir $(BENCH_OUT)/verilator/obj -o ../$(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) \
+	  -j $(THREADS) -Mdir $(BENCH_OUT)/verilator/obj -o ../$(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) $(SIM_CELLS) \
 	  > $(BENCH_OUT)/verilator/build.log 2>&1 || { tail -n 30 $(BENCH_OUT)/verilator/build.log; exit 1; }
 
 verilator: $(BENCH_OUT)/verilator/$(BENCH_TOP)
