@@ -15,7 +15,7 @@ Parameters
 ============== ======= =====================================================
 name           value   meaning
 ============== ======= =====================================================
-NUM_PATHS      32      path entries (16 to 48 allowed, fixed at synthesis)
+NUM_PATHS      16      path entries (16 to 48 allowed, fixed at synthesis)
 SCAN_CHAINS    24      scan chains, each at most 700 flops
 ============== ======= =====================================================
 

@@ -1,7 +1,7 @@
 // Murmanite-TXS sizes
 package txs_pkg;
 
-  localparam int NUM_PATHS = 32;
+  localparam int NUM_PATHS = 16;
   localparam int PATH_W = $clog2(NUM_PATHS);
   localparam int NUM_ADAPTERS = 4;
   localparam int NUM_BANKS = 8;

@@ -13,4 +13,5 @@ p02    datapath units, stand-in core  placement        +43    0       -2     295
 p03    datapath units, stand-in core  detailed routing                       252       (57%)        ``p03_macro_pin_tracks.rst``
 p04    datapath units, trial core     placement        +29    0       -3     193       22,901 (57%) ``p04_trial_core.rst``
 s01    scheduling core alone          placement        +94                             3,622 (57%)  ``s01_sched_trial.rst``
+s02    whole block, 32 and 16 paths   synthesis        -155                            6,957 (16)   ``s02_sizing.rst``
 ====== ============================== ================ ====== ======= ====== ========= ============ ==========================
