@@ -313,6 +313,11 @@ ring_rst_n   40 ns (4 ``ring_clk``       ends any ring transaction; no output
                                          under way is applied whole or not at all
 ============ =========================== =========================================
 
+Outputs follow the synchronized reset. Every ``in_a_ready`` and ``eg_valid``
+is low from the third rising edge of ``core_clk`` after ``core_rst_n`` falls
+(two synchronizer edges and one register edge) until the second edge after it
+rises, and ``ring_out_valid`` likewise on ``ring_clk``.
+
 The minimum lengths come from the ring node, which must see a core reset
 through a two-flop synchronizer on ``ring_clk`` (up to 3 ``ring_clk`` cycles),
 and from the request handshake, which a ring reset must take back to idle.
