@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/txs_func.sdc",
-      "constraints/txs_shift.sdc"
+      "constraints/txs_func.sdc"
     ]
   },
   "goal": null,
