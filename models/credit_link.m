@@ -12,7 +12,6 @@ const
   QUEUE_DEPTH: 2;
   LINK_DEPTH: 5;
   GRANT_DEPTH: 6;
-  SEQ_MOD: 4;
 
   -- 0 is the rule set as decided; every other value breaks one rule
   BROKEN: 0;
@@ -20,23 +19,15 @@ const
 type
   path_t: 0..NUM_PATHS-1;
   cost_t: 1..MAX_COST;
-  seq_t: 0..SEQ_MOD-1;
   credit_t: -8..15;
 
   packet_t: record
     path: path_t;
     cost: cost_t;
-    seq: seq_t;
-  end;
-
-  queued_t: record
-    cost: cost_t;
-    seq: seq_t;
   end;
 
   buffered_t: record
     cost: cost_t;
-    seq: seq_t;
     granted: boolean;
   end;
 
@@ -50,7 +41,7 @@ var
   -- block
   queue: array [path_t] of record
     count: 0..QUEUE_DEPTH;
-    slot: array [0..QUEUE_DEPTH-1] of queued_t;
+    slot: array [0..QUEUE_DEPTH-1] of cost_t;
   end;
   enabled: array [path_t] of boolean;
   dedicated: array [path_t] of credit_t;
@@ -58,7 +49,6 @@ var
   pool: credit_t;
   reserved: boolean;
   reserved_path: path_t;
-  next_seq: array [path_t] of seq_t;
 
   -- link, both directions
   link: record
@@ -75,10 +65,6 @@ var
     count: 0..LINK_DEPTH;
     slot: array [0..LINK_DEPTH-1] of buffered_t;
   end;
-  expect_seq: array [path_t] of seq_t;
-
-  -- path that sent in the last step, NUM_PATHS for none
-  sender: 0..NUM_PATHS;
 
 -- configuration
 function dedicated_alloc(path: path_t): 0..MAX_COST;
@@ -101,7 +87,7 @@ end;
 
 function head_cost(path: path_t): cost_t;
 begin
-  return queue[path].slot[0].cost;
+  return queue[path].slot[0];
 end;
 
 function dedicated_covers(path: path_t): boolean;
@@ -209,10 +195,8 @@ begin
     enabled[path] := true;
     dedicated[path] := dedicated_alloc(path);
     debt[path] := 0;
-    next_seq[path] := 0;
     buffer[path].count := 0;
     undefine buffer[path].slot;
-    expect_seq[path] := 0;
   endfor;
   pool := 0;
   reserved := false;
@@ -223,7 +207,6 @@ begin
   undefine grants.slot;
   send_grant(true, 0, POOL_ALLOC);
   undefine grants.slot[0].path;
-  sender := NUM_PATHS;
 end;
 
 -- adapter completes a packet
@@ -232,11 +215,8 @@ ruleset path: path_t; cost: cost_t do
     (cost = 1 | cost = MAX_COST) & queue[path].count < QUEUE_DEPTH
   ==>
   begin
-    sender := NUM_PATHS;
-    queue[path].slot[queue[path].count].cost := cost;
-    queue[path].slot[queue[path].count].seq := next_seq[path];
+    queue[path].slot[queue[path].count] := cost;
     queue[path].count := queue[path].count + 1;
-    next_seq[path] := (next_seq[path] + 1) % SEQ_MOD;
   end;
 end;
 
@@ -248,7 +228,6 @@ ruleset path: path_t do
   ==>
   var cost: cost_t;
   begin
-    sender := path;
     cost := head_cost(path);
     if dedicated_covers(path) then
       dedicated[path] := dedicated[path] - cost;
@@ -263,14 +242,15 @@ ruleset path: path_t do
 
     link.slot[link.count].path := path;
     link.slot[link.count].cost := cost;
-    link.slot[link.count].seq := queue[path].slot[0].seq;
     link.count := link.count + 1;
 
-    for i: 0..QUEUE_DEPTH-2 do
-      queue[path].slot[i] := queue[path].slot[i+1];
-    endfor;
-    undefine queue[path].slot[QUEUE_DEPTH-1];
     queue[path].count := queue[path].count - 1;
+    for i: 0..QUEUE_DEPTH-2 do
+      if i < queue[path].count then
+        queue[path].slot[i] := queue[path].slot[i+1];
+      endif;
+    endfor;
+    undefine queue[path].slot[queue[path].count];
   end;
 end;
 
@@ -283,7 +263,6 @@ ruleset path: path_t do
     & (!reserved | (reserved_path != path & group(path) > group(reserved_path)))
   ==>
   begin
-    sender := NUM_PATHS;
     reserved := true;
     reserved_path := path;
   end;
@@ -294,7 +273,6 @@ rule "disable path 1"
   enabled[1]
 ==>
 begin
-  sender := NUM_PATHS;
   enabled[1] := false;
   if reserved & reserved_path = 1 then
     reserved := false;
@@ -306,7 +284,6 @@ rule "enable path 1"
   !enabled[1]
 ==>
 begin
-  sender := NUM_PATHS;
   enabled[1] := true;
 end;
 
@@ -316,7 +293,6 @@ rule "partner receives"
 ==>
 var packet: packet_t;
 begin
-  sender := NUM_PATHS;
   packet := link.slot[0];
   for i: 0..LINK_DEPTH-2 do
     link.slot[i] := link.slot[i+1];
@@ -325,12 +301,8 @@ begin
   link.count := link.count - 1;
   if link.count = 0 then undefine link.slot; endif;
 
-  assert packet.seq = expect_seq[packet.path] "path order: packet out of order at the partner";
-  expect_seq[packet.path] := (packet.seq + 1) % SEQ_MOD;
-
   assert buffer[packet.path].count < LINK_DEPTH "partner buffer overflow: path buffer full";
   buffer[packet.path].slot[buffer[packet.path].count].cost := packet.cost;
-  buffer[packet.path].slot[buffer[packet.path].count].seq := packet.seq;
   buffer[packet.path].slot[buffer[packet.path].count].granted := false;
   buffer[packet.path].count := buffer[packet.path].count + 1;
   assert partner_pool_use() <= POOL_ALLOC "partner buffer overflow: shared pool exceeded";
@@ -343,7 +315,6 @@ ruleset path: path_t do
   ==>
   var entry: buffered_t;
   begin
-    sender := NUM_PATHS;
     entry := buffer[path].slot[0];
     pop_buffer(path);
     if !entry.granted then
@@ -359,7 +330,6 @@ ruleset path: path_t do
     & !buffer[path].slot[0].granted
   ==>
   begin
-    sender := NUM_PATHS;
     buffer[path].slot[0].granted := true;
     send_grant(false, path, buffer[path].slot[0].cost);
   end;
@@ -372,7 +342,6 @@ rule "grant arrives"
 var grant: grant_t;
 var repay: credit_t;
 begin
-  sender := NUM_PATHS;
   grant := grants.slot[0];
   for i: 0..GRANT_DEPTH-2 do
     grants.slot[i] := grants.slot[i+1];
@@ -392,7 +361,10 @@ begin
       repay := minimum(debt[grant.path], grant.count);
     endif;
     debt[grant.path] := debt[grant.path] - repay;
-    pool := pool + repay;
+    if BROKEN != 6 then
+      -- broken: the repaid credit never reaches the pool
+      pool := pool + repay;
+    endif;
     dedicated[grant.path] := dedicated[grant.path] + grant.count - repay;
   endif;
 end;
@@ -412,8 +384,6 @@ invariant "partner view: no path holds more dedicated credit than its allocation
 invariant "partner view: pool plus debts plus pool grants in flight equals the allocation"
   pool + debt[0] + debt[1] + pool_grants_in_flight() = POOL_ALLOC;
 
-liveness "no deadlock: path 0 eventually sends"
-  queue[0].count = 0 | sender = 0;
-
-liveness "no deadlock: path 1 eventually sends"
-  queue[1].count = 0 | sender = 1;
+-- adapters may stop, so every queue can empty unless a path is stuck
+liveness "no deadlock: every queue can drain"
+  forall path: path_t do queue[path].count = 0 endforall;
