@@ -1,0 +1,27 @@
+# Murphi models of credit accounting and per-path order, run outside CI
+
+MODEL_OUT ?= build/model
+MODEL_THREADS ?= $(or $(THREADS),4)
+MODEL_TIME_LIMIT ?= 300
+MODEL_CASES := tests/cases/model_broken_rules.txt
+MODEL_CHECK = models/check_model.sh
+
+# The queue run frees the pick and holds the counters, so that two paths
+# can keep blocks in memory behind a three-entry head queue.
+PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=4,QUEUE_LIMIT_2=0
+
+.PHONY: model model-runs model-cases
+
+model: model-runs model-cases
+
+model-runs:
+	$(MODEL_CHECK) credit_link models/credit_link.m - pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
+	$(MODEL_CHECK) pick_pipe_credit models/pick_pipe.m - pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
+	$(MODEL_CHECK) pick_pipe_queue models/pick_pipe.m $(PICK_QUEUE_SETTINGS) pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
+
+# every broken rule in the case list must be caught
+model-cases: $(MODEL_CASES)
+	grep -Ev '^(#|[[:space:]]*$$)' $(MODEL_CASES) | while read -r name model settings expect; do \
+	  $(MODEL_CHECK) "$$name" "models/$$model.m" "$$settings" "$$expect" \
+	    $(MODEL_OUT)/cases $(MODEL_THREADS) $(MODEL_TIME_LIMIT) || exit 1; \
+	done
