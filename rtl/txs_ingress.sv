@@ -97,10 +97,11 @@ module txs_ingress
 
   // Ready is registered, so it drops one cycle late: it stays high only while the skid
   // buffer can still take the beat in the input register and one more.
+  // The beat is captured in every cycle and counts only with input_valid, so the port's
+  // valid drives no enable of the 89 data flops.
   always_ff @(posedge clk) begin
     input_valid <= accept;
-    if (accept)
-      input_beat <= '{data: in_data, last: in_last, length: in_len, hopid: in_hopid, pdf: in_pdf};
+    input_beat <= '{data: in_data, last: in_last, length: in_len, hopid: in_hopid, pdf: in_pdf};
     ready_q <= !rst && ({1'b0, skid_count_next} + {2'b0, accept} <= 3'd1);
   end
 
@@ -561,8 +562,10 @@ module txs_ingress
 
   // A classification in flight or an admission waiting for a block always has its beat
   // in the skid buffer, its packet open or a packet waiting, so it needs no term here.
-  assign active_next = accept
-                    || skid_count_next != 2'd0
+  // The port's term comes last, because it arrives late in the cycle.
+  logic active_held;
+
+  assign active_held = skid_count_next != 2'd0
                     || in_packet_next
                     || waiting_valid_next
                     || fifo_count_next != 3'd0
@@ -570,5 +573,6 @@ module txs_ingress
                     || drop_inc_next
                     || len_err_inc_next
                     || cancel_next;
+  assign active_next = active_held || accept;
 
 endmodule
