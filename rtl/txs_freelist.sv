@@ -40,13 +40,50 @@ module txs_freelist
   logic [NUM_BLOCKS-1:0] searchable;
   logic [NUM_BLOCKS-1:0] above;
   logic                  found;
+  logic                  found_above;
+  logic [BLOCK_W-1:0]    first_above;
+  logic [BLOCK_W-1:0]    first_any;
   logic [BLOCK_W-1:0]    found_block;
 
+  localparam int GROUP = 8;
+  localparam int GROUPS = NUM_BLOCKS / GROUP;
+  localparam int GROUP_W = $clog2(GROUP);
+
+  function automatic logic [GROUP_W-1:0] lowest_in_group(input logic [GROUP-1:0] bits);
+    logic [GROUP-1:0] first;
+    for (int index = 0; index < GROUP; index++)
+      first[index] = bits[index] && (bits & ((GROUP'(1) << index) - GROUP'(1))) == '0;
+    for (int bit_index = 0; bit_index < GROUP_W; bit_index++) begin
+      logic [GROUP-1:0] terms;
+      for (int index = 0; index < GROUP; index++)
+        terms[index] = first[index] && ((index >> bit_index) & 1) == 1;
+      lowest_in_group[bit_index] = |terms;
+    end
+  endfunction
+
+  // The lowest set bit is found in each group of eight and then the lowest group is
+  // taken, each as a one-hot first bit and an OR for each output bit. A plain priority
+  // loop over the 128 bits synthesizes as a ripple chain that misses the cycle.
   function automatic logic [BLOCK_W-1:0] lowest_set(input logic [NUM_BLOCKS-1:0] bits);
-    lowest_set = '0;
-    for (int index = NUM_BLOCKS - 1; index >= 0; index--)
-      if (bits[index])
-        lowest_set = BLOCK_W'(index);
+    logic [GROUPS-1:0]              group_any;
+    logic [GROUPS-1:0]              group_first;
+    logic [GROUPS-1:0][GROUP_W-1:0] group_low;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_any[group] = |bits[GROUP*group +: GROUP];
+      group_low[group] = lowest_in_group(bits[GROUP*group +: GROUP]);
+    end
+    for (int group = 0; group < GROUPS; group++)
+      group_first[group] = group_any[group]
+                        && (group_any & ((GROUPS'(1) << group) - GROUPS'(1))) == '0;
+    for (int bit_index = 0; bit_index < BLOCK_W; bit_index++) begin
+      logic [GROUPS-1:0] terms;
+      for (int group = 0; group < GROUPS; group++) begin
+        logic [BLOCK_W-1:0] block;
+        block = {(BLOCK_W - GROUP_W)'(group), group_low[group]};
+        terms[group] = group_first[group] && block[bit_index];
+      end
+      lowest_set[bit_index] = |terms;
+    end
   endfunction
 
   always_comb begin
@@ -56,10 +93,10 @@ module txs_freelist
     for (int index = 0; index < NUM_BLOCKS; index++)
       above[index] = index > int'(candidate);
     found = searchable != '0;
-    if ((searchable & above) != '0)
-      found_block = lowest_set(searchable & above);
-    else
-      found_block = lowest_set(searchable);
+    found_above = (searchable & above) != '0;
+    first_above = lowest_set(searchable & above);
+    first_any = lowest_set(searchable);
+    found_block = found_above ? first_above : first_any;
   end
 
   // one adapter served per cycle, in turn
