@@ -67,9 +67,16 @@ if [ -n "${EQUIV_HINTS:-}" ] && [ -d "$EQUIV_HINTS" ]; then
   hints="hints: ['in/stages']"
 fi
 
+# An x that the RTL leaves (a read past the end of an array, say) may be any value in the
+# netlist, so those findings make the reference's x a don't-care. They are printed to be read.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$out/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equivalence: the RTL leaves values open, so they are compared as don't-cares:"
+  grep -E '^(x|undriven|full_case|parallel_case) |can pass the end' "$out/in/findings.txt" | sed 's/^/  /'
+fi
+
 # job
-# Both resets pass two-flop synchronizers before any register sees them, so the reset is held
-# long enough for every register behind them to be set.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -80,13 +87,11 @@ fi
   printf "'%s', " "${libs[@]}" | sed 's/, $//'
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['core_clk', 'ring_clk', 'scan_clk']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0, test_mode: 0}"
-  echo "reset: {core_rst_n: 0, ring_rst_n: 0}"
-  echo "reset_cycles: 8"
   [ -z "$hints" ] || echo "$hints"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
