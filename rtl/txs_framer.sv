@@ -353,8 +353,8 @@ module txs_framer
       carry <= payload[127:96];
   end
 
-  // egress FIFO in front of the output register, passed through when empty
-  localparam int FIFO_DEPTH = EGRESS_DEPTH - 1;
+  // egress FIFO in front of the output stage, passed through when empty
+  localparam int FIFO_DEPTH = EGRESS_DEPTH - 2;
 
   typedef struct packed {
     logic [127:0] data;
@@ -364,64 +364,90 @@ module txs_framer
   } egress_t;
 
   egress_t    fifo [FIFO_DEPTH];
-  logic [2:0] fifo_read;
-  logic [2:0] fifo_write;
+  logic [1:0] fifo_read;
+  logic [1:0] fifo_write;
   logic [2:0] fifo_count;
   egress_t    arriving;
-  logic       output_free;
+  egress_t    output_next;
+  logic       output_room;
+  logic       output_load;
   logic       fifo_pop;
   logic       fifo_push;
 
+  // output stage
+  logic [127:0] output_data [2];
+  logic [1:0]   output_sop;
+  logic [1:0]   output_eop;
+  logic [3:0]   output_bytes [2];
+  logic [1:0]   output_count;
+  logic         output_read;
+  logic         output_write;
+
+  // The output stage takes a word whenever it holds fewer than two, without looking at
+  // eg_ready, so eg_ready reaches only the stage's count and read pointer and the
+  // egress credit count.
   assign arriving = '{data: word, sop: stage4_first, eop: stage4_last, bytes: stage4_bytes};
-  assign output_free = !eg_valid || eg_ready;
-  assign fifo_pop = output_free && fifo_count != 3'd0;
-  assign fifo_push = stage4_valid && !(output_free && fifo_count == 3'd0);
+  assign output_room = output_count != 2'd2;
+  assign output_load = output_room && (fifo_count != 3'd0 || stage4_valid);
+  assign output_next = fifo_count != 3'd0 ? fifo[fifo_read] : arriving;
+  assign fifo_pop = output_room && fifo_count != 3'd0;
+  assign fifo_push = stage4_valid && !(output_room && fifo_count == 3'd0);
 
-  function automatic logic [2:0] fifo_step(input logic [2:0] pointer);
-    return pointer == 3'(FIFO_DEPTH - 1) ? 3'd0 : pointer + 3'd1;
-  endfunction
-
-  logic       eg_valid_next;
+  logic       taken;
   logic [2:0] egress_count_next;
 
-  assign eg_valid_next = output_free ? fifo_count != 3'd0 || stage4_valid : 1'b1;
-  assign egress_count_next = egress_count + 3'(slot_valid) - 3'(eg_valid && eg_ready);
+  assign taken = eg_valid && eg_ready;
+  assign egress_count_next = egress_count + 3'(slot_valid) - 3'(taken);
 
   always_ff @(posedge gclk_framer) begin
     if (rst) begin
-      fifo_read <= 3'd0;
-      fifo_write <= 3'd0;
+      fifo_read <= 2'd0;
+      fifo_write <= 2'd0;
       fifo_count <= 3'd0;
       egress_count <= 3'd0;
-      eg_valid <= 1'b0;
-      eg_sop <= 1'b0;
-      eg_eop <= 1'b0;
-      eg_bytes <= 4'd0;
     end else begin
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
       if (fifo_push)
-        fifo_write <= fifo_step(fifo_write);
+        fifo_write <= fifo_write + 2'd1;
       if (fifo_pop)
-        fifo_read <= fifo_step(fifo_read);
+        fifo_read <= fifo_read + 2'd1;
       egress_count <= egress_count_next;
-      eg_valid <= eg_valid_next;
-      if (fifo_pop) begin
-        eg_sop <= fifo[fifo_read].sop;
-        eg_eop <= fifo[fifo_read].eop;
-        eg_bytes <= fifo[fifo_read].bytes;
-      end else if (output_free && stage4_valid) begin
-        eg_sop <= arriving.sop;
-        eg_eop <= arriving.eop;
-        eg_bytes <= arriving.bytes;
-      end
     end
     if (fifo_push)
       fifo[fifo_write] <= arriving;
-    if (fifo_pop)
-      eg_data <= fifo[fifo_read].data;
-    else if (output_free && stage4_valid)
-      eg_data <= arriving.data;
   end
+
+  // output stage, two registers on the ungated clock that take turns on the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_count <= 2'd0;
+      output_read <= 1'b0;
+      output_write <= 1'b0;
+      output_sop <= '0;
+      output_eop <= '0;
+      output_bytes <= '{default: '0};
+    end else begin
+      output_count <= output_count + 2'(output_load) - 2'(taken);
+      if (output_load) begin
+        output_write <= !output_write;
+        output_sop[output_write] <= output_next.sop;
+        output_eop[output_write] <= output_next.eop;
+        output_bytes[output_write] <= output_next.bytes;
+      end
+      if (taken)
+        output_read <= !output_read;
+    end
+    if (output_load)
+      output_data[output_write] <= output_next.data;
+  end
+
+  // The synchronized reset masks eg_valid at once, so the port is idle from the edge
+  // after rst rises rather than one edge later.
+  assign eg_valid = output_count != 2'd0 && !rst;
+  assign eg_data = output_data[output_read];
+  assign eg_sop = output_sop[output_read];
+  assign eg_eop = output_eop[output_read];
+  assign eg_bytes = output_bytes[output_read];
 
   // buffer bounds
   always_ff @(posedge gclk_framer) begin
