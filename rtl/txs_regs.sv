@@ -42,6 +42,7 @@ module txs_regs
   input  logic                            grant_drop,
   input  logic                            res_valid,
   input  logic [PATH_W-1:0]               res_path,
+  input  logic [NUM_PATHS-1:0]            res_owner,
 
   output logic [NUM_PATHS-1:0]            ded_load,
   output logic [DED_CREDIT_W-1:0]         ded_load_value,
@@ -207,7 +208,7 @@ module txs_regs
           default: begin
             read_word[7:0] = path_blocks[8*p +: 8];
             read_word[8] = path_empty[p];
-            read_word[9] = res_valid & (res_path == PATH_W'(p));
+            read_word[9] = res_owner[p];
             read_word[27:16] = pool_debt[POOL_CREDIT_W*p +: POOL_CREDIT_W];
             accepted = ~reg_write;
           end
