@@ -90,6 +90,8 @@ module txs_freelist
     searchable = free_map;
     if (candidate_valid)
       searchable[candidate] = 1'b0;
+    if (alloc_valid != '0)
+      searchable[alloc_block] = 1'b0;
     for (int index = 0; index < NUM_BLOCKS; index++)
       above[index] = index > int'(candidate);
     found = searchable != '0;
@@ -137,10 +139,12 @@ module txs_freelist
 
   assign allocating = grant != '0;
 
+  // A block leaves the bitmap a cycle after its allocation, from alloc_block, and the
+  // search passes over it in that cycle. So the grant does not reach all 128 bits.
   always_comb begin
     free_map_next = free_map;
-    if (allocating)
-      free_map_next[candidate] = 1'b0;
+    if (alloc_valid != '0)
+      free_map_next[alloc_block] = 1'b0;
     if (rel_valid)
       free_map_next[rel_block] = 1'b1;
     if (flush_rel_valid)
