@@ -212,7 +212,9 @@ module txs_framer
         queue_read <= queue_read + 2'd1;
       context_valid <= context_valid_next;
     end
-    if (queue_push) begin
+    // A waiting pick is written at queue_write whether or not it is pushed, so the
+    // write does not wait for the start decision. Unpushed, the entry stays free.
+    if (held_waiting) begin
       queue_block[queue_write] <= held_block;
       queue_desc[queue_write] <= desc_arriving;
     end
