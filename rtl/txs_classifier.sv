@@ -32,7 +32,16 @@ module txs_classifier
 
   localparam int ADMIT_LIMIT = 4;
 
+  // Admissions are added to the count a cycle late, so the update does not follow the
+  // HopID compare. Admission reads the sum of the settled count and the last cycle's.
+  logic [NUM_PATHS-1:0][2:0] settled;
+  logic [NUM_PATHS-1:0][2:0] admitted;
   logic [NUM_PATHS-1:0][2:0] outstanding;
+
+  always_comb begin
+    for (int index = 0; index < NUM_PATHS; index++)
+      outstanding[index] = settled[index] + admitted[index];
+  end
 
   // match every request against every path
   logic [NUM_ADAPTERS-1:0][NUM_PATHS-1:0] hit;
@@ -102,20 +111,24 @@ module txs_classifier
   // admissions not yet counted
   always_ff @(posedge gclk_ingress) begin
     if (rst) begin
-      outstanding <= '0;
+      settled <= '0;
+      admitted <= '0;
     end else begin
       for (int index = 0; index < NUM_PATHS; index++) begin
         logic [2:0] count;
+        logic [2:0] fresh;
         count = outstanding[index];
+        fresh = '0;
         for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
           if (admit[adapter] && path[adapter] == PATH_W'(index))
-            count = count + 3'd1;
+            fresh = fresh + 3'd1;
           if (cls_cancel[adapter] && cls_cancel_path[adapter] == PATH_W'(index))
             count = count - 3'd1;
         end
         if (enq_valid && enq_path == PATH_W'(index))
           count = count - 3'd1;
-        outstanding[index] <= count;
+        settled[index] <= count;
+        admitted[index] <= fresh;
       end
     end
   end
