@@ -27,14 +27,17 @@ module txs_bank
   logic [127:0]         sram_data;
 
   // writer arbitration
+  logic [NUM_ADAPTERS-1:0] write_choice;
+
   always_comb begin
-    write_grant = '0;
+    write_choice = '0;
     for (int offset = 0; offset < NUM_ADAPTERS; offset++) begin
       logic [ADAPTER_W-1:0] candidate;
       candidate = turn + ADAPTER_W'(offset);
-      if (!read_request && write_grant == '0 && write_request[candidate])
-        write_grant[candidate] = 1'b1;
+      if (write_choice == '0 && write_request[candidate])
+        write_choice[candidate] = 1'b1;
     end
+    write_grant = read_request ? '0 : write_choice;
   end
 
   logic [ADAPTER_W-1:0] winner;
@@ -46,7 +49,7 @@ module txs_bank
     winner_row = '0;
     winner_data = '0;
     for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
-      if (write_grant[adapter]) begin
+      if (write_choice[adapter]) begin
         winner = ADAPTER_W'(adapter);
         winner_row = write_row[adapter];
         winner_data = write_data[adapter];
@@ -68,13 +71,15 @@ module txs_bank
     end
   end
 
+  // The data register takes the writers' choice in every cycle, whether or not a read
+  // wins the bank, so its 128 muxes wait neither for the read nor for an enable. It is
+  // written into the SRAM only after a write grant.
   always_ff @(posedge gclk) begin
     if (read_request)
       sram_address <= read_row;
     else if (write_grant != '0)
       sram_address <= winner_row;
-    if (write_grant != '0)
-      sram_data <= winner_data;
+    sram_data <= winner_data;
   end
 
   txs_sram_sp u_sram (

@@ -491,9 +491,29 @@ module txs_ingress
       fifo[fifo_write] <= push_word;
   end
 
+  // The head word's bank and row are also held in their own register, so the bank
+  // arbitration starts from flops and not from the FIFO's read mux.
+  logic [2:0] head_bank;
+  logic [7:0] head_row;
+  logic [1:0] fifo_next_read;
+  logic       fifo_keeps_head;
+
+  assign fifo_next_read = fifo_read + 2'd1;
+  assign fifo_keeps_head = wr_grant ? fifo_count > 3'd1 : fifo_count != 3'd0;
+
+  always_ff @(posedge gclk_ingress) begin
+    if (fifo_keeps_head) begin
+      head_bank <= wr_grant ? fifo[fifo_next_read].bank : fifo[fifo_read].bank;
+      head_row <= wr_grant ? fifo[fifo_next_read].row : fifo[fifo_read].row;
+    end else begin
+      head_bank <= push_word.bank;
+      head_row <= push_word.row;
+    end
+  end
+
   assign wr_req = fifo_count != 3'd0;
-  assign wr_bank = fifo[fifo_read].bank;
-  assign wr_row = fifo[fifo_read].row;
+  assign wr_bank = head_bank;
+  assign wr_row = head_row;
   assign wr_data = fifo[fifo_read].data;
 
   // bank groups wanted next cycle
