@@ -157,17 +157,17 @@ spends the pool and adds the cost to the path's pool debt. Credit is never
 split between the two.
 
 A grant (``cr_valid`` high) with ``cr_pool`` high adds ``cr_count`` to the pool.
-A grant with ``cr_pool`` low goes to the enabled path whose egress HopID equals
-``cr_hopid`` (the lowest path number if several do): the part that the path
-owes the pool, at most ``cr_count``, is repaid to the pool and taken off its
-debt, and the rest is added to its dedicated counter. The link partner therefore
-counts a path's pool use as occupancy of its buffer above the path's dedicated
-allocation, and returns credit per path. A grant that matches no enabled path
-is dropped and counted in ``GRANT_DROP_COUNT``. A path whose ``FLUSH`` bit
-is set counts as enabled here, so the grants for packets that it sent before
-it was torn down still repay its pool debt. An entry that is reused before its
-debt (``PATH_STATUS`` bits 27:16) has reached 0 leaves the pool short by that
-debt. A counter that would exceed its
+A grant with ``cr_pool`` low goes to the path whose egress HopID equals
+``cr_hopid``, whether the path is enabled or not (the lowest path number if
+several do): the part that the path owes the pool, at most ``cr_count``, is
+repaid to the pool and taken off its debt, and the rest is added to its
+dedicated counter. The link partner therefore counts a path's pool use as
+occupancy of its buffer above the path's dedicated allocation, and returns
+credit per path. Grants for a path that was disabled or flushed after it sent
+still repay its pool debt, so tearing a path down never leaks pool credit. A
+grant that matches no path is dropped and counted in ``GRANT_DROP_COUNT``. An
+entry that is given a new egress HopID before its debt (``PATH_STATUS`` bits
+27:16) has reached 0 leaves the pool short by that debt. A counter that would exceed its
 width saturates and sets the sticky bit ``CREDIT_OVF`` in ``STATUS``. No counter
 goes below zero.
 
@@ -189,12 +189,20 @@ keeps the turn for up to ``WEIGHT`` consecutive picks (0 counts as 1) while it
 stays eligible; the turn then moves to the next eligible path of the group in
 increasing path number, wrapping around.
 
-Pool reservation. When the first backlogged path in pick order (highest group,
-then round-robin) lacks only pool credit, and its cost is no more than
-``POOL_ALLOC``, the pool is reserved for it. While the pool is reserved, no
-other path spends pool credit. The reservation is held until that path is
-picked or disabled, and only a path of a higher group that also lacks only pool
-credit can take it over.
+Pool reservation. The first backlogged path in pick order is the path of the
+highest group with a backlogged path that holds the turn, if it has picks of
+its weight left, and otherwise the next backlogged path of that group after
+it. When that path lacks only pool credit (its dedicated counter falls short,
+and the pool falls short or is reserved for another path), and its cost is no
+more than ``POOL_ALLOC``, the pool is reserved for it from the next cycle.
+While the pool is reserved, no other path spends pool credit. The reservation
+is held until that path is picked, from either counter, or disabled, and only
+a path of a higher group that also lacks only pool credit can take it over.
+With the reservation, a path of cost 4 waits for at most 8 pool credits to be
+returned while a path of cost 1 competes with it in its group.
+
+A path can send only if its dedicated allocation or ``POOL_ALLOC`` is at least
+the cost of its largest packet, so software keeps one of them at 4 or more.
 
 Packets of one path leave in the order in which their last beats were
 accepted. Packets of different paths have no order between them.
