@@ -512,7 +512,6 @@ module txs
     .cr_pool            (cr_pool),
     .cr_hopid           (cr_hopid),
     .cr_count           (cr_count),
-    .cfg_path_enable    (cfg_path_enable),
     .cfg_path_out_hopid (cfg_path_out_hopid),
     .pick_grant         (pick_grant),
     .pick_from_pool     (pick_from_pool),
