@@ -105,14 +105,19 @@ module txs_ring_node (
 
   assign resp_word = {8'd0, reg_write, 1'b1, hold_status, 4'd0, reg_addr, reg_wdata};
 
-  // Output register
+  // Output register. The synchronized reset also masks the valid at once, so
+  // the port is idle from the edge after the reset takes effect.
+  logic out_valid;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= (rx_valid & ~capture) | send_resp;
+      out_valid <= (rx_valid & ~capture) | send_resp;
     end
   end
+
+  assign ring_out_valid = out_valid & ~ring_rst;
 
   always_ff @(posedge ring_clk) begin
     if (rx_valid) begin

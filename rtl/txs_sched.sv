@@ -134,6 +134,7 @@ module txs_sched
   logic         last_from_pool;
   logic [4:0]   spend_last;
   logic [P-1:0] flushed_last;
+  logic         res_spent;
 
   // Eligibility of this cycle
   logic [P-1:0] backlog;
@@ -154,7 +155,7 @@ module txs_sched
         ded_ok[p] = el_ded0[p];
         pool_ok[p] = |(el_pool0[p] & spend_last);
       end
-      pool_open[p] = ~pool_loaded & (~res_valid | res_owner[p]);
+      pool_open[p] = ~pool_loaded & ~res_spent & (~res_valid | res_owner[p]);
       ready[p] = cfg_path_enable[p] & backlog[p] & ~flushed_last[p];
       eligible[p] = framer_ready & ready[p] & (ded_ok[p] | (pool_ok[p] & pool_open[p]));
     end
@@ -306,6 +307,17 @@ module txs_sched
       owner_group = owner_group | ({2{res_owner[p]}} & cfg_path_prio[2*p +: 2]);
     end
     holds = res_valid & ~(|(pick_grant & res_owner)) & (|(res_owner & cfg_path_enable));
+  end
+
+  // In the cycle after the reserved path is picked, the next reservation is
+  // not yet in force, so nobody spends the pool. Otherwise a path that lost
+  // its place in pick order with that same pick could take the pool again.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      res_spent <= 1'b0;
+    end else begin
+      res_spent <= res_valid & (|(pick_grant & res_owner));
+    end
   end
 
   always_ff @(posedge gclk) begin
