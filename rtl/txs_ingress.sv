@@ -547,7 +547,10 @@ module txs_ingress
     for (int entry = 0; entry < RECORDS; entry++)
       if (wr_grant && record_pending[entry] != 3'd0)
         record_pending[entry] <= record_pending[entry] - 3'd1;
-    if (record_push) begin
+    // The free entry at record_write is written in every cycle, pushed or not, so the
+    // write does not wait for the packet's outcome. A full queue has no free entry
+    // unless its head leaves in this cycle.
+    if (record_count != 3'(RECORDS) || cmp_ack) begin
       records[record_write] <= record_new;
       record_pending[record_write] <= pending_new;
     end
