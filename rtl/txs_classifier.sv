@@ -32,15 +32,19 @@ module txs_classifier
 
   localparam int ADMIT_LIMIT = 4;
 
-  // Admissions are added to the count a cycle late, so the update does not follow the
-  // HopID compare. Admission reads the sum of the settled count and the last cycle's.
-  logic [NUM_PATHS-1:0][2:0] settled;
-  logic [NUM_PATHS-1:0][2:0] admitted;
-  logic [NUM_PATHS-1:0][2:0] outstanding;
+  // The last cycle's admissions are held as one bit for each adapter and path and are
+  // counted in a cycle later, so nothing but an AND follows the HopID compare.
+  // Admission reads the settled count plus those bits.
+  logic [NUM_PATHS-1:0][2:0]              settled;
+  logic [NUM_ADAPTERS-1:0][NUM_PATHS-1:0] admitted;
+  logic [NUM_PATHS-1:0][2:0]              outstanding;
 
   always_comb begin
-    for (int index = 0; index < NUM_PATHS; index++)
-      outstanding[index] = settled[index] + admitted[index];
+    for (int index = 0; index < NUM_PATHS; index++) begin
+      outstanding[index] = settled[index];
+      for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++)
+        outstanding[index] = outstanding[index] + 3'(admitted[adapter][index]);
+    end
   end
 
   // match every request against every path
@@ -52,32 +56,35 @@ module txs_classifier
   logic [NUM_ADAPTERS-1:0]                full;
   logic [NUM_ADAPTERS-1:0][2:0]           path_outstanding;
 
+  // The first hit is a one-hot word, so the fields of the hit path are ORed together
+  // rather than chosen through a chain of sixteen priority muxes.
   always_comb begin
     for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
-      logic lower_hit;
-      lower_hit = 1'b0;
+      for (int index = 0; index < NUM_PATHS; index++)
+        hit[adapter][index] = cfg_path_enable[index]
+                           && cfg_path_adapter[index] == 2'(adapter)
+                           && cfg_path_in_hopid[index] == cls_hopid[adapter];
       path[adapter] = '0;
       out_hopid[adapter] = '0;
       full[adapter] = 1'b0;
       path_outstanding[adapter] = '0;
       for (int index = 0; index < NUM_PATHS; index++) begin
-        hit[adapter][index] = cfg_path_enable[index]
-                           && cfg_path_adapter[index] == 2'(adapter)
-                           && cfg_path_in_hopid[index] == cls_hopid[adapter];
-        first_hit[adapter][index] = hit[adapter][index] && !lower_hit;
-        lower_hit = lower_hit || hit[adapter][index];
-        if (first_hit[adapter][index]) begin
-          path[adapter] = PATH_W'(index);
-          out_hopid[adapter] = cfg_path_out_hopid[index];
-          full[adapter] = path_full[index];
-          path_outstanding[adapter] = outstanding[index];
-        end
+        first_hit[adapter][index] = hit[adapter][index]
+                                 && (hit[adapter] & ((NUM_PATHS'(1) << index) - NUM_PATHS'(1))) == '0;
+        path[adapter] = path[adapter] | (first_hit[adapter][index] ? PATH_W'(index) : '0);
+        out_hopid[adapter] = out_hopid[adapter]
+                           | (first_hit[adapter][index] ? cfg_path_out_hopid[index] : '0);
+        full[adapter] = full[adapter] | (first_hit[adapter][index] && path_full[index]);
+        path_outstanding[adapter] = path_outstanding[adapter]
+                                  | (first_hit[adapter][index] ? outstanding[index] : '0);
       end
-      match[adapter] = lower_hit;
+      match[adapter] = hit[adapter] != '0;
     end
   end
 
   // admission, lowest adapter first
+  // Paths are compared as one-hot first hits rather than as encoded numbers, which keeps
+  // the encoder off the way from the compare to the counts.
   logic [NUM_ADAPTERS-1:0] admit;
 
   always_comb begin
@@ -85,7 +92,7 @@ module txs_classifier
       logic [2:0] ahead;
       ahead = path_outstanding[adapter];
       for (int other = 0; other < adapter; other++)
-        if (cls_req[other] && match[other] && path[other] == path[adapter])
+        if (cls_req[other] && (first_hit[other] & first_hit[adapter]) != '0)
           ahead = ahead + 3'd1;
       admit[adapter] = cls_req[adapter] && match[adapter] && !full[adapter]
                     && ahead < 3'(ADMIT_LIMIT);
@@ -116,20 +123,16 @@ module txs_classifier
     end else begin
       for (int index = 0; index < NUM_PATHS; index++) begin
         logic [2:0] count;
-        logic [2:0] fresh;
         count = outstanding[index];
-        fresh = '0;
-        for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++) begin
-          if (admit[adapter] && path[adapter] == PATH_W'(index))
-            fresh = fresh + 3'd1;
+        for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++)
           if (cls_cancel[adapter] && cls_cancel_path[adapter] == PATH_W'(index))
             count = count - 3'd1;
-        end
         if (enq_valid && enq_path == PATH_W'(index))
           count = count - 3'd1;
         settled[index] <= count;
-        admitted[index] <= fresh;
       end
+      for (int adapter = 0; adapter < NUM_ADAPTERS; adapter++)
+        admitted[adapter] <= admit[adapter] ? first_hit[adapter] : '0;
     end
   end
 
