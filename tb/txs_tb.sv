@@ -285,6 +285,7 @@ module txs_tb;
   // grants
   longint grant_cycle[int];
   longint last_grant_cycle = 0;
+  longint grant_log[$];
   int grants_sent = 0;
 
   function automatic bit core_settled();
@@ -409,7 +410,7 @@ module txs_tb;
     if (!core_active) begin
       in_packet = 0;
       previous_stall = 0;
-      if (core_reset_seen && ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)) &&
+      if (core_reset_seen && ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 2)) &&
           eg_valid !== 1'b0)
         fail("eg_valid is not low while the core domain is in reset");
       return;
@@ -516,6 +517,8 @@ module txs_tb;
     if (entry.tag >= 0)
       partner.granted_credits += entry.count;
     last_grant_cycle = cycle + 1;
+    if (entry.tag >= 0)
+      grant_log.push_back(cycle + 1);
     grants_sent++;
   endtask
 
@@ -532,7 +535,7 @@ module txs_tb;
     core_active = ctl.checking && core_rst_n && core_high_edges > 2;
 
     // ports held in reset
-    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)))
+    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 2)))
       for (int a = 0; a < 4; a++)
         if (in_ready[a] !== 1'b0)
           fail($sformatf("in_ready of adapter %0d is not low while the core domain is in reset", a));
@@ -601,7 +604,7 @@ module txs_tb;
     end
     ring_active = ctl.checking && ring_rst_n && ring_high_edges > 2;
 
-    if (ring_reset_seen && ((!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_high_edges <= 2)) &&
+    if (ring_reset_seen && ((!ring_rst_n && ring_low_edges >= 4) || (ring_rst_n && ring_high_edges <= 2)) &&
         ring_out_valid !== 1'b0)
       fail("ring_out_valid is not low while the ring is in reset");
     if (ring_active) begin
@@ -619,11 +622,11 @@ module txs_tb;
       end
     end
 
-    // the master sends from the second edge after its reset, so the node sees it at the third
+    // the master sends from the third edge after its reset, so the node sees it at the fourth
     if (ctl.ring_random) begin
       ring_in_valid <= rng.chance(10);
       ring_in_data <= {rng.next(), rng.next()};
-    end else if (ctl.ring_request && ring_rst_n && ring_high_edges >= 2 && !ctl.ring_pending) begin
+    end else if (ctl.ring_request && ring_rst_n && ring_high_edges >= 3 && !ctl.ring_pending) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ctl.ring_request_word;
       ctl.ring_request = 0;
@@ -655,6 +658,7 @@ module txs_tb;
   task automatic lose_core_state();
     model.clear();
     partner.clear();
+    grant_log.delete();
     for (int a = 0; a < 4; a++) begin
       adapter_queue[a].delete();
       ctl.generate_on[a] = 0;
@@ -1012,7 +1016,7 @@ module txs_tb;
     read_free_blocks(idle_blocks);
     pool_setup(64, 64);
     for (int p = 0; p < P; p++) begin
-      path_setup(p, p % 4, (p / 4) % 4, 1 + p % 4, 6, 16);
+      path_setup(p, p % 4, (p / 4) % 4, 1 + p % 4, 10, 16);
       paths.push_back(p);
     end
     partner.delay_low = 8;
@@ -1320,7 +1324,7 @@ module txs_tb;
     partner.release_path(1, cycle);
     wait_packet(big_packet, 300, "O4 top-group packet");
     if (path_picks[1] != lower_before)
-      fail("O4: a lower-group packet left earlier the top-group packet");
+      fail("O4: a lower-group packet left before the top-group packet");
     wait_drained(20000, "O4");
     wait_partner_idle(2000);
     check_credit_at_rest('{0, 1}, 4);
@@ -1429,7 +1433,7 @@ module txs_tb;
     partner.release_path(1, cycle);
     wait_packet(big_packet, 300, "reservation: cost-4 packet");
     if (path_picks[1] != before_small)
-      fail("reservation: a pool-funded packet left earlier the reserved one");
+      fail("reservation: a pool-funded packet left before the reserved one");
     wait_drained(20000, "reservation");
     stop_traffic();
     wait_partner_idle(4000);
@@ -1526,25 +1530,114 @@ module txs_tb;
     partner.clear();
   endtask
 
-  // Grants that match no enabled path are counted; the lowest of two matching paths takes a grant
+  // A grant goes to the lowest path with its egress HopID, enabled or not; one that matches no path is counted.
   task automatic credit_grant_matching();
     fresh_start();
     path_setup(0, 0, 0, 1, 8, 0);
     reg_write(path_address(5, 1), {5'd0, hopid_out(0), 5'd0, hopid_in(5)});
     reg_write(path_address(5, 0), config_word(1, 0, 1, 0, 1, 8));
     reg_write(path_address(9, 1), {5'd0, hopid_out(9), 5'd0, hopid_in(9)});
+    for (int p = 1; p < P; p++)
+      if (p != 5 && p != 9)
+        reg_write(path_address(p, 1), {5'd0, hopid_out(p), 5'd0, hopid_in(p)});
     grant(0, 0, 7, -1);
     partner.grant(0, 11'h7FE, 3, cycle, -1);
     partner.grant(0, hopid_out(9), 2, cycle, -1);
-    partner.grant(0, 11'h000, 1, cycle, -1);
+    partner.grant(0, 11'h7FD, 1, cycle, -1);
     grant(1, 0, 6, -1);
     tick(30);
     reg_expect(path_address(0, 2), 7, "(PATH_CREDIT of the lower of two paths with one egress HopID)");
     reg_expect(path_address(5, 2), 0, "(PATH_CREDIT of the higher of two paths with one egress HopID)");
-    reg_expect(16'h005, 3, "(GRANT_DROP_COUNT)");
+    reg_expect(path_address(9, 2), 2, "(PATH_CREDIT of a disabled path that a grant names)");
+    reg_expect(16'h005, 2, "(GRANT_DROP_COUNT)");
     reg_expect(16'h005, 0, "(GRANT_DROP_COUNT after a read)");
     reg_expect(16'h002, 6, "(POOL_COUNT after a pool grant)");
     partner.clear();
+  endtask
+
+  // R1: eight pool-funded packets; the partner returns the credit under the path's HopID, one a cycle
+  task automatic credit_pool_repaid();
+    txs_packet packet;
+    fresh_start();
+    pool_setup(8, 8);
+    path_setup(0, 0, 0, 1, 16, 0);
+    partner.hold[0] = 1;
+    partner.per_credit = 1;
+    for (int k = 0; k < 8; k++) begin
+      packet = make_packet(0, 64, hopid_in(0));
+      adapter_queue[0].push_back(packet);
+    end
+    wait_packet(packet, 400, "R1 eighth pool-funded packet");
+    tick(20);
+    reg_expect(16'h002, 0, "(POOL_COUNT with eight packets out)");
+    partner.release_path(0, cycle);
+    wait_partner_idle(1000);
+    partner.per_credit = 0;
+    check_credit_at_rest('{0}, 8);
+  endtask
+
+  // R3: a cost-4 and a cost-1 path of one group on a pool of 3; the cost-4 packet waits for at most 8 returned credits
+  task automatic credit_same_group_bound();
+    txs_packet big_packet;
+    txs_packet small_packet;
+    longint start;
+    int returned;
+
+    fresh_start();
+    pool_setup(4, 4);
+    path_setup(0, 0, 1, 1, 20, 0);
+    path_setup(1, 1, 1, 1, 60, 0);
+    partner.delay_low = 30;
+    partner.delay_high = 30;
+    partner.hold[1] = 1;
+    small_packet = make_packet(1, 16, hopid_in(1));
+    adapter_queue[1].push_back(small_packet);
+    wait_packet(small_packet, 200, "R3 first cost-1 packet");
+    traffic(1, '{1}, 16, 64, 150);
+    tick(40);
+    big_packet = make_packet(0, 256, hopid_in(0));
+    adapter_queue[0].push_back(big_packet);
+    while (big_packet.last_cycle == 0)
+      tick();
+    start = big_packet.last_cycle + 8;
+    partner.release_path(1, cycle);
+    wait_packet(big_packet, 2000, "R3 cost-4 packet");
+    returned = 0;
+    foreach (grant_log[i])
+      if (grant_log[i] > start && grant_log[i] <= big_packet.header_cycle - 5)
+        returned++;
+    $display("R3: %0d pool credits came back before the cost-4 packet was picked", returned);
+    if (returned > 8)
+      fail($sformatf("R3: the cost-4 packet waited for %0d returned pool credits, more than 8", returned));
+    wait_drained(20000, "R3");
+    stop_traffic();
+    wait_partner_idle(4000);
+    check_credit_at_rest('{0, 1}, 4);
+  endtask
+
+  // S2: a path torn down with pool debt; the partner's grants under its HopID repay the pool
+  task automatic credit_teardown_debt();
+    txs_packet packet;
+    bit [31:0] data;
+    fresh_start();
+    pool_setup(8, 8);
+    path_setup(0, 0, 0, 1, 8, 0);
+    partner.hold[0] = 1;
+    packet = make_packet(0, 256, hopid_in(0));
+    adapter_queue[0].push_back(packet);
+    wait_packet(packet, 200, "teardown: pool-funded packet");
+    path_disable(0, 0, 0, 1, 8);
+    reg_write(path_address(0, 0), config_word(0, 1, 0, 0, 1, 8));
+    reg_read(path_address(0, 3), data);
+    if (data[27:16] != 4 || data[8] != 1)
+      fail($sformatf("teardown: PATH_STATUS reads %08h, expected EMPTY and a debt of 4", data));
+    partner.release_path(0, cycle);
+    wait_partner_idle(1000);
+    reg_expect(16'h002, 8, "(POOL_COUNT after grants to a torn-down path)");
+    reg_read(path_address(0, 3), data);
+    if (data[27:16] != 0)
+      fail($sformatf("teardown: PATH_STATUS reads %08h after the grants, expected no debt", data));
+    reg_expect(16'h005, 0, "(GRANT_DROP_COUNT after grants to a torn-down path)");
   endtask
 
   task automatic test_credit();
@@ -1556,22 +1649,18 @@ module txs_tb;
     credit_debt_first();
     credit_overflow();
     credit_grant_matching();
+    credit_pool_repaid();
+    credit_same_group_bound();
+    credit_teardown_debt();
   endtask
 
   // ------------------------------------------------------------------
   // Errors: unmatched and malformed packets, ceilings, a full buffer, flush and reuse
   // ------------------------------------------------------------------
-  task automatic test_errors();
+  // unmatched and malformed packets, and the lowest of two matching paths
+  task automatic errors_classification();
     int paths[$];
-    int idle_blocks;
-    int blocks;
-    int earlier;
-    int stalled;
-    bit [31:0] data;
-    txs_packet slow;
 
-    power_on();
-    read_free_blocks(idle_blocks);
     for (int p = 0; p < 4; p++) begin
       path_setup(p, p, 0, 1, 16, 200);
       paths.push_back(p);
@@ -1628,31 +1717,44 @@ module txs_tb;
     send_to_path(1, 3);
     wait_drained(3000, "malformed packets");
     check_drop_counters();
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
+  endtask
 
-    // a path at its ceiling stalls its adapter, never drops, and raises in_path_full
+  // Packets for a path at its ceiling wait at the adapter; the path holds at most its ceiling plus 8 blocks.
+  task automatic check_held(int adapter, int path, int taken, int ceiling, string what);
+    bit [31:0] data;
+    if (taken < ceiling || taken > ceiling + 8)
+      fail($sformatf("%s: adapter %0d gave %0d packets to path %0d at ceiling %0d before it stalled", what, adapter,
+                     taken, path, ceiling));
+    if (in_path_full[path] !== 1'b1)
+      fail($sformatf("%s: in_path_full of path %0d at its ceiling is low", what, path));
+    if (in_ready[adapter] !== 1'b0 || in_valid[adapter] !== 1'b1)
+      fail($sformatf("%s: adapter %0d of a full path is not held", what, adapter));
+    reg_read(path_address(path, 3), data);
+    if (data[7:0] < ceiling || data[7:0] > ceiling + 8)
+      fail($sformatf("%s: PATH_STATUS of path %0d at ceiling %0d reads %08h", what, path, ceiling, data));
+  endtask
+
+  task automatic errors_ceiling();
+    int paths[$];
+    int taken[4];
+    int earlier[4];
+
+    // eight-beat packets, with a packet for another path behind them
     path_setup(12, 3, 0, 1, 4, 0);
     path_setup(13, 3, 0, 1, 8, 100);
     partner.dedicated[12] = 40;
-    paths.push_back(12);
-    paths.push_back(13);
-    earlier = accepted_packets[3];
-    for (int k = 0; k < 12; k++)
+    paths = '{12, 13};
+    earlier[0] = accepted_packets[3];
+    for (int k = 0; k < 16; k++)
       send(3, 64, hopid_in(12));
     for (int k = 0; k < 3; k++)
       send(3, 64, hopid_in(13));
     tick(300);
-    stalled = accepted_packets[3] - earlier;
-    if (stalled < 4 || stalled > 7)
-      fail($sformatf("ceiling 4: the adapter gave %0d packets to the full path earlier it stalled", stalled));
-    if (in_path_full[12] !== 1'b1)
-      fail("in_path_full of a path at its ceiling is low");
-    if (in_ready[3] !== 1'b0 || in_valid[3] !== 1'b1)
-      fail("the adapter of a full path is not held");
+    check_held(3, 12, accepted_packets[3] - earlier[0], 4, "ceiling, eight-beat packets");
     if (model.delivered[13] != 0)
       fail("a packet behind a full path's packet went past it");
-    reg_read(path_address(12, 3), data);
-    if (data[7:0] < 4 || data[7:0] > 7)
-      fail($sformatf("PATH_STATUS of a path at ceiling 4 reads %08h", data));
     grant(0, 12, 40);
     wait_drained(3000, "full path");
     tick(5);
@@ -1661,63 +1763,125 @@ module txs_tb;
 
     // ceiling 0 stops the path; raising it during traffic lets the packets in
     reg_write(path_address(12, 0), config_word(1, 0, 3, 0, 1, 0));
-    earlier = accepted_packets[3];
+    earlier[0] = accepted_packets[3];
     send(3, 64, hopid_in(12));
     send(3, 64, hopid_in(12));
     tick(200);
-    if (accepted_packets[3] != earlier)
+    if (accepted_packets[3] != earlier[0])
       fail("a path with ceiling 0 accepted a packet");
     if (in_path_full[12] !== 1'b1)
       fail("in_path_full of a path with ceiling 0 is low");
     reg_write(path_address(12, 0), config_word(1, 0, 3, 0, 1, 6));
     wait_drained(3000, "ceiling raised");
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
 
-    // every block in use: adapters wait for a free block
+    // one-beat packets back to back, from one adapter and then from all four
+    fresh_start();
+    paths.delete();
     for (int a = 0; a < 4; a++) begin
-      path_setup(16 + a, a, 0, 1, 127, 0);
-      partner.dedicated[16 + a] = 200;
-      paths.push_back(16 + a);
+      path_setup(a, a, 0, 1, 4, 0);
+      partner.dedicated[a] = 40;
+      paths.push_back(a);
+    end
+    for (int a = 0; a < 4; a++)
+      earlier[a] = accepted_packets[a];
+    for (int k = 0; k < 20; k++)
+      send(0, 8, hopid_in(0));
+    tick(200);
+    check_held(0, 0, accepted_packets[0] - earlier[0], 4, "ceiling, one-beat packets from one adapter");
+    for (int a = 1; a < 4; a++)
+      for (int k = 0; k < 20; k++)
+        send(a, rng.range(1, 8), hopid_in(a));
+    tick(200);
+    for (int a = 0; a < 4; a++) begin
+      taken[a] = accepted_packets[a] - earlier[a];
+      check_held(a, a, taken[a], 4, "ceiling, one-beat packets from four adapters");
+    end
+
+    // the stall ends once enough packets of the path have left to bring it below its ceiling
+    grant(0, 0, taken[0] - 3);
+    tick(100);
+    if (accepted_packets[0] - earlier[0] <= taken[0])
+      fail("the adapter stayed held after its full path fell below the ceiling");
+    for (int a = 0; a < 4; a++)
+      grant(0, a, a == 0 ? 40 - (taken[0] - 3) : 40);
+    wait_drained(5000, "one-beat packets at the ceiling");
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
+  endtask
+
+  // every block in use: adapters wait for a free block
+  task automatic errors_full_buffer(int idle_blocks);
+    int paths[$];
+    int taken;
+    int blocks;
+    int earlier;
+
+    for (int a = 0; a < 4; a++) begin
+      path_setup(4 + a, a, 0, 1, 127, 0);
+      partner.dedicated[4 + a] = 200;
+      paths.push_back(4 + a);
     end
     earlier = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3];
     // four beats a packet, so that no packet fits whole in the port's own registers
     for (int k = 0; k < 40; k++)
       for (int a = 0; a < 4; a++)
-        send(a, 32, hopid_in(16 + a));
+        send(a, 32, hopid_in(4 + a));
     tick(400);
-    stalled = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3] - earlier;
+    taken = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3] - earlier;
     read_free_blocks(blocks);
-    $display("full buffer: %0d packets taken, FREE_BLOCKS %0d", stalled, blocks);
-    if (stalled > 128 || stalled < 120)
-      fail($sformatf("with no credit the buffer took %0d one-block packets", stalled));
+    $display("full buffer: %0d packets taken, FREE_BLOCKS %0d", taken, blocks);
+    if (taken > 128 || taken < 120)
+      fail($sformatf("with no credit the buffer took %0d one-block packets", taken));
     if (blocks > 4)
       fail($sformatf("FREE_BLOCKS reads %0d with the buffer full", blocks));
     if (in_ready !== 4'b0000)
       fail("an adapter is not held while no block is free");
     for (int a = 0; a < 4; a++)
-      grant(0, 16 + a, 200);
+      grant(0, 4 + a, 200);
     wait_drained(5000, "full buffer");
     tick(20);
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after the full buffer drained)");
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
+  endtask
 
-    // flush: disable a path with queued packets and one still arriving, release them, then use it again
-    path_setup(20, 0, 0, 1, 20, 0);
-    partner.dedicated[20] = 20;
+  // Flush in mid-traffic: disable a backlogged path with one packet still arriving, release it, use it again.
+  task automatic errors_flush(int idle_blocks);
+    int paths[$];
+    int others;
+    bit [31:0] data;
+    txs_packet slow;
+    int flushed;
+    int earlier;
+
+    flushed = P - 2;
+    path_setup(flushed, 0, 0, 1, 20, 0);
+    partner.dedicated[flushed] = 20;
+    for (int a = 1; a < 4; a++) begin
+      path_setup(a, a, 1, 1, 10, 16);
+      paths.push_back(a);
+      traffic(a, '{a}, 1, 256);
+    end
     earlier = accepted_packets[0];
     for (int k = 0; k < 6; k++)
-      send(0, 64, hopid_in(20));
+      send(0, 64, hopid_in(flushed));
     wait_accepted(0, earlier + 6, 1000, "flush");
     ctl.gap_percent[0] = 90;
-    slow = make_packet(0, 256, hopid_in(20));
+    slow = make_packet(0, 256, hopid_in(flushed));
     adapter_queue[0].push_back(slow);
     while (!(driving[0] == slow && driving_beat[0] > 2))
       tick();
-    path_disable(20, 0, 0, 1, 20);
-    reg_write(path_address(20, 0), config_word(1, 1, 0, 0, 1, 20), 3);
-    reg_write(path_address(20, 1), {5'd0, 11'h600, 5'd0, 11'h300}, 3);
-    reg_write(path_address(20, 2), 20, 3);
-    reg_write(path_address(20, 0), config_word(0, 1, 0, 0, 1, 20));
+    others = path_picks[1] + path_picks[2] + path_picks[3];
+
+    path_disable(flushed, 0, 0, 1, 20);
+    reg_write(path_address(flushed, 0), config_word(1, 1, 0, 0, 1, 20), 3);
+    reg_write(path_address(flushed, 1), {5'd0, 11'h600, 5'd0, 11'h300}, 3);
+    reg_write(path_address(flushed, 2), 20, 3);
+    reg_write(path_address(flushed, 0), config_word(0, 1, 0, 0, 1, 20));
     for (int k = 0; k < 40; k++) begin
-      reg_read(path_address(20, 3), data);
+      reg_read(path_address(flushed, 3), data);
       if (data[8])
         break;
     end
@@ -1727,37 +1891,56 @@ module txs_tb;
       tick();
     ctl.gap_percent[0] = 0;
     tick(50);
-    reg_read(path_address(20, 3), data);
+    reg_read(path_address(flushed, 3), data);
     if (data[8] !== 1'b1 || data[7:0] != 0)
       fail($sformatf("PATH_STATUS after the flush reads %08h", data));
+    if (model.delivered[flushed] != 0)
+      fail($sformatf("%0d packets of a flushed path were sent", model.delivered[flushed]));
+    if (path_picks[1] + path_picks[2] + path_picks[3] == others)
+      fail("the other paths stopped while a path was flushed");
+    model.expected[flushed].delete();
+    stop_traffic();
+    wait_drained(20000, "traffic beside a flush");
+    tick(20);
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush)");
-    if (model.delivered[20] != 0)
-      fail($sformatf("%0d packets of a flushed path were sent", model.delivered[20]));
-    model.expected[20].delete();
     check_drop_counters();
 
-    reg_write(path_address(20, 0), config_word(0, 0, 0, 0, 1, 20));
-    reg_write(path_address(20, 1), {5'd0, 11'h600, 5'd0, 11'h300});
-    reg_write(path_address(20, 2), 20);
-    reg_write(path_address(20, 0), config_word(1, 0, 0, 0, 1, 20));
-    model.enable[20] = 1;
-    model.in_hopid[20] = 11'h300;
-    model.out_hopid[20] = 11'h600;
-    partner.hopid[20] = 11'h600;
-    partner.advertise(20, 20);
+    // the same entry with new HopIDs and credit
+    reg_write(path_address(flushed, 0), config_word(0, 0, 0, 0, 1, 20));
+    reg_write(path_address(flushed, 1), {5'd0, 11'h600, 5'd0, 11'h300});
+    reg_write(path_address(flushed, 2), 20);
+    reg_write(path_address(flushed, 0), config_word(1, 0, 0, 0, 1, 20));
+    model.enable[flushed] = 1;
+    model.in_hopid[flushed] = 11'h300;
+    model.out_hopid[flushed] = 11'h600;
+    partner.hopid[flushed] = 11'h600;
+    partner.advertise(flushed, 20);
+    paths.push_back(flushed);
     for (int k = 0; k < 5; k++)
       send(0, rng.range(1, 256), 11'h300);
-    send(0, 64, hopid_in(20));
-    partner.grant(0, hopid_out(20), 1, cycle, -1);
+    send(0, 64, hopid_in(flushed));
+    partner.grant(0, hopid_out(flushed), 1, cycle, -1);
     wait_drained(3000, "reused path");
-    if (model.delivered[20] != 5)
-      fail($sformatf("the reused path sent %0d packets, expected 5", model.delivered[20]));
+    if (model.delivered[flushed] != 5)
+      fail($sformatf("the reused path sent %0d packets, expected 5", model.delivered[flushed]));
     check_drop_counters();
     reg_expect(16'h005, 1, "(GRANT_DROP_COUNT for the old egress HopID)");
-
     wait_partner_idle(2000);
     check_credit_at_rest(paths, 0);
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS at the end)");
+  endtask
+
+  task automatic test_errors();
+    int idle_blocks;
+    power_on();
+    read_free_blocks(idle_blocks);
+    errors_classification();
+    fresh_start();
+    errors_ceiling();
+    fresh_start();
+    errors_full_buffer(idle_blocks);
+    fresh_start();
+    errors_flush(idle_blocks);
   endtask
 
   // ------------------------------------------------------------------
@@ -2026,6 +2209,12 @@ module txs_tb;
     // core reset alone in mid-traffic; the partner re-initializes the link credit
     reset_traffic_start();
     tick(3000);
+
+    // the sink stalls first, so that the reset ends a packet while a word waits (no eg_eop)
+    ctl.sink_mode = 2;
+    tick(20);
+    if (eg_valid !== 1'b1)
+      fail("no egress word was waiting when the core reset came");
     core_reset_with_access(CORE_RESET_NS, 0.6, 0, "core reset in mid-traffic");
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a core reset in mid-traffic)");
     reset_traffic_start();
