@@ -1,5 +1,5 @@
-# Scan shift simulation of the layout's netlist, from the project's root
-# make -f scripts/checks.mk [scan-shift | scan-shift-case | checks]
+# Scan shift simulation and four-state reset check, from the project's root
+# make -f scripts/checks.mk [scan-shift | reset-x | reset-x-netlist | checks]
 
 ifndef SIM_BENCH
 include tools/tools.mk
@@ -38,16 +38,18 @@ $(KIT_MODELS): scripts/checks.mk
 	  done; } > $@.new
 	mv $@.new $@
 
-.PHONY: checks scan-shift scan-shift-case check-netlist
+.PHONY: checks scan-shift scan-shift-case reset-x reset-x-netlist reset-x-case check-netlist
 
-checks: scan-shift scan-shift-case
+checks: scan-shift scan-shift-case reset-x reset-x-netlist reset-x-case
 
-# Netlist of the layout, written afresh on every run so that it always matches CHECK_DB
+# Netlist of the layout, written afresh on every run so that it always matches CHECK_DB.
+# CHECK_DB may also name a netlist (.v), such as the synthesis result.
 check-netlist:
-	@test -f $(CHECK_DB) || { echo "check-netlist: no layout database $(CHECK_DB)"; exit 1; }
+	@test -f $(CHECK_DB) || { echo "check-netlist: no layout database or netlist $(CHECK_DB)"; exit 1; }
 	@mkdir -p $(dir $(CHECK_NETLIST))
+	$(if $(filter %.v,$(CHECK_DB)),cp $(CHECK_DB) $(CHECK_NETLIST),\
 	NETLIST_DB=$(CHECK_DB) NETLIST_OUT=$(CHECK_NETLIST) $(LAYOUT_CMD) scripts/write_netlist.tcl \
-	  > $(CHECKS_DIR)/netlist/write.log 2>&1 || { tail -5 $(CHECKS_DIR)/netlist/write.log; exit 1; }
+	  > $(CHECKS_DIR)/netlist/write.log 2>&1 || { tail -5 $(CHECKS_DIR)/netlist/write.log; exit 1; })
 
 # scan shift
 # scan_bench DIR,NETLIST,CHAINS writes the testbench and its file list
@@ -82,3 +84,46 @@ scan-shift-case: check-netlist $(KIT_MODELS)
 	    --expect-fail "$$(sed -n 's/^expect //p' $$case)" -- \
 	    $(call SIM_BENCH,$$out/files.f,scan_shift_tb,1ns/1ps) || exit 1; \
 	done
+
+# four-state reset
+# Both resets run at their minimum length from an unknown start, at several phases of the
+# pins against the clocks.
+RESET_PHASES_PS ?= 0 370 820
+RESET_BENCH = scripts/reset_x_tb.sv
+
+# reset_runs NAME,FILE_LIST runs every phase and fails if one of them fails
+define reset_runs
+	failed=0; \
+	for phase in $(RESET_PHASES_PS); do \
+	  scripts/sim_check.sh "$(1), phase $$phase ps" RESET $(dir $(2))phase_$$phase.log -- \
+	    $(call SIM_BENCH,$(2),reset_x_tb,1ns/1ps) +phase_ps=$$phase || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+reset-x: $(KIT_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_rtl
+	printf '%s\n' $(CHECK_RTL) $(CHECK_MACRO_MODELS) $(RESET_BENCH) > $(CHECKS_DIR)/reset_rtl/files.f
+	$(call reset_runs,reset-x rtl,$(CHECKS_DIR)/reset_rtl/files.f)
+
+reset-x-netlist: check-netlist $(KIT_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_netlist
+	printf '%s\n' "-v $(KIT_MODELS)" $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(CHECK_NETLIST) $(RESET_BENCH) \
+	  > $(CHECKS_DIR)/reset_netlist/files.f
+	$(call reset_runs,reset-x netlist,$(CHECKS_DIR)/reset_netlist/files.f)
+
+# An RTL copy with one reset term removed must fail.
+RESET_CASE = tests/cases/reset_x_framer.patch
+RESET_CASE_DIR = $(CHECKS_DIR)/reset_case
+
+reset-x-case: $(KIT_MODELS)
+	rm -rf $(RESET_CASE_DIR)
+	mkdir -p $(RESET_CASE_DIR)
+	cp --parents $(CHECK_RTL) $(CHECK_MACRO_MODELS) $(RESET_CASE_DIR)/
+	patch -s -p1 -d $(RESET_CASE_DIR) < $(RESET_CASE) \
+	  || { echo "reset-x-case: $(RESET_CASE) does not apply to the RTL"; exit 1; }
+	printf '%s\n' $(addprefix $(RESET_CASE_DIR)/,$(CHECK_RTL) $(CHECK_MACRO_MODELS)) $(RESET_BENCH) \
+	  > $(RESET_CASE_DIR)/files.f
+	scripts/sim_check.sh "reset-x-case $(notdir $(RESET_CASE))" RESET $(RESET_CASE_DIR)/sim.log \
+	  --expect-fail "RESET ERROR eg_sop is unknown" -- \
+	  $(call SIM_BENCH,$(RESET_CASE_DIR)/files.f,reset_x_tb,1ns/1ps)
