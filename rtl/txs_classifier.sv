@@ -33,8 +33,8 @@ module txs_classifier
   localparam int ADMIT_LIMIT = 4;
 
   // The last cycle's admissions are held as one bit for each adapter and path and are
-  // counted in a cycle later, so nothing but an AND follows the HopID compare.
-  // Admission reads the settled count plus those bits.
+  // counted a cycle later, so nothing but an AND follows the HopID compare. Admission
+  // reads the settled count plus those bits.
   logic [NUM_PATHS-1:0][2:0]              settled;
   logic [NUM_ADAPTERS-1:0][NUM_PATHS-1:0] admitted;
   logic [NUM_PATHS-1:0][2:0]              outstanding;
@@ -69,8 +69,9 @@ module txs_classifier
       full[adapter] = 1'b0;
       path_outstanding[adapter] = '0;
       for (int index = 0; index < NUM_PATHS; index++) begin
-        first_hit[adapter][index] = hit[adapter][index]
-                                 && (hit[adapter] & ((NUM_PATHS'(1) << index) - NUM_PATHS'(1))) == '0;
+        logic [NUM_PATHS-1:0] lower;
+        lower = hit[adapter] & ((NUM_PATHS'(1) << index) - NUM_PATHS'(1));
+        first_hit[adapter][index] = hit[adapter][index] && lower == '0;
         path[adapter] = path[adapter] | (first_hit[adapter][index] ? PATH_W'(index) : '0);
         out_hopid[adapter] = out_hopid[adapter]
                            | (first_hit[adapter][index] ? cfg_path_out_hopid[index] : '0);
@@ -83,8 +84,8 @@ module txs_classifier
   end
 
   // admission, lowest adapter first
-  // Paths are compared as one-hot first hits rather than as encoded numbers, which keeps
-  // the encoder off the way from the compare to the counts.
+  // Paths are compared as one-hot first hits rather than as encoded numbers, so no
+  // encoder sits between the compare and the counts.
   logic [NUM_ADAPTERS-1:0] admit;
 
   always_comb begin
