@@ -145,10 +145,11 @@ module txs_credit
     grant_debt_spend = grant_debt_keep + (PW+1)'(cost_sel);
   end
 
-  // Pool: add the grant or repayment, then take the pick's spend
-  logic [7:0]  pool_add;
-  logic [PW:0] pool_less [5];
-  logic [PW:0] pool_next_sum;
+  // Pool: add the grant or repayment, then take the pick's spend. Each
+  // candidate is saturated before the spend selects it.
+  logic [7:0]    pool_add;
+  logic [PW-1:0] pool_less [5];
+  logic [4:0]    pool_over;
 
   always_comb begin
     pool_add = '0;
@@ -158,15 +159,15 @@ module txs_credit
       pool_add = repay;
     end
     for (int k = 0; k < 5; k++) begin
-      pool_less[k] = (PW+1)'(pool) - (PW+1)'(k) + (PW+1)'(pool_add);
-    end
-    pool_next_sum = '0;
-    for (int k = 0; k < 5; k++) begin
-      pool_next_sum = pool_next_sum | ({(PW+1){pool_spend[k]}} & pool_less[k]);
+      logic [PW:0] sum;
+      sum = (PW+1)'(pool) - (PW+1)'(k) + (PW+1)'(pool_add);
+      pool_over[k] = sum > (PW+1)'(POOL_MAX);
+      pool_less[k] = pool_over[k] ? POOL_MAX : sum[PW-1:0];
     end
   end
 
-  // Next counter values and overflow
+  // Next counter values: both outcomes of the pick are formed first, and the
+  // pick only selects between them
   logic [DW-1:0] ded_next [NUM_PATHS];
   logic [PW-1:0] debt_next [NUM_PATHS];
   logic [PW-1:0] pool_next;
@@ -175,43 +176,57 @@ module txs_credit
   always_comb begin
     overflow = 1'b0;
     for (int p = 0; p < NUM_PATHS; p++) begin
-      logic [DW+1:0] ded_sum;
-      logic [PW:0]   debt_sum;
+      logic [DW+1:0] ded_keep;
+      logic [DW+1:0] ded_spend;
+      logic [PW-1:0] debt_keep;
+      logic [PW:0]   debt_spend;
+      logic          ded_keep_over;
+      logic          ded_spend_over;
+      logic          debt_spend_over;
       logic          spend_ded;
       logic          spend_pool;
+      if (dec_hit[p]) begin
+        ded_keep = grant_ded_keep;
+        ded_spend = grant_ded_spend;
+        debt_keep = grant_debt_keep[PW-1:0];
+        debt_spend = grant_debt_spend;
+      end else begin
+        ded_keep = (DW+2)'(ded[p]);
+        ded_spend = (DW+2)'(ded[p]) - (DW+2)'(head_cost[3*p +: 3]);
+        debt_keep = debt[p];
+        debt_spend = (PW+1)'(debt[p]) + (PW+1)'(head_cost[3*p +: 3]);
+      end
+      ded_keep_over = ded_keep > (DW+2)'(DED_MAX);
+      ded_spend_over = ded_spend > (DW+2)'(DED_MAX);
+      debt_spend_over = debt_spend > (PW+1)'(POOL_MAX);
+
       spend_ded = pick_grant[p] & ~pick_from_pool[p];
       spend_pool = pick_grant[p] & pick_from_pool[p];
-      if (dec_hit[p]) begin
-        ded_sum = spend_ded ? grant_ded_spend : grant_ded_keep;
-        debt_sum = spend_pool ? grant_debt_spend : grant_debt_keep;
-      end else begin
-        ded_sum = (DW+2)'(ded[p]) - (spend_ded ? (DW+2)'(head_cost[3*p +: 3]) : '0);
-        debt_sum = (PW+1)'(debt[p]) + (spend_pool ? (PW+1)'(head_cost[3*p +: 3]) : '0);
-      end
-      if (ded_sum > (DW+2)'(DED_MAX)) begin
-        ded_next[p] = DED_MAX;
-        overflow = overflow | ~ded_load[p];
-      end else begin
-        ded_next[p] = ded_sum[DW-1:0];
-      end
       if (ded_load[p]) begin
         ded_next[p] = ded_load_value;
-      end
-      if (debt_sum > (PW+1)'(POOL_MAX)) begin
-        debt_next[p] = POOL_MAX;
-        overflow = 1'b1;
+      end else if (spend_ded) begin
+        ded_next[p] = ded_spend_over ? DED_MAX : ded_spend[DW-1:0];
+        overflow = overflow | ded_spend_over;
       end else begin
-        debt_next[p] = debt_sum[PW-1:0];
+        ded_next[p] = ded_keep_over ? DED_MAX : ded_keep[DW-1:0];
+        overflow = overflow | ded_keep_over;
+      end
+      if (spend_pool) begin
+        debt_next[p] = debt_spend_over ? POOL_MAX : debt_spend[PW-1:0];
+        overflow = overflow | debt_spend_over;
+      end else begin
+        debt_next[p] = debt_keep;
       end
     end
-    if (pool_next_sum > (PW+1)'(POOL_MAX)) begin
-      pool_next = POOL_MAX;
-      overflow = overflow | ~pool_load;
-    end else begin
-      pool_next = pool_next_sum[PW-1:0];
+
+    pool_next = '0;
+    for (int k = 0; k < 5; k++) begin
+      pool_next = pool_next | ({PW{pool_spend[k]}} & pool_less[k]);
     end
     if (pool_load) begin
       pool_next = pool_load_value;
+    end else begin
+      overflow = overflow | (|(pool_spend & pool_over));
     end
   end
 
