@@ -51,6 +51,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 
+# Clock tree: our own trunk and taps, the tree builder below them, then branch padding and
+# timing repair against the port budgets of the built tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_plan.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_balance.tcl
+export CTS_ARGS = -sink_clustering_enable
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE = $(SDC_FILE)
+export TRUNK_LAYERS = M6-M7
+export CTS_BALANCE_TOLERANCE = 3
+
 # Scan
 export SCAN_CHAINS = 24
 export SCAN_CHAIN_MAX = 700

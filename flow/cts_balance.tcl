@@ -1,0 +1,132 @@
+# SRAM clock drivers, branch padding to one common arrival, then timing repair on the built tree
+#
+# The tree builder balances each net it is given on its own, and the regions differ about five-fold
+# in size. We measure the mean late arrival at the leaves of every gate and tap, take the slowest as
+# the target, and put delay buffers in front of the other gates and taps until their means meet it.
+# The SRAM clock pins then get the same treatment behind their own drivers.
+
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set macro_cell BUFx12f_ASAP7_75t_L
+set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+
+proc mean_arrival {leaves} {
+  set sum 0.0
+  foreach pin $leaves {
+    set sum [expr {$sum + [clock_arrival $pin late]}]
+  }
+  expr {$sum / [llength $leaves]}
+}
+
+# Pads stand beside the branch's input pins. Each new pad is tried in every size, the size that
+# lands nearest the target stays, and a pad that brings the mean no nearer is taken out again.
+proc pad_branch {pins leaves target} {
+  upvar pad_cells pad_cells tolerance tolerance
+  set mean [mean_arrival $leaves]
+  set pads 0
+  while {$target - $mean > $tolerance} {
+    set pad [insert_buffer -load_pins $pins -buffer_cell [lindex $pad_cells 0] \
+      -location [pin_xy [lindex $pins 0]] -buffer_name clk_pad -net_name clk_pad]
+    set best {}
+    foreach cell $pad_cells {
+      replace_cell $pad [get_lib_cells */$cell]
+      estimate_parasitics -placement
+      set gap [expr {abs($target - [mean_arrival $leaves])}]
+      if {![llength $best] || $gap < [lindex $best 1]} {
+        set best [list $cell $gap]
+      }
+    }
+    if {[lindex $best 1] >= abs($target - $mean)} {
+      remove_buffers $pad
+      estimate_parasitics -placement
+      break
+    }
+    replace_cell $pad [get_lib_cells */[lindex $best 0]]
+    estimate_parasitics -placement
+    set mean [mean_arrival $leaves]
+    incr pads
+  }
+  utl::info FLW 951 [format "Branch %s: %d pads, mean arrival %.1f against %.1f." \
+    [get_full_name [lindex $pins 0]] $pads $mean $target]
+}
+
+# SRAM clock pins back on their gate, each macro behind a driver at the mouth of its pin channel
+foreach held [get_nets -quiet clk_macro_*] {
+  regexp {clk_macro_([a-z0-9]+)} [get_full_name $held] -> region
+  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    if {[gate_region $gate] eq $region} {
+      set gated [get_nets -of_objects [output_pin $gate]]
+    }
+  }
+  set pins [get_pins -of_objects $held]
+  foreach pin $pins {
+    disconnect_pin $held $pin
+    connect_pin $gated $pin
+  }
+  delete_net $held
+  foreach name [lsort -unique [lmap pin $pins {get_full_name [get_cells -of_objects $pin]}]] {
+    set macro [get_cells $name]
+    set macro_pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[get_full_name [get_nets -quiet -of_objects $pin]] eq [get_full_name $gated]} {
+        lappend macro_pins $pin
+      }
+    }
+    lassign [pin_xy [lindex $macro_pins 0]] x y
+    set bottom [expr {double([[[sta::sta_to_db_inst $macro] getBBox] yMin]) / $dbu}]
+    insert_buffer -load_pins $macro_pins -buffer_cell $macro_cell \
+      -location [list $x [expr {$bottom - $row_height}]] -buffer_name clk_macro -net_name clk_macro
+  }
+}
+foreach cell [get_cells -quiet clk_macro*] {
+  assign_ndr -ndr clk_trunk -net [get_full_name [get_nets -of_objects [output_pin $cell]]]
+}
+
+# Branches: each gate, padded below it where it also drives SRAM drivers, so that these keep the
+# gate's own arrival; each tap; then each SRAM driver
+set branches {}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set below {}
+  foreach pin [net_loads [output_pin $gate]] {
+    if {![string match clk_macro* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend below $pin
+    }
+  }
+  if {[llength $below] < [llength [net_loads [output_pin $gate]]]} {
+    set leaves {}
+    foreach pin $below {
+      lappend leaves {*}[clock_leaves [output_pin [get_cells -of_objects $pin]]]
+    }
+    dict set branches $below $leaves
+  } else {
+    dict set branches [get_pins -of_objects $gate -filter "name == CLK"] [clock_leaves [output_pin $gate]]
+  }
+}
+foreach tap [get_cells -quiet clk_tap_*] {
+  dict set branches [get_pins -of_objects $tap -filter "direction == input"] [clock_leaves [output_pin $tap]]
+}
+estimate_parasitics -placement
+set target 0.0
+dict for {pins leaves} $branches {
+  set target [expr {max($target, [mean_arrival $leaves])}]
+}
+dict for {pins leaves} $branches {
+  pad_branch $pins $leaves $target
+}
+foreach driver [get_cells -quiet clk_macro*] {
+  pad_branch [get_pins -of_objects $driver -filter "direction == input"] \
+    [clock_leaves [output_pin $driver]] $target
+}
+
+# Timing repair against the port budgets of the built tree
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

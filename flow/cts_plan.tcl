@@ -1,0 +1,129 @@
+# core_clk trunk ahead of the tree builder
+#
+# The clock mux and a root buffer stand at the south entry. A riser takes the clock to the middle
+# of the south strip, where one trunk buffer for each side drives the trunk east and west to the
+# regional clock gates and the ungated taps. The tree builder then works only below the gates and
+# taps, on the nets added to CTS_ARGS here, and cts_balance.tcl pads each branch after the first
+# tree so that every region arrives at one common time.
+
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set mux_cell AO22x2_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+
+# Trunk rule: double width and spacing on M6 and M7
+create_ndr -name clk_trunk \
+  -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} \
+  -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+set_routing_layers -clock $::env(TRUNK_LAYERS)
+
+# Test muxes stay where placement put them, next to their clock pins. The wrappers' RVT muxes and
+# gates are the first cells of every clock path, so they become LVT here, the gates at four times
+# the drive.
+set core_mux [get_cells -of_objects [net_loads [get_ports core_clk]]]
+set ring_mux [get_cells -of_objects [net_loads [get_ports ring_clk]]]
+foreach mux [list $core_mux $ring_mux] {
+  replace_cell $mux [get_lib_cells */$mux_cell]
+  [sta::sta_to_db_inst $mux] setPlacementStatus FIRM
+}
+set gates [get_cells -filter "ref_name =~ ICG*"]
+foreach gate $gates {
+  replace_cell $gate [get_lib_cells */$gate_cell]
+}
+
+# Root buffer just north of the core mux
+lassign [pin_xy [output_pin $core_mux]] root_x mux_y
+insert_buffer -net [get_nets -of_objects [output_pin $core_mux]] -buffer_cell $trunk_cell \
+  -location [list $root_x [expr {$mux_y + $row_height}]] -buffer_name clk_root -net_name clk_root
+set root [get_cells clk_root*]
+
+# SRAM clock pins leave their gate's net until the tree below the gate is built. Their wires run
+# 85 um up a pin channel without rows, and the tree builder would hold every register of the bank
+# groups back to them.
+foreach gate $gates {
+  set macro_pins {}
+  foreach pin [net_loads [output_pin $gate]] {
+    if {[is_macro [get_cells -of_objects $pin]]} {
+      lappend macro_pins $pin
+    }
+  }
+  if {[llength $macro_pins]} {
+    set held [make_net clk_macro_[gate_region $gate]]
+    foreach pin $macro_pins {
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin $held $pin
+    }
+  }
+}
+
+# Ungated taps, one each side of the entry, at the centroid of their registers
+set trunk_sinks [get_pins -of_objects $gates -filter "name == CLK"]
+foreach side {west east} sign {-1 1} {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [net_loads [output_pin $root]] {
+    lassign [pin_xy $pin] x y
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] \
+        && $sign * ($x - $root_x) >= 0} {
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $pins]
+  if {$count} {
+    insert_buffer -load_pins $pins -buffer_cell $tap_cell \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      -buffer_name clk_tap_$side -net_name clk_tap_$side
+    lappend trunk_sinks [get_pins -of_objects [get_cells clk_tap_$side*] -filter "direction == input"]
+  }
+}
+
+# Trunk line in the middle of the strip under the macro row
+set macro_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set trunk_y [expr {($macro_bottom + [$core yMin]) / 2.0 / $dbu}]
+set trunk_y [expr {round($trunk_y / $row_height) * $row_height}]
+set trunk_cell_width [expr {double([[[ord::get_db] findMaster $trunk_cell] getWidth]) / $dbu}]
+
+# One trunk buffer each side, where the riser from the root meets the trunk line, drives the gates
+# and taps of its side. The root's own net stays short, and every gate, the nearest one too, sees
+# the same stages from the root, so that the padding found at SS holds at FF.
+foreach side {west east} sign {-1 1} {
+  set pins {}
+  foreach pin $trunk_sinks {
+    lassign [pin_xy $pin] x y
+    if {$sign * ($x - $root_x) >= 0} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins]} {
+    insert_buffer -load_pins $pins -buffer_cell $trunk_cell \
+      -location [list [expr {$root_x + $sign * $trunk_cell_width}] $trunk_y] \
+      -buffer_name clk_trunk_$side -net_name clk_trunk_$side
+  }
+}
+
+foreach cell [get_cells {clk_root* clk_trunk_*}] {
+  assign_ndr -ndr clk_trunk -net [get_full_name [get_nets -of_objects [output_pin $cell]]]
+}
+
+# Tree builder below the gates and taps only, and the whole ring_clk tree. The flow's own
+# clock_tree_synthesis call reads CTS_ARGS after this hook, so the nets found here go there.
+set tree_nets {}
+foreach cell [concat $gates [get_cells clk_tap_*] $ring_mux] {
+  lappend tree_nets [get_full_name [get_nets -of_objects [output_pin $cell]]]
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+utl::info FLW 941 "Trunk at y [format %.2f $trunk_y] um; trees on $tree_nets."
