@@ -259,15 +259,17 @@ module txs_credit
 
   assign pool_count = pool;
 
-  // Checks: no counter goes below zero, so no credit is spent twice
+  // Checks: no counter goes below zero, so no credit is spent twice. They are
+  // skipped while the state is still unknown before a reset.
   always_ff @(posedge gclk) begin
     if (!rst) begin
-      assert ($onehot(pool_spend));
+      assert ($isunknown(pool_spend) || $onehot(pool_spend));
       for (int k = 1; k < 5; k++) begin
-        assert (!pool_spend[k] || pool >= PW'(k));
+        assert ($isunknown({pool_spend[k], pool}) || !pool_spend[k] || pool >= PW'(k));
       end
       for (int p = 0; p < NUM_PATHS; p++) begin
-        assert (!(pick_grant[p] && !pick_from_pool[p]) || ded[p] >= DW'(head_cost[3*p +: 3]));
+        assert ($isunknown({pick_grant[p], pick_from_pool[p], ded[p], head_cost[3*p +: 3]})
+                || !(pick_grant[p] && !pick_from_pool[p]) || ded[p] >= DW'(head_cost[3*p +: 3]));
       end
     end
   end

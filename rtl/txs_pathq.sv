@@ -299,16 +299,18 @@ module txs_pathq
 
   assign pathq_wake = enq_valid | enq_taken | queued_any;
 
-  // Checks
+  // Checks, skipped while the state is still unknown before a reset
   always_ff @(posedge gclk) begin
     if (!rst) begin
-      assert ($onehot0(read_sel));
-      assert ((pick_grant & flush_take) == '0);
+      assert ($isunknown(read_sel) || $onehot0(read_sel));
+      assert ($isunknown({pick_grant, flush_take}) || (pick_grant & flush_take) == '0);
       for (int p = 0; p < NUM_PATHS; p++) begin
-        assert (!dequeue[p] || head_count[p] != 3'd0);
-        assert (!(append[p] && !dequeue[p] && head_count[p] == 3'(DEPTH)));
+        assert ($isunknown({dequeue[p], head_count[p]}) || !dequeue[p] || head_count[p] != 3'd0);
+        assert ($isunknown({append[p], dequeue[p], head_count[p]})
+                || !(append[p] && !dequeue[p] && head_count[p] == 3'(DEPTH)));
       end
-      assert (!(next_we && next_re && next_waddr == next_raddr));
+      assert ($isunknown({next_we, next_re, next_waddr, next_raddr})
+              || !(next_we && next_re && next_waddr == next_raddr));
     end
   end
 

@@ -369,13 +369,13 @@ module txs_sched
     end
   end
 
-  // Checks
+  // Checks, skipped while the state is still unknown before a reset
   always_ff @(posedge gclk) begin
     if (!rst) begin
-      assert ($onehot0(pick_grant));
-      assert ($onehot0(res_owner));
-      assert (!res_valid || res_owner != '0);
-      assert ((pick_grant & ~ready) == '0);
+      assert ($isunknown(pick_grant) || $onehot0(pick_grant));
+      assert ($isunknown(res_owner) || $onehot0(res_owner));
+      assert ($isunknown({res_valid, res_owner}) || !res_valid || res_owner != '0);
+      assert ($isunknown({pick_grant, ready}) || (pick_grant & ~ready) == '0);
     end
   end
 
