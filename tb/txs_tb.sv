@@ -325,9 +325,10 @@ module txs_tb;
     bit accepted;
     accepted = in_valid[a] && in_ready[a] === 1'b1;
 
-    // reset of the core: the adapter gives up a packet that was partly taken
+    // reset of the core: the adapter gives up the packet it was offering, and any taken in the edges before
+    // the reset acts
     if (!core_rst_n) begin
-      if (driving[a] != null && (driving_beat[a] > 0 || accepted))
+      if (driving[a] != null && (core_low_edges == 1 || accepted))
         driving[a] = null;
     end else if (core_active && accepted) begin
       packet = driving[a];
@@ -945,7 +946,7 @@ module txs_tb;
     $display("window %s: %0d cycles, %0d words, %0.4f words a cycle, %0.2f Gbps", what, ctl.window_cycles,
              ctl.window_words, words_per_cycle, gbps);
     if (ctl.window_cut)
-      $display("window %s: the backlog fell below %0d packets", what, ctl.backlog_floor);
+      $display("window %s: closed early, when the backlog fell below its floor", what);
     if (ctl.window_cycles < length / 2)
       fail($sformatf("%s: the backlog lasted only %0d of %0d cycles", what, ctl.window_cycles, length));
     if (words_per_cycle < ctl.min_words_per_cycle)
@@ -1049,11 +1050,11 @@ module txs_tb;
   // ------------------------------------------------------------------
   // Short packets with one, two, three and four active paths
   // ------------------------------------------------------------------
-  task automatic check_share(string what, int picks, int total, real expected);
+  task automatic check_share(string what, int picks, int total, real expected, real tolerance);
     real share;
     share = total > 0 ? real'(picks) / real'(total) : 0.0;
     $display("  %s: share %0.3f, expected %0.3f", what, share, expected);
-    if (share < expected - 0.05 || share > expected + 0.05)
+    if (share < expected - tolerance || share > expected + tolerance)
       fail($sformatf("%s: share %0.3f of %0d picks, expected %0.3f", what, share, total, expected));
   endtask
 
@@ -1062,31 +1063,32 @@ module txs_tb;
     power_on();
 
     // One beat a packet where a path must keep up with its weight, since enqueue takes one packet a cycle
-    short_window("short, one path", 1, '{0}, '{1}, '{8}, '{0}, picks);
+    short_window("short, one path", 1, '{0}, '{1}, '{8}, '{0}, 4, picks);
 
     fresh_start();
-    short_window("short, two paths", 2, '{1, 1}, '{2, 1}, '{8, 8}, '{0, 1}, picks);
-    check_share("path 0 of two, weight 2 against 1", picks[0], picks[0] + picks[1], 2.0 / 3.0);
+    short_window("short, two paths", 2, '{1, 1}, '{2, 1}, '{8, 8}, '{0, 1}, 24, picks);
+    check_share("path 0 of two, weight 2 against 1", picks[0], picks[0] + picks[1], 2.0 / 3.0, 0.02);
 
     // one path in the top group, the lower two share what it leaves
     fresh_start();
-    short_window("short, three paths", 3, '{3, 1, 1}, '{1, 1, 3}, '{12, 8, 8}, '{1, 2}, picks);
-    check_share("path 2 of the lower group, weight 3 against 1", picks[2], picks[1] + picks[2], 0.75);
+    short_window("short, three paths", 3, '{3, 1, 1}, '{1, 1, 3}, '{12, 8, 8}, '{1, 2}, 8, picks);
+    check_share("path 2 of the lower group, weight 3 against 1", picks[2], picks[1] + picks[2], 0.75, 0.02);
 
     // four adapters at once, 4 to 12 bytes, every packet one word
     fresh_start();
-    short_window("short, four paths", 4, '{2, 2, 2, 2}, '{1, 1, 1, 1}, '{12, 12, 12, 12}, '{0, 1, 2, 3}, picks);
+    short_window("short, four paths", 4, '{2, 2, 2, 2}, '{1, 1, 1, 1}, '{12, 12, 12, 12}, '{0, 1, 2, 3}, 4, picks);
     for (int p = 0; p < 4; p++)
       check_share($sformatf("path %0d of four equal paths", p), picks[p], picks[0] + picks[1] + picks[2] + picks[3],
-                  0.25);
+                  0.25, 0.02);
 
     $display("FIGURE egress_words_per_cycle %0.4f", ctl.min_words_per_cycle);
   endtask
 
   // Paths 0 to count-1 on adapters of the same numbers. The window stays open while every path
-  // listed in floor holds a backlog, so that the shares are those of the weights.
+  // listed in floor has at least depth packets taken and not sent. Some of those sit in the ingress
+  // pipeline, so a weighted path needs a deep count to stay eligible in the scheduler.
   task automatic short_window(string what, int count, int groups[$], int weights[$], int highs[$], int floor[$],
-                              output int picks[4]);
+                              int depth, output int picks[4]);
     int earlier[4];
     int paths[$];
     real words;
@@ -1103,7 +1105,7 @@ module txs_tb;
     for (int p = 0; p < count; p++)
       traffic(p, '{p}, 4, highs[p]);
     waited = 0;
-    while (model.outstanding() < 90 && waited < 3000) begin
+    while (model.outstanding() < 96 && waited < 3000) begin
       tick();
       waited++;
     end
@@ -1115,6 +1117,7 @@ module txs_tb;
       earlier[p] = path_picks[p];
     ctl.priority_check = 1;
     ctl.floor_paths = floor;
+    ctl.path_floor = depth;
     measure_window(1500, what, words, gbps);
     ctl.floor_paths.delete();
     ctl.priority_check = 0;
@@ -1383,7 +1386,7 @@ module txs_tb;
     $display("L4: %0d cost-1 and %0d cost-4 picks in 10000 cycles", picks[0], picks[1]);
     if (picks[0] + picks[1] < 50)
       fail($sformatf("L4: only %0d picks in 10000 cycles", picks[0] + picks[1]));
-    check_share("L4 cost-4 path against a cost-1 path of equal weight", picks[1], picks[0] + picks[1], 0.5);
+    check_share("L4 cost-4 path against a cost-1 path of equal weight", picks[1], picks[0] + picks[1], 0.5, 0.05);
     stop_traffic();
     wait_drained(20000, "L4");
     wait_partner_idle(4000);
@@ -2162,6 +2165,10 @@ module txs_tb;
     ctl.sink_mode = 1;
     partner.grant(1, 0, 7, cycle + 5, -1);
     partner.grant(0, hopid_out(0), 5, cycle + 6, -1);
+
+    // the waiting packets come once the ports must be held, so that none is taken before the reset acts
+    while (core_low_edges < 4)
+      tick();
     for (int a = 0; a < 4; a++) begin
       waiting[a] = make_packet(a, rng.range(1, 64), hopid_in(a));
       adapter_queue[a].push_back(waiting[a]);
@@ -2177,6 +2184,10 @@ module txs_tb;
     ring_first_access(what);
     wait_drained(2000, what);
     for (int a = 0; a < 4; a++) begin
+      if (waiting[a].first_cycle == 0) begin
+        fail($sformatf("%s: adapter %0d never gave the packet that waited through the reset", what, a));
+        continue;
+      end
       $display("%s: adapter %0d took its first beat %0d cycles after the first cycle out of reset", what, a,
                waiting[a].first_cycle - release_cycle);
       if (waiting[a].first_cycle - release_cycle > 16)
