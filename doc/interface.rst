@@ -40,7 +40,7 @@ ring_rst_n         in    1      async      ring domain reset, active low
 test_mode          in    1      static     1 selects scan_clk for every flop
 scan_en            in    1      scan_clk   scan shift enable, opens every clock gate
 scan_in            in    24     scan_clk   scan chain inputs
-scan_out           out   24     scan_clk   scan chain outputs
+scan_out           out   24     scan_clk   scan chain outputs, defined in shift only
 in_a_valid         in    1      core_clk   ingress beat valid
 in_a_ready         out   1      core_clk   ingress beat accepted when valid and ready
 in_a_data          in    64     core_clk   payload beat, byte k in bits 8k+7..8k
@@ -64,6 +64,10 @@ ring_in_data       in    64     ring_clk   ring transaction
 ring_out_valid     out   1      ring_clk   ring transaction leaves
 ring_out_data      out   64     ring_clk   ring transaction
 ================== ===== ====== ========== ========================================
+
+``scan_out`` carries the last flop of each chain. It is defined only in shift
+mode, and in functional mode it follows flops that may have no reset, so
+integration leaves it unobserved there.
 
 Pin sides: ``in_*`` on the west edge (four bands from north: pcie, usb3, dp,
 dma, then ``in_path_full``), ``eg_*`` in the middle of the east edge and

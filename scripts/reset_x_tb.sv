@@ -191,8 +191,6 @@ module reset_x_tb;
       expect_known("eg_sop", eg_sop, 1, when);
       expect_known("eg_eop", eg_eop, 1, when);
       expect_known("eg_bytes", eg_bytes, 4, when);
-      if (ring_checking)
-        expect_known("scan_out", scan_out, SCAN_CHAINS, when);
       core_cycle++;
     end
   end
