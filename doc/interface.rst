@@ -219,9 +219,17 @@ low releases the path's queued blocks one a cycle without sending them or
 spending credit; a packet that was classified to the path before it was
 disabled is released as well when it completes. ``PATH_STATUS.EMPTY`` rises
 when the queue is empty. The egress HopID, ingress match and dedicated counter
-of a path may be written only while ``ENABLE`` is low and ``EMPTY`` is high;
-otherwise the write is refused with status 3. Writing ``ENABLE`` high with
-``FLUSH`` set is refused too.
+of a path (``PATH_HOPID`` and ``PATH_CREDIT``) may be written only while
+``ENABLE`` is low and ``EMPTY`` is high; otherwise the write is refused with
+status 3. A ``PATH_CONFIG`` write that changes ``ADAPTER`` is refused on the
+same terms, and so is one that sets ``ENABLE`` and ``FLUSH`` together. When
+several paths flush at once, the lowest path number goes first, one block a
+cycle in all.
+
+After a core reset the round-robin turn of every group stands at the highest
+path number with no picks used, so path 0 is first. A change of ``WEIGHT``
+takes effect at the holder's next pick. ``in_path_full`` is all ones while the
+core domain is in reset.
 
 Register ring
 -------------
@@ -248,7 +256,13 @@ cycles after it arrives, with HOPS decremented when DONE is clear. A
 transaction with DONE clear and HOPS equal to 0 is performed by this node: it
 is forwarded with DONE set, the status and, for a read, the data, when the core
 domain has answered. While the core domain is in reset the node answers at once
-with status 2 and does not reach the core. A write is applied in one core cycle,
+with status 2 and does not reach the core. A second transaction for this node
+that arrives while one is held is forwarded with DONE set and status 0. The
+node raises a new request to the core only after the previous acknowledge has
+fallen, and the answer leaves one ``ring_clk`` cycle after the acknowledge is
+seen. If the core reset and the acknowledge arrive together, the answer has
+status 2. A write's answer carries its write data, a status-2 answer carries
+the request's data, and a refused read returns 0. A write is applied in one core cycle,
 whole. Read data and status are held in registers with no reset, so only a new
 request changes them.
 
@@ -282,7 +296,9 @@ address name                type fields
  +16p                            reservation, 27:16 pool debt
 ======= =================== ==== ================================================
 
-RC registers clear when read. Every register resets to 0 on a core reset.
+RC registers clear when read; an event in the same cycle as the clearing read
+is kept and counts 1. An overflow in the same cycle as a write of 1 to
+``CREDIT_OVF`` leaves it set. Every register resets to 0 on a core reset.
 A ring reset changes no register.
 
 Requests on one resource
