@@ -156,8 +156,9 @@ the port has one shared pool counter (12 bits).
 A path is eligible when it is enabled, has a queued packet, the framer has
 room, and either its dedicated counter or the pool covers the cost of its head
 packet. The pool counts only if no other path holds the pool reservation. A
-pick spends the dedicated counter when it covers the whole cost; otherwise it
-spends the pool and adds the cost to the path's pool debt. Credit is never
+pick spends the dedicated counter when it covered the whole cost in the
+eligibility test, which is made a cycle before the pick; otherwise it spends
+the pool and adds the cost to the path's pool debt. Credit is never
 split between the two.
 
 A grant (``cr_valid`` high) with ``cr_pool`` high adds ``cr_count`` to the pool.
@@ -202,6 +203,7 @@ more than ``POOL_ALLOC``, the pool is reserved for it from the next cycle.
 While the pool is reserved, no other path spends pool credit. The reservation
 is held until that path is picked, from either counter, or disabled, and only
 a path of a higher group that also lacks only pool credit can take it over.
+In the cycle after the holder is picked, no path spends pool credit.
 With the reservation, a path of cost 4 waits for at most 8 pool credits to be
 returned while a path of cost 1 competes with it in its group.
 
@@ -308,8 +310,9 @@ Requests on one resource
 requests in one cycle              outcome
 ================================== ============================================
 grant and pick on one counter      both apply: counter + grant - spend
-ring write to ``POOL_COUNT`` and   the write wins; the pick's spend and the
-a pick or grant on the pool        grant of that cycle are lost to the pool
+ring write to ``POOL_COUNT`` and   the write wins, and nobody spends the pool
+a pick or grant on the pool        in the next cycle; the pick's spend and the
+                                   grant of that cycle are lost to the pool
 ring write to ``PATH_CONFIG`` of   the pick uses the old configuration; the new
 a path being picked                one applies from the next cycle
 two adapters writing one bank      one waits (round-robin); a read beats both
