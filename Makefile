@@ -109,7 +109,7 @@ equiv: $(STAMPS)/equiv.ok
 $(STAMPS)/equiv.sha: FORCE
 	$(call content_stamp,design.json $(RTL_FILES) $(PNR_BUILD)/txs_place.odb $(EQUIV_CMD),'$(EQUIV_VERSION)')
 
-$(STAMPS)/equiv.ok: $(STAMPS)/equiv.sha $(PNR_BUILD)/txs_place.odb
+$(STAMPS)/equiv.ok: $(PNR_BUILD)/txs_place.odb $(STAMPS)/equiv.sha
 	EQUIV_HINTS=$(SYNTH_DIR)/run/stages $(EQUIV_CMD) $(EQUIV_DIR) $(TOP) $(PNR_BUILD)/txs_place.odb $(RTL_FILES)
 	touch $@
 
