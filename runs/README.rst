@@ -15,4 +15,5 @@ p04    datapath units, trial core     placement        +29    0       -3     193
 s01    scheduling core alone          placement        +94                             3,622 (57%)  ``s01_sched_trial.rst``
 s02    whole block, 32 and 16 paths   synthesis        -155                            6,957 (16)   ``s02_sizing.rst``
 p05    whole block at 3df52c4         placement        +56    0       -8     1013      19,946 (56%) ``p05_first_full_placement.rst``
+s03    whole block at 96df495         synthesis        0                               6,887        ``s03_first_synthesis.rst``
 ====== ============================== ================ ====== ======= ====== ========= ============ ==========================
