@@ -61,8 +61,9 @@ report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
 
 # placed instances
-# Every leaf cell of the flat netlist is placed as it stands, macros and tie cells included.
-# The layout adds taps, port buffers, the clock tree and repair buffers on top.
+# Every leaf cell of the flat netlist is placed as it stands, tie cells included; macros are
+# counted apart, as the specification's sizing does. The layout adds taps, port buffers, the
+# clock tree and repair buffers on top.
 set total 0
 set macros 0
 set flops 0
@@ -84,7 +85,7 @@ foreach cell [get_cells *] {
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
 set summary [open $out_dir/summary.txt w]
-puts $summary "instances $total"
+puts $summary "cells [expr {$total - $macros}]"
 puts $summary "macros $macros"
 puts $summary "flops $flops"
 puts $summary "clock_gates $gates"
