@@ -50,3 +50,15 @@ proc gate_region {gate} {
 proc is_macro {cell} {
   [[sta::sta_to_db_inst $cell] getMaster] isBlock
 }
+
+# Buffers, inverters and clock gates below a driver, the gates' own trees included
+proc clock_tree_cells {driver} {
+  set cells {}
+  foreach pin [net_loads $driver] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $cell ref_name]]} {
+      lappend cells $cell {*}[clock_tree_cells [output_pin $cell]]
+    }
+  }
+  return $cells
+}

@@ -59,7 +59,11 @@ export CTS_ARGS = -sink_clustering_enable
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE = $(SDC_FILE)
 export TRUNK_LAYERS = M6-M7
+export CTS_CLONE_DISTANCE = 80
+export CTS_CLONE_MIN = 100
 export CTS_BALANCE_TOLERANCE = 3
+export CTS_BALANCE_WIRE_RES = 1.6e-02
+export CTS_BALANCE_WIRE_CAP = 1.73323e-01
 
 # Scan
 export SCAN_CHAINS = 24

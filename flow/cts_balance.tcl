@@ -14,6 +14,12 @@ set macro_cell BUFx12f_ASAP7_75t_L
 set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
 
+# The estimate prices the trunk at the platform's signal wire rate, but the trunk runs on M6 and M7
+# at double width. At half that rate the estimate came within 3 ps of extraction at every gate and
+# within 2 ps at the leaves of the regions without SRAMs, so the branches are measured with it, and
+# the platform's rates come back before timing repair.
+set_wire_rc -signal -resistance $::env(CTS_BALANCE_WIRE_RES) -capacitance $::env(CTS_BALANCE_WIRE_CAP)
+
 proc mean_arrival {leaves} {
   set sum 0.0
   foreach pin $leaves {
@@ -55,10 +61,9 @@ proc pad_branch {pins leaves target} {
 }
 
 # SRAM clock pins back on their gate, each macro behind a driver at the mouth of its pin channel
-foreach held [get_nets -quiet clk_macro_*] {
-  regexp {clk_macro_([a-z0-9]+)} [get_full_name $held] -> region
+foreach held [get_nets -quiet *_sram_clk] {
   foreach gate [get_cells -filter "ref_name =~ ICG*"] {
-    if {[gate_region $gate] eq $region} {
+    if {"[regsub {\..*} [get_full_name $gate] {}]_sram_clk" eq [get_full_name $held]} {
       set gated [get_nets -of_objects [output_pin $gate]]
     }
   }
@@ -123,6 +128,7 @@ foreach driver [get_cells -quiet clk_macro*] {
 }
 
 # Timing repair against the port budgets of the built tree
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -16,6 +16,7 @@ set mux_cell AO22x2_ASAP7_75t_L
 set gate_cell ICGx4_ASAP7_75t_L
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
+set branch_cell BUFx4_ASAP7_75t_L
 
 # Trunk rule: double width and spacing on M6 and M7
 create_ndr -name clk_trunk \
@@ -37,6 +38,45 @@ foreach gate $gates {
   replace_cell $gate [get_lib_cells */$gate_cell]
 }
 
+# A region's registers far from its gate move behind a clone of the gate, placed at their centroid
+# and driven by the same enable, where there are enough of them to pay for it. The ingress region
+# has a few hundred registers beside the framer, and its tree would otherwise span the die.
+set clone_distance $::env(CTS_CLONE_DISTANCE)
+foreach gate $gates {
+  lassign [pin_xy [output_pin $gate]] gate_x gate_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [net_loads [output_pin $gate]] {
+    lassign [pin_xy $pin] x y
+    if {![is_macro [get_cells -of_objects $pin]] && abs($x - $gate_x) > $clone_distance} {
+      lappend far $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] < $::env(CTS_CLONE_MIN)} {
+    continue
+  }
+  set name [regsub {\..*} [get_full_name $gate] {}]_far
+  set clone [make_instance $name.u_icg [get_lib_cells */$gate_cell]]
+  foreach port {CLK ENA SE} {
+    connect_pin [get_nets -of_objects [get_pins -of_objects $gate -filter "name == $port"]] \
+      [get_pins -of_objects $clone -filter "name == $port"]
+  }
+  set gated [make_net ${name}_gclk]
+  connect_pin $gated [output_pin $clone]
+  foreach pin $far {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $gated $pin
+  }
+  set inst [sta::sta_to_db_inst $clone]
+  $inst setLocation [expr {round($sum_x / [llength $far] * $dbu)}] [expr {round($sum_y / [llength $far] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 942 "[llength $far] registers of [get_full_name $gate] go behind $name.u_icg."
+}
+set gates [get_cells -filter "ref_name =~ ICG*"]
+
 # Root buffer just north of the core mux
 lassign [pin_xy [output_pin $core_mux]] root_x mux_y
 insert_buffer -net [get_nets -of_objects [output_pin $core_mux]] -buffer_cell $trunk_cell \
@@ -54,7 +94,7 @@ foreach gate $gates {
     }
   }
   if {[llength $macro_pins]} {
-    set held [make_net clk_macro_[gate_region $gate]]
+    set held [make_net [regsub {\..*} [get_full_name $gate] {}]_sram_clk]
     foreach pin $macro_pins {
       disconnect_pin [get_nets -of_objects $pin] $pin
       connect_pin $held $pin
@@ -62,15 +102,25 @@ foreach gate $gates {
   }
 }
 
+# A branch buffer beside each gate takes the end of the long trunk wire, so that the gate's own
+# clock pin sees a sharp edge
+set trunk_sinks {}
+foreach gate $gates {
+  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set region [gate_region $gate]
+  set branch [insert_buffer -load_pins [list $clock_pin] -buffer_cell $branch_cell \
+    -location [pin_xy $clock_pin] -buffer_name clk_branch_$region -net_name clk_branch_$region]
+  lappend trunk_sinks [get_pins -of_objects $branch -filter "direction == input"]
+}
+
 # Ungated taps, one each side of the entry, at the centroid of their registers
-set trunk_sinks [get_pins -of_objects $gates -filter "name == CLK"]
 foreach side {west east} sign {-1 1} {
   set pins {}
   set sum_x 0.0
   set sum_y 0.0
   foreach pin [net_loads [output_pin $root]] {
     lassign [pin_xy $pin] x y
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] \
+    if {![string match clk_branch_* [get_full_name [get_cells -of_objects $pin]]] \
         && $sign * ($x - $root_x) >= 0} {
       lappend pins $pin
       set sum_x [expr {$sum_x + $x}]
@@ -79,10 +129,10 @@ foreach side {west east} sign {-1 1} {
   }
   set count [llength $pins]
   if {$count} {
-    insert_buffer -load_pins $pins -buffer_cell $tap_cell \
+    set tap [insert_buffer -load_pins $pins -buffer_cell $tap_cell \
       -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-      -buffer_name clk_tap_$side -net_name clk_tap_$side
-    lappend trunk_sinks [get_pins -of_objects [get_cells clk_tap_$side*] -filter "direction == input"]
+      -buffer_name clk_tap_$side -net_name clk_tap_$side]
+    lappend trunk_sinks [get_pins -of_objects $tap -filter "direction == input"]
   }
 }
 
