@@ -39,7 +39,8 @@ PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.t
 PNR_CTS_INPUTS = flow/cts_plan.tcl flow/cts_balance.tcl flow/clock_sinks.tcl
 PNR_ROUTE_INPUTS =
 
-.PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE
+.PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE \
+  clock-report gate-share enable-slack utilization vt-share clock-slew clock-checks clock-checks-case
 
 floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
 place: $(PNR_BUILD)/txs_place.def $(PNR_BUILD)/txs_place.png
@@ -120,6 +121,44 @@ check-floorplan-case:
 	tail -1 $(PNR_BUILD)/check_floorplan_case.log; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-case: the bad layout fails, as it must"; \
 	else echo "check-floorplan-case: exit $$status on the bad layout"; exit 1; fi
+
+# Clock tree figures of the routed layout, one run per mode and corner
+CLOCK_DB ?= $(PNR_BUILD)/txs_final.odb
+CLOCK_PARASITICS ?= extract
+CLOCK_RUNS = $(PNR_BUILD)/clock
+CLOCK_MEASURE_CMD = $(or $(LAYOUT_CMD),openroad -no_init -exit)
+CLOCK_SDC_FILES = constraints/txs_func.sdc constraints/txs_shift.sdc
+CLOCK_CHECKS = clock-report gate-share enable-slack utilization vt-share clock-slew
+CLOCK_CASE = tests/cases/clock_bad
+
+$(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) scripts/clock_measure.tcl flow/clock_sinks.tcl $(CLOCK_SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CLOCK_SDC=constraints/txs_$(word 1,$(subst _, ,$*)).sdc CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	  CLOCK_OUT=$@.part $(CLOCK_MEASURE_CMD) scripts/clock_measure.tcl > $(CLOCK_RUNS)/$*.log 2>&1 \
+	  || { tail -20 $(CLOCK_RUNS)/$*.log; exit 1; }
+	mv $@.part $@
+
+CLOCK_DATA = $(foreach run,func_SS func_FF shift_SS shift_FF,$(CLOCK_RUNS)/$(run).tsv)
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(CLOCK_SDC_FILES)
+
+# The clock tree report for integration fails where insertion or skew misses its limit at SS.
+clock-report: $(CLOCK_DATA)
+	$(CLOCK_REPORT) insertion --runs $(CLOCK_RUNS) --out $(PNR_BUILD)/reports/clock_tree.rst
+
+gate-share enable-slack utilization vt-share clock-slew: $(CLOCK_DATA)
+	$(CLOCK_REPORT) $(patsubst enable-slack,enables,$@) --runs $(CLOCK_RUNS)
+
+clock-checks: $(CLOCK_CHECKS)
+
+# Every check must fail on the figures of a layout that misses all its targets.
+clock-checks-case:
+	@for check in insertion gate-share enables utilization vt-share clock-slew; do \
+	  status=0; $(PYTHON) scripts/clock_report.py $$check --runs $(CLOCK_CASE) \
+	    --sdc $(CLOCK_CASE)/limits.sdc > /dev/null || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "clock-checks-case: $$check fails on the bad layout, as it must"; \
+	  else echo "clock-checks-case: $$check gave exit $$status on the bad layout"; exit 1; fi; done
 
 pnr-clean:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \

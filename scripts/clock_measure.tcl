@@ -1,0 +1,145 @@
+# Clock tree figures of one layout at one corner and mode, for clock_report.py
+#
+# Settings come from the environment: CLOCK_DB (database), CLOCK_CORNER (SS, FF or TT),
+# CLOCK_MODE (func or shift), CLOCK_SDC, CLOCK_PARASITICS (extract, guides:FILE or placement)
+# and CLOCK_OUT. Every record is one tab-separated line, and the file ends with "end", so that a
+# run cut short is never read as a whole one.
+
+source [file join [file dirname [info script]] .. flow clock_sinks.tcl]
+
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries of the corner; the SRAM views are typical only
+foreach vt {LVT SLVT RVT} {
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+    read_liberty $file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $::env(CLOCK_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Parasitics: extracted on a routed layout, else estimated from global routes or placement
+set parasitics $::env(CLOCK_PARASITICS)
+if {$parasitics eq "extract"} {
+  set spef [file rootname $::env(CLOCK_OUT)].spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} elseif {[string match guides:* $parasitics]} {
+  read_guides [string range $parasitics 7 end]
+  estimate_parasitics -global_routing
+} elseif {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  error "CLOCK_PARASITICS: $parasitics is none of extract, guides:FILE or placement"
+}
+
+set out [open $::env(CLOCK_OUT) w]
+puts $out [join [list run $corner $mode $parasitics] \t]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_of {cell} {
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  global dbu
+  list [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]
+}
+
+# Early and late rising arrival and the slew at a pin; "-" where no clock edge reaches it
+proc figure {value} {
+  if {[string is double -strict $value] && abs($value) < 1e20} {
+    return [format %.2f $value]
+  }
+  return -
+}
+
+proc timing_of {pin} {
+  lmap property {arrival_min_rise arrival_max_rise slew_max} {figure [get_property $pin $property]}
+}
+
+# Clock leaves: registers and macro pins below each gate, the rest of core_clk as ungated
+set core_mux [get_cells -of_objects [net_loads [get_ports core_clk]]]
+set ring_mux [get_cells -of_objects [net_loads [get_ports ring_clk]]]
+foreach {domain root} [list core [output_pin $core_mux] ring [output_pin $ring_mux]] {
+  foreach pin [clock_leaves $root] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set region [gate_region $cell]
+      puts $out [join [list gate [get_full_name $cell] $region [get_property $cell ref_name] \
+        {*}[place_of $cell] {*}[timing_of $pin]] \t]
+      set enable [get_pins -of_objects $cell -filter "name == ENA"]
+      puts $out [join [list enable [get_full_name $cell] [figure [get_property $enable slack_max]] \
+        [figure [get_property $enable slack_min]]] \t]
+      foreach leaf [clock_leaves [output_pin $cell]] {
+        puts $out [join [list leaf $domain $region [get_full_name $leaf] [is_macro [get_cells -of_objects $leaf]] \
+          {*}[timing_of $leaf]] \t]
+      }
+    } else {
+      set region [expr {$domain eq "core" ? "ungated" : "ring"}]
+      puts $out [join [list leaf $domain $region [get_full_name $pin] [is_macro $cell] {*}[timing_of $pin]] \t]
+    }
+  }
+}
+
+# Every cell of both trees, by its part in the plan, with the timing at its input
+foreach mux [list $core_mux $ring_mux] {
+  foreach cell [concat $mux [clock_tree_cells [output_pin $mux]]] {
+    set name [get_full_name $cell]
+    set kind tree
+    foreach {pattern label} {clk_root* root clk_trunk_* trunk clk_branch_* branch clk_tap_* tap clk_pad* pad clk_macro* sram_driver
+        u_icg_* gate} {
+      if {[string match $pattern $name]} {
+        set kind $label
+      }
+    }
+    if {$cell eq $mux} {
+      set kind mux
+    }
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set input [get_pins -of_objects $cell -filter "name == CLK"]
+    } elseif {$cell eq $mux} {
+      set input [get_pins -of_objects $cell -filter "name == [expr {$mode eq "shift" ? "B1" : "A1"}]"]
+    }
+    puts $out [join [list clockcell $kind $name [get_property $cell ref_name] {*}[place_of $cell] \
+      {*}[timing_of $input]] \t]
+  }
+}
+
+# Cells and area: fill and tap cells are not instances of the design
+set counts {cells 0 slvt 0}
+set areas {cells 0.0 taps 0.0 macros 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  switch -glob -- [$master getType] {
+    BLOCK {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+    }
+    CORE_SPACER {}
+    CORE_WELLTAP {
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+    }
+    default {
+      dict incr counts cells
+      if {[string match *_SL [$master getName]]} {
+        dict incr counts slvt
+      }
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+  }
+}
+set core [$block getCoreArea]
+puts $out [join [list cells [dict get $counts cells] [dict get $counts slvt]] \t]
+puts $out [join [list area [format %.1f [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]] \
+  [format %.1f [dict get $areas cells]] [format %.1f [dict get $areas taps]] [format %.1f [dict get $areas macros]]] \t]
+puts $out end
+close $out
