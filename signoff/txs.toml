@@ -34,13 +34,22 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+reason = "asynchronous reset pins, each sampled by two-flop synchronizers; the ring node sees core_rst_n through its own"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins; in shift both synchronizers run on scan_clk"
+scheme = "synchroniser"
+from = ["u_ring_node.reg_req", "u_regs.reg_ack"]
+reason = "four-phase request and acknowledge between the ring node and the register decode, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
+reason = "held stable from before the request rises until the acknowledge is seen, and read only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.reg_status"]
+reason = "held from before the acknowledge rises until the next request, and taken by the ring node only behind the synchronized acknowledge"
 
 # scan
 [[inserted]]
