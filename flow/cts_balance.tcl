@@ -88,7 +88,7 @@ foreach held [get_nets -quiet *_sram_clk] {
   }
 }
 foreach cell [get_cells -quiet clk_macro*] {
-  assign_ndr -ndr clk_trunk -net [get_full_name [get_nets -of_objects [output_pin $cell]]]
+  assign_ndr -ndr clk_sram -net [get_full_name [get_nets -of_objects [output_pin $cell]]]
 }
 
 # Branches: each gate, padded below it where it also drives SRAM drivers, so that these keep the

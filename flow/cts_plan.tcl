@@ -22,6 +22,12 @@ set branch_cell BUFx4_ASAP7_75t_L
 create_ndr -name clk_trunk \
   -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+
+# SRAM clock rule: the next widths that the layers allow, for the 95 um runs up the pin channels
+# to the 25 fF clock pins, which at double width still reached 80 ps at TT
+create_ndr -name clk_sram \
+  -width {M1:M4 *1 M5 0.12 M6:M7 0.16 M8:M9 *1} \
+  -spacing {M1:M4 *1 M5:M7 0.072 M8:M9 *1}
 set_routing_layers -clock $::env(TRUNK_LAYERS)
 
 # Test muxes stay where placement put them, next to their clock pins. The wrappers' RVT muxes and
