@@ -3,7 +3,8 @@ Runs
 
 Each decisive run has a line here and a short record beside this file. Slack is the worst at
 the slow corner with derates and uncertainty, in ps; hold is before the clock tree, with ideal
-clocks. Overflow counts the global-route edges over capacity.
+clocks, on a placement, and at FF with extracted parasitics on a routed layout. Overflow counts
+the global-route edges over capacity.
 
 ====== ============================== ================ ====== ======= ====== ========= ============ ==========================
 run    netlist                        stage reached    WNS    TNS     hold   overflow  area (um2)   record
@@ -16,4 +17,6 @@ s01    scheduling core alone          placement        +94                      
 s02    whole block, 32 and 16 paths   synthesis        -155                            6,957 (16)   ``s02_sizing.rst``
 p05    whole block at 3df52c4         placement        +56    0       -8     1013      19,946 (56%) ``p05_first_full_placement.rst``
 s03    whole block at 96df495         synthesis        0                               6,887        ``s03_first_synthesis.rst``
+c01    sizing netlist of s02          detailed routing -337   -251292 +11    243       22,258       ``c01_stock_tree.rst``
+c02    sizing netlist of s02          detailed routing -29    -204    +8     435       21,696       ``c02_planned_trunk.rst``
 ====== ============================== ================ ====== ======= ====== ========= ============ ==========================
