@@ -1,9 +1,7 @@
 # Clock tree figures of one layout at one corner and mode, for clock_report.py
 #
-# Settings come from the environment: CLOCK_DB (database), CLOCK_CORNER (SS, FF or TT),
-# CLOCK_MODE (func or shift), CLOCK_SDC, CLOCK_PARASITICS (extract, guides:FILE or placement)
-# and CLOCK_OUT. Every record is one tab-separated line, and the file ends with "end", so that a
-# run cut short is never read as a whole one.
+# flow.mk sets the CLOCK_ variables. Every record is one tab-separated line, and the file ends
+# with "end", so that a run cut short is never read as a whole one.
 
 source [file join [file dirname [info script]] .. flow clock_sinks.tcl]
 
@@ -37,6 +35,12 @@ if {$parasitics eq "extract"} {
   read_guides [string range $parasitics 7 end]
   estimate_parasitics -global_routing
 } elseif {$parasitics eq "placement"} {
+  # The tree's wide trunk and SRAM nets are priced at the rate that the clock tree stage
+  # balances with, which came within a few ps of extraction; the platform's rate is 20 to
+  # 70 ps slow on them.
+  if {[info exists ::env(CLOCK_WIRE_RES)]} {
+    set_wire_rc -signal -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+  }
   estimate_parasitics -placement
 } else {
   error "CLOCK_PARASITICS: $parasitics is none of extract, guides:FILE or placement"
