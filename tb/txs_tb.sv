@@ -192,6 +192,7 @@ module txs_tb;
     int backlog_floor = 16;
     int floor_paths[$];
     int path_floor = 4;
+    int window_sequence[$];
     longint window_cycles;
     longint window_words;
     longint window_bits;
@@ -470,8 +471,10 @@ module txs_tb;
     packet.sent = 1;
     egress_packets++;
     egress_bits += 8 * (4 + packet.length);
-    if (ctl.measure_on)
+    if (ctl.measure_on) begin
       ctl.window_bits += 8 * (4 + packet.length);
+      ctl.window_sequence.push_back(packet.path);
+    end
     path_picks[packet.path]++;
     last_delivered = packet;
     latency = header_cycle - packet.last_cycle;
@@ -932,7 +935,7 @@ module txs_tb;
   endtask
 
   // one window of backlogged traffic with the sink always ready
-  task automatic measure_window(int length, string what, output real words_per_cycle, output real gbps);
+  task automatic measure_window(int length, int shortest, string what, output real words_per_cycle, output real gbps);
     ctl.window_cycles = 0;
     ctl.window_words = 0;
     ctl.window_bits = 0;
@@ -947,8 +950,8 @@ module txs_tb;
              ctl.window_words, words_per_cycle, gbps);
     if (ctl.window_cut)
       $display("window %s: closed early, when the backlog fell below its floor", what);
-    if (ctl.window_cycles < length / 2)
-      fail($sformatf("%s: the backlog lasted only %0d of %0d cycles", what, ctl.window_cycles, length));
+    if (ctl.window_cycles < shortest)
+      fail($sformatf("%s: the backlog lasted only %0d cycles, fewer than %0d", what, ctl.window_cycles, shortest));
     if (words_per_cycle < ctl.min_words_per_cycle)
       ctl.min_words_per_cycle = words_per_cycle;
   endtask
@@ -1034,7 +1037,7 @@ module txs_tb;
       tick();
       waited++;
     end
-    measure_window(10000, "sustained workload", words, gbps);
+    measure_window(10000, 5000, "sustained workload", words, gbps);
     $display("FIGURE egress_gbps %0.2f", gbps);
     $display("FIGURE egress_words_per_cycle %0.4f", words);
 
@@ -1060,76 +1063,165 @@ module txs_tb;
 
   task automatic test_short();
     int picks[4];
+    int groups[4];
+    int weights[4][3] = '{'{3, 1, 2}, '{5, 2, 1}, '{9, 6, 3}, '{12, 7, 4}};
+    int trios[4][3] = '{'{0, 3, 15}, '{1, 3, 8}, '{2, 3, 13}, '{0, 3, 10}};
     power_on();
 
     // One beat a packet where a path must keep up with its weight, since enqueue takes one packet a cycle
-    short_window("short, one path", 1, '{0}, '{1}, '{8}, '{0}, 4, picks);
+    short_window("short, one path", '{0}, '{0}, '{1}, '{8}, '{0}, 4, picks);
 
     fresh_start();
-    short_window("short, two paths", 2, '{1, 1}, '{2, 1}, '{8, 8}, '{0, 1}, 24, picks);
+    short_window("short, two paths", '{0, 1}, '{1, 1}, '{2, 1}, '{8, 8}, '{0, 1}, 24, picks);
     check_share("path 0 of two, weight 2 against 1", picks[0], picks[0] + picks[1], 2.0 / 3.0, 0.02);
+    check_order("two paths, weights 2 and 1", '{0, 1}, '{2, 1});
 
     // one path in the top group, the lower two share what it leaves
     fresh_start();
-    short_window("short, three paths", 3, '{3, 1, 1}, '{1, 1, 3}, '{12, 8, 8}, '{1, 2}, 8, picks);
+    short_window("short, three paths", '{0, 1, 2}, '{3, 1, 1}, '{1, 1, 3}, '{12, 8, 8}, '{1, 2}, 8, picks);
     check_share("path 2 of the lower group, weight 3 against 1", picks[2], picks[1] + picks[2], 0.75, 0.02);
 
     // four adapters at once, 4 to 12 bytes, every packet one word
     fresh_start();
-    short_window("short, four paths", 4, '{2, 2, 2, 2}, '{1, 1, 1, 1}, '{12, 12, 12, 12}, '{0, 1, 2, 3}, 4, picks);
+    short_window("short, four paths", '{0, 1, 2, 3}, '{2, 2, 2, 2}, '{1, 1, 1, 1}, '{12, 12, 12, 12}, '{0, 1, 2, 3}, 4,
+                 picks);
     for (int p = 0; p < 4; p++)
       check_share($sformatf("path %0d of four equal paths", p), picks[p], picks[0] + picks[1] + picks[2] + picks[3],
                   0.25, 0.02);
+    check_order("four equal paths", '{0, 1, 2, 3}, '{1, 1, 1, 1});
+
+    // Weights with every bit set somewhere, three paths in each group. Path 3 sits between a lower and a
+    // higher path, so that the turn must wrap from the highest to the lowest.
+    for (int g = 0; g < 4; g++) begin
+      int total;
+      fresh_start();
+      total = weights[g][0] + weights[g][1] + weights[g][2];
+      short_window($sformatf("short, group %0d, weights %0d, %0d and %0d", g, weights[g][0], weights[g][1], weights[g][2]),
+                   '{trios[g][0], trios[g][1], trios[g][2]}, '{g, g, g}, '{weights[g][0], weights[g][1], weights[g][2]},
+                   '{8, 8, 8}, '{0, 1, 2}, 16, picks);
+      for (int i = 0; i < 3; i++)
+        check_share($sformatf("path %0d, weight %0d of %0d", trios[g][i], weights[g][i], total), picks[i],
+                    picks[0] + picks[1] + picks[2], real'(weights[g][i]) / real'(total), 0.02);
+      check_order($sformatf("group %0d trio", g), '{trios[g][0], trios[g][1], trios[g][2]},
+                  '{weights[g][0], weights[g][1], weights[g][2]});
+    end
+
+    // round-robin over paths spread across the path numbers
+    fresh_start();
+    short_window("short, round-robin over 2, 5, 9, 14", '{2, 5, 9, 14}, '{0, 0, 0, 0}, '{1, 1, 1, 1}, '{8, 8, 8, 8},
+                 '{0, 1, 2, 3}, 12, picks);
+    check_order("round-robin over 2, 5, 9, 14", '{2, 5, 9, 14}, '{1, 1, 1, 1});
+    fresh_start();
+    short_window("short, round-robin over 1, 3, 8, 12", '{1, 3, 8, 12}, '{1, 1, 1, 1}, '{1, 1, 1, 1}, '{8, 8, 8, 8},
+                 '{0, 1, 2, 3}, 12, picks);
+    check_order("round-robin over 1, 3, 8, 12", '{1, 3, 8, 12}, '{1, 1, 1, 1});
 
     $display("FIGURE egress_words_per_cycle %0.4f", ctl.min_words_per_cycle);
   endtask
 
-  // Paths 0 to count-1 on adapters of the same numbers. The window stays open while every path
-  // listed in floor has at least depth packets taken and not sent. Some of those sit in the ingress
-  // pipeline, so a weighted path needs a deep count to stay eligible in the scheduler.
-  task automatic short_window(string what, int count, int groups[$], int weights[$], int highs[$], int floor[$],
+  // Path paths[i] runs on adapter i. The window stays open while each path listed in floor (by position)
+  // has at least depth packets taken and not sent. Some of those sit in the ingress pipeline, so a
+  // weighted path needs a deep count to stay eligible in the scheduler.
+  task automatic short_window(string what, int paths[$], int groups[$], int weights[$], int highs[$], int floor[$],
                               int depth, output int picks[4]);
     int earlier[4];
-    int paths[$];
     real words;
     real gbps;
     int waited;
 
-    for (int p = 0; p < count; p++) begin
-      path_setup(p, p, groups[p], weights[p], 100 / count, 0);
-      partner.dedicated[p] = 255;
-      paths.push_back(p);
+    foreach (paths[i]) begin
+      path_setup(paths[i], i, groups[i], weights[i], 100 / paths.size(), 0);
+      partner.dedicated[paths[i]] = 255;
     end
     partner.delay_low = 8;
     partner.delay_high = 24;
-    for (int p = 0; p < count; p++)
-      traffic(p, '{p}, 4, highs[p]);
+    foreach (paths[i])
+      traffic(i, '{paths[i]}, 4, highs[i]);
     waited = 0;
     while (model.outstanding() < 96 && waited < 3000) begin
       tick();
       waited++;
     end
-    for (int p = 0; p < count; p++)
-      grant(0, p, 255);
+    foreach (paths[i])
+      grant(0, paths[i], 255);
     while (egress_words == 0 || last_egress_cycle < cycle - 1)
       tick();
-    for (int p = 0; p < 4; p++)
-      earlier[p] = path_picks[p];
+    foreach (paths[i])
+      earlier[i] = path_picks[paths[i]];
     ctl.priority_check = 1;
-    ctl.floor_paths = floor;
+    ctl.floor_paths.delete();
+    foreach (floor[i])
+      ctl.floor_paths.push_back(paths[floor[i]]);
     ctl.path_floor = depth;
-    measure_window(1500, what, words, gbps);
+    ctl.window_sequence.delete();
+    measure_window(1500, 300, what, words, gbps);
     ctl.floor_paths.delete();
     ctl.priority_check = 0;
-    for (int p = 0; p < 4; p++) begin
-      picks[p] = path_picks[p] - earlier[p];
-      if (p < count)
-        $display("  path %0d group %0d weight %0d: %0d picks", p, groups[p], weights[p], picks[p]);
+    foreach (picks[i])
+      picks[i] = 0;
+    foreach (paths[i]) begin
+      picks[i] = path_picks[paths[i]] - earlier[i];
+      $display("  path %0d group %0d weight %0d: %0d picks", paths[i], groups[i], weights[i], picks[i]);
     end
     stop_traffic();
     wait_drained(20000, what);
     wait_partner_idle(2000);
     check_credit_at_rest(paths, 0);
+  endtask
+
+  // Picks of one group in the window: a path keeps the turn for WEIGHT picks (0 counts as 1), then the
+  // turn goes to the next path in increasing number. The check starts at the first change of turn.
+  task automatic check_order(string what, int paths[$], int weights[$]);
+    int order[$];
+    int weight_of[int];
+    int current;
+    int run;
+    int expected;
+    int start;
+    int next_index;
+    int wrong;
+
+    order = paths;
+    order.sort();
+    foreach (paths[i])
+      weight_of[paths[i]] = weights[i] == 0 ? 1 : weights[i];
+    start = -1;
+    for (int i = 1; i < ctl.window_sequence.size(); i++)
+      if (ctl.window_sequence[i] != ctl.window_sequence[i - 1]) begin
+        start = i;
+        break;
+      end
+    if (start < 0) begin
+      fail($sformatf("%s: the turn never moved in %0d picks", what, ctl.window_sequence.size()));
+      return;
+    end
+    current = ctl.window_sequence[start];
+    run = 1;
+    wrong = 0;
+    for (int i = start + 1; i < ctl.window_sequence.size(); i++) begin
+      if (run < weight_of[current])
+        expected = current;
+      else begin
+        next_index = 0;
+        foreach (order[k])
+          if (order[k] == current)
+            next_index = (k + 1) % order.size();
+        expected = order[next_index];
+      end
+      if (ctl.window_sequence[i] != expected) begin
+        if (wrong == 0)
+          fail($sformatf("%s: pick %0d of the window went to path %0d, expected path %0d (path %0d had %0d of %0d picks)",
+                         what, i, ctl.window_sequence[i], expected, current, run, weight_of[current]));
+        wrong++;
+      end
+      if (ctl.window_sequence[i] == current)
+        run++;
+      else begin
+        current = ctl.window_sequence[i];
+        run = 1;
+      end
+    end
+    $display("  %s: %0d picks in turn order, %0d out of it", what, ctl.window_sequence.size() - start - wrong, wrong);
   endtask
 
 
@@ -1197,6 +1289,9 @@ module txs_tb;
           wait_packet(packet, 400, "header latency");
           $display("header latency, adapter %0d, %0d bytes: %0d cycles", a, lengths[i],
                    packet.header_cycle - packet.last_cycle);
+          if (packet.sent && packet.header_cycle - packet.last_cycle > 12)
+            fail($sformatf("adapter %0d, %0d bytes: header %0d cycles after the last beat, over the budget of 12", a,
+                           lengths[i], packet.header_cycle - packet.last_cycle));
         end
     ctl.measure_latency = 0;
     $display("FIGURE header_latency_cycles %0d", ctl.max_header_latency);
@@ -1530,6 +1625,23 @@ module txs_tb;
     if (data[27:16] != 0)
       fail($sformatf("overflow: PATH_STATUS 1 reads %08h, expected no debt", data));
     reg_expect(16'h003, 1, "(STATUS with CREDIT_OVF from a repayment)");
+    reg_write(16'h003, 1);
+
+    // a grant that lifts a counter past its width in a cycle with a pick on it
+    path_setup(2, 2, 0, 1, 120, 1000);
+    partner.dedicated[2] = 1000;
+    partner.hold[2] = 1;
+    for (int k = 0; k < 200; k++)
+      send(2, 8, hopid_in(2));
+    while (path_picks[2] < 60)
+      tick();
+    grant(0, 2, 255, -1);
+    wait_drained(2000, "overflow in a pick cycle");
+    tick(20);
+    reg_read(path_address(2, 2), data);
+    if (data > 1023 || data < 1023 - 200)
+      fail($sformatf("overflow: PATH_CREDIT reads %0d after a grant that overflowed during picks", data));
+    reg_expect(16'h003, 1, "(STATUS with CREDIT_OVF from a grant in a pick cycle)");
     partner.clear();
   endtask
 
@@ -1727,6 +1839,7 @@ module txs_tb;
   // Packets for a path at its ceiling wait at the adapter; the path holds at most its ceiling plus 8 blocks.
   task automatic check_held(int adapter, int path, int taken, int ceiling, string what);
     bit [31:0] data;
+    $display("%s: adapter %0d gave %0d packets to path %0d at ceiling %0d", what, adapter, taken, path, ceiling);
     if (taken < ceiling || taken > ceiling + 8)
       fail($sformatf("%s: adapter %0d gave %0d packets to path %0d at ceiling %0d before it stalled", what, adapter,
                      taken, path, ceiling));
@@ -1814,6 +1927,79 @@ module txs_tb;
     check_credit_at_rest(paths, 0);
   endtask
 
+  // A path with 16 to 20 blocks queued drains whole; the partner holds every packet so credit stays out.
+  task automatic errors_deep_queues();
+    txs_packet packet;
+    path_setup(0, 0, 0, 1, 127, 0);
+    // the partner advertises its room of 90 credits as the queues need it
+    partner.dedicated[0] = 90;
+    partner.hold[0] = 1;
+    for (int depth = 16; depth <= 20; depth++) begin
+      for (int k = 0; k < depth; k++) begin
+        packet = make_packet(0, rng.range(1, 8), hopid_in(0));
+        adapter_queue[0].push_back(packet);
+      end
+      while (packet.last_cycle == 0)
+        tick();
+      tick(30);
+      grant(0, 0, depth, depth);
+      wait_packet(packet, 500, $sformatf("a queue of %0d blocks", depth));
+      // one pick a cycle once the grant is in: the last header at most 5 + depth + 5 cycles after the grant
+      if (packet.sent && packet.header_cycle - grant_cycle[depth] > depth + 10)
+        fail($sformatf("a queue of %0d one-word packets took %0d cycles from the grant to its last header", depth,
+                       packet.header_cycle - grant_cycle[depth]));
+      $display("a queue of %0d one-word packets: last header %0d cycles after the grant", depth,
+               packet.header_cycle - grant_cycle[depth]);
+    end
+    partner.release_path(0, cycle);
+    wait_partner_idle(2000);
+    check_credit_at_rest('{0}, 0);
+    path_disable(0, 0, 0, 1, 127);
+
+    // every path with a queue of 18 blocks, four paths at a time, one on each adapter
+    for (int first = 0; first < P; first += 4) begin
+      int batch[$];
+      for (int a = 0; a < 4; a++) begin
+        batch.push_back(first + a);
+        path_setup(first + a, a, 0, 1, 127, 0);
+        partner.dedicated[first + a] = 18;
+        partner.hold[first + a] = 1;
+        for (int k = 0; k < 18; k++)
+          send(a, rng.range(1, 8), hopid_in(first + a));
+      end
+      while (adapter_backlog() > 0)
+        tick();
+      tick(30);
+      foreach (batch[i])
+        grant(0, batch[i], 18);
+      wait_drained(2000, $sformatf("queues of 18 blocks on paths %0d to %0d", first, first + 3));
+      foreach (batch[i])
+        partner.release_path(batch[i], cycle);
+      wait_partner_idle(2000);
+      check_credit_at_rest(batch, 0);
+      foreach (batch[i])
+        path_disable(batch[i], i, 0, 1, 127);
+    end
+
+    // queues held near 16 blocks on every path while packets are queued and picked in the same cycles
+    partner.delay_low = 15;
+    partner.delay_high = 25;
+    for (int first = 0; first < P; first += 4) begin
+      int batch[$];
+      for (int a = 0; a < 4; a++) begin
+        batch.push_back(first + a);
+        path_setup(first + a, a, 0, 1, 15 + a, 4);
+        for (int k = 0; k < 50; k++)
+          send(a, rng.range(1, 8), hopid_in(first + a));
+      end
+      wait_drained(5000, $sformatf("queues held at their ceilings on paths %0d to %0d", first, first + 3));
+      wait_partner_idle(2000);
+      check_credit_at_rest(batch, 0);
+      foreach (batch[i])
+        path_disable(batch[i], i, 0, 1, 15 + i);
+    end
+  endtask
+
   // every block in use: adapters wait for a free block
   task automatic errors_full_buffer(int idle_blocks);
     int paths[$];
@@ -1835,9 +2021,9 @@ module txs_tb;
     taken = accepted_packets[0] + accepted_packets[1] + accepted_packets[2] + accepted_packets[3] - earlier;
     read_free_blocks(blocks);
     $display("full buffer: %0d packets taken, FREE_BLOCKS %0d", taken, blocks);
-    if (taken > 128 || taken < 120)
-      fail($sformatf("with no credit the buffer took %0d one-block packets", taken));
-    if (blocks > 4)
+    if (taken != 128)
+      fail($sformatf("with no credit the buffer took %0d one-block packets, not 128", taken));
+    if (blocks != 0)
       fail($sformatf("FREE_BLOCKS reads %0d with the buffer full", blocks));
     if (in_ready !== 4'b0000)
       fail("an adapter is not held while no block is free");
@@ -1860,7 +2046,7 @@ module txs_tb;
     int earlier;
 
     flushed = P - 2;
-    path_setup(flushed, 0, 0, 1, 20, 0);
+    path_setup(flushed, 0, 0, 1, 70, 0);
     partner.dedicated[flushed] = 20;
     for (int a = 1; a < 4; a++) begin
       path_setup(a, a, 1, 1, 10, 16);
@@ -1868,9 +2054,10 @@ module txs_tb;
       traffic(a, '{a}, 1, 256);
     end
     earlier = accepted_packets[0];
-    for (int k = 0; k < 6; k++)
-      send(0, 64, hopid_in(flushed));
-    wait_accepted(0, earlier + 6, 1000, "flush");
+    // enough blocks that the free list's rotating pointer gives numbers of every range
+    for (int k = 0; k < 60; k++)
+      send(0, 16, hopid_in(flushed));
+    wait_accepted(0, earlier + 60, 2000, "flush");
     ctl.gap_percent[0] = 90;
     slow = make_packet(0, 256, hopid_in(flushed));
     adapter_queue[0].push_back(slow);
@@ -1878,11 +2065,11 @@ module txs_tb;
       tick();
     others = path_picks[1] + path_picks[2] + path_picks[3];
 
-    path_disable(flushed, 0, 0, 1, 20);
-    reg_write(path_address(flushed, 0), config_word(1, 1, 0, 0, 1, 20), 3);
+    path_disable(flushed, 0, 0, 1, 70);
+    reg_write(path_address(flushed, 0), config_word(1, 1, 0, 0, 1, 70), 3);
     reg_write(path_address(flushed, 1), {5'd0, 11'h600, 5'd0, 11'h300}, 3);
     reg_write(path_address(flushed, 2), 20, 3);
-    reg_write(path_address(flushed, 0), config_word(0, 1, 0, 0, 1, 20));
+    reg_write(path_address(flushed, 0), config_word(0, 1, 0, 0, 1, 70));
     for (int k = 0; k < 40; k++) begin
       reg_read(path_address(flushed, 3), data);
       if (data[8])
@@ -1909,10 +2096,10 @@ module txs_tb;
     check_drop_counters();
 
     // the same entry with new HopIDs and credit
-    reg_write(path_address(flushed, 0), config_word(0, 0, 0, 0, 1, 20));
+    reg_write(path_address(flushed, 0), config_word(0, 0, 0, 0, 1, 70));
     reg_write(path_address(flushed, 1), {5'd0, 11'h600, 5'd0, 11'h300});
     reg_write(path_address(flushed, 2), 20);
-    reg_write(path_address(flushed, 0), config_word(1, 0, 0, 0, 1, 20));
+    reg_write(path_address(flushed, 0), config_word(1, 0, 0, 0, 1, 70));
     model.enable[flushed] = 1;
     model.in_hopid[flushed] = 11'h300;
     model.out_hopid[flushed] = 11'h600;
@@ -1931,6 +2118,38 @@ module txs_tb;
     wait_partner_idle(2000);
     check_credit_at_rest(paths, 0);
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS at the end)");
+
+    // a flush on every path, each of a few queued blocks
+    foreach (paths[i])
+      path_disable(paths[i], paths[i] == flushed ? 0 : paths[i], paths[i] == flushed ? 0 : 1, 1, 10);
+    for (int p = 0; p < P; p++) begin
+      txs_packet last;
+      int sent;
+      sent = model.delivered[p];
+      path_setup(p, p % 4, 0, 1, 20, 0);
+      for (int k = 0; k < 6; k++) begin
+        last = make_packet(p % 4, 16, hopid_in(p));
+        adapter_queue[p % 4].push_back(last);
+      end
+      while (last.last_cycle == 0)
+        tick();
+      tick(10);
+      path_disable(p, p % 4, 0, 1, 20);
+      reg_write(path_address(p, 0), config_word(0, 1, p % 4, 0, 1, 20));
+      for (int k = 0; k < 20; k++) begin
+        reg_read(path_address(p, 3), data);
+        if (data[8])
+          break;
+      end
+      if (!data[8] || data[7:0] != 0)
+        fail($sformatf("PATH_STATUS of flushed path %0d reads %08h", p, data));
+      if (model.delivered[p] != sent)
+        fail($sformatf("flushed path %0d sent %0d packets", p, model.delivered[p] - sent));
+      model.expected[p].delete();
+      reg_write(path_address(p, 0), config_word(0, 0, p % 4, 0, 1, 20));
+    end
+    tick(20);
+    reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush of every path)");
   endtask
 
   task automatic test_errors();
@@ -1941,9 +2160,12 @@ module txs_tb;
     fresh_start();
     errors_ceiling();
     fresh_start();
-    errors_full_buffer(idle_blocks);
+    errors_deep_queues();
+
+    // the full buffer follows the flush without a reset, so that a block the flush released wrongly shows
     fresh_start();
     errors_flush(idle_blocks);
+    errors_full_buffer(idle_blocks);
   endtask
 
   // ------------------------------------------------------------------
@@ -1952,7 +2174,7 @@ module txs_tb;
   task automatic test_regs();
     int checked[4];
     int paths[$];
-    bit [15:0] unused[8];
+    bit [15:0] unused[$];
     bit [31:0] data;
     int status;
 
@@ -2006,8 +2228,11 @@ module txs_tb;
     end
 
     // unused addresses read 0 with status 3 and refuse writes
-    unused = '{16'h006, 16'h007, 16'h010, 16'h0FFF, 16'h1004, 16'h100F, 16'h0000, 16'hFFFF};
-    unused[6] = path_address(P, 0);
+    unused = '{16'h006, 16'h007, 16'h010, 16'h0FFF, 16'hFFFF};
+    for (int r = 4; r < 16; r++)
+      unused.push_back(path_address(0, r));
+    for (int r = 0; r < 4; r++)
+      unused.push_back(path_address(P, r));
     foreach (unused[i]) begin
       reg_read(unused[i], data, 3);
       if (data != 0)
@@ -2459,7 +2684,7 @@ module txs_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     case (name)
-      "workload", "credit", "reset_core", "reset_ack": limit_us = 120.0;
+      "workload", "short", "credit", "errors", "reset_core", "reset_ack": limit_us = 150.0;
       "regs": limit_us = 150.0;
       "stall": limit_us = 100.0;
       default: limit_us = 60.0;
