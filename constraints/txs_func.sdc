@@ -64,8 +64,24 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # test pins
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 560 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Each scan_out is timed on the clock of the flop that ends its chain, so the ring domain's
+# chain is no crossing here. Until the chains are stitched, every scan_out is on core_clk.
+set core_scan_outputs {}
+set ring_scan_outputs {}
+foreach port [get_ports scan_out*] {
+  set clocks {}
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    foreach clock [get_property $start clocks] { lappend clocks [get_name $clock] }
+  }
+  if {"ring_clk" in $clocks} { lappend ring_scan_outputs $port } else { lappend core_scan_outputs $port }
+}
+set_output_delay {*}$core_outside -max 560 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+if {[llength $ring_scan_outputs]} {
+  set_output_delay {*}$ring_outside -max 560 $ring_scan_outputs
+  set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
+}
 if {$scan_enable_free} {
   set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
