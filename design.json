@@ -63,16 +63,17 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=short",
-      "+test=latency",
-      "+test=credit",
-      "+test=errors",
-      "+test=regs",
-      "+test=stall",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_ack"
+      "+test=workload +seed=1",
+      "+test=short +seed=1",
+      "+test=latency +seed=1",
+      "+test=credit +seed=1",
+      "+test=errors +seed=1",
+      "+test=regs +seed=1",
+      "+test=stall +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_ring +seed=1",
+      "+test=reset_ack +seed=1",
+      "+test=stall +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
