@@ -17,6 +17,7 @@ SHIFT_SDC = constraints/txs_shift.sdc
 .PHONY: tool-check all rtl-lint bench model synth equiv early signoff views clean-syn FORCE
 FORCE:
 
+.DEFAULT_GOAL := all
 all: synth
 
 # content stamps
@@ -117,15 +118,20 @@ $(STAMPS)/equiv.ok: $(PNR_BUILD)/txs_place.odb $(STAMPS)/equiv.sha
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
+# the project's own checks of targets that sign-off does not measure
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
+
 # release: a clean checkout rebuilt to GDS, then sign-off and the project's own checks
-OWN_CHECKS = check-floorplan
+OWN_CHECKS = check-floorplan clock-checks checks
 
 signoff:
 	@git diff --quiet HEAD -- || { echo "signoff: the checkout has changes; commit them first"; exit 1; }
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views
 	$(MAKE) --no-print-directory final views
 	signoff run $(CONFIG)
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory $(OWN_CHECKS) CHECK_DB=$(PNR_BUILD)/txs_final.odb
 
 clean-syn:
 	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
