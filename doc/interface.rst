@@ -300,7 +300,9 @@ address name                type fields
 
 RC registers clear when read; an event in the same cycle as the clearing read
 is kept and counts 1. An overflow in the same cycle as a write of 1 to
-``CREDIT_OVF`` leaves it set. Every register resets to 0 on a core reset.
+``CREDIT_OVF`` leaves it set. Every register resets to 0 on a core reset, except the fields that report
+state: ``FREE_BLOCKS`` reads 128 and ``PATH_STATUS.EMPTY`` reads 1 once the
+reset has ended, and both return to those values whenever the block is at rest.
 A ring reset changes no register.
 
 Requests on one resource
@@ -348,6 +350,13 @@ Outputs follow the synchronized reset. Every ``in_a_ready`` and ``eg_valid``
 is low from the third rising edge of ``core_clk`` after ``core_rst_n`` falls
 (two synchronizer edges and one register edge) until the second edge after it
 rises, and ``ring_out_valid`` likewise on ``ring_clk``.
+
+After a core reset ends, ``in_a_ready`` rises within 16 cycles for a packet
+that is offered. A ring access that meets a core reset answers status 2, and a
+write answered with status 2 is not applied. A write answered with status 1
+just before a core reset leaves either the reset value or the new value. The
+first read after the reset may still answer status 2; once it answers status 1
+its data is right.
 
 The minimum lengths come from the ring node, which must see a core reset
 through a two-flop synchronizer on ``ring_clk`` (up to 3 ``ring_clk`` cycles),
