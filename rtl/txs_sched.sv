@@ -88,10 +88,12 @@ module txs_sched
   logic [P-1:0] el_pool01;
   logic [P-1:0] el_pool1;
 
-  logic [8:0]   pool_at_least;
+  // One entry for every sum of two 3-bit costs, so no index passes the end,
+  // whatever an empty head's cost field holds.
+  logic [15:0]  pool_at_least;
 
   always_comb begin
-    for (int j = 0; j < 9; j++) begin
+    for (int j = 0; j < 16; j++) begin
       pool_at_least[j] = pool_count >= POOL_CREDIT_W'(j);
     end
   end
