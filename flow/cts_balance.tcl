@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
-set macro_cell BUFx12f_ASAP7_75t_L
+set sram_cell BUFx12f_ASAP7_75t_L
+set branch_cell BUFx4_ASAP7_75t_L
 set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
 
@@ -19,6 +20,13 @@ set tolerance $::env(CTS_BALANCE_TOLERANCE)
 # within 2 ps at the leaves of the regions without SRAMs, so the branches are measured with it, and
 # the platform's rates come back before timing repair.
 set_wire_rc -signal -resistance $::env(CTS_BALANCE_WIRE_RES) -capacitance $::env(CTS_BALANCE_WIRE_CAP)
+
+# New cells are legalized before every measurement, since the rows under the macros move them
+# by up to 12 um.
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 proc mean_arrival {leaves} {
   set sum 0.0
@@ -40,7 +48,7 @@ proc pad_branch {pins leaves target} {
     set best {}
     foreach cell $pad_cells {
       replace_cell $pad [get_lib_cells */$cell]
-      estimate_parasitics -placement
+      settle
       set gap [expr {abs($target - [mean_arrival $leaves])}]
       if {![llength $best] || $gap < [lindex $best 1]} {
         set best [list $cell $gap]
@@ -48,11 +56,11 @@ proc pad_branch {pins leaves target} {
     }
     if {[lindex $best 1] >= abs($target - $mean)} {
       remove_buffers $pad
-      estimate_parasitics -placement
+      settle
       break
     }
     replace_cell $pad [get_lib_cells */[lindex $best 0]]
-    estimate_parasitics -placement
+    settle
     set mean [mean_arrival $leaves]
     incr pads
   }
@@ -61,6 +69,9 @@ proc pad_branch {pins leaves target} {
 }
 
 # SRAM clock pins back on their gate, each macro behind a driver at the mouth of its pin channel
+# and a small buffer in front of it. The pads go between the two, so that padding one macro
+# leaves the load on its gate, and with it every other arrival below the gate, as it is.
+set sram_drivers {}
 foreach held [get_nets -quiet *_sram_clk] {
   foreach gate [get_cells -filter "ref_name =~ ICG*"] {
     if {"[regsub {\..*} [get_full_name $gate] {}]_sram_clk" eq [get_full_name $held]} {
@@ -83,12 +94,15 @@ foreach held [get_nets -quiet *_sram_clk] {
     }
     lassign [pin_xy [lindex $macro_pins 0]] x y
     set bottom [expr {double([[[sta::sta_to_db_inst $macro] getBBox] yMin]) / $dbu}]
-    insert_buffer -load_pins $macro_pins -buffer_cell $macro_cell \
-      -location [list $x [expr {$bottom - $row_height}]] -buffer_name clk_macro -net_name clk_macro
+    set mouth [list $x [expr {$bottom - $row_height}]]
+    set driver [insert_buffer -load_pins $macro_pins -buffer_cell $sram_cell -location $mouth \
+      -buffer_name clk_sram -net_name clk_sram]
+    assign_ndr -ndr clk_sram -net [get_full_name [get_nets -of_objects [output_pin $driver]]]
+    set driver_input [get_pins -of_objects $driver -filter "direction == input"]
+    insert_buffer -load_pins [list $driver_input] -buffer_cell $branch_cell -location $mouth \
+      -buffer_name clk_branch_sram -net_name clk_branch_sram
+    lappend sram_drivers $driver
   }
-}
-foreach cell [get_cells -quiet clk_macro*] {
-  assign_ndr -ndr clk_sram -net [get_full_name [get_nets -of_objects [output_pin $cell]]]
 }
 
 # Branches: each gate, padded below it where it also drives SRAM drivers, so that these keep the
@@ -97,14 +111,16 @@ set branches {}
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set below {}
   foreach pin [net_loads [output_pin $gate]] {
-    if {![string match clk_macro* [get_full_name [get_cells -of_objects $pin]]]} {
+    if {![string match clk_branch_sram* [get_full_name [get_cells -of_objects $pin]]]} {
       lappend below $pin
     }
   }
   if {[llength $below] < [llength [net_loads [output_pin $gate]]]} {
     set leaves {}
-    foreach pin $below {
-      lappend leaves {*}[clock_leaves [output_pin [get_cells -of_objects $pin]]]
+    foreach pin [clock_leaves [output_pin $gate]] {
+      if {![is_macro [get_cells -of_objects $pin]]} {
+        lappend leaves $pin
+      }
     }
     dict set branches $below $leaves
   } else {
@@ -114,7 +130,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 foreach tap [get_cells -quiet clk_tap_*] {
   dict set branches [get_pins -of_objects $tap -filter "direction == input"] [clock_leaves [output_pin $tap]]
 }
-estimate_parasitics -placement
+settle
 set target 0.0
 dict for {pins leaves} $branches {
   set target [expr {max($target, [mean_arrival $leaves])}]
@@ -122,9 +138,17 @@ dict for {pins leaves} $branches {
 dict for {pins leaves} $branches {
   pad_branch $pins $leaves $target
 }
-foreach driver [get_cells -quiet clk_macro*] {
+foreach driver $sram_drivers {
   pad_branch [get_pins -of_objects $driver -filter "direction == input"] \
     [clock_leaves [output_pin $driver]] $target
+}
+
+# The repair would size the tree's cells with the rest and undo the balance, so every cell from
+# the test muxes down is kept as it stands.
+foreach root [list [get_ports core_clk] [get_ports ring_clk]] {
+  foreach mux [get_cells -of_objects [net_loads $root]] {
+    set_dont_touch [concat $mux [clock_tree_cells [output_pin $mux]]]
+  }
 }
 
 # Timing repair against the port budgets of the built tree

@@ -108,25 +108,15 @@ foreach gate $gates {
   }
 }
 
-# A branch buffer beside each gate takes the end of the long trunk wire, so that the gate's own
-# clock pin sees a sharp edge
-set trunk_sinks {}
-foreach gate $gates {
-  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
-  set region [gate_region $gate]
-  set branch [insert_buffer -load_pins [list $clock_pin] -buffer_cell $branch_cell \
-    -location [pin_xy $clock_pin] -buffer_name clk_branch_$region -net_name clk_branch_$region]
-  lappend trunk_sinks [get_pins -of_objects $branch -filter "direction == input"]
-}
-
 # Ungated taps, one each side of the entry, at the centroid of their registers
+set taps {}
 foreach side {west east} sign {-1 1} {
   set pins {}
   set sum_x 0.0
   set sum_y 0.0
   foreach pin [net_loads [output_pin $root]] {
     lassign [pin_xy $pin] x y
-    if {![string match clk_branch_* [get_full_name [get_cells -of_objects $pin]]] \
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] \
         && $sign * ($x - $root_x) >= 0} {
       lappend pins $pin
       set sum_x [expr {$sum_x + $x}]
@@ -135,11 +125,27 @@ foreach side {west east} sign {-1 1} {
   }
   set count [llength $pins]
   if {$count} {
-    set tap [insert_buffer -load_pins $pins -buffer_cell $tap_cell \
+    lappend taps [insert_buffer -load_pins $pins -buffer_cell $tap_cell \
       -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
       -buffer_name clk_tap_$side -net_name clk_tap_$side]
-    lappend trunk_sinks [get_pins -of_objects $tap -filter "direction == input"]
   }
+}
+
+# A branch buffer beside each gate and tap takes the end of the long trunk wire. The gates' own
+# clock pins then see a sharp edge, and the pads that cts_balance.tcl puts in after the branch
+# buffer leave the trunk's load as it is.
+set trunk_sinks {}
+foreach cell [concat $gates $taps] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set input [get_pins -of_objects $cell -filter "name == CLK"]
+    set name [gate_region $cell]
+  } else {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set name tap
+  }
+  set branch [insert_buffer -load_pins [list $input] -buffer_cell $branch_cell \
+    -location [pin_xy $input] -buffer_name clk_branch_$name -net_name clk_branch_$name]
+  lappend trunk_sinks [get_pins -of_objects $branch -filter "direction == input"]
 }
 
 # Trunk line in the middle of the strip under the macro row

@@ -98,7 +98,7 @@ foreach mux [list $core_mux $ring_mux] {
   foreach cell [concat $mux [clock_tree_cells [output_pin $mux]]] {
     set name [get_full_name $cell]
     set kind tree
-    foreach {pattern label} {clk_root* root clk_trunk_* trunk clk_branch_* branch clk_tap_* tap clk_pad* pad clk_macro* sram_driver
+    foreach {pattern label} {clk_root* root clk_trunk_* trunk clk_tap_* tap clk_pad* pad clk_sram* sram_driver clk_branch_* branch
         u_icg_* gate} {
       if {[string match $pattern $name]} {
         set kind $label
