@@ -19,4 +19,5 @@ p05    whole block at 3df52c4         placement        +56    0       -8     101
 s03    whole block at 96df495         synthesis        0                               6,887        ``s03_first_synthesis.rst``
 c01    sizing netlist of s02          detailed routing -337   -251292 +11    243       22,258       ``c01_stock_tree.rst``
 c02    sizing netlist of s02          detailed routing -29    -204    +8     435       21,696       ``c02_planned_trunk.rst``
+c03    whole block, 47,064 cells      detailed routing -17    -17     -2     168       21,594       ``c03_trunk_on_present_rtl.rst``
 ====== ============================== ================ ====== ======= ====== ========= ============ ==========================
