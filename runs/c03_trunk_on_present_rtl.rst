@@ -1,9 +1,9 @@
 c03: the planned trunk on the present RTL
 =========================================
 
-A synthesis of the RTL as it stood during this work (16 paths, 47,064 instances, 10,523 flops) was taken from the
-floorplan through detailed routing with the clock tree stage of c02, and one change to that
-stage came out of it.
+The block's synthesized netlist of 47,064 instances (16 paths, 10,523 flops) was taken from
+the floorplan through detailed routing with the clock tree stage of c02, and one change to
+that stage came out of it.
 
 The first try put the free-list registers at 325 ps, 33 ps behind the domain's mean. The
 balance had measured each gate with its SRAM drivers still unpadded, and the pads that came
