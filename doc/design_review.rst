@@ -10,10 +10,10 @@ interface specification or the specification.
 
 The last column names the test or run that covers each finding and its result.
 Bench runs are those of the testbench document. All ten passed in Verilator at
-commit 12a31c7, with ``egress_gbps`` 109.05, lowest
+commit 34e4a26, with ``egress_gbps`` 109.05, lowest
 ``egress_words_per_cycle`` 1.0000, ``header_latency_cycles`` 12 and
 ``credit_latency_cycles`` 5. Gate-level runs of the bench have not been made,
-and the sign-off command has not been run on a routed layout. Layout and synthesis runs
+and the sign-off command has not judged a routed layout. Layout and synthesis runs
 are named by their run record.
 
 .. list-table::
@@ -118,9 +118,10 @@ are named by their run record.
        credit units synthesized and placed alone first.
      - Run s01 (units alone, placed) and run p04 (in the datapath) close the
        loop with +94 and +78 ps. The whole block at 16 paths is placed with
-       +56 ps of setup slack (run p05). Bench run latency, two pool-funded
-       paths on one packet's pool, ``credit_latency_cycles`` 5. Routed timing
-       of the present RTL has not been run.
+       +56 ps of setup slack (run p05). Routed, run c03 misses by 17 ps on
+       the NEXT read address, not in the loop. Bench run latency, two pool-funded
+       paths on one packet's pool, ``credit_latency_cycles`` 5. Sign-off
+       timing has not been run.
    * - B2. Five unequal subtrees spread the clock by about 90 ps.
      - The subtrees differ five-fold in size, the tree builder does not
        balance gated branches, and the mux and root take about 70 ps, not 40.
@@ -128,10 +129,11 @@ are named by their run record.
      - Each gate's subtree is measured after the first tree and its trunk
        branch padded to one common arrival. The register decode and free list
        move east with the scheduler.
-     - Runs c01 and c02 on the routed 16-path sizing netlist. The planned
-       trunk gives a skew of 23 ps at SS and 26 ps at FF, against 44 and 22
-       ps for the stock tree. Not yet run on the present RTL's layout or by
-       the sign-off command.
+     - Runs c01 and c02 on the routed sizing netlist, the stock tree against
+       the planned trunk. Run c03 on the routed present RTL: skew 44 ps at SS
+       and 22 ps at FF over all flops and SRAM pins, within 80. The
+       extraction allowed connection faults at the link memories' pins, and
+       the sign-off command has not judged the layout.
    * - B3. The latency table left out three register stages.
      - The ingress skid buffer, the descriptor FIFO and the egress skid each
        add a cycle unless they pass data through when empty, which gives 15
@@ -196,9 +198,10 @@ are named by their run record.
      - Each region's trunk and subtree together take at most 200 ps, no
        subtree more than 150 ps, for an insertion of about 300 ps with 50 ps
        of margin. A region's far registers go behind a clone of its gate.
-     - Run c02: insertion 293 to 316 ps at SS on the routed sizing netlist,
-       with a clone of the ingress gate. Not yet run on the present RTL's
-       layout or by the sign-off command.
+     - Run c02 on the routed sizing netlist, and run c03 on the routed
+       present RTL: insertion 277 to 322 ps at SS, within 350, with clones of
+       the ingress and scheduler gates. The sign-off command has not judged
+       the layout.
 
 Found by the protocol models
 ----------------------------
