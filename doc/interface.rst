@@ -203,7 +203,9 @@ more than ``POOL_ALLOC``, the pool is reserved for it from the next cycle.
 While the pool is reserved, no other path spends pool credit. The reservation
 is held until that path is picked, from either counter, or disabled, and only
 a path of a higher group that also lacks only pool credit can take it over.
-In the cycle after the holder is picked, no path spends pool credit.
+In the cycle after the holder is picked, no path spends pool credit, and a
+path whose dedicated counter falls short counts as lacking only pool credit in
+that cycle, so it may take the reservation.
 With the reservation, a path of cost 4 waits for at most 8 pool credits to be
 returned while a path of cost 1 competes with it in its group.
 
@@ -283,7 +285,9 @@ address name                type fields
 0x002   POOL_COUNT          RW   11:0 pool counter; a write loads it
 0x003   STATUS              W1C  0 CREDIT_OVF, sticky; 1 pool reserved (RO);
                                  14:8 reserved path (RO)
-0x004   FREE_BLOCKS         RO   7:0 blocks on the free list
+0x004   FREE_BLOCKS         RO   7:0 blocks not holding a queued or sending
+                                 packet; blocks that adapters hold ahead of
+                                 use count as free
 0x005   GRANT_DROP_COUNT    RC   15:0 unmatched grants, saturating
 0x008+a DROP_COUNT a        RC   15:0 unmatched packets of adapter a, saturating
 0x00C+a LEN_ERR_COUNT a     RC   15:0 malformed packets of adapter a, saturating

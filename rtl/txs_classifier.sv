@@ -2,9 +2,9 @@
 // Each request's adapter and HopID are compared with every enabled path at once, and
 // the lowest matching path wins. A match is admitted while its path is below the
 // ceiling and fewer than four admitted packets of the path are missing from its block
-// count, so a path holds at most its ceiling plus three blocks. An admission is
-// counted out in the cycle of its enq_valid, since path_full includes that enqueue from
-// the next cycle, or when its packet is dropped.
+// count. An admission is counted out in the cycle of its enq_valid, or when its
+// packet is dropped, and path_full shows that enqueue a cycle later, so for one cycle
+// a packet is in neither count and a path holds at most its ceiling plus four blocks.
 module txs_classifier
   import txs_pkg::*;
 (
