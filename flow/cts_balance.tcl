@@ -1,9 +1,4 @@
-# SRAM clock drivers, branch padding to one common arrival, then timing repair on the built tree
-#
-# The tree builder balances each net it is given on its own, and the regions differ about five-fold
-# in size. We measure the mean late arrival at the leaves of every gate and tap, take the slowest as
-# the target, and put delay buffers in front of the other gates and taps until their means meet it.
-# The SRAM clock pins then get the same treatment behind their own drivers.
+# SRAM clock drivers, branch padding to one arrival, and timing repair on the built tree
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
@@ -105,8 +100,10 @@ foreach held [get_nets -quiet *_sram_clk] {
   }
 }
 
-# Branches: each gate, padded below it where it also drives SRAM drivers, so that these keep the
-# gate's own arrival; each tap; then each SRAM driver
+# The tree builder balances each net it is given on its own, and the regions differ five-fold in
+# size. So the slowest region's mean late arrival becomes the target, and every other gate and tap
+# gets pads until its mean meets it. A gate that also drives SRAM drivers is padded below itself,
+# so that the drivers keep the gate's own arrival, and the SRAM drivers are padded last.
 set branches {}
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set below {}

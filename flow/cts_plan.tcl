@@ -1,10 +1,4 @@
-# core_clk trunk ahead of the tree builder
-#
-# The clock mux and a root buffer stand at the south entry. A riser takes the clock to the middle
-# of the south strip, where one trunk buffer for each side drives the trunk east and west to the
-# regional clock gates and the ungated taps. The tree builder then works only below the gates and
-# taps, on the nets added to CTS_ARGS here, and cts_balance.tcl pads each branch after the first
-# tree so that every region arrives at one common time.
+# core_clk trunk, gate clones and ungated taps ahead of the tree builder
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
@@ -18,17 +12,17 @@ set trunk_cell BUFx16f_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set branch_cell BUFx4_ASAP7_75t_L
 
-# Trunk rule: double width and spacing on M6 and M7
+# Trunk rule: double width and spacing on M6 and M7, where every clock net above the leaves runs
 create_ndr -name clk_trunk \
   -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+set_routing_layers -clock $::env(TRUNK_LAYERS)
 
 # SRAM clock rule: the next widths that the layers allow, for the 95 um runs up the pin channels
 # to the 25 fF clock pins, which at double width still reached 80 ps at TT
 create_ndr -name clk_sram \
   -width {M1:M4 *1 M5 0.12 M6:M7 0.16 M8:M9 *1} \
   -spacing {M1:M4 *1 M5:M7 0.072 M8:M9 *1}
-set_routing_layers -clock $::env(TRUNK_LAYERS)
 
 # Test muxes stay where placement put them, next to their clock pins. The wrappers' RVT muxes and
 # gates are the first cells of every clock path, so they become LVT here, the gates at four times

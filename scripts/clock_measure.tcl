@@ -1,7 +1,4 @@
 # Clock tree figures of one layout at one corner and mode, for clock_report.py
-#
-# flow.mk sets the CLOCK_ variables. Every record is one tab-separated line, and the file ends
-# with "end", so that a run cut short is never read as a whole one.
 
 source [file join [file dirname [info script]] .. flow clock_sinks.tcl]
 
@@ -145,5 +142,6 @@ set core [$block getCoreArea]
 puts $out [join [list cells [dict get $counts cells] [dict get $counts slvt]] \t]
 puts $out [join [list area [format %.1f [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]] \
   [format %.1f [dict get $areas cells]] [format %.1f [dict get $areas taps]] [format %.1f [dict get $areas macros]]] \t]
+# The closing line tells a whole run from one cut short.
 puts $out end
 close $out

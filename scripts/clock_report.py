@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree report of txs, and the clock, gate and Vt targets of its layout.
-
-Reads the files that clock_measure.tcl writes, one for each mode and corner, and runs one check.
-Exit status: 0 when the check passes, 1 when a target is missed, 2 when the figures are missing or
-cannot be read, which never counts as a pass.
-"""
+"""Clock tree report of txs, and the clock, gate and Vt targets of its layout."""
 
 import argparse
 import pathlib
@@ -299,6 +294,7 @@ def main():
             found = function(runs, report, args.sdc) if name == "clock-slew" else function(runs, report)
             failures += [f"{name}: {failure}" for failure in found]
     except (Unreadable, OSError, StopIteration, ZeroDivisionError) as error:
+        # Figures that are missing or unreadable fail apart from a missed target, never as a pass.
         print(f"{args.check}: cannot judge: {error}")
         return 2
     if args.out:
