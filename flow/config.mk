@@ -71,3 +71,14 @@ export SCAN_CHAIN_MAX = 700
 export SCAN_REPORT = $(PNR_BUILD)/scan_chains.tsv
 export SCAN_DOMAIN_CLOCKS = core_clk ring_clk
 export SCAN_ASYNC_INPUTS = core_rst_n ring_rst_n
+
+# Routing: the link memories' pins are reached on M4 from outside the macro
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pin_access.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_clear.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish: the macros have no GDS of their own and stay as their LEF pins
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -37,7 +37,8 @@ PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.p
   flow/pdn_check.tcl flow/scan_swap.tcl flow/dont_use.tcl
 PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.tcl
 PNR_CTS_INPUTS = flow/cts_plan.tcl flow/cts_balance.tcl flow/clock_sinks.tcl
-PNR_ROUTE_INPUTS =
+PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl
+PNR_FINAL_INPUTS = flow/final_rc.tcl flow/final_timing.tcl
 
 .PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE \
   clock-report gate-share enable-slack utilization vt-share clock-slew clock-checks clock-checks-case
@@ -45,7 +46,7 @@ PNR_ROUTE_INPUTS =
 floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
 place: $(PNR_BUILD)/txs_place.def $(PNR_BUILD)/txs_place.png
 cts: $(PNR_BUILD)/txs_cts.def
-route: $(PNR_BUILD)/txs_route.def
+route: $(PNR_BUILD)/txs_route.def $(PNR_BUILD)/txs_route.png
 final: $(PNR_BUILD)/txs_final.def
 
 # Content stamps: rewritten only when a hash of the inputs changes
@@ -86,8 +87,9 @@ $(PNR_BUILD)/txs_route.odb: $(PNR_BUILD)/txs_cts.odb $(PNR_BUILD)/route.inputs
 	$(PNR_ORFS) do-route
 	cp $(PNR_RESULTS)/5_route.odb $@
 
-$(PNR_BUILD)/txs_final.odb: $(PNR_BUILD)/txs_route.odb
-	$(PNR_ORFS) do-finish
+# Finish: final report with both corners' slack, then 6_final.gds merged with the cells' layouts
+$(PNR_BUILD)/txs_final.odb: $(PNR_BUILD)/txs_route.odb $(PNR_BUILD)/final.inputs
+	$(PNR_ORFS) do-finish do-gds
 	cp $(PNR_RESULTS)/6_final.odb $@
 
 $(PNR_BUILD)/txs_%.def: $(PNR_BUILD)/txs_%.odb
@@ -99,8 +101,8 @@ place-review: $(PNR_BUILD)/txs_place.odb
 	grep -hE "^worst slack|^tns|GRT-9010|Percentage drop" $(PNR_BUILD)/reports/asap7/txs/base/3_place_review.rpt \
 	  $(PNR_BUILD)/logs/asap7/txs/base/3_place_review.log || true
 
-# Picture of the placement
-$(PNR_BUILD)/txs_place.png: $(PNR_BUILD)/txs_place.def flow/save_image.tcl
+# Pictures of the placement and the routed layout
+$(PNR_BUILD)/txs_%.png: $(PNR_BUILD)/txs_%.def flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(PNR_PLATFORM) \
 	  $(PNR_IMAGE_EXE) -no_init -exit flow/save_image.tcl
 
