@@ -168,3 +168,6 @@ clock-checks-case:
 pnr-clean:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \
 	  $(PNR_BUILD)/txs_* $(PNR_BUILD)/*.inputs $(PNR_BUILD)/floorplan
+
+# timing ECO on the finished layout
+include eco/eco.mk

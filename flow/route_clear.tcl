@@ -8,4 +8,4 @@ foreach obstruction [$block getObstructions] {
     incr count
   }
 }
-utl::info FLW 952 "Removed $count M5 routing obstructions."
+utl::info FLW 962 "Removed $count M5 routing obstructions."

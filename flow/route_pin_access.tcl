@@ -21,7 +21,7 @@ proc macro_box {inst x0 y0 x1 y1} {
     MY { return [list [expr {[$bbox xMax] - $x1}] [expr {[$bbox yMin] + $y0}] [expr {[$bbox xMax] - $x0}] [expr {[$bbox yMin] + $y1}]] }
     MX { return [list [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMax] - $y1}] [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMax] - $y0}]] }
     R180 { return [list [expr {[$bbox xMax] - $x1}] [expr {[$bbox yMax] - $y1}] [expr {[$bbox xMax] - $x0}] [expr {[$bbox yMax] - $y0}]] }
-    default { utl::error FLW 950 "[$inst getName] has orientation [$inst getOrient], which the pin access script does not map." }
+    default { utl::error FLW 960 "[$inst getName] has orientation [$inst getOrient], which the pin access script does not map." }
   }
 }
 
@@ -90,4 +90,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 951 "$strips macro pin edges get an M5 obstruction over their open strip."
+utl::info FLW 961 "$strips macro pin edges get an M5 obstruction over their open strip."
