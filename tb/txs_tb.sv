@@ -908,7 +908,7 @@ module txs_tb;
     end
   endtask
 
-  // Credit conservation at rest: every counter back at its allocation and no pool debt
+  // Credit conservation at rest: every counter back at its allocation, no pool debt and no overflow
   task automatic check_credit_at_rest(int paths[$], int pool);
     bit [31:0] data;
     foreach (paths[i]) begin
@@ -919,6 +919,9 @@ module txs_tb;
                        data[7:0], data[8], data[27:16]));
     end
     reg_expect(16'h002, pool, "(POOL_COUNT at rest)");
+    reg_read(16'h003, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("STATUS at rest reads %08h: CREDIT_OVF with no counter past its width", data));
   endtask
 
   task automatic note_credit_latency(int tag, txs_packet packet, string what);
@@ -1066,6 +1069,8 @@ module txs_tb;
     int groups[4];
     int weights[4][3] = '{'{3, 1, 2}, '{5, 2, 1}, '{9, 6, 3}, '{12, 7, 4}};
     int trios[4][3] = '{'{0, 3, 15}, '{1, 3, 8}, '{2, 3, 13}, '{0, 3, 10}};
+    int wrap_paths[4][3] = '{'{5, 9, 14}, '{4, 8, 12}, '{6, 10, 15}, '{5, 11, 13}};
+    int wrap_weights[4][3] = '{'{2, 1, 3}, '{3, 2, 1}, '{2, 3, 1}, '{2, 1, 3}};
     power_on();
 
     // One beat a packet where a path must keep up with its weight, since enqueue takes one packet a cycle
@@ -1115,6 +1120,26 @@ module txs_tb;
     short_window("short, round-robin over 1, 3, 8, 12", '{1, 3, 8, 12}, '{1, 1, 1, 1}, '{1, 1, 1, 1}, '{8, 8, 8, 8},
                  '{0, 1, 2, 3}, 12, picks);
     check_order("round-robin over 1, 3, 8, 12", '{1, 3, 8, 12}, '{1, 1, 1, 1});
+
+    // Every active path of the group above path 3, and the lowest with a weight of 2 or 3, so that the turn wraps
+    // to a path that must then keep it for exactly that many picks. Paths 3 and 4, disabled in the same group
+    // where they are not active, have weights of their own that must lend no picks to the turn holder.
+    for (int g = 0; g < 4; g++) begin
+      int high[3];
+      high = wrap_paths[g];
+      fresh_start();
+      if (high[0] != 4)
+        reg_write(path_address(4, 0), config_word(0, 0, 0, g, 6, 8));
+      reg_write(path_address(3, 0), config_word(0, 0, 3, g, 13, 8));
+      short_window($sformatf("short, group %0d, round-robin over %0d, %0d, %0d", g, high[0], high[1], high[2]),
+                   '{high[0], high[1], high[2]}, '{g, g, g}, '{wrap_weights[g][0], wrap_weights[g][1], wrap_weights[g][2]},
+                   '{8, 8, 8}, '{0, 1, 2}, 16, picks);
+      for (int i = 0; i < 3; i++)
+        check_share($sformatf("path %0d, weight %0d of 6", high[i], wrap_weights[g][i]), picks[i],
+                    picks[0] + picks[1] + picks[2], real'(wrap_weights[g][i]) / 6.0, 0.02);
+      check_order($sformatf("group %0d above path 3", g), '{high[0], high[1], high[2]},
+                  '{wrap_weights[g][0], wrap_weights[g][1], wrap_weights[g][2]});
+    end
 
     $display("FIGURE egress_words_per_cycle %0.4f", ctl.min_words_per_cycle);
   endtask
@@ -1591,6 +1616,10 @@ module txs_tb;
 
     fresh_start();
     path_setup(0, 0, 0, 1, 8, 1000);
+    grant(0, 0, 23, -1);
+    tick(20);
+    reg_expect(path_address(0, 2), 1023, "(PATH_CREDIT filled to its width)");
+    reg_expect(16'h003, 0, "(STATUS with a counter at 1023 and no overflow)");
     grant(0, 0, 100, -1);
     tick(20);
     reg_expect(path_address(0, 2), 1023, "(PATH_CREDIT saturated)");
@@ -1601,6 +1630,10 @@ module txs_tb;
     reg_expect(16'h003, 0, "(STATUS after writing 1)");
 
     reg_write(16'h002, 4000);
+    grant(1, 0, 95, -1);
+    tick(20);
+    reg_expect(16'h002, 4095, "(POOL_COUNT filled to its width)");
+    reg_expect(16'h003, 0, "(STATUS with the pool at 4095 and no overflow)");
     grant(1, 0, 100, -1);
     tick(20);
     reg_expect(16'h002, 4095, "(POOL_COUNT saturated)");
@@ -1642,6 +1675,70 @@ module txs_tb;
     if (data > 1023 || data < 1023 - 200)
       fail($sformatf("overflow: PATH_CREDIT reads %0d after a grant that overflowed during picks", data));
     reg_expect(16'h003, 1, "(STATUS with CREDIT_OVF from a grant in a pick cycle)");
+    reg_write(16'h003, 1);
+
+    // A grant to a path that owes the pool: the rest after the repayment fills the counter to 1023 exactly,
+    // then past it. PATH_CREDIT is loaded while the path is disabled, which keeps the debt.
+    partner.clear();
+    pool_setup(8, 8);
+    for (int round = 0; round < 2; round++) begin
+      path_setup(4, 0, 0, 1, 8, 0);
+      partner.hold[4] = 1;
+      packet = make_packet(0, 256, hopid_in(4));
+      adapter_queue[0].push_back(packet);
+      wait_packet(packet, 200, "overflow: pool-funded packet before a repayment");
+      tick(20);
+      path_disable(4, 0, 0, 1, 8);
+      reg_write(path_address(4, 2), 1019 + round);
+      grant(0, 4, 8, -1);
+      tick(20);
+      reg_expect(path_address(4, 2), 1023, "(PATH_CREDIT after a repayment and the rest of the grant)");
+      reg_expect(16'h002, 8, "(POOL_COUNT after a repayment)");
+      reg_read(path_address(4, 3), data);
+      if (data[27:16] != 0)
+        fail($sformatf("overflow: PATH_STATUS 4 reads %08h after the repayment, expected no debt", data));
+      reg_read(16'h003, data);
+      if (data[0] !== 1'(round))
+        fail($sformatf("overflow: STATUS reads %08h after a repayment whose rest %s the counter", data,
+                       round == 0 ? "fills exactly" : "overflows"));
+      reg_write(16'h003, 1);
+    end
+    partner.clear();
+  endtask
+
+  // On every path, a grant that overflows the dedicated counter in a cycle in which the path is picked: 1020
+  // credits in four grants, then 255 more once picks are under way on a deep queue of one-word packets.
+  task automatic credit_overflow_in_pick();
+    txs_packet packet;
+    bit [31:0] data;
+
+    fresh_start();
+    for (int p = 0; p < P; p++) begin
+      path_setup(p, p % 4, 0, 1, 60, 0);
+      partner.dedicated[p] = 1023;
+      partner.hold[p] = 1;
+      for (int k = 0; k < 40; k++) begin
+        packet = make_packet(p % 4, 8, hopid_in(p));
+        adapter_queue[p % 4].push_back(packet);
+      end
+      while (packet.last_cycle == 0)
+        tick();
+      tick(30);
+      for (int k = 0; k < 4; k++)
+        grant(0, p, 255, 0, k);
+      while (path_picks[p] < 10)
+        tick();
+      grant(0, p, 255);
+      wait_drained(1000, $sformatf("overflow while path %0d is picked", p));
+      tick(20);
+      reg_read(path_address(p, 2), data);
+      if (data > 1023 || data < 1023 - 40)
+        fail($sformatf("overflow: PATH_CREDIT %0d reads %0d after a grant that overflowed in a pick cycle", p, data));
+      reg_read(16'h003, data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("overflow: STATUS reads %08h after a grant that overflowed path %0d in a pick cycle", data, p));
+      reg_write(16'h003, 1);
+    end
     partner.clear();
   endtask
 
@@ -1763,6 +1860,7 @@ module txs_tb;
     credit_fragmentation();
     credit_debt_first();
     credit_overflow();
+    credit_overflow_in_pick();
     credit_grant_matching();
     credit_pool_repaid();
     credit_same_group_bound();
@@ -1831,6 +1929,20 @@ module txs_tb;
     send(1, 511, hopid_in(1), 2);
     send_to_path(1, 3);
     wait_drained(3000, "malformed packets");
+    check_drop_counters();
+
+    // A path admits at most four packets ahead of its block count, so six malformed packets of five beats,
+    // each admitted before its error shows, must not hold a well-formed packet behind them on any adapter.
+    for (int a = 0; a < 4; a++) begin
+      for (int k = 0; k < 6; k++)
+        if (k % 2 == 0)
+          send(a, 100, hopid_in(a), 5);
+        else
+          send(a, 20, hopid_in(a), 5);
+      send_to_path(a, 64);
+      send_to_path(a, 8);
+    end
+    wait_drained(3000, "well-formed packets behind admitted malformed ones");
     check_drop_counters();
     wait_partner_idle(2000);
     check_credit_at_rest(paths, 0);
@@ -2255,6 +2367,21 @@ module txs_tb;
     reg_write(path_address(2, 2), 32'h0000_0001, 3);
     reg_expect(path_address(2, 1), {5'd0, 11'(2047 - 37 * 2), 5'd0, 11'(5 + 61 * 2)}, "(PATH_HOPID after a refused write)");
     reg_expect(path_address(2, 2), 7, "(PATH_CREDIT after a refused write)");
+
+    // the same refusals on every path, and a change of adapter while enabled
+    for (int p = 0; p < P; p++) begin
+      bit [31:0] enabled_word;
+      enabled_word = config_word(1, 0, p % 4, (p / 4) % 4, p % 16, p + 1);
+      reg_write(path_address(p, 0), enabled_word);
+      reg_write(path_address(p, 1), {5'd0, 11'(p), 5'd0, 11'(p)}, 3);
+      reg_write(path_address(p, 2), 32'(1000 - p), 3);
+      reg_write(path_address(p, 0), config_word(1, 0, (p + 1) % 4, (p / 4) % 4, p % 16, p + 1), 3);
+      reg_expect(path_address(p, 1), {5'd0, 11'(2047 - 37 * p), 5'd0, 11'(5 + 61 * p)},
+                 $sformatf("(PATH_HOPID %0d after a refused write)", p));
+      reg_expect(path_address(p, 2), 32'(3 * p + 1), $sformatf("(PATH_CREDIT %0d after a refused write)", p));
+      reg_expect(path_address(p, 0), enabled_word, $sformatf("(PATH_CONFIG %0d after a refused change of adapter)", p));
+      reg_write(path_address(p, 0), config_word(0, 0, p % 4, (p / 4) % 4, p % 16, p + 1));
+    end
 
     // transactions for other nodes pass with HOPS decremented; finished ones pass unchanged
     ring_access(1, 16'h001, 32'h0000_0123, status, data, 1);
