@@ -2231,23 +2231,24 @@ module txs_tb;
     check_credit_at_rest(paths, 0);
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS at the end)");
 
-    // a flush on every path, each of a few queued blocks
+    // A flush on every path, each of 36 queued blocks. Blocks are handed out in rotation, so each path's block
+    // numbers cross a multiple of 32, and a release that names the wrong block shows in the full buffer below.
     foreach (paths[i])
       path_disable(paths[i], paths[i] == flushed ? 0 : paths[i], paths[i] == flushed ? 0 : 1, 1, 10);
     for (int p = 0; p < P; p++) begin
       txs_packet last;
       int sent;
       sent = model.delivered[p];
-      path_setup(p, p % 4, 0, 1, 20, 0);
-      for (int k = 0; k < 6; k++) begin
+      path_setup(p, p % 4, 0, 1, 40, 0);
+      for (int k = 0; k < 36; k++) begin
         last = make_packet(p % 4, 16, hopid_in(p));
         adapter_queue[p % 4].push_back(last);
       end
       while (last.last_cycle == 0)
         tick();
       tick(10);
-      path_disable(p, p % 4, 0, 1, 20);
-      reg_write(path_address(p, 0), config_word(0, 1, p % 4, 0, 1, 20));
+      path_disable(p, p % 4, 0, 1, 40);
+      reg_write(path_address(p, 0), config_word(0, 1, p % 4, 0, 1, 40));
       for (int k = 0; k < 20; k++) begin
         reg_read(path_address(p, 3), data);
         if (data[8])
@@ -2258,10 +2259,74 @@ module txs_tb;
       if (model.delivered[p] != sent)
         fail($sformatf("flushed path %0d sent %0d packets", p, model.delivered[p] - sent));
       model.expected[p].delete();
-      reg_write(path_address(p, 0), config_word(0, 0, p % 4, 0, 1, 20));
+      reg_write(path_address(p, 0), config_word(0, 0, p % 4, 0, 1, 40));
     end
     tick(20);
     reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush of every path)");
+  endtask
+
+  // Two backlogged paths of one group while two other paths flush. A flush releases blocks without sending them,
+  // and the other paths must keep one word a cycle and their turn order meanwhile. The flush starts with a ring
+  // write, whose core cycle the bench cannot see, so the grants that start the picks come at several offsets.
+  task automatic test_flush_order();
+    real words;
+    real gbps;
+
+    power_on();
+    for (int round = 0; round < 10; round++) begin
+      fresh_start();
+      path_setup(0, 0, 0, 4, 127, 0);
+      path_setup(1, 1, 0, 1, 127, 0);
+      path_setup(2, 2, 0, 1, 127, 0);
+      path_setup(3, 3, 0, 1, 127, 0);
+      for (int p = 0; p < 4; p++) begin
+        partner.dedicated[p] = 40;
+        partner.hold[p] = 1;
+      end
+      for (int k = 0; k < 30; k++) begin
+        send(0, 8, hopid_in(0));
+        send(1, 8, hopid_in(1));
+      end
+      for (int k = 0; k < 30; k++) begin
+        send(2, 8, hopid_in(2));
+        send(3, 8, hopid_in(3));
+      end
+      while (adapter_backlog() > 0)
+        tick();
+      tick(40);
+      path_disable(2, 2, 0, 1, 127);
+      path_disable(3, 3, 0, 1, 127);
+      fork
+        begin
+          reg_write(path_address(2, 0), config_word(0, 1, 2, 0, 1, 127));
+          reg_write(path_address(3, 0), config_word(0, 1, 3, 0, 1, 127));
+        end
+        begin
+          int earlier;
+          earlier = path_picks[0] + path_picks[1];
+          tick(10 * round);
+          grant(0, 0, 30);
+          grant(0, 1, 30);
+          while (path_picks[0] + path_picks[1] == earlier)
+            tick();
+          ctl.backlog_floor = 0;
+          ctl.floor_paths = '{0, 1};
+          ctl.path_floor = 2;
+          ctl.window_sequence.delete();
+          measure_window(200, 10, $sformatf("flush, round %0d", round), words, gbps);
+          ctl.floor_paths.delete();
+          if (words < 0.99)
+            fail($sformatf("flush, round %0d: %0.3f words a cycle beside the flush", round, words));
+          check_order($sformatf("flush, round %0d", round), '{0, 1}, '{4, 1});
+        end
+      join
+      model.expected[2].delete();
+      model.expected[3].delete();
+      wait_drained(3000, "flush beside two backlogged paths");
+      for (int p = 0; p < 4; p++)
+        partner.release_path(p, cycle);
+      wait_partner_idle(2000);
+    end
   endtask
 
   task automatic test_errors();
@@ -2798,6 +2863,7 @@ module txs_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_ack": test_reset_ack();
+      "flush_order": test_flush_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
