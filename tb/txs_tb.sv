@@ -1948,6 +1948,30 @@ module txs_tb;
     check_credit_at_rest(paths, 0);
   endtask
 
+  // Every path on every adapter in turn, one packet each. The adapter changes while the path is disabled.
+  task automatic errors_every_adapter();
+    int paths[$];
+    for (int p = 0; p < P; p++) begin
+      path_setup(p, 0, 0, 1, 8, 8);
+      paths.push_back(p);
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (a > 0)
+        for (int p = 0; p < P; p++) begin
+          path_disable(p, a - 1, 0, 1, 8);
+          reg_write(path_address(p, 0), config_word(1, 0, a, 0, 1, 8));
+          model.enable[p] = 1;
+          model.adapter[p] = a;
+        end
+      for (int p = 0; p < P; p++)
+        send_to_path(p, rng.range(1, 64));
+      wait_drained(2000, $sformatf("every path on adapter %0d", a));
+    end
+    check_drop_counters();
+    wait_partner_idle(2000);
+    check_credit_at_rest(paths, 0);
+  endtask
+
   // Packets for a path at its ceiling wait at the adapter; the path holds at most its ceiling plus 8 blocks.
   task automatic check_held(int adapter, int path, int taken, int ceiling, string what);
     bit [31:0] data;
@@ -2335,6 +2359,8 @@ module txs_tb;
     read_free_blocks(idle_blocks);
     errors_classification();
     fresh_start();
+    errors_every_adapter();
+    fresh_start();
     errors_ceiling();
     fresh_start();
     errors_deep_queues();
@@ -2433,7 +2459,7 @@ module txs_tb;
     reg_expect(path_address(2, 1), {5'd0, 11'(2047 - 37 * 2), 5'd0, 11'(5 + 61 * 2)}, "(PATH_HOPID after a refused write)");
     reg_expect(path_address(2, 2), 7, "(PATH_CREDIT after a refused write)");
 
-    // the same refusals on every path, and a change of adapter while enabled
+    // the same refusals on every path, a change of adapter while enabled and a write to PATH_STATUS
     for (int p = 0; p < P; p++) begin
       bit [31:0] enabled_word;
       enabled_word = config_word(1, 0, p % 4, (p / 4) % 4, p % 16, p + 1);
@@ -2441,6 +2467,7 @@ module txs_tb;
       reg_write(path_address(p, 1), {5'd0, 11'(p), 5'd0, 11'(p)}, 3);
       reg_write(path_address(p, 2), 32'(1000 - p), 3);
       reg_write(path_address(p, 0), config_word(1, 0, (p + 1) % 4, (p / 4) % 4, p % 16, p + 1), 3);
+      reg_write(path_address(p, 3), 32'h0000_0100, 3);
       reg_expect(path_address(p, 1), {5'd0, 11'(2047 - 37 * p), 5'd0, 11'(5 + 61 * p)},
                  $sformatf("(PATH_HOPID %0d after a refused write)", p));
       reg_expect(path_address(p, 2), 32'(3 * p + 1), $sformatf("(PATH_CREDIT %0d after a refused write)", p));
