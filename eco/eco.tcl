@@ -1,8 +1,9 @@
 # Timing ECO on the routed database
 #
-# We take the finished layout, time it on extracted wires at both corners, and let the
-# repair mend what setup and hold still miss. Only new and resized cells move, only the nets
-# at their pins lose their wires, and the router draws those again around the rest.
+# We take the finished layout, time it on extracted wires at both corners, pad the ring_clk
+# tree for shift mode, and let the repair mend what setup and hold still miss in either mode.
+# Only new and resized cells move, only the nets at their pins lose their wires, and the
+# router draws those again around the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_in.odb eco_in.sdc
@@ -11,20 +12,21 @@ set corners $::env(CORNERS)
 set report $::env(REPORTS_DIR)/eco.rpt
 set_propagated_clock [all_clocks]
 
-# Parasitics: the sign-off run's, one file per corner, where ECO_SPEF names them
-proc read_parasitics {} {
+# Parasitics: the sign-off run's, one file per corner, where ECO_SPEF names them, else our own
+# extraction, which the layout after the ECO always gets
+proc read_parasitics {stem} {
   global corners
-  if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  if {$stem eq "eco_in" && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     foreach corner $corners file $::env(ECO_SPEF) {
       log_cmd read_spef -corner $corner $file
     }
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco_in.spef
-    foreach corner $corners {
-      log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
-    }
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach corner $corners {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
   }
 }
 
@@ -43,7 +45,7 @@ proc report_slack {title} {
 }
 
 file delete $report
-read_parasitics
+read_parasitics eco_in
 report_slack "Before the ECO"
 
 # Cells as they stand, to find what the repair adds, resizes or moves
@@ -52,13 +54,72 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted wires, with the flow's own pin access rule for the incremental route
+# Incremental session, with the flow's own pin access rule
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# In shift mode the ring_clk and core_clk registers share scan_clk, but the ring tree is about
+# a third as deep as the padded core tree, so every ring to core path missed hold by up to
+# 160 ps at SS. Pads between the ring clock mux and the ring tree's root bring the ring
+# registers to the core registers' mean arrival at the slow corner.
+source $::env(FLOW_DIR)/clock_sinks.tcl
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_macro [get_cells -of_objects $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin late]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set target [mean_late_arrival [register_clock_pins core_clk]]
+set ring_pins [register_clock_pins ring_clk]
+set ring_mux [get_cells -of_objects [net_loads [get_ports ring_clk]]]
+set ring_root [net_loads [output_pin $ring_mux]]
+set mean [mean_late_arrival $ring_pins]
+set pads 0
+
+# The tree stage keeps its cells untouched; the root buffer is freed only while the pads go in.
+set root_cells [get_cells -of_objects $ring_root]
+unset_dont_touch $root_cells
+while {$target - $mean > $::env(ECO_RING_TOLERANCE)} {
+  set pad [insert_buffer -load_pins $ring_root -buffer_cell $::env(ECO_RING_PAD_CELL) \
+    -location [pin_xy [lindex $ring_root 0]] -buffer_name eco_ring_pad -net_name eco_ring_pad]
+  set_dont_touch $pad
+  set after [mean_late_arrival $ring_pins]
+  if {$after - $mean <= 0} {
+    utl::error FLW 972 "A ring_clk pad added no delay."
+  }
+  set mean $after
+  incr pads
+}
+set_dont_touch $root_cells
+utl::info FLW 973 [format "ring_clk registers: %d pads, mean arrival %.1f against %.1f." $pads $mean $target]
+
+# Setup, then hold, on the extracted wires
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -few_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# Hold in shift mode, which the flow never timed. The shift constraints replace the functional
+# ones for the rest of the session.
+set_mode shift
+set ::clock_tree_built 1
+source $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_slack "Shift mode before its hold repair"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
 
 # The unchanged cells are locked, so that legalizing moves only the new and resized ones.
 set changed {}
@@ -107,7 +168,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-read_parasitics
-report_slack "After the ECO"
+# The finish stage of the variant times the functional mode again, from eco_in.sdc.
+read_parasitics eco_out
+report_slack "Shift mode after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
