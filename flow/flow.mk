@@ -47,7 +47,8 @@ floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.t
 place: $(PNR_BUILD)/txs_place.def $(PNR_BUILD)/txs_place.png
 cts: $(PNR_BUILD)/txs_cts.def
 route: $(PNR_BUILD)/txs_route.def $(PNR_BUILD)/txs_route.png
-final: $(PNR_BUILD)/txs_final.def
+# The layout for sign-off is the ECO's, on top of the finish stage.
+final: $(PNR_BUILD)/txs_final.def $(PNR_BUILD)/txs_eco.def
 
 # Content stamps: rewritten only when a hash of the inputs changes
 $(PNR_BUILD)/%.inputs: FORCE
