@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/txs.v"
-def = "build/pnr/txs_final.def"
-gds = "build/pnr/results/asap7/txs/base/6_final.gds"
+def = "build/pnr/txs_eco.def"
+gds = "build/pnr/results/asap7/txs/eco/6_final.gds"
 
 # modes
 [[mode]]
