@@ -4,20 +4,21 @@ Runs
 Each decisive run has a line here and a short record beside this file. Slack is the worst at
 the slow corner with derates and uncertainty, in ps; hold is before the clock tree, with ideal
 clocks, on a placement, and at FF with extracted parasitics on a routed layout. Overflow counts
-the global-route edges over capacity.
+the global-route edges over capacity, and DRC the router's violations after detailed routing.
 
-====== ============================== ================ ====== ======= ====== ========= ============ ==========================
-run    netlist                        stage reached    WNS    TNS     hold   overflow  area (um2)   record
-====== ============================== ================ ====== ======= ====== ========= ============ ==========================
-p01    datapath units, stand-in core  placement        +40    0       -7     1060      20,616 (57%) ``p01_bank_write_boxes.rst``
-p02    datapath units, stand-in core  placement        +43    0       -2     295       (57%)        ``p01_bank_write_boxes.rst``
-p03    datapath units, stand-in core  detailed routing                       252       (57%)        ``p03_macro_pin_tracks.rst``
-p04    datapath units, trial core     placement        +29    0       -3     193       22,901 (57%) ``p04_trial_core.rst``
-s01    scheduling core alone          placement        +94                             3,622 (57%)  ``s01_sched_trial.rst``
-s02    whole block, 32 and 16 paths   synthesis        -155                            6,957 (16)   ``s02_sizing.rst``
-p05    whole block at 3df52c4         placement        +56    0       -8     1013      19,946 (56%) ``p05_first_full_placement.rst``
-s03    whole block at 96df495         synthesis        0                               6,887        ``s03_first_synthesis.rst``
-c01    sizing netlist of s02          detailed routing -337   -251292 +11    243       22,258       ``c01_stock_tree.rst``
-c02    sizing netlist of s02          detailed routing -29    -204    +8     435       21,696       ``c02_planned_trunk.rst``
-c03    whole block, 47,064 cells      detailed routing -17    -17     -2     168       21,594       ``c03_trunk_on_present_rtl.rst``
-====== ============================== ================ ====== ======= ====== ========= ============ ==========================
+====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
+run    netlist                        stage reached    WNS    TNS     hold   overflow  DRC   area (um2)   record
+====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
+p01    datapath units, stand-in core  placement        +40    0       -7     1060            20,616 (57%) ``p01_bank_write_boxes.rst``
+p02    datapath units, stand-in core  placement        +43    0       -2     295             (57%)        ``p01_bank_write_boxes.rst``
+p03    datapath units, stand-in core  detailed routing                       252       0     (57%)        ``p03_macro_pin_tracks.rst``
+p04    datapath units, trial core     placement        +29    0       -3     193             22,901 (57%) ``p04_trial_core.rst``
+s01    scheduling core alone          placement        +94                                   3,622 (57%)  ``s01_sched_trial.rst``
+s02    whole block, 32 and 16 paths   synthesis        -155                                  6,957 (16)   ``s02_sizing.rst``
+p05    whole block at 3df52c4         placement        +56    0       -8     1013            19,946 (56%) ``p05_first_full_placement.rst``
+s03    whole block at 96df495         synthesis        0                                     6,887        ``s03_first_synthesis.rst``
+c01    sizing netlist of s02          detailed routing -337   -251292 +11    243       42    22,258       ``c01_stock_tree.rst``
+c02    sizing netlist of s02          detailed routing -29    -204    +8     435       53    21,696       ``c02_planned_trunk.rst``
+c03    whole block, 47,064 cells      detailed routing -17    -17     -2     168       55    21,594       ``c03_trunk_on_present_rtl.rst``
+r01    whole block, 47,885 cells      sign-off         +23    0       -114   88        0     21,535 (61%) ``r01_first_signoff.rst``
+====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
