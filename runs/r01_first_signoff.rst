@@ -69,10 +69,13 @@ those checks:
 ================================== ============== ==============
 figure                             finish stage   after the ECO
 ================================== ============== ==============
-worst hold slack, shift, SS        -160 ps        (passed)
-hold endpoints missed, shift       638 and 65     0
-worst setup slack, func, SS        +22.7 ps       (passed)
-worst hold slack, func, FF         +6.1 ps        (passed)
+worst hold slack, shift, SS        -160 ps        +15.2 ps
+worst hold slack, shift, FF        -114 ps        +6.3 ps
+hold endpoints missed, shift, SS   638 and 65     0
+worst setup slack, func, SS        +22.7 ps       +22.7 ps
+worst hold slack, func, FF         +6.1 ps        +8.4 ps
+clock skew (shift mode, all)       242 ps         51 ps
+port skew                          199 ps         34 ps
 cells added by the ECO                            9 pads, 30 hold buffers
 router violations                  0              0
 ================================== ============== ==============
