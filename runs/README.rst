@@ -21,4 +21,5 @@ c01    sizing netlist of s02          detailed routing -337   -251292 +11    243
 c02    sizing netlist of s02          detailed routing -29    -204    +8     435       53    21,696       ``c02_planned_trunk.rst``
 c03    whole block, 47,064 cells      detailed routing -17    -17     -2     168       55    21,594       ``c03_trunk_on_present_rtl.rst``
 r01    whole block, 47,885 cells      sign-off         +23    0       -114   88        0     21,535 (61%) ``r01_first_signoff.rst``
+r02    r01 after the ECO stage        sign-off, PASS   +23    0       +5     88        0     21,538 (61%) ``r01_first_signoff.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================

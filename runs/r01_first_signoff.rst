@@ -84,5 +84,28 @@ Other figures of the whole run: IR drop 2.99% against the 3% limit, power 67.5 m
 of it the macros' stated load), 0 DRC markers beyond the stock rules (76 of 378 windows),
 61.4% utilization, 697,900 um of wire.
 
-Not checked here: the whole sign-off of the ECO's layout, which only the groups named above
-judged in this run.
+Whole sign-off of the ECO's layout
+----------------------------------
+
+The configuration then named the ECO's DEF and GDS, ``make final`` ended with the ECO, and
+the layout was rebuilt from a clean ``build/pnr``. This time the ECO timed its own extraction
+and added the same nine pads and 18 hold buffers. ``signoff run signoff/txs.toml --record``
+on that layout gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 536 s
+   PASS  routing      6 of 6 items passed, 1185 s
+   PASS  ir           2 of 2 items passed, 1605 s
+   PASS  drc          3 of 3 items passed, 1914 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS txs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup slack is +22.7 ps (func, SS), the worst hold slack +4.5 ps (shift, FF) and
++6.1 ps in the functional mode (FF). The clock skew is 51 ps, the port skew 34 ps, the
+insertion 328 ps at SS. IR drop is 2.99% against the 3% limit, which leaves almost no room
+for more power or a thinner grid. The DRC deck ran on 76 of the 378 windows of the die.
+
+Not run here: ``make signoff`` as a whole, whose release target also builds the hand-off
+views and runs the project's own checks, which still read the finish stage's layout
+(``txs_final``) rather than the ECO's.
