@@ -105,3 +105,9 @@ max = 5
 [[goal]]
 figure = "bench_min_egress_words_per_cycle"
 min = 0.99
+
+# outline at RTL freeze: 53% starting utilization, twice as wide as tall (269.46 x 134.73 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 36300.0
+max = 36310.0
