@@ -82,14 +82,16 @@ endif
 PNR_BUILD ?= build/pnr
 PLACED_DEF = $(PNR_BUILD)/txs_place.def
 
-# hand-off views
+# hand-off views, from the ECO stage's layout that sign-off judges
 VIEWS_DIR = build/views
-FINAL_DEF = $(PNR_BUILD)/txs_final.def
-FINAL_GDS = $(PNR_BUILD)/results/asap7/txs/base/6_final.gds
+FINAL_ODB = $(PNR_BUILD)/txs_eco.odb
+FINAL_DEF = $(PNR_BUILD)/txs_eco.def
+FINAL_GDS = $(PNR_BUILD)/results/asap7/txs/eco/6_final.gds
 
 views: $(VIEWS_DIR)/views.ok
 
-$(FINAL_GDS): $(FINAL_DEF) ;
+# The ECO stage's recipe writes its GDS beside its database.
+$(FINAL_GDS): $(FINAL_ODB) ;
 
 $(VIEWS_DIR)/views.ok: $(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl
 	rm -rf $(VIEWS_DIR)
@@ -123,15 +125,19 @@ ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 
-# release: a clean checkout rebuilt to GDS, then sign-off and the project's own checks
+# release: a clean checkout rebuilt to GDS, then sign-off, the views and the project's own checks on
+# the ECO stage's layout; every step runs, and the target fails if any of them failed
 OWN_CHECKS = check-floorplan clock-checks checks
 
 signoff:
 	@git diff --quiet HEAD -- || { echo "signoff: the checkout has changes; commit them first"; exit 1; }
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views
-	$(MAKE) --no-print-directory final views
-	signoff run $(CONFIG)
-	$(MAKE) --no-print-directory $(OWN_CHECKS) CHECK_DB=$(PNR_BUILD)/txs_final.odb
+	$(MAKE) --no-print-directory synth final
+	status=0; \
+	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
+	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 
 clean-syn:
 	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*

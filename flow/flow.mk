@@ -127,7 +127,7 @@ check-floorplan-case:
 
 # Clock tree figures of the routed layout, one run per mode and corner. On the tree stage's
 # database, CLOCK_PARASITICS=placement prices the wires at the rate the stage balances with.
-CLOCK_DB ?= $(PNR_BUILD)/txs_final.odb
+CLOCK_DB ?= $(PNR_BUILD)/txs_eco.odb
 CLOCK_PARASITICS ?= extract
 CLOCK_WIRE_RC = $(foreach part,RES CAP,CLOCK_WIRE_$(part)=$(shell sed -n 's/^export CTS_BALANCE_WIRE_$(part) = //p' flow/config.mk))
 CLOCK_RUNS = $(PNR_BUILD)/clock/$(basename $(notdir $(CLOCK_DB)))

@@ -12,8 +12,8 @@ THREADS ?= 4
 PNR_BUILD ?= build/pnr
 CHECKS_DIR ?= build/checks
 
-# The layout under test and its chain file
-CHECK_DB ?= $(PNR_BUILD)/txs_route.odb
+# The layout under test (the ECO stage's, which sign-off judges) and its chain file
+CHECK_DB ?= $(PNR_BUILD)/txs_eco.odb
 CHECK_CHAINS ?= $(PNR_BUILD)/scan_chains.tsv
 CHECK_NETLIST = $(CHECKS_DIR)/netlist/txs.v
 
