@@ -8,7 +8,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 4
 DESIGN ?= design.json
-BENCH_OUT = build/tb
+BENCH_OUT ?= build/tb
 
 design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print($(1))')
 RTL_FILES := $(call design_field," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
