@@ -28,7 +28,7 @@ $(BENCH_OUT)/verilator/$(BENCH_TOP): tb/bench.mk $(DESIGN) $(RTL_FILES) $(BENCH_
 	  > $(BENCH_OUT)/verilator/build.log 2>&1 || { tail -n 30 $(BENCH_OUT)/verilator/build.log; exit 1; }
 
 verilator: $(BENCH_OUT)/verilator/$(BENCH_TOP)
-	tb/run_bench.sh verilator $(DESIGN) $<
+	BENCH_OUT=$(BENCH_OUT) tb/run_bench.sh verilator $(DESIGN) $<
 
 # The four-state simulator's command comes from the tool bindings:
 # SIM_BENCH takes a file list, the top and the timescale.
@@ -39,7 +39,7 @@ $(BENCH_OUT)/files.f: $(DESIGN) FORCE
 
 four-state: $(BENCH_OUT)/files.f
 	$(if $(SIM_BENCH),,$(error SIM_BENCH, the four-state simulator's bench command, is not set in tools/tools.mk))
-	tb/run_bench.sh four-state $(DESIGN) $(call SIM_BENCH,$<,$(BENCH_TOP),$(TIMESCALE))
+	BENCH_OUT=$(BENCH_OUT) tb/run_bench.sh four-state $(DESIGN) $(call SIM_BENCH,$<,$(BENCH_TOP),$(TIMESCALE))
 
 .PHONY: FORCE
 FORCE:

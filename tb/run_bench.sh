@@ -7,7 +7,7 @@ set -u
 name=$1
 design=$2
 shift 2
-out=build/tb/$name
+out=${BENCH_OUT:-build/tb}/$name
 mkdir -p "$out"
 
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || exit 1
