@@ -21,12 +21,17 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Parasitics: extracted on a routed layout, else estimated from global routes or placement
+# Parasitics: extracted on a routed layout, else estimated from global routes or placement.
+# Extraction does not depend on the corner, so a SPEF left by an earlier run of the same
+# database is read again.
 set parasitics $::env(CLOCK_PARASITICS)
 if {$parasitics eq "extract"} {
-  set spef [file rootname $::env(CLOCK_OUT)].spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  set spef $::env(CLOCK_SPEF)
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CLOCK_DB)]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef.[pid]
+    file rename -force $spef.[pid] $spef
+  }
   read_spef $spef
 } elseif {[string match guides:* $parasitics]} {
   read_guides [string range $parasitics 7 end]
@@ -44,7 +49,7 @@ if {$parasitics eq "extract"} {
 }
 
 set out [open $::env(CLOCK_OUT) w]
-puts $out [join [list run $corner $mode $parasitics] \t]
+puts $out [join [list run $corner $mode $parasitics $::env(CLOCK_DB)] \t]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -74,43 +79,61 @@ foreach {domain root} [list core [output_pin $core_mux] ring [output_pin $ring_m
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]]} {
       set region [gate_region $cell]
-      puts $out [join [list gate [get_full_name $cell] $region [get_property $cell ref_name] \
+      set gate [get_full_name $cell]
+      puts $out [join [list gate $gate $region [get_property $cell ref_name] \
         {*}[place_of $cell] {*}[timing_of $pin]] \t]
       set enable [get_pins -of_objects $cell -filter "name == ENA"]
-      puts $out [join [list enable [get_full_name $cell] [figure [get_property $enable slack_max]] \
+      puts $out [join [list enable $gate [figure [get_property $enable slack_max]] \
         [figure [get_property $enable slack_min]]] \t]
       foreach leaf [clock_leaves [output_pin $cell]] {
-        puts $out [join [list leaf $domain $region [get_full_name $leaf] [is_macro [get_cells -of_objects $leaf]] \
-          {*}[timing_of $leaf]] \t]
+        puts $out [join [list leaf $domain $region $gate [get_full_name $leaf] \
+          [is_macro [get_cells -of_objects $leaf]] {*}[timing_of $leaf]] \t]
       }
     } else {
       set region [expr {$domain eq "core" ? "ungated" : "ring"}]
-      puts $out [join [list leaf $domain $region [get_full_name $pin] [is_macro $cell] {*}[timing_of $pin]] \t]
+      puts $out [join [list leaf $domain $region - [get_full_name $pin] [is_macro $cell] {*}[timing_of $pin]] \t]
     }
   }
 }
 
-# Every cell of both trees, by its part in the plan, with the timing at its input
-foreach mux [list $core_mux $ring_mux] {
+# Every cell of the three trees, by its part in the plan, with the timing at its clock input.
+# scan_clk reaches both muxes through the port's input buffer.
+set scan_cells {}
+set pins [net_loads [get_ports scan_clk]]
+while {[llength $pins]} {
+  set next {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+      lappend scan_cells $cell
+      lappend next {*}[net_loads [output_pin $cell]]
+    }
+  }
+  set pins $next
+}
+foreach cell $scan_cells {
+  puts $out [join [list clockcell scan input [get_full_name $cell] [get_property $cell ref_name] \
+    {*}[place_of $cell] {*}[timing_of [get_pins -of_objects $cell -filter "direction == input"]]] \t]
+}
+
+foreach domain {core ring} mux [list $core_mux $ring_mux] {
   foreach cell [concat $mux [clock_tree_cells [output_pin $mux]]] {
     set name [get_full_name $cell]
     set kind tree
-    foreach {pattern label} {clk_root* root clk_trunk_* trunk clk_tap_* tap clk_pad* pad clk_sram* sram_driver clk_branch_* branch
-        u_icg_* gate} {
+    foreach {pattern label} {clk_root* root clk_trunk_* trunk clk_tap_* tap clk_pad* pad clk_sram* sram_driver
+        clk_branch_* branch eco_ring_pad* pad u_icg_* gate} {
       if {[string match $pattern $name]} {
         set kind $label
       }
     }
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
     if {$cell eq $mux} {
       set kind mux
-    }
-    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      set input [get_pins -of_objects $cell -filter "name == CLK"]
-    } elseif {$cell eq $mux} {
       set input [get_pins -of_objects $cell -filter "name == [expr {$mode eq "shift" ? "B1" : "A1"}]"]
+    } elseif {[string match ICG* [get_property $cell ref_name]]} {
+      set input [get_pins -of_objects $cell -filter "name == CLK"]
     }
-    puts $out [join [list clockcell $kind $name [get_property $cell ref_name] {*}[place_of $cell] \
+    puts $out [join [list clockcell $domain $kind $name [get_property $cell ref_name] {*}[place_of $cell] \
       {*}[timing_of $input]] \t]
   }
 }
