@@ -119,16 +119,26 @@ module txs_pathq
     next_wdata = 64'(enq_entry);
   end
 
-  // NEXT read. A path short of heads (one or none, nothing in flight) goes
-  // first, by round-robin, then the path picked in the last cycle, then any
-  // other path by round-robin.
+  // NEXT read. An enabled path short of heads (one or none, nothing in
+  // flight) goes first, by round-robin, then the enabled path picked in the
+  // last cycle, then any other enabled path by round-robin. A path that is not
+  // enabled, such as a flushing one, is read only in a cycle where no enabled
+  // path wants a read, lowest path first as the flush itself goes. A flush
+  // takes a head every cycle, so it would otherwise stay short and hold the
+  // port against the picked paths.
   logic [NUM_PATHS-1:0] want;
   logic [NUM_PATHS-1:0] short;
   logic [NUM_PATHS-1:0] waiting;
   logic [NUM_PATHS-1:0] read_sel;
+  logic [NUM_PATHS-1:0] active_want;
+  logic [NUM_PATHS-1:0] active_short;
+  logic [NUM_PATHS-1:0] idle_want;
+  logic [NUM_PATHS-1:0] idle_pick;
   logic [NUM_PATHS-1:0] rr_request;
   logic [NUM_PATHS-1:0] rr_upper;
   logic [NUM_PATHS-1:0] rr_pick;
+  logic                 picked_first;
+  logic [NUM_PATHS-1:0] read_fixed;
 
   always_comb begin
     for (int p = 0; p < NUM_PATHS; p++) begin
@@ -136,8 +146,12 @@ module txs_pathq
       want[p] = waiting[p] & (head_count[p] + 3'(in_flight[p]) < 3'(DEPTH));
       short[p] = want[p] & (head_count[p] + 3'(in_flight[p]) < 3'd2);
     end
+    active_want = want & cfg_path_enable;
+    active_short = short & cfg_path_enable;
+    idle_want = want & ~cfg_path_enable;
+    idle_pick = idle_want & ~(idle_want - NUM_PATHS'(1));
 
-    rr_request = (|short) ? short : want;
+    rr_request = (|active_short) ? active_short : active_want;
     rr_upper = rr_request & ~((refill_turn << 1) - NUM_PATHS'(1));
     if (|rr_upper) begin
       rr_pick = rr_upper & ~(rr_upper - NUM_PATHS'(1));
@@ -145,11 +159,17 @@ module txs_pathq
       rr_pick = rr_request & ~(rr_request - NUM_PATHS'(1));
     end
 
-    if (!(|short) && |(want & picked_last)) begin
-      read_sel = want & picked_last;
+    // The round-robin pick arrives last, so it meets the other choices in a
+    // single AND-OR.
+    picked_first = !(|active_short) && |(active_want & picked_last);
+    if (picked_first) begin
+      read_fixed = active_want & picked_last;
+    end else if (!(|active_want)) begin
+      read_fixed = idle_pick;
     end else begin
-      read_sel = rr_pick;
+      read_fixed = '0;
     end
+    read_sel = read_fixed | (rr_pick & {NUM_PATHS{!picked_first}});
   end
 
   // A path's last head may leave only once the NEXT entry of its block has
@@ -177,7 +197,7 @@ module txs_pathq
   end
 
   always_comb begin
-    next_re = |read_sel;
+    next_re = |want;
     next_raddr = '0;
     if (|(read_sel & in_flight)) begin
       next_raddr = read_entry.block;
