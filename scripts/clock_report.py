@@ -338,11 +338,12 @@ def describe_trunk(layout, masters, slow, fast):
         high = max(run[2] for run in runs)
         west = min(run[0] for run in runs)
         east = max(run[1] for run in runs)
+        under = sum(1 for span in spans if span[1] > west and span[0] < east)
+        passed = f"all {under}" if under == len(spans) else f"{under} of the {len(spans)}"
         lines += [f"The two trunk buffers drive horizontal runs from x = {west:.1f} to {east:.1f} um at heights "
                   f"of {low:.1f} to {high:.1f} um, below the macro row, whose lower edge is at y = {bottom:.1f} um "
-                  f"({bottom - high:.1f} um above the highest run). The runs pass under "
-                  f"{sum(1 for span in spans if span[1] > west and span[0] < east)} of the {len(spans)} macros, "
-                  "and the gates and SRAM drivers stand in the strip between them and the row.", ""]
+                  f"({bottom - high:.1f} um above the highest run). The runs pass under {passed} "
+                  "macros, and the gates and SRAM drivers stand in the strip between them and the row.", ""]
 
     order = {part: index for index, part in enumerate(TRUNK_PARTS)}
     rows = []
