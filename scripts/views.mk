@@ -1,22 +1,99 @@
-# Hand-off views of the layout that sign-off judges (included by the Makefile)
+# Hand-off views of the layout that sign-off judges, and their read-back (included by the Makefile)
 
-VIEWS_DIR = build/views
+VIEWS_DIR ?= build/views
+VIEWS_CHECK_DIR ?= build/views_check
 FINAL_ODB = $(PNR_BUILD)/txs_eco.odb
 FINAL_DEF = $(PNR_BUILD)/txs_eco.def
 FINAL_GDS = $(PNR_BUILD)/results/asap7/txs/eco/6_final.gds
+PYTHON_EXE ?= python3
+VIEWS_CORNERS = ss ff
+
+.PHONY: views views-check views-check-layout views-check-liberty views-check-netlist views-cases \
+  $(addprefix views-check-liberty-,$(VIEWS_CORNERS))
 
 views: $(VIEWS_DIR)/views.ok
 
 # The ECO stage's recipe writes its GDS beside its database.
 $(FINAL_GDS): $(FINAL_ODB) ;
 
-$(VIEWS_DIR)/views.ok: $(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl
+# view_session LOG,SETTINGS runs one session of the layout tool on the ECO stage's database
+define view_session
+	$(2) VIEW_DIR=$(VIEWS_DIR) VIEW_DB=$(FINAL_ODB) $(LAYOUT_CMD) scripts/write_views.tcl \
+	  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# The SPEF is kept once where both corners' extractions agree, as they do with the kit's one rule
+# set. The manifest ties the views to the commit and the layout that they come from.
+$(VIEWS_DIR)/views.ok: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl scripts/views.mk
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/txs_views.sdc
-	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(VIEWS_DIR)/txs_views.sdc \
-	    $(LAYOUT_CMD) scripts/write_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1; done
+	! grep -n 'set_driving_cell' $(VIEWS_DIR)/txs_views.sdc
+	$(call view_session,SS,VIEW_CORNER=SS VIEW_SDC=$(VIEWS_DIR)/txs_views.sdc)
+	$(call view_session,FF,VIEW_CORNER=FF VIEW_SDC=$(VIEWS_DIR)/txs_views.sdc)
+	$(call view_session,func_sdc,VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(FUNC_SDC))
+	$(call view_session,shift_sdc,VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC))
 	cp $(FINAL_GDS) $(VIEWS_DIR)/txs.gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	if cmp -s $(VIEWS_DIR)/txs_ss.spef $(VIEWS_DIR)/txs_ff.spef; then \
+	  mv $(VIEWS_DIR)/txs_ss.spef $(VIEWS_DIR)/txs.spef; rm $(VIEWS_DIR)/txs_ff.spef; fi
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', checkout with local changes')"; \
+	  echo "layout $(FINAL_ODB)"; \
+	  sha256sum $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS); \
+	  cd $(VIEWS_DIR) && sha256sum txs*; } > $(VIEWS_DIR)/MANIFEST
 	touch $@
+
+# read-back
+# Ports that get no budget in the functional constraints: the clocks, the static test pins and
+# the asynchronous resets, which are bounded by a maximum delay instead.
+VIEWS_UNBUDGETED = core_clk ring_clk scan_clk test_mode scan_en core_rst_n ring_rst_n
+
+views-check: views-check-layout views-check-liberty views-check-netlist
+
+# check_layout LEF,GDS,LOG
+define check_layout
+	$(PYTHON_EXE) scripts/readback_layout.py --def $(FINAL_DEF) --lef $(1) --gds $(2) > $(3) 2>&1
+endef
+
+views-check-layout: $(VIEWS_DIR)/views.ok
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(call check_layout,$(VIEWS_DIR)/txs.lef,$(VIEWS_DIR)/txs.gds,$(VIEWS_CHECK_DIR)/layout.log) \
+	  || { grep '^VIEWS' $(VIEWS_CHECK_DIR)/layout.log | head -20; exit 1; }
+	grep '^VIEWS' $(VIEWS_CHECK_DIR)/layout.log
+
+# Each corner's view is timed in a top of two copies of the block, written for that corner.
+views-check-liberty: $(addprefix views-check-liberty-,$(VIEWS_CORNERS))
+
+$(addprefix views-check-liberty-,$(VIEWS_CORNERS)): views-check-liberty-%: $(VIEWS_DIR)/views.ok
+	$(call check_liberty,$*,$(VIEWS_DIR)/txs_$*.lib,$(VIEWS_CHECK_DIR)/liberty_$*)
+
+# check_liberty CORNER,LIB,DIR
+define check_liberty
+	@mkdir -p $(3)
+	$(PYTHON) scripts/readback_top.py --netlist $(VIEWS_DIR)/txs.v --sdc $(VIEWS_DIR)/txs_func.sdc \
+	  --clocks $(VIEWS_DIR)/txs_$(1).clocks --unbudgeted $(VIEWS_UNBUDGETED) \
+	  --verilog $(3)/txs_pair.v --out-sdc $(3)/txs_pair.sdc
+	READBACK_CORNER=$(shell echo $(1) | tr a-z A-Z) READBACK_LIB=$(2) READBACK_TOP=$(3)/txs_pair.v \
+	  READBACK_SDC=$(3)/txs_pair.sdc sta -no_splash -exit scripts/readback_liberty.tcl > $(3)/sta.log 2>&1 \
+	  || { grep -m 20 '^LIBERTY\|Error' $(3)/sta.log; echo "liberty read-back $(1): FAIL, log $(3)/sta.log"; exit 1; }
+	grep '^LIBERTY' $(3)/sta.log
+endef
+
+# The view netlist in the four-state simulator with the bench's short run, on the kit's cell
+# models as the scan and reset checks use them.
+VIEWS_SIM_CELLS = $(VIEWS_CHECK_DIR)/cells/kit_cells.v
+VIEWS_SIM_TEST = +test=short +seed=1 +period_ns=1.111
+
+# netlist_files NETLIST,LIST
+define netlist_files
+	mkdir -p $(dir $(2))
+	printf '%s\n' "-v $(VIEWS_SIM_CELLS)" $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(1) \
+	  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') > $(2)
+endef
+
+$(VIEWS_SIM_CELLS): scripts/checks.mk
+	$(MAKE) --no-print-directory -f scripts/checks.mk CHECKS_DIR=$(@D) $@
+
+views-check-netlist: $(VIEWS_DIR)/views.ok $(VIEWS_SIM_CELLS)
+	$(call netlist_files,$(VIEWS_DIR)/txs.v,$(VIEWS_CHECK_DIR)/netlist/files.f)
+	scripts/sim_check.sh views-check-netlist BENCH $(VIEWS_CHECK_DIR)/netlist/sim.log -- \
+	  $(call SIM_BENCH,$(VIEWS_CHECK_DIR)/netlist/files.f,txs_tb,1ns/1ps) $(VIEWS_SIM_TEST)
