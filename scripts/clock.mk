@@ -23,7 +23,7 @@ $(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) scripts/clock_measure.tcl flow/clock_sinks.tcl 
 	rm -f $@
 	CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CLOCK_SDC=constraints/txs_$(word 1,$(subst _, ,$*)).sdc CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
-	  CLOCK_SPEF=$(@D)/layout.spef $(CLOCK_WIRE_RC) CLOCK_OUT=$@.part \
+	  $(CLOCK_WIRE_RC) CLOCK_OUT=$@.part \
 	  $(CLOCK_MEASURE_CMD) scripts/clock_measure.tcl > $(CLOCK_RUNS)/$*.log 2>&1 \
 	  || { grep -E "ERROR|^Error" $(CLOCK_RUNS)/$*.log | tail -5; exit 1; }
 	mv $@.part $@

@@ -22,11 +22,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Parasitics: extracted on a routed layout, else estimated from global routes or placement.
-# Extraction does not depend on the corner, so a SPEF left by an earlier run of the same
-# database is read again.
+# Extraction does not depend on the corner, so the SPEF that an earlier run of the same
+# database left beside its figures is read again.
 set parasitics $::env(CLOCK_PARASITICS)
 if {$parasitics eq "extract"} {
-  set spef $::env(CLOCK_SPEF)
+  set spef [file join [file dirname $::env(CLOCK_OUT)] layout.spef]
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CLOCK_DB)]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef.[pid]
