@@ -509,8 +509,9 @@ def document(runs, results, failures, figures, layout, masters, image, generator
     ring_cells = [cell for cell in slow["cells"] if cell["domain"] == "ring"]
     pads = [cell for cell in ring_cells if cell["part"] == "pad"]
     ring_tables = {corner: insertion_table(runs[("func", corner)], ("ring",))["all"] for corner in ("SS", "FF")}
-    lines += [f"ring_clk enters on the south edge at its own test mux, then passes {len(pads)} pads that the ECO "
-              "put in so that the ring registers meet the core registers' mean arrival in shift mode, and a "
+    padding = (f", then passes {len(pads)} pads that the ECO put in so that the ring registers meet the core "
+               "registers' mean arrival in shift mode," if pads else ",")
+    lines += [f"ring_clk enters on the south edge at its own test mux{padding} and drives a "
               f"tree of {sum(1 for cell in ring_cells if cell['part'] == 'tree')} buffers. It reaches "
               f"{ring_tables['SS']['count']} registers at {ring_tables['SS']['low']:.1f} to "
               f"{ring_tables['SS']['high']:.1f} ps at SS (skew {ring_tables['SS']['skew']:.1f} ps) and "
