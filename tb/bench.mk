@@ -14,17 +14,24 @@ design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)"
 RTL_FILES := $(call design_field," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
 BENCH_TOP := $(call design_field,d["bench"]["top"])
+
 TIMESCALE := $(call design_field,d["bench"].get("timescale") or "1ns/1ps")
 
-.PHONY: all verilator four-state
+# The clock gate probe binds into the design, so it is ours and not the sign-off bench's;
+# +gate_check makes every run fail when the probe finds no gate.
+GATE_PROBE ?= tb/txs_gate_probe.sv
+export BENCH_PLUSARGS := $(if $(GATE_PROBE),+gate_check)
+
+.PHONY: all verilator four-state bench-cases
 
 all: verilator four-state
 
-# Verilator, as the sign-off runs it; the kit's cell models stand behind the wrappers' cells
-$(BENCH_OUT)/verilator/$(BENCH_TOP): tb/bench.mk $(DESIGN) $(RTL_FILES) $(BENCH_FILES)
+# Verilator, as the sign-off runs it but with the gate probe; the kit's cell models stand behind
+# the wrappers' cells
+$(BENCH_OUT)/verilator/$(BENCH_TOP): tb/bench.mk $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(GATE_PROBE)
 	@mkdir -p $(@D)
 	verilator --binary --timing --timescale $(TIMESCALE) -Wno-fatal --top-module $(BENCH_TOP) \
-	  -j $(THREADS) -Mdir $(BENCH_OUT)/verilator/obj -o ../$(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) $(SIM_CELLS) \
+	  -j $(THREADS) -Mdir $(BENCH_OUT)/verilator/obj -o ../$(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) $(GATE_PROBE) $(SIM_CELLS) \
 	  > $(BENCH_OUT)/verilator/build.log 2>&1 || { tail -n 30 $(BENCH_OUT)/verilator/build.log; exit 1; }
 
 verilator: $(BENCH_OUT)/verilator/$(BENCH_TOP)
@@ -34,7 +41,7 @@ verilator: $(BENCH_OUT)/verilator/$(BENCH_TOP)
 # SIM_BENCH takes a file list, the top and the timescale.
 $(BENCH_OUT)/files.f: $(DESIGN) FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@.new
+	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(GATE_PROBE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 four-state: $(BENCH_OUT)/files.f
@@ -43,3 +50,9 @@ four-state: $(BENCH_OUT)/files.f
 
 .PHONY: FORCE
 FORCE:
+
+# RTL copies that the bench must fail on, one patch each in tests/cases
+BENCH_CASES ?= $(wildcard tests/cases/bench_*.patch)
+
+bench-cases:
+	tb/run_cases.sh $(DESIGN) $(BENCH_OUT)/cases $(BENCH_CASES)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Run every bench entry of the design file in one simulator and list results and figures.
 # usage: tb/run_bench.sh NAME DESIGN_JSON COMMAND...
-# Each run appends its plusargs and +period_ns of the first clock to COMMAND.
+# Each run appends its plusargs, BENCH_PLUSARGS and +period_ns of the first clock to COMMAND.
 set -u
 
 name=$1
@@ -25,7 +25,7 @@ for plusargs in "${runs[@]}"; do
   log=$out/$run.log
   start=$(date +%s%N)
   # plusargs split into words on purpose
-  "$@" $plusargs "+period_ns=$period" > "$log" 2>&1
+  "$@" $plusargs ${BENCH_PLUSARGS:-} "+period_ns=$period" > "$log" 2>&1
   status=$?
   elapsed_ms=$(( ($(date +%s%N) - start) / 1000000 ))
   total_ms=$((total_ms + elapsed_ms))

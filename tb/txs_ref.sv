@@ -375,3 +375,19 @@ package txs_ref_pkg;
   endclass
 
 endpackage
+
+// Regional clock gate enables, written by the gate probe when it is compiled in
+package txs_gate_pkg;
+
+  localparam int GATES = 5;
+
+  // regions by the gate instance name that follows "u_icg_"
+  const string region[GATES] = '{"ingress", "bank0", "bank1", "sched", "framer"};
+
+  int found[GATES];
+  int strays;
+
+  // enable of the cycle that ends with the next core_clk edge; X counts as open
+  bit open[GATES];
+
+endpackage

@@ -142,6 +142,35 @@ module txs_tb;
     .ring_out_data(ring_out_data)
   );
 
+  // Regional clock gates, closed while their region is idle
+  localparam int GATE_IDLE_CYCLES = 32;
+  localparam int GATE_LOOKAHEAD = 8;
+  localparam int GATES = txs_gate_pkg::GATES;
+
+  // causes of work
+  localparam int CAUSE_RESET = 1;
+  localparam int CAUSE_INGRESS = 2;
+  localparam int CAUSE_EGRESS = 4;
+  localparam int CAUSE_GRANT = 8;
+  localparam int CAUSE_RING = 16;
+  localparam int CAUSE_BACKLOG = 32;
+
+  // ingress, bank0, bank1, sched, framer
+  const int gate_causes[GATES] = '{
+    CAUSE_RESET | CAUSE_INGRESS | CAUSE_EGRESS | CAUSE_RING,
+    CAUSE_RESET | CAUSE_INGRESS | CAUSE_EGRESS,
+    CAUSE_RESET | CAUSE_INGRESS | CAUSE_EGRESS,
+    CAUSE_RESET | CAUSE_INGRESS | CAUSE_EGRESS | CAUSE_GRANT | CAUSE_RING | CAUSE_BACKLOG,
+    CAUSE_RESET | CAUSE_EGRESS
+  };
+
+  longint gate_busy_cycle[GATES] = '{default: 0};
+  // enables of the last GATE_LOOKAHEAD cycles, by cycle number modulo GATE_LOOKAHEAD
+  bit gate_history[GATES][GATE_LOOKAHEAD] = '{default: '{default: 0}};
+  longint gate_idle_judged[GATES] = '{default: 0};
+  bit gate_probes_checked = 0;
+  bit gate_probes_present = 0;
+
   // Failures
   int errors = 0;
   longint cycle = 0;
@@ -154,6 +183,9 @@ module txs_tb;
   endtask
 
   task automatic finish_run();
+    if (gate_probes_present)
+      $display("clock gates judged in idle cycles: ingress %0d, bank0 %0d, bank1 %0d, sched %0d, framer %0d",
+               gate_idle_judged[0], gate_idle_judged[1], gate_idle_judged[2], gate_idle_judged[3], gate_idle_judged[4]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -526,6 +558,62 @@ module txs_tb;
     grants_sent++;
   endtask
 
+  // ------------------------------------------------------------------
+  // Regional clock gates, closed while their region is idle
+  // ------------------------------------------------------------------
+  // A gate held open changes no port, so its enable is read through a probe bound into the gate cell.
+  // The enable of cycle c is judged at c + GATE_LOOKAHEAD, because picks and bank reads come before the
+  // egress word that shows them.
+
+  task automatic gate_step();
+    int causes;
+    if (!gate_probes_checked) begin
+      gate_probes_checked = 1;
+      for (int g = 0; g < GATES; g++)
+        if (txs_gate_pkg::found[g] > 0)
+          gate_probes_present = 1;
+      if (!gate_probes_present && $test$plusargs("gate_check"))
+        fail("+gate_check: the clock gate probe found no gate");
+      else if (!gate_probes_present)
+        $display("note: the clock gate probe is not compiled in or found no gate, so gate enables are not checked");
+      else
+        for (int g = 0; g < GATES; g++)
+          if (txs_gate_pkg::found[g] != 1)
+            fail($sformatf("%0d probes on the %s clock gate, expected 1", txs_gate_pkg::found[g],
+                           txs_gate_pkg::region[g]));
+      if (txs_gate_pkg::strays != 0)
+        fail($sformatf("%0d clock gate cells outside the five regional gates", txs_gate_pkg::strays));
+    end
+    if (!gate_probes_present)
+      return;
+
+    causes = 0;
+    if (!core_active)
+      causes |= CAUSE_RESET;
+    if (in_valid != 0)
+      causes |= CAUSE_INGRESS;
+    if (eg_valid !== 1'b0)
+      causes |= CAUSE_EGRESS;
+    if (cr_valid)
+      causes |= CAUSE_GRANT;
+    if (ctl.ring_request || ctl.ring_pending || ring_in_valid === 1'b1 || ring_out_valid !== 1'b0)
+      causes |= CAUSE_RING;
+    if (model.outstanding() > 0 || adapter_backlog() > 0 || in_packet)
+      causes |= CAUSE_BACKLOG;
+
+    for (int g = 0; g < GATES; g++) begin
+      if ((causes & gate_causes[g]) != 0)
+        gate_busy_cycle[g] = cycle;
+      if (gate_busy_cycle[g] < cycle - GATE_LOOKAHEAD - GATE_IDLE_CYCLES) begin
+        gate_idle_judged[g]++;
+        if (gate_history[g][cycle % GATE_LOOKAHEAD])
+          fail($sformatf("the %s clock gate is open in cycle %0d, although its region has been idle since cycle %0d",
+                         txs_gate_pkg::region[g], cycle - GATE_LOOKAHEAD, gate_busy_cycle[g]));
+      end
+      gate_history[g][cycle % GATE_LOOKAHEAD] = txs_gate_pkg::open[g];
+    end
+  endtask
+
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst_n) begin
@@ -577,6 +665,7 @@ module txs_tb;
     if (ctl.random_inputs)
       eg_ready <= rng.chance(50);
 
+    gate_step();
     grant_step();
     if (ctl.random_inputs)
       cr_valid <= rng.chance(20);
@@ -2941,6 +3030,14 @@ module txs_tb;
     $display("txs_tb: test %s, seed %0d, core_clk period %0.4f ns, %0d paths", test_name, seed, period_ns, P);
     scenarios = new();
     scenarios.run_test();
+
+    // every run ends at rest, where each clock gate must be closed
+    repeat (GATE_IDLE_CYCLES + 2 * GATE_LOOKAHEAD)
+      @(sampled);
+    if (gate_probes_present)
+      for (int g = 0; g < GATES; g++)
+        if (gate_idle_judged[g] == 0)
+          fail($sformatf("the %s region was never idle, so its clock gate was not judged", txs_gate_pkg::region[g]));
     finish_run();
   end
 
