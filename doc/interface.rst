@@ -230,6 +230,15 @@ same terms, and so is one that sets ``ENABLE`` and ``FLUSH`` together. When
 several paths flush at once, the lowest path number goes first, one block a
 cycle in all.
 
+A flush never holds up the egress of enabled paths. The flush walks the path's
+queue through the same NEXT read port that refills the heads of enabled paths,
+and it gets that port only in a cycle in which no enabled path wants a read.
+Enabled paths that send packets of more than one word leave such cycles
+regularly, so the flush goes on at up to one block a cycle. While enabled paths
+send one-word packets back to back, every cycle has a refill, and the flush
+waits until that traffic stops; software that must tear a path down within a
+bound pauses those paths, and ``EMPTY`` shows when the flush is done.
+
 After a core reset the round-robin turn of every group stands at the highest
 path number with no picks used, so path 0 is first. A change of ``WEIGHT``
 takes effect at the holder's next pick. ``in_path_full`` is all ones while the
