@@ -50,9 +50,7 @@ VIEWS_UNBUDGETED = core_clk ring_clk scan_clk test_mode scan_en core_rst_n ring_
 views-check: views-check-layout views-check-liberty views-check-netlist
 
 # check_layout LEF,GDS,LOG
-define check_layout
-	$(PYTHON_EXE) scripts/readback_layout.py --def $(FINAL_DEF) --lef $(1) --gds $(2) > $(3) 2>&1
-endef
+check_layout = $(PYTHON_EXE) scripts/readback_layout.py --def $(FINAL_DEF) --lef $(1) --gds $(2) > $(3) 2>&1
 
 views-check-layout: $(VIEWS_DIR)/views.ok
 	@mkdir -p $(VIEWS_CHECK_DIR)
@@ -63,37 +61,77 @@ views-check-layout: $(VIEWS_DIR)/views.ok
 # Each corner's view is timed in a top of two copies of the block, written for that corner.
 views-check-liberty: $(addprefix views-check-liberty-,$(VIEWS_CORNERS))
 
-$(addprefix views-check-liberty-,$(VIEWS_CORNERS)): views-check-liberty-%: $(VIEWS_DIR)/views.ok
-	$(call check_liberty,$*,$(VIEWS_DIR)/txs_$*.lib,$(VIEWS_CHECK_DIR)/liberty_$*)
-
-# check_liberty CORNER,LIB,DIR
-define check_liberty
-	@mkdir -p $(3)
-	$(PYTHON) scripts/readback_top.py --netlist $(VIEWS_DIR)/txs.v --sdc $(VIEWS_DIR)/txs_func.sdc \
+# liberty_session CORNER,LIB,DIR
+liberty_session = $(PYTHON) scripts/readback_top.py --netlist $(VIEWS_DIR)/txs.v --sdc $(VIEWS_DIR)/txs_func.sdc \
 	  --clocks $(VIEWS_DIR)/txs_$(1).clocks --unbudgeted $(VIEWS_UNBUDGETED) \
-	  --verilog $(3)/txs_pair.v --out-sdc $(3)/txs_pair.sdc
+	  --verilog $(3)/txs_pair.v --out-sdc $(3)/txs_pair.sdc > $(3)/sta.log 2>&1 && \
 	READBACK_CORNER=$(shell echo $(1) | tr a-z A-Z) READBACK_LIB=$(2) READBACK_TOP=$(3)/txs_pair.v \
-	  READBACK_SDC=$(3)/txs_pair.sdc sta -no_splash -exit scripts/readback_liberty.tcl > $(3)/sta.log 2>&1 \
-	  || { grep -m 20 '^LIBERTY\|Error' $(3)/sta.log; echo "liberty read-back $(1): FAIL, log $(3)/sta.log"; exit 1; }
-	grep '^LIBERTY' $(3)/sta.log
-endef
+	  READBACK_SDC=$(3)/txs_pair.sdc sta -no_splash -exit scripts/readback_liberty.tcl >> $(3)/sta.log 2>&1
+
+$(addprefix views-check-liberty-,$(VIEWS_CORNERS)): views-check-liberty-%: $(VIEWS_DIR)/views.ok
+	@mkdir -p $(VIEWS_CHECK_DIR)/liberty_$*
+	$(call liberty_session,$*,$(VIEWS_DIR)/txs_$*.lib,$(VIEWS_CHECK_DIR)/liberty_$*) \
+	  || { grep -m 20 '^LIBERTY\|rror\|^readback' $(VIEWS_CHECK_DIR)/liberty_$*/sta.log; \
+	       echo "$@: FAIL, log $(VIEWS_CHECK_DIR)/liberty_$*/sta.log"; exit 1; }
+	@echo "$@:"; grep '^LIBERTY\|^readback' $(VIEWS_CHECK_DIR)/liberty_$*/sta.log
 
 # The view netlist in the four-state simulator with the bench's short run, on the kit's cell
 # models as the scan and reset checks use them.
 VIEWS_SIM_CELLS = $(VIEWS_CHECK_DIR)/cells/kit_cells.v
 VIEWS_SIM_TEST = +test=short +seed=1 +period_ns=1.111
+VIEWS_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# netlist_files NETLIST,LIST
-define netlist_files
-	mkdir -p $(dir $(2))
-	printf '%s\n' "-v $(VIEWS_SIM_CELLS)" $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(1) \
-	  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') > $(2)
-endef
+# netlist_list NETLIST,LIST
+netlist_list = printf '%s\n' "-v $(VIEWS_SIM_CELLS)" $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(1) $(VIEWS_BENCH_FILES) > $(2)
 
 $(VIEWS_SIM_CELLS): scripts/checks.mk
 	$(MAKE) --no-print-directory -f scripts/checks.mk CHECKS_DIR=$(@D) $@
 
 views-check-netlist: $(VIEWS_DIR)/views.ok $(VIEWS_SIM_CELLS)
-	$(call netlist_files,$(VIEWS_DIR)/txs.v,$(VIEWS_CHECK_DIR)/netlist/files.f)
+	@mkdir -p $(VIEWS_CHECK_DIR)/netlist
+	$(call netlist_list,$(VIEWS_DIR)/txs.v,$(VIEWS_CHECK_DIR)/netlist/files.f)
 	scripts/sim_check.sh views-check-netlist BENCH $(VIEWS_CHECK_DIR)/netlist/sim.log -- \
 	  $(call SIM_BENCH,$(VIEWS_CHECK_DIR)/netlist/files.f,txs_tb,1ns/1ps) $(VIEWS_SIM_TEST)
+
+# broken views
+# Each case in tests/cases breaks a copy of one view, and its read-back must fail with the text
+# of the case's expect line.
+VIEWS_CASE_DIR = $(VIEWS_CHECK_DIR)/cases
+case_expect = $$(sed -n 's/^\# expect: //p' $(1))
+
+# must_fail NAME,LOG,EXPECT,COMMAND
+define must_fail
+	if $(4); then echo "$(1): the broken view passed"; exit 1; fi; \
+	if grep -qF -- "$(3)" $(2); then echo "$(1): fails as it must"; grep -m 1 -F -- "$(3)" $(2) | sed 's/^/  /'; \
+	else echo "$(1): failed, but without '$(3)'; log $(2)"; exit 1; fi
+endef
+
+views-cases: $(VIEWS_DIR)/views.ok $(VIEWS_SIM_CELLS)
+	@for kind in lef gds lib netlist; do \
+	  ls tests/cases/views_$${kind}_* > /dev/null 2>&1 || { echo "views-cases: no $$kind case in tests/cases"; exit 1; }; done
+	rm -rf $(VIEWS_CASE_DIR)
+	for case in $(wildcard tests/cases/views_lef_*.sed); do \
+	  out=$(VIEWS_CASE_DIR)/$$(basename $$case .sed); mkdir -p $$out; \
+	  sed -f $$case $(VIEWS_DIR)/txs.lef > $$out/txs.lef; \
+	  $(call must_fail,$$case,$$out/layout.log,$(call case_expect,$$case),\
+	    $(call check_layout,$$out/txs.lef,$(VIEWS_DIR)/txs.gds,$$out/layout.log)); \
+	done
+	for case in $(wildcard tests/cases/views_gds_*.py); do \
+	  out=$(VIEWS_CASE_DIR)/$$(basename $$case .py); mkdir -p $$out; \
+	  $(PYTHON_EXE) $$case $(VIEWS_DIR)/txs.gds $$out/txs.gds; \
+	  $(call must_fail,$$case,$$out/layout.log,$(call case_expect,$$case),\
+	    $(call check_layout,$(VIEWS_DIR)/txs.lef,$$out/txs.gds,$$out/layout.log)); \
+	done
+	for case in $(wildcard tests/cases/views_lib_*.sed); do \
+	  out=$(VIEWS_CASE_DIR)/$$(basename $$case .sed); mkdir -p $$out; \
+	  sed -f $$case $(VIEWS_DIR)/txs_ss.lib > $$out/txs_ss.lib; \
+	  $(call must_fail,$$case,$$out/sta.log,$(call case_expect,$$case),\
+	    { $(call liberty_session,ss,$$out/txs_ss.lib,$$out); }); \
+	done
+	for case in $(wildcard tests/cases/views_netlist_*.sed); do \
+	  out=$(VIEWS_CASE_DIR)/$$(basename $$case .sed); mkdir -p $$out; \
+	  sed -f $$case $(VIEWS_DIR)/txs.v > $$out/txs.v; \
+	  $(call netlist_list,$$out/txs.v,$$out/files.f); \
+	  $(call must_fail,$$case,$$out/sim.log,$(call case_expect,$$case),\
+	    $(call SIM_BENCH,$$out/files.f,txs_tb,1ns/1ps) $(VIEWS_SIM_TEST) > $$out/sim.log 2>&1); \
+	done

@@ -1,0 +1,6 @@
+# A netlist in which the drivers of eg_data[5] and eg_data[6] have changed places, so the
+# first header byte of the short run comes out with those bits exchanged.
+# expect: byte 0 is d4, expected b4
+s/\.Y(eg_data\[5\])/.Y(eg_data_swapped)/
+s/\.Y(eg_data\[6\])/.Y(eg_data[5])/
+s/\.Y(eg_data_swapped)/.Y(eg_data[6])/
