@@ -248,8 +248,8 @@ Register ring
 -------------
 
 The ring carries one transaction at a time from its master, which waits for it
-to come back. A transaction is one 64-bit word, sent with ``ring_in_valid`` high
-for one ``ring_clk`` cycle.
+to come back before it sends the next. A transaction is one 64-bit word, sent
+with ``ring_in_valid`` high for one ``ring_clk`` cycle.
 
 ====== ========= =========================================================
 bits   field     meaning
@@ -264,7 +264,9 @@ bits   field     meaning
 31:0   DATA      write data, or read data on return
 ====== ========= =========================================================
 
-A transaction with DONE set, or with HOPS above 0, is forwarded 2 ``ring_clk``
+The master addresses a node by the number of nodes in front of it: HOPS 0
+names the first node after the master, HOPS 1 the second, and so on. A
+transaction with DONE set, or with HOPS above 0, is forwarded 2 ``ring_clk``
 cycles after it arrives, with HOPS decremented when DONE is clear. A
 transaction with DONE clear and HOPS equal to 0 is performed by this node: it
 is forwarded with DONE set, the status and, for a read, the data, when the core
@@ -274,49 +276,305 @@ that arrives while one is held is forwarded with DONE set and status 0. The
 node raises a new request to the core only after the previous acknowledge has
 fallen, and the answer leaves one ``ring_clk`` cycle after the acknowledge is
 seen. If the core reset and the acknowledge arrive together, the answer has
-status 2. A write's answer carries its write data, a status-2 answer carries
-the request's data, and a refused read returns 0. A write is applied in one core cycle,
-whole. Read data and status are held in registers with no reset, so only a new
-request changes them.
+status 2. A write is applied in one core cycle, whole. Read data and status are
+held in registers with no reset, so only a new request changes them.
+
+The answer keeps WRITE and ADDRESS as they were sent. What it carries besides
+depends on the status:
+
+====== ========================== ==================================================
+status meaning                    register and DATA of the answer
+====== ========================== ==================================================
+1      performed                  a write has taken effect before the answer leaves;
+                                  DATA holds the write data, or the read data
+3      refused                    no register changes; DATA holds the write data,
+                                  or 0 for a read
+2      core domain in reset       a write is not applied; DATA holds the request's
+                                  data
+0      not performed              the node was holding another transaction; send it
+                                  again once that one has returned
+====== ========================== ==================================================
+
+A read of an RC register clears it, so software reads each counter once and
+keeps the value.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses below 0x1000 are global. Path p has its registers at 0x1000 + 16p + r.
-Unused addresses read 0 with status 3, and writes to them or to read-only
-registers are refused with status 3. Fields not listed read 0.
+Addresses are 16 bits. Addresses below 0x1000 are global, and path p (0 to
+``NUM_PATHS`` - 1) has its registers at 0x1000 + 16p + r for r from 0 to 3.
+Every other address is unused: a read of it returns 0 with status 3, and a
+write to it is refused with status 3. Fields not listed read 0, and what is
+written to them is ignored. Reset values are those seen once the core reset
+has ended, and a ring reset changes no register.
 
-======= =================== ==== ================================================
-address name                type fields
-======= =================== ==== ================================================
-0x000   ID                  RO   31:8 0x545853, 7:0 NUM_PATHS
-0x001   POOL_ALLOC          RW   11:0 pool allocation (reset 0)
-0x002   POOL_COUNT          RW   11:0 pool counter; a write loads it
-0x003   STATUS              W1C  0 CREDIT_OVF, sticky; 1 pool reserved (RO);
-                                 14:8 reserved path (RO)
-0x004   FREE_BLOCKS         RO   7:0 blocks not holding a queued or sending
-                                 packet; blocks that adapters hold ahead of
-                                 use count as free
-0x005   GRANT_DROP_COUNT    RC   15:0 unmatched grants, saturating
-0x008+a DROP_COUNT a        RC   15:0 unmatched packets of adapter a, saturating
-0x00C+a LEN_ERR_COUNT a     RC   15:0 malformed packets of adapter a, saturating
-0x1000  PATH_CONFIG p       RW   0 ENABLE, 1 FLUSH, 3:2 ADAPTER, 5:4 PRIORITY,
- +16p                            11:8 WEIGHT, 22:16 CEILING (blocks, 0 stops
-                                 the path accepting packets)
-0x1001  PATH_HOPID p        RW   10:0 ingress HopID, 26:16 egress HopID
- +16p
-0x1002  PATH_CREDIT p       RW   9:0 dedicated counter; a write loads it
- +16p
-0x1003  PATH_STATUS p       RO   7:0 queued blocks, 8 EMPTY, 9 holds the pool
- +16p                            reservation, 27:16 pool debt
-======= =================== ==== ================================================
+===== ======================================================================
+type  access
+===== ======================================================================
+RW    read and written
+RO    read only; a write to the register is refused with status 3
+W1C   writing 1 clears the field; the write is accepted whatever its data
+RC    read only, cleared by a read; a write is refused with status 3
+===== ======================================================================
 
-RC registers clear when read; an event in the same cycle as the clearing read
-is kept and counts 1. An overflow in the same cycle as a write of 1 to
-``CREDIT_OVF`` leaves it set. Every register resets to 0 on a core reset, except the fields that report
-state: ``FREE_BLOCKS`` reads 128 and ``PATH_STATUS.EMPTY`` reads 1 once the
-reset has ended, and both return to those values whenever the block is at rest.
-A ring reset changes no register.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 7 17 5 9 38
+
+   * - address
+     - register
+     - bits
+     - field
+     - type
+     - reset
+     - meaning, and when a write takes effect or is refused
+   * - 0x000
+     - ID
+     - 31:8
+     - identifier
+     - RO
+     - 0x545853
+     - reads 0x54585310 with 16 paths
+   * -
+     -
+     - 7:0
+     - paths
+     - RO
+     - 0x10
+     - ``NUM_PATHS``
+   * - 0x001
+     - POOL_ALLOC
+     - 11:0
+     - pool allocation
+     - RW
+     - 0
+     - the partner's shared pool, in credits. The pool reservation takes a
+       path only if its cost is at most this value. Applies from the cycle
+       after the write.
+   * - 0x002
+     - POOL_COUNT
+     - 11:0
+     - pool counter
+     - RW
+     - 0
+     - credits in the shared pool. A write loads it and wins over a pick or a
+       grant on the pool in the same cycle, and no path spends the pool in
+       the cycle after.
+   * - 0x003
+     - STATUS
+     - 0
+     - CREDIT_OVF
+     - W1C
+     - 0
+     - sticky, set when any counter saturates. Writing 1 clears it, unless an
+       overflow comes in the same cycle.
+   * -
+     -
+     - 1
+     - pool reserved
+     - RO
+     - 0
+     - a path holds the pool reservation
+   * -
+     -
+     - 14:8
+     - reserved path
+     - RO
+     - 0
+     - the path that holds it
+   * - 0x004
+     - FREE_BLOCKS
+     - 7:0
+     - free blocks
+     - RO
+     - 128
+     - blocks not holding a queued or sending packet; blocks that adapters
+       hold ahead of use count as free. Reads 128 whenever the block is at
+       rest.
+   * - 0x005
+     - GRANT_DROP_COUNT
+     - 15:0
+     - count
+     - RC
+     - 0
+     - grants that matched no path, saturating at 0xFFFF. An event in the
+       cycle of the clearing read is kept and counts 1.
+   * - 0x008 + a
+     - DROP_COUNT a
+     - 15:0
+     - count
+     - RC
+     - 0
+     - packets of adapter a (0 pcie, 1 usb3, 2 dp, 3 dma) that matched no
+       enabled path; saturating, and cleared as above
+   * - 0x00C + a
+     - LEN_ERR_COUNT a
+     - 15:0
+     - count
+     - RC
+     - 0
+     - malformed packets of adapter a; saturating, and cleared as above
+   * - 0x1000 + 16p
+     - PATH_CONFIG p
+     - 0
+     - ENABLE
+     - RW
+     - 0
+     - 1 lets the path be classified to and picked. A write applies from
+       the next cycle, so a pick in the cycle of the write uses the old
+       value.
+   * -
+     -
+     - 1
+     - FLUSH
+     - RW
+     - 0
+     - with ENABLE low, releases the queued blocks without sending them
+   * -
+     -
+     - 3:2
+     - ADAPTER
+     - RW
+     - 0
+     - adapter whose packets the path takes (numbers as for DROP_COUNT)
+   * -
+     -
+     - 5:4
+     - PRIORITY
+     - RW
+     - 0
+     - priority group, 3 highest
+   * -
+     -
+     - 11:8
+     - WEIGHT
+     - RW
+     - 0
+     - consecutive picks of the turn (0 counts as 1); a change takes effect
+       at the holder's next pick
+   * -
+     -
+     - 22:16
+     - CEILING
+     - RW
+     - 0
+     - block ceiling, checked when a packet is classified; 0 stops the path
+       accepting packets
+   * -
+     -
+     -
+     - refusal
+     -
+     -
+     - the whole write is refused when it sets ENABLE and FLUSH together, or
+       when it changes ADAPTER while ENABLE is high or EMPTY is low
+   * - 0x1001 + 16p
+     - PATH_HOPID p
+     - 10:0
+     - ingress HopID
+     - RW
+     - 0
+     - matched with ADAPTER at classification
+   * -
+     -
+     - 26:16
+     - egress HopID
+     - RW
+     - 0
+     - sent in the header, and matched by ``cr_hopid``
+   * -
+     -
+     -
+     - refusal
+     -
+     -
+     - refused unless ENABLE is low and EMPTY is high
+   * - 0x1002 + 16p
+     - PATH_CREDIT p
+     - 9:0
+     - dedicated counter
+     - RW
+     - 0
+     - a write loads the counter. Refused unless ENABLE is low and EMPTY is
+       high.
+   * - 0x1003 + 16p
+     - PATH_STATUS p
+     - 7:0
+     - queued blocks
+     - RO
+     - 0
+     - blocks queued on the path
+   * -
+     -
+     - 8
+     - EMPTY
+     - RO
+     - 1
+     - the queue is empty
+   * -
+     -
+     - 9
+     - reservation
+     - RO
+     - 0
+     - the path holds the pool reservation
+   * -
+     -
+     - 27:16
+     - pool debt
+     - RO
+     - 0
+     - pool credits that the path has spent and the partner has not yet
+       returned
+
+A core reset clears every register to the values above. It also clears the
+path state and every counter, so it is allowed only together with a credit
+re-initialization of the link.
+
+Programming a path
+~~~~~~~~~~~~~~~~~~
+
+Every step below is one ring transaction, and software waits for its answer
+before it sends the next. A write is checked for status 1, and any other status
+means that the step must be repeated (status 0 or 2) or that the sequence is
+wrong (status 3).
+
+Bring-up, after both resets have ended:
+
+1. Read ID until the answer has status 1. The first reads after a core reset
+   may still answer status 2. Check that ID reads 0x54585310 and FREE_BLOCKS
+   reads 128.
+2. Write POOL_ALLOC and POOL_COUNT with the partner's shared pool allocation.
+3. For each path, write PATH_HOPID with the ingress and egress HopIDs, and
+   PATH_CREDIT with the partner's dedicated allocation for the path. Either
+   the dedicated allocation or POOL_ALLOC must be at least the cost of the
+   path's largest packet (4 for 256 bytes).
+4. For each path, write PATH_CONFIG with ADAPTER, PRIORITY, WEIGHT, a CEILING
+   above 0 and ENABLE set. A path that is still disabled and empty may take
+   its ADAPTER and ENABLE in this one write.
+
+Tear-down of path p, without a core reset:
+
+1. Write PATH_CONFIG p with ENABLE clear, the other fields unchanged. No new
+   packet is classified to the path from the next cycle, and it is no longer
+   picked.
+2. Write PATH_CONFIG p with FLUSH set and ENABLE clear. The queued blocks are
+   released one a cycle, lowest flushing path first.
+3. Read PATH_STATUS p until EMPTY is 1.
+4. Read PATH_STATUS p until the pool debt is 0. Grants for the path still
+   repay it after the flush. An entry that is given a new egress HopID before
+   then leaves the pool short by that debt.
+
+FLUSH stays set while the entry is unused. Note that EMPTY does not cover a
+packet whose first beat was classified to the path before ENABLE fell and whose
+last beat is still to come. That packet is queued on the path when it
+completes, and the flush that is still set releases it. Software must
+therefore know from the adapter that every packet for the old ingress HopID has
+ended before it reuses the entry.
+
+Reuse of path p for a new path, after the tear-down: write PATH_HOPID p and
+PATH_CREDIT p with the new path's values, then PATH_CONFIG p with the new
+ADAPTER and the rest, ENABLE set and FLUSH clear.
 
 Requests on one resource
 ------------------------
