@@ -259,19 +259,32 @@ module txs_credit
 
   assign pool_count = pool;
 
-  // Checks: no counter goes below zero, so no credit is spent twice. They are
-  // skipped while the state is still unknown before a reset.
+  // Checks: no counter goes below zero, so no credit is spent twice
+  // They wait for a reset that lasts two clk cycles or more, which every gated
+  // region sees. A synchronizer that powers up high gives a one-cycle pulse
+  // that misses the gated flops. The flags serve the checks alone and stay out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
-      assert ($isunknown(pool_spend) || $onehot(pool_spend));
+    if (reset_seen && !rst) begin
+      assert ($onehot(pool_spend));
       for (int k = 1; k < 5; k++) begin
-        assert ($isunknown({pool_spend[k], pool}) || !pool_spend[k] || pool >= PW'(k));
+        assert (!pool_spend[k] || pool >= PW'(k));
       end
       for (int p = 0; p < NUM_PATHS; p++) begin
-        assert ($isunknown({pick_grant[p], pick_from_pool[p], ded[p], head_cost[3*p +: 3]})
-                || !(pick_grant[p] && !pick_from_pool[p]) || ded[p] >= DW'(head_cost[3*p +: 3]));
+        assert (!(pick_grant[p] && !pick_from_pool[p]) || ded[p] >= DW'(head_cost[3*p +: 3]));
       end
     end
   end
+`endif
 
 endmodule

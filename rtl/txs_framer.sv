@@ -451,13 +451,28 @@ module txs_framer
   assign eg_eop = output_eop[output_read];
   assign eg_bytes = output_bytes[output_read];
 
-  // buffer bounds
+  // Buffer bounds
+  // They wait for a reset that lasts two clk cycles or more, which every gated
+  // region sees. A synchronizer that powers up high gives a one-cycle pulse
+  // that misses the gated flops. The flags serve the checks alone and stay out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge gclk_framer) begin
-    if (!rst && queue_push && !start_queue)
+    if (reset_seen && !rst && queue_push && !start_queue)
       assert (queue_count != 3'(QUEUE_DEPTH));
-    if (!rst && fifo_push && !fifo_pop)
+    if (reset_seen && !rst && fifo_push && !fifo_pop)
       assert (fifo_count != 3'(FIFO_DEPTH));
   end
+`endif
 
   // Every slot counts in egress_count from the cycle after it is issued until its word
   // leaves, and a pick that is not started at once finds a slot issued or the egress

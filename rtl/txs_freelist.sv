@@ -180,15 +180,30 @@ module txs_freelist
       alloc_block <= candidate;
   end
 
-  // release checks
+  // Release checks
+  // They wait for a reset that lasts two clk cycles or more, which every gated
+  // region sees. A synchronizer that powers up high gives a one-cycle pulse
+  // that misses the gated flops. The flags serve the checks alone and stay out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge gclk_sched) begin
-    if (!rst && rel_valid)
+    if (reset_seen && !rst && rel_valid)
       assert (!free_map[rel_block]);
-    if (!rst && flush_rel_valid)
+    if (reset_seen && !rst && flush_rel_valid)
       assert (!free_map[flush_rel_block]);
-    if (!rst && rel_valid && flush_rel_valid)
+    if (reset_seen && !rst && rel_valid && flush_rel_valid)
       assert (rel_block != flush_rel_block);
   end
+`endif
 
   // Prefetched blocks still count as free. The bitmap count drops one cycle after an
   // allocation, when the block reaches its adapter, to keep the request path short.

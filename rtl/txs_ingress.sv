@@ -460,19 +460,34 @@ module txs_ingress
     end
   end
 
-  // protocol checks
+  // Protocol checks
+  // They wait for a reset that lasts two clk cycles or more, which every gated
+  // region sees. A synchronizer that powers up high gives a one-cycle pulse
+  // that misses the gated flops. The flags serve the checks alone and stay out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge gclk_ingress) begin
-    if (!rst && skid_push)
+    if (reset_seen && !rst && skid_push)
       assert (skid_count != 2'd2);
-    if (!rst && alloc_valid)
+    if (reset_seen && !rst && alloc_valid)
       assert (spare_free != '0);
-    if (!rst && reuse_push)
+    if (reset_seen && !rst && reuse_push)
       assert (reuse_free != '0);
-    if (!rst && record_push)
+    if (reset_seen && !rst && record_push)
       assert (record_count != 3'(RECORDS) || cmp_ack);
-    if (!rst && finish_rx)
+    if (reset_seen && !rst && finish_rx)
       assert (rx_admitted || rx_unmatched || length_bad || length_wrong);
   end
+`endif
 
   // write FIFO
   always_ff @(posedge gclk_ingress) begin

@@ -319,19 +319,32 @@ module txs_pathq
 
   assign pathq_wake = enq_valid | enq_taken | queued_any;
 
-  // Checks, skipped while the state is still unknown before a reset
+  // Checks
+  // They wait for a reset that lasts two clk cycles or more, which every gated
+  // region sees. A synchronizer that powers up high gives a one-cycle pulse
+  // that misses the gated flops. The flags serve the checks alone and stay out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
-      assert ($isunknown(read_sel) || $onehot0(read_sel));
-      assert ($isunknown({pick_grant, flush_take}) || (pick_grant & flush_take) == '0);
+    if (reset_seen && !rst) begin
+      assert ($onehot0(read_sel));
+      assert ((pick_grant & flush_take) == '0);
       for (int p = 0; p < NUM_PATHS; p++) begin
-        assert ($isunknown({dequeue[p], head_count[p]}) || !dequeue[p] || head_count[p] != 3'd0);
-        assert ($isunknown({append[p], dequeue[p], head_count[p]})
-                || !(append[p] && !dequeue[p] && head_count[p] == 3'(DEPTH)));
+        assert (!dequeue[p] || head_count[p] != 3'd0);
+        assert (!(append[p] && !dequeue[p] && head_count[p] == 3'(DEPTH)));
       end
-      assert ($isunknown({next_we, next_re, next_waddr, next_raddr})
-              || !(next_we && next_re && next_waddr == next_raddr));
+      assert (!(next_we && next_re && next_waddr == next_raddr));
     end
   end
+`endif
 
 endmodule

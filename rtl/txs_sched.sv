@@ -371,14 +371,29 @@ module txs_sched
     end
   end
 
-  // Checks, skipped while the state is still unknown before a reset
+  // Checks
+  // They wait for a reset that lasts two clk cycles or more, which every gated
+  // region sees. A synchronizer that powers up high gives a one-cycle pulse
+  // that misses the gated flops. The flags serve the checks alone and stay out
+  // of synthesis.
+`ifndef SYNTHESIS
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
-      assert ($isunknown(pick_grant) || $onehot0(pick_grant));
-      assert ($isunknown(res_owner) || $onehot0(res_owner));
-      assert ($isunknown({res_valid, res_owner}) || !res_valid || res_owner != '0);
-      assert ($isunknown({pick_grant, ready}) || (pick_grant & ~ready) == '0);
+    if (reset_seen && !rst) begin
+      assert ($onehot0(pick_grant));
+      assert ($onehot0(res_owner));
+      assert (!res_valid || res_owner != '0);
+      assert ((pick_grant & ~ready) == '0);
     end
   end
+`endif
 
 endmodule
