@@ -48,6 +48,20 @@ def port_budgets(sdc):
     return budgets
 
 
+def clock_exceptions(sdc):
+    """The block's exceptions between whole clocks, which bound its ports' crossings too."""
+    text = Path(sdc).read_text().replace("\\\n", " ")
+    found = []
+    for line in text.splitlines():
+        words = " ".join(line.split())
+        if words.startswith(("set_max_delay", "set_false_path", "set_min_delay", "set_multicycle_path")):
+            if "get_ports" in words or "get_pins" in words or "get_cells" in words:
+                continue
+            if re.search(r"-from \[get_clocks \{\w+\}\] -to \[get_clocks \{\w+\}\]", words):
+                found.append(words)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="the view netlist, for the block's ports")
@@ -122,6 +136,10 @@ def main():
                     sdc.append(f"set_{budget['kind']}_delay -clock {clock} -{side} {value:.1f} [get_ports {{{port}}}]")
     if missing:
         sys.exit(f"readback_top: no budget in {args.sdc} for {len(missing)} ports: {' '.join(missing[:10])}")
+    exceptions = clock_exceptions(args.sdc)
+    if not exceptions:
+        sys.exit(f"readback_top: no exception between clocks in {args.sdc}")
+    sdc += exceptions
     sdc.append("set readback_inputs {" + " ".join(inputs) + "}")
     sdc.append("set readback_outputs {" + " ".join(outputs) + "}")
     Path(args.out_sdc).write_text("\n".join(sdc) + "\n")
