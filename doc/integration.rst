@@ -44,8 +44,8 @@ ports                     edge  layer pins from - to (um)    pitch (um)
 ========================= ===== ===== ==== ================= ============
 
 That makes 380 pins on the west edge, 157 on the east and 185 on the south,
-722 in all (views, r02 layout). Each ``scan_in[k]`` stands 0.432 um west of its
-``scan_out[k]``, and the pairs are spread over the whole south edge.
+722 in all (views, r02 layout). Each ``scan_out[k]`` stands 0.384 or 0.432 um
+east of its ``scan_in[k]``, and the pairs are spread over the whole south edge.
 
 Port budgets
 ------------
