@@ -73,6 +73,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_ring +seed=1",
       "+test=reset_ack +seed=1",
+      "+test=flush_order +seed=1",
       "+test=stall +seed=2"
     ]
   },

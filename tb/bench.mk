@@ -22,7 +22,7 @@ TIMESCALE := $(call design_field,d["bench"].get("timescale") or "1ns/1ps")
 GATE_PROBE ?= tb/txs_gate_probe.sv
 export BENCH_PLUSARGS := $(if $(GATE_PROBE),+gate_check)
 
-.PHONY: all verilator four-state bench-cases
+.PHONY: all verilator four-state bench-cases reset-random
 
 all: verilator four-state
 
@@ -56,3 +56,25 @@ BENCH_CASES ?= $(wildcard tests/cases/bench_*.patch)
 
 bench-cases:
 	tb/run_cases.sh $(DESIGN) $(BENCH_OUT)/cases $(BENCH_CASES)
+
+# Each reset from a random start state, in both simulators: Verilator draws every variable at random,
+# the four-state simulator every flop of the design, in two states.
+RANDOM_SEEDS ?= 1 2 3
+RANDOM_ORDERS = core ring both
+DESIGN_TOP := $(call design_field,d["top"])
+
+reset-random: $(BENCH_OUT)/verilator/$(BENCH_TOP) $(BENCH_OUT)/files.f
+	@failed=0; \
+	runs=; \
+	for seed in $(RANDOM_SEEDS); do for order in $(RANDOM_ORDERS); do \
+	  runs="$$runs+test=reset_random +order=$$order +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed"$$'\n'; \
+	done; done; \
+	BENCH_OUT=$(BENCH_OUT) BENCH_RUNS="$${runs%$$'\n'}" tb/run_bench.sh verilator-random $(DESIGN) $< || failed=1; \
+	for seed in $(RANDOM_SEEDS); do \
+	  runs=; \
+	  for order in $(RANDOM_ORDERS); do runs="$$runs+test=reset_random +order=$$order +seed=$$seed"$$'\n'; done; \
+	  BENCH_OUT=$(BENCH_OUT) BENCH_RUNS="$${runs%$$'\n'}" tb/run_bench.sh four-state-random-$$seed $(DESIGN) \
+	    $(call SIM_BENCH,$(BENCH_OUT)/files.f,$(BENCH_TOP),$(TIMESCALE)) --two-state=random:$$seed \
+	    --two-state-module $(DESIGN_TOP) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -11,7 +11,12 @@ out=${BENCH_OUT:-build/tb}/$name
 mkdir -p "$out"
 
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || exit 1
-mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+# BENCH_RUNS, one run a line, stands in for the design file's list
+if [ -n "${BENCH_RUNS:-}" ]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+else
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "bench: $design lists no runs"
   exit 1

@@ -695,7 +695,7 @@ module txs_tb;
       ring_high_edges++;
       ring_low_edges = 0;
     end
-    ring_active = ctl.checking && ring_rst_n && ring_high_edges > 2;
+    ring_active = ring_reset_seen && ring_rst_n && ring_high_edges > 2;
 
     if (ring_reset_seen && ((!ring_rst_n && ring_low_edges >= 4) || (ring_rst_n && ring_high_edges <= 2)) &&
         ring_out_valid !== 1'b0)
@@ -2687,7 +2687,8 @@ module txs_tb;
   endtask
 
   // Packets and a grant wait at the ports through a core reset; grants during it are ignored.
-  task automatic core_reset_with_access(real length_ns, real phase_ns, bit both, string what);
+  // Without ring_ready (the ring domain not yet reset) the ring side of the check waits for check_after_reset.
+  task automatic core_reset_with_access(real length_ns, real phase_ns, bit both, string what, bit ring_ready = 1);
     txs_packet waiting[4];
     longint release_cycle;
 
@@ -2714,7 +2715,8 @@ module txs_tb;
     reset_end();
     wait_core_active();
     release_cycle = cycle;
-    ring_first_access(what);
+    if (ring_ready)
+      ring_first_access(what);
     wait_drained(2000, what);
     for (int a = 0; a < 4; a++) begin
       if (waiting[a].first_cycle == 0) begin
@@ -2727,8 +2729,14 @@ module txs_tb;
         fail($sformatf("%s: adapter %0d waited %0d cycles after the reset", what, a,
                        waiting[a].first_cycle - release_cycle));
     end
-    repeat (5)
-      @(ring_sampled);
+    if (ring_ready) begin
+      repeat (5)
+        @(ring_sampled);
+      check_after_reset();
+    end
+  endtask
+
+  task automatic check_after_reset();
     check_id();
     check_drop_counters();
     reg_expect(16'h002, 3, "(POOL_COUNT: the grant in the first cycle counts, those in reset do not)");
@@ -2896,75 +2904,137 @@ module txs_tb;
     reset_traffic_end("ring resets");
   endtask
 
-  // L5: a core reset in each core cycle of a ring transaction: the old value or an error status
-  task automatic test_reset_ack();
+  // A reset started in each core cycle of a ring read and of a ring write to this node, so that it meets
+  // the request on its way to the core and the acknowledge on its way back (L5 for the core reset).
+  task automatic reset_sweep(bit core, bit ring, int duration, string what);
     int status;
-    int duration;
-    int outcome[4];
+    int after_status;
+    int outcome[string];
     bit [31:0] data;
+    bit [31:0] after;
     bit [31:0] value;
-    real sent;
+    bit [31:0] written;
+    bit [15:0] address;
+    string key;
+    string operation[2] = '{"read", "write"};
+
+    address = path_address(1, 1);
+    for (int write = 0; write < 2; write++)
+      for (int k = 0; k <= duration; k++) begin
+        value = {5'd0, 11'(1 + 13 * k + 300 * write), 5'd0, 11'(2047 - 3 * k)};
+        written = {5'd0, 11'(7 + 17 * k), 5'd0, 11'(1000 + 5 * k)};
+        reg_write(address, value);
+        fork
+          ring_access(1'(write), address, written, status, data, 0, 0, ring);
+          begin
+            wait (ctl.ring_pending);
+            @(ring_sampled);
+            tick(k);
+            reset_pulse(core, ring, core ? CORE_RESET_NS : RING_RESET_NS, 0.3);
+          end
+        join
+        if (core)
+          wait_core_active();
+
+        // the first access, in the first ring cycle that the master may use
+        ring_access(0, address, 0, after_status, after);
+        if (after_status == 2 && core) begin
+          repeat (5)
+            @(ring_sampled);
+          reg_read(address, after);
+        end else if (after_status != 1)
+          fail($sformatf("%s %0d core cycles into a %s: the first access after it answered status %0d", what, k,
+                         operation[write], after_status));
+
+        key = $sformatf("%s status %0d", operation[write], status);
+        outcome[key] = outcome.exists(key) ? outcome[key] + 1 : 1;
+        if (!write) begin
+          if (!((status == 1 && data == value) || (status == 2 && core) || (status == -1 && ring)))
+            fail($sformatf("%s %0d core cycles into a read of %08h: status %0d, data %08h", what, k, value, status,
+                           data));
+          if (after !== (core ? 32'd0 : value))
+            fail($sformatf("%s %0d core cycles into a read of %08h: the register then reads %08h", what, k, value,
+                           after));
+        end else begin
+          bit whole;
+          if (core)
+            whole = status == 2 ? after == 0 : (after == 0 || after == written);
+          else
+            whole = status == 1 ? after == written : (after == value || after == written);
+          if (!(status == 1 || (status == 2 && core) || (status == -1 && ring)) || !whole)
+            fail($sformatf("%s %0d core cycles into a write of %08h over %08h: status %0d, then reads %08h", what, k,
+                           written, value, status, after));
+        end
+        if (core)
+          repeat (5)
+            @(ring_sampled);
+      end
+
+    key = "";
+    foreach (outcome[name])
+      key = {key, $sformatf(" %s: %0d,", name, outcome[name])};
+    $display("%s in each core cycle of %0d:%s", what, duration + 1, key.substr(0, key.len() - 2));
+  endtask
+
+  task automatic test_reset_ack();
+    bit [31:0] data;
+    int duration;
 
     power_on();
     reg_write(path_address(1, 1), 32'h0555_0333);
-    sent = $realtime;
     reg_read(path_address(1, 1), data);
     duration = int'((ctl.ring_answer_cycle - ctl.ring_sent_cycle + 1) * 10.0 / period_ns) + 2;
     $display("a ring read to this node spans about %0d core cycles", duration);
-    foreach (outcome[i])
-      outcome[i] = 0;
+    reset_sweep(1, 0, duration, "L5: core reset");
+    reset_sweep(0, 1, duration, "ring reset");
+    reset_sweep(1, 1, duration, "both resets");
+  endtask
 
-    for (int k = 0; k <= duration; k++) begin
-      value = {5'd0, 11'(1 + 13 * k), 5'd0, 11'(2047 - 3 * k)};
-      reg_write(path_address(1, 1), value);
-      fork
-        ring_access(0, path_address(1, 1), 0, status, data);
-        begin
-          wait (ctl.ring_pending);
-          @(ring_sampled);
-          tick(k);
-          reset_pulse(1, 0, CORE_RESET_NS, 0.3);
-        end
-      join
-      if (status == 1 && data == value)
-        outcome[0]++;
-      else if (status == 2)
-        outcome[1]++;
-      else
-        fail($sformatf("L5: core reset %0d core cycles into a read of %08h: status %0d, data %08h", k, value,
-                       status, data));
-      wait_core_active();
-      repeat (5)
-        @(ring_sampled);
-    end
+  // Each reset from the simulator's random start state (make -f tb/bench.mk reset-random). The pins are high
+  // from time 0; +order names the reset that comes first, and the others follow at their minimum length.
+  task automatic test_reset_random();
+    string order;
+    int blocks;
+    int status;
+    bit [31:0] data;
 
-    for (int k = 0; k <= duration; k++) begin
-      value = {5'd0, 11'(7 + 17 * k), 5'd0, 11'(1000 + 5 * k)};
-      fork
-        ring_access(1, path_address(1, 1), value, status, data);
-        begin
-          wait (ctl.ring_pending);
-          @(ring_sampled);
-          tick(k);
-          reset_pulse(1, 0, CORE_RESET_NS, 0.3);
-        end
-      join
-      wait_core_active();
-      repeat (5)
-        @(ring_sampled);
-      reg_read(path_address(1, 1), data);
-      if (status == 1 && (data == value || data == 0))
-        outcome[2]++;
-      else if (status == 2 && data == 0)
-        outcome[3]++;
-      else
-        fail($sformatf("L5: core reset %0d core cycles into a write of %08h: status %0d, then reads %08h", k, value,
-                       status, data));
-      if (data != 0)
-        reg_write(path_address(1, 1), 0);
-    end
-    $display("L5 reads: %0d old value, %0d status 2; writes: %0d status 1, %0d status 2", outcome[0], outcome[1],
-             outcome[2], outcome[3]);
+    if (!$value$plusargs("order=%s", order))
+      order = "both";
+    #(200.0 * 1ns);
+    case (order)
+      "core": begin
+        // the ring domain is still in its random state, so the ring checks wait for its reset
+        core_reset_with_access(CORE_RESET_NS, 0.3, 0, "core reset alone from a random state", 0);
+        ring_reset(RING_RESET_NS);
+        check_after_reset();
+        ring_reset(RING_RESET_NS);
+        core_reset_with_access(CORE_RESET_NS, 0.5, 1, "both resets after the random start");
+      end
+      "ring": begin
+        // the core domain is random, so the answer's status and data are not judged
+        ctl.ring_random = 0;
+        @(posedge ring_clk);
+        reset_pulse(0, 1, RING_RESET_NS, 2.3);
+        ring_access(0, 16'h000, 0, status, data);
+        $display("ring reset alone from a random state: the first access answered status %0d", status);
+        core_reset_with_access(CORE_RESET_NS, 0.7, 0, "core reset after a ring reset from a random state");
+        core_reset_with_access(CORE_RESET_NS, 0.4, 1, "both resets after the random start");
+      end
+      "both": begin
+        core_reset_with_access(CORE_RESET_NS, 0.2, 1, "both resets from a random state");
+        ring_reset(RING_RESET_NS);
+        check_id();
+        core_reset_with_access(CORE_RESET_NS, 0.9, 0, "core reset alone after the random start");
+      end
+      default: fail($sformatf("unknown +order=%s", order));
+    endcase
+
+    read_free_blocks(blocks);
+    if (blocks < 124)
+      fail($sformatf("FREE_BLOCKS reads %0d after the resets", blocks));
+    reset_traffic_start();
+    tick(1500);
+    reset_traffic_end(order);
   endtask
 
   task automatic run_test();
@@ -2979,6 +3049,7 @@ module txs_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_ack": test_reset_ack();
+      "reset_random": test_reset_random();
       "flush_order": test_flush_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2993,7 +3064,8 @@ module txs_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     case (name)
-      "workload", "short", "credit", "errors", "reset_core", "reset_ack": limit_us = 150.0;
+      "workload", "short", "credit", "errors", "reset_core", "reset_random": limit_us = 150.0;
+      "reset_ack": limit_us = 400.0;
       "regs": limit_us = 150.0;
       "stall": limit_us = 100.0;
       default: limit_us = 60.0;
@@ -3021,7 +3093,7 @@ module txs_tb;
       ctl.generate_limit[a] = 0;
     end
     // the random start of the reset test has neither reset asserted
-    if (test_name == "reset_core") begin
+    if (test_name == "reset_core" || test_name == "reset_random") begin
       core_rst_n = 1'b1;
       ring_rst_n = 1'b1;
       ctl.random_inputs = 1;
