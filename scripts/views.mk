@@ -22,8 +22,9 @@ define view_session
 	  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 
-# The SPEF is kept once where both corners' extractions agree, as they do with the kit's one rule
-# set. The manifest ties the views to the commit and the layout that they come from.
+# The SPEF is kept once only where both corners' extractions agree; the layout tool's extraction
+# takes the corner's libraries into account, so they usually differ a little. The manifest ties
+# the views to the commit and the layout that they come from.
 $(VIEWS_DIR)/views.ok: $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl scripts/views.mk
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
