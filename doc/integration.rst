@@ -287,7 +287,12 @@ The Liberty views model the functional mode's port paths only:
   and the chip must not time them as synchronous inputs;
 - ``test_mode`` and ``scan_en``, held at 0, and the clock muxes they select;
 - paths inside the block, its clock domain crossings and its clock gating
-  checks.
+  checks;
+- the block's bounds between ``core_clk`` and ``ring_clk`` (one core_clk
+  period at most, no hold check), which the layout tool's model writer leaves
+  out. The chip must set the same bounds between the two clocks, as the
+  read-back does, or ``scan_in[10]``, which reaches the ring_clk chain, is
+  timed as a full path from one clock to the other.
 
 The views' parasitics come from the layout tool's extraction, while sign-off
 uses its own. On r02's layout the views' worst internal setup slack at SS is
