@@ -337,6 +337,7 @@ module txs_pathq
   always_ff @(posedge gclk) begin
     if (reset_seen && !rst) begin
       assert ($onehot0(read_sel));
+      assert (next_re == |read_sel);
       assert ((pick_grant & flush_take) == '0);
       for (int p = 0; p < NUM_PATHS; p++) begin
         assert (!dequeue[p] || head_count[p] != 3'd0);
