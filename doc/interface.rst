@@ -272,7 +272,8 @@ transaction with DONE clear and HOPS equal to 0 is performed by this node: it
 is forwarded with DONE set, the status and, for a read, the data, when the core
 domain has answered. While the core domain is in reset the node answers at once
 with status 2 and does not reach the core. A second transaction for this node
-that arrives while one is held is forwarded with DONE set and status 0. The
+that arrives while one is held is forwarded with DONE set and status 0, or
+status 2 while the core domain is in reset. The
 node raises a new request to the core only after the previous acknowledge has
 fallen, and the answer leaves one ``ring_clk`` cycle after the acknowledge is
 seen. If the core reset and the acknowledge arrive together, the answer has
@@ -588,6 +589,10 @@ a pick or grant on the pool        in the next cycle; the pick's spend and the
                                    grant of that cycle are lost to the pool
 ring write to ``PATH_CONFIG`` of   the pick uses the old configuration; the new
 a path being picked                one applies from the next cycle
+ring write to ``PATH_CREDIT`` and  the written value stands, and the grant's
+a grant for that path              dedicated credits are lost; the part of the
+                                   grant that repays the path's pool debt
+                                   still goes to the pool
 two adapters writing one bank      one waits (round-robin); a read beats both
 enqueue and head prefetch on one   both apply; the new packet queues behind
 path                               the prefetched one
