@@ -315,3 +315,79 @@ S1 to S4 are settled in the interface specification. S5 is open.
      - Open. Either the interface counts a closed pool as falling short, or
        the scheduler takes the pool test alone in that cycle.
      - None yet. The bench does not read ``STATUS`` in that cycle.
+
+Review of the refill order after the RTL freeze
+-----------------------------------------------
+
+The testbench's flush-order case failed on the frozen RTL: while two paths
+flushed, two backlogged paths sent 0.75 to 0.88 words a cycle and the weight-4
+path lost its turn, because flushing paths won the NEXT refill reads. The
+refill order was changed so that enabled paths come first (interface
+specification, Path flush; specification, NEXT read order). The change was
+reviewed by reading, by a reviewer who had no part in it, with the cases below;
+C1 is the failing test that caused it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - C1. A flush held up the egress of enabled paths.
+     - Paths 0 and 1 of one group (weights 4 and 1) backlogged with one-word
+       packets while paths 2 and 3 flush 30 blocks each. A flushing path
+       drains a head every cycle, so it is always short of heads and took the
+       single NEXT read ahead of the picked paths.
+     - medium
+     - Enabled paths take the NEXT read first; a path that is not enabled is
+       read only in a cycle in which no enabled path wants a read.
+     - Bench run flush_order: every window at 1.0000 words a cycle and no
+       turn error, in both simulators. Passes.
+   * - C2. A flush has no completion bound under one-word traffic.
+     - Paths 0 and 1 enabled with one-word packets back to back and more than
+       four blocks queued each, path 2 flushing 40 blocks. A path picked in
+       cycle t wants a read in t+1, so every cycle has an enabled read and the
+       flush waits after its four held heads. Worked by reading; not
+       simulated.
+     - medium
+     - The interface states it: the flush goes on in cycles with no enabled
+       read, waits while one-word traffic uses every read, and software that
+       needs a bound pauses those paths. A bound for packets of w >= 2 words,
+       (B + 4P + 8) w / (w - 1) cycles for B blocks and P enabled paths, was
+       derived by reading and is not yet in the specification.
+     - None yet. A bench case that flushes beside two-word and four-word
+       traffic and checks ``EMPTY`` against the bound is open.
+   * - C3. The read address path was claimed no longer without a run.
+     - The worst path to the NEXT read address had 22.7 ps of slack in run
+       r02. The module alone, synthesized before and after, gave 21 and 24
+       cells to ``next_raddr`` (680.1 and 680.9 ps) and 18 and 21 cells to
+       ``next0_valid`` (648.9 and 659.4 ps).
+     - medium
+     - None needed if the layout meets setup; the whole block is rebuilt and
+       timed.
+     - The sign-off setup check of the release layout (runs table).
+   * - C4. The read enable is now derived apart from the read select.
+     - ``next_re`` comes from the requests, not from the select. Worked by
+       cases: whenever some path wants a read, the select is not empty. No
+       fault shown.
+     - low
+     - An assertion that ``next_re`` equals the OR of the select, seen failing
+       on an inverted copy.
+     - Every bench run. Passes.
+   * - C5. The flush-order run measured short windows.
+     - Its windows close when the backlog falls below its floor, about 35
+       cycles a round, and no run checks when a flush finishes.
+     - low
+     - Open, with C2.
+     - None yet.
+
+Cases worked with no fault shown: a read in flight when ``ENABLE`` falls (the
+arriving entry is appended to the path that issued it); a disabled path that is
+refilled in idle cycles and enabled again; the last head waiting for its NEXT
+entry on a flushing path, and the block's reuse; two flushing paths; a flushing
+path with full heads; a path enabled while its read is pending. Not examined:
+the four-state runs, a tool proof of C4, shift-mode and hold timing, a flushed
+path that holds the pool reservation.
