@@ -25,7 +25,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: their M4 supply pins meet the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# Banks: their M4 supply pins meet the M5 straps that cross them
+define_pdn_grid -name banks -voltage_domains CORE -macro \
+  -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Link memories.  Each draws 1.5 mW on 8.4 x 33.6 um, twice a bank's density.  On the core
+# grid alone that current ran 7 to 15 um sideways on M5 and M6 to the nearest M7 strap of
+# its net, for 21 mV (3.0%) of static drop.  Two M7 straps of each net over each memory, at
+# half its width apart, took that to 11 mV (run r03b).  They replace the core's M7 there and
+# take 60 of the 312 M7 tracks over the two memories, where signals use 5%.
+define_pdn_grid -name link_memories -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid link_memories -layer M7 -width 0.544 -spacing 1.546 -pitch 4.18 -offset 0.5
+add_pdn_connect -grid link_memories -layers {M4 M5}
+add_pdn_connect -grid link_memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid link_memories -layers {M7 M8}
