@@ -40,7 +40,8 @@ PNR_CTS_INPUTS = flow/cts_plan.tcl flow/cts_balance.tcl flow/clock_sinks.tcl
 PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl
 PNR_FINAL_INPUTS = flow/final_rc.tcl flow/final_timing.tcl
 
-.PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE
+.PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE \
+  cell-census cell-census-case
 
 
 floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
@@ -124,6 +125,21 @@ check-floorplan-case:
 	tail -1 $(PNR_BUILD)/check_floorplan_case.log; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-case: the bad layout fails, as it must"; \
 	else echo "check-floorplan-case: exit $$status on the bad layout"; exit 1; fi
+
+# Instances of every stage by cause, with the pins that the hold buffers pad; fails on an
+# instance that fits no cause
+PNR_STAGES = floorplan place cts route final eco
+cell-census: $(foreach stage,$(PNR_STAGES),$(PNR_BUILD)/txs_$(stage).def)
+	$(PYTHON) flow/cell_census.py --defs $^ --out $(PNR_BUILD)/census --hold-endpoints
+
+# The census must fail on a layout with an instance of no known cause.
+cell-census-case:
+	mkdir -p $(PNR_BUILD)
+	status=0; $(PYTHON) flow/cell_census.py --defs tests/cases/census_bad/txs_place.def \
+	  --out $(PNR_BUILD)/census_case > $(PNR_BUILD)/census_case.log || status=$$?; \
+	grep "fits no cause" $(PNR_BUILD)/census_case.log; \
+	if [ $$status -eq 1 ]; then echo "cell-census-case: the bad layout fails, as it must"; \
+	else echo "cell-census-case: exit $$status on the bad layout"; exit 1; fi
 
 pnr-clean:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \
