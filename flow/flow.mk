@@ -41,7 +41,7 @@ PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl
 PNR_FINAL_INPUTS = flow/final_rc.tcl flow/final_timing.tcl
 
 .PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE \
-  cell-census cell-census-case
+  cell-census cell-census-case clock-estimate
 
 
 floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
@@ -140,6 +140,27 @@ cell-census-case:
 	grep "fits no cause" $(PNR_BUILD)/census_case.log; \
 	if [ $$status -eq 1 ]; then echo "cell-census-case: the bad layout fails, as it must"; \
 	else echo "cell-census-case: exit $$status on the bad layout"; exit 1; fi
+
+# Clock arrivals of a routed layout from the estimates and from extraction, one run per source
+# and corner, and the estimates' error at every group of clock pins
+ESTIMATE_DB ?= $(PNR_BUILD)/txs_route.odb
+ESTIMATE_RUNS = $(PNR_BUILD)/estimate/$(basename $(notdir $(ESTIMATE_DB)))
+ESTIMATE_SOURCES = placement global_routing planned_placement planned_global_routing
+ESTIMATE_CMD = $(or $(LAYOUT_CMD),openroad -no_init -exit)
+
+$(ESTIMATE_RUNS)/%.tsv: $(ESTIMATE_DB) flow/clock_estimate.tcl flow/clock_wires.tcl flow/config.mk
+	@mkdir -p $(@D)
+	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SOURCE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
+	  ESTIMATE_CORNER=$(lastword $(subst _, ,$*)) ESTIMATE_SDC=$(PNR_SDC) ESTIMATE_OUT=$@ \
+	  ESTIMATE_RC=$(PNR_PLATFORM)/setRC.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
+	  $(foreach name,CTS_BALANCE_WIRE_RES CTS_BALANCE_WIRE_CAP CTS_SRAM_WIRE_RES CTS_SRAM_WIRE_CAP CTS_SRAM_WIRE_ACCESS,\
+	    $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk)) \
+	  $(ESTIMATE_CMD) flow/clock_estimate.tcl > $(ESTIMATE_RUNS)/$*.log 2>&1 \
+	  || { grep -E "ERROR|^Error" $(ESTIMATE_RUNS)/$*.log | tail -5; exit 1; }
+
+clock-estimate: $(foreach source,extract $(ESTIMATE_SOURCES),$(foreach corner,SS FF,$(ESTIMATE_RUNS)/$(source)_$(corner).tsv))
+	$(PYTHON) flow/clock_estimate.py --runs $(ESTIMATE_RUNS) --sources $(ESTIMATE_SOURCES) \
+	  --out $(ESTIMATE_RUNS)/error.tsv
 
 pnr-clean:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \
