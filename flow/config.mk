@@ -62,6 +62,7 @@ export TRUNK_LAYERS = M6-M7
 export CTS_CLONE_DISTANCE = 80
 export CTS_CLONE_MIN = 100
 export CTS_BALANCE_TOLERANCE = 3
+export CTS_RING_TOLERANCE = 5
 
 # Clock wire values of the estimates (kohm, fF, um), fitted to the reference layout's extraction:
 # the trunk at double width on M6 and M7, each SRAM clock net at 0.16 um on M7 with its via stacks

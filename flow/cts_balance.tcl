@@ -1,6 +1,7 @@
 # SRAM clock drivers, branch padding to one arrival, and timing repair on the built tree
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,17 +11,11 @@ set branch_cell BUFx4_ASAP7_75t_L
 set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
 
-# The estimate prices the trunk at the platform's signal wire rate, but the trunk runs on M6 and M7
-# at double width. At half that rate the estimate came within 3 ps of extraction at every gate and
-# within 2 ps at the leaves of the regions without SRAMs, so the branches are measured with it, and
-# the platform's rates come back before timing repair.
-set_wire_rc -signal -resistance $::env(CTS_BALANCE_WIRE_RES) -capacitance $::env(CTS_BALANCE_WIRE_CAP)
-
 # New cells are legalized before every measurement, since the rows under the macros move them
 # by up to 12 um.
 proc settle {} {
   detailed_placement
-  estimate_parasitics -placement
+  estimate_clock_wires placement
 }
 
 proc mean_arrival {leaves} {
@@ -33,13 +28,13 @@ proc mean_arrival {leaves} {
 
 # Pads stand beside the branch's input pins. Each new pad is tried in every size, the size that
 # lands nearest the target stays, and a pad that brings the mean no nearer is taken out again.
-proc pad_branch {pins leaves target} {
+proc pad_branch {pins leaves target {name clk_pad}} {
   upvar pad_cells pad_cells tolerance tolerance
   set mean [mean_arrival $leaves]
   set pads 0
   while {$target - $mean > $tolerance} {
     set pad [insert_buffer -load_pins $pins -buffer_cell [lindex $pad_cells 0] \
-      -location [pin_xy [lindex $pins 0]] -buffer_name clk_pad -net_name clk_pad]
+      -location [pin_xy [lindex $pins 0]] -buffer_name $name -net_name $name]
     set best {}
     foreach cell $pad_cells {
       replace_cell $pad [get_lib_cells */$cell]
@@ -140,6 +135,25 @@ foreach driver $sram_drivers {
     [clock_leaves [output_pin $driver]] $target
 }
 
+# In shift mode both roots pass scan_clk, and the ring tree, about a third as deep as the padded
+# core tree, clocked the ring registers about 200 ps ahead of the core registers. Pads between
+# the ring clock mux and the ring tree's root bring the ring registers' mean late arrival to the
+# core registers' mean. The muxes stand next to their clock ports, so the functional clocks give
+# the shift-mode offset to within a few ps.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_macro [get_cells -of_objects $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set ring_mux [get_cells -of_objects [net_loads [get_ports ring_clk]]]
+set tolerance $::env(CTS_RING_TOLERANCE)
+pad_branch [net_loads [output_pin $ring_mux]] [register_clock_pins ring_clk] \
+  [mean_arrival [register_clock_pins core_clk]] clk_ring_pad
+
 # The repair would size the tree's cells with the rest and undo the balance, so every cell from
 # the test muxes down is kept as it stands.
 foreach root [list [get_ports core_clk] [get_ports ring_clk]] {
@@ -148,12 +162,16 @@ foreach root [list [get_ports core_clk] [get_ports ring_clk]] {
   }
 }
 
-# Timing repair against the port budgets of the built tree
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Timing repair against the port budgets of the built tree, on the same clock wire values as
+# the balance
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_wires placement
+set sram_pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells clk_sram*] -filter "direction == output"]] -filter "direction == input"]
+set sram_before [mean_arrival $sram_pins]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+utl::info FLW 952 [format "SRAM clock pins: mean late arrival %.1f before the repair, %.1f after." \
+  $sram_before [mean_arrival $sram_pins]]

@@ -36,7 +36,7 @@ PNR_WRITE_DEF = ODB_FILE=$< DEF_FILE=$@ $(or $(OPENROAD_EXE),openroad) -no_init 
 PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.py flow/pdn.tcl \
   flow/pdn_check.tcl flow/scan_swap.tcl flow/dont_use.tcl
 PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.tcl
-PNR_CTS_INPUTS = flow/cts_plan.tcl flow/cts_balance.tcl flow/clock_sinks.tcl
+PNR_CTS_INPUTS = flow/cts_plan.tcl flow/cts_balance.tcl flow/clock_sinks.tcl flow/clock_wires.tcl
 PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl
 PNR_FINAL_INPUTS = flow/final_rc.tcl flow/final_timing.tcl
 
