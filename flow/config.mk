@@ -49,7 +49,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+# Hold margin over the remaining clock estimate error, derived in flow/README.rst
+export HOLD_SLACK_MARGIN = 10
 
 # Clock tree: our own trunk and taps, the tree builder below them, then branch padding and
 # timing repair against the port budgets of the built tree
@@ -81,6 +82,9 @@ export SCAN_ASYNC_INPUTS = core_rst_n ring_rst_n
 
 # Routing: the link memories' pins are reached on M4 from outside the macro
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pin_access.tcl
+# the repair on global routes runs in our own hook, with the planned clock nets' own values
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_clear.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -37,7 +37,7 @@ PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.p
   flow/pdn_check.tcl flow/scan_swap.tcl flow/dont_use.tcl
 PNR_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_gates.tcl flow/place_repair.tcl
 PNR_CTS_INPUTS = flow/cts_plan.tcl flow/cts_balance.tcl flow/clock_sinks.tcl flow/clock_wires.tcl
-PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl
+PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl flow/route_repair.tcl
 PNR_FINAL_INPUTS = flow/final_rc.tcl flow/final_timing.tcl
 
 .PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE \
