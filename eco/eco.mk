@@ -4,8 +4,6 @@ ECO_RESULTS = $(PNR_BUILD)/results/asap7/txs/eco
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 ECO_SHIFT_SDC ?= constraints/txs_shift.sdc
-ECO_RING_PAD_CELL ?= BUFx4_ASAP7_75t_L
-ECO_RING_TOLERANCE ?= 15
 # The sign-off run's parasitics, slow corner first, in place of the ECO's own extraction
 ECO_SPEF ?=
 
@@ -14,7 +12,7 @@ eco: $(PNR_BUILD)/txs_eco.def
 
 $(PNR_BUILD)/eco.inputs: FORCE
 	@mkdir -p $(PNR_BUILD)
-	@{ cat eco/eco.tcl eco/eco.mk $(ECO_SHIFT_SDC); echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_RING_PAD_CELL) $(ECO_RING_TOLERANCE) $(ECO_SPEF)"; } | sha256sum > $@.new
+	@{ cat eco/eco.tcl eco/eco.mk $(ECO_SHIFT_SDC); echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SPEF)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(PNR_BUILD)/txs_eco.odb: $(PNR_BUILD)/txs_final.odb $(PNR_BUILD)/eco.inputs $(ECO_SHIFT_SDC)
@@ -25,7 +23,7 @@ $(PNR_BUILD)/txs_eco.odb: $(PNR_BUILD)/txs_final.odb $(PNR_BUILD)/eco.inputs $(E
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF='$(ECO_SPEF)' \
-	  ECO_RING_PAD_CELL=$(ECO_RING_PAD_CELL) ECO_RING_TOLERANCE=$(ECO_RING_TOLERANCE) FLOW_DIR=$(abspath flow) \
+	  FLOW_DIR=$(abspath flow) \
 	  ECO_SHIFT_SDC=$(abspath $(ECO_SHIFT_SDC)) \
 	  $(PNR_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	$(PNR_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,9 +1,8 @@
 # Timing ECO on the routed database
 #
-# We take the finished layout, time it on extracted wires at both corners, pad the ring_clk
-# tree for shift mode, and let the repair mend what setup and hold still miss in either mode.
-# Only new and resized cells move, only the nets at their pins lose their wires, and the
-# router draws those again around the rest.
+# We take the finished layout, time it on extracted wires at both corners, and let the repair
+# mend what setup and hold still miss in either mode. Only new and resized cells move, only the
+# nets at their pins lose their wires, and the router draws those again around the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_in.odb eco_in.sdc
@@ -44,9 +43,42 @@ proc report_slack {title} {
   report_tns >> $report
 }
 
+# Worst setup and hold slack of each corner in the present mode, for the summary
+set summary {}
+proc note_slack {mode moment} {
+  global corners summary
+  foreach corner $corners {
+    foreach check {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      dict set summary "$mode $corner [expr {$check eq "max" ? "setup" : "hold"}]" $moment $worst
+    }
+  }
+}
+
+# New cells take a name of the step that made them, so that the cell census tells them apart.
+set named [dict create]
+proc name_new_cells {prefix} {
+  global block before named
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![dict exists $named $name]} {
+      set new $prefix[expr {[dict size $named] + 1}]
+      $inst rename $new
+      dict set named $new $name
+    }
+  }
+}
+
 file delete $report
 read_parasitics eco_in
 report_slack "Before the ECO"
+note_slack func before
 
 # Cells as they stand, to find what the repair adds, resizes or moves
 set before [dict create]
@@ -59,58 +91,13 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# In shift mode the ring_clk and core_clk registers share scan_clk, but the ring tree is about
-# a third as deep as the padded core tree, so every ring to core path missed hold by up to
-# 160 ps at SS. Pads between the ring clock mux and the ring tree's root bring the ring
-# registers to the core registers' mean arrival at the slow corner.
-source $::env(FLOW_DIR)/clock_sinks.tcl
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![is_macro [get_cells -of_objects $pin]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean_late_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin late]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-set target [mean_late_arrival [register_clock_pins core_clk]]
-set ring_pins [register_clock_pins ring_clk]
-set ring_mux [get_cells -of_objects [net_loads [get_ports ring_clk]]]
-set ring_root [net_loads [output_pin $ring_mux]]
-set mean [mean_late_arrival $ring_pins]
-set pads 0
-
-# The tree stage keeps its cells untouched; the root buffer is freed only while the pads go in.
-set root_cells [get_cells -of_objects $ring_root]
-unset_dont_touch $root_cells
-while {$target - $mean > $::env(ECO_RING_TOLERANCE)} {
-  set pad [insert_buffer -load_pins $ring_root -buffer_cell $::env(ECO_RING_PAD_CELL) \
-    -location [pin_xy [lindex $ring_root 0]] -buffer_name eco_ring_pad -net_name eco_ring_pad]
-  set_dont_touch $pad
-  set after [mean_late_arrival $ring_pins]
-  if {$after - $mean <= 0} {
-    utl::error FLW 972 "A ring_clk pad added no delay."
-  }
-  set mean $after
-  incr pads
-}
-set_dont_touch $root_cells
-utl::info FLW 973 [format "ring_clk registers: %d pads, mean arrival %.1f against %.1f." $pads $mean $target]
-
 # Setup, then hold, on the extracted wires
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -few_cells
+name_new_cells eco_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
+name_new_cells eco_func_hold
+note_slack func "after repair"
 
 # Hold in shift mode, which the flow never timed. The shift constraints replace the functional
 # ones for the rest of the session.
@@ -119,7 +106,9 @@ set ::clock_tree_built 1
 source $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 report_slack "Shift mode before its hold repair"
+note_slack shift before
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
+name_new_cells eco_shift_hold
 
 # The unchanged cells are locked, so that legalizing moves only the new and resized ones.
 set changed {}
@@ -171,4 +160,40 @@ check_placement
 # The finish stage of the variant times the functional mode again, from eco_in.sdc.
 read_parasitics eco_out
 report_slack "Shift mode after the ECO"
+note_slack shift after
+
+# Summary of the changes and of the slack in ps. The functional mode after routing is in the
+# finish stage's report; here it stands after the repair, with the new cells' wires estimated.
+set added [dict create]
+foreach {name old} $named {
+  set kind [regsub {\d+$} $name {}]/[[[$block findInst $name] getMaster] getName]
+  dict incr added $kind
+}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set channel [open $report a]
+puts $channel "\nECO summary"
+puts $channel "cells added: [dict size $named]"
+dict for {kind count} $added {
+  puts $channel "  $kind $count"
+}
+puts $channel "cells resized: $resized"
+puts $channel "nets routed again: [dict size $touched]"
+puts $channel [format "%-24s %12s %12s" "mode corner check" before after]
+dict for {key moments} $summary {
+  set before_slack [expr {[dict exists $moments before] ? [format %.1f [dict get $moments before]] : "-"}]
+  set after_slack "-"
+  foreach moment {"after repair" after} {
+    if {[dict exists $moments $moment]} {
+      set after_slack [format %.1f [dict get $moments $moment]]
+    }
+  }
+  puts $channel [format "%-24s %12s %12s" $key $before_slack $after_slack]
+}
+close $channel
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
