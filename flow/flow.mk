@@ -41,7 +41,7 @@ PNR_ROUTE_INPUTS = flow/route_pin_access.tcl flow/route_clear.tcl flow/route_rep
 PNR_FINAL_INPUTS = flow/final_rc.tcl flow/final_timing.tcl
 
 .PHONY: floorplan place place-review cts route final check-floorplan check-floorplan-case pnr-clean FORCE \
-  cell-census cell-census-case clock-estimate
+  cell-census cell-census-case clock-estimate route-slack route-slack-case
 
 
 floorplan: $(PNR_BUILD)/txs_floorplan.def $(PNR_BUILD)/floorplan/power_sources.txt
@@ -161,6 +161,30 @@ $(ESTIMATE_RUNS)/%.tsv: $(ESTIMATE_DB) flow/clock_estimate.tcl flow/clock_wires.
 clock-estimate: $(foreach source,extract $(ESTIMATE_SOURCES),$(foreach corner,SS FF,$(ESTIMATE_RUNS)/$(source)_$(corner).tsv))
 	$(PYTHON) flow/clock_estimate.py --runs $(ESTIMATE_RUNS) --sources $(ESTIMATE_SOURCES) \
 	  --out $(ESTIMATE_RUNS)/error.tsv
+
+# Worst setup and hold slack of a routed layout in shift mode at both corners, on its own
+# extraction; fails on a miss or a missing figure
+SLACK_DB ?= $(PNR_BUILD)/txs_route.odb
+SLACK_RUNS = $(PNR_BUILD)/slack/$(basename $(notdir $(SLACK_DB)))
+SLACK_TABLES = $(SLACK_RUNS)/shift_SS.tsv $(SLACK_RUNS)/shift_FF.tsv
+SLACK_EXPECT = shift/SS/setup shift/SS/hold shift/FF/setup shift/FF/hold
+
+$(SLACK_RUNS)/%.tsv: $(SLACK_DB) flow/route_slack.tcl constraints/txs_shift.sdc
+	@mkdir -p $(@D)
+	SLACK_DB=$(SLACK_DB) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  SLACK_SDC=constraints/txs_$(word 1,$(subst _, ,$*)).sdc SLACK_OUT=$@ \
+	  $(ESTIMATE_CMD) flow/route_slack.tcl > $(SLACK_RUNS)/$*.log 2>&1 \
+	  || { grep -E "ERROR|^Error" $(SLACK_RUNS)/$*.log | tail -5; exit 1; }
+
+route-slack: $(SLACK_TABLES)
+	$(PYTHON) flow/slack_check.py $^ --expect $(SLACK_EXPECT)
+
+# The slack check must fail on a hold miss and on a missing figure.
+route-slack-case:
+	status=0; $(PYTHON) flow/slack_check.py tests/cases/slack_bad/shift_SS.tsv \
+	  tests/cases/slack_bad/shift_FF.tsv --expect $(SLACK_EXPECT) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "route-slack-case: the bad tables fail, as they must"; \
+	else echo "route-slack-case: exit $$status on the bad tables"; exit 1; fi
 
 pnr-clean:
 	rm -rf $(PNR_BUILD)/results $(PNR_BUILD)/logs $(PNR_BUILD)/reports $(PNR_BUILD)/objects \

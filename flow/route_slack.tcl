@@ -1,0 +1,41 @@
+# Worst slack of a routed layout in one mode at one corner, on its own extraction
+
+set corner $::env(SLACK_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries of the corner; the SRAM views are typical only
+foreach vt {LVT SLVT RVT} {
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+    read_liberty $file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $::env(SLACK_DB)
+
+# Parasitics come before the constraints, which take the port budgets from the mean clock arrival.
+set spef [file rootname $::env(SLACK_OUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(SLACK_SDC)
+set_propagated_clock [all_clocks]
+
+set channel [open $::env(SLACK_OUT).part w]
+puts $channel [join {mode corner check slack_ps endpoints_missed} \t]
+foreach check {max min} name {setup hold} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $check -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set missed [llength [find_timing_paths -path_delay $check -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  puts $channel [join [list $::env(SLACK_MODE) $corner $name [format %.1f $worst] $missed] \t]
+  report_checks -path_delay $check -group_path_count 3 -format end
+}
+close $channel
+file rename -force $::env(SLACK_OUT).part $::env(SLACK_OUT)
