@@ -630,4 +630,88 @@ module txs
     .regs_wake          (regs_wake)
   );
 
+  // Regional gate enables while idle
+  // An enable must be low in a cycle whose region has no cause of work in the 32 cycles
+  // before it and the 8 after it. The enable is read at each wrapper's en pin, so a fault
+  // in any term of it shows, and it is judged 8 cycles late to see the cycles after it.
+  // Scan shift counts as a cause, which keeps the check off for 40 cycles after it.
+`ifndef SYNTHESIS
+  localparam int GATES = 5;
+  localparam int IDLE_BEFORE = 32;
+  localparam int IDLE_AFTER = 8;
+
+  logic gate_reset_held = 1'b0;
+  logic gate_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    gate_reset_held <= rst;
+    if (rst && gate_reset_held)
+      gate_reset_seen <= 1'b1;
+  end
+
+  // causes of work
+  logic cause_always;
+  logic cause_beat;
+  logic cause_egress;
+  logic cause_grant;
+  logic cause_ring;
+  logic cause_queued;
+
+  assign cause_always = !core_rst_n || rst || scan_en;
+  assign cause_beat = in_valid != '0;
+  assign cause_egress = eg_valid;
+  assign cause_grant = cr_valid;
+  assign cause_ring = ring_in_valid || ring_out_valid || reg_req || reg_ack;
+  assign cause_queued = path_blocks != '0 || cmp_req != '0;
+
+  // ingress, bank0, bank1, sched, framer
+  logic [GATES-1:0] gate_cause;
+  logic [GATES-1:0] gate_enable;
+
+  assign gate_cause[0] = cause_always || cause_beat || cause_egress || cause_ring;
+  assign gate_cause[1] = cause_always || cause_beat || cause_egress;
+  assign gate_cause[2] = cause_always || cause_beat || cause_egress;
+  assign gate_cause[3] = cause_always || cause_beat || cause_egress || cause_grant || cause_ring || cause_queued;
+  assign gate_cause[4] = cause_always || cause_egress;
+
+  assign gate_enable[0] = u_icg_ingress.en;
+  assign gate_enable[1] = u_icg_bank0.en;
+  assign gate_enable[2] = u_icg_bank1.en;
+  assign gate_enable[3] = u_icg_sched.en;
+  assign gate_enable[4] = u_icg_framer.en;
+
+  int unsigned idle_cycles [GATES];
+  logic [GATES-1:0] enable_history [IDLE_AFTER];
+  logic [GATES-1:0] gate_judged;
+  logic [GATES-1:0] enable_judged;
+
+  always_comb
+    for (int g = 0; g < GATES; g++)
+      gate_judged[g] = gate_reset_seen && !gate_cause[g] && idle_cycles[g] >= IDLE_BEFORE + IDLE_AFTER;
+
+  assign enable_judged = enable_history[IDLE_AFTER-1];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GATES; g++)
+      if (gate_cause[g])
+        idle_cycles[g] <= 0;
+      else if (idle_cycles[g] < IDLE_BEFORE + IDLE_AFTER)
+        idle_cycles[g] <= idle_cycles[g] + 1;
+    enable_history[0] <= gate_enable;
+    for (int i = 1; i < IDLE_AFTER; i++)
+      enable_history[i] <= enable_history[i-1];
+
+    if (gate_judged[0])
+      ingress_gate_idle: assert (enable_judged[0] == 1'b0);
+    if (gate_judged[1])
+      bank0_gate_idle: assert (enable_judged[1] == 1'b0);
+    if (gate_judged[2])
+      bank1_gate_idle: assert (enable_judged[2] == 1'b0);
+    if (gate_judged[3])
+      sched_gate_idle: assert (enable_judged[3] == 1'b0);
+    if (gate_judged[4])
+      framer_gate_idle: assert (enable_judged[4] == 1'b0);
+  end
+`endif
+
 endmodule
