@@ -22,7 +22,7 @@ TIMESCALE := $(call design_field,d["bench"].get("timescale") or "1ns/1ps")
 GATE_PROBE ?= tb/txs_gate_probe.sv
 export BENCH_PLUSARGS := $(if $(GATE_PROBE),+gate_check)
 
-.PHONY: all verilator four-state bench-cases reset-random
+.PHONY: all verilator four-state bench-cases gate-assert-cases reset-random
 
 all: verilator four-state
 
@@ -56,6 +56,12 @@ BENCH_CASES ?= $(wildcard tests/cases/bench_*.patch)
 
 bench-cases:
 	tb/run_cases.sh $(DESIGN) $(BENCH_OUT)/cases $(BENCH_CASES)
+
+# The clock gate cases again without the probe: every run must fail on the RTL's own idle gate assertion
+GATE_CASES ?= $(wildcard tests/cases/bench_gate_*.patch)
+
+gate-assert-cases:
+	CASE_MODE=assert tb/run_cases.sh $(DESIGN) $(BENCH_OUT)/gate_cases $(GATE_CASES)
 
 # Each reset from a random start state, in both simulators: Verilator draws every variable at random,
 # the four-state simulator every flop of the design, in two states.
