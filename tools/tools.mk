@@ -30,6 +30,8 @@ SIM_CMD = $(POPPY) sim
 SIM_CELLS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 OA_RVT_TT_201020,\
   -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 SIM_BENCH = $(SIM_CMD) -f $(1) --top $(2) --timescale $(3) -nospecify --threads $(THREADS) $(SIM_CELLS)
+# SIM_RANDOM_START SEED,MODULE: every flop of MODULE starts from a random two-state value drawn by SEED
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
 tool-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
