@@ -80,7 +80,7 @@ reset-random: $(BENCH_OUT)/verilator/$(BENCH_TOP) $(BENCH_OUT)/files.f
 	  runs=; \
 	  for order in $(RANDOM_ORDERS); do runs="$$runs+test=reset_random +order=$$order +seed=$$seed"$$'\n'; done; \
 	  BENCH_OUT=$(BENCH_OUT) BENCH_RUNS="$${runs%$$'\n'}" tb/run_bench.sh four-state-random-$$seed $(DESIGN) \
-	    $(call SIM_BENCH,$(BENCH_OUT)/files.f,$(BENCH_TOP),$(TIMESCALE)) --two-state=random:$$seed \
-	    --two-state-module $(DESIGN_TOP) || failed=1; \
+	    $(call SIM_BENCH,$(BENCH_OUT)/files.f,$(BENCH_TOP),$(TIMESCALE)) \
+	    $(call SIM_RANDOM_START,$$seed,$(DESIGN_TOP)) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
