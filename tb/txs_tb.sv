@@ -2384,6 +2384,8 @@ module txs_tb;
   task automatic test_flush_order();
     real words;
     real gbps;
+    bit [31:0] data;
+    int kept;
 
     power_on();
     for (int round = 0; round < 10; round++) begin
@@ -2440,6 +2442,55 @@ module txs_tb;
         partner.release_path(p, cycle);
       wait_partner_idle(2000);
     end
+
+    // Aborted flush: path 2 stops flushing and is enabled again while paths 0 and 1 take every
+    // NEXT read, so it comes back with one head and 18 blocks behind it. Without credit it must
+    // not disturb the turn order of the other two, and its remaining packets leave in order.
+    fresh_start();
+    path_setup(0, 0, 0, 4, 40, 0);
+    path_setup(1, 1, 0, 1, 40, 0);
+    path_setup(2, 2, 0, 4, 127, 0);
+    for (int p = 0; p < 3; p++) begin
+      partner.dedicated[p] = 400;
+      partner.hold[p] = 1;
+    end
+    for (int k = 0; k < 21; k++)
+      send(2, 8, hopid_in(2));
+    while (adapter_backlog() > 0)
+      tick();
+    for (int k = 0; k < 220; k++) begin
+      send(0, 8, hopid_in(0));
+      send(1, 8, hopid_in(1));
+    end
+    tick(60);
+    path_disable(2, 2, 0, 4, 127);
+    grant(0, 0, 250);
+    grant(0, 1, 250);
+    tick(20);
+    reg_write(path_address(2, 0), config_word(0, 1, 2, 0, 4, 127));
+    reg_write(path_address(2, 0), config_word(1, 0, 2, 0, 4, 127));
+    model.enable[2] = 1;
+
+    ctl.backlog_floor = 0;
+    ctl.floor_paths = '{0, 1};
+    ctl.path_floor = 2;
+    ctl.window_sequence.delete();
+    measure_window(60, 40, "aborted flush", words, gbps);
+    ctl.floor_paths.delete();
+    check_order("aborted flush", '{0, 1}, '{4, 1});
+
+    reg_read(path_address(2, 3), data);
+    kept = int'(data[7:0]);
+    $display("aborted flush: path 2 keeps %0d of %0d blocks", kept, model.expected[2].size());
+    if (kept == 0 || kept > model.expected[2].size())
+      fail($sformatf("aborted flush: path 2 keeps %0d blocks of %0d", kept, model.expected[2].size()));
+    while (model.expected[2].size() > kept)
+      void'(model.expected[2].pop_front());
+    grant(0, 2, 30);
+    wait_drained(4000, "after the aborted flush");
+    for (int p = 0; p < 3; p++)
+      partner.release_path(p, cycle);
+    wait_partner_idle(2000);
   endtask
 
   task automatic test_errors();
