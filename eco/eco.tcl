@@ -11,8 +11,8 @@ set corners $::env(CORNERS)
 set report $::env(REPORTS_DIR)/eco.rpt
 set_propagated_clock [all_clocks]
 
-# Parasitics: the sign-off run's, one file per corner, where ECO_SPEF names them, else our own
-# extraction, which the layout after the ECO always gets
+# Parasitics: one file per corner as ECO_SPEF names them (eco.mk gives OpenROAD's extraction),
+# else our own extraction, which the layout after the ECO always gets
 proc read_parasitics {stem} {
   global corners
   if {$stem eq "eco_in" && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {

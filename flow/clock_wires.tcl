@@ -1,11 +1,11 @@
-# Wire estimates of the planned clock nets, priced at the widths that the router draws
+# Wire estimates of the planned clock nets, as sign-off's extraction prices them
 #
-# The estimates price a net at one rate for its kind, whatever its non-default rule. The trunk
-# runs at double width on M6 and M7 and each SRAM clock net runs about 100 um up its pin
-# channel on M7 at five times the width, so on the reference layout the estimate put the SRAM
-# clock pins 60 to 90 ps later than extraction, and hold repair padded every SRAM input against
-# that clock. After each estimate, the trunk nets take the values of an estimate at the trunk's
-# own rate, and every SRAM clock net takes a distributed line fitted to its extraction.
+# The estimates price a net at one rate for its kind, whatever its non-default rule. On the
+# layout of run r01 they put the SRAM clock pins 60 to 90 ps later than extraction, and hold
+# repair padded every SRAM input against that clock. After each estimate, the trunk nets take
+# the values of an estimate at the trunk's own rate, and every SRAM clock net takes a line
+# fitted to sign-off's extraction. That extraction gives these nets about 3.7 times the
+# resistance that the router's own extraction does, so the fit follows the one that judges.
 
 # Nets under a non-default rule
 proc rule_nets {rule} {

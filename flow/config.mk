@@ -65,13 +65,13 @@ export CTS_CLONE_MIN = 100
 export CTS_BALANCE_TOLERANCE = 3
 export CTS_RING_TOLERANCE = 5
 
-# Clock wire values of the estimates (kohm, fF, um), fitted to the reference layout's extraction:
-# the trunk at double width on M6 and M7, each SRAM clock net at 0.16 um on M7 with its via stacks
+# Clock wire values of the estimates (kohm, fF, um), fitted to sign-off's extraction: the trunk
+# at double width on M6 and M7, each SRAM clock net on M7 with its via stacks
 export CTS_BALANCE_WIRE_RES = 1.45e-02
 export CTS_BALANCE_WIRE_CAP = 1.73323e-01
-export CTS_SRAM_WIRE_RES = 1.9e-03
-export CTS_SRAM_WIRE_CAP = 0.195
-export CTS_SRAM_WIRE_ACCESS = 0.19
+export CTS_SRAM_WIRE_RES = 1.09e-02
+export CTS_SRAM_WIRE_CAP = 0.125
+export CTS_SRAM_WIRE_ACCESS = 0.30
 
 # Scan
 export SCAN_CHAINS = 24
