@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock arrival error of the estimates against extraction, from clock_estimate.tcl's tables."""
+"""Clock arrival error of the estimates against an extraction, from clock_estimate.tcl's tables."""
 
 import argparse
 import csv
@@ -29,16 +29,17 @@ def main():
     parser.add_argument("--runs", required=True, type=Path)
     parser.add_argument("--sources", nargs="+", default=["placement", "global_routing"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--reference", default="extract", help="source of the tables taken as true")
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
 
     lines = ["corner\tsource\tgroup\tpins\tmean_error_ps\tmin_error_ps\tmax_error_ps\tmean_extracted_ps"]
     for corner in args.corners:
-        extracted = read_table(args.runs / f"extract_{corner}.tsv")
+        extracted = read_table(args.runs / f"{args.reference}_{corner}.tsv")
         for source in args.sources:
             estimate = read_table(args.runs / f"{source}_{corner}.tsv")
             if estimate.keys() != extracted.keys():
-                sys.exit(f"clock-estimate: {source} and extraction at {corner} name different pins")
+                sys.exit(f"clock-estimate: {source} and {args.reference} at {corner} name different pins")
             groups = {}
             for pin, row in extracted.items():
                 error = float(estimate[pin]["late"]) - float(row["late"])
@@ -56,7 +57,7 @@ def main():
     lines.append("")
     lines.append("corner\tsource\tcase\toptimistic_ps")
     for corner in args.corners:
-        extracted = read_table(args.runs / f"extract_{corner}.tsv")
+        extracted = read_table(args.runs / f"{args.reference}_{corner}.tsv")
         for source in args.sources:
             estimate = read_table(args.runs / f"{source}_{corner}.tsv")
             error = {pin: float(estimate[pin]["late"]) - float(row["late"]) for pin, row in extracted.items()}

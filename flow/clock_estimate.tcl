@@ -53,8 +53,11 @@ switch $source {
     write_spef $spef
     read_spef $spef
   }
+  spef {
+    read_spef $::env(ESTIMATE_SPEF)
+  }
   default {
-    utl::error FLW 980 "ESTIMATE_SOURCE $source is none of placement, global_routing or extract."
+    utl::error FLW 980 "ESTIMATE_SOURCE $source is none of placement, planned_placement, global_routing, planned_global_routing, extract or spef."
   }
 }
 

@@ -141,38 +141,46 @@ cell-census-case:
 	if [ $$status -eq 1 ]; then echo "cell-census-case: the bad layout fails, as it must"; \
 	else echo "cell-census-case: exit $$status on the bad layout"; exit 1; fi
 
-# Clock arrivals of a routed layout from the estimates and from extraction, one run per source
-# and corner, and the estimates' error at every group of clock pins
+# Clock arrivals of a routed layout from the estimates, from the router's extraction and from
+# OpenROAD's as sign-off extracts it, one run per source and corner, and the error of each
+# against sign-off's extraction at every group of clock pins
 ESTIMATE_DB ?= $(PNR_BUILD)/txs_route.odb
 ESTIMATE_RUNS = $(PNR_BUILD)/estimate/$(basename $(notdir $(ESTIMATE_DB)))
-ESTIMATE_SOURCES = placement global_routing planned_placement planned_global_routing
+ESTIMATE_SOURCES = placement global_routing planned_placement planned_global_routing extract
 ESTIMATE_CMD = $(or $(LAYOUT_CMD),openroad -no_init -exit)
 
-$(ESTIMATE_RUNS)/%.tsv: $(ESTIMATE_DB) flow/clock_estimate.tcl flow/clock_wires.tcl flow/config.mk
+# OpenROAD's extraction of a stage's layout, as sign-off extracts it
+$(PNR_BUILD)/%_open.spef: $(PNR_BUILD)/%.def flow/extract_open.tcl
+	EXTRACT_LEFS='$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)' EXTRACT_DEF=$< \
+	  EXTRACT_RULES=$(PNR_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$@ \
+	  $(PNR_IMAGE_EXE) -no_init -exit flow/extract_open.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+
+$(ESTIMATE_RUNS)/%.tsv: $(ESTIMATE_DB) $(basename $(ESTIMATE_DB))_open.spef flow/clock_estimate.tcl flow/clock_wires.tcl flow/config.mk
 	@mkdir -p $(@D)
 	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SOURCE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
 	  ESTIMATE_CORNER=$(lastword $(subst _, ,$*)) ESTIMATE_SDC=$(PNR_SDC) ESTIMATE_OUT=$@ \
-	  ESTIMATE_RC=$(PNR_PLATFORM)/setRC.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
+	  ESTIMATE_SPEF=$(basename $(ESTIMATE_DB))_open.spef ESTIMATE_RC=$(PNR_PLATFORM)/setRC.tcl PLATFORM_DIR=$(PNR_PLATFORM) \
 	  $(foreach name,CTS_BALANCE_WIRE_RES CTS_BALANCE_WIRE_CAP CTS_SRAM_WIRE_RES CTS_SRAM_WIRE_CAP CTS_SRAM_WIRE_ACCESS,\
 	    $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk)) \
 	  $(ESTIMATE_CMD) flow/clock_estimate.tcl > $(ESTIMATE_RUNS)/$*.log 2>&1 \
 	  || { grep -E "ERROR|^Error" $(ESTIMATE_RUNS)/$*.log | tail -5; exit 1; }
 
-clock-estimate: $(foreach source,extract $(ESTIMATE_SOURCES),$(foreach corner,SS FF,$(ESTIMATE_RUNS)/$(source)_$(corner).tsv))
+clock-estimate: $(foreach source,spef $(ESTIMATE_SOURCES),$(foreach corner,SS FF,$(ESTIMATE_RUNS)/$(source)_$(corner).tsv))
 	$(PYTHON) flow/clock_estimate.py --runs $(ESTIMATE_RUNS) --sources $(ESTIMATE_SOURCES) \
-	  --out $(ESTIMATE_RUNS)/error.tsv
+	  --reference spef --out $(ESTIMATE_RUNS)/error.tsv
 
-# Worst setup and hold slack of a routed layout in shift mode at both corners, on its own
-# extraction; fails on a miss or a missing figure
+# Worst setup and hold slack of a routed layout in shift mode at both corners, on OpenROAD's
+# extraction as sign-off's; fails on a miss or a missing figure
 SLACK_DB ?= $(PNR_BUILD)/txs_route.odb
 SLACK_RUNS = $(PNR_BUILD)/slack/$(basename $(notdir $(SLACK_DB)))
 SLACK_TABLES = $(SLACK_RUNS)/shift_SS.tsv $(SLACK_RUNS)/shift_FF.tsv
 SLACK_EXPECT = shift/SS/setup shift/SS/hold shift/FF/setup shift/FF/hold
 
-$(SLACK_RUNS)/%.tsv: $(SLACK_DB) flow/route_slack.tcl constraints/txs_shift.sdc
+$(SLACK_RUNS)/%.tsv: $(SLACK_DB) $(basename $(SLACK_DB))_open.spef flow/route_slack.tcl constraints/txs_shift.sdc
 	@mkdir -p $(@D)
 	SLACK_DB=$(SLACK_DB) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
-	  SLACK_SDC=constraints/txs_$(word 1,$(subst _, ,$*)).sdc SLACK_OUT=$@ \
+	  SLACK_SDC=constraints/txs_$(word 1,$(subst _, ,$*)).sdc SLACK_OUT=$@ SLACK_SPEF=$(basename $(SLACK_DB))_open.spef \
 	  $(ESTIMATE_CMD) flow/route_slack.tcl > $(SLACK_RUNS)/$*.log 2>&1 \
 	  || { grep -E "ERROR|^Error" $(SLACK_RUNS)/$*.log | tail -5; exit 1; }
 

@@ -1,4 +1,4 @@
-# Worst slack of a routed layout in one mode at one corner, on its own extraction
+# Worst slack of a routed layout in one mode at one corner, on extracted wires
 
 set corner $::env(SLACK_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,11 +14,16 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(SLACK_DB)
 
 # Parasitics come before the constraints, which take the port budgets from the mean clock arrival.
-set spef [file rootname $::env(SLACK_OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+# SLACK_SPEF names OpenROAD's extraction, which sign-off uses; else the router extracts.
+if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
+  read_spef $::env(SLACK_SPEF)
+} else {
+  set spef [file rootname $::env(SLACK_OUT)].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
