@@ -239,6 +239,14 @@ send one-word packets back to back, every cycle has a refill, and the flush
 waits until that traffic stops; software that must tear a path down within a
 bound pauses those paths, and ``EMPTY`` shows when the flush is done.
 
+Clearing ``FLUSH`` before ``EMPTY`` rises ends the flush early. The blocks
+already released are gone, starting from the oldest, and the rest of the queue
+stays in order. A path enabled again this way can start with a single head in
+its flops while the rest of its queue waits in NEXT, and it gets refill reads
+only as the order above allows. Until its heads have caught up it may lose the
+turn after one pick, although it has credit and packets queued; this is the one
+exception to the rule that a path keeps the turn while it stays eligible.
+
 After a core reset the round-robin turn of every group stands at the highest
 path number with no picks used, so path 0 is first. A change of ``WEIGHT``
 takes effect at the holder's next pick. ``in_path_full`` is all ones while the
