@@ -62,8 +62,26 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # test pins
-set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# Each scan_in is timed on the clock of the flop that starts its chain, so that the flow repairs
+# the ring chain's first shift against ring_clk. Until the chains are stitched, every scan_in is
+# on core_clk.
+set core_scan_inputs {}
+set ring_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  set clocks {}
+  foreach end [get_fanout -from $port -endpoints_only -flat] {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"] {
+      foreach clock [get_property $clock_pin clocks] { lappend clocks [get_name $clock] }
+    }
+  }
+  if {"ring_clk" in $clocks} { lappend ring_scan_inputs $port } else { lappend core_scan_inputs $port }
+}
+set_input_delay {*}$core_outside -max 500 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+if {[llength $ring_scan_inputs]} {
+  set_input_delay {*}$ring_outside -max 500 $ring_scan_inputs
+  set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+}
 
 # Each scan_out is timed on the clock of the flop that ends its chain, so the ring domain's
 # chain is no crossing here. Until the chains are stitched, every scan_out is on core_clk.
@@ -99,5 +117,10 @@ set_false_path -hold -from $resets
 # so each path is only bounded to one core_clk period and hold is not checked.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# In shift mode both roots pass scan_clk, and these paths become shifts and handshakes on one
+# clock. The flow therefore keeps their hold check, at the clocks' common edge, so that it
+# repairs them as shift mode needs; the functional mode drops it.
+if {!$scan_enable_free} {
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
