@@ -7,7 +7,10 @@
 # database, CLOCK_PARASITICS=placement prices the wires at the rate the stage balances with.
 CLOCK_DB ?= $(PNR_BUILD)/txs_eco.odb
 CLOCK_DEF ?= $(basename $(CLOCK_DB)).def
-CLOCK_PARASITICS ?= extract
+# A routed layout is measured on OpenROAD's extraction, as sign-off extracts it; the router's own
+# extraction gives the SRAM clock pins 12 to 20 ps earlier.
+CLOCK_SPEF ?= $(basename $(CLOCK_DB))_open.spef
+CLOCK_PARASITICS ?= spef:$(CLOCK_SPEF)
 CLOCK_WIRE_RC = $(foreach part,RES CAP,CLOCK_WIRE_$(part)=$(shell sed -n 's/^export CTS_BALANCE_WIRE_$(part) = //p' flow/config.mk))
 CLOCK_RUNS = $(PNR_BUILD)/clock/$(basename $(notdir $(CLOCK_DB)))
 CLOCK_MEASURE_CMD = $(or $(LAYOUT_CMD),openroad -no_init -exit)
@@ -18,7 +21,8 @@ CLOCK_LEFS = $(CLOCK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(CLOCK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CLOCK_PLATFORM)/lef/fakeram_256x128.lef $(CLOCK_PLATFORM)/lef/fakeregfile_128x64.lef
 
-$(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) scripts/clock_measure.tcl flow/clock_sinks.tcl $(CLOCK_SDC_FILES)
+$(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) $(if $(filter spef:%,$(CLOCK_PARASITICS)),$(CLOCK_SPEF)) scripts/clock_measure.tcl \
+  flow/clock_sinks.tcl $(CLOCK_SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
 	CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \

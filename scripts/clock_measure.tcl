@@ -21,7 +21,8 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Parasitics: extracted on a routed layout, else estimated from global routes or placement.
+# Parasitics: a given SPEF, or extracted on a routed layout, else estimated from global routes
+# or placement.
 # Extraction does not depend on the corner, so the SPEF that an earlier run of the same
 # database left beside its figures is read again.
 set parasitics $::env(CLOCK_PARASITICS)
@@ -33,6 +34,8 @@ if {$parasitics eq "extract"} {
     file rename -force $spef.[pid] $spef
   }
   read_spef $spef
+} elseif {[string match spef:* $parasitics]} {
+  read_spef [string range $parasitics 5 end]
 } elseif {[string match guides:* $parasitics]} {
   read_guides [string range $parasitics 7 end]
   estimate_parasitics -global_routing
@@ -45,7 +48,7 @@ if {$parasitics eq "extract"} {
   }
   estimate_parasitics -placement
 } else {
-  error "CLOCK_PARASITICS: $parasitics is none of extract, guides:FILE or placement"
+  error "CLOCK_PARASITICS: $parasitics is none of extract, spef:FILE, guides:FILE or placement"
 }
 
 set out [open $::env(CLOCK_OUT) w]
