@@ -391,3 +391,62 @@ entry on a flushing path, and the block's reuse; two flushing paths; a flushing
 path with full heads; a path enabled while its read is pending. Not examined:
 the four-state runs, a tool proof of C4, shift-mode and hold timing, a flushed
 path that holds the pool reservation.
+
+Tests added after the first sign-off
+------------------------------------
+
+The sign-off's mutant draw left two survivors, and RTL assertions fired before
+reset from a random start state. These rows give the tests that answer them.
+Reset cases are listed one by one in the testbench document (Reset cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - T1. A clock gate enable held open went unseen.
+     - The scheduler region's enable stuck at 1 (``txs.sv``, the
+       ``sched_clk_en | sched_region_req`` enable) changes no port, so no run
+       failed. It costs the region's clock power.
+     - low
+     - The specification (Unit boundaries) now says when each enable must be
+       low. An RTL assertion per gate checks it at the gate wrapper's enable
+       pin, and the bench's probe reports the cycles.
+     - Every bench run; ``make -f tb/bench.mk gate-assert-cases`` and
+       ``bench-cases`` hold each of the five enables at 1, and every run
+       fails. The sign-off's mutant check builds mutants without assertions
+       and the bench may not reach inside the design, so that check still
+       counts this mutant as a survivor.
+   * - T2. The last-head test in the path queues was never reached on an
+       enabled path.
+     - Bit 4 of the block count stuck at 0 in the test that lets a path's last
+       head leave before its NEXT entry is read. Ordinary traffic never holds
+       16 to 18 blocks with at most two heads and no read.
+     - low
+     - The flush-order run now ends with a flush cleared early, which enables a
+       path again with one head and 18 blocks (interface specification, Path
+       flush). The mutant then only gives the path a second pick where the
+       design passes the turn; no packet is lost or reordered.
+     - Bench run flush_order reaches the state (138 cycles). No check from the
+       specification tells the mutant apart, so it stays a listed survivor
+       (testbench document, Mutants).
+   * - T3. RTL assertions fired before the first reset.
+     - From a random start state, a synchronizer that powers up high gives a
+       one-cycle reset pulse that misses every flop behind a gate, and
+       assertions in six modules fired 2 to 265 times before the real reset.
+     - low
+     - Each assertion runs only after a full reset has been seen and while the
+       reset is low; the escapes on unknown values were removed, so an unknown
+       value after reset now fails.
+     - ``make -f tb/bench.mk reset-random``: core, ring and both resets from
+       three random starts, 18 of 18 pass in both simulators.
+   * - T4. A cleared flush left the turn rule unstated.
+     - A path enabled again after its flush was cleared early, with credit and
+       18 packets queued, took turns of 1, 1 and then 4 picks at weight 4.
+     - low
+     - The interface specification states the exception (Path flush).
+     - Bench run flush_order. Passes.
