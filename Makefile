@@ -109,7 +109,8 @@ include scripts/clock.mk
 
 # release: a clean checkout rebuilt to GDS, then sign-off, the views and the project's own checks on
 # the ECO stage's layout; every step runs, and the target fails if any of them failed
-OWN_CHECKS = check-floorplan clock-checks checks views-check views-cases clock-tree-report floorplan-image
+OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
+  floorplan-image
 
 signoff:
 	@git diff --quiet HEAD -- || { echo "signoff: the checkout has changes; commit them first"; exit 1; }
