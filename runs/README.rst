@@ -22,4 +22,8 @@ c02    sizing netlist of s02          detailed routing -29    -204    +8     435
 c03    whole block, 47,064 cells      detailed routing -17    -17     -2     168       55    21,594       ``c03_trunk_on_present_rtl.rst``
 r01    whole block, 47,885 cells      sign-off         +23    0       -114   88        0     21,535 (61%) ``r01_first_signoff.rst``
 r02    r01 after the ECO stage        sign-off, PASS   +23    0       +5     88        0     21,538 (61%) ``r01_first_signoff.rst``
+m01    whole block at 1f14f5c         release target   +23    0       +5     88        0     21,538 (61%) ``m01_release_target.rst``
+r03a   r01 netlist, 47,885 cells      sign-off timing  +57    0       +5     195       0     20,496 (58%) ``r03a_hold_estimate.rst``
+r03b   r02's layout, grid rebuilt     IR check only                                          21,538 (61%) ``r03b_power_grid.rst``
+m02    whole block at 1c66bea         release target   +37    0       -16              0                  ``m02_release_target.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
