@@ -109,6 +109,8 @@ include scripts/clock.mk
 
 # release: a clean checkout rebuilt to GDS, then sign-off, the views and the project's own checks on
 # the ECO stage's layout; every step runs, and the target fails if any of them failed
+# SIGNOFF_FLAGS='--record --release' applies the release bars too.
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
   floorplan-image
 
@@ -117,7 +119,7 @@ signoff:
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views
 	$(MAKE) --no-print-directory synth final
 	status=0; \
-	signoff run $(CONFIG) --record -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
