@@ -26,4 +26,6 @@ m01    whole block at 1f14f5c         release target   +23    0       +5     88 
 r03a   r01 netlist, 47,885 cells      sign-off timing  +57    0       +5     195       0     20,496 (58%) ``r03a_hold_estimate.rst``
 r03b   r02's layout, grid rebuilt     IR check only                                          21,538 (61%) ``r03b_power_grid.rst``
 m02    whole block at 1c66bea         release target   +37    0       -16              0                  ``m02_release_target.rst``
+m03    whole block at 328e6ce         ECO, stopped     +29    0       +5               0                  ``m04_release_target.rst``
+m04    whole block at 23d84a6         release, PASS    +54    0       +5               0     20,637 (59%) ``m04_release_target.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
