@@ -8,11 +8,15 @@ its supply on M9 straps. Both copies share ``core_clk``, ``ring_clk`` and the
 test pins, and their register ring nodes sit one after the other on the
 router's ring.
 
-Every figure names the run that made it. Run r02 is the sign-off of the ECO
-stage's layout, which is the layout of the views below. Figures marked "views"
-come from ``make views`` and ``make views-check`` on that layout. Figures that
-rest on the SRAMs' typical-only timing views are estimates, as listed at the
-end.
+Every figure names the run that made it. Run m04 is ``make signoff`` on a
+clean checkout of commit 23d84a6. It rebuilt the layout up to the ECO stage,
+signed it off with SIGNOFF PASS, and wrote the views below from that layout and
+read them back (``make views``, ``make views-check`` and ``make views-cases``).
+The sign-off with the release bars (``--release``) on the same layout, the
+release run, also gave SIGNOFF PASS with the same timing and IR figures.
+Figures marked "m04 views" come from the views and their read-back, and
+"m04 sign-off" from the sign-off's own reports. Figures that rest on the SRAMs'
+typical-only timing views are estimates, as listed at the end.
 
 Pins
 ----
@@ -21,19 +25,20 @@ Pin shapes are 0.024 by 0.084 um, flush with the die edge, on M4 on the west
 and east edges and on M5 on the south edge. The north edge has no pins.
 Positions are measured from the south-west corner along the edge.
 
-========================= ===== ===== ==== ================= ============
+========================= ===== ===== ==== ================= ================
 ports                     edge  layer pins from - to (um)    pitch (um)
-========================= ===== ===== ==== ================= ============
-``in_pcie_*``             west  M4    91   103.500 - 132.396 0.288
-``in_usb3_*``             west  M4    91   72.252 - 101.148  0.288
-``in_dp_*``               west  M4    91   41.052 - 69.948   0.288
-``in_dma_*``              west  M4    91   9.804 - 38.700    0.288
-``in_path_full``          west  M4    16   2.652 - 7.500     0.288
-``eg_*``                  east  M4    136  40.380 - 94.380   0.384
-``cr_*``                  east  M4    21   30.348 - 38.364   0.384
-``scan_in``, ``scan_out`` south M5    48   4.140 - 265.308   8.688 a pair
-``ring_in_*``             south M5    65   77.148 - 102.732  0.384
-``ring_out_*``            south M5    65   103.116 - 128.748 0.384
+========================= ===== ===== ==== ================= ================
+``in_pcie_*``             west  M4    91   103.500 - 132.396 0.288 or 0.336
+``in_usb3_*``             west  M4    91   72.252 - 101.148  0.288 or 0.336
+``in_dp_*``               west  M4    91   41.052 - 69.948   0.288 or 0.336
+``in_dma_*``              west  M4    91   9.804 - 38.700    0.288 or 0.336
+``in_path_full``          west  M4    16   2.652 - 7.500     0.288 or 0.336
+``eg_*``                  east  M4    136  40.380 - 94.380   0.384 or 0.432
+``cr_*``                  east  M4    21   30.348 - 38.364   0.384 or 0.432
+``scan_in``, ``scan_out`` south M5    48   4.140 - 265.308   8.688 to 8.832
+                                                             a pair
+``ring_in_*``             south M5    65   77.148 - 102.732  0.384 or 0.432
+``ring_out_*``            south M5    65   103.116 - 128.748 0.384 or 0.432
 ``ring_rst_n``            south M5    1    130.716
 ``ring_clk``              south M5    1    131.724
 ``scan_clk``              south M5    1    133.740
@@ -41,11 +46,14 @@ ports                     edge  layer pins from - to (um)    pitch (um)
 ``test_mode``             south M5    1    135.708
 ``core_rst_n``            south M5    1    136.716
 ``scan_en``               south M5    1    137.724
-========================= ===== ===== ==== ================= ============
+========================= ===== ===== ==== ================= ================
 
 That makes 380 pins on the west edge, 157 on the east and 185 on the south,
-722 in all (views, r02 layout). Each ``scan_out[k]`` stands 0.384 or 0.432 um
-east of its ``scan_in[k]``, and the pairs are spread over the whole south edge.
+722 signal pins in all, and the abstract adds the VDD and VSS straps (m04
+views, read back from the LEF and checked against the layout's DEF). Each
+``scan_out[k]`` stands 0.384 or 0.432 um east of its ``scan_in[k]``. The pairs
+are spread over the whole south edge, with a wider gap of 67.6 um between pairs
+8 and 9, where the ring and clock pins stand.
 
 Port budgets
 ------------
@@ -55,38 +63,44 @@ constraints. Every budget counts from the block's mean clock arrival, which the
 constraints take as the arrival at one register near that mean (the reference
 register). A register outside that launches into the block or captures from it
 must therefore be clocked at that arrival. Any difference in the chip's tree
-comes straight off the margins in the last two columns.
+comes straight off the margins in the last three columns.
 
-=============================== ========= ====== ======= ============= ==============
-ports                           clock     input  output  worst setup   worst hold
-                                          delay  delay   slack at SS   slack at FF
-=============================== ========= ====== ======= ============= ==============
-``in_*_valid``                  core_clk  500    --      66.4          9.1
-other ``in_*`` inputs           core_clk  500    --      331.8         26.6
-``in_*_ready``                  core_clk  --     450     120.1         51.3
-``in_path_full``                core_clk  --     450     226.4         101.3
-``eg_ready``                    core_clk  450    --      316.7         15.3
-``cr_*``                        core_clk  450    --      243.8         12.7
-``eg_*`` outputs                core_clk  --     560     111.9         47.9
-``ring_in_*``                   ring_clk  4000   --      5580.1        8.8
-``ring_out_*``                  ring_clk  --     4000    5767.6        35.9
-``scan_in``                     core_clk  500    --      343.9         11.6
-``scan_out``                    core_clk  --     560     210.8         42.1
-=============================== ========= ====== ======= ============= ==============
+====================== ========= ===== ====== =============== =============== ===============
+ports                  clock     input output worst setup     worst hold      worst hold
+                                 delay delay  at SS           at SS           at FF
+====================== ========= ===== ====== =============== =============== ===============
+``in_*_valid``         core_clk  500   --     56.7 / 48.3     208.6 / 203.6   95.1 / 90.7
+other ``in_*`` inputs  core_clk  500   --     207.9 / 206.8   166.1 / 169.1   71.2 / 73.5
+``in_*_ready``         core_clk  --    450    201.0 / 180.3   131.4 / 106.3   71.2 / 58.5
+``in_path_full``       core_clk  --    450    247.7 / 221.0   204.5 / 182.9   115.1 / 104.5
+``eg_ready``           core_clk  450   --     278.6 / 273.2   67.4 / 67.8     32.2 / 33.8
+``cr_*``               core_clk  450   --     203.0 / 199.5   43.6 / 45.6     13.2 / 15.1
+``eg_*`` outputs       core_clk  --    560    142.5 / 126.8   127.0 / 101.7   66.2 / 53.2
+``ring_in_*``          ring_clk  4000  --     5585.7 / 5578.6 38.4 / 40.0     9.8 / 10.7
+``ring_out_*``         ring_clk  --    4000   5772.8 / 5754.2 97.3 / 78.7     46.5 / 35.6
+``scan_in``            core_clk, 500   --     222.2 / 219.8   39.3 / 40.7     12.7 / 12.7
+                       ring_clk
+``scan_out``           core_clk, --    560    285.9 / 262.1   101.4 / 73.6    45.4 / 31.8
+                       ring_clk
+====================== ========= ===== ====== =============== =============== ===============
 
 Delays and slacks are in ps. The minimum delays are 0 on every port: an input
 may change from the reference edge on, and an output holds its value until
-that edge. The slacks are the worst of each group in the Liberty read-back,
-where two copies are timed against exactly these budgets (views, r02 layout).
-The r02 sign-off's own port paths agree within a few picoseconds: its worst
-setup at SS is 73.1 ps on ``in_*_valid``, and its worst hold at FF is 6.1 ps,
-also on ``in_*_valid`` (the models read 3 ps more there). Hold is thin on the
-west valid inputs, the east inputs and the ring inputs, so the chip's clock skew
-between those neighbours and the block must stay within a few picoseconds, or
-the neighbours must add delay. ``scan_out[10]`` ends the ring_clk chain and is
-budgeted on ``ring_clk``, while ``scan_in[10]`` is budgeted on ``core_clk`` and
-reaches that chain through the block's bound on crossings, so it has no hold
-check in functional mode.
+that edge. Each slack is the worst of its group, first from the m04 sign-off's
+functional-mode timing at that corner, then from the Liberty read-back of the
+m04 views, where two copies are timed against exactly these budgets. The
+release run's timing gives the same sign-off figures. The sign-off lists the
+worst path to every endpoint, so an input's path appears there only where it
+is the worst path to its register, while the read-back times every port.
+
+Hold is thin on the ring inputs, the scan inputs and the credit grant inputs,
+10 to 13 ps at FF in both, and ``eg_ready`` has about 32 ps. The chip's clock
+skew between those neighbours and the block must stay within that, or the
+neighbours must add delay. At the typical corner, which sign-off also times,
+the thinnest port hold is 19.7 ps on ``scan_in`` (m04 sign-off). Chain 11 is
+the ring_clk chain, so ``scan_in[11]`` and ``scan_out[11]`` are budgeted on
+``ring_clk`` and every other scan pin on ``core_clk``. The worst ``scan_in``
+hold at FF is ``scan_in[11]`` into the ring node (12.7 ps, m04 sign-off).
 
 In scan shift every port has 4 ns in and out on ``scan_clk``.
 
@@ -113,22 +127,27 @@ loads (up to 92 fF in their tables).
 Clocks
 ------
 
-============ ========== ============== =========================================
-clock        pin        period         mean arrival at the registers, r02
-============ ========== ============== =========================================
-core_clk     134.748 um 1.111 ns       309.0 ps at SS, 189.0 ps at FF
-             south, M5  (900 MHz)
-ring_clk     131.724 um 10 ns, async   323.0 ps at SS, 189.4 ps at FF
-             south, M5  to core_clk
-scan_clk     133.740 um 10 ns, shift   328.4 ps at SS, 198.9 ps at FF (shift)
-             south, M5  only
-============ ========== ============== =========================================
+============ ========== ============== ===============================================
+clock        pin        period         arrival at the reference register, mean (early
+                                       to late), m04 views
+============ ========== ============== ===============================================
+core_clk     134.748 um 1.111 ns       293.6 ps (269.6 to 317.6) at SS,
+             south, M5  (900 MHz)      180.3 ps (167.9 to 192.8) at FF
+ring_clk     131.724 um 10 ns, async   296.1 ps (276.4 to 315.8) at SS,
+             south, M5  to core_clk    172.3 ps (161.0 to 183.6) at FF
+scan_clk     133.740 um 10 ns, shift   317.7 ps at SS, 193.0 ps at FF, mean over
+             south, M5  only           the registers in shift (m04 sign-off)
+============ ========== ============== ===============================================
 
-The core_clk insertion delay within the block is 277 to 322 ps at SS with 44 ps
-of skew, SRAM clock pins included (clock run c03 on the same RTL; r02's own
-clock check passed). The Liberty views carry the insertion as the clock pins'
-minimum and maximum clock tree paths, 282 ps early and 356 ps late at SS for a
-sharp clock edge (views, r02 layout).
+The core_clk and ring_clk arrivals are those of ``txs_ss.clocks`` and
+``txs_ff.clocks``, at the register that each corner's session took as its
+reference. The core_clk insertion delay within the block is 284.9 to 315.9 ps
+at SS with 31.0 ps of skew, SRAM clock pins included, and 171.8 to 198.3 ps
+with 26.5 ps of skew at FF (m04, the project's clock checks on OpenROAD's
+extraction of the layout). Sign-off's own skew figure is 30.9 ps. The
+Liberty views carry the insertion as the clock pins' minimum and maximum clock
+tree paths. For a sharp rising edge at SS these are 267.4 and 321.3 ps on
+``core_clk`` and 290.6 and 301.6 ps on ``ring_clk`` (m04 views).
 The two copies must get ``core_clk`` with the same arrival at their pins if
 paths between them, or between them and shared neighbours, are to keep the
 margins above. ``ring_clk`` and ``core_clk`` are asynchronous, and the block
@@ -197,21 +216,22 @@ VSS              13 straps on M9, 1.6 um wide, every 21.6 um, centred at x =
 The straps run north to south over the whole block and are its supply pins in
 the abstract. The chip's grid must land on all of them.
 
-The block's static IR drop in r02 was 2.99% on VDD (20.9 mV) and 2.12% on VSS,
-with the straps held at the supply, at the sustained workload's power of
-67.5 mW for one copy (52.1 mW of it the fixed allowance of 4 mW for each payload
-bank and 1.5 mW for each link memory). The drops of the levels add, and the
-limit is 3% per rail in all. The block therefore leaves 0.01% on VDD, and 0.88%
-on VSS, for the chip's grid down to the straps. That is not enough for any real
-grid, so the chip's drop budget and the block's must be settled together before
-the chip's grid is planned.
+The block's static IR drop in m04 is 1.58% on VDD (11.0 mV at the
+descriptor link memory) and 1.39% on VSS (9.7 mV), with the straps held at the
+supply, at the sustained workload's power of 67.4 mW for one copy (52.1 mW of
+it the fixed allowance of 4 mW for each payload bank and 1.5 mW for each link
+memory). The release run gave the same drops. The drops of the levels add, and
+the limit is 3% per rail in all. The block therefore uses 1.58% of the budget
+on VDD and leaves 1.42% (about 9.9 mV) for the chip's grid down to the straps,
+and on VSS it leaves 1.61%. The chip's grid must be planned to that share.
 
 Scan and test
 -------------
 
 There are 24 chains, ``scan_in[k]`` to ``scan_out[k]``, with 10,523 scan flops
-in all (190 to 519 a chain, r02 layout). Chain 10 holds the ring_clk domain's
-190 flops, and every other chain is on core_clk. In shift mode (``test_mode``
+in all (190 to 519 a chain, m04 layout). Chain 11 holds the ring_clk domain's
+190 flops, and every other chain is on core_clk. The m04 scan shift simulation
+passed through all 24 chains on the layout's netlist. In shift mode (``test_mode``
 and ``scan_en`` at 1) every flop runs on ``scan_clk`` at 10 ns and every clock
 gate is open. The SRAMs are not in the chains, and there is no capture mode in
 the block. A chain inverts at every stage, because the scan flop has only an
@@ -225,7 +245,11 @@ Views
 session, with the layout command of ``tools/tools.mk``, into ``build/views``.
 ``MANIFEST`` there names the commit of the checkout and the SHA-256 of the
 database, DEF and GDS that the views come from, and of every view. The DEF and
-GDS hashes can be compared with the inputs of the sign-off record.
+GDS hashes can be compared with the inputs of the sign-off record. The m04
+views come from commit 23d84a6, and their DEF and GDS hashes equal the inputs
+of both m04 sign-offs. Their ``MANIFEST`` adds "checkout with local changes",
+because the sign-off had just written its figures into ``runs/signoff.csv``,
+a generated record. No source file differed from the commit.
 
 =================== ================================================================
 file                contents
@@ -241,8 +265,8 @@ file                contents
 ``txs.v``,          netlist without and with the physical-only cells (taps, fill,
 ``txs_physical.v``  decap)
 ``txs_ss.spef``,    parasitics from each corner's session; the layout tool's
-``txs_ff.spef``     extraction differs slightly with the corner's libraries (261 of
-                    3.8 million lines)
+``txs_ff.spef``     extraction differs slightly with the corner's libraries (415 of
+                    3.4 million lines in m04)
 ``txs_func.sdc``,   constraints of both modes as the block was signed off, written
 ``txs_shift.sdc``   out at SS so that they need no helper procedure
 ``txs_ss.clocks``,  mean, early and late clock arrival at the reference register of
@@ -250,27 +274,34 @@ file                contents
 =================== ================================================================
 
 ``make views-check`` reads the views back, and ``make views-cases`` shows each
-read-back failing on broken copies kept in ``tests/cases``. Results on the r02
-layout:
+read-back failing on broken copies kept in ``tests/cases``. Results in m04:
 
 ================================ ===============================================
-read-back                        result (views, r02 layout)
+read-back                        result (m04 views)
 ================================ ===============================================
 LEF and GDS in KLayout           724 of 724 pins on the DEF's edges and layers,
                                  VDD 12 and VSS 13 straps, size and boundary
-                                 equal to the die, 147,966 instances of 176
-                                 masters, every standard cell drawn
-Liberty, SS, two copies in sta   1,430 ports timed; worst setup 66.4 ps, worst
-                                 hold 25.3 ps
-Liberty, FF, two copies in sta   1,430 ports timed; worst setup 300.2 ps, worst
-                                 hold 8.8 ps
+                                 equal to the die, 137,951 instances of 177
+                                 masters, every standard cell drawn and the two
+                                 SRAM masters empty, 724 pin labels
+Liberty, SS, two copies in sta   1,430 ports timed; worst setup 48.3 ps, worst
+                                 hold 40.0 ps
+Liberty, FF, two copies in sta   1,430 ports timed; worst setup 301.2 ps, worst
+                                 hold 10.7 ps
 netlist, bench's short run       passes in the four-state simulator with the
                                  kit's cell models
+six broken copies                each rejected with its expected message: a LEF
+                                 pin 1 um inside its edge and one moved to M6, an
+                                 empty standard cell in the GDS, an SS Liberty
+                                 whose ``cr_valid`` checks name ``scan_clk`` and
+                                 one declared in ns, a netlist with the drivers
+                                 of two egress bits swapped
 ================================ ===============================================
 
 The two-copy top times each copy's ports against the budgets above, counted
 from the reference register's early and late arrival, with the clocks
-propagated and the block's own bounds on paths between core_clk and ring_clk. OpenSTA subtracts a macro's clock tree delay from its arcs when the
+propagated and the block's own bounds on paths between core_clk and ring_clk.
+OpenSTA subtracts a macro's clock tree delay from its arcs when the
 clock is ideal, so a chip that times these views with ideal clocks must give
 them the latency of the block's registers, not of its pins.
 
@@ -290,17 +321,21 @@ The Liberty views model the functional mode's port paths only:
   checks;
 - the block's bounds between ``core_clk`` and ``ring_clk`` (one core_clk
   period at most, no hold check), which the layout tool's model writer leaves
-  out. The chip must set the same bounds between the two clocks, as the
-  read-back does, or ``scan_in[10]``, which reaches the ring_clk chain, is
-  timed as a full path from one clock to the other.
+  out. No port's arcs cross between the two clocks in m04, since the ring_clk
+  chain's ``scan_in[11]`` and ``scan_out[11]`` are timed on ``ring_clk``. A
+  chip that connects the two clocks through its own logic must still set the
+  same bounds, as the read-back does.
 
 The views' parasitics come from the layout tool's extraction, while sign-off
-uses its own. On r02's layout the views' worst internal setup slack at SS is
-5.9 ps against sign-off's 22.7 ps, and their worst port setup slack 66.4 ps
-against 73.1 ps, so the models tend to the safe side for setup. For hold they
-read up to 3 ps more than sign-off on the tightest ports (9.1 ps at FF on
-``in_*_valid`` against 6.1 ps), so a chip that times hold with these views
-should keep that much margin at those ports.
+uses its own. In m04 the views' sessions read a worst internal setup slack of
+33.6 ps at SS against sign-off's 53.7 ps, and a worst internal hold slack of
+4.3 ps at FF against 5.2 ps. Their worst port setup slack is 48.3 ps against
+56.7 ps (``in_*_valid``), and every group's setup slack in the table above is
+lower in the models, so they tend to the safe side for setup. For hold they
+read up to 3.0 ps more than sign-off (other ``in_*`` inputs at SS, 169.1 ps
+against 166.1 ps), and 0.9 to 1.9 ps more on the thinnest ports at FF
+(``ring_in_*`` 10.7 against 9.8 ps, ``cr_*`` 15.1 against 13.2 ps). A chip
+that times hold with these views should keep 3 ps of margin at those ports.
 
 Estimates
 ---------
@@ -309,4 +344,6 @@ The SRAM macros have typical timing views only, timed at SS and FF with 10%
 derates. Everything that rests on them is an estimate: the timing of every path
 into and out of the banks and link memories, the SRAM clock pins' share of the
 skew, and the macros' power, which is the fixed allowance named above. The IR
-drop depends on that power, so it is an estimate as well.
+drop depends on that power, so it is an estimate as well. The IR analysis
+also counts each macro as one node joined to all its supply pins, so the drop
+inside a macro is left out of the 1.58% and 1.39%.
