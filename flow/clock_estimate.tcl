@@ -2,19 +2,13 @@
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 source [file join [file dirname [info script]] clock_wires.tcl]
+source [file join [file dirname [info script]] corner_libs.tcl]
 
 set corner $::env(ESTIMATE_CORNER)
 set source $::env(ESTIMATE_SOURCE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Libraries of the corner; the SRAM views are typical only
-foreach vt {LVT SLVT RVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $file
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_corner_libs $corner
 read_db $::env(ESTIMATE_DB)
 
 set ::clock_tree_built 1

@@ -158,7 +158,7 @@ $(PNR_BUILD)/%_open.spef: $(PNR_BUILD)/%.def flow/extract_open.tcl
 	  $(PNR_IMAGE_EXE) -no_init -exit flow/extract_open.tcl > $(basename $@).log 2>&1 \
 	  || { tail -5 $(basename $@).log; exit 1; }
 
-$(ESTIMATE_RUNS)/%.tsv: $(ESTIMATE_DB) $(basename $(ESTIMATE_DB))_open.spef flow/clock_estimate.tcl flow/clock_wires.tcl flow/config.mk
+$(ESTIMATE_RUNS)/%.tsv: $(ESTIMATE_DB) $(basename $(ESTIMATE_DB))_open.spef flow/clock_estimate.tcl flow/corner_libs.tcl flow/clock_wires.tcl flow/config.mk
 	@mkdir -p $(@D)
 	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SOURCE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
 	  ESTIMATE_CORNER=$(lastword $(subst _, ,$*)) ESTIMATE_SDC=$(PNR_SDC) ESTIMATE_OUT=$@ \
@@ -179,7 +179,7 @@ SLACK_RUNS = $(PNR_BUILD)/slack/$(basename $(notdir $(SLACK_DB)))
 SLACK_TABLES = $(SLACK_RUNS)/shift_SS.tsv $(SLACK_RUNS)/shift_FF.tsv
 SLACK_EXPECT = shift/SS/setup shift/SS/hold shift/FF/setup shift/FF/hold
 
-$(SLACK_RUNS)/%.tsv: $(SLACK_DB) $(basename $(SLACK_DB))_open.spef flow/route_slack.tcl constraints/txs_shift.sdc
+$(SLACK_RUNS)/%.tsv: $(SLACK_DB) $(basename $(SLACK_DB))_open.spef flow/route_slack.tcl flow/corner_libs.tcl constraints/txs_shift.sdc
 	@mkdir -p $(@D)
 	SLACK_DB=$(SLACK_DB) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
 	  SLACK_SDC=constraints/txs_$(word 1,$(subst _, ,$*)).sdc SLACK_OUT=$@ SLACK_SPEF=$(basename $(SLACK_DB))_open.spef \

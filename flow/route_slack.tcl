@@ -1,16 +1,11 @@
 # Worst slack of a routed layout in one mode at one corner, on extracted wires
 
+source [file join [file dirname [info script]] corner_libs.tcl]
+
 set corner $::env(SLACK_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Libraries of the corner; the SRAM views are typical only
-foreach vt {LVT SLVT RVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $file
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_corner_libs $corner
 read_db $::env(SLACK_DB)
 
 # Parasitics come before the constraints, which take the port budgets from the mean clock arrival.

@@ -21,7 +21,7 @@ CLOCK_LEFS = $(CLOCK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(CLOCK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CLOCK_PLATFORM)/lef/fakeram_256x128.lef $(CLOCK_PLATFORM)/lef/fakeregfile_128x64.lef
 
-$(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) $(if $(filter spef:%,$(CLOCK_PARASITICS)),$(CLOCK_SPEF)) scripts/clock_measure.tcl \
+$(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) $(if $(filter spef:%,$(CLOCK_PARASITICS)),$(CLOCK_SPEF)) scripts/clock_measure.tcl flow/corner_libs.tcl \
   flow/clock_sinks.tcl $(CLOCK_SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@

@@ -1,19 +1,13 @@
 # Clock tree figures of one layout at one corner and mode, for clock_report.py
 
 source [file join [file dirname [info script]] .. flow clock_sinks.tcl]
+source [file join [file dirname [info script]] .. flow corner_libs.tcl]
 
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Libraries of the corner; the SRAM views are typical only
-foreach vt {LVT SLVT RVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $file
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_corner_libs $corner
 read_db $::env(CLOCK_DB)
 
 set ::clock_tree_built 1
