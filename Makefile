@@ -109,7 +109,8 @@ include scripts/clock.mk
 
 # release: a clean checkout rebuilt to GDS, then sign-off, the views and the project's own checks on
 # the ECO stage's layout; every step runs, and the target fails if any of them failed
-# SIGNOFF_FLAGS='--record --release' applies the release bars too.
+# SIGNOFF_FLAGS=--release applies the release bars instead, and compares the figures with the
+# committed record rather than writing it.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
   floorplan-image
