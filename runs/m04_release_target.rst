@@ -72,5 +72,16 @@ cells; its own report ends with shift-mode hold at FF of -0.5 ps on two flops
 which sign-off's timing gives as +5.2 ps. The two timers differ there by 6 ps,
 and that is the margin that remains at FF.
 
+``make clock-estimate`` on m04's routed layout (before the ECO) shows that the
+corrected estimates do not fit every region as they did on r03a. On the global
+routes at FF the SRAM clock pins are within -8 to +19 ps of OpenROAD's
+extraction, but the registers below the ingress gate, bank group 0's gate and
+the west tap are estimated 20 to 36 ps late, so the error between any two
+registers reaches 44.5 ps, against the 13.8 ps that set the flow's 10 ps hold
+margin. Hold repair at global routing therefore over-pads paths into those
+regions and under-pads paths out of them, and the ECO, which times on
+extraction, mends the rest (eight buffers here). The estimate of the subtree
+nets below the gates is the next thing to fit.
+
 Not checked: the DRC deck's other 302 windows, the drop inside the macros,
 and timing at the SRAM pins beyond their typical-only views.
