@@ -7,8 +7,11 @@ rebuilt synthesis, the layout and its ECO stage, signed the ECO stage's layout
 off, wrote the hand-off views from it and read them back, and ran the
 project's own checks. A second sign-off of the same layout with the release
 bars (``signoff run signoff/txs.toml --release``, the release run) passed as
-well. Later commits change documents and generated reports only, so the views
-belong to 23d84a6. The integration notes give the pins, port budgets, clocks,
+well. Run m05 rebuilt the release from a clean checkout of 91e27e2 with
+``make signoff SIGNOFF_FLAGS=--release``: the sign-off with the release bars
+passed against the committed record, every own check and read-back passed
+again, and the layout is byte for byte m04's. Later commits change documents
+and run records only, so the views belong to 23d84a6 and 91e27e2 alike. The integration notes give the pins, port budgets, clocks,
 supply and scan of the block.
 
 Sign-off
@@ -22,6 +25,8 @@ m04 (record)     SIGNOFF PASS 28 passed; not applicable: frozen, antenna, rebuil
                               record, not compared)
 release run      SIGNOFF PASS 29 passed, the record check included; not
                               applicable: frozen, antenna, rebuilt, levels, faults
+m05 (release)    SIGNOFF PASS 29 passed, the record check included, in the
+                              release target from a clean checkout of 91e27e2
 ================ ============ ====================================================
 
 Both give a worst setup slack of +53.7 ps (functional mode, SS) and a worst

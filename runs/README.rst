@@ -28,4 +28,5 @@ r03b   r02's layout, grid rebuilt     IR check only                             
 m02    whole block at 1c66bea         release target   +37    0       -16              0                  ``m02_release_target.rst``
 m03    whole block at 328e6ce         ECO, stopped     +29    0       +5               0                  ``m04_release_target.rst``
 m04    whole block at 23d84a6         release, PASS    +54    0       +5               0     20,637 (59%) ``m04_release_target.rst``
+m05    whole block at 91e27e2         --release, PASS  +54    0       +5               0     20,637 (59%) ``m05_release.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
