@@ -4,32 +4,27 @@ ECO_RESULTS = $(PNR_BUILD)/results/asap7/txs/eco
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 ECO_SHIFT_SDC ?= constraints/txs_shift.sdc
-# Parasitics of the finished layout, slow corner first. By default OpenROAD extracts it as the
-# sign-off run does (flow/extract_open.tcl), since the router's own extraction prices the wide
-# SRAM clock nets well below sign-off.
+# Parasitics of the finished layout, slow corner first. By default OpenROAD's extraction of the
+# finish stage's DEF, as the sign-off run extracts it (flow.mk's rule for *_open.spef), since
+# the router's own extraction prices the wide SRAM clock nets well below sign-off.
 ECO_SPEF ?=
-ECO_EXTRACT_EXE ?= openroad
-ECO_OPEN_SPEF = $(ECO_RESULTS)/eco_in_open.spef
+ECO_OPEN_SPEF = $(PNR_BUILD)/txs_final_open.spef
 
 .PHONY: eco
 eco: $(PNR_BUILD)/txs_eco.def
 
 $(PNR_BUILD)/eco.inputs: FORCE
 	@mkdir -p $(PNR_BUILD)
-	@{ cat eco/eco.tcl eco/eco.mk flow/extract_open.tcl $(ECO_SHIFT_SDC); echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SPEF)"; } | sha256sum > $@.new
+	@{ cat eco/eco.tcl eco/eco.mk $(ECO_SHIFT_SDC); echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SPEF)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(PNR_BUILD)/txs_eco.odb: $(PNR_BUILD)/txs_final.odb $(PNR_BUILD)/txs_final.def $(PNR_BUILD)/eco.inputs $(ECO_SHIFT_SDC)
+$(PNR_BUILD)/txs_eco.odb: $(PNR_BUILD)/txs_final.odb $(ECO_OPEN_SPEF) $(PNR_BUILD)/eco.inputs $(ECO_SHIFT_SDC)
 	rm -rf $(ECO_RESULTS) $(PNR_BUILD)/logs/asap7/txs/eco $(PNR_BUILD)/reports/asap7/txs/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_in.odb
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_in.sdc
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	EXTRACT_LEFS='$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)' EXTRACT_DEF=$(PNR_BUILD)/txs_final.def \
-	  EXTRACT_RULES=$(PNR_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$(ECO_OPEN_SPEF) \
-	  $(ECO_EXTRACT_EXE) -no_init -exit flow/extract_open.tcl > $(ECO_RESULTS)/eco_in_open.log 2>&1 \
-	  || { tail -5 $(ECO_RESULTS)/eco_in_open.log; exit 1; }
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SPEF='$(or $(ECO_SPEF),$(ECO_OPEN_SPEF) $(ECO_OPEN_SPEF))' \
 	  FLOW_DIR=$(abspath flow) \
