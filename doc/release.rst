@@ -10,9 +10,11 @@ bars (``signoff run signoff/txs.toml --release``, the release run) passed as
 well. Run m05 rebuilt the release from a clean checkout of 91e27e2 with
 ``make signoff SIGNOFF_FLAGS=--release``: the sign-off with the release bars
 passed against the committed record, every own check and read-back passed
-again, and the layout is byte for byte m04's. Later commits change documents
-and run records only, so the views belong to 23d84a6 and 91e27e2 alike. The integration notes give the pins, port budgets, clocks,
-supply and scan of the block.
+again, and the layout is byte for byte m04's, so the views belong to 23d84a6
+and 91e27e2 alike. Later commits change documents and run records, the ECO's
+make rule (its rerun gave the released DEF byte for byte) and the timing
+scripts' Liberty loading (figures unchanged). The integration notes give the
+pins, port budgets, clocks, supply and scan of the block.
 
 Sign-off
 --------
