@@ -25,8 +25,20 @@ r02    r01 after the ECO stage        sign-off, PASS   +23    0       +5     88 
 m01    whole block at 1f14f5c         release target   +23    0       +5     88        0     21,538 (61%) ``m01_release_target.rst``
 r03a   r01 netlist, 47,885 cells      sign-off timing  +57    0       +5     195       0     20,496 (58%) ``r03a_hold_estimate.rst``
 r03b   r02's layout, grid rebuilt     IR check only                                          21,538 (61%) ``r03b_power_grid.rst``
-m02    whole block at 1c66bea         release target   +37    0       -16              0                  ``m02_release_target.rst``
-m03    whole block at 328e6ce         ECO, stopped     +29    0       +5               0                  ``m04_release_target.rst``
-m04    whole block at 23d84a6         release, PASS    +54    0       +5               0     20,637 (59%) ``m04_release_target.rst``
-m05    whole block at 91e27e2         --release, PASS  +54    0       +5               0     20,637 (59%) ``m05_release.rst``
+m02    whole block at 1c66bea         release target   +37    0       -16    156       0     20,403 (58%) ``m02_release_target.rst``
+m03    whole block at 328e6ce         ECO, stopped     +29    0       +5     282       0     20,472 (58%) ``m04_release_target.rst``
+m04    whole block at 23d84a6         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m04_release_target.rst``
+m05    whole block at 91e27e2         --release, PASS  +54    0       +5     145       0     20,637 (59%) ``m05_release.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
+
+The overflow of m01 to m05 is the count that the last global route of the routing stage
+reports after timing repair, read from each run's make output. m04 and m05 both give 145
+edges, over capacity by 147 tracks. They must agree, because m05's layout is byte for byte
+m04's (record m05), and the global-route database has the same checksum in both logs. m03's
+282 edges were routed on the larger die of 36,450 um2 that the frozen outline later replaced.
+
+The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
+its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
+m05 one of 35,220 um2. m03 stopped before sign-off, so its area is the ECO stage's design area of
+20,557 um2 less the 85 um2 of tap cells, which its floorplan shares with m02's. That figure
+holds to about 1 um2.
