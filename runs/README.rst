@@ -39,6 +39,6 @@ m04's (record m05), and the global-route database has the same checksum in both 
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
-m05 one of 35,220 um2. m03 stopped before sign-off, so its area is the ECO stage's design area of
-20,557 um2 less the 85 um2 of tap cells, which its floorplan shares with m02's. That figure
-holds to about 1 um2.
+m05 one of 35,220 um2. m03 stopped before sign-off, so its area is the ECO stage's design
+area of 20,557 um2 less the 85 um2 of tap cells, which its floorplan shares with m02's. That
+figure holds to about 1 um2.
