@@ -219,33 +219,74 @@ Path flush
 ~~~~~~~~~~
 
 A path that is disabled is never picked. Setting ``FLUSH`` while ``ENABLE`` is
-low releases the path's queued blocks one a cycle without sending them or
-spending credit; a packet that was classified to the path before it was
-disabled is released as well when it completes. ``PATH_STATUS.EMPTY`` rises
-when the queue is empty. The egress HopID, ingress match and dedicated counter
-of a path (``PATH_HOPID`` and ``PATH_CREDIT``) may be written only while
-``ENABLE`` is low and ``EMPTY`` is high; otherwise the write is refused with
-status 3. A ``PATH_CONFIG`` write that changes ``ADAPTER`` is refused on the
-same terms, and so is one that sets ``ENABLE`` and ``FLUSH`` together. When
-several paths flush at once, the lowest path number goes first, one block a
-cycle in all.
+low releases the path's queued blocks without sending them or spending credit;
+a packet that was classified to the path before it was disabled is released as
+well when it completes. ``PATH_STATUS.EMPTY`` rises when the queue is empty.
+The egress HopID, ingress match and dedicated counter of a path
+(``PATH_HOPID`` and ``PATH_CREDIT``) may be written only while ``ENABLE`` is
+low and ``EMPTY`` is high; otherwise the write is refused with status 3. A
+``PATH_CONFIG`` write that changes ``ADAPTER`` is refused on the same terms,
+and so is one that sets ``ENABLE`` and ``FLUSH`` together. When several paths
+flush at once, the lowest path number goes first, and at most one block a cycle
+is released in all.
 
-A flush never holds up the egress of enabled paths. The flush walks the path's
-queue through the same NEXT read port that refills the heads of enabled paths,
-and it gets that port only in a cycle in which no enabled path wants a read.
-Enabled paths that send packets of more than one word leave such cycles
-regularly, so the flush goes on at up to one block a cycle. While enabled paths
-send one-word packets back to back, every cycle has a refill, and the flush
-waits until that traffic stops; software that must tear a path down within a
-bound pauses those paths, and ``EMPTY`` shows when the flush is done.
+The flush walks the path's queue through the same NEXT read port that refills
+the heads of enabled paths. Up to four blocks wait in the path's head flops and
+can leave one a cycle, and every other block needs one NEXT read before it can
+leave. A flushing path gets the read port in any cycle in which no enabled path
+wants a read. Traffic that leaves such cycles (packets of two words or more,
+paths waiting for credit) therefore lets the flush go on at up to one block a
+cycle. When enabled paths want a read in every cycle, as with one-word packets
+sent back to back, the flush takes a turn instead:
+
+======= ===== ==============================================================
+name    value meaning
+======= ===== ==============================================================
+K       4     after K - 1 consecutive cycles in which a flushing path wanted
+              a NEXT read and got none, the read of the next cycle goes to
+              the lowest flushing path that wants one, and no enabled path
+              gets a read in that cycle
+======= ===== ==============================================================
+
+Let cycle 0 be any cycle from the first one in which ``FLUSH`` applies (the
+cycle after the write), and B the blocks then queued on all flushing paths
+together. The queued blocks of every flushing path then reach 0, and ``EMPTY``
+reads 1, at the latest in cycle KB + 1, which is 4B + 1. The bound holds under
+any traffic of the enabled paths, as long as no path starts or ends a flush
+after cycle 0 and no packet joins a flushing path after it. A packet that
+completes later starts the count again from its enqueue, with the blocks queued
+then.
+
+The bound follows from the order of the heads. A head may leave at once, except
+the last one in the flops, which must wait until the NEXT entry of its block
+has been read or nothing follows it. Each block therefore costs at most one
+NEXT read. While any flushing path wants a read, the lowest of them gets one
+within K cycles (K - 1 cycles of waiting and the turn), and the head that
+waited leaves in the next cycle, while the read is still under way. So the
+first block leaves by cycle K, every further block at most K cycles after the
+one before it, and the count reaches 0 in the cycle after the last release.
+Several flushing paths share the turn: it goes to the lowest flushing path that
+wants a read, a release goes to the lowest flushing path with a head that may
+leave, and B counts the blocks of all of them. For example, one path of 40
+blocks is empty by cycle 161, and four paths of 40 blocks each by cycle 641,
+whatever the enabled paths send.
+
+The turn is the cost to the enabled paths. While a flush waits for the read
+port, at most one NEXT read in every K cycles is taken from them, so they get
+at least K - 1 of every K reads. A one-word packet needs one read, so enabled
+paths sending one-word packets back to back keep at least (K - 1)/K = 0.75
+words a cycle on average while the flush lasts. A picked path whose read goes
+to the turn can be short of heads for a cycle and so not eligible, and it then
+loses the round-robin turn before it has used its ``WEIGHT`` picks.
 
 Clearing ``FLUSH`` before ``EMPTY`` rises ends the flush early. The blocks
 already released are gone, starting from the oldest, and the rest of the queue
 stays in order. A path enabled again this way can start with a single head in
 its flops while the rest of its queue waits in NEXT, and it gets refill reads
 only as the order above allows. Until its heads have caught up it may lose the
-turn after one pick, although it has credit and packets queued; this is the one
-exception to the rule that a path keeps the turn while it stays eligible.
+turn after one pick, although it has credit and packets queued. This and the
+turn of a waiting flush are the exceptions to the rule that a path keeps the
+turn while it stays eligible.
 
 After a core reset the round-robin turn of every group stands at the highest
 path number with no picks used, so path 0 is first. A change of ``WEIGHT``
@@ -568,7 +609,7 @@ Tear-down of path p, without a core reset:
    packet is classified to the path from the next cycle, and it is no longer
    picked.
 2. Write PATH_CONFIG p with FLUSH set and ENABLE clear. The queued blocks are
-   released one a cycle, lowest flushing path first.
+   released, lowest flushing path first, within the bound of Path flush.
 3. Read PATH_STATUS p until EMPTY is 1.
 4. Read PATH_STATUS p until the pool debt is 0. Grants for the path still
    repay it after the flush. An entry that is given a new egress HopID before
