@@ -36,3 +36,6 @@ SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 tool-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+# functional ECO: the hook that has a routed layout take on a new netlist
+ECO_NETLIST_HOOK = tools/functional_eco.tcl
