@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON ?= python3
-THREADS ?= 4
+# Every release run used 8 threads; the layout's repair steps depend on the count.
+THREADS ?= 8
 TOP = txs
 CONFIG = signoff/txs.toml
 
@@ -85,6 +86,9 @@ PLACED_DEF = $(PNR_BUILD)/txs_place.def
 # hand-off views, from the ECO stage's layout that sign-off judges
 include scripts/views.mk
 
+# release 1.1: the bounded flush as a patch and a functional ECO
+include eco/flush/flush.mk
+
 # equivalence of the last netlist of the placement with the RTL, scan held off
 EQUIV_DIR = build/equiv
 
@@ -108,21 +112,35 @@ endif
 include scripts/clock.mk
 
 # release: a clean checkout rebuilt to GDS, then sign-off, the views and the project's own checks on
-# the ECO stage's layout; every step runs, and the target fails if any of them failed
+# the ECO stage's layout (release 1.0); then release 1.1's functional ECO on that layout, with its
+# own sign-off, equivalence, frozen table, bench on the old RTL and own checks. Every step runs,
+# and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars instead, and compares the figures with the
 # committed record rather than writing it.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
-  floorplan-image
+  floorplan-image release-1.0-check
+FLUSH_CONFIG = signoff/txs_flush.toml
+FLUSH_CHECKS = flush-frozen flush-equiv flush-bench-base flush-checks
+
+# Release 1.0's layout must rebuild byte for byte.
+RELEASE_1_0 = runs/release-1.0.sha256
+
+release-1.0-check: $(FINAL_DEF)
+	sha256sum --check $(RELEASE_1_0)
 
 signoff:
 	@git diff --quiet HEAD -- || { echo "signoff: the checkout has changes; commit them first"; exit 1; }
-	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views
+	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD)
 	$(MAKE) --no-print-directory synth final
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
+	if $(MAKE) --no-print-directory flush-src flush-eco; then \
+	  signoff run $(FLUSH_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(FLUSH_CHECKS) || status=1; \
+	else status=1; fi; \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 
 clean-syn:

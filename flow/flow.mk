@@ -6,7 +6,7 @@
 PNR_BUILD ?= build/pnr
 PNR_NETLIST ?= build/syn/txs.v
 PNR_SDC ?= constraints/txs_func.sdc
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 # The outline was frozen with the RTL at 1c0b666, from that netlist's standard cell area at 53%
 # utilization (269.46 x 134.73 um). Later netlists keep it rather than move the die.
 PNR_CELL_AREA ?= 6857.7
