@@ -17,7 +17,9 @@ CHECK_DB ?= $(PNR_BUILD)/txs_eco.odb
 CHECK_CHAINS ?= $(PNR_BUILD)/scan_chains.tsv
 CHECK_NETLIST = $(CHECKS_DIR)/netlist/txs.v
 
-design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# The design file names the RTL and the macro models; a patched copy (an ECO's) may stand in.
+CHECK_DESIGN ?= design.json
+design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(" ".join($(1)))')
 CHECK_RTL := $(call design_list,d["files"])
 CHECK_MACRO_MODELS := $(call design_list,[m["model"] for m in d["macros"] if m.get("model")])
 CHECK_PACKAGE := $(filter %_pkg.sv,$(CHECK_RTL))
@@ -66,7 +68,7 @@ scan-shift: check-netlist $(KIT_MODELS)
 	  $(call SIM_BENCH,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,1ns/1ps)
 
 # Each case breaks a copy of the netlist or of the chain file, and the shift must fail.
-SCAN_CASES = $(wildcard tests/cases/scan_chain_*.txt)
+SCAN_CASES ?= $(wildcard tests/cases/scan_chain_*.txt)
 
 scan-shift-case: check-netlist $(KIT_MODELS)
 	@test -n "$(SCAN_CASES)" || { echo "scan-shift-case: no cases in tests/cases"; exit 1; }
@@ -112,7 +114,8 @@ reset-x-netlist: check-netlist $(KIT_MODELS)
 	  > $(CHECKS_DIR)/reset_netlist/files.f
 	$(call reset_runs,reset-x netlist,$(CHECKS_DIR)/reset_netlist/files.f)
 
-# An RTL copy with one reset term removed must fail.
+# An RTL copy with one reset term removed must fail. The case patches paths below the design
+# file's folder.
 RESET_CASE = tests/cases/reset_x_framer.patch
 RESET_CASE_DIR = $(CHECKS_DIR)/reset_case
 
@@ -120,7 +123,7 @@ reset-x-case: $(KIT_MODELS)
 	rm -rf $(RESET_CASE_DIR)
 	mkdir -p $(RESET_CASE_DIR)
 	cp --parents $(CHECK_RTL) $(CHECK_MACRO_MODELS) $(RESET_CASE_DIR)/
-	patch -s -p1 -d $(RESET_CASE_DIR) < $(RESET_CASE) \
+	patch -s -p1 -d $(RESET_CASE_DIR)/$(dir $(CHECK_DESIGN)) < $(RESET_CASE) \
 	  || { echo "reset-x-case: $(RESET_CASE) does not apply to the RTL"; exit 1; }
 	printf '%s\n' $(addprefix $(RESET_CASE_DIR)/,$(CHECK_RTL) $(CHECK_MACRO_MODELS)) $(RESET_BENCH) \
 	  > $(RESET_CASE_DIR)/files.f

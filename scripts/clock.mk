@@ -55,6 +55,7 @@ CLOCK_SIGNOFF_REPORT ?= build/signoff/txs/report.json
 CLOCK_LAYOUT_NAME ?= $(CLOCK_DB)
 
 clock-tree-report: $(CLOCK_DATA) $(CLOCK_DEF)
+	@mkdir -p $(dir $(CLOCK_DOC_IMAGE))
 	$(PYTHON) scripts/floorplan_image.py --def $(CLOCK_DEF) --lef $(CLOCK_LEFS) --color gate \
 	  --leaves $(CLOCK_RUNS)/func_SS.tsv --out $(CLOCK_DOC_IMAGE)
 	$(CLOCK_REPORT) document --runs $(CLOCK_RUNS) --sdc $(CLOCK_SDC_FILES) --def $(CLOCK_DEF) --lef $(CLOCK_LEFS) \

@@ -13,8 +13,11 @@ VIEWS_CORNERS = ss ff
 
 views: $(VIEWS_DIR)/views.ok
 
-# The ECO stage's recipe writes its GDS beside its database.
+# The ECO stage's recipe writes its GDS beside its database. Another layout named on the command
+# line brings a rule of its own.
+ifneq ($(origin FINAL_GDS),command line)
 $(FINAL_GDS): $(FINAL_ODB) ;
+endif
 
 # view_session LOG,SETTINGS runs one session of the layout tool on the ECO stage's database
 define view_session
@@ -80,7 +83,8 @@ $(addprefix views-check-liberty-,$(VIEWS_CORNERS)): views-check-liberty-%: $(VIE
 # models as the scan and reset checks use them.
 VIEWS_SIM_CELLS = $(VIEWS_CHECK_DIR)/cells/kit_cells.v
 VIEWS_SIM_TEST = +test=short +seed=1 +period_ns=1.111
-VIEWS_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_DESIGN ?= design.json
+VIEWS_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 
 # netlist_list NETLIST,LIST
 netlist_list = printf '%s\n' "-v $(VIEWS_SIM_CELLS)" $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(1) $(VIEWS_BENCH_FILES) > $(2)
