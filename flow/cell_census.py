@@ -32,10 +32,14 @@ CAUSES = [
     ("setup: rebuilt logic", r"remap\d+|clone\d+", r".*"),
     ("scan: output inverters", r"scan_out_driver_\d+", r"INV.*"),
     ("tie cells", r"txs_\d+", r"TIE(LO|HI).*"),
+    ("functional ECO: new registers", None, r"SDF.*"),
+    ("functional ECO: cells", r"flush_eco\d+", r".*"),
+    ("functional ECO: fill and decap", r"flush_fill_\d+_\d+", r"FILLER.*|DECAP.*"),
     ("netlist", r"_\d+_|.*[.$\\].*", r".*"),
 ]
+APART = {"macro", "tap", "fill and decap", "functional ECO: fill and decap"}
 
-STAGES = ["floorplan", "place", "cts", "route", "final", "eco"]
+STAGES = ["floorplan", "place", "cts", "route", "final", "eco", "flush"]
 
 
 def components(path):
@@ -118,12 +122,14 @@ def hold_endpoints(path, prefixes=("hold", "eco_func_hold", "eco_shift_hold")):
     return kinds
 
 
-def census(path):
+def census(path, new_registers=frozenset()):
     counts = {cause: 0 for cause, _, _ in CAUSES}
     unknown = []
     for name, cell in components(path):
         for cause, name_pattern, cell_pattern in CAUSES:
-            if re.fullmatch(name_pattern, name) and re.fullmatch(cell_pattern, cell):
+            # the ECO's new registers are named by the RTL, so they are listed rather than matched
+            known = name in new_registers if name_pattern is None else re.fullmatch(name_pattern, name)
+            if known and re.fullmatch(cell_pattern, cell):
                 counts[cause] += 1
                 break
         else:
@@ -138,15 +144,25 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--hold-endpoints", action="store_true",
                         help="also count the pins at the end of each stage's hold buffer chains")
+    parser.add_argument("--new-registers", type=Path,
+                        help="a functional ECO's new registers, one a line in the first column")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
+
+    new_registers = set()
+    if args.new_registers:
+        try:
+            new_registers = {line.split("\t")[0] for line in args.new_registers.read_text().splitlines() if line}
+        except OSError as error:
+            print(f"cell-census: {error}")
+            sys.exit(2)
 
     table = {}
     failed = False
     for path in args.defs:
         stage = path.stem.removeprefix("txs_")
         try:
-            counts, unknown = census(path)
+            counts, unknown = census(path, new_registers)
         except (OSError, ValueError, IndexError) as error:
             print(f"cell-census: {error}")
             sys.exit(2)
@@ -165,9 +181,8 @@ def main():
     causes = [cause for cause, _, _ in CAUSES] + ["unclassified"]
     for cause in causes:
         rows.append(cause + "\t" + "\t".join(str(table[stage][cause]) for stage in stages))
-    apart = {"macro", "tap", "fill and decap"}
     rows.append("standard cells, taps and fill apart\t" + "\t".join(
-        str(sum(count for cause, count in table[stage].items() if cause not in apart)) for stage in stages))
+        str(sum(count for cause, count in table[stage].items() if cause not in APART)) for stage in stages))
     (args.out / "census.tsv").write_text("\n".join(rows) + "\n")
     print("\n".join(rows))
 
