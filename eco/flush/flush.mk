@@ -86,7 +86,7 @@ FLUSH_EQUIV_DIR = $(FLUSH_BUILD)/equiv
 flush-equiv: $(FLUSH_EQUIV_DIR)/equiv.ok
 
 $(FLUSH_EQUIV_DIR)/equiv.ok: $(PNR_BUILD)/txs_flush.odb $(FLUSH_NETLIST) $(EQUIV_CMD)
-	EQUIV_HINTS=$(FLUSH_SYNTH_DIR)/run/stages $(EQUIV_CMD) $(FLUSH_EQUIV_DIR) $(TOP) $< \
+	EQUIV_ROUTED=1 EQUIV_HINTS=$(FLUSH_SYNTH_DIR)/run/stages $(EQUIV_CMD) $(FLUSH_EQUIV_DIR) $(TOP) $< \
 	  $(call flush_files,$(FLUSH_BUILD)/src/design.json)
 	touch $@
 
@@ -101,3 +101,6 @@ $(FLUSH_BUILD)/frozen.toml: $(PNR_BUILD)/txs_flush.odb eco/flush/frozen_table.py
 .PHONY: flush-frozen
 flush-frozen: $(FLUSH_BUILD)/frozen.toml
 	diff -u $(FLUSH_FROZEN) $< || { echo "flush-frozen: $(FLUSH_FROZEN) is not this ECO's; copy $< over it"; exit 1; }
+
+# own checks on the ECO's layout
+include eco/flush/checks.mk
