@@ -86,7 +86,7 @@ FLUSH_EQUIV_DIR = $(FLUSH_BUILD)/equiv
 flush-equiv: $(FLUSH_EQUIV_DIR)/equiv.ok
 
 $(FLUSH_EQUIV_DIR)/equiv.ok: $(PNR_BUILD)/txs_flush.odb $(FLUSH_NETLIST) $(EQUIV_CMD)
-	EQUIV_ROUTED=1 EQUIV_HINTS=$(FLUSH_SYNTH_DIR)/run/stages $(EQUIV_CMD) $(FLUSH_EQUIV_DIR) $(TOP) $< \
+	EQUIV_HINTS=$(FLUSH_SYNTH_DIR)/run/stages $(EQUIV_CMD) $(FLUSH_EQUIV_DIR) $(TOP) $< \
 	  $(call flush_files,$(FLUSH_BUILD)/src/design.json)
 	touch $@
 
