@@ -233,11 +233,13 @@ is released in all.
 The flush walks the path's queue through the same NEXT read port that refills
 the heads of enabled paths. Up to four blocks wait in the path's head flops and
 can leave one a cycle, and every other block needs one NEXT read before it can
-leave. A flushing path gets the read port in any cycle in which no enabled path
-wants a read. Traffic that leaves such cycles (packets of two words or more,
-paths waiting for credit) therefore lets the flush go on at up to one block a
-cycle. When enabled paths want a read in every cycle, as with one-word packets
-sent back to back, the flush takes a turn instead:
+leave. In a cycle in which no enabled path wants a read, the read goes to the
+lowest path that is not enabled and wants one, which is a flushing path unless
+a lower disabled path is still filling its head flops. Traffic that leaves such
+cycles (packets of two words or more, paths waiting for credit) therefore lets
+the flush go on at up to one block a cycle. When enabled paths want a read in
+every cycle, as with one-word packets sent back to back, the flush takes a turn
+instead:
 
 ======= ===== ==============================================================
 name    value meaning
