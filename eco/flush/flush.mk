@@ -59,7 +59,7 @@ $(FLUSH_BUILD)/target.v: $(FLUSH_NETLIST) $(FLUSH_BUILD)/links.tsv eco/flush/tar
 # The functional ECO on the released ECO stage, a flow variant of its own
 FLUSH_RESULTS = $(PNR_BUILD)/results/asap7/txs/flush
 # setup slack in ps that the netlist change aims for where it cost slack
-FLUSH_SETUP_MARGIN ?= 20
+FLUSH_SETUP_MARGIN ?= 45
 
 .PHONY: flush-eco
 flush-eco: $(PNR_BUILD)/txs_flush.def
@@ -86,7 +86,7 @@ FLUSH_EQUIV_DIR = $(FLUSH_BUILD)/equiv
 flush-equiv: $(FLUSH_EQUIV_DIR)/equiv.ok
 
 $(FLUSH_EQUIV_DIR)/equiv.ok: $(PNR_BUILD)/txs_flush.odb $(FLUSH_NETLIST) $(EQUIV_CMD)
-	EQUIV_HINTS=$(FLUSH_SYNTH_DIR)/run/stages $(EQUIV_CMD) $(FLUSH_EQUIV_DIR) $(TOP) $< \
+	EQUIV_ROUTED=1 EQUIV_HINTS=$(FLUSH_SYNTH_DIR)/run/stages $(EQUIV_CMD) $(FLUSH_EQUIV_DIR) $(TOP) $< \
 	  $(call flush_files,$(FLUSH_BUILD)/src/design.json)
 	touch $@
 
