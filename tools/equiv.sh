@@ -93,13 +93,6 @@ fi
   echo "control_rule: off"
   echo "constants: {scan_en: 0, test_mode: 0}"
   [ -z "$hints" ] || echo "$hints"
-  # A routed netlist has clones of the regional clock gates, and its registers are paired after
-  # both resets.
-  if [ "${EQUIV_ROUTED:-0}" = 1 ]; then
-    echo "cloned_gates: allow"
-    echo "reset: {core_rst_n: 0, ring_rst_n: 0}"
-    echo "reset_cycles: 4"
-  fi
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
   echo "threads: ${THREADS:-4}"
