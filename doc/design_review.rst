@@ -450,3 +450,165 @@ Reset cases are listed one by one in the testbench document (Reset cases).
      - low
      - The interface specification states the exception (Path flush).
      - Bench run flush_order. Passes.
+
+Review of the release 1.1 flush turn
+------------------------------------
+
+Release 1.1 gives a waiting flush every fourth NEXT read, as the interface
+specification (Path flush) and the specification (The scheduling core as
+built) describe. The RTL patch of the path queues (``txs_pathq``, at abbf989
+on the frozen RTL of 28c13e4) was reviewed by reading against both documents,
+with the cases of
+the release: one-word traffic beside one and then four flushing paths, a flush
+cleared early and the path enabled again, a core reset and ring writes during
+the flush, the sustained workload without a flush, and the turn meeting the
+last head of a picked path. F1 could not be settled by reading, because it
+runs through the path queues and the scheduler over many cycles. It was
+simulated in Verilator with one scenario added to a copy of the testbench
+(bench at 188d709), which is not part of the repository. The strict-priority
+check that the probe turns on is the bench's own. The simulated figures below
+come from that probe and from a run of flush_order on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F1. After a flush, a lower group keeps half of the port.
+     - Path 0 alone in group 3 and path 1 in group 1, both backlogged with
+       one-word packets (ceiling 40), path 2 flushing 30 blocks. Before the
+       flush path 0 takes all 40 picks of every 40 cycles. A turn takes the
+       read of path 0 while it holds one head with its read under way, so in
+       the next cycle it holds one head without a read and is not eligible.
+       Path 1 is picked and path 0 gets the read as a short path. In the
+       cycle after that, path 0 is picked but the read goes to path 1 as the
+       path picked last, so path 0 is again not eligible. This repeats with
+       no further turn. The probe gives 20 picks to each path in every
+       40 cycles from the flush on, for 1,300 cycles after ``EMPTY``, with 46
+       packets of path 0 queued. The bench's strict-priority check, turned
+       on 180 cycles after ``EMPTY``, fails at once, with packets of path 0
+       waiting about 90 cycles. With both paths in group 3 at weights 4 and
+       1, the shares go from 32 and 8 to 20 and 20. Without the ``FLUSH``
+       write, path 0 keeps all 40 picks.
+     - high
+     - Open. The RTL patch is unchanged. The NEXT read order must keep the
+       read chain of a path that holds one head and is picked every cycle.
+       One way is to count a path as short from its head flops alone (fewer
+       than two heads, with or without a read under way), so that it is read
+       ahead of the path picked last. Any fix needs its own review, the pick
+       pipeline model and the timing of the read select. The interface must
+       then name the one cycle that a picked path can lose after a turn as an
+       exception to strict priority as well as to the round-robin turn.
+     - None yet. flush_bound as planned checks words a cycle, which stay at
+       1.0 with this fault (20 and 20), so it passes. The run also needs
+       the strict-priority check with the enabled paths in two groups, and
+       the turn order of one group after ``EMPTY``.
+   * - F2. The flush-order run checks the 1.0 rule.
+     - flush_order requires 0.99 words a cycle beside the flush and the turn
+       order of weights 4 and 1. On the patched RTL, rounds 2 to 5 give
+       0.95, 0.875, 0.84 and 0.88 words a cycle, and rounds 1 to 5 break the
+       turn order. The 1.1 rule allows both. Its aborted flush no longer
+       aborts anything: the 21 blocks of path 2 are gone before the write
+       that clears ``FLUSH`` lands, so the run fails (11 errors in all) and
+       no longer reaches the state that T2 needs (a path enabled again with
+       one head and 18 blocks).
+     - medium
+     - The run checks the 1.1 rule (0.75 words a cycle while the flush waits,
+       and the exceptions of Path flush), and its aborted flush is cleared
+       while blocks remain, for example with more blocks queued or the clear
+       sent right behind the flush. The change and its reason go in the
+       testbench document. Until then it is a listed miss of release 1.1.
+     - Bench run flush_order on release 1.1. Fails.
+   * - F3. The four-path example does not fit the buffer.
+     - The interface example and the planned bench case flush four paths of
+       40 blocks, 160 blocks in all, but the buffer holds 128, and the
+       enabled paths and the adapters' prefetched blocks hold some of them.
+       The four ``FLUSH`` writes also go one ring transaction at a time,
+       about 80 core cycles apart, so cycle 0 of the bound is the last write.
+     - low
+     - The example and the bench case use a B that fits, for example four
+       paths of 24 blocks (B = 96, ``EMPTY`` by cycle 385), beside enabled
+       paths with low ceilings.
+     - Bench run flush_bound, four-path case. No result yet.
+   * - F4. The interface leaves two turn cases open.
+     - In a turn cycle, a lower disabled path that is filling its heads gets
+       no read, although the idle-read rule would give it one. A turn whose
+       only flushing path stopped flushing in the cycle before reads nothing.
+       The specification states the second case. The interface states
+       neither.
+     - low
+     - The interface states that the turn rule takes the place of the
+       idle-read rule in a turn cycle, and that a turn without a flushing
+       path that wants a read reads nothing. The cost stays one read in K.
+     - None yet. The NEXT read port is not seen at the ports. The RTL
+       assertion that a turn reads only a flushing path covers the RTL side.
+   * - F5. The read address path lost slack without a stated reason.
+     - The specification says that the turn adds no logic level between the
+       head counts and the NEXT read address. In the RTL that holds, since
+       the masks come from flops and meet the requests in the AND gates that
+       were there. But ``want``, ``active_want`` and ``idle_pick`` now also
+       drive the wait counter. The ECO at 857ff4f records +37.0 ps of setup
+       slack at SS on the router's extraction, against +53.7 ps for release
+       1.0 in sign-off, and in a trial slack report of the ECO (+38.9 ps) the
+       worst endpoint was still bit 4 of the NEXT read address.
+     - low
+     - None needed for function. The specification and the release notes
+       give the ECO's figure for this path and the cause of the loss, since
+       the worst path of the functional mode got worse.
+     - The ECO's sign-off setup check at SS. No result yet.
+   * - C2, closed. The flush bound.
+     - Now the 1.1 rule, K = 4 and ``EMPTY`` within 4B + 1 cycles under any
+       traffic. Worked by reading for one path that starts with one head and
+       needs a NEXT read for each further block: block k leaves by cycle 4k,
+       the last one needs no read, and the count reaches 0 by cycle 4B - 2.
+       Several paths share
+       the turn and the releases, and a flushing path that waits still
+       wants a read in the next cycle, so each turn has a taker. In the probe,
+       beside one-word traffic that wanted a read in every cycle, 30 blocks
+       were gone in 107 cycles (bound 121) and 40 blocks in 147 (bound 161),
+       and no 40-cycle window fell below 0.75 words a cycle.
+     - medium
+     - The interface rule and the turn of the RTL patch.
+     - Bench run flush_bound, which must pass on release 1.1 and fail on
+       release 1.0, where the flush waits for good beside this traffic.
+       Bench run flush_words for two-word and four-word traffic. No result
+       yet for either.
+   * - C5, closed. The flush-order run measured short windows.
+     - Its windows closed when the backlog fell below its floor, and no run
+       checked when a flush finished.
+     - low
+     - flush_bound measures from the last ``FLUSH`` write to ``EMPTY`` and
+       checks that against 4B + 1.
+     - Bench run flush_bound. No result yet.
+
+Cases worked with no fault shown. Without a flushing path that wants a read,
+``flush_turn`` stays 0 and the masks reduce to the release 1.0 terms, so the
+sustained workload sees the same reads and picks (bench run workload on
+release 1.1, no result yet). Turns are at least four cycles apart, so enabled
+paths keep three of every four reads. When ``FLUSH`` is cleared early, the
+counter returns to 0 in the next cycle, a turn decided before the write lands
+reads nothing, an entry in flight is appended to its path, and the path
+enabled again is refilled first as a short path (as in T4). A core reset
+clears the counter and the turn with the path state and the configuration,
+and a ring write lands whole in one cycle. The last head of a picked path may
+leave in the turn cycle when its read was made in the cycle before, and
+``next1_valid`` then falls because ``follow_free`` takes the read select,
+which the turn clears, so no block leaves before its NEXT entry is read. This
+is the state from which F1 starts. Two-word and four-word traffic leaves idle
+read cycles, so the flush goes on without turns. A turn moves the refill
+round-robin to the flushing path, as an idle read did in release 1.0, and
+short paths still go first. The new assertions hold by reading, and none
+fired in the probe runs or in flush_order on the patched RTL. The registers
+of release 1.0 keep their names, and the patch adds ``flush_wait`` (2 bits)
+and ``flush_turn``.
+
+Not examined: the reference model and the pick pipeline model for 1.1, the
+ECO scripts, frozen table and scan chain, equivalence, gate-level and
+four-state runs, hold and shift-mode timing, the new assertions on broken
+copies, a flushing path that holds the pool reservation, whether release 1.0
+reaches the state of F1 in other traffic (such as the aborted flush of T4),
+and any fix of F1.
