@@ -10,6 +10,11 @@ MODEL_CHECK = models/check_model.sh
 # can keep blocks in memory behind a three-entry head queue.
 PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=4,QUEUE_LIMIT_2=0
 
+# Flush turns may fall in any cycle, which takes the read from the picked path
+# too. The queues are one block shorter on path 1 and the head queue one entry
+# shallower than in the queue run, so that the run ends within the time limit.
+PICK_TURN_SETTINGS := CREDIT_MODEL=false,FLUSH_TURNS=true,HQ_DEPTH=2,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=3,QUEUE_LIMIT_2=0
+
 .PHONY: model model-runs model-cases
 
 model: model-runs model-cases
@@ -18,6 +23,7 @@ model-runs:
 	$(MODEL_CHECK) credit_link models/credit_link.m - pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
 	$(MODEL_CHECK) pick_pipe_credit models/pick_pipe.m - pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
 	$(MODEL_CHECK) pick_pipe_queue models/pick_pipe.m $(PICK_QUEUE_SETTINGS) pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
+	$(MODEL_CHECK) pick_pipe_turn models/pick_pipe.m $(PICK_TURN_SETTINGS) pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
 
 # every broken rule in the case list must be caught
 model-cases: $(MODEL_CASES)

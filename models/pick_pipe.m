@@ -20,6 +20,13 @@ const
   WAIT_BOUND: 8;
   DRAIN_CYCLES: 64;
 
+  -- A flushing path outside the model takes the NEXT read port for one
+  -- cycle in every TURN_PERIOD at most. The search lets a turn fall in any
+  -- cycle, which covers every period, and the drain below takes one every
+  -- TURN_PERIOD cycles.
+  FLUSH_TURNS: false;
+  TURN_PERIOD: 4;
+
   -- false picks any backlogged path and holds the counters, to check the
   -- head queues at a depth that the credit state would not leave room for
   CREDIT_MODEL: true;
@@ -260,8 +267,8 @@ begin
   return waiting > 0 & s.head_queue[path].count + in_flight(s, path) < HQ_DEPTH;
 end;
 
--- The path picked last cycle may have just picked the block whose NEXT entry
--- it still needs, and the framer can release that block soon.
+-- The path picked last cycle reads first, so that a path picked every cycle
+-- keeps its head queue filled.
 function refill_priority(var s: pipe_t; enqueue_path: path_or_none_t): boolean;
 begin
   if BROKEN = 6 | !s.pick.valid then return false; endif;
@@ -270,7 +277,8 @@ end;
 
 -- one core_clk cycle
 procedure cycle(var s: pipe_t; enqueue_path: path_or_none_t; grant_path: path_or_none_t;
-                pick_choice: path_or_none_t; refill_choice: path_or_none_t; framer_ready: boolean);
+                pick_choice: path_or_none_t; refill_choice: path_or_none_t; framer_ready: boolean;
+                flush_turn: boolean);
 var
   has_head: array [path_t] of boolean;
   dedicated_covers: array [path_t] of boolean;
@@ -317,6 +325,8 @@ var
   refill_found: boolean;
   refill_path: path_t;
   read_data: entry_t;
+  head_count: 0..HQ_DEPTH;
+  follower_read: boolean;
 begin
   -- eligibility from the registered thresholds and the last pick's spend
   for path: path_t do
@@ -452,8 +462,6 @@ begin
 
   -- eligibility register, from this cycle's counters and head queues
   for path: path_t do
-    new_eligibility[path].head0 := s.head_queue[path].count >= 1;
-    new_eligibility[path].head1 := s.head_queue[path].count >= 2;
     new_eligibility[path].dedicated0 := false;
     new_eligibility[path].dedicated01 := false;
     new_eligibility[path].dedicated1 := false;
@@ -517,7 +525,8 @@ begin
     endif;
   endif;
 
-  -- NEXT read: the path picked last cycle first, else any path that wants one
+  -- NEXT read: none in a flush turn, else the path picked last cycle first,
+  -- else any path that wants one
   for path: path_t do
     want_refill[path] := wants_refill(s, path, enqueue_path);
     if in_flight(s, path) = 1 then
@@ -527,10 +536,10 @@ begin
     endif;
   endfor;
   refill_found := false;
-  if refill_priority(s, enqueue_path) then
+  if !flush_turn & refill_priority(s, enqueue_path) then
     refill_found := true;
     refill_path := s.pick.path;
-  elsif refill_choice != NO_PATH then
+  elsif !flush_turn & refill_choice != NO_PATH then
     assert want_refill[refill_choice] "path order: refill granted to a path that wants none";
     refill_found := true;
     refill_path := refill_choice;
@@ -546,6 +555,25 @@ begin
     endif;
     assert !isundefined(read_data.block) "path order: refill read an unwritten link entry";
   endif;
+
+  -- A path's last head may be picked only once the NEXT entry of its block
+  -- has been read, or when nothing follows it, because the refill can miss
+  -- the cycle after the pick (a flush turn, or a path short of heads in the
+  -- full-size block).
+  for path: path_t do
+    head_count := s.head_queue[path].count;
+    follower_read := in_flight(s, path) = 1
+                     | s.memory_count[path] + to_memory[path] = 0;
+    if refill_found then
+      if refill_path = path then follower_read := true; endif;
+    endif;
+    if BROKEN = 6 | BROKEN = 9 then
+      -- the last head leaves whether or not its NEXT entry was read
+      follower_read := true;
+    endif;
+    new_eligibility[path].head0 := head_count >= 2 | (head_count = 1 & follower_read);
+    new_eligibility[path].head1 := head_count >= 3 | (head_count = 2 & follower_read);
+  endfor;
 
   -- clock edge
   if write_valid then
@@ -653,8 +681,11 @@ end;
 -- inputs of one cycle
 function inputs_possible(var s: pipe_t; enqueue_path: path_or_none_t; grant_path: path_or_none_t;
                          pick_choice: path_or_none_t; refill_choice: path_or_none_t;
-                         framer_ready: boolean): boolean;
+                         framer_ready: boolean; flush_turn: boolean): boolean;
 begin
+  if flush_turn then
+    if !FLUSH_TURNS | refill_choice != NO_PATH then return false; endif;
+  endif;
   if refill_choice != NO_PATH then
     if CREDIT_MODEL then return false; endif;
   endif;
@@ -675,7 +706,7 @@ begin
       if !backlogged(s, pick_choice) then return false; endif;
     endif;
   endif;
-  if refill_choice != NO_PATH then
+  if refill_choice != NO_PATH & !flush_turn then
     if !wants_refill(s, refill_choice, enqueue_path) | refill_priority(s, enqueue_path) then
       return false;
     endif;
@@ -691,14 +722,16 @@ begin
          & forall path: path_t do s.outstanding[path] = 0 endforall;
 end;
 
--- Enqueues stop, the framer stays ready and the partner returns one credit
--- a cycle, lowest path first; every queued packet must then leave.
+-- Enqueues stop, the framer stays ready, the partner returns one credit a
+-- cycle, lowest path first, and a flush takes every turn it may; every
+-- queued packet must then leave.
 function drains(s: pipe_t): boolean;
 var
   trial: pipe_t;
   grant_path: path_or_none_t;
   pick_choice: path_or_none_t;
   refill_choice: path_or_none_t;
+  flush_turn: boolean;
 begin
   trial := s;
   for count: 1..DRAIN_CYCLES do
@@ -717,8 +750,9 @@ begin
         pick_choice := path;
       endif;
     endfor;
-    if refill_priority(trial, NO_PATH) then refill_choice := NO_PATH; endif;
-    cycle(trial, NO_PATH, grant_path, pick_choice, refill_choice, true);
+    flush_turn := FLUSH_TURNS & (count - 1) % TURN_PERIOD = 0;
+    if refill_priority(trial, NO_PATH) | flush_turn then refill_choice := NO_PATH; endif;
+    cycle(trial, NO_PATH, grant_path, pick_choice, refill_choice, true, flush_turn);
   endfor;
   return all_empty(trial);
 end;
@@ -775,23 +809,25 @@ begin
   pipe.wait_grants := 0;
 end;
 
+-- Nothing waits in NEXT in the credit run, so a flush turn would change nothing.
 ruleset enqueue_path: path_or_none_t; grant_path: path_or_none_t; framer_ready: boolean do
   rule "cycle"
     CREDIT_MODEL
-    & inputs_possible(pipe, enqueue_path, grant_path, NO_PATH, NO_PATH, framer_ready)
+    & inputs_possible(pipe, enqueue_path, grant_path, NO_PATH, NO_PATH, framer_ready, false)
   ==>
   begin
-    cycle(pipe, enqueue_path, grant_path, NO_PATH, NO_PATH, framer_ready);
+    cycle(pipe, enqueue_path, grant_path, NO_PATH, NO_PATH, framer_ready, false);
   end;
 end;
 
-ruleset enqueue_path: path_or_none_t; pick_choice: path_or_none_t; refill_choice: path_or_none_t do
+ruleset enqueue_path: path_or_none_t; pick_choice: path_or_none_t; refill_choice: path_or_none_t;
+        flush_turn: boolean do
   rule "cycle with a free pick"
     !CREDIT_MODEL
-    & inputs_possible(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true)
+    & inputs_possible(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true, flush_turn)
   ==>
   begin
-    cycle(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true);
+    cycle(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true, flush_turn);
   end;
 end;
 
