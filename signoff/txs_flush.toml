@@ -6,3 +6,17 @@ design = "build/flush/src/design.json"
 synth = "build/flush/syn/txs.v"
 def = "build/pnr/txs_flush.def"
 gds = "build/pnr/results/asap7/txs/flush/6_final.gds"
+
+# the flush bound of release 1.1, from the bench's flush runs: no flush later than 4B + 1 cycles,
+# and enabled one-word traffic at 0.75 words a cycle or more while a flush waits
+[[goal]]
+figure = "bench_min_flush_min_margin_cycles"
+min = 0
+
+[[goal]]
+figure = "bench_min_flush_min_words_per_cycle"
+min = 0.75
+
+[[goal]]
+figure = "bench_min_flush_words_min_margin_cycles"
+min = 0

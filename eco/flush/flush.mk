@@ -106,3 +106,11 @@ flush-frozen: $(FLUSH_BUILD)/frozen.toml
 
 # own checks on the ECO's layout
 include eco/flush/checks.mk
+
+# Release 1.0's RTL with release 1.1's bench: the flush bound must fail there, every other run pass
+FLUSH_BASE_BENCH = $(FLUSH_BUILD)/tb_base
+
+.PHONY: flush-bench-base
+flush-bench-base: $(FLUSH_BUILD)/base/design.json eco/flush/base_expect.py
+	-$(MAKE) --no-print-directory -f tb/bench.mk verilator DESIGN=$< BENCH_OUT=$(FLUSH_BASE_BENCH) THREADS=$(THREADS)
+	$(PYTHON) eco/flush/base_expect.py $< $(FLUSH_BASE_BENCH)/verilator test=flush_bound "was not empty"
