@@ -1,28 +1,8 @@
-diff --git a/rtl/txs.sv b/rtl/txs.sv
-index a3c0f19..02c02da 100644
---- a/rtl/txs.sv
-+++ b/rtl/txs.sv
-@@ -481,6 +481,7 @@ module txs
-     .enq_cost         (enq_cost),
-     .cfg_path_enable  (cfg_path_enable),
-     .cfg_path_flush   (cfg_path_flush),
-+    .cfg_path_prio    (cfg_path_prio),
-     .cfg_path_ceiling (cfg_path_ceiling),
-     .pick_grant       (pick_grant),
-     .picked_last      (picked_last),
 diff --git a/rtl/txs_pathq.sv b/rtl/txs_pathq.sv
-index 5346160..b33f813 100644
+index 5346160..e384ff2 100644
 --- a/rtl/txs_pathq.sv
 +++ b/rtl/txs_pathq.sv
-@@ -18,6 +18,7 @@ module txs_pathq
- 
-   input  logic [NUM_PATHS-1:0]       cfg_path_enable,
-   input  logic [NUM_PATHS-1:0]       cfg_path_flush,
-+  input  logic [2*NUM_PATHS-1:0]     cfg_path_prio,
-   input  logic [7*NUM_PATHS-1:0]     cfg_path_ceiling,
- 
-   input  logic [NUM_PATHS-1:0]       pick_grant,
-@@ -49,6 +50,7 @@ module txs_pathq
+@@ -49,6 +49,7 @@ module txs_pathq
  );
  
    localparam int DEPTH = 4;
@@ -30,20 +10,7 @@ index 5346160..b33f813 100644
  
    typedef struct packed {
      logic [2:0]         cost;
-@@ -119,13 +121,19 @@ module txs_pathq
-     next_wdata = 64'(enq_entry);
-   end
- 
--  // NEXT read. An enabled path short of heads (one or none, nothing in
--  // flight) goes first, by round-robin, then the enabled path picked in the
--  // last cycle, then any other enabled path by round-robin. A path that is not
-+  // NEXT read. An enabled path of the top group (the highest group with an
-+  // enabled path that holds blocks) with two heads or fewer, counting a read
-+  // under way, goes first, by round-robin. Then comes the enabled path picked
-+  // in the last cycle, then any other enabled path by round-robin. A path of
-+  // the top group that is picked every cycle with two heads needs a read in
-+  // every cycle to stay eligible, and a lower path short of heads must not take
-+  // it, or the two paths share the picks for good. A path that is not
+@@ -125,7 +126,9 @@ module txs_pathq
    // enabled, such as a flushing one, is read only in a cycle where no enabled
    // path wants a read, lowest path first as the flush itself goes. A flush
    // takes a head every cycle, so it would otherwise stay short and hold the
@@ -54,12 +21,11 @@ index 5346160..b33f813 100644
    logic [NUM_PATHS-1:0] want;
    logic [NUM_PATHS-1:0] short;
    logic [NUM_PATHS-1:0] waiting;
-@@ -139,16 +147,37 @@ module txs_pathq
+@@ -139,6 +142,22 @@ module txs_pathq
    logic [NUM_PATHS-1:0] rr_pick;
    logic                 picked_first;
    logic [NUM_PATHS-1:0] read_fixed;
 +  logic                 flush_turn;
-+  logic [1:0]           top_group;
 +
 +  // The turn is known a cycle ahead, so it enters the requests only through
 +  // masks made from flops. Nothing is added between the head counts and the
@@ -68,58 +34,33 @@ index 5346160..b33f813 100644
 +  logic [NUM_PATHS-1:0] enable_mask;
 +  logic [NUM_PATHS-1:0] idle_mask;
 +  logic [NUM_PATHS-1:0] read_mask;
-+  logic [NUM_PATHS-1:0] short_mask;
 +
 +  always_comb begin
 +    flush_mask = cfg_path_flush & ~cfg_path_enable;
 +    enable_mask = cfg_path_enable & ~{NUM_PATHS{flush_turn}};
 +    idle_mask = flush_turn ? flush_mask : ~cfg_path_enable;
 +    read_mask = flush_turn ? flush_mask : '1;
-+    for (int p = 0; p < NUM_PATHS; p++) begin
-+      short_mask[p] = enable_mask[p] & (cfg_path_prio[2*p +: 2] == top_group);
-+    end
 +  end
  
    always_comb begin
      for (int p = 0; p < NUM_PATHS; p++) begin
-       waiting[p] = blocks[p] > 8'(head_count[p]) + 8'(in_flight[p]);
+@@ -146,9 +165,9 @@ module txs_pathq
        want[p] = waiting[p] & (head_count[p] + 3'(in_flight[p]) < 3'(DEPTH));
--      short[p] = want[p] & (head_count[p] + 3'(in_flight[p]) < 3'd2);
-+      short[p] = want[p] & (head_count[p] + 3'(in_flight[p]) < 3'd3);
+       short[p] = want[p] & (head_count[p] + 3'(in_flight[p]) < 3'd2);
      end
 -    active_want = want & cfg_path_enable;
 -    active_short = short & cfg_path_enable;
 -    idle_want = want & ~cfg_path_enable;
 +    active_want = want & enable_mask;
-+    active_short = short & short_mask;
++    active_short = short & enable_mask;
 +    idle_want = want & idle_mask;
      idle_pick = idle_want & ~(idle_want - NUM_PATHS'(1));
  
      rr_request = (|active_short) ? active_short : active_want;
-@@ -172,6 +201,55 @@ module txs_pathq
+@@ -172,6 +191,35 @@ module txs_pathq
      read_sel = read_fixed | (rr_pick & {NUM_PATHS{!picked_first}});
    end
  
-+  // Top group, a cycle late
-+  logic [3:0] group_busy;
-+
-+  always_comb begin
-+    group_busy = '0;
-+    for (int p = 0; p < NUM_PATHS; p++) begin
-+      if (cfg_path_enable[p] && blocks[p] != 8'd0) begin
-+        group_busy[cfg_path_prio[2*p +: 2]] = 1'b1;
-+      end
-+    end
-+  end
-+
-+  always_ff @(posedge gclk) begin
-+    if (rst) begin
-+      top_group <= '0;
-+    end else begin
-+      top_group <= group_busy[3] ? 2'd3 : group_busy[2] ? 2'd2 : group_busy[1] ? 2'd1 : 2'd0;
-+    end
-+  end
-+
 +  // Flush turn. A flushing path that wanted a read and got none still wants one
 +  // in the next cycle, because without a read its heads cannot rise and its
 +  // blocks in NEXT cannot fall, so a turn always finds a taker unless the
@@ -152,7 +93,7 @@ index 5346160..b33f813 100644
    // A path's last head may leave only once the NEXT entry of its block has
    // been read, or when nothing follows it. The block can be released and
    // allocated again soon after it leaves, and its entry then rewritten.
-@@ -189,7 +267,7 @@ module txs_pathq
+@@ -189,7 +237,7 @@ module txs_pathq
  
    always_comb begin
      for (int p = 0; p < NUM_PATHS; p++) begin
@@ -161,7 +102,7 @@ index 5346160..b33f813 100644
                    & ((head_count[p] > 3'd1) | ((head_count[p] == 3'd1) & last_head_free[p]));
      end
      flush_take = flushing & ~(flushing - NUM_PATHS'(1));
-@@ -197,7 +275,7 @@ module txs_pathq
+@@ -197,7 +245,7 @@ module txs_pathq
    end
  
    always_comb begin
@@ -170,7 +111,7 @@ index 5346160..b33f813 100644
      next_raddr = '0;
      if (|(read_sel & in_flight)) begin
        next_raddr = read_entry.block;
-@@ -327,11 +405,31 @@ module txs_pathq
+@@ -327,11 +375,31 @@ module txs_pathq
  `ifndef SYNTHESIS
    logic reset_held = 1'b0;
    logic reset_seen = 1'b0;
@@ -202,7 +143,7 @@ index 5346160..b33f813 100644
    end
  
    always_ff @(posedge gclk) begin
-@@ -344,6 +442,11 @@ module txs_pathq
+@@ -344,6 +412,11 @@ module txs_pathq
          assert (!(append[p] && !dequeue[p] && head_count[p] == 3'(DEPTH)));
        end
        assert (!(next_we && next_re && next_waddr == next_raddr));
