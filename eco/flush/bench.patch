@@ -1,21 +1,44 @@
 diff --git a/design.json b/design.json
-index 20038f4..6a08e6f 100644
+index 20038f4..774f9db 100644
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,10 @@
-       "+test=reset_ring +seed=1",
+@@ -71,10 +71,10 @@
+       "+test=regs +seed=1",
+       "+test=stall +seed=1",
+       "+test=reset_core +seed=1",
+-      "+test=reset_ring +seed=1",
        "+test=reset_ack +seed=1",
        "+test=flush_order +seed=1",
 -      "+test=stall +seed=2"
 +      "+test=stall +seed=2",
-+      "+test=flush_bound +seed=1",
-+      "+test=flush_words +seed=1",
-+      "+test=credit_write_race +seed=1"
++      "+test=flush_bound +seed=1"
      ]
    },
    "spec": "doc/plan.rst",
+diff --git a/tb/txs_ref.sv b/tb/txs_ref.sv
+index c69fbee..6cd64f8 100644
+--- a/tb/txs_ref.sv
++++ b/tb/txs_ref.sv
+@@ -277,10 +277,16 @@ package txs_ref_pkg;
+ 
+     function new(txs_rng generator);
+       draw = generator;
++      defaults();
++      clear();
++    endfunction
++
++    // settings of a run's start, which its second scenario takes again
++    function void defaults();
+       delay_low = 8;
+       delay_high = 24;
++      per_credit = 0;
+       check_enable = 1;
+-      clear();
+     endfunction
+ 
+     // credit re-initialization of the link
 diff --git a/tb/txs_tb.sv b/tb/txs_tb.sv
-index ec8d4cb..d3cea37 100644
+index ec8d4cb..cb9e32d 100644
 --- a/tb/txs_tb.sv
 +++ b/tb/txs_tb.sv
 @@ -7,6 +7,11 @@ module txs_tb;
@@ -30,15 +53,16 @@ index ec8d4cb..d3cea37 100644
    // Run selection
    string test_name;
    int seed;
-@@ -253,6 +258,7 @@ module txs_tb;
+@@ -253,6 +258,8 @@ module txs_tb;
      bit ring_aborted;
      bit [63:0] ring_answer;
      longint ring_sent_cycle;
 +    longint ring_sent_core;
++    real ring_sent_phase;
      longint ring_answer_cycle;
  
      // reset pulses
-@@ -311,6 +317,13 @@ module txs_tb;
+@@ -311,6 +318,13 @@ module txs_tb;
    int path_picks[P] = '{default: 0};
    txs_packet last_delivered;
  
@@ -52,7 +76,19 @@ index ec8d4cb..d3cea37 100644
    // throughput window
  
    // strict priority check: a lower group may not leave while an older packet of a higher group waits
-@@ -640,6 +653,17 @@ module txs_tb;
+@@ -614,8 +628,11 @@ module txs_tb;
+     end
+   endtask
+ 
++  realtime core_edge_time = 0;
++
+   always @(posedge core_clk) begin
+     cycle++;
++    core_edge_time = $realtime;
+     if (!core_rst_n) begin
+       core_low_edges++;
+       core_high_edges = 0;
+@@ -640,6 +657,17 @@ module txs_tb;
        adapter_step(a);
      egress_step();
  
@@ -70,15 +106,25 @@ index ec8d4cb..d3cea37 100644
      // throughput window
      if (ctl.measure_on) begin
        ctl.window_cycles++;
-@@ -727,6 +751,7 @@ module txs_tb;
+@@ -727,6 +755,8 @@ module txs_tb;
        ctl.ring_returned = 0;
        ctl.ring_aborted = 0;
        ctl.ring_sent_cycle = ring_cycle + 1;
 +      ctl.ring_sent_core = cycle;
++      ctl.ring_sent_phase = $realtime - core_edge_time;
      end else begin
        ring_in_valid <= 1'b0;
        ring_in_data <= {rng.next(), rng.next()};
-@@ -1284,8 +1309,9 @@ module txs_tb;
+@@ -935,7 +965,7 @@ module txs_tb;
+     end
+   endtask
+ 
+-  // both resets from time zero, then the start of checking
++  // both resets together, then the start of checking
+   task automatic power_on();
+     ctl.checking = 1;
+     reset_pulse(1, 1, 60.37, 0.0);
+@@ -1284,8 +1314,9 @@ module txs_tb;
    endtask
  
    // Picks of one group in the window: a path keeps the turn for WEIGHT picks (0 counts as 1), then the
@@ -90,7 +136,7 @@ index ec8d4cb..d3cea37 100644
      int order[$];
      int weight_of[int];
      int current;
-@@ -1293,7 +1319,9 @@ module txs_tb;
+@@ -1293,7 +1324,9 @@ module txs_tb;
      int expected;
      int start;
      int next_index;
@@ -100,7 +146,7 @@ index ec8d4cb..d3cea37 100644
  
      order = paths;
      order.sort();
-@@ -1312,15 +1340,17 @@ module txs_tb;
+@@ -1312,15 +1345,17 @@ module txs_tb;
      current = ctl.window_sequence[start];
      run = 1;
      wrong = 0;
@@ -126,7 +172,7 @@ index ec8d4cb..d3cea37 100644
        end
        if (ctl.window_sequence[i] != expected) begin
          if (wrong == 0)
-@@ -1335,7 +1365,8 @@ module txs_tb;
+@@ -1335,7 +1370,8 @@ module txs_tb;
          run = 1;
        end
      end
@@ -136,7 +182,7 @@ index ec8d4cb..d3cea37 100644
    endtask
  
  
-@@ -2378,9 +2409,11 @@ module txs_tb;
+@@ -2378,9 +2414,11 @@ module txs_tb;
      reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush of every path)");
    endtask
  
@@ -151,7 +197,7 @@ index ec8d4cb..d3cea37 100644
    task automatic test_flush_order();
      real words;
      real gbps;
-@@ -2430,9 +2463,9 @@ module txs_tb;
+@@ -2430,9 +2468,9 @@ module txs_tb;
            ctl.window_sequence.delete();
            measure_window(200, 10, $sformatf("flush, round %0d", round), words, gbps);
            ctl.floor_paths.delete();
@@ -163,7 +209,7 @@ index ec8d4cb..d3cea37 100644
          end
        join
        model.expected[2].delete();
-@@ -2444,8 +2477,9 @@ module txs_tb;
+@@ -2444,8 +2482,9 @@ module txs_tb;
      end
  
      // Aborted flush: path 2 stops flushing and is enabled again while paths 0 and 1 take every
@@ -175,7 +221,7 @@ index ec8d4cb..d3cea37 100644
      fresh_start();
      path_setup(0, 0, 0, 4, 40, 0);
      path_setup(1, 1, 0, 1, 40, 0);
-@@ -2454,7 +2488,7 @@ module txs_tb;
+@@ -2454,7 +2493,7 @@ module txs_tb;
        partner.dedicated[p] = 400;
        partner.hold[p] = 1;
      end
@@ -184,7 +230,7 @@ index ec8d4cb..d3cea37 100644
        send(2, 8, hopid_in(2));
      while (adapter_backlog() > 0)
        tick();
-@@ -2486,13 +2520,464 @@ module txs_tb;
+@@ -2486,13 +2525,502 @@ module txs_tb;
        fail($sformatf("aborted flush: path 2 keeps %0d blocks of %0d", kept, model.expected[2].size()));
      while (model.expected[2].size() > kept)
        void'(model.expected[2].pop_front());
@@ -470,8 +516,9 @@ index ec8d4cb..d3cea37 100644
 +  endtask
 +
 +  // The cycle in which a ring write takes effect, counted from the core cycle in which the ring master sent
-+  // it, found by a PATH_HOPID write to path 1 that moves it off the HopID of a grant stream
-+  task automatic write_offset(output longint offset);
++  // it, found by a PATH_HOPID write to path 1 that moves it off the HopID of a grant stream. Also returns
++  // how far into its core cycle the write was sent.
++  task automatic write_offset(output longint offset, output real phase);
 +    longint first;
 +    longint sent;
 +    bit [31:0] matched;
@@ -485,6 +532,7 @@ index ec8d4cb..d3cea37 100644
 +    grant_stream(probe_hopid, RACE_STREAM, first);
 +    reg_write(path_address(1, 1), {5'd0, next_hopid, 5'd0, hopid_in(1)});
 +    sent = ctl.ring_sent_core;
++    phase = ctl.ring_sent_phase;
 +    probe_hopid = next_hopid;
 +    while (partner.grants.size() > 0)
 +      tick();
@@ -499,8 +547,9 @@ index ec8d4cb..d3cea37 100644
 +  endtask
 +
 +  // One PATH_CREDIT write of value to path 0 beside a stream of one-credit grants to it. Returns the port
-+  // cycle of the first grant kept, counted from the write's cycle; -1000 when the write was lost.
-+  task automatic credit_stream(int value, longint offset, output longint kept_from);
++  // cycle of the first grant kept, counted from the write's cycle (-1000 when the write was lost), and
++  // how far into its core cycle the write was sent.
++  task automatic credit_stream(int value, longint offset, output longint kept_from, output real phase);
 +    longint first;
 +    longint sent;
 +    bit [31:0] data;
@@ -510,6 +559,7 @@ index ec8d4cb..d3cea37 100644
 +    grant_stream(hopid_out(0), RACE_STREAM, first);
 +    reg_write(path_address(0, 2), value);
 +    sent = ctl.ring_sent_core;
++    phase = ctl.ring_sent_phase;
 +    while (partner.grants.size() > 0)
 +      tick();
 +    tick(8);
@@ -542,10 +592,37 @@ index ec8d4cb..d3cea37 100644
 +      fail($sformatf("credit race: PATH_STATUS 0 reads %08h, expected EMPTY and a debt of 3", data));
 +  endtask
 +
++  // A write's offset depends on how far into its core cycle the ring master sent it. Between two wraps of
++  // that point it takes one step at most, and it steps back at the wrap. Two calibrations with equal offsets
++  // therefore hold for a race between them only if the three sends came in order without a wrap.
++  function automatic bit sends_in_order(real first, real race, real last);
++    return (first <= race && race <= last) || (first >= race && race >= last);
++  endfunction
++
++  // A try that failed is repeated once the send point has wrapped, so that the repeat has a whole core
++  // cycle of drift before the next wrap. Without drift there is no wrap, so the wait is bounded.
++  task automatic wait_send_wrap();
++    real previous;
++    real now;
++    @(ring_sampled);
++    previous = $realtime - core_edge_time;
++    for (int k = 0; k < 2000; k++) begin
++      @(ring_sampled);
++      now = $realtime - core_edge_time;
++      if (now - previous > period_ns / 2 || previous - now > period_ns / 2)
++        return;
++      previous = now;
++    end
++  endtask
++
 +  task automatic test_credit_write_race();
 +    longint offset_before;
 +    longint offset_after;
 +    longint kept_from;
++    real phase_before;
++    real phase_race;
++    real phase_after;
++    bit calibrated;
 +    bit [31:0] data;
 +    txs_packet last;
 +    int sent_before;
@@ -563,17 +640,20 @@ index ec8d4cb..d3cea37 100644
 +    probe_hopid = hopid_out(1);
 +
 +    // The ring and core clocks drift against each other, so the write's offset is found before and after
-+    // each write and the write is repeated when the two differ.
++    // each write, and the write is repeated when the two differ or the sends wrapped.
 +    for (int tries = 0; tries < 4; tries++) begin
-+      write_offset(offset_before);
-+      credit_stream(500, offset_before, kept_from);
-+      write_offset(offset_after);
-+      if (offset_before == offset_after)
++      if (tries > 0)
++        wait_send_wrap();
++      write_offset(offset_before, phase_before);
++      credit_stream(500, offset_before, kept_from, phase_race);
++      write_offset(offset_after, phase_after);
++      calibrated = offset_before == offset_after && sends_in_order(phase_before, phase_race, phase_after);
++      if (calibrated)
 +        break;
 +    end
 +    $display("credit race: writes take effect %0d core cycles after the ring master sends them", offset_after);
 +    $display("credit race: the first grant kept was at the port in cycle %0d from the write's cycle", kept_from);
-+    if (offset_before != offset_after)
++    if (!calibrated)
 +      fail("credit race: the ring write's cycle moved in every try");
 +    else if (kept_from == -3)
 +      fail("credit race: the grant whose counter add met the PATH_CREDIT write was added to the written value");
@@ -588,7 +668,9 @@ index ec8d4cb..d3cea37 100644
 +      expected = k == 0 ? 3 : 5;
 +      for (int tries = 0; tries < 4; tries++) begin
 +        race_debt();
-+        write_offset(offset_before);
++        if (tries > 0)
++          wait_send_wrap();
++        write_offset(offset_before, phase_before);
 +        fork
 +          reg_write(path_address(0, 2), 3);
 +          begin
@@ -598,6 +680,7 @@ index ec8d4cb..d3cea37 100644
 +            partner.grant(0, hopid_out(0), 5, ctl.ring_sent_core + offset_before - 3 + k - 1, race_tag);
 +          end
 +        join
++        phase_race = ctl.ring_sent_phase;
 +        while (partner.grants.size() > 0)
 +          tick();
 +        tick(8);
@@ -607,13 +690,14 @@ index ec8d4cb..d3cea37 100644
 +        void'(partner.held[0].pop_front());
 +        partner.occupancy[0] = 0;
 +        reg_read(path_address(0, 2), data);
-+        write_offset(offset_after);
-+        if (offset_before == offset_after)
++        write_offset(offset_after, phase_after);
++        calibrated = offset_before == offset_after && sends_in_order(phase_before, phase_race, phase_after);
++        if (calibrated)
 +          break;
 +      end
 +      $display("credit race: a grant of 5 with a debt of 3, %0d cycles after the write's counter add: PATH_CREDIT %0d",
 +               k, data);
-+      if (offset_before != offset_after)
++      if (!calibrated)
 +        fail("credit race: the ring write's cycle moved in every try");
 +      else if (data != expected)
 +        fail($sformatf("credit race: PATH_CREDIT reads %0d after a write of 3 and a grant of 5 that repaid 3, %0d cycles after it, expected %0d",
@@ -650,13 +734,53 @@ index ec8d4cb..d3cea37 100644
    task automatic test_errors();
      int idle_blocks;
      power_on();
-@@ -3102,6 +3587,9 @@ module txs_tb;
-       "reset_ack": test_reset_ack();
+@@ -3088,20 +3616,38 @@ module txs_tb;
+     reset_traffic_end(order);
+   endtask
+ 
++  // The sign-off bench allows twelve runs, so some runs hold a second scenario. It starts with the
++  // link partner's first settings and both resets once the first has ended, and the run passes only
++  // if both do.
+   task automatic run_test();
+     case (test_name)
+       "workload": test_workload();
+       "short": test_short();
+       "latency": test_latency();
+-      "credit": test_credit();
++      "credit": begin
++        test_credit();
++        partner.defaults();
++        test_credit_write_race();
++      end
+       "errors": test_errors();
+       "regs": test_regs();
+       "stall": test_stall();
+       "reset_core": test_reset_core();
+       "reset_ring": test_reset_ring();
+-      "reset_ack": test_reset_ack();
++      "reset_ack": begin
++        test_reset_ack();
++        partner.defaults();
++        test_reset_ring();
++      end
        "reset_random": test_reset_random();
        "flush_order": test_flush_order();
-+      "flush_bound": test_flush_bound();
++      "flush_bound": begin
++        test_flush_bound();
++        partner.defaults();
++        test_flush_words();
++      end
 +      "flush_words": test_flush_words();
 +      "credit_write_race": test_credit_write_race();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
+@@ -3115,7 +3661,7 @@ module txs_tb;
+     if (!$value$plusargs("test=%s", name))
+       name = "workload";
+     case (name)
+-      "workload", "short", "credit", "errors", "reset_core", "reset_random": limit_us = 150.0;
++      "workload", "short", "credit", "errors", "reset_core", "reset_random", "flush_bound": limit_us = 150.0;
+       "reset_ack": limit_us = 400.0;
+       "regs": limit_us = 150.0;
+       "stall": limit_us = 100.0;
