@@ -270,8 +270,17 @@ one before it, and the count reaches 0 in the cycle after the last release.
 Several flushing paths share the turn: it goes to the lowest flushing path that
 wants a read, a release goes to the lowest flushing path with a head that may
 leave, and B counts the blocks of all of them. For example, one path of 40
-blocks is empty by cycle 161, and four paths of 40 blocks each by cycle 641,
-whatever the enabled paths send.
+blocks is empty by cycle 161, and four paths of 24 blocks each (B = 96, which
+fits the 128-block buffer beside enabled paths with low ceilings) by cycle 385,
+whatever the enabled paths send. Ring writes reach the block one at a time, so
+for several paths cycle 0 is at the earliest the one after the last ``FLUSH``
+write.
+
+In a turn cycle the turn takes the place of the idle-read rule, so a
+lower path that is not enabled and is still filling its heads gets no read in
+that cycle. A turn whose flushing paths stopped flushing in the cycle before
+reads nothing, and it still counts as the one read in K that the enabled paths
+give up.
 
 The turn is the cost to the enabled paths. While a flush waits for the read
 port, at most one NEXT read in every K cycles is taken from them, so they get
@@ -280,6 +289,15 @@ paths sending one-word packets back to back keep at least (K - 1)/K = 0.75
 words a cycle on average while the flush lasts. A picked path whose read goes
 to the turn can be short of heads for a cycle and so not eligible, and it then
 loses the round-robin turn before it has used its ``WEIGHT`` picks.
+
+Release 1.1 has a known fault here (design review, finding F1). After a flush
+beside one-word traffic, two backlogged paths can settle into taking the NEXT
+read in turn, each picked every other cycle, and they stay so for as long as
+the one-word traffic lasts, after ``EMPTY`` too. A path of a higher group then
+shares the port with a lower one, and the shares within a group follow the
+alternation rather than the weights. A pause in the one-word traffic should
+end it, since the paths then refill their heads without being picked, but no
+run has shown that.
 
 Clearing ``FLUSH`` before ``EMPTY`` rises ends the flush early. The blocks
 already released are gone, starting from the oldest, and the rest of the queue
