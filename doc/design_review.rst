@@ -495,18 +495,26 @@ come from that probe and from a run of flush_order on the patched RTL.
        1, the shares go from 32 and 8 to 20 and 20. Without the ``FLUSH``
        write, path 0 keeps all 40 picks.
      - high
-     - Open. The RTL patch is unchanged. The NEXT read order must keep the
-       read chain of a path that holds one head and is picked every cycle.
+     - Open in release 1.1, listed as pending in its sign-off. The NEXT read
+       order must keep the read chain of a path that holds one head and is
+       picked every cycle. Tried in copies and not taken: short counted from
+       the head flops alone, the picked-last path first when it is short,
+       and a path with a read under way ahead of the path picked last (all
+       still alternate 20 and 20). A read tier for the highest group with
+       queued blocks (``top_group``, commit b624801) restores strict priority
+       in the probe but not the shares within one group, adds two registers
+       and logic at the read select, and has had no review, so it is not in
+       the release. The interface states the fault.
        One way is to count a path as short from its head flops alone (fewer
        than two heads, with or without a read under way), so that it is read
        ahead of the path picked last. Any fix needs its own review, the pick
        pipeline model and the timing of the read select. The interface must
        then name the one cycle that a picked path can lose after a turn as an
        exception to strict priority as well as to the round-robin turn.
-     - None yet. flush_bound as planned checks words a cycle, which stay at
-       1.0 with this fault (20 and 20), so it passes. The run also needs
-       the strict-priority check with the enabled paths in two groups, and
-       the turn order of one group after ``EMPTY``.
+     - Bench run flush_order on release 1.1: its turn check after the
+       aborted flush fails (pick 2 goes to path 1), which is this fault
+       within one group. No run checks strict priority between groups after
+       a flush; the probe that shows it is not in the bench.
    * - F2. The flush-order run checks the 1.0 rule.
      - flush_order requires 0.99 words a cycle beside the flush and the turn
        order of weights 4 and 1. On the patched RTL, rounds 2 to 5 give
@@ -522,7 +530,9 @@ come from that probe and from a run of flush_order on the patched RTL.
        while blocks remain, for example with more blocks queued or the clear
        sent right behind the flush. The change and its reason go in the
        testbench document. Until then it is a listed miss of release 1.1.
-     - Bench run flush_order on release 1.1. Fails.
+     - Bench run flush_order on release 1.1: its flush rounds now hold the
+       1.1 rule and pass, its aborted flush queues 40 blocks and still
+       aborts, and its turn check after that fails through F1.
    * - F3. The four-path example does not fit the buffer.
      - The interface example and the planned bench case flush four paths of
        40 blocks, 160 blocks in all, but the buffer holds 128, and the
@@ -533,7 +543,9 @@ come from that probe and from a run of flush_order on the patched RTL.
      - The example and the bench case use a B that fits, for example four
        paths of 24 blocks (B = 96, ``EMPTY`` by cycle 385), beside enabled
        paths with low ceilings.
-     - Bench run flush_bound, four-path case. No result yet.
+     - Fixed in the interface (four paths of 24 blocks, cycle 0 after the
+       last write). Bench run flush_bound flushes four paths of 34, 26, 24
+       and 8 blocks beside two enabled paths and passes on release 1.1.
    * - F4. The interface leaves two turn cases open.
      - In a turn cycle, a lower disabled path that is filling its heads gets
        no read, although the idle-read rule would give it one. A turn whose
@@ -544,8 +556,9 @@ come from that probe and from a run of flush_order on the patched RTL.
      - The interface states that the turn rule takes the place of the
        idle-read rule in a turn cycle, and that a turn without a flushing
        path that wants a read reads nothing. The cost stays one read in K.
-     - None yet. The NEXT read port is not seen at the ports. The RTL
-       assertion that a turn reads only a flushing path covers the RTL side.
+     - Fixed in the interface. No bench run: the NEXT read port is not seen
+       at the ports. The RTL assertion that a turn reads only a flushing path
+       covers the RTL side.
    * - F5. The read address path lost slack without a stated reason.
      - The specification says that the turn adds no logic level between the
        head counts and the NEXT read address. In the RTL that holds, since
@@ -559,7 +572,8 @@ come from that probe and from a run of flush_order on the patched RTL.
      - None needed for function. The specification and the release notes
        give the ECO's figure for this path and the cause of the loss, since
        the worst path of the functional mode got worse.
-     - The ECO's sign-off setup check at SS. No result yet.
+     - Stated in the specification (NEXT read order) with the path's
+       cells. The ECO's sign-off setup check at SS (run m07).
    * - C2, closed. The flush bound.
      - Now the 1.1 rule, K = 4 and ``EMPTY`` within 4B + 1 cycles under any
        traffic. Worked by reading for one path that starts with one head and
@@ -573,22 +587,24 @@ come from that probe and from a run of flush_order on the patched RTL.
        and no 40-cycle window fell below 0.75 words a cycle.
      - medium
      - The interface rule and the turn of the RTL patch.
-     - Bench run flush_bound, which must pass on release 1.1 and fail on
-       release 1.0, where the flush waits for good beside this traffic.
-       Bench run flush_words for two-word and four-word traffic. No result
-       yet for either.
+     - Bench run flush_bound, which passes on release 1.1 (307 cycles
+       against a bound of 611 at worst, 14 cycles of margin at least, 0.7687
+       words a cycle at least) and fails on release 1.0, where no flush is
+       empty three bound lengths on (``make flush-bench-base``). Its
+       flush_words part for two-word and four-word traffic passes on both
+       (75 cycles against 161, 1.0000 words a cycle).
    * - C5, closed. The flush-order run measured short windows.
      - Its windows closed when the backlog fell below its floor, and no run
        checked when a flush finished.
      - low
      - flush_bound measures from the last ``FLUSH`` write to ``EMPTY`` and
        checks that against 4B + 1.
-     - Bench run flush_bound. No result yet.
+     - Bench run flush_bound, as for C2.
 
 Cases worked with no fault shown. Without a flushing path that wants a read,
 ``flush_turn`` stays 0 and the masks reduce to the release 1.0 terms, so the
 sustained workload sees the same reads and picks (bench run workload on
-release 1.1, no result yet). Turns are at least four cycles apart, so enabled
+release 1.1: 109.05 Gbps and 1.0000 words a cycle, as in release 1.0). Turns are at least four cycles apart, so enabled
 paths keep three of every four reads. When ``FLUSH`` is cleared early, the
 counter returns to 0 in the next cycle, a turn decided before the write lands
 reads nothing, an entry in flight is appended to its path, and the path
