@@ -1,5 +1,108 @@
-Murmanite-TXS 1.0 release notes
-===============================
+Murmanite-TXS release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 bounds the path flush. A flush that waits for the NEXT read port
+now takes every fourth read (K = 4), so a flush of B blocks is done within
+4B + 1 cycles under any traffic, and enabled paths sending one-word packets
+back to back keep at least 0.75 words a cycle meanwhile (interface
+specification, Path flush). In release 1.0 such a flush waited for as long as
+the one-word traffic lasted (review finding C2).
+
+The change touches only the path queues: two registers count the cycles that a
+flush has waited (``flush_wait``) and one gives the next read to the flush
+(``flush_turn``). It was made as a functional ECO on release 1.0's routed
+database, so release 1.0 still rebuilds byte for byte from the same commit. The
+RTL and bench changes are patches in ``eco/flush``, which the build applies to
+copies of the sources. The patched RTL is synthesized as release 1.0's was, the
+released layout's scan chains and gate clones are carried into a target
+netlist, and the router has the released layout take it on with every released
+cell locked. New cells are placed near their loads, the setup slack that the
+edit cost is repaired, fill and decap go back wherever no new cell stands, and
+only the changed nets are routed again (specification, NEXT read order;
+``eco/flush``).
+
+Release 1.1 is the layout built from commit c291534 by run m07 (``make
+signoff`` on a clean checkout, at the default of eight threads). The same run
+rebuilt release 1.0 byte for byte (its DEF's SHA-256 is ``beb0a331c812ea9b``,
+as checked against ``runs/release-1.0.sha256``) and signed it off again, SIGNOFF
+PASS. Release 1.1's sign-off (``signoff/txs_flush.toml``) passed every check of
+the layout, timing, logic and the project, the frozen table, equivalence with
+the patched netlist and with the patched RTL, and the flush goals among them.
+It failed on coverage and mutants, which are measured only when every bench
+run passes, and left the bench and gate-level runs open, all through the
+flush_order run, which fails on fault F1 below. Every own check passed on the
+ECO's layout (``make flush-checks``), as did the bench on release 1.0's RTL,
+where flush_bound fails as it must (``make flush-bench-base``).
+
+ECO
+~~~
+
+=================================== ================================================
+item                                release 1.1 (m07)
+=================================== ================================================
+new registers                       3 (``flush_wait[1:0]``, ``flush_turn``),
+                                    appended to the scan chain of ``scan_out[20]``
+                                    with an inverter before the port
+cells added                         522, of them 296 buffers, with the 3 registers
+gates removed                       35 gates of the released netlist
+cells resized or moved              0 and 0 (every released cell locked)
+fill and decap under new cells      532 removed, the gaps filled afresh
+nets routed again                   939 (sign-off's count), 219 of them without
+                                    wires before detailed routing
+frozen table                        ports, pins, pin order, outline, placement,
+                                    clock tree and the grid on M8 and M9 unchanged;
+                                    the 3 registers and 35 gates listed as changes
+=================================== ================================================
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ================= ==============================
+figure                              1.0 (m07)         1.1 (m07)
+=================================== ================= ==============================
+setup slack, SS (func)              +53.7 ps          +37.2 ps, NEXT read address
+hold slack, FF (func and shift)     +5.2 ps           +5.2 ps
+hold slack, SS                      +29.2 ps          +29.2 ps
+static IR drop, VDD                 1.58%             1.58%
+power at the workload               67.4 mW           67.4 mW
+placed standard cells               60,620            61,107
+utilization                         58.8%             59.0%
+SLVT share                          1.5%              2.1%
+insertion and skew, SS              284.9-315.9, 31.0 unchanged
+gate share, enables                 92.8%, +619.5 ps  92.8%, +619.5 ps / +93.3 ps
+workload, latency                   109.05 Gbps, 12,  unchanged
+                                    5 cycles
+flush of B blocks beside one-word   no end            307 cycles at worst (bound
+traffic                                               611), 0.769 words a cycle
+=================================== ================= ==============================
+
+Known faults and limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- After a flush beside one-word traffic, two backlogged paths can go on taking
+  the NEXT read in turn, each picked every other cycle, for as long as the
+  traffic lasts (review finding F1, high). A higher group then shares the port
+  with a lower one, and the shares within a group follow the alternation. The
+  bench's flush_order run shows it within one group and fails; it stands in the
+  sign-off's pending list. A read tier for the top group was tried and is not
+  in the release.
+- The worst setup path got 16.5 ps worse, through the ECO's structure
+  (specification, NEXT read order).
+- Release 1.1's coverage and mutant figures were not measured (above); the
+  pending list names them.
+- Our own equivalence check proves the patch's synthesized netlist equal to the
+  patched RTL; on the ECO's routed netlist it found no answer within 19
+  minutes, so that comparison rests on sign-off's equiv and rtl checks.
+- The pick pipeline model has the turn only as a cycle without a read; the
+  flushing path and the bound are checked by the bench alone.
+- Release 1.0's limitations below hold for release 1.1 too, but for the flush
+  bound.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``txs`` is the layout built from commit 23d84a6 by run m04
 (``make signoff THREADS=8 PNR_THREADS=8`` on a clean checkout). That run
@@ -17,7 +120,7 @@ scripts' Liberty loading (figures unchanged). The integration notes give the
 pins, port budgets, clocks, supply and scan of the block.
 
 Sign-off
---------
+~~~~~~~~
 
 ================ ============ ====================================================
 run              verdict      checks
@@ -36,7 +139,7 @@ hold slack of +5.2 ps (functional and shift mode, FF), a static IR drop of
 1.58% on VDD and 1.39% on VSS, and 67.4 mW at the sustained workload.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are written by ``make views`` into ``build/views``, whose
 ``MANIFEST`` holds the commit and the SHA-256 of the layout and of every view.
@@ -82,7 +185,7 @@ swapped
 ========================== ==========================================================
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every check of the project's own passed in m04 on the ECO stage's layout.
 
@@ -110,7 +213,7 @@ floorplan picture                   written to ``runs/txs_floorplan.png``
 =================================== ================================================
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAMs have typical timing views only. Timing at the SRAM pins is an
   estimate, and so are the macros' power (the fixed allowance of 4 mW a bank

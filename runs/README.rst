@@ -30,6 +30,7 @@ m03    whole block at 328e6ce         ECO, stopped     +29    0       +5     282
 m04    whole block at 23d84a6         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m04_release_target.rst``
 m05    whole block at 91e27e2         --release, PASS  +54    0       +5     145       0     20,637 (59%) ``m05_release.rst``
 m06    whole block at 88c15c8         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m06_release_target.rst``
+m07    1.1 ECO at c291534             1.1 FAIL (F1)    +37    0       +5               0     20,680 (59%) ``m07_release_1_1.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

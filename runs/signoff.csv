@@ -16,3 +16,28 @@ txs,setup_slack_ns,0.053709
 txs,synth_cells,47210
 txs,timed_endpoints,44926
 txs,wire_length_um,659469
+txs_flush,bench_credit_latency_cycles,5
+txs_flush,bench_egress_gbps,109.05
+txs_flush,bench_egress_words_per_cycle,1
+txs_flush,bench_flush_bound_cycles,611
+txs_flush,bench_flush_max_cycles,307
+txs_flush,bench_flush_min_margin_cycles,14
+txs_flush,bench_flush_min_words_per_cycle,0.7687
+txs_flush,bench_flush_words_bound_cycles,402
+txs_flush,bench_flush_words_max_cycles,75
+txs_flush,bench_flush_words_min_margin_cycles,87
+txs_flush,bench_flush_words_min_words_per_cycle,1
+txs_flush,bench_header_latency_cycles,12
+txs_flush,cell_area_um2,8882.47
+txs_flush,core_area_um2,35220.3
+txs_flush,die_area_um2,36304.3
+txs_flush,excepted_endpoints,2056
+txs_flush,exceptions,12
+txs_flush,hold_slack_ns,0.005215
+txs_flush,max_delays_ns,1.111
+txs_flush,period_ns,1.111
+txs_flush,power_mw,67.3853
+txs_flush,setup_slack_ns,0.037208
+txs_flush,synth_cells,47015
+txs_flush,timed_endpoints,44938
+txs_flush,wire_length_um,661453
