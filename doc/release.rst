@@ -94,8 +94,9 @@ Known faults and limitations of release 1.1
 - Release 1.1's coverage and mutant figures were not measured (above); the
   pending list names them.
 - Our own equivalence check proves the patch's synthesized netlist equal to the
-  patched RTL; on the ECO's routed netlist it found no answer within 19
-  minutes, so that comparison rests on sign-off's equiv and rtl checks.
+  patched RTL. On the routed netlist of a trial ECO of a stand-in patch it
+  found no answer within 19 minutes and was not tried on release 1.1's, so
+  that comparison rests on sign-off's equiv and rtl checks.
 - The pick pipeline model has the turn only as a cycle without a read; the
   flushing path and the bound are checked by the bench alone.
 - Release 1.0's limitations below hold for release 1.1 too, but for the flush

@@ -80,8 +80,8 @@ FLUSH_GDS = $(FLUSH_RESULTS)/6_final.gds
 $(FLUSH_GDS): $(PNR_BUILD)/txs_flush.odb ;
 
 # Equivalence of the patch's synthesized netlist with the patched RTL, scan held off. Sign-off
-# compares the ECO's routed netlist with both (its equiv and rtl checks); our own comparison of
-# the routed netlist, with gate clones and trees, found no answer within 19 minutes.
+# compares the ECO's routed netlist with both (its equiv and rtl checks). Our own comparison of a
+# routed netlist, with gate clones and trees, found no answer within 19 minutes on a trial ECO.
 FLUSH_EQUIV_DIR = $(FLUSH_BUILD)/equiv
 
 .PHONY: flush-equiv
