@@ -2,7 +2,7 @@
 #
 # The layout takes on the target netlist through the hook, which places the new cells, mends the
 # setup slack that the edit cost, and routes the changed nets globally. Every released cell is
-# locked meanwhile, so only new and resized cells move. Fill and decaps go back where no new cell
+# locked meanwhile, so only new cells and released gates that the repair rebuilds move. Fill and decaps go back where no new cell
 # sits, the gaps are filled, and the changed nets are routed in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -56,8 +56,8 @@ foreach inst [$block getInsts] {
   lappend added $inst
 }
 set removed {}
-set resized 0
-set moved 0
+set resized {}
+set moved {}
 dict for {name cell} $before {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -66,18 +66,30 @@ dict for {name cell} $before {
   }
   lassign $cell master location
   if {[[$inst getMaster] getName] ne $master} {
-    incr resized
+    lappend resized $name
   }
   if {[$inst getLocation] ne $location} {
-    incr moved
+    lappend moved $name
   }
 }
 
-# Released fill goes back wherever no new cell now stands; rows are indexed by their y.
+# Released fill goes back wherever no new, resized or moved cell now stands; rows are indexed
+# by their y. Repair may size a released cell up, which then covers fill beside it.
 set taken [dict create]
 foreach inst $added {
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {name cell} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign $cell master location
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
 }
 set fill_removed {}
 foreach cell $fill {
@@ -129,8 +141,14 @@ puts $channel "cells removed: [llength $removed]"
 foreach name [lsort $removed] {
   puts $channel "  $name"
 }
-puts $channel "cells resized: $resized"
-puts $channel "cells moved: $moved"
+puts $channel "cells resized: [llength $resized]"
+foreach name [lsort $resized] {
+  puts $channel "  $name"
+}
+puts $channel "cells moved: [llength $moved]"
+foreach name [lsort $moved] {
+  puts $channel "  $name"
+}
 puts $channel "fill and decap cells removed under new cells: [llength $fill_removed]"
 foreach name [lsort $fill_removed] {
   puts $channel "  $name"
