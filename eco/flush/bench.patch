@@ -38,10 +38,10 @@ index c69fbee..6cd64f8 100644
  
      // credit re-initialization of the link
 diff --git a/tb/txs_tb.sv b/tb/txs_tb.sv
-index ec8d4cb..cb9e32d 100644
+index ec8d4cb..6b4a199 100644
 --- a/tb/txs_tb.sv
 +++ b/tb/txs_tb.sv
-@@ -7,6 +7,11 @@ module txs_tb;
+@@ -7,6 +7,15 @@ module txs_tb;
    localparam int CORE_RESET_NS = 40;
    localparam int RING_RESET_NS = 40;
  
@@ -49,11 +49,15 @@ index ec8d4cb..cb9e32d 100644
 +  localparam int FLUSH_TURN = 4;
 +  // one-credit grants in a stream that spans one ring write
 +  localparam int RACE_STREAM = 120;
++  // Cycles from in_path_full falling at the end of a flush to the first header of a pick whose eligibility
++  // was tested after the queue was empty: one for the in_path_full register, one for the eligibility
++  // register and five from pick to header
++  localparam int FLUSH_SETTLE = 7;
 +
    // Run selection
    string test_name;
    int seed;
-@@ -253,6 +258,8 @@ module txs_tb;
+@@ -253,6 +262,8 @@ module txs_tb;
      bit ring_aborted;
      bit [63:0] ring_answer;
      longint ring_sent_cycle;
@@ -62,7 +66,7 @@ index ec8d4cb..cb9e32d 100644
      longint ring_answer_cycle;
  
      // reset pulses
-@@ -311,6 +318,13 @@ module txs_tb;
+@@ -311,6 +322,13 @@ module txs_tb;
    int path_picks[P] = '{default: 0};
    txs_packet last_delivered;
  
@@ -76,7 +80,7 @@ index ec8d4cb..cb9e32d 100644
    // throughput window
  
    // strict priority check: a lower group may not leave while an older packet of a higher group waits
-@@ -614,8 +628,11 @@ module txs_tb;
+@@ -614,8 +632,11 @@ module txs_tb;
      end
    endtask
  
@@ -88,7 +92,7 @@ index ec8d4cb..cb9e32d 100644
      if (!core_rst_n) begin
        core_low_edges++;
        core_high_edges = 0;
-@@ -640,6 +657,17 @@ module txs_tb;
+@@ -640,6 +661,17 @@ module txs_tb;
        adapter_step(a);
      egress_step();
  
@@ -106,7 +110,7 @@ index ec8d4cb..cb9e32d 100644
      // throughput window
      if (ctl.measure_on) begin
        ctl.window_cycles++;
-@@ -727,6 +755,8 @@ module txs_tb;
+@@ -727,6 +759,8 @@ module txs_tb;
        ctl.ring_returned = 0;
        ctl.ring_aborted = 0;
        ctl.ring_sent_cycle = ring_cycle + 1;
@@ -115,7 +119,7 @@ index ec8d4cb..cb9e32d 100644
      end else begin
        ring_in_valid <= 1'b0;
        ring_in_data <= {rng.next(), rng.next()};
-@@ -935,7 +965,7 @@ module txs_tb;
+@@ -935,7 +969,7 @@ module txs_tb;
      end
    endtask
  
@@ -124,7 +128,7 @@ index ec8d4cb..cb9e32d 100644
    task automatic power_on();
      ctl.checking = 1;
      reset_pulse(1, 1, 60.37, 0.0);
-@@ -1284,8 +1314,9 @@ module txs_tb;
+@@ -1284,8 +1318,9 @@ module txs_tb;
    endtask
  
    // Picks of one group in the window: a path keeps the turn for WEIGHT picks (0 counts as 1), then the
@@ -136,7 +140,7 @@ index ec8d4cb..cb9e32d 100644
      int order[$];
      int weight_of[int];
      int current;
-@@ -1293,7 +1324,9 @@ module txs_tb;
+@@ -1293,7 +1328,9 @@ module txs_tb;
      int expected;
      int start;
      int next_index;
@@ -146,7 +150,7 @@ index ec8d4cb..cb9e32d 100644
  
      order = paths;
      order.sort();
-@@ -1312,15 +1345,17 @@ module txs_tb;
+@@ -1312,15 +1349,17 @@ module txs_tb;
      current = ctl.window_sequence[start];
      run = 1;
      wrong = 0;
@@ -172,7 +176,7 @@ index ec8d4cb..cb9e32d 100644
        end
        if (ctl.window_sequence[i] != expected) begin
          if (wrong == 0)
-@@ -1335,7 +1370,8 @@ module txs_tb;
+@@ -1335,7 +1374,8 @@ module txs_tb;
          run = 1;
        end
      end
@@ -182,7 +186,7 @@ index ec8d4cb..cb9e32d 100644
    endtask
  
  
-@@ -2378,9 +2414,11 @@ module txs_tb;
+@@ -2378,9 +2418,11 @@ module txs_tb;
      reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush of every path)");
    endtask
  
@@ -197,7 +201,7 @@ index ec8d4cb..cb9e32d 100644
    task automatic test_flush_order();
      real words;
      real gbps;
-@@ -2430,9 +2468,9 @@ module txs_tb;
+@@ -2430,9 +2472,9 @@ module txs_tb;
            ctl.window_sequence.delete();
            measure_window(200, 10, $sformatf("flush, round %0d", round), words, gbps);
            ctl.floor_paths.delete();
@@ -209,7 +213,7 @@ index ec8d4cb..cb9e32d 100644
          end
        join
        model.expected[2].delete();
-@@ -2444,8 +2482,9 @@ module txs_tb;
+@@ -2444,8 +2486,9 @@ module txs_tb;
      end
  
      // Aborted flush: path 2 stops flushing and is enabled again while paths 0 and 1 take every
@@ -221,7 +225,7 @@ index ec8d4cb..cb9e32d 100644
      fresh_start();
      path_setup(0, 0, 0, 4, 40, 0);
      path_setup(1, 1, 0, 1, 40, 0);
-@@ -2454,7 +2493,7 @@ module txs_tb;
+@@ -2454,7 +2497,7 @@ module txs_tb;
        partner.dedicated[p] = 400;
        partner.hold[p] = 1;
      end
@@ -230,7 +234,7 @@ index ec8d4cb..cb9e32d 100644
        send(2, 8, hopid_in(2));
      while (adapter_backlog() > 0)
        tick();
-@@ -2486,13 +2525,502 @@ module txs_tb;
+@@ -2486,13 +2529,701 @@ module txs_tb;
        fail($sformatf("aborted flush: path 2 keeps %0d blocks of %0d", kept, model.expected[2].size()));
      while (model.expected[2].size() > kept)
        void'(model.expected[2].pop_front());
@@ -491,6 +495,205 @@ index ec8d4cb..cb9e32d 100644
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // Strict priority and round-robin shares once a flush beside one-word traffic is empty
++  // ------------------------------------------------------------------
++  // Two enabled paths send one-word packets back to back, so that they want a NEXT read in every cycle and
++  // the flush takes turns. The flush write sets CEILING to 1, and EMPTY is the cycle in which in_path_full
++  // of the last flushing path falls. From FLUSH_SETTLE cycles after it, the strict-priority check is on,
++  // and two windows of 100 cycles must follow the round-robin turn order and the weights.
++  //
++  // One adapter sending one-word packets cannot quite keep up with a sink that is always ready, so the
++  // queues drain slowly once the flush no longer holds picks. The windows follow EMPTY at once and close
++  // if a path falls below 16 packets taken. At most a few of those sit in the ingress, so the top path
++  // holds queued packets throughout and must take every pick.
++  task automatic priority_case(string what, int groups[2], int weights[2], int flushing[$], int blocks[$],
++                               int idle_blocks, inout real top_share_min, inout real wrr_share_min,
++                               inout real wrr_share_max);
++    int paths[$];
++    int total;
++    int waited;
++    int short_cycles;
++    int timeout;
++    int top;
++    int picks[2];
++    longint last_start;
++    longint empty_cycle;
++    bit timed_out;
++    real words;
++    real gbps;
++    real share;
++    int overlap;
++
++    total = 0;
++    foreach (blocks[i])
++      total += blocks[i];
++    fresh_start();
++
++    // queued one-word packets of the paths to flush, which have no credit
++    foreach (flushing[i]) begin
++      path_setup(flushing[i], flushing[i] % 4, 0, 1, 127, 0);
++      for (int k = 0; k < blocks[i]; k++)
++        send(flushing[i] % 4, 8, hopid_in(flushing[i]));
++    end
++    while (adapter_backlog() > 0)
++      tick();
++    tick(40);
++    foreach (flushing[i])
++      path_disable(flushing[i], flushing[i] % 4, 0, 1, 127);
++
++    // paths 0 and 1 on adapters 0 and 1, backlogged up to their ceilings
++    for (int p = 0; p < 2; p++) begin
++      path_setup(p, p, groups[p], weights[p], 40, 0);
++      partner.dedicated[p] = 255;
++      traffic(p, '{p}, 4, 8);
++    end
++    partner.delay_low = 8;
++    partner.delay_high = 24;
++    waited = 0;
++    while (model.outstanding() < total + 76 && waited < 3000) begin
++      tick();
++      waited++;
++    end
++    grant(0, 0, 255);
++    grant(0, 1, 255);
++    tick(100);
++
++    foreach (flushing[i]) begin
++      full_rise[flushing[i]] = -1;
++      full_fall[flushing[i]] = -1;
++    end
++    foreach (flushing[i])
++      reg_write(path_address(flushing[i], 0), config_word(0, 1, flushing[i] % 4, 0, 1, 1));
++    last_start = -1;
++    foreach (flushing[i]) begin
++      if (full_rise[flushing[i]] < 0) begin
++        fail($sformatf("%s: in_path_full of path %0d did not rise when its flush with CEILING 1 applied", what,
++                       flushing[i]));
++        return;
++      end
++      if (full_rise[flushing[i]] > last_start)
++        last_start = full_rise[flushing[i]];
++    end
++
++    // wait for EMPTY, with both enabled paths backlogged meanwhile
++    timeout = 3 * flush_bound_cycles(total);
++    timed_out = 0;
++    short_cycles = 0;
++    forever begin
++      bit pending;
++      pending = 0;
++      foreach (flushing[i])
++        if (full_fall[flushing[i]] < 0)
++          pending = 1;
++      if (!pending)
++        break;
++      if (cycle - last_start > timeout) begin
++        timed_out = 1;
++        break;
++      end
++      if (model.expected[0].size() < 8 || model.expected[1].size() < 8)
++        short_cycles++;
++      tick();
++    end
++    if (short_cycles > 0)
++      fail($sformatf("%s: an enabled path held fewer than 8 packets in %0d cycles of the flush", what, short_cycles));
++
++    if (timed_out)
++      fail($sformatf("%s: the flush was not empty %0d cycles after the last flush write", what, timeout));
++    else begin
++      empty_cycle = -1;
++      foreach (flushing[i])
++        if (full_fall[flushing[i]] > empty_cycle)
++          empty_cycle = full_fall[flushing[i]];
++      overlap = 0;
++      foreach (flushing[i])
++        if (full_fall[flushing[i]] > last_start)
++          overlap++;
++      $display("%s: %0d blocks flushed, %0d of %0d paths still flushing when the last started, EMPTY in cycle %0d, %0d cycles after that start",
++               what, total, overlap, flushing.size(), empty_cycle, empty_cycle - last_start);
++      while (cycle < empty_cycle + FLUSH_SETTLE)
++        tick();
++
++      // two windows after EMPTY
++      top = groups[0] > groups[1] ? 0 : 1;
++      ctl.priority_check = 1;
++      ctl.backlog_floor = 0;
++      ctl.floor_paths = '{0, 1};
++      ctl.path_floor = 16;
++      for (int w = 0; w < 2; w++) begin
++        string window;
++        window = $sformatf("%s, window %0d after EMPTY", what, w + 1);
++        ctl.window_sequence.delete();
++        measure_window(100, 100, window, words, gbps);
++        picks = '{0, 0};
++        foreach (ctl.window_sequence[i])
++          if (ctl.window_sequence[i] < 2)
++            picks[ctl.window_sequence[i]]++;
++        $display("  path 0 group %0d weight %0d: %0d picks, path 1 group %0d weight %0d: %0d picks", groups[0],
++                 weights[0], picks[0], groups[1], weights[1], picks[1]);
++        if (groups[0] != groups[1]) begin
++          share = real'(picks[top]) / real'(picks[0] + picks[1]);
++          check_share($sformatf("%s, path %0d of the higher group", window, top), picks[top], picks[0] + picks[1],
++                      1.0, 0.0);
++          if (share < top_share_min)
++            top_share_min = share;
++        end else begin
++          share = real'(picks[0]) / real'(picks[0] + picks[1]);
++          check_share($sformatf("%s, path 0 of weight %0d against %0d", window, weights[0], weights[1]), picks[0],
++                      picks[0] + picks[1], real'(weights[0]) / real'(weights[0] + weights[1]), 0.02);
++          check_order(window, '{0, 1}, '{weights[0], weights[1]});
++          if (share < wrr_share_min)
++            wrr_share_min = share;
++          if (share > wrr_share_max)
++            wrr_share_max = share;
++        end
++      end
++      ctl.floor_paths.delete();
++      ctl.priority_check = 0;
++      ctl.backlog_floor = 16;
++    end
++
++    // the rest of a timed-out flush goes once the traffic stops
++    stop_traffic();
++    foreach (flushing[i])
++      model.expected[flushing[i]].delete();
++    wait_drained(20000, what);
++    tick(2 * total + 40);
++    paths = '{0, 1};
++    foreach (flushing[i]) begin
++      paths.push_back(flushing[i]);
++      if (model.delivered[flushing[i]] != 0)
++        fail($sformatf("%s: flushed path %0d sent %0d packets", what, flushing[i], model.delivered[flushing[i]]));
++    end
++    wait_partner_idle(2000);
++    check_credit_at_rest(paths, 0);
++    reg_expect(16'h004, idle_blocks, $sformatf("(FREE_BLOCKS after %s)", what));
++  endtask
++
++  // The top group's path is path 0 in the first case and path 1 in the second, and the path of weight 4 is
++  // path 0. One flushing path holds 40 blocks. Of two, path 3 starts first with 24 blocks, which outlast the
++  // ring write that starts path 2 with 16, so both flush together.
++  task automatic test_flush_priority();
++    int idle_blocks;
++    real top_share_min = 2.0;
++    real wrr_share_min = 2.0;
++    real wrr_share_max = -1.0;
++    power_on();
++    read_free_blocks(idle_blocks);
++    priority_case("groups 3 and 1, one flushing path", '{3, 1}, '{1, 1}, '{2}, '{40}, idle_blocks, top_share_min,
++                  wrr_share_min, wrr_share_max);
++    priority_case("groups 1 and 3, two flushing paths", '{1, 3}, '{1, 1}, '{3, 2}, '{24, 16}, idle_blocks,
++                  top_share_min, wrr_share_min, wrr_share_max);
++    priority_case("weights 4 and 1, one flushing path", '{2, 2}, '{4, 1}, '{2}, '{40}, idle_blocks, top_share_min,
++                  wrr_share_min, wrr_share_max);
++    priority_case("weights 4 and 1, two flushing paths", '{2, 2}, '{4, 1}, '{3, 2}, '{24, 16}, idle_blocks,
++                  top_share_min, wrr_share_min, wrr_share_max);
++    $display("FIGURE flush_priority_top_share_min %0.4f", top_share_min);
++    $display("FIGURE flush_priority_wrr_share_min %0.4f", wrr_share_min);
++    $display("FIGURE flush_priority_wrr_share_max %0.4f", wrr_share_max);
++  endtask
++
++  // ------------------------------------------------------------------
 +  // A PATH_CREDIT write meeting a grant for its path
 +  // ------------------------------------------------------------------
 +  // The ring write's core cycle is not seen at any port, so it is found from grants. The plan's grant
@@ -734,13 +937,13 @@ index ec8d4cb..cb9e32d 100644
    task automatic test_errors();
      int idle_blocks;
      power_on();
-@@ -3088,20 +3616,38 @@ module txs_tb;
+@@ -3088,20 +3819,41 @@ module txs_tb;
      reset_traffic_end(order);
    endtask
  
-+  // The sign-off bench allows twelve runs, so some runs hold a second scenario. It starts with the
-+  // link partner's first settings and both resets once the first has ended, and the run passes only
-+  // if both do.
++  // The sign-off bench allows twelve runs, so some runs hold more than one scenario. Each later one
++  // starts with the link partner's first settings and both resets once the one before has ended, and
++  // the run passes only if all do.
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
@@ -769,13 +972,16 @@ index ec8d4cb..cb9e32d 100644
 +        test_flush_bound();
 +        partner.defaults();
 +        test_flush_words();
++        partner.defaults();
++        test_flush_priority();
 +      end
 +      "flush_words": test_flush_words();
++      "flush_priority": test_flush_priority();
 +      "credit_write_race": test_credit_write_race();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -3115,7 +3661,7 @@ module txs_tb;
+@@ -3115,7 +3867,7 @@ module txs_tb;
      if (!$value$plusargs("test=%s", name))
        name = "workload";
      case (name)
