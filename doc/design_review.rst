@@ -469,6 +469,21 @@ simulated in Verilator with one scenario added to a copy of the testbench
 check that the probe turns on is the bench's own. The simulated figures below
 come from that probe and from a run of flush_order on the patched RTL.
 
+The fix of F1 (the RTL patch at e141133, read against that of 6cbbf38) was
+reviewed afterwards in the same way, and gave the closing row of F1 and
+findings F6 to F11. A flush turn now also holds the pick of its cycle, through
+the scheduler's ``framer_ready`` input. The path picked last before a turn
+keeps its place in the NEXT read order across it (``chain_last``, 16
+registers). After the short paths, the path picked last is read first only if
+it is thin (two heads or fewer, counting a read under way), then other thin
+paths by round-robin, then any enabled path. Cases that run over many cycles
+were simulated in Verilator 5.046 on copies of the release 1.1 bench with probe
+scenarios added (the bench patch of 6cbbf38 for the probes, that of dfa0f62
+for flush_priority), which are not part of the repository. Release 1.0's RTL,
+the patch of 6cbbf38 and the fix were run side by side on the same scenarios.
+A figure in the rows of the fix comes from those runs unless it names a bench
+run.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 32 8 28 20
@@ -495,7 +510,8 @@ come from that probe and from a run of flush_order on the patched RTL.
        1, the shares go from 32 and 8 to 20 and 20. Without the ``FLUSH``
        write, path 0 keeps all 40 picks.
      - high
-     - Open in release 1.1, listed as pending in its sign-off. The NEXT read
+     - Open in release 1.1 as released in run m07, and fixed by the RTL patch
+       at e141133 (row F1, closed). The NEXT read
        order must keep the read chain of a path that holds one head and is
        picked every cycle. Tried in copies and not taken: short counted from
        the head flops alone, the picked-last path first when it is short,
@@ -532,7 +548,8 @@ come from that probe and from a run of flush_order on the patched RTL.
        testbench document. Until then it is a listed miss of release 1.1.
      - Bench run flush_order on release 1.1: its flush rounds now hold the
        1.1 rule and pass, its aborted flush queues 40 blocks and still
-       aborts, and its turn check after that fails through F1.
+       aborts, and its turn check after that fails through F1. With the fix
+       of F1 it passes.
    * - F3. The four-path example does not fit the buffer.
      - The interface example and the planned bench case flush four paths of
        40 blocks, 160 blocks in all, but the buffer holds 128, and the
@@ -600,6 +617,132 @@ come from that probe and from a run of flush_order on the patched RTL.
      - flush_bound measures from the last ``FLUSH`` write to ``EMPTY`` and
        checks that against 4B + 1.
      - Bench run flush_bound, as for C2.
+   * - F1, closed. After a flush, a lower group kept half of the port.
+     - As F1. With the fix, the turn holds the pick, so path 0 keeps the head
+       that its read under way brings, is picked in the next cycle with two
+       heads, and takes the read there as the thin path picked last (cycle
+       table below). Path 1 is not picked.
+     - high
+     - Fixed by the RTL patch at e141133: the pick hold, ``chain_last`` and
+       the thin read tier. The interface specification must drop its
+       statement of the fault.
+     - Bench run flush_order passes on the fix and fails on the patch of
+       6cbbf38 (aborted flush, pick 2 to path 1). Bench run flush_priority,
+       at the end of flush_bound, passes on the fix (seeds 1 to 3, top share
+       1.0000, weight-4 share 0.8000) and fails on the patch of 6cbbf38 at
+       cycle 1432. In the F1 probe the strict-priority check passes on the fix
+       from the flush write on, and fails on the patch of 6cbbf38 within 16
+       cycles of the flush applying. Neither run tells the thin tier or
+       ``chain_last`` apart (F10).
+   * - F6. Two short paths take the read and the pick in turn for good.
+     - Paths A (group 3) and B (group 1) are backlogged with one head each
+       and no read under way, and no other enabled path wants a read. In
+       cycle t the read goes to A as a short path and nothing is picked. In
+       t+1 A is picked, and B, still short, takes the read ahead of A, which
+       is only thin. In t+2 A holds one head without a read and is not
+       eligible, so B is picked while A, short again, takes the read. From
+       then on each is picked every other cycle. With both in one group the
+       shares are equal whatever the weights. The short tier comes first in
+       release 1.0 and in the fix alike. On release 1.0, with A and B
+       enabled again after flushes cleared early while two group-0 paths sent
+       one-word packets, A and B took 10 and 10 of every 20 picks with 32 to 46
+       blocks on A, and once B was empty A took 10 of 20 against the group-0
+       paths for good with 45 blocks queued. On the fix the same sequence did
+       not reach the state, because the flush emptied A before the write that
+       enabled it landed.
+     - medium
+     - Open, and present since release 1.0. Putting the path picked last
+       ahead of short paths is not enough, since a short path of the same
+       group would then get no read while the other is picked every cycle,
+       and would starve. Any fix needs its own review, the pick pipeline
+       model and the timing of the read select.
+     - None yet. Only the probe on release 1.0 reaches the state.
+   * - F7. Release 1.0 reaches F1 without a flush.
+     - Path 0 (group 3) and path 1 (group 1) send one-word packets back to
+       back, and path 0's adapter pauses for 30 cycles. Path 0 comes back
+       with one head and its read under way and is picked every cycle, while
+       path 1, picked during the pause, holds three heads and takes the read
+       as the path picked last. The two then alternate as in F1, and on
+       release 1.0 and on the patch of 6cbbf38 the strict-priority check
+       fails about 75 cycles after the pause ends. On release 1.0, with both
+       paths in group 3 at weights 4 and 1, a pause of 8 cycles gives 20 and
+       20 picks in every 40 cycles for good, with 5 to 6 blocks on path 0.
+     - high
+     - Fixed by the change. Path 0 is thin and path 1 is not, so path 0 keeps
+       the read. On the fix the strict-priority check passes after pauses of
+       8 to 90 cycles. Where the shares still fall to 20 and 20, path 0 holds
+       at most 2 blocks, and the cause is that of F8.
+     - None yet. A bench run with a pause in the top path's traffic would
+       cover it, and it also tells apart a copy without the thin tier.
+   * - F8. After a flush or a pause, the top path keeps half of the port.
+     - The traffic of F7, on the fix. Once path 0's queue runs down, path 1
+       is picked in the cycles in which path 0 has no head that may leave.
+       Path 1 then stays below its ceiling, its adapter competes for the one
+       enqueue a cycle, which goes oldest first, and path 0's adapter gets
+       every other one. Path 0 then gets 20 picks in 40 and path 1 the other
+       20, for good, while path 0 holds at most two blocks and none of its
+       packets waits 32 cycles. Before that, the same traffic gives 40 and 0,
+       because path 1 sits at its ceiling and its adapter is stalled. The
+       queue runs down after a pause of 30 cycles or more, or about 300
+       cycles after the ``EMPTY`` of F1's probe, where path 0's adapter was
+       accepted in only about three cycles of four although path 1 was full
+       (a cause in the ingress that was not examined). Release 1.0 and the
+       patch of 6cbbf38 settle the same way after pauses of 40 cycles or
+       more.
+     - low
+     - None in the scheduler, which serves every queued packet of path 0
+       within a few cycles. The share is set at the ingress, where one-word
+       packets from two adapters fill the single enqueue. The interface
+       should say so. Its remark that a pause in the traffic should end the
+       alternation of F1 does not hold, since a pause leads to this state.
+     - None yet. Bench run flush_priority checks 100-cycle windows soon after
+       ``EMPTY``, before the queue runs down (testbench document, Priority
+       after a flush).
+   * - F9. The thin tier adds a logic level to the read address path.
+     - The round-robin request was the short paths if there were any, and
+       otherwise every path that wants a read. It is now a choice of three,
+       and the OR of the thin requests selects between the second and third.
+       ``thin`` and its OR tree sit beside ``short`` and its OR tree and are
+       no deeper, so from ``head_count`` through ``want``, the masks, the OR
+       trees, the request select, the round-robin and the read select to the
+       NEXT read address there is one level more than the 24 of release 1.0.
+       ``picked_first`` takes ``active_thin & chain_last``, one AND input
+       more than before, beside the round-robin. At about 36 ps a level in
+       LVT at SS, that level takes nearly all of the 37.2 ps that the ECO of
+       release 1.1 left on this path (run m07), and an ECO adds buffers where
+       new nets meet the released cone.
+     - medium
+     - None in the RTL if the ECO of the fix meets setup. Its sign-off setup
+       check at SS must be read for this path, and the specification must
+       give the figure and the cause.
+     - None yet. No timing of the ECO of the fix was read.
+   * - F10. No bench run covers the thin tier or ``chain_last``.
+     - A copy of the fix without the thin round-robin tier and a copy that
+       updates ``chain_last`` in the turn cycle both pass all twelve runs of
+       the release 1.1 bench in Verilator, flush_priority included (seeds 1
+       to 3). The first fails the probe of F7. Nothing run tells the second
+       apart. By reading, ``chain_last`` saves the path picked before the
+       turn one pick when another thin path wants the read in the cycle
+       after the turn, and no run reaches that case.
+     - low
+     - A bench run with the pause of F7, and a directed case with two thin
+       paths at a turn, or a change that takes ``chain_last`` out with its
+       own review.
+     - None yet. A copy without the pick hold fires the new assertion in
+       flush_order and flush_bound.
+   * - F11. The documents and the models at e141133 describe the earlier
+       patch.
+     - At e141133 the interface specification still says that a turn takes
+       one read and that a picked path can then lose its turn, and it states
+       F1 as a known fault. A turn with no taker now costs a pick as well as
+       a read. The specification's NEXT read order has no thin tier and its
+       register table no ``chain_last``, and the pick pipeline model reads in
+       the earlier order without the hold.
+     - low
+     - The interface specification (Scheduling, Path flush), the
+       specification (NEXT read order and its register table) and the pick
+       pipeline model take the pick hold, ``chain_last`` and the thin tier.
+     - None yet. The updated documents and model were not read here.
 
 Cases worked with no fault shown. Without a flushing path that wants a read,
 ``flush_turn`` stays 0 and the masks reduce to the release 1.0 terms, so the
@@ -625,6 +768,119 @@ and ``flush_turn``.
 Not examined: the reference model and the pick pipeline model for 1.1, the
 ECO scripts, frozen table and scan chain, equivalence, gate-level and
 four-state runs, hold and shift-mode timing, the new assertions on broken
-copies, a flushing path that holds the pool reservation, whether release 1.0
-reaches the state of F1 in other traffic (such as the aborted flush of T4),
-and any fix of F1.
+copies, a flushing path that holds the pool reservation, and whether release
+1.0 reaches the state of F1 in other traffic (answered later by F7).
+
+The fix of F1 was worked through the F1 state with the new rules. Path 0
+(group 3) holds one head with its read under way and is picked every cycle,
+path 1 (group 1) holds four heads and wants no read, and path 2 is flushing.
+The turn falls in cycle T. The eligibility bits are those registered at the
+end of the cycle before and used in the cycle shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 14 18 12 14
+
+   * - Cycle
+     - Path 0 heads, read under way
+     - NEXT read
+     - Pick
+     - Path 0 ``el_head0``, ``el_head1``
+     - ``picked_last``
+     - ``chain_last``
+   * - T-1
+     - 1, yes
+     - path 0, thin and picked last
+     - path 0, from ``el_head1``
+     - 1, 1
+     - path 0
+     - path 0
+   * - T (turn)
+     - 1, yes
+     - path 2
+     - none, held
+     - 1, 1
+     - path 0
+     - path 0
+   * - T+1
+     - 2, no
+     - path 0, thin and picked last
+     - path 0, from ``el_head0``
+     - 1, 0
+     - none
+     - path 0, held
+   * - T+2
+     - 1, yes
+     - path 0
+     - path 0, from ``el_head1``
+     - 1, 1
+     - path 0
+     - path 0
+
+In T the entry in flight is appended and nothing leaves, so path 0 has two
+heads in T+1, and the scheduler, with nothing picked in T, tests its first
+head. In T+2 the state is that of T-1 again. Path 1 is never picked, and path 0
+loses only the pick of T. On the patch of 6cbbf38, path 0 was picked in T, had
+one head and no read in T+1, and F1 followed. With both paths in group 3, path
+0 at weight 4 and path 1 at weight 1, the held cycle leaves the round-robin as
+it was, and the probe gave 32 and 8 picks in each 40 cycles after ``EMPTY``
+until the queue ran down (F8).
+
+A held cycle is a cycle in which the scheduler sees ``framer_ready`` low, and
+``framer_ready`` reaches nothing in the scheduler but ``eligible``. Nothing is
+picked, so ``rr_used`` and ``rr_from`` keep their values and ``rr_keep`` takes
+``keep_idle``, which equals the ``keep_next`` of the last pick. ``ready``,
+``lacks``, ``first_lacks`` and the reservation do not depend on it, ``holds``
+and ``res_spent`` see no pick, and ``last_from_pool``, ``spend_last``,
+``picked_last`` and ``flushed_last`` register the no-pick outcome. The framer
+counts its own ``framer_ready`` as a pick that may come, as it does for any
+cycle without an eligible path, so a held cycle only keeps room free for one
+cycle. A hold that meets ``framer_ready`` low changes nothing further. A path
+is picked only while enabled and released by the flush only while flushing, so
+``pick_grant`` and ``flush_take`` never meet. If the write that disables the
+path picked in T-1 and sets ``FLUSH`` lands in T-1, the turn may read that path
+and the flush may take its head in T, nothing is picked in T, and
+``flushed_last`` and ``ENABLE`` keep it out of the pick in T+1.
+
+Without a flush the thin tier changes the read order only after the short
+paths, which still come first, so no thin path takes a read that a short path
+would have had in release 1.0. A picked path with three heads or more,
+counting a read under way, can now lose the read to a thin path. It can be
+picked twice without a read, and loses a pick only if a short path also takes
+the next read, for example a third path whose new packet was just written to
+NEXT. It is then short itself and is read in the next cycle. Every tier is a
+round-robin or a single path, and a thin path that is not read still has a
+head that may leave, so no path starves of picks. The two-short state of F6
+is not reached through a turn on the fix, because the hold keeps the heads
+of every enabled path.
+
+The cost of a turn is now its read and its pick. The flush release does not
+depend on the pick, so the bound is as before. In the cases worked, the pick of
+the turn cycle is the only one lost, since a path that had its read in flight
+gains a head in the turn. Bench run flush_bound gives 307 cycles against a
+bound of 611 at worst and 0.7557 words a cycle at least. No reasoning here
+shows that no traffic loses a second pick after a turn.
+
+``chain_last`` resets to 0 with the path state. A ``FLUSH`` write that ends
+the flush so that the turn has no taker still holds the pick and keeps
+``chain_last``, so that turn costs the enabled paths a read and a pick (F11). A
+path picked before the turn and disabled in it is masked out of the thin and
+picked-last terms by ``ENABLE`` in T+1, and ``chain_last`` takes the pick of
+T+1. Turns are at least four cycles apart, so ``chain_last`` is held for one
+cycle at a time.
+
+The new assertion that nothing is picked in a turn holds, because
+``pick_hold`` is ``flush_turn`` and closes every ``eligible`` in the same
+cycle. It fired in flush_order and flush_bound on a copy without the hold. The
+earlier ones still hold by reading. ``read_sel`` stays one-hot or empty, since
+``chain_last`` holds a single pick and the thin requests lie inside the enabled
+requests, so the read enable still equals its OR, and the turn masks are as
+before. None fired in the twelve runs on the fix, which pass with
+``egress_gbps`` 109.05, ``egress_words_per_cycle`` 1.0000, latencies 12 and 5.
+The scheduler's ``picked_last`` output now has no load in ``txs``.
+
+Not examined for the fix: the ECO of the fix, its timing and equivalence,
+gate-level and four-state runs, the reference model and the pick pipeline
+model, the flush_priority run on release 1.0, seeds other than those stated,
+round-robin groups of more than two paths, the cause of the slower ingress
+after a flush in F8, and a proof that a turn costs no second pick.
