@@ -38,10 +38,10 @@ index c69fbee..6cd64f8 100644
  
      // credit re-initialization of the link
 diff --git a/tb/txs_tb.sv b/tb/txs_tb.sv
-index ec8d4cb..6b4a199 100644
+index ec8d4cb..af7b1db 100644
 --- a/tb/txs_tb.sv
 +++ b/tb/txs_tb.sv
-@@ -7,6 +7,15 @@ module txs_tb;
+@@ -7,6 +7,17 @@ module txs_tb;
    localparam int CORE_RESET_NS = 40;
    localparam int RING_RESET_NS = 40;
  
@@ -53,11 +53,13 @@ index ec8d4cb..6b4a199 100644
 +  // was tested after the queue was empty: one for the in_path_full register, one for the eligibility
 +  // register and five from pick to header
 +  localparam int FLUSH_SETTLE = 7;
++  // Cycles from the first packet taken after a pause to its header, the plan's header latency
++  localparam int PAUSE_SETTLE = 12;
 +
    // Run selection
    string test_name;
    int seed;
-@@ -253,6 +262,8 @@ module txs_tb;
+@@ -253,6 +264,8 @@ module txs_tb;
      bit ring_aborted;
      bit [63:0] ring_answer;
      longint ring_sent_cycle;
@@ -66,7 +68,7 @@ index ec8d4cb..6b4a199 100644
      longint ring_answer_cycle;
  
      // reset pulses
-@@ -311,6 +322,13 @@ module txs_tb;
+@@ -311,6 +324,13 @@ module txs_tb;
    int path_picks[P] = '{default: 0};
    txs_packet last_delivered;
  
@@ -80,7 +82,7 @@ index ec8d4cb..6b4a199 100644
    // throughput window
  
    // strict priority check: a lower group may not leave while an older packet of a higher group waits
-@@ -614,8 +632,11 @@ module txs_tb;
+@@ -614,8 +634,11 @@ module txs_tb;
      end
    endtask
  
@@ -92,7 +94,7 @@ index ec8d4cb..6b4a199 100644
      if (!core_rst_n) begin
        core_low_edges++;
        core_high_edges = 0;
-@@ -640,6 +661,17 @@ module txs_tb;
+@@ -640,6 +663,17 @@ module txs_tb;
        adapter_step(a);
      egress_step();
  
@@ -110,7 +112,7 @@ index ec8d4cb..6b4a199 100644
      // throughput window
      if (ctl.measure_on) begin
        ctl.window_cycles++;
-@@ -727,6 +759,8 @@ module txs_tb;
+@@ -727,6 +761,8 @@ module txs_tb;
        ctl.ring_returned = 0;
        ctl.ring_aborted = 0;
        ctl.ring_sent_cycle = ring_cycle + 1;
@@ -119,7 +121,7 @@ index ec8d4cb..6b4a199 100644
      end else begin
        ring_in_valid <= 1'b0;
        ring_in_data <= {rng.next(), rng.next()};
-@@ -935,7 +969,7 @@ module txs_tb;
+@@ -935,7 +971,7 @@ module txs_tb;
      end
    endtask
  
@@ -128,7 +130,7 @@ index ec8d4cb..6b4a199 100644
    task automatic power_on();
      ctl.checking = 1;
      reset_pulse(1, 1, 60.37, 0.0);
-@@ -1284,8 +1318,9 @@ module txs_tb;
+@@ -1284,8 +1320,9 @@ module txs_tb;
    endtask
  
    // Picks of one group in the window: a path keeps the turn for WEIGHT picks (0 counts as 1), then the
@@ -140,7 +142,7 @@ index ec8d4cb..6b4a199 100644
      int order[$];
      int weight_of[int];
      int current;
-@@ -1293,7 +1328,9 @@ module txs_tb;
+@@ -1293,7 +1330,9 @@ module txs_tb;
      int expected;
      int start;
      int next_index;
@@ -150,7 +152,7 @@ index ec8d4cb..6b4a199 100644
  
      order = paths;
      order.sort();
-@@ -1312,15 +1349,17 @@ module txs_tb;
+@@ -1312,15 +1351,17 @@ module txs_tb;
      current = ctl.window_sequence[start];
      run = 1;
      wrong = 0;
@@ -176,7 +178,7 @@ index ec8d4cb..6b4a199 100644
        end
        if (ctl.window_sequence[i] != expected) begin
          if (wrong == 0)
-@@ -1335,7 +1374,8 @@ module txs_tb;
+@@ -1335,7 +1376,8 @@ module txs_tb;
          run = 1;
        end
      end
@@ -186,7 +188,7 @@ index ec8d4cb..6b4a199 100644
    endtask
  
  
-@@ -2378,9 +2418,11 @@ module txs_tb;
+@@ -2378,9 +2420,11 @@ module txs_tb;
      reg_expect(16'h004, idle_blocks, "(FREE_BLOCKS after a flush of every path)");
    endtask
  
@@ -201,7 +203,7 @@ index ec8d4cb..6b4a199 100644
    task automatic test_flush_order();
      real words;
      real gbps;
-@@ -2430,9 +2472,9 @@ module txs_tb;
+@@ -2430,9 +2474,9 @@ module txs_tb;
            ctl.window_sequence.delete();
            measure_window(200, 10, $sformatf("flush, round %0d", round), words, gbps);
            ctl.floor_paths.delete();
@@ -213,7 +215,7 @@ index ec8d4cb..6b4a199 100644
          end
        join
        model.expected[2].delete();
-@@ -2444,8 +2486,9 @@ module txs_tb;
+@@ -2444,8 +2488,9 @@ module txs_tb;
      end
  
      // Aborted flush: path 2 stops flushing and is enabled again while paths 0 and 1 take every
@@ -225,7 +227,7 @@ index ec8d4cb..6b4a199 100644
      fresh_start();
      path_setup(0, 0, 0, 4, 40, 0);
      path_setup(1, 1, 0, 1, 40, 0);
-@@ -2454,7 +2497,7 @@ module txs_tb;
+@@ -2454,7 +2499,7 @@ module txs_tb;
        partner.dedicated[p] = 400;
        partner.hold[p] = 1;
      end
@@ -234,7 +236,7 @@ index ec8d4cb..6b4a199 100644
        send(2, 8, hopid_in(2));
      while (adapter_backlog() > 0)
        tick();
-@@ -2486,13 +2529,701 @@ module txs_tb;
+@@ -2486,13 +2531,833 @@ module txs_tb;
        fail($sformatf("aborted flush: path 2 keeps %0d blocks of %0d", kept, model.expected[2].size()));
      while (model.expected[2].size() > kept)
        void'(model.expected[2].pop_front());
@@ -694,6 +696,138 @@ index ec8d4cb..6b4a199 100644
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // Strict priority and round-robin shares after a pause in one-word traffic
++  // ------------------------------------------------------------------
++  // Paths 0 and 1 send one-word packets back to back with ceilings of 40 and credit to spare, and path 0's
++  // adapter then stops for a number of cycles. From PAUSE_SETTLE cycles after its first packet taken after
++  // the pause, a window of 100 cycles follows. In groups 3 and 1 the strict-priority check is on. In one
++  // group at weights 4 and 1, path 0's share must be within 0.02 of 0.8 and the picks must keep the turn
++  // order as well.
++  //
++  // Path 2 holds 30 blocks without credit throughout, so that the buffer is nearly full. Without them,
++  // adapter 0 took fewer packets than path 0 sent and its queue ran down before the pause. The state in
++  // which the path picked last keeps the NEXT read from the top path is entered only when the pause ends
++  // close to the cycle in which path 0 runs out of heads, so the pauses step by one cycle around the depth
++  // of its queue.
++  task automatic pause_case(string what, int groups[2], int weights[2], int pause, int idle_blocks,
++                            inout real top_share_min, inout real wrr_share_min, inout real wrr_share_max);
++    int taken;
++    int picks[2];
++    longint stop_cycle;
++    longint resume_cycle;
++    real words;
++    real gbps;
++    real share;
++
++    fresh_start();
++    path_setup(2, 2, 0, 1, 127, 0);
++    for (int k = 0; k < 30; k++)
++      send(2, 8, hopid_in(2));
++    while (adapter_backlog() > 0)
++      tick();
++    tick(40);
++    path_disable(2, 2, 0, 1, 127);
++
++    // both paths at their ceilings, then credit
++    for (int p = 0; p < 2; p++)
++      path_setup(p, p, groups[p], weights[p], 40, 0);
++    for (int p = 0; p < 2; p++) begin
++      partner.dedicated[p] = 255;
++      traffic(p, '{p}, 4, 8);
++    end
++    partner.delay_low = 8;
++    partner.delay_high = 24;
++    tick(300);
++    grant(0, 0, 255);
++    grant(0, 1, 255);
++    tick(360);
++
++    // the pause, after which the packets still queued at the adapter have gone
++    ctl.generate_on[0] = 0;
++    tick(pause);
++    stop_cycle = last_accept_cycle[0];
++    taken = accepted_packets[0];
++    ctl.generate_on[0] = 1;
++    while (accepted_packets[0] == taken)
++      tick();
++    resume_cycle = last_accept_cycle[0];
++    $display("%s: no packet of path 0 taken from cycle %0d to %0d, %0d packets of path 0 and %0d of path 1 queued",
++             what, stop_cycle + 1, resume_cycle - 1, model.expected[0].size(), model.expected[1].size());
++    while (cycle < resume_cycle + PAUSE_SETTLE)
++      tick();
++
++    ctl.priority_check = 1;
++    ctl.backlog_floor = 0;
++    ctl.path_floor = 16;
++    if (groups[0] != groups[1])
++      ctl.floor_paths = '{1};
++    else
++      ctl.floor_paths = '{0, 1};
++    ctl.window_sequence.delete();
++    measure_window(100, 100, what, words, gbps);
++    picks = '{0, 0};
++    foreach (ctl.window_sequence[i])
++      if (ctl.window_sequence[i] < 2)
++        picks[ctl.window_sequence[i]]++;
++    $display("  path 0 group %0d weight %0d: %0d picks, path 1 group %0d weight %0d: %0d picks", groups[0],
++             weights[0], picks[0], groups[1], weights[1], picks[1]);
++    share = picks[0] + picks[1] > 0 ? real'(picks[0]) / real'(picks[0] + picks[1]) : 0.0;
++    if (groups[0] != groups[1]) begin
++      if (share < top_share_min)
++        top_share_min = share;
++    end else begin
++      check_share($sformatf("%s, path 0 of weight %0d against %0d", what, weights[0], weights[1]), picks[0],
++                  picks[0] + picks[1], real'(weights[0]) / real'(weights[0] + weights[1]), 0.02);
++      check_order(what, '{0, 1}, '{weights[0], weights[1]});
++      if (share < wrr_share_min)
++        wrr_share_min = share;
++      if (share > wrr_share_max)
++        wrr_share_max = share;
++    end
++    ctl.floor_paths.delete();
++    ctl.priority_check = 0;
++    ctl.backlog_floor = 16;
++
++    // path 2 leaves last, with credit
++    stop_traffic();
++    reg_write(path_address(2, 0), config_word(1, 0, 2, 0, 1, 127));
++    model.enable[2] = 1;
++    partner.dedicated[2] = 40;
++    grant(0, 2, 40);
++    wait_drained(20000, what);
++    wait_partner_idle(2000);
++    check_credit_at_rest('{0, 1, 2}, 0);
++    reg_expect(16'h004, idle_blocks, $sformatf("(FREE_BLOCKS after %s)", what));
++  endtask
++
++  // Path 0's queue is about 44 packets deep before the pause, counting those at the ingress. A pause of
++  // 8 cycles leaves it backlogged, pauses of 22 to 32 cycles end near the cycle in which it runs dry, and
++  // pauses of 60 and 90 cycles empty it. A longer pause at weights 4 and 1 empties path 0 too, and then
++  // the window closes on its floor.
++  task automatic test_pause_priority();
++    int idle_blocks;
++    int pauses[$];
++    real top_share_min = 2.0;
++    real wrr_share_min = 2.0;
++    real wrr_share_max = -1.0;
++    power_on();
++    read_free_blocks(idle_blocks);
++    pauses = '{8};
++    for (int length = 22; length <= 32; length++)
++      pauses.push_back(length);
++    pauses.push_back(60);
++    pauses.push_back(90);
++    foreach (pauses[i])
++      pause_case($sformatf("groups 3 and 1, pause of %0d cycles", pauses[i]), '{3, 1}, '{1, 1}, pauses[i],
++                 idle_blocks, top_share_min, wrr_share_min, wrr_share_max);
++    pause_case("weights 4 and 1, pause of 8 cycles", '{2, 2}, '{4, 1}, 8, idle_blocks, top_share_min,
++               wrr_share_min, wrr_share_max);
++    $display("FIGURE pause_priority_top_share_min %0.4f", top_share_min);
++    $display("FIGURE pause_priority_wrr_share_min %0.4f", wrr_share_min);
++    $display("FIGURE pause_priority_wrr_share_max %0.4f", wrr_share_max);
++  endtask
++
++  // ------------------------------------------------------------------
 +  // A PATH_CREDIT write meeting a grant for its path
 +  // ------------------------------------------------------------------
 +  // The ring write's core cycle is not seen at any port, so it is found from grants. The plan's grant
@@ -937,7 +1071,7 @@ index ec8d4cb..6b4a199 100644
    task automatic test_errors();
      int idle_blocks;
      power_on();
-@@ -3088,20 +3819,41 @@ module txs_tb;
+@@ -3088,20 +3953,44 @@ module txs_tb;
      reset_traffic_end(order);
    endtask
  
@@ -974,19 +1108,24 @@ index ec8d4cb..6b4a199 100644
 +        test_flush_words();
 +        partner.defaults();
 +        test_flush_priority();
++        partner.defaults();
++        test_pause_priority();
 +      end
 +      "flush_words": test_flush_words();
 +      "flush_priority": test_flush_priority();
++      "pause_priority": test_pause_priority();
 +      "credit_write_race": test_credit_write_race();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -3115,7 +3867,7 @@ module txs_tb;
+@@ -3115,8 +4004,8 @@ module txs_tb;
      if (!$value$plusargs("test=%s", name))
        name = "workload";
      case (name)
 -      "workload", "short", "credit", "errors", "reset_core", "reset_random": limit_us = 150.0;
-+      "workload", "short", "credit", "errors", "reset_core", "reset_random", "flush_bound": limit_us = 150.0;
-       "reset_ack": limit_us = 400.0;
+-      "reset_ack": limit_us = 400.0;
++      "workload", "short", "credit", "errors", "reset_core", "reset_random", "pause_priority": limit_us = 150.0;
++      "reset_ack", "flush_bound": limit_us = 400.0;
        "regs": limit_us = 150.0;
        "stall": limit_us = 100.0;
+       default: limit_us = 60.0;
