@@ -111,6 +111,13 @@ made when a packet is classified, and the count rises when the packet is
 queued, so packets between the two can pass it. A path holds at most its
 ceiling plus 8 blocks.
 
+Completed packets are queued one a cycle, oldest first. When two adapters send
+one-word packets back to back, each gets about every other enqueue, so neither
+of their paths can stay backlogged at one packet a cycle. The scheduler's
+priority then decides only among packets that have been queued: a top-group
+path fed this way is picked about half the time while a lower path takes the
+rest, without any packet of the top path waiting (design review, F8).
+
 While the core domain is in reset, every ``in_a_ready`` is low.
 
 Egress
@@ -246,8 +253,8 @@ name    value meaning
 ======= ===== ==============================================================
 K       4     after K - 1 consecutive cycles in which a flushing path wanted
               a NEXT read and got none, the read of the next cycle goes to
-              the lowest flushing path that wants one, and no enabled path
-              gets a read in that cycle
+              the lowest flushing path that wants one, no enabled path
+              gets a read in that cycle, and the scheduler picks nothing
 ======= ===== ==============================================================
 
 Let cycle 0 be any cycle from the first one in which ``FLUSH`` applies (the
@@ -279,34 +286,34 @@ write.
 In a turn cycle the turn takes the place of the idle-read rule, so a
 lower path that is not enabled and is still filling its heads gets no read in
 that cycle. A turn whose flushing paths stopped flushing in the cycle before
-reads nothing, and it still counts as the one read in K that the enabled paths
-give up.
+reads nothing, and it still counts as the one cycle in K that the enabled
+paths give up.
 
 The turn is the cost to the enabled paths. While a flush waits for the read
-port, at most one NEXT read in every K cycles is taken from them, so they get
-at least K - 1 of every K reads. A one-word packet needs one read, so enabled
-paths sending one-word packets back to back keep at least (K - 1)/K = 0.75
-words a cycle on average while the flush lasts. A picked path whose read goes
-to the turn can be short of heads for a cycle and so not eligible, and it then
-loses the round-robin turn before it has used its ``WEIGHT`` picks.
+port, at most one cycle in every K is taken from them, and in that cycle they
+get neither a NEXT read nor a pick. They keep at least K - 1 of every K reads
+and picks, so enabled paths sending one-word packets back to back keep at
+least (K - 1)/K = 0.75 words a cycle on average while the flush lasts. The
+turn takes a read and a pick together so that every enabled path leaves it
+with the heads it had. The scheduler treats the turn as a cycle with no
+eligible path, so the holder of a group's turn keeps it, and the path picked
+last before the turn stays first in the NEXT read order after it. Priority
+between groups and the shares within a group are therefore the same during
+and after a flush as without one.
 
-Release 1.1 has a known fault here (design review, finding F1). After a flush
-beside one-word traffic, two backlogged paths can settle into taking the NEXT
-read in turn, each picked every other cycle, and they stay so for as long as
-the one-word traffic lasts, after ``EMPTY`` too. A path of a higher group then
-shares the port with a lower one, and the shares within a group follow the
-alternation rather than the weights. A pause in the one-word traffic should
-end it, since the paths then refill their heads without being picked, but no
-run has shown that.
+The first fix of release 1.1 took only the read. A picked path that needed it
+then lost a pick, the lower path took that pick and its head, and after enough
+turns two backlogged paths held a single head each and took the read in turn,
+each picked every other cycle for as long as the one-word traffic lasted
+(design review, finding F1).
 
 Clearing ``FLUSH`` before ``EMPTY`` rises ends the flush early. The blocks
 already released are gone, starting from the oldest, and the rest of the queue
 stays in order. A path enabled again this way can start with a single head in
 its flops while the rest of its queue waits in NEXT, and it gets refill reads
 only as the order above allows. Until its heads have caught up it may lose the
-turn after one pick, although it has credit and packets queued. This and the
-turn of a waiting flush are the exceptions to the rule that a path keeps the
-turn while it stays eligible.
+turn after one pick, although it has credit and packets queued. This is the
+exception to the rule that a path keeps the turn while it stays eligible.
 
 After a core reset the round-robin turn of every group stands at the highest
 path number with no picks used, so path 0 is first. A change of ``WEIGHT``
@@ -670,6 +677,8 @@ block                              after it was allocated and sent or flushed
 two packets completing on one path queued in the order of their last beats;
                                    two in the same cycle in adapter order
 two paths matching one packet      the lowest path number wins
+flush turn and a pick              the turn wins: nobody is picked in that
+                                   cycle (Path flush)
 ================================== ============================================
 
 Resets
