@@ -672,8 +672,12 @@ run.
        the read. On the fix the strict-priority check passes after pauses of
        8 to 90 cycles. Where the shares still fall to 20 and 20, path 0 holds
        at most 2 blocks, and the cause is that of F8.
-     - None yet. A bench run with a pause in the top path's traffic would
-       cover it, and it also tells apart a copy without the thin tier.
+     - Bench case pause_priority, the last part of the flush_bound run
+       (testbench document, Priority after a pause). It fails on release 1.0
+       and on the patch of 6cbbf38 at pauses of 23, 27 and 30 cycles and
+       passes on the fix at every pause from 8 to 90 cycles. The fault is
+       reached only at those three lengths in its set-up, and the weights
+       case of 8 cycles passes on release 1.0 there, so the case is fragile.
    * - F8. After a flush or a pause, the top path keeps half of the port.
      - The traffic of F7, on the fix. Once path 0's queue runs down, path 1
        is picked in the cycles in which path 0 has no head that may leave.
@@ -728,8 +732,9 @@ run.
      - A bench run with the pause of F7, and a directed case with two thin
        paths at a turn, or a change that takes ``chain_last`` out with its
        own review.
-     - None yet. A copy without the pick hold fires the new assertion in
-       flush_order and flush_bound.
+     - The thin tier: bench case pause_priority fails on the copy without
+       it. ``chain_last``: none yet. A copy without the pick hold fires the
+       new assertion in flush_order and flush_bound.
    * - F11. The documents and the models at e141133 describe the earlier
        patch.
      - At e141133 the interface specification still says that a turn takes
