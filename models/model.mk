@@ -10,10 +10,9 @@ MODEL_CHECK = models/check_model.sh
 # can keep blocks in memory behind a three-entry head queue.
 PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=4,QUEUE_LIMIT_2=0
 
-# Flush turns may fall in any cycle, which takes the read from the picked path
-# too. The queues are one block shorter on path 1 and the head queue one entry
-# shallower than in the queue run, so that the run ends within the time limit.
-PICK_TURN_SETTINGS := CREDIT_MODEL=false,FLUSH_TURNS=true,HQ_DEPTH=2,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=3,QUEUE_LIMIT_2=0
+# The turn run adds flush turns in any cycle to the queue run, at its sizes.
+# A turn takes the read from every modelled path and holds the pick.
+PICK_TURN_SETTINGS := CREDIT_MODEL=false,FLUSH_TURNS=true,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=4,QUEUE_LIMIT_2=0
 
 .PHONY: model model-runs model-cases
 

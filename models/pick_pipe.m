@@ -21,11 +21,16 @@ const
   DRAIN_CYCLES: 64;
 
   -- A flushing path outside the model takes the NEXT read port for one
-  -- cycle in every TURN_PERIOD at most. The search lets a turn fall in any
-  -- cycle, which covers every period, and the drain below takes one every
-  -- TURN_PERIOD cycles.
+  -- cycle in every TURN_PERIOD at most, and the pick is held in that cycle.
+  -- The search lets a turn fall in any cycle, which covers every period, and
+  -- the drain below takes one every TURN_PERIOD cycles.
   FLUSH_TURNS: false;
   TURN_PERIOD: 4;
+
+  -- NEXT read tiers by heads plus a read in flight, as in the RTL: a short
+  -- path holds fewer than SHORT_HEADS, a thin one fewer than THIN_HEADS
+  SHORT_HEADS: 2;
+  THIN_HEADS: 3;
 
   -- false picks any backlogged path and holds the counters, to check the
   -- head queues at a depth that the credit state would not leave room for
@@ -85,6 +90,8 @@ type
       path: path_t;
       data: entry_t;
     end;
+    -- path picked in the last cycle that was not a flush turn
+    chain_last: path_or_none_t;
 
     -- credit; a decoded grant carries one credit
     dedicated: array [path_t] of credit_t;
@@ -195,11 +202,8 @@ end;
 
 function free_block(var s: pipe_t; path: path_t): block_or_none_t;
 begin
-  for block: block_t do
-    if block >= first_block(path) & block <= first_block(path) + queue_limit(path)
-       & s.owner[block] = FREE then
-      return block;
-    endif;
+  for block := first_block(path) to first_block(path) + queue_limit(path) do
+    if s.owner[block] = FREE then return block; endif;
   endfor;
   return NUM_BLOCKS;
 end;
@@ -255,24 +259,97 @@ begin
          & s.head_queue[path].count < HQ_DEPTH;
 end;
 
--- Counts this cycle's enqueue to memory, so the read may hit the NEXT entry
--- being written.
+function supply(var s: pipe_t; path: path_t): 0..HQ_DEPTH;
+begin
+  return s.head_queue[path].count + in_flight(s, path);
+end;
+
+-- A block linked behind the tail waits in NEXT from the cycle after its
+-- write, so no read names the entry being written. NEXT has no bypass.
 function wants_refill(var s: pipe_t; path: path_t; enqueue_path: path_or_none_t): boolean;
 var waiting: queued_t;
 begin
   waiting := s.memory_count[path];
-  if enqueue_path = path then
+  if BROKEN = 7 & enqueue_path = path then
+    -- the block counts in the cycle of its write
     if !direct_enqueue(s, path) then waiting := waiting + 1; endif;
   endif;
-  return waiting > 0 & s.head_queue[path].count + in_flight(s, path) < HQ_DEPTH;
+  return waiting > 0 & supply(s, path) < HQ_DEPTH;
 end;
 
--- The path picked last cycle reads first, so that a path picked every cycle
--- keeps its head queue filled.
-function refill_priority(var s: pipe_t; enqueue_path: path_or_none_t): boolean;
+-- 3 short, 2 thin, 1 any other path that wants a read, 0 none
+function read_tier(var s: pipe_t; path: path_t; enqueue_path: path_or_none_t): 0..3;
+var heads: 0..HQ_DEPTH;
 begin
-  if BROKEN = 6 | !s.pick.valid then return false; endif;
-  return wants_refill(s, s.pick.path, enqueue_path);
+  if !wants_refill(s, path, enqueue_path) then return 0; endif;
+  heads := supply(s, path);
+  if heads < SHORT_HEADS then return 3; endif;
+  if heads < THIN_HEADS then return 2; endif;
+  return 1;
+end;
+
+function top_tier(var s: pipe_t; enqueue_path: path_or_none_t): 0..3;
+var best: 0..3;
+begin
+  best := 0;
+  for path: path_t do
+    if read_tier(s, path, enqueue_path) > best then
+      best := read_tier(s, path, enqueue_path);
+    endif;
+  endfor;
+  return best;
+end;
+
+-- The path picked last before any turn reads ahead of the round-robin when it
+-- is thin and no path is short. Another thin path would otherwise take the
+-- read that it needs to be picked again next cycle, and two backlogged paths
+-- could settle into picks in alternate cycles.
+function read_claim(var s: pipe_t; enqueue_path: path_or_none_t; top: 0..3): path_or_none_t;
+begin
+  if BROKEN = 6 | s.chain_last = NO_PATH | top = 3 then return NO_PATH; endif;
+  if read_tier(s, s.chain_last, enqueue_path) != 2 then return NO_PATH; endif;
+  return s.chain_last;
+end;
+
+-- Outside a turn a modelled path may read if it holds the claim, or if no
+-- path holds it and the path is in the highest tier that wants a read. No
+-- read for a modelled path stands for a short path of the full-size block
+-- winning the round-robin, which it may in any cycle.
+function read_allowed(var s: pipe_t; path: path_t; enqueue_path: path_or_none_t): boolean;
+var
+  tier: 0..3;
+  other: 0..3;
+begin
+  tier := read_tier(s, path, enqueue_path);
+  if tier = 0 then return false; endif;
+  for path_other: path_t do
+    if path_other != path then
+      other := read_tier(s, path_other, enqueue_path);
+      if other > tier then return false; endif;
+      -- another thin path holds the claim
+      if other = 2 & tier = 2 & path_other = s.chain_last & BROKEN != 6 then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- the read that the drain makes: the claim, else the lowest path of the
+-- highest tier
+function drain_read(var s: pipe_t): path_or_none_t;
+var
+  top: 0..3;
+  claim: path_or_none_t;
+begin
+  top := top_tier(s, NO_PATH);
+  if top = 0 then return NO_PATH; endif;
+  claim := read_claim(s, NO_PATH, top);
+  if claim != NO_PATH then return claim; endif;
+  for path: path_t do
+    if read_tier(s, path, NO_PATH) = top then return path; endif;
+  endfor;
+  return NO_PATH;
 end;
 
 -- one core_clk cycle
@@ -320,40 +397,46 @@ var
   write_valid: boolean;
   write_address: block_t;
   write_data: entry_t;
-  want_refill: array [path_t] of boolean;
   read_address: array [path_t] of block_t;
   refill_found: boolean;
   refill_path: path_t;
   read_data: entry_t;
-  head_count: 0..HQ_DEPTH;
+  kept: array [path_t] of head_queue_t;
   follower_read: boolean;
 begin
   -- eligibility from the registered thresholds and the last pick's spend
   for path: path_t do
     has_head[path] := backlogged(s, path);
-    dedicated_covers[path] := dedicated_ok(s, path);
-    pool_covers[path] := pool_ok(s, path) & pool_open(s, path);
     if has_head[path] then
       assert s.head_queue[path].count > 0 "path order: eligibility for a path with an empty head queue";
     endif;
     if CREDIT_MODEL then
+      dedicated_covers[path] := dedicated_ok(s, path);
+      pool_covers[path] := pool_ok(s, path) & pool_open(s, path);
       eligible[path] := framer_ready & has_head[path]
                         & (dedicated_covers[path] | pool_covers[path]);
     else
       eligible[path] := pick_choice = path & has_head[path];
     endif;
+
+    -- a flush turn holds the pick, as a framer that is not ready would
+    if flush_turn then eligible[path] := false; endif;
   endfor;
 
   -- strict priority, then weighted round-robin from the turn holder
   picked := false;
   keeps_turn := false;
+  if !CREDIT_MODEL & pick_choice != NO_PATH then
+    picked := eligible[pick_choice];
+    pick_path := pick_choice;
+  endif;
   for g := NUM_GROUPS-1 to 0 by -1 do
-    if !picked & exists path: path_t do group(path) = g & eligible[path] endexists then
+    if CREDIT_MODEL & !picked & exists path: path_t do group(path) = g & eligible[path] endexists then
       picked := true;
       pick_group := g;
     endif;
   endfor;
-  if picked then
+  if picked & CREDIT_MODEL then
     candidate := s.turn[pick_group];
     if group(candidate) = pick_group & eligible[candidate]
        & s.used[pick_group] < weight(candidate) then
@@ -369,7 +452,10 @@ begin
         endif;
       endfor;
     endif;
-    pick_pool := CREDIT_MODEL & !dedicated_covers[pick_path];
+  endif;
+  if picked then
+    pick_pool := false;
+    if CREDIT_MODEL then pick_pool := !dedicated_covers[pick_path]; endif;
     pick_cost := s.head_queue[pick_path].slot[0].cost;
     pick_block := s.head_queue[pick_path].slot[0].block;
     assert s.owner[pick_block] = pick_path & s.place[pick_block] = 0
@@ -379,7 +465,7 @@ begin
   -- pool reservation for the first backlogged path in pick order
   first_found := false;
   for g := NUM_GROUPS-1 to 0 by -1 do
-    if !first_found & exists path: path_t do group(path) = g & has_head[path] endexists then
+    if CREDIT_MODEL & !first_found & exists path: path_t do group(path) = g & has_head[path] endexists then
       first_found := true;
       first_group := g;
     endif;
@@ -460,33 +546,10 @@ begin
          & forall path: path_t do new_dedicated[path] >= 0 & new_debt[path] >= 0 endforall
     "counter below zero";
 
-  -- eligibility register, from this cycle's counters and head queues
-  for path: path_t do
-    new_eligibility[path].dedicated0 := false;
-    new_eligibility[path].dedicated01 := false;
-    new_eligibility[path].dedicated1 := false;
-    for spend: spend_t do new_eligibility[path].pool0[spend] := false; endfor;
-    new_eligibility[path].pool01 := false;
-    new_eligibility[path].pool1 := false;
-    if s.head_queue[path].count >= 1 then
-      cost0 := s.head_queue[path].slot[0].cost;
-      new_eligibility[path].dedicated0 := s.dedicated[path] >= cost0;
-      for spend: spend_t do
-        new_eligibility[path].pool0[spend] := s.pool >= cost0 + spend;
-      endfor;
-    endif;
-    if s.head_queue[path].count >= 2 then
-      cost1 := s.head_queue[path].slot[1].cost;
-      new_eligibility[path].dedicated01 := s.dedicated[path] >= cost0 + cost1;
-      new_eligibility[path].dedicated1 := s.dedicated[path] >= cost1;
-      new_eligibility[path].pool01 := s.pool >= cost0 + cost1;
-      new_eligibility[path].pool1 := s.pool >= cost1;
-    endif;
-  endfor;
-
   -- head queues: pop, refill data, then the enqueue
   for path: path_t do
     new_head_queue[path] := s.head_queue[path];
+    kept[path] := s.head_queue[path];
     new_memory_count[path] := s.memory_count[path];
     to_memory[path] := 0;
   endfor;
@@ -501,6 +564,8 @@ begin
     assert new_head_queue[s.next_read.path].count < HQ_DEPTH "path order: head queue overflow on refill";
     new_head_queue[s.next_read.path].slot[new_head_queue[s.next_read.path].count] := s.next_read.data;
     new_head_queue[s.next_read.path].count := new_head_queue[s.next_read.path].count + 1;
+    kept[s.next_read.path].slot[kept[s.next_read.path].count] := s.next_read.data;
+    kept[s.next_read.path].count := kept[s.next_read.path].count + 1;
   endif;
 
   write_valid := false;
@@ -519,16 +584,17 @@ begin
       new_head_queue[enqueue_path].slot[new_head_queue[enqueue_path].count].block := enqueued_block;
       new_head_queue[enqueue_path].slot[new_head_queue[enqueue_path].count].cost := enqueue_cost;
       new_head_queue[enqueue_path].count := new_head_queue[enqueue_path].count + 1;
+      kept[enqueue_path].slot[kept[enqueue_path].count].block := enqueued_block;
+      kept[enqueue_path].slot[kept[enqueue_path].count].cost := enqueue_cost;
+      kept[enqueue_path].count := kept[enqueue_path].count + 1;
     else
       to_memory[enqueue_path] := 1;
       new_memory_count[enqueue_path] := new_memory_count[enqueue_path] + 1;
     endif;
   endif;
 
-  -- NEXT read: none in a flush turn, else the path picked last cycle first,
-  -- else any path that wants one
+  -- NEXT read: none in a flush turn, else a path that the read order allows
   for path: path_t do
-    want_refill[path] := wants_refill(s, path, enqueue_path);
     if in_flight(s, path) = 1 then
       read_address[path] := s.next_read.data.block;
     elsif s.memory_count[path] + to_memory[path] > 0 then
@@ -536,34 +602,26 @@ begin
     endif;
   endfor;
   refill_found := false;
-  if !flush_turn & refill_priority(s, enqueue_path) then
-    refill_found := true;
-    refill_path := s.pick.path;
-  elsif !flush_turn & refill_choice != NO_PATH then
-    assert want_refill[refill_choice] "path order: refill granted to a path that wants none";
+  if !flush_turn & refill_choice != NO_PATH then
+    assert read_allowed(s, refill_choice, enqueue_path) "path order: refill out of the read order";
     refill_found := true;
     refill_path := refill_choice;
   endif;
   if refill_found then
     assert s.owner[read_address[refill_path]] = refill_path
       "path order: refill reads the link of a block that has left its queue";
-    if write_valid & write_address = read_address[refill_path] & BROKEN != 7 then
-      -- the memory returns old data on a read and write of one address
-      read_data := write_data;
-    else
-      read_data := s.link_next[read_address[refill_path]];
-    endif;
+    read_data := s.link_next[read_address[refill_path]];
     assert !isundefined(read_data.block) "path order: refill read an unwritten link entry";
   endif;
 
-  -- A path's last head may be picked only once the NEXT entry of its block
-  -- has been read, or when nothing follows it, because the refill can miss
-  -- the cycle after the pick (a flush turn, or a path short of heads in the
-  -- full-size block).
+  -- Eligibility register, from this cycle's counters and the heads that the
+  -- path keeps if it is not picked, which include this cycle's refill data
+  -- and direct enqueue. The last of them may be picked only once the NEXT
+  -- entry of its block is read, in this cycle, or when nothing follows it,
+  -- because the read order and flush turns can keep the port from the path
+  -- after the pick.
   for path: path_t do
-    head_count := s.head_queue[path].count;
-    follower_read := in_flight(s, path) = 1
-                     | s.memory_count[path] + to_memory[path] = 0;
+    follower_read := s.memory_count[path] + to_memory[path] = 0;
     if refill_found then
       if refill_path = path then follower_read := true; endif;
     endif;
@@ -571,8 +629,38 @@ begin
       -- the last head leaves whether or not its NEXT entry was read
       follower_read := true;
     endif;
-    new_eligibility[path].head0 := head_count >= 2 | (head_count = 1 & follower_read);
-    new_eligibility[path].head1 := head_count >= 3 | (head_count = 2 & follower_read);
+    if BROKEN = 10 & !flush_turn then
+      -- the claim of the path picked last taken for its read
+      if read_claim(s, enqueue_path, top_tier(s, enqueue_path)) = path then
+        follower_read := true;
+      endif;
+    endif;
+    new_eligibility[path].head0 := kept[path].count >= 2 | (kept[path].count = 1 & follower_read);
+    new_eligibility[path].head1 := kept[path].count >= 3 | (kept[path].count = 2 & follower_read);
+
+    -- the credit tests stay undefined where the counters are held
+    if CREDIT_MODEL then
+      new_eligibility[path].dedicated0 := false;
+      new_eligibility[path].dedicated01 := false;
+      new_eligibility[path].dedicated1 := false;
+      for spend: spend_t do new_eligibility[path].pool0[spend] := false; endfor;
+      new_eligibility[path].pool01 := false;
+      new_eligibility[path].pool1 := false;
+    endif;
+    if CREDIT_MODEL & kept[path].count >= 1 then
+      cost0 := kept[path].slot[0].cost;
+      new_eligibility[path].dedicated0 := s.dedicated[path] >= cost0;
+      for spend: spend_t do
+        new_eligibility[path].pool0[spend] := s.pool >= cost0 + spend;
+      endfor;
+    endif;
+    if CREDIT_MODEL & kept[path].count >= 2 then
+      cost1 := kept[path].slot[1].cost;
+      new_eligibility[path].dedicated01 := s.dedicated[path] >= cost0 + cost1;
+      new_eligibility[path].dedicated1 := s.dedicated[path] >= cost1;
+      new_eligibility[path].pool01 := s.pool >= cost0 + cost1;
+      new_eligibility[path].pool1 := s.pool >= cost1;
+    endif;
   endfor;
 
   -- clock edge
@@ -587,7 +675,7 @@ begin
   endif;
   if picked then
     undefine s.place[pick_block];
-    for block: block_t do
+    for block := first_block(pick_path) to first_block(pick_path) + queue_limit(pick_path) do
       if s.owner[block] = pick_path & !isundefined(s.place[block]) then
         s.place[block] := s.place[block] - 1;
       endif;
@@ -639,6 +727,10 @@ begin
     s.outstanding[grant_path] := s.outstanding[grant_path] - 1;
   endif;
 
+  if !flush_turn then
+    s.chain_last := picked ? pick_path : NO_PATH;
+  endif;
+
   if picked then
     s.pick.valid := true;
     s.pick.path := pick_path;
@@ -684,19 +776,12 @@ function inputs_possible(var s: pipe_t; enqueue_path: path_or_none_t; grant_path
                          framer_ready: boolean; flush_turn: boolean): boolean;
 begin
   if flush_turn then
-    if !FLUSH_TURNS | refill_choice != NO_PATH then return false; endif;
-  endif;
-  if refill_choice != NO_PATH then
-    if CREDIT_MODEL then return false; endif;
-  endif;
-  if enqueue_path != NO_PATH then
-    if queued(s, enqueue_path) >= queue_limit(enqueue_path)
-       | free_block(s, enqueue_path) = NUM_BLOCKS then
+    if !FLUSH_TURNS | refill_choice != NO_PATH | pick_choice != NO_PATH then
       return false;
     endif;
   endif;
   if CREDIT_MODEL then
-    if pick_choice != NO_PATH then return false; endif;
+    if pick_choice != NO_PATH | refill_choice != NO_PATH then return false; endif;
     if grant_path != NO_PATH then
       if s.outstanding[grant_path] = 0 then return false; endif;
     endif;
@@ -706,10 +791,14 @@ begin
       if !backlogged(s, pick_choice) then return false; endif;
     endif;
   endif;
-  if refill_choice != NO_PATH & !flush_turn then
-    if !wants_refill(s, refill_choice, enqueue_path) | refill_priority(s, enqueue_path) then
-      return false;
-    endif;
+  if enqueue_path != NO_PATH then
+    if queued(s, enqueue_path) >= queue_limit(enqueue_path) then return false; endif;
+  endif;
+  if refill_choice != NO_PATH then
+    if !read_allowed(s, refill_choice, enqueue_path) then return false; endif;
+  endif;
+  if enqueue_path != NO_PATH then
+    if free_block(s, enqueue_path) = NUM_BLOCKS then return false; endif;
   endif;
   return true;
 end;
@@ -723,8 +812,9 @@ begin
 end;
 
 -- Enqueues stop, the framer stays ready, the partner returns one credit a
--- cycle, lowest path first, and a flush takes every turn it may; every
--- queued packet must then leave.
+-- cycle, lowest path first, a flush takes every turn it may, and the read
+-- goes to the lowest path that the read order allows; every queued packet
+-- must then leave.
 function drains(s: pipe_t): boolean;
 var
   trial: pipe_t;
@@ -736,22 +826,19 @@ begin
   trial := s;
   for count: 1..DRAIN_CYCLES do
     if all_empty(trial) then return true; endif;
+    flush_turn := FLUSH_TURNS & (count - 1) % TURN_PERIOD = 0;
     grant_path := NO_PATH;
     pick_choice := NO_PATH;
     refill_choice := NO_PATH;
+    if !flush_turn then refill_choice := drain_read(trial); endif;
     for path: path_t do
-      if refill_choice = NO_PATH & wants_refill(trial, path, NO_PATH) then
-        refill_choice := path;
-      endif;
       if CREDIT_MODEL & grant_path = NO_PATH & trial.outstanding[path] > 0 then
         grant_path := path;
       endif;
-      if !CREDIT_MODEL & pick_choice = NO_PATH & backlogged(trial, path) then
+      if !CREDIT_MODEL & !flush_turn & pick_choice = NO_PATH & backlogged(trial, path) then
         pick_choice := path;
       endif;
     endfor;
-    flush_turn := FLUSH_TURNS & (count - 1) % TURN_PERIOD = 0;
-    if refill_priority(trial, NO_PATH) | flush_turn then refill_choice := NO_PATH; endif;
     cycle(trial, NO_PATH, grant_path, pick_choice, refill_choice, true, flush_turn);
   endfor;
   return all_empty(trial);
@@ -789,6 +876,7 @@ begin
   pipe.next_read.valid := false;
   undefine pipe.next_read.path;
   undefine pipe.next_read.data;
+  pipe.chain_last := NO_PATH;
 
   pipe.pool := POOL_ALLOC;
   pipe.grant.valid := false;
@@ -809,7 +897,8 @@ begin
   pipe.wait_grants := 0;
 end;
 
--- Nothing waits in NEXT in the credit run, so a flush turn would change nothing.
+-- Nothing waits in NEXT in the credit run, and a flush turn holds the pick as a
+-- framer that is not ready does, so framer_ready covers the turns.
 ruleset enqueue_path: path_or_none_t; grant_path: path_or_none_t; framer_ready: boolean do
   rule "cycle"
     CREDIT_MODEL
@@ -820,14 +909,23 @@ ruleset enqueue_path: path_or_none_t; grant_path: path_or_none_t; framer_ready: 
   end;
 end;
 
-ruleset enqueue_path: path_or_none_t; pick_choice: path_or_none_t; refill_choice: path_or_none_t;
-        flush_turn: boolean do
+ruleset enqueue_path: path_or_none_t; pick_choice: path_or_none_t; refill_choice: path_or_none_t do
   rule "cycle with a free pick"
     !CREDIT_MODEL
-    & inputs_possible(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true, flush_turn)
+    & inputs_possible(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true, false)
   ==>
   begin
-    cycle(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true, flush_turn);
+    cycle(pipe, enqueue_path, NO_PATH, pick_choice, refill_choice, true, false);
+  end;
+end;
+
+ruleset enqueue_path: path_or_none_t do
+  rule "flush turn"
+    !CREDIT_MODEL & FLUSH_TURNS
+    & inputs_possible(pipe, enqueue_path, NO_PATH, NO_PATH, NO_PATH, true, true)
+  ==>
+  begin
+    cycle(pipe, enqueue_path, NO_PATH, NO_PATH, NO_PATH, true, true);
   end;
 end;
 
@@ -841,5 +939,21 @@ invariant "no credit spent twice: path credit outstanding matches the counters"
 invariant "no credit spent twice: pool plus debts equals the allocation"
   pipe.pool + pipe.debt[0] + pipe.debt[1] + pipe.debt[2] = POOL_ALLOC;
 
-invariant "no deadlock: every queued packet leaves once input stops and credit returns"
-  quiescent(pipe) -> drains(pipe);
+-- A pick shifts the heads and the places together, so checking the newest
+-- head is enough.
+invariant "path order: the head queue holds its path's oldest packets in order"
+  forall path: path_t do
+    pipe.head_queue[path].count > 0
+    -> (pipe.owner[pipe.head_queue[path].slot[pipe.head_queue[path].count - 1].block] = path
+        & pipe.place[pipe.head_queue[path].slot[pipe.head_queue[path].count - 1].block]
+          = pipe.head_queue[path].count - 1)
+  endforall;
+
+-- A rule, not an invariant, so that the drain runs once for each state rather
+-- than once for each rule that reaches it.
+rule "drain"
+  quiescent(pipe)
+==>
+begin
+  assert drains(pipe) "no deadlock: every queued packet leaves once input stops and credit returns";
+end;
