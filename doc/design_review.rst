@@ -747,7 +747,10 @@ run.
      - The interface specification (Scheduling, Path flush), the
        specification (NEXT read order and its register table) and the pick
        pipeline model take the pick hold, ``chain_last`` and the thin tier.
-     - None yet. The updated documents and model were not read here.
+     - The interface specification, the specification and the pick pipeline
+       model were brought up to the fix after this review (``make model``
+       passes, with a new broken case for the read claim); this review did not
+       read them.
 
 Cases worked with no fault shown. Without a flushing path that wants a read,
 ``flush_turn`` stays 0 and the masks reduce to the release 1.0 terms, so the
