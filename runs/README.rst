@@ -31,6 +31,9 @@ m04    whole block at 23d84a6         release, PASS    +54    0       +5     145
 m05    whole block at 91e27e2         --release, PASS  +54    0       +5     145       0     20,637 (59%) ``m05_release.rst``
 m06    whole block at 88c15c8         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m06_release_target.rst``
 m07    1.1 ECO at c291534             1.1 FAIL (F1)    +37    0       +5               0     20,680 (59%) ``m07_release_1_1.rst``
+e01    1.1 ECO of the F1 fix          ECO, stopped                                           ``m09_release_1_1_fix.rst``
+m08    whole block at dfa0f62         1.0, 1.1 PASS    +50    0       +5               0     20,785 (59%) ``m09_release_1_1_fix.rst``
+m09    whole block at 42dcb19         1.0, 1.1 PASS    +50    0       +5               0     20,785 (59%) ``m09_release_1_1_fix.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

@@ -63,9 +63,5 @@ flush_bound worst flush             fails (no end)   307 cycles, bound 611
 The own slack check reads +37.0 ps at SS where sign-off reads +37.2 ps. The
 whole log is kept outside the repository; the lines above are taken from it.
 
-``runs/txs_flush_floorplan.png`` is release 1.1's layout drawn by ``make
-floorplan-image`` from the working build's ECO DEF (``ba8bc4550769276d``, the
-same as m07's), colored by unit as the README's picture of release 1.0.
-
-.. image:: txs_flush_floorplan.png
-   :width: 700
+The picture of this layout that stood here was replaced by that of the layout
+with the fix of F1 (record m09), under the same name.

@@ -22,13 +22,19 @@ txs_flush,bench_egress_words_per_cycle,1
 txs_flush,bench_flush_bound_cycles,611
 txs_flush,bench_flush_max_cycles,307
 txs_flush,bench_flush_min_margin_cycles,14
-txs_flush,bench_flush_min_words_per_cycle,0.7687
-txs_flush,bench_flush_words_bound_cycles,402
+txs_flush,bench_flush_min_words_per_cycle,0.7557
+txs_flush,bench_flush_priority_top_share_min,1
+txs_flush,bench_flush_priority_wrr_share_max,0.8
+txs_flush,bench_flush_priority_wrr_share_min,0.8
+txs_flush,bench_flush_words_bound_cycles,321
 txs_flush,bench_flush_words_max_cycles,75
 txs_flush,bench_flush_words_min_margin_cycles,87
 txs_flush,bench_flush_words_min_words_per_cycle,1
 txs_flush,bench_header_latency_cycles,12
-txs_flush,cell_area_um2,8882.47
+txs_flush,bench_pause_priority_top_share_min,0.5
+txs_flush,bench_pause_priority_wrr_share_max,0.8
+txs_flush,bench_pause_priority_wrr_share_min,0.8
+txs_flush,cell_area_um2,8902.97
 txs_flush,core_area_um2,35220.3
 txs_flush,die_area_um2,36304.3
 txs_flush,excepted_endpoints,2056
@@ -36,8 +42,8 @@ txs_flush,exceptions,12
 txs_flush,hold_slack_ns,0.005215
 txs_flush,max_delays_ns,1.111
 txs_flush,period_ns,1.111
-txs_flush,power_mw,67.3853
-txs_flush,setup_slack_ns,0.037208
-txs_flush,synth_cells,47015
-txs_flush,timed_endpoints,44938
-txs_flush,wire_length_um,661453
+txs_flush,power_mw,67.4024
+txs_flush,setup_slack_ns,0.050009
+txs_flush,synth_cells,47078
+txs_flush,timed_endpoints,45002
+txs_flush,wire_length_um,663759
