@@ -5,100 +5,115 @@ Release 1.1
 -----------
 
 Release 1.1 bounds the path flush. A flush that waits for the NEXT read port
-now takes every fourth read (K = 4), so a flush of B blocks is done within
-4B + 1 cycles under any traffic, and enabled paths sending one-word packets
-back to back keep at least 0.75 words a cycle meanwhile (interface
-specification, Path flush). In release 1.0 such a flush waited for as long as
-the one-word traffic lasted (review finding C2).
+now takes every fourth cycle (K = 4), in which it gets the read and nobody is
+picked, so a flush of B blocks is done within 4B + 1 cycles under any traffic,
+and enabled paths sending one-word packets back to back keep at least 0.75
+words a cycle meanwhile (interface specification, Path flush). In release 1.0
+such a flush waited for as long as the one-word traffic lasted (review finding
+C2). Because the turn holds the pick as well as the read, every enabled path
+keeps its heads through it, and priority and the weighted shares hold during
+and after a flush. A first version of the change took only the read, and two
+backlogged paths could then share the port for good after a flush (finding F1).
+The NEXT read order also gives a thin path (two heads or fewer) the read ahead
+of a path with more heads, which cures the same sharing after a pause in
+one-word traffic, present since release 1.0 (finding F7).
 
-The change touches only the path queues: two registers count the cycles that a
-flush has waited (``flush_wait``) and one gives the next read to the flush
-(``flush_turn``). It was made as a functional ECO on release 1.0's routed
+The change touches the path queues and one gate at the scheduler's input. Two
+registers count the cycles that a flush has waited (``flush_wait``), one gives
+the next cycle to the flush (``flush_turn``, which also closes the pick as
+``pick_hold``), and 16 keep the path picked before a turn first in the read
+order (``chain_last``). It was made as a functional ECO on release 1.0's routed
 database, so release 1.0 still rebuilds byte for byte from the same commit. The
 RTL and bench changes are patches in ``eco/flush``, which the build applies to
 copies of the sources. The patched RTL is synthesized as release 1.0's was, the
 released layout's scan chains and gate clones are carried into a target
 netlist, and the router has the released layout take it on with every released
 cell locked. New cells are placed near their loads, the setup slack that the
-edit cost is repaired, fill and decap go back wherever no new cell stands, and
-only the changed nets are routed again (specification, NEXT read order;
-``eco/flush``).
+edit cost is repaired, fill and decap go back wherever no new, resized or moved
+cell stands, and only the changed nets are routed again (specification, NEXT
+read order; ``eco/flush``).
 
-Release 1.1 is the layout built from commit c291534 by run m07 (``make
+Release 1.1 is the layout built from commit 42dcb19 by run m09 (``make
 signoff`` on a clean checkout, at the default of eight threads). The same run
 rebuilt release 1.0 byte for byte (its DEF's SHA-256 is ``beb0a331c812ea9b``,
 as checked against ``runs/release-1.0.sha256``) and signed it off again, SIGNOFF
-PASS. Release 1.1's sign-off (``signoff/txs_flush.toml``) passed every check of
-the layout, timing, logic and the project, the frozen table, equivalence with
-the patched netlist and with the patched RTL, and the flush goals among them.
-It failed on coverage and mutants, which are measured only when every bench
-run passes, and left the bench and gate-level runs open, all through the
-flush_order run, which fails on fault F1 below. Every own check passed on the
-ECO's layout (``make flush-checks``), as did the bench on release 1.0's RTL,
-where flush_bound fails as it must (``make flush-bench-base``).
+PASS. Release 1.1's sign-off (``signoff/txs_flush.toml``) gave SIGNOFF PASS,
+with the frozen table, equivalence with the patched netlist and with the
+patched RTL, coverage, mutants and the flush goals. Every own check passed on
+the ECO's layout (``make flush-checks``), as did the bench on release 1.0's
+RTL, where flush_bound fails as it must (``make flush-bench-base``).
 
 ECO
 ~~~
 
 =================================== ================================================
-item                                release 1.1 (m07)
+item                                release 1.1 (m09)
 =================================== ================================================
-new registers                       3 (``flush_wait[1:0]``, ``flush_turn``),
-                                    appended to the scan chain of ``scan_out[20]``
-                                    with an inverter before the port
-cells added                         522, of them 296 buffers, with the 3 registers
-gates removed                       35 gates of the released netlist
-cells resized or moved              0 and 0 (every released cell locked)
-fill and decap under new cells      532 removed, the gaps filled afresh
-nets routed again                   939 (sign-off's count), 219 of them without
+new registers                       19 (``flush_wait[1:0]``, ``flush_turn``,
+                                    ``chain_last[15:0]``), appended to the scan
+                                    chain of ``scan_out[20]``
+cells added                         907, the 19 registers among them
+gates removed                       246 gates of the released netlist (the ECO's
+                                    count; sign-off counts 266)
+released gates rebuilt              27, resized and placed anew by the timing
+                                    repair in the read select (26 of them also
+                                    change their cell)
+fill and decap under new cells      866 removed, the gaps filled afresh
+nets routed again                   1,766 (sign-off's count), 720 of them without
                                     wires before detailed routing
 frozen table                        ports, pins, pin order, outline, placement,
                                     clock tree and the grid on M8 and M9 unchanged;
-                                    the 3 registers and 35 gates listed as changes
+                                    the 19 registers, 246 removed and 27 rebuilt
+                                    gates listed as changes
 =================================== ================================================
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================== ================= ==============================
-figure                              1.0 (m07)         1.1 (m07)
+figure                              1.0 (m09)         1.1 (m09)
 =================================== ================= ==============================
-setup slack, SS (func)              +53.7 ps          +37.2 ps, NEXT read address
+setup slack, SS (func)              +53.7 ps          +50.0 ps, pool counter;
+                                                      NEXT read address +65.8 ps
 hold slack, FF (func and shift)     +5.2 ps           +5.2 ps
-hold slack, SS                      +29.2 ps          +29.2 ps
+hold slack, SS                      +29.2 ps          +28.8 ps
 static IR drop, VDD                 1.58%             1.58%
 power at the workload               67.4 mW           67.4 mW
-placed standard cells               60,620            61,107
+placed standard cells               60,620            61,281
 utilization                         58.8%             59.0%
-SLVT share                          1.5%              2.1%
-insertion and skew, SS              284.9-315.9, 31.0 unchanged
+SLVT share                          1.5%              2.5%
+insertion and skew, SS              284.9-315.9, 31.0 285.0-315.9, 31.0 ps
 gate share, enables                 92.8%, +619.5 ps  92.8%, +619.5 ps / +93.3 ps
 workload, latency                   109.05 Gbps, 12,  unchanged
                                     5 cycles
 flush of B blocks beside one-word   no end            307 cycles at worst (bound
-traffic                                               611), 0.769 words a cycle
+traffic                                               611), 0.756 words a cycle
+RTL lines / branches covered        99.6% / 98.8%     99.6% / 98.9%
+mutants caught, all / control       93.3% / 100%      96.7% / 100%
 =================================== ================= ==============================
+
+The worst setup path moved from the read address to the pool counter's path
+through the eligibility and the pick, which take the pick hold and were mapped
+again by the ECO. That path lost 4.6 ps against release 1.0, and the read
+address gained 12 ps through the repair (specification, NEXT read order).
 
 Known faults and limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- After a flush beside one-word traffic, two backlogged paths can go on taking
-  the NEXT read in turn, each picked every other cycle, for as long as the
-  traffic lasts (review finding F1, high). A higher group then shares the port
-  with a lower one, and the shares within a group follow the alternation. The
-  bench's flush_order run shows it within one group and fails; it stands in the
-  sign-off's pending list. A read tier for the top group was tried and is not
-  in the release.
-- The worst setup path got 16.5 ps worse, through the ECO's structure
-  (specification, NEXT read order).
-- Release 1.1's coverage and mutant figures were not measured (above); the
-  pending list names them.
+- Two backlogged paths that each hold one head with no read under way still
+  take the read and the pick in turn (review finding F6, medium, present since
+  release 1.0). Only a probe on release 1.0 reached that state; no bench run
+  covers it, and no fix is in the release.
+- Two adapters sending one-word packets share the enqueue, so a top-group path
+  fed this way gets about half of the picks without any of its packets waiting
+  (finding F8, interface specification, Ingress).
+- ``chain_last`` is covered by no bench run (finding F10), and pause_priority
+  reaches the fault it checks only at three pause lengths.
+- The survivor of the mutant draw in the path queues' last-head test stands as
+  in release 1.0 (testbench document, Mutants).
 - Our own equivalence check proves the patch's synthesized netlist equal to the
-  patched RTL. On the routed netlist of a trial ECO of a stand-in patch it
-  found no answer within 19 minutes and was not tried on release 1.1's, so
-  that comparison rests on sign-off's equiv and rtl checks.
-- The pick pipeline model has the turn only as a cycle without a read; the
-  flushing path and the bound are checked by the bench alone.
+  patched RTL; the ECO's routed netlist rests on sign-off's equiv and rtl
+  checks.
 - Release 1.0's limitations below hold for release 1.1 too, but for the flush
   bound.
 
