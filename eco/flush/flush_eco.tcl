@@ -2,8 +2,9 @@
 #
 # The layout takes on the target netlist through the hook, which places the new cells, mends the
 # setup slack that the edit cost, and routes the changed nets globally. Every released cell is
-# locked meanwhile, so only new cells and released gates that the repair rebuilds move. Fill and decaps go back where no new cell
-# sits, the gaps are filled, and the changed nets are routed in detail.
+# locked meanwhile, so only new cells and released gates that the repair rebuilds move. Fill and
+# decaps go back where no changed cell sits, the gaps are filled, and the changed nets are routed
+# in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design flush_in.odb flush_in.sdc
@@ -80,16 +81,9 @@ foreach inst $added {
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
-dict for {name cell} $before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  lassign $cell master location
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
+foreach name [lsort -unique [concat $resized $moved]] {
+  set box [[$block findInst $name] getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set fill_removed {}
 foreach cell $fill {
