@@ -95,5 +95,10 @@ DEF (``f570c43b01aa7f77``, the same as m08's and m09's).
 .. image:: txs_flush_floorplan.png
    :width: 700
 
+After m09 the ECO script's second pass over the released cells, which marked
+the resized and moved ones for the fill, was folded into the lists of the
+first. The ECO rerun in the working build gave the same DEF
+(``f570c43b01aa7f77``) and the same frozen table.
+
 The whole logs are kept outside the repository; the lines above are taken from
 them.
