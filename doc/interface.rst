@@ -219,6 +219,44 @@ returned while a path of cost 1 competes with it in its group.
 A path can send only if its dedicated allocation or ``POOL_ALLOC`` is at least
 the cost of its largest packet, so software keeps one of them at 4 or more.
 
+Refill hold. A backlogged path holds up to four packets in head flops and the
+rest in NEXT, and one NEXT read a cycle refills the heads of all paths. A path
+is short of heads when it has packets in NEXT and one head or none, counting a
+read under way; its last head may not leave before the next one is read, so a
+short path is not eligible. In the cycle after any cycle in which an enabled
+path was short, the scheduler picks nothing (a held cycle), and the short path
+gets its read while no head leaves. From release 1.2 the rule below therefore
+holds under any packet length:
+
+* Between enabled paths that are backlogged and have credit, a path is picked
+  only while no path of a higher group is eligible, and within the top group
+  each path gets ``WEIGHT`` picks (0 counts as 1) in every round of the group,
+  that is in every window of W picks, W being the sum of the weights of the
+  group's backlogged paths.
+* Exception. A pick can depart from the order only in a cycle in which the path
+  due to be picked is short of heads, and the cycle after it is held. Each held
+  cycle gives one head to a path that lacked it, and apart from the cases below
+  no cycle takes a head away from the enabled paths without giving one back, so
+  the held cycles, and the picks that depart from the order, number at most
+  the heads that the enabled backlogged paths lack (four for each path, 64 in
+  all). The heads go missing when a path is enabled again with packets still in
+  NEXT (Path flush), and when a path's queue in NEXT runs empty and starts again
+  while its last entry is being read. Held cycles in a row number at most two
+  for each short path while no ring write changes ``ENABLE``.
+
+Queues that start from empty fill the four head flops before any packet goes
+to NEXT, so a backlog that builds up from an empty queue starts with no head
+missing. The twelve runs of the testbench that release 1.1 passes, the
+sustained workload among them, hold no cycle on release 1.2 (a count of held
+cycles on a copy of the patched RTL at cc0b8cf).
+
+Releases 1.0 and 1.1 had no held cycle. With one-word packets, one read and one
+pick a cycle keep the total of the heads of the backlogged paths constant, and
+once two paths held one head each, counting a read under way, they took the
+read and the pick in turn for as long as the traffic lasted: a group 3 path got
+half of the port beside a group 1 path, and two paths of one group got equal
+shares whatever their weights (design review, finding F6).
+
 Packets of one path leave in the order in which their last beats were
 accepted. Packets of different paths have no order between them.
 
@@ -309,11 +347,15 @@ each picked every other cycle for as long as the one-word traffic lasted
 
 Clearing ``FLUSH`` before ``EMPTY`` rises ends the flush early. The blocks
 already released are gone, starting from the oldest, and the rest of the queue
-stays in order. A path enabled again this way can start with a single head in
-its flops while the rest of its queue waits in NEXT, and it gets refill reads
-only as the order above allows. Until its heads have caught up it may lose the
-turn after one pick, although it has credit and packets queued. This is the
-exception to the rule that a path keeps the turn while it stays eligible.
+stays in order. A path enabled again this way can start with no head or a
+single head in its flops while the rest of its queue waits in NEXT. It is then
+short of heads, and the cycles after it are held until it has two (Scheduling,
+refill hold). Until its heads have caught up it may lose the turn after one
+pick, although it has credit and packets queued; this is the exception to the
+rule that a path keeps the turn while it stays eligible, and it costs at most
+four held cycles and four departing picks for each path enabled again. In
+releases 1.0 and 1.1 two paths enabled again this way could share the port
+for good (finding F6).
 
 After a core reset the round-robin turn of every group stands at the highest
 path number with no picks used, so path 0 is first. A change of ``WEIGHT``
@@ -679,6 +721,8 @@ two packets completing on one path queued in the order of their last beats;
 two paths matching one packet      the lowest path number wins
 flush turn and a pick              the turn wins: nobody is picked in that
                                    cycle (Path flush)
+short path and a pick              the short path wins: nobody is picked in
+                                   the next cycle (Scheduling, refill hold)
 ================================== ============================================
 
 Resets
