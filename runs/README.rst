@@ -30,10 +30,10 @@ m03    whole block at 328e6ce         ECO, stopped     +29    0       +5     282
 m04    whole block at 23d84a6         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m04_release_target.rst``
 m05    whole block at 91e27e2         --release, PASS  +54    0       +5     145       0     20,637 (59%) ``m05_release.rst``
 m06    whole block at 88c15c8         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m06_release_target.rst``
-m07    1.1 ECO at c291534             1.1 FAIL (F1)    +37    0       +5               0     20,680 (59%) ``m07_release_1_1.rst``
+m07    1.1 ECO at c291534             1.1 FAIL (F1)    +37    0       +5     161       0     20,680 (59%) ``m07_release_1_1.rst``
 e01    1.1 ECO of the F1 fix          ECO, stopped                                           ``m09_release_1_1_fix.rst``
-m08    whole block at dfa0f62         1.0, 1.1 PASS    +50    0       +5               0     20,785 (59%) ``m09_release_1_1_fix.rst``
-m09    whole block at 42dcb19         1.0, 1.1 PASS    +50    0       +5               0     20,785 (59%) ``m09_release_1_1_fix.rst``
+m08    whole block at dfa0f62         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
+m09    whole block at 42dcb19         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -41,6 +41,16 @@ reports after timing repair, read from each run's make output. m04 and m05 both 
 edges, over capacity by 147 tracks. They must agree, because m05's layout is byte for byte
 m04's (record m05), and the global-route database has the same checksum in both logs. m03's
 282 edges were routed on the larger die of 36,450 um2 that the frozen outline later replaced.
+
+For the functional ECOs of release 1.1 (m07 to m09) the overflow is that of the ECO's own
+incremental global route, the last one before its detailed route, read from the ECO's log in
+each run's clean build: 161 edges over capacity by 163 tracks in m07, and 151 edges by 155
+tracks in m08 and m09, whose ECOs are the same. The ECO starts from release 1.0's global routes,
+which its router reads back from the database as 163 tracks over (release 1.0's routing stage
+reported 145 edges and 147 tracks after its last repair), reroutes only the nets that changed,
+and leaves the rest of that overflow as it was. Detailed routing then routes every ECO to 0
+violations. e01 has no figure: it stopped in the legality check of its placement, before its
+global route.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
