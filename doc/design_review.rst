@@ -892,3 +892,271 @@ gate-level and four-state runs, the reference model and the pick pipeline
 model, the flush_priority run on release 1.0, seeds other than those stated,
 round-robin groups of more than two paths, the cause of the slower ingress
 after a flush in F8, and a proof that a turn costs no second pick.
+
+Review of the release 1.2 refill hold
+-------------------------------------
+
+Release 1.2 holds the pick after any cycle in which an enabled path was short
+of heads (``short_hold``, registered from the OR of ``active_short``), and
+``chain_last`` keeps its value across every held cycle, not only across a
+turn. The RTL patch at cc0b8cf was read on a copy of release 1.1's patched
+sources (``txs_pathq``, ``txs_sched`` and ``txs.sv``, where ``pick_hold`` meets
+``framer_ready``) against the interface specification (Scheduling, Path
+flush) and the specification (NEXT read order, the scheduling core). Cases that
+run over many cycles were simulated in Verilator 5.046, seed 1, on a copy of
+the release 1.1 bench with probe additions that are not part of the
+repository: a count of held cycles and of the longest run of them, a plusarg
+that keeps ``short_hold`` at 0 (release 1.1's behaviour), a plusarg that tries
+the change proposed under F12, and a scenario that enables two paths in the
+same cycle, through a bit that the bench drives in ``txs_regs``, after their
+flushes have taken each of them down to one head. No ring write can enable two
+paths in one cycle, so that scenario stands for the state that the interface
+describes rather than a sequence that software can produce. A figure in the
+rows below comes from those runs unless it names a bench run.
+
+The F6 state worked through the new rule, with path A (path 0, group 3) and
+path B (path 1, group 1) backlogged with one-word packets, each holding one
+head with no read under way, and no other enabled path wanting a read. The
+last column counts the heads of both paths at the start of the cycle,
+including reads under way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 22 16 10 10
+
+   * - Cycle
+     - A heads, read under way
+     - B heads, read under way
+     - NEXT read
+     - Pick
+     - ``short_hold``
+     - Total
+   * - t
+     - 1, no
+     - 1, no
+     - A, short
+     - none, no head may leave
+     - any
+     - 2
+   * - t+1
+     - 1, yes
+     - 1, no
+     - B, short
+     - none, held
+     - 1
+     - 3
+   * - t+2
+     - 2, no
+     - 1, yes
+     - A, thin, by round-robin after B (``chain_last`` names neither)
+     - none, held
+     - 1
+     - 4
+   * - t+3
+     - 2, yes
+     - 2, no
+     - B, thin (A has three)
+     - A
+     - 0
+     - 5
+   * - t+4
+     - 2, no
+     - 2, yes
+     - A, thin and picked last
+     - A
+     - 0
+     - 5
+   * - t+5
+     - 1, yes
+     - 3, no
+     - A, thin and picked last
+     - A
+     - 0
+     - 5
+
+Each held cycle gives a short path its read while nothing leaves, so the total
+grows from 3 to 5 in two held cycles, one for each path that was short. From
+t+5 path A is in the state of cycle T-1 of the F1 table, picked every cycle
+with its read chain, and B holds three heads and is never picked. With both
+paths in group 3 at weights 4 and 1 the first three cycles are the same. A
+held cycle is a cycle without a pick, so the holder keeps its turn and its
+count, and from t+3 both paths hold two heads or more and the picks follow the
+turn. In the probe, which reaches the state just after a flush turn (see F13),
+release 1.1's behaviour gave A and B alternate picks (10 and 9 in the first 20
+cycles). With the hold, A took every pick from the first pick after the two
+held cycles until its queue ran down, and at weights 4 and 1 the picks after
+the held cycles went A, A, A, B, A, A, A, A, B. The top-group tier of b624801
+gave reads to the top group's thin paths, which keeps the read chain of a top
+path beside a lower one, but two paths of one group are both in the top group,
+so it could not tell them apart and their total stayed at 3. The hold acts on
+the total, whatever the groups, and release 1.1's order then keeps the picked
+path's read chain through the thin tier and ``chain_last``.
+
+A short path of the same group does not starve. Let path A (weight 4) be
+picked every cycle with one head and its read under way, and path B of its
+group become short. The short tier still comes first, so B takes the read, A
+has one head and no read in the next cycle and is short itself, and that cycle
+and the one after are held while A and B get their reads. Both then hold two
+heads or more, and B is picked when its turn comes. This is the case that ruled
+out putting the path picked last first, since B would then get no read at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F12. The hold fires again and again once a queue runs down, and the
+       port goes idle.
+     - A path whose queue in NEXT runs down to one block, fed at half a word
+       a cycle, as in the state of F8. A new packet arrives while the path
+       holds one head and its read is under way, so it goes to NEXT, and in
+       the next cycle the path has one head and one block waiting, which is
+       short. The lower path is picked, and the cycle after is held. This
+       repeats every four or five cycles for as long as the arrivals keep
+       that phase. In the probe after the F6 state (groups 3 and 1, and also
+       one group at weights 4 and 1), the top path got 10 picks and the lower
+       path 5 in every 20 cycles for the 140 cycles measured after the first
+       20, with 5 held cycles in each 20, while the lower path had 20 to 56 packets queued with credit.
+       Release 1.1's behaviour gave 10 and 10. In bench run flush_bound on
+       the patched copy, the pause_priority windows after pauses of 23, 27
+       and 30 cycles sent 97, 92 and 92 words in 100 cycles, where release
+       1.1 sends 100 in each. The run still passes, because those windows
+       check priority and not the rate. The same count found 20 held cycles
+       in that run (none in the other eleven), so the interface's statement
+       at 8cc7012 that the twelve runs hold no cycle does not hold, and its
+       bound of four heads a path is not a bound over time, because the
+       heads go missing again each time the queue runs down.
+     - high
+     - RTL change needed. One way, tried only in the probe copy: hold only
+       while a second enabled path is thin as well,
+       ``short_hold <= |active_short && (active_thin & (active_thin - 1)) != 0``.
+       The F6 probes then still held two cycles and kept strict priority and
+       the 4:1 order, the repeating state gave 10 and 10 with no held cycle,
+       and flush_bound passed with 100 words in every pause window and no held
+       cycle. The test for two or more thin paths is a new tree on the thin
+       requests, which load the read select (F9), so it needs its own review,
+       the abstract model of the rule from every starting state, the pick
+       pipeline model and the timing. The interface must then restate the
+       exception and its bound.
+     - None in the bench. A bench check of words a cycle in the
+       pause_priority windows, or a case in the state above, would fail on
+       cc0b8cf. The probe runs are not in the repository.
+   * - F13. The cycle after a flush turn is never held.
+     - ``short_hold`` takes ``active_short``, which the turn masks with the
+       other enabled requests, so a path that is short in a turn cycle does
+       not hold the next pick, although the rule holds after any cycle in
+       which an enabled path is short. In the probe the turn came in the cycle
+       in which the two paths were enabled: the next cycle picked A while B
+       was short, and the two cycles after that were held. The top path
+       still kept the order, because the pick went to it.
+     - low
+     - None needed in the RTL. The interface and the specification say that
+       the hold follows a cycle in which an enabled path was short outside a
+       turn, and that after a turn it comes one cycle later. Taking ``short``
+       with ``ENABLE`` instead needs an OR tree of its own.
+     - The probe trace only. No bench run reaches a turn with a short
+       enabled path.
+   * - F14. The hold adds a gate to the pick enable and a load to the read
+       select.
+     - By reading, the NEXT read select gains no logic level. ``short_hold``
+       enters only ``pick_hold`` and the enable of ``chain_last``, a flop to
+       flop path. Its D input is the OR of ``active_short``, which already
+       selects the round-robin request and gates ``picked_first``, so that
+       net, on the read address path (+65.8 ps at SS in release 1.1), gets
+       one more load. If synthesis did not keep that OR as one net, an ECO
+       must build a 16-input OR from the ``active_short`` bits, which loads
+       each of them. ``pick_ready`` was ``framer_ready`` AND NOT a flop and is
+       now AND NOT the OR of two flops, one gate more, and it reaches every
+       path's ``eligible`` beside the pool test on the pool counter path
+       (``spend_last`` to ``pool``, +50.0 ps). It starts at flops, so it
+       should arrive before the pool test, but in an ECO the new OR goes ahead
+       of the released gate, and its buffer tree to the 16 eligibility gates
+       is rebuilt.
+     - low
+     - None in the RTL if the ECO meets setup. Its setup check at SS must be
+       read for both paths, and the specification must give the figures.
+     - None yet. No synthesis or ECO of release 1.2 was read.
+   * - F15. The new assertions have not been seen failing, and one bound is
+       tight.
+     - ``!pick_hold || pick_grant == '0`` holds because ``pick_ready`` closes
+       every ``eligible``. For ``short_run <= 2 * NUM_PATHS``: every cycle of
+       a run of held cycles follows a cycle with a short enabled path and no
+       turn, whose read goes to a short path. Nothing leaves an enabled path
+       in a held cycle (a flush takes only disabled paths), and an enqueue
+       does not lower a path's heads, so a path can take at most two such
+       reads, at zero and one. The cycle before the run also gave its read to
+       a short path, which cannot have been picked in it, so that path has at
+       most one read left, and a run is at most 2P - 1 + 1 = 2P cycles. The
+       bound is exact, with no margin. The comment's argument of two reads a
+       path leaves out that first read. A turn clears the run and the cycle
+       after it is not held (F13). In the probes the longest run was 2.
+     - low
+     - Each assertion is seen to fail once on a broken copy, for example
+       ``pick_hold`` without ``short_hold`` at the scheduler for the first,
+       and for the second a copy that gives the read of a held cycle to the
+       path picked last ahead of the short paths.
+     - None yet. Both held in the twelve runs and in the probes.
+   * - F6, closed by the rule. Two short paths took the read and the pick in
+       turn for good.
+     - As F6. With the hold, the state ends after two held cycles (cycle
+       table above), and the picks then keep strict priority between groups
+       and the weights within one group, as in the probe.
+     - medium
+     - Fixed by the RTL patch at cc0b8cf, with F12 open against it.
+     - Bench case of the 1.2 bench patch (eco/refill/bench.patch had not
+       landed when this review was written, so the lead names the case). The
+       probe with both paths enabled together gave A every pick after the
+       held cycles in groups 3 and 1, and the 4:1 turn order in one group,
+       where release 1.1's behaviour alternated.
+   * - F10, closing. No bench run covered the thin tier or ``chain_last``.
+     - As F10. ``chain_last`` now also carries the path picked last across
+       held cycles, where it gives that path the read in a held cycle with no
+       short path (cycle t+2 of the table when ``chain_last`` names A or B).
+     - low
+     - None in the RTL.
+     - Bench cases of the 1.2 bench patch for ``chain_last`` and the pause,
+       not yet landed, so not run by this review. The thin tier stays
+       covered by pause_priority.
+
+Cases worked with no fault shown. The flush bound does not depend on the pick,
+and the hold changes neither the read order nor the turn counter. In a held
+cycle with a short path the read goes to that enabled path, so the flush waits
+as in any cycle with an enabled read, and turns still come at least four cycles
+apart. Bench run flush_bound on the patched copy gives the same figures as
+release 1.1 (307 cycles against a bound of 611, 0.7557 words a cycle at least)
+and flush_order passes. A hold costs the enabled paths one pick and no read,
+and a turn costs one of each. While a flush waits, held cycles come on top of
+the one pick in four that the turns take, so the 0.75 words a cycle of the
+interface holds only while no enabled path is short. With the catch-up of a
+path enabled again that is at most two held picks a path, but in the state of
+F12 it would be about one pick in five more, and no run combined that state
+with a flush.
+
+A core reset clears ``short_hold``, ``chain_last`` and the count behind the
+new assertion with the path state. A ring write of ``WEIGHT`` or ``PRIORITY``
+does not reach the path queues. In a held cycle the scheduler sees
+``pick_ready`` low, so ``rr_used`` and ``rr_from`` keep their values and
+``rr_keep`` takes ``keep_idle`` with the new weight, as in any cycle without a
+pick in release 1.1. A write that clears ``ENABLE`` takes the path out of
+``active_short`` in the cycle in which it lands, and a write that sets it on
+a path with packets in NEXT and one head or none makes it short, with at most
+two held cycles for it. The held-cycle paragraph of the release 1.1 review
+holds for every held cycle: ``pick_ready`` reaches nothing in the scheduler
+but ``eligible``, the reservation and ``lacks`` do not depend on it, ``holds``
+and ``res_spent`` see no pick, and the framer counts the held cycle as a pick
+that may come. ``chain_last`` is now held for a run of held cycles, at most 2P
+in a row (F15), and a path picked before the run and disabled in it is masked
+out of the thin and picked-last terms by ``ENABLE``. No held cycle came in any
+of the twelve runs but flush_bound, the workload run included.
+
+Not examined: the abstract cycle model of the rule and the pick pipeline model
+for release 1.2, synthesis, an ECO, timing and equivalence of release 1.2,
+gate-level and four-state runs, seeds other than 1, round-robin groups of more
+than two paths, runs with many paths short at once (the 2P bound was argued,
+not reached), the state of F12 during a flush, the change proposed under F12
+beyond the probes named there, and the interface and specification text of
+8cc7012 apart from the Scheduling and Path flush paragraphs.
