@@ -223,32 +223,42 @@ Refill hold. A backlogged path holds up to four packets in head flops and the
 rest in NEXT, and one NEXT read a cycle refills the heads of all paths. A path
 is short of heads when it has packets in NEXT and one head or none, counting a
 read under way; its last head may not leave before the next one is read, so a
-short path is not eligible. In the cycle after any cycle in which an enabled
-path was short, the scheduler picks nothing (a held cycle), and the short path
-gets its read while no head leaves. From release 1.2 the rule below therefore
-holds under any packet length:
+short path is not eligible. In the cycle after a cycle in which an enabled
+path was short and had wanted a read in the cycle before, the scheduler picks
+nothing (a held cycle), and the short path gets its read while no head leaves.
+A path that wanted a read and is now short lost reads to other paths while it
+was backlogged. A path whose queue in NEXT has only just started again wanted
+none, and it is not held for: it takes the next read as a short path and is
+eligible again two cycles later, so its adapter, not the scheduler, sets its
+rate. A flush turn masks the enabled paths, so the cycle after a turn is never
+held, and a hold that the turn put off comes a cycle later. From release 1.2
+the rule below therefore holds under any packet length:
 
 * Between enabled paths that are backlogged and have credit, a path is picked
   only while no path of a higher group is eligible, and within the top group
   each path gets ``WEIGHT`` picks (0 counts as 1) in every round of the group,
   that is in every window of W picks, W being the sum of the weights of the
   group's backlogged paths.
-* Exception. A pick can depart from the order only in a cycle in which the path
-  due to be picked is short of heads, and the cycle after it is held. Each held
-  cycle gives one head to a path that lacked it, and apart from the cases below
-  no cycle takes a head away from the enabled paths without giving one back, so
-  the held cycles, and the picks that depart from the order, number at most
-  the heads that the enabled backlogged paths lack (four for each path, 64 in
-  all). The heads go missing when a path is enabled again with packets still in
-  NEXT (Path flush), and when a path's queue in NEXT runs empty and starts again
-  while its last entry is being read. Held cycles in a row number at most two
-  for each short path while no ring write changes ``ENABLE``.
+* Exception, the catch-up. A pick can depart from the order only in a cycle in
+  which the path due to be picked is short of heads. If that path was
+  backlogged in the cycle before, a held cycle follows. Each held cycle gives
+  one head to a path that lacked it, and while any enabled path wants a read,
+  no cycle takes a head from the backlogged paths without giving one back. The
+  held cycles, and the departing picks that they follow, therefore number at
+  most the heads that paths lacked when they joined the backlog: four for each
+  path enabled again with packets still in NEXT (Path flush), and three for
+  each queue in NEXT that started again while its last entry was being read.
+  Held cycles in a row number at most two for each short path while no ring
+  write changes ``ENABLE``. A path whose queue in NEXT has just started again
+  is not backlogged in the sense of this rule until it wants a read, and a pick
+  that passes it over meanwhile is not held for.
 
 Queues that start from empty fill the four head flops before any packet goes
 to NEXT, so a backlog that builds up from an empty queue starts with no head
 missing. The twelve runs of the testbench that release 1.1 passes, the
 sustained workload among them, hold no cycle on release 1.2 (a count of held
-cycles on a copy of the patched RTL at cc0b8cf).
+cycles on a copy of the patched RTL at c7d79f0; the first version of the patch,
+which held for every short path, held 20 cycles in the flush_bound run).
 
 Releases 1.0 and 1.1 had no held cycle. With one-word packets, one read and one
 pick a cycle keep the total of the heads of the backlogged paths constant, and
