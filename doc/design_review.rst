@@ -1160,3 +1160,262 @@ than two paths, runs with many paths short at once (the 2P bound was argued,
 not reached), the state of F12 during a flush, the change proposed under F12
 beyond the probes named there, and the interface and specification text of
 8cc7012 apart from the Scheduling and Path flush paragraphs.
+
+Review of the hold condition at c7d79f0
+---------------------------------------
+
+The RTL patch at c7d79f0 holds the pick only for an enabled path that is short
+and wanted a NEXT read in the cycle before. ``want_before`` registers the
+``want`` vector (16 flops), and ``short_hold`` takes the OR of
+``active_short & want_before``. The rest of release 1.2 is as reviewed above.
+The patch was read on a copy of release 1.1's patched sources with both
+release 1.2 RTL patches applied in order, against the interface specification
+(Scheduling, Path flush) and the specification (NEXT read order) at 33fa919.
+Cases that run over many cycles were simulated in Verilator 5.046 on a copy of
+that source with the probe additions of the review above (held-cycle counts,
+the scenario that enables two paths in one cycle, a plusarg for release 1.1's
+behaviour and one for the condition of cc0b8cf), plus a count of cycles with
+an enabled short path that had wanted no read, plusargs that open gaps in the
+two adapters' traffic, and longer runs. None of this is in the repository. A
+figure below comes from those runs unless it names a bench run.
+
+``want`` is not masked by ``ENABLE``, so a disabled path that was being
+flushed, or was waiting for idle reads with packets in NEXT, counts in
+``want_before`` in the cycle before it is enabled. A path with packets in
+NEXT and fewer than four heads always wants a read, so a path enabled again
+after an aborted flush holds the next pick as before. A path can be short
+without having wanted a read in the cycle before only when a packet went to
+NEXT while the path's last waiting entry was being read (its queue in NEXT
+started again). A read, a pick or a flush release never adds to the blocks
+waiting in NEXT, so ``want`` rises from 0 to 1 on a path with one head or
+none only through such an enqueue, and a path with four heads that stops
+wanting is not short in the next cycle.
+
+The state of F12 at c7d79f0, from the probe with groups 3 and 1 after the
+top path's queue ran down (path A is path 0, path B path 1, heads as counted
+above, the read under way after the plus sign):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 12 12 12
+
+   * - Cycle
+     - A heads, blocks
+     - B heads
+     - ``want_before`` of A
+     - NEXT read
+     - Pick
+     - ``short_hold``
+   * - u
+     - 1+0, 2
+     - 3+1
+     - 0
+     - A, short
+     - B
+     - 0
+   * - u+1
+     - 1+1, 2
+     - 3+0
+     - 0
+     - B
+     - A
+     - 0
+   * - u+2
+     - 1+0, 2
+     - 3+1
+     - 0
+     - A, short
+     - B
+     - 0
+
+A takes every packet that its adapter delivers, one every other cycle, and
+no cycle is held. This is the second alternation of the abstract model (A
+between one head with a read under way and one without, B between two and
+three heads). When A is backlogged instead, it wanted the read that B took
+as the thin path picked last, so the cycle after A is short is held. In that
+held cycle B takes the read as the path picked last, A gains the head of its
+read under way, and in the next cycle A is thin while B is not, so A takes
+the read and is then picked every cycle with its read chain. Gaps in the
+adapters' traffic, which give A two packets in a row now and then, do not
+hold any further cycle (table below).
+
+A flush turn masks ``active_short``, so the cycle after a turn is not held,
+while ``want_before`` of the turn cycle still records the short path, and
+the hold comes one cycle later (F13). A hold and a turn in the same cycle
+cost one pick together, and the turn clears the run of held cycles. A core
+reset clears ``want_before`` with ``short_hold``. When the core clock gate
+closes, nothing is queued, so ``want`` was 0 in the last clocked cycle and
+``want_before`` is 0 when the clock returns. A write that sets ``ENABLE`` on a
+short path with packets in NEXT holds the cycle after the one in which it
+lands. A write that clears ``ENABLE`` in the cycle before a hold still gets
+that hold, which then reads for no enabled path and costs one pick, once for
+each such write. ``PRIORITY`` and ``WEIGHT`` do not reach the path queues, and
+a held cycle leaves the round-robin as the review above describes.
+
+Probes on the copy at c7d79f0, seed 1 unless stated, with the same runs on
+release 1.1's behaviour and on the condition of cc0b8cf for comparison. The
+two paths are enabled in one cycle with one head each (9 and 17 blocks), or,
+in the runs with turns, with 9 blocks and one head and with no block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Run
+     - c7d79f0
+     - condition of cc0b8cf
+     - release 1.1 behaviour
+   * - F6 probe, groups 3 and 1
+     - 2 held, then A every pick until its queue ran down, then 10 and 10
+       picks in every 20 cycles with A at 2 blocks
+     - 39 held, 10 and 5 picks in every 20 cycles
+     - no hold, 10 and 10 picks with A at 5 blocks for good
+   * - F6 probe, one group at weights 4 and 1
+     - 2 held, then the 4:1 turn order, then 10 and 10
+     - 38 held, 10 and 5
+     - no hold, 10 and 10 with A at 5 blocks
+   * - The same two with a flushing path and turns
+     - 1 held in each, then as above
+     - 1 held in each
+     - no hold
+   * - Groups 3 and 1, gaps of 0 or 20 percent on A's adapter and 10, 30 or
+       50 percent on B's, 400 cycles
+     - 2 held in each of the six, 360 words in the last 360 cycles
+     - 28 to 49 held, 320 to 340 words
+     - no hold, 360 words
+   * - Bench run flush_bound, pause_priority windows after pauses of 8 to
+       90 cycles (15 windows)
+     - 100 words in 100 cycles in every window, no held cycle
+     - 97, 92 and 92 words after pauses of 23, 27 and 30, 20 held
+     - 100 in every window
+   * - The twelve bench runs, and their eleven tests at seeds 2, 3 and 4
+     - all pass, no held cycle in any
+     - not run
+     - not run
+
+The longest run of held cycles in every probe was 2, and the twelve runs on
+the copy without probe additions pass with release 1.1's figures (bench run
+flush_bound: 307 cycles against a bound of 611, 0.7557 words a cycle at
+least, and the workload run 109.05 Gbps and 1.0000 words a cycle). In the
+flush_bound run an enabled short path that had wanted no read came in 104
+cycles, all of them passed over by the new condition.
+
+Broken copies for the new assertions, each with the twelve bench runs and the
+F6 probe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Broken copy
+     - Twelve bench runs
+     - F6 probe (groups 3 and 1, weights 4 and 1)
+   * - ``pick_ready`` in ``txs`` ignores ``pick_hold``
+     - ``!pick_hold || pick_grant == '0`` fires in flush_order and
+       flush_bound, in a turn. The other ten pass.
+     - not run
+   * - ``pick_ready`` ignores the hold only when ``short_hold`` is set
+     - all twelve pass
+     - the same assertion fires at the first held cycle in both
+   * - ``short_hold`` sticky once set
+     - all twelve pass
+     - ``short_run <= 2 * NUM_PATHS`` fires 37 cycles after the first held
+       cycle in both
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F12, closed. The hold fired again and again once a queue ran down.
+     - As F12. At c7d79f0 the path whose queue in NEXT started again wanted
+       no read in the cycle before, so it is not held for (cycle table
+       above). The F6 probes still hold two cycles and then keep strict
+       priority and the 4:1 order.
+     - high
+     - Fixed by the RTL patch at c7d79f0 (``want_before``). The change
+       proposed under F12 was not taken.
+     - Probes above: no cycle held after the catch-up in the repeating state,
+       with or without gaps in the traffic, and 100 words in every
+       pause_priority window of bench run flush_bound. No bench run checks
+       the words of those windows, so a return of F12 would pass the bench
+       (F16).
+   * - F14, at c7d79f0. The hold's load on the read select.
+     - ``want_before`` takes each ``want`` bit, which comes early on the read
+       address path (+65.8 ps at SS in release 1.1), so each of the 16 nets
+       gains a flop input. The D input of ``short_hold`` is now an AND of
+       each ``active_short`` bit with ``want_before`` and an OR tree of its
+       own, so it can no longer share the OR of ``active_short`` that selects
+       the round-robin request, and each of the 16 ``active_short`` nets
+       gains a gate input where cc0b8cf added one to the OR net. That tree
+       ends at a flop and is some levels shorter than the read address path.
+       The pick side is as at cc0b8cf: ``pick_hold`` is still the OR of two
+       flops ahead of ``pick_ready`` on the pool counter path (+50.0 ps).
+       The patch adds 17 flops with reset to the ECO and the scan chains.
+     - low
+     - None in the RTL if the ECO meets setup. The ECO's setup check at SS
+       must be read for the read address and the pool counter paths.
+     - None yet. No synthesis or ECO of release 1.2 was run or read.
+   * - F15, at c7d79f0. The new assertions.
+     - Both are now seen to fail on broken copies (table above). The
+       argument for 2P under F15 holds for the new condition, which holds
+       in fewer cycles. The longest run reached was 2.
+     - low
+     - None in the RTL.
+     - Broken copies above. Only the F6 probe reaches a held cycle, so in
+       the bench only the turn side of the first assertion can fire (F16).
+   * - F16. No bench run reaches a held cycle.
+     - The twelve runs at seeds 1 to 4 hold no cycle. A copy whose
+       ``pick_ready`` ignores the refill hold and a copy with ``short_hold``
+       sticky both pass all twelve, so the only functional change of
+       release 1.2 and both of its assertions go unchecked by the bench.
+       The aborted flush of flush_order reaches no hold either.
+       eco/refill/bench.patch is not in the repository at 33fa919.
+     - medium
+     - A bench case that enables a path again after an aborted flush, one
+       head or none and packets in NEXT, beside one-word traffic of another
+       enabled path that wants a read in every cycle, and checks strict
+       priority or the weights after the catch-up and the words a cycle in
+       a window of the F12 state.
+     - None yet. The two broken copies above must fail it.
+   * - F17. The catch-up bound's argument has two gaps.
+     - The interface (Scheduling, the catch-up) bounds the held cycles by the
+       heads that paths lacked when they joined the backlog, since each held
+       cycle gives a head and no cycle takes one without giving one back
+       while an enabled path wants a read. A cycle in which no enabled path
+       wants a read, which needs every backlogged enabled path at four
+       heads, can still pick from one of them and give nothing back, so a
+       head goes missing that no join accounts for. A held cycle can also
+       read for no enabled path, when the write that clears ``ENABLE`` lands
+       just before it or when the path that caused it had its read and no
+       enabled path wants one, so not every held cycle gives a head. Neither
+       was reached in the probes, where the held cycles (1 or 2) stayed well
+       within the bound. The sentence that a path whose queue started again
+       is not backlogged until it wants a read is also off, since such a
+       path wants a read in the cycle it starts again. It means until it has
+       wanted one for a cycle.
+     - low
+     - None in the RTL. The interface names the two cases (for example, at
+       most one further held cycle for each cycle in which every backlogged
+       enabled path had four heads, and one for each ``ENABLE`` write), or
+       the abstract model checks the stated bound with ``want_before``.
+     - None. Reasoned only.
+   * - F6, closed. Two short paths took the read and the pick in turn for
+       good.
+     - As F6, at c7d79f0. Both paths enabled again want a read in the cycle
+       before, so the two cycles are held as at cc0b8cf, and the picks then
+       keep strict priority between groups and the 4:1 order in one group.
+     - medium
+     - Fixed by the RTL patch at c7d79f0, which replaces that of cc0b8cf.
+     - The F6 probes above. No bench run yet (F16).
+
+Not examined: the abstract cycle model and the pick pipeline model with
+``want_before``, synthesis, an ECO, timing and equivalence of release 1.2,
+gate-level and four-state runs, round-robin groups of more than two paths,
+many paths short at once, the state of F12 during a flush, and the
+interface and specification text at 33fa919 beyond the refill hold, the
+catch-up and the aborted-flush paragraph.
