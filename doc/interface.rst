@@ -245,13 +245,17 @@ the rule below therefore holds under any packet length:
   one head to a path that lacked it, and while any enabled path wants a read,
   no cycle takes a head from the backlogged paths without giving one back. The
   held cycles, and the departing picks that they follow, therefore number at
-  most the heads that paths lacked when they joined the backlog: four for each
-  path enabled again with packets still in NEXT (Path flush), and three for
-  each queue in NEXT that started again while its last entry was being read.
+  most the heads that paths lacked when they joined the backlog (four for each
+  path enabled again with packets still in NEXT, Path flush, and three for
+  each queue in NEXT that started again while its last entry was being read),
+  plus one for each held cycle whose short path took the last packet of its
+  queue in NEXT with the read before it. A pick in a cycle in which no enabled
+  path wants a read also takes a head without giving one back, but only while
+  every backlogged path holds four heads, so it cannot make a path short.
   Held cycles in a row number at most two for each short path while no ring
   write changes ``ENABLE``. A path whose queue in NEXT has just started again
-  is not backlogged in the sense of this rule until it wants a read, and a pick
-  that passes it over meanwhile is not held for.
+  is not backlogged in the sense of this rule until it has wanted a read for a
+  cycle, and a pick that passes it over meanwhile is not held for.
 
 Queues that start from empty fill the four head flops before any packet goes
 to NEXT, so a backlog that builds up from an empty queue starts with no head
