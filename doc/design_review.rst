@@ -1404,6 +1404,21 @@ F6 probe:
        enabled path had four heads, and one for each ``ENABLE`` write), or
        the abstract model checks the stated bound with ``want_before``.
      - None. Reasoned only.
+   * - F13 and F17, closed.
+     - As F13 and F17.
+     - low
+     - Stated in the interface (Scheduling, refill hold and the catch-up)
+       and the specification (NEXT read order) after this review: the cycle
+       after a turn is never held and a hold that the turn put off comes a
+       cycle later; the bound adds one held cycle for each short path that
+       took its last queued packet or was disabled just before it, says why
+       a pick with no read wanted cannot make a path short, and a restarted
+       queue counts as backlogged once it has wanted a read for a cycle.
+     - The abstract cycle model of the read order and the round-robin
+       (outside the repository), with ``want_before``: from 1,749 starting
+       states of 2 to 16 paths with 0 to 4 heads, the held cycles never
+       exceeded the heads lacked at the start. The pick pipeline model's
+       check of the hold is in the Protocol models document.
    * - F6, closed. Two short paths took the read and the pick in turn for
        good.
      - As F6, at c7d79f0. Both paths enabled again want a read in the cycle

@@ -249,7 +249,8 @@ the rule below therefore holds under any packet length:
   path enabled again with packets still in NEXT, Path flush, and three for
   each queue in NEXT that started again while its last entry was being read),
   plus one for each held cycle whose short path took the last packet of its
-  queue in NEXT with the read before it. A pick in a cycle in which no enabled
+  queue in NEXT with the read before it or was disabled by the write before
+  it. A pick in a cycle in which no enabled
   path wants a read also takes a head without giving one back, but only while
   every backlogged path holds four heads, so it cannot make a path short.
   Held cycles in a row number at most two for each short path while no ring
