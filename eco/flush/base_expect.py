@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Release 1.0's RTL under release 1.1's bench: the flush bound must fail, every other run pass."""
+"""The release before's RTL under a release's bench: the named run must fail with its message, every
+other run pass."""
 import json
 import os
 import sys
 
 design_path, log_dir, run_name, message = sys.argv[1:5]
+base = sys.argv[5] if len(sys.argv) > 5 else "release 1.0's RTL"
 with open(design_path) as handle:
     runs = json.load(handle)["bench"]["plusargs"]
 
@@ -24,12 +26,12 @@ for plusargs in runs:
     if name.startswith(run_name):
         seen = True
         if passed or message not in text:
-            print(f"base-expect: {name} must fail with '{message}' on release 1.0's RTL")
+            print(f"base-expect: {name} must fail with '{message}' on {base}")
             failures += 1
         else:
-            print(f"base-expect: {name} fails on release 1.0's RTL, as it must")
+            print(f"base-expect: {name} fails on {base}, as it must")
     elif not passed:
-        print(f"base-expect: {name} fails on release 1.0's RTL")
+        print(f"base-expect: {name} fails on {base}")
         failures += 1
 if not seen:
     print(f"base-expect: the design file has no run {run_name}")

@@ -1,4 +1,5 @@
-# Functional ECO of release 1.1 on release 1.0's routed database
+# Functional ECO of a release on the routed database of the release before it, as the flow
+# variant ECO_NAME (flush, release 1.1, unless set)
 #
 # The layout takes on the target netlist through the hook, which places the new cells, mends the
 # setup slack that the edit cost, and routes the changed nets globally. Every released cell is
@@ -7,9 +8,10 @@
 # in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design flush_in.odb flush_in.sdc
+set variant [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "flush"}]
+load_design ${variant}_in.odb ${variant}_in.sdc
 set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/flush_eco.rpt
+set report $::env(REPORTS_DIR)/${variant}_eco.rpt
 
 # Cells as released, fill apart
 set fill_masters {}
@@ -52,7 +54,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![string match SDF* [[$inst getMaster] getName]]} {
-    $inst rename flush_eco[incr count]
+    $inst rename ${variant}_eco[incr count]
   }
   lappend added $inst
 }
@@ -107,7 +109,7 @@ foreach cell $fill {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-filler_placement -prefix flush_fill_ $::env(FILL_CELLS)
+filler_placement -prefix ${variant}_fill_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
@@ -118,7 +120,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/flush_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${variant}_route_drc.rpt -verbose 1
 source $::env(POST_DETAIL_ROUTE_TCL)
 
 # Summary
