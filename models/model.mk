@@ -12,7 +12,12 @@ PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT
 
 # The turn run adds flush turns in any cycle to the queue run, at its sizes.
 # A turn takes the read from every modelled path and holds the pick.
-PICK_TURN_SETTINGS := CREDIT_MODEL=false,FLUSH_TURNS=true,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=4,QUEUE_LIMIT_2=0
+PICK_TURN_SETTINGS := $(PICK_QUEUE_SETTINGS),FLUSH_TURNS=true
+
+# The refill run adds aborted flushes to the queue run and gives the read to
+# a modelled path whenever one wants it, and then bounds the cycles in a row
+# in which a path is short of heads.
+PICK_REFILL_SETTINGS := $(PICK_QUEUE_SETTINGS),ABORTED_FLUSH=true,OTHER_READS=false,SHORT_BOUND=4
 
 .PHONY: model model-runs model-cases
 
@@ -23,6 +28,7 @@ model-runs:
 	$(MODEL_CHECK) pick_pipe_credit models/pick_pipe.m - pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
 	$(MODEL_CHECK) pick_pipe_queue models/pick_pipe.m $(PICK_QUEUE_SETTINGS) pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
 	$(MODEL_CHECK) pick_pipe_turn models/pick_pipe.m $(PICK_TURN_SETTINGS) pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
+	$(MODEL_CHECK) pick_pipe_refill models/pick_pipe.m $(PICK_REFILL_SETTINGS) pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
 
 # every broken rule in the case list must be caught
 model-cases: $(MODEL_CASES)

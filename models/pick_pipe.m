@@ -32,6 +32,23 @@ const
   SHORT_HEADS: 2;
   THIN_HEADS: 3;
 
+  -- Release 1.2 holds the pick after any cycle in which a path is short, and
+  -- chain_last keeps its value in a held cycle as in a turn. false is 1.1.
+  SHORT_HOLD: true;
+
+  -- true lets a modelled path lose the read in any cycle to a short path of
+  -- the full-size block; false gives the read to a modelled path whenever one
+  -- wants it
+  OTHER_READS: true;
+
+  -- A path enabled again after an aborted flush: its heads fall to one or
+  -- none while packets stay in NEXT.
+  ABORTED_FLUSH: false;
+
+  -- cycles in a row, turns not counted, in which some path may be short; 0
+  -- leaves the count out
+  SHORT_BOUND: 0;
+
   -- false picks any backlogged path and holds the counters, to check the
   -- head queues at a depth that the credit state would not leave room for
   CREDIT_MODEL: true;
@@ -90,8 +107,13 @@ type
       path: path_t;
       data: entry_t;
     end;
-    -- path picked in the last cycle that was not a flush turn
+    -- path picked in the last cycle whose pick was not held
     chain_last: path_or_none_t;
+    -- pick held for a short path of the cycle before
+    short_hold: boolean;
+    -- the block of a path with no heads whose NEXT entry is still to be read,
+    -- left by an aborted flush
+    parked: array [path_t] of boolean;
 
     -- credit; a decoded grant carries one credit
     dedicated: array [path_t] of credit_t;
@@ -126,6 +148,7 @@ type
     owner: array [block_t] of path_or_none_t;
     place: array [block_t] of queued_t;
     wait_grants: 0..WAIT_BOUND;
+    short_run: 0..SHORT_BOUND+1;
   end;
 
 var
@@ -200,8 +223,22 @@ begin
   return forall path: path_t do queued(s, path) = 0 endforall;
 end;
 
+-- Blocks go round the path's own set, so that the blocks of a queue follow
+-- one another. Taking the lowest free block gave each queue many namings and
+-- the runs a hundred times the states. A released block now stays free until
+-- the path has used every other block.
 function free_block(var s: pipe_t; path: path_t): block_or_none_t;
+var next: block_t;
 begin
+  if queued(s, path) > 0 then
+    if s.tail[path] = first_block(path) + queue_limit(path) then
+      next := first_block(path);
+    else
+      next := s.tail[path] + 1;
+    endif;
+    if s.owner[next] = FREE then return next; endif;
+    return NUM_BLOCKS;
+  endif;
   for block := first_block(path) to first_block(path) + queue_limit(path) do
     if s.owner[block] = FREE then return block; endif;
   endfor;
@@ -298,6 +335,11 @@ begin
     endif;
   endfor;
   return best;
+end;
+
+function any_short(var s: pipe_t; enqueue_path: path_or_none_t): boolean;
+begin
+  return exists path: path_t do read_tier(s, path, enqueue_path) = 3 endexists;
 end;
 
 -- The path picked last before any turn reads ahead of the round-robin when it
@@ -403,7 +445,14 @@ var
   read_data: entry_t;
   kept: array [path_t] of head_queue_t;
   follower_read: boolean;
+  hold: boolean;
+  short_now: boolean;
+  release_parked: boolean;
 begin
+  -- a turn, or a short path in the cycle before, holds the pick
+  hold := flush_turn | s.short_hold;
+  short_now := any_short(s, enqueue_path);
+
   -- eligibility from the registered thresholds and the last pick's spend
   for path: path_t do
     has_head[path] := backlogged(s, path);
@@ -419,8 +468,8 @@ begin
       eligible[path] := pick_choice = path & has_head[path];
     endif;
 
-    -- a flush turn holds the pick, as a framer that is not ready would
-    if flush_turn then eligible[path] := false; endif;
+    -- a held pick, as a framer that is not ready would
+    if hold then eligible[path] := false; endif;
   endfor;
 
   -- strict priority, then weighted round-robin from the turn holder
@@ -613,6 +662,10 @@ begin
     read_data := s.link_next[read_address[refill_path]];
     assert !isundefined(read_data.block) "path order: refill read an unwritten link entry";
   endif;
+  release_parked := false;
+  if refill_found then
+    release_parked := s.parked[refill_path] & in_flight(s, refill_path) = 0;
+  endif;
 
   -- Eligibility register, from this cycle's counters and the heads that the
   -- path keeps if it is not picked, which include this cycle's refill data
@@ -689,6 +742,12 @@ begin
     undefine s.link_next[s.pick.block];
   endif;
 
+  if release_parked then
+    s.owner[read_address[refill_path]] := FREE;
+    undefine s.link_next[read_address[refill_path]];
+    s.parked[refill_path] := false;
+  endif;
+
   if s.next_read.valid then
     s.fetch[s.next_read.path] := s.next_read.data.block;
   endif;
@@ -727,8 +786,24 @@ begin
     s.outstanding[grant_path] := s.outstanding[grant_path] - 1;
   endif;
 
-  if !flush_turn then
+  if BROKEN = 11 then
+    -- the short hold forgets chain_last
+    if !flush_turn then s.chain_last := picked ? pick_path : NO_PATH; endif;
+  elsif !hold then
     s.chain_last := picked ? pick_path : NO_PATH;
+  endif;
+  if SHORT_HOLD & BROKEN = 12 then
+    -- a held cycle does not hold the next
+    s.short_hold := short_now & !hold;
+  elsif SHORT_HOLD then
+    s.short_hold := short_now;
+  endif;
+  if SHORT_BOUND > 0 & !flush_turn then
+    if !short_now then
+      s.short_run := 0;
+    elsif s.short_run <= SHORT_BOUND then
+      s.short_run := s.short_run + 1;
+    endif;
   endif;
 
   if picked then
@@ -779,6 +854,10 @@ begin
     if !FLUSH_TURNS | refill_choice != NO_PATH | pick_choice != NO_PATH then
       return false;
     endif;
+  endif;
+  if pick_choice != NO_PATH & s.short_hold then return false; endif;
+  if !OTHER_READS & !flush_turn & refill_choice = NO_PATH then
+    if top_tier(s, enqueue_path) > 0 then return false; endif;
   endif;
   if CREDIT_MODEL then
     if pick_choice != NO_PATH | refill_choice != NO_PATH then return false; endif;
@@ -877,6 +956,9 @@ begin
   undefine pipe.next_read.path;
   undefine pipe.next_read.data;
   pipe.chain_last := NO_PATH;
+  pipe.short_hold := false;
+  for path: path_t do pipe.parked[path] := false; endfor;
+  pipe.short_run := 0;
 
   pipe.pool := POOL_ALLOC;
   pipe.grant.valid := false;
@@ -929,6 +1011,53 @@ ruleset enqueue_path: path_or_none_t do
   end;
 end;
 
+-- An aborted flush leaves the path enabled with its oldest heads released
+-- and keep heads or none left, while packets stay in NEXT. With no head and
+-- no read under way, the block of the last head is kept for its NEXT entry
+-- until that entry is read. The rule stands for the cycles of the flush.
+ruleset path: path_t; keep: 0..1 do
+  rule "aborted flush"
+    ABORTED_FLUSH & !CREDIT_MODEL
+    & pipe.memory_count[path] > 0 & pipe.head_queue[path].count > keep
+  ==>
+  var
+    count: 0..HQ_DEPTH;
+    dropped: 0..HQ_DEPTH;
+    block: block_t;
+  begin
+    count := pipe.head_queue[path].count;
+    dropped := count - keep;
+    for i: 0..HQ_DEPTH-1 do
+      if i < dropped then
+        block := pipe.head_queue[path].slot[i].block;
+        undefine pipe.place[block];
+        if i = count - 1 & in_flight(pipe, path) = 0 then
+          pipe.parked[path] := true;
+        else
+          pipe.owner[block] := FREE;
+          undefine pipe.link_next[block];
+        endif;
+      endif;
+    endfor;
+    for b: block_t do
+      if pipe.owner[b] = path & !isundefined(pipe.place[b]) then
+        pipe.place[b] := pipe.place[b] - dropped;
+      endif;
+    endfor;
+    for i: 0..HQ_DEPTH-1 do
+      if i < keep then
+        pipe.head_queue[path].slot[i] := pipe.head_queue[path].slot[i + dropped];
+      else
+        undefine pipe.head_queue[path].slot[i];
+      endif;
+    endfor;
+    pipe.head_queue[path].count := keep;
+    pipe.eligibility[path].head0 := false;
+    pipe.eligibility[path].head1 := false;
+    pipe.short_run := 0;
+  end;
+end;
+
 -- properties
 invariant "no credit spent twice: path credit outstanding matches the counters"
   forall path: path_t do
@@ -948,6 +1077,9 @@ invariant "path order: the head queue holds its path's oldest packets in order"
         & pipe.place[pipe.head_queue[path].slot[pipe.head_queue[path].count - 1].block]
           = pipe.head_queue[path].count - 1)
   endforall;
+
+invariant "refill: no enabled path stays short of heads beyond the bound"
+  SHORT_BOUND = 0 | pipe.short_run <= SHORT_BOUND;
 
 -- A rule, not an invariant, so that the drain runs once for each state rather
 -- than once for each rule that reaches it.
