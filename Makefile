@@ -86,8 +86,9 @@ PLACED_DEF = $(PNR_BUILD)/txs_place.def
 # hand-off views, from the ECO stage's layout that sign-off judges
 include scripts/views.mk
 
-# release 1.1: the bounded flush as a patch and a functional ECO
+# releases 1.1 (the bounded flush) and 1.2 (the refill hold), each a patch and a functional ECO
 include eco/flush/flush.mk
+include eco/refill/refill.mk
 
 # equivalence of the last netlist of the placement with the RTL, scan held off
 EQUIV_DIR = build/equiv
@@ -111,37 +112,69 @@ include scripts/checks.mk
 endif
 include scripts/clock.mk
 
-# release: a clean checkout rebuilt to GDS, then sign-off, the views and the project's own checks on
-# the ECO stage's layout (release 1.0); then release 1.1's functional ECO on that layout, with its
-# own sign-off, equivalence, frozen table, bench on the old RTL and own checks. Every step runs,
-# and the target fails if any of them failed.
+# releases
+# Release 1.0 is the ECO stage's layout of a clean checkout rebuilt to GDS; releases 1.1 and 1.2
+# are functional ECOs, each on the layout of the release before it. `make signoff` builds all
+# three, holds the layouts of 1.0 and 1.1 to their committed checksums, and signs off release 1.2
+# in full with its own checks. `make signoff-all` signs off every release in full, each with its
+# own checks. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars instead, and compares the figures with the
-# committed record rather than writing it.
+# committed record rather than writing it. A recording run replaces only its own configuration's
+# rows of runs/signoff.csv, so `make signoff` leaves those of 1.0 and 1.1 as their last full
+# sign-off wrote them, and the checksums hold both layouts to that run.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
   floorplan-image release-1.0-check
 FLUSH_CONFIG = signoff/txs_flush.toml
-FLUSH_CHECKS = flush-frozen flush-equiv flush-bench-base flush-checks
+FLUSH_CHECKS = flush-frozen flush-equiv flush-bench-base flush-checks release-1.1-check
+REFILL_CONFIG = signoff/txs_refill.toml
+REFILL_CHECKS = refill-frozen refill-equiv refill-bench-base refill-checks
 
-# Release 1.0's layout must rebuild byte for byte.
+# The layouts of releases 1.0 and 1.1 must rebuild byte for byte.
 RELEASE_1_0 = runs/release-1.0.sha256
+RELEASE_1_1 = runs/release-1.1.sha256
+
+.PHONY: release-1.0-check release-1.1-check signoff-all
 
 release-1.0-check: $(FINAL_DEF)
 	sha256sum --check $(RELEASE_1_0)
 
-signoff:
-	@git diff --quiet HEAD -- || { echo "signoff: the checkout has changes; commit them first"; exit 1; }
-	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD)
+release-1.1-check: $(FLUSH_DEF)
+	sha256sum --check $(RELEASE_1_1)
+
+# A release is built from committed files only, patches included, and from an empty build.
+define release_start
+	@git diff --quiet HEAD -- || { echo "$@: the checkout has changes; commit them first"; exit 1; }
+	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) > /dev/null \
+	  || { echo "$@: a release patch above is not committed"; exit 1; }
+	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD) $(REFILL_BUILD) \
+	  $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR)
 	$(MAKE) --no-print-directory synth final
+endef
+
+# eco_release NAME,CONFIG,CHECKS: a functional ECO release built, signed off and checked
+eco_release = if $(MAKE) --no-print-directory $(1)-src $(1)-eco; then \
+	  signoff run $(2) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(3) || status=1; \
+	else status=1; fi
+
+signoff:
+	$(release_start)
+	status=0; \
+	$(MAKE) --no-print-directory release-1.0-check || status=1; \
+	$(MAKE) --no-print-directory flush-src flush-eco release-1.1-check || status=1; \
+	$(call eco_release,refill,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
+	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
+
+signoff-all:
+	$(release_start)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
-	if $(MAKE) --no-print-directory flush-src flush-eco; then \
-	  signoff run $(FLUSH_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory -k $(FLUSH_CHECKS) || status=1; \
-	else status=1; fi; \
-	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
+	$(call eco_release,flush,$(FLUSH_CONFIG),$(FLUSH_CHECKS)); \
+	$(call eco_release,refill,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
+	[ $$status -eq 0 ] || { echo "signoff-all: a step above failed"; exit 1; }
 
 clean-syn:
 	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
