@@ -7,8 +7,8 @@ MODEL_CASES := tests/cases/model_broken_rules.txt
 MODEL_CHECK = models/check_model.sh
 
 # The queue run frees the pick and holds the counters, so that two paths
-# can keep blocks in memory behind a three-entry head queue.
-PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=3,QUEUE_LIMIT_0=4,QUEUE_LIMIT_1=4,QUEUE_LIMIT_2=0
+# can keep blocks in memory behind the four-entry head queue.
+PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=4,QUEUE_LIMIT_0=5,QUEUE_LIMIT_1=5,QUEUE_LIMIT_2=0
 
 # The turn run adds flush turns in any cycle to the queue run, at its sizes.
 # A turn takes the read from every modelled path and holds the pick.
