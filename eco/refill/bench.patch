@@ -15,7 +15,7 @@
  
    // Run selection
    string test_name;
-@@ -3118,6 +3126,225 @@
+@@ -3118,6 +3126,237 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -67,6 +67,11 @@
 +             taken.size(), cycles, cycle - cycles + 1, picks[0], picks[1], picks[2], picks[3]);
 +    if (words < words_min)
 +      words_min = words;
++
++    // After the catch-up no path is short and no flush waits, so no pick may be held.
++    if (taken.size() == REFILL_WINDOW && cycles > REFILL_WINDOW)
++      fail($sformatf("%s: %0d picks took %0d cycles, so a pick was held after the catch-up", window, taken.size(),
++                     cycles));
 +    if (groups[0] != groups[1]) begin
 +      share = taken.size() > 0 ? real'(picks[top]) / real'(taken.size()) : 0.0;
 +      check_share($sformatf("%s, path %0d of the higher group", window, top), picks[top], taken.size(), 1.0, 0.0);
@@ -104,6 +109,7 @@
 +    int kept[2];
 +    int top;
 +    int waited;
++    longint refill_words_at;
 +    bit [31:0] data;
 +
 +    fresh_start();
@@ -180,6 +186,10 @@
 +            waited++;
 +          end
 +          model.enable[p] = 1;
++          if (p == 0) begin
++            tick(4);
++            refill_words_at = egress_words;
++          end
 +          if (gaps[p] < 100) begin
 +            ctl.gap_percent[p] = gaps[p];
 +            traffic(p, '{p}, 4, 8);
@@ -207,6 +217,8 @@
 +        return;
 +      end
 +    end
++    $display("%s: %0d cycles without an egress word from cycle %0d to %0d, the catch-up included", what,
++             (cycle - full_fall[0] - 4) - (egress_words - refill_words_at), full_fall[0] + 5, cycle);
 +    ctl.floor_paths.delete();
 +    ctl.priority_check = 0;
 +    ctl.backlog_floor = 16;
@@ -241,7 +253,7 @@
    // A PATH_CREDIT write meeting a grant for its path
    // ------------------------------------------------------------------
    // The ring write's core cycle is not seen at any port, so it is found from grants. The plan's grant
-@@ -3986,10 +4213,13 @@
+@@ -3986,10 +4225,13 @@
          test_flush_priority();
          partner.defaults();
          test_pause_priority();
