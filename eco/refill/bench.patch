@@ -15,7 +15,55 @@
  
    // Run selection
    string test_name;
-@@ -3118,6 +3126,237 @@
+@@ -2997,8 +3005,7 @@
+   // Path 2 holds 30 blocks without credit throughout, so that the buffer is nearly full. Without them,
+   // adapter 0 took fewer packets than path 0 sent and its queue ran down before the pause. The state in
+   // which the path picked last keeps the NEXT read from the top path is entered only when the pause ends
+-  // close to the cycle in which path 0 runs out of heads, so the pauses step by one cycle around the depth
+-  // of its queue.
++  // close to the cycle in which path 0 runs out of heads, which only a few pause lengths do.
+   task automatic pause_case(string what, int groups[2], int weights[2], int pause, int idle_blocks,
+                             inout real top_share_min, inout real wrr_share_min, inout real wrr_share_max);
+     int taken;
+@@ -3090,23 +3097,28 @@
+     reg_expect(16'h004, idle_blocks, $sformatf("(FREE_BLOCKS after %s)", what));
+   endtask
+ 
+-  // Path 0's queue is about 44 packets deep before the pause, counting those at the ingress. A pause of
+-  // 8 cycles leaves it backlogged, pauses of 22 to 32 cycles end near the cycle in which it runs dry, and
+-  // pauses of 60 and 90 cycles empty it. A longer pause at weights 4 and 1 empties path 0 too, and then
+-  // the window closes on its floor.
++  // The lower path keeps the NEXT read on release 1.0 only after pauses of 23, 27 and 30 cycles in this
++  // set-up (a sweep of 4 to 70 cycles, seeds 1 to 3), so those are the pauses run. +pause=N runs one pause
++  // in groups 3 and 1, or at weights 4 and 1 with +pause_weights. The weight case empties path 0 after
++  // pauses of 14 cycles or more, so it keeps the pause of 8 cycles.
+   task automatic test_pause_priority();
+     int idle_blocks;
+     int pauses[$];
++    int one_pause;
+     real top_share_min = 2.0;
+     real wrr_share_min = 2.0;
+     real wrr_share_max = -1.0;
+     power_on();
+     read_free_blocks(idle_blocks);
+-    pauses = '{8};
+-    for (int length = 22; length <= 32; length++)
+-      pauses.push_back(length);
+-    pauses.push_back(60);
+-    pauses.push_back(90);
++    pauses = '{23, 27, 30};
++    if ($value$plusargs("pause=%d", one_pause)) begin
++      pauses = '{one_pause};
++      if ($test$plusargs("pause_weights")) begin
++        pause_case($sformatf("weights 4 and 1, pause of %0d cycles", one_pause), '{2, 2}, '{4, 1}, one_pause,
++                   idle_blocks, top_share_min, wrr_share_min, wrr_share_max);
++        return;
++      end
++    end
+     foreach (pauses[i])
+       pause_case($sformatf("groups 3 and 1, pause of %0d cycles", pauses[i]), '{3, 1}, '{1, 1}, pauses[i],
+                  idle_blocks, top_share_min, wrr_share_min, wrr_share_max);
+@@ -3118,6 +3130,237 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -253,7 +301,7 @@
    // A PATH_CREDIT write meeting a grant for its path
    // ------------------------------------------------------------------
    // The ring write's core cycle is not seen at any port, so it is found from grants. The plan's grant
-@@ -3986,10 +4225,13 @@
+@@ -3986,10 +4229,13 @@
          test_flush_priority();
          partner.defaults();
          test_pause_priority();
