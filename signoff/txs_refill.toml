@@ -34,3 +34,8 @@ min = 0.8
 [[goal]]
 figure = "bench_max_refill_priority_wrr_share_max"
 max = 0.8
+
+# and no pick held once the catch-up is over: every 40-pick window of the case leaves in 40 cycles
+[[goal]]
+figure = "bench_min_refill_priority_min_words_per_cycle"
+min = 1

@@ -15,8 +15,8 @@ REFILL_START_CHAINS = $(FLUSH_CHAINS)
 REFILL_SETUP_MARGIN ?= 45
 
 REFILL_FROZEN = signoff/txs_refill_frozen.toml
-REFILL_FROZEN_OPTIONS = --reason 'release 1.2 holds the pick for a cycle after any cycle in which an \
-enabled path is short of heads: the ECO adds the gates of the hold beside the pick and its registers on \
+REFILL_FROZEN_OPTIONS = --reason 'release 1.2 holds the pick for a cycle after a cycle in which an \
+enabled path that had wanted a NEXT read is short of heads: the ECO adds the gates of the hold beside the pick and its registers on \
 an existing leaf of the clock tree at the end of a scan chain, whose port buffer goes, and its timing \
 repair may rebuild released gates in new places; every other cell, the macros, the pins, the tree and \
 the grid on M8 and M9 stay'
@@ -27,8 +27,8 @@ REFILL_CENSUS_ROWS = functional ECO: new registers|functional ECO 1.2: cells
 
 # Release 1.1's RTL with release 1.2's bench: the run named here must fail there with this
 # message, every other run pass
-REFILL_BASE_RUN ?=
-REFILL_BASE_MESSAGE ?=
+REFILL_BASE_RUN = test=flush_bound
+REFILL_BASE_MESSAGE = groups 3 and 1 after cleared flushes, window 1, path 0 of the higher group: share
 REFILL_BASE_NAME = release 1.1's RTL
 
 $(eval $(call functional_eco,refill,REFILL))
