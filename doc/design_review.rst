@@ -1121,6 +1121,26 @@ out putting the path picked last first, since B would then get no read at all.
      - Bench cases of the 1.2 bench patch for ``chain_last`` and the pause,
        not yet landed, so not run by this review. The thin tier stays
        covered by pause_priority.
+   * - F10, at 186bcaa. The thin tier is told apart, ``chain_last`` is not.
+     - The copy of release 1.2 without the thin tier
+       (``tests/cases/refill_broken_thin_tier.patch``) fails flush_bound in
+       refill_priority, whose 40-pick windows must leave in 40 cycles once
+       the catch-up is over (a pick held in the first weights window, 0.9756
+       words a cycle). The copy whose ``chain_last`` takes every cycle
+       (``tests/cases/refill_broken_chain_last.patch``) passes all twelve
+       runs: on release 1.2 ``chain_last`` only spares a held cycle after a
+       turn, in a state with two thin paths at the turn that no run reaches
+       beside this traffic. pause_priority now runs only the pauses of 23, 27
+       and 30 cycles, the only ones of 4 to 70 that reach F7 on release 1.0
+       (seeds 1 to 3), so each of them fails there; on release 1.2 it tells
+       neither the thin tier nor ``chain_last`` apart, and its weights case
+       tells no copy apart.
+     - low
+     - Open for ``chain_last``: a directed case with two thin paths at a turn,
+       checking at the ports that a turn costs exactly its own pick, or a
+       change that takes ``chain_last`` out with its own review.
+     - Bench case refill_priority (thin tier). None for ``chain_last``
+       (testbench document, Release 1.2 bench).
 
 Cases worked with no fault shown. The flush bound does not depend on the pick,
 and the hold changes neither the read order nor the turn counter. In a held

@@ -347,6 +347,8 @@ port, at most one cycle in every K is taken from them, and in that cycle they
 get neither a NEXT read nor a pick. They keep at least K - 1 of every K reads
 and picks, so enabled paths sending one-word packets back to back keep at
 least (K - 1)/K = 0.75 words a cycle on average while the flush lasts. The
+held cycles of a catch-up (Scheduling, refill hold) come on top of that, at
+most as many as the catch-up bound allows. The
 turn takes a read and a pick together so that every enabled path leaves it
 with the heads it had. The scheduler treats the turn as a cycle with no
 eligible path, so the holder of a group's turn keeps it, and the path picked
