@@ -15,9 +15,10 @@ PICK_QUEUE_SETTINGS := CREDIT_MODEL=false,HQ_DEPTH=4,QUEUE_LIMIT_0=5,QUEUE_LIMIT
 PICK_TURN_SETTINGS := $(PICK_QUEUE_SETTINGS),FLUSH_TURNS=true
 
 # The refill run adds aborted flushes to the queue run and gives the read to
-# a modelled path whenever one wants it, and then bounds the cycles in a row
-# in which a path is short of heads.
-PICK_REFILL_SETTINGS := $(PICK_QUEUE_SETTINGS),ABORTED_FLUSH=true,OTHER_READS=false,SHORT_BOUND=4
+# a modelled path whenever one wants it. It bounds the cycles in a row in
+# which a path that wanted a read is short of heads, and the held cycles
+# after the last aborted flush.
+PICK_REFILL_SETTINGS := $(PICK_QUEUE_SETTINGS),ABORTED_FLUSH=true,OTHER_READS=false,SHORT_BOUND=4,HOLD_BOUND=4
 
 .PHONY: model model-runs model-cases
 

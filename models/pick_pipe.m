@@ -32,8 +32,9 @@ const
   SHORT_HEADS: 2;
   THIN_HEADS: 3;
 
-  -- Release 1.2 holds the pick after any cycle in which a path is short, and
-  -- chain_last keeps its value in a held cycle as in a turn. false is 1.1.
+  -- Release 1.2 holds the pick after a cycle in which a path is short and
+  -- had wanted a read in the cycle before, and chain_last keeps its value in
+  -- a held cycle as in a turn. false is 1.1.
   SHORT_HOLD: true;
 
   -- true lets a modelled path lose the read in any cycle to a short path of
@@ -45,9 +46,12 @@ const
   -- none while packets stay in NEXT.
   ABORTED_FLUSH: false;
 
-  -- cycles in a row, turns not counted, in which some path may be short; 0
-  -- leaves the count out
+  -- cycles in a row, turns not counted, in which some path may be short
+  -- after wanting a read in the cycle before; 0 leaves the count out
   SHORT_BOUND: 0;
+
+  -- held cycles after the last aborted flush; 0 leaves the count out
+  HOLD_BOUND: 0;
 
   -- false picks any backlogged path and holds the counters, to check the
   -- head queues at a depth that the credit state would not leave room for
@@ -111,6 +115,8 @@ type
     chain_last: path_or_none_t;
     -- pick held for a short path of the cycle before
     short_hold: boolean;
+    -- the path wanted a NEXT read in the cycle before
+    want_before: array [path_t] of boolean;
     -- the block of a path with no heads whose NEXT entry is still to be read,
     -- left by an aborted flush
     parked: array [path_t] of boolean;
@@ -149,6 +155,7 @@ type
     place: array [block_t] of queued_t;
     wait_grants: 0..WAIT_BOUND;
     short_run: 0..SHORT_BOUND+1;
+    held: 0..HOLD_BOUND+1;
   end;
 
 var
@@ -447,11 +454,28 @@ var
   follower_read: boolean;
   hold: boolean;
   short_now: boolean;
+  short_backlogged: boolean;
+  short_wanted: boolean;
+  want_now: array [path_t] of boolean;
   release_parked: boolean;
 begin
-  -- a turn, or a short path in the cycle before, holds the pick
+  -- a turn, or the short hold registered in the cycle before, holds the pick
   hold := flush_turn | s.short_hold;
   short_now := any_short(s, enqueue_path);
+  for path: path_t do
+    want_now[path] := wants_refill(s, path, enqueue_path);
+  endfor;
+  short_backlogged := exists path: path_t do
+                        read_tier(s, path, enqueue_path) = 3 & s.want_before[path]
+                      endexists;
+  short_wanted := short_backlogged;
+  if BROKEN = 13 then
+    -- want_before taken from this cycle
+    short_wanted := short_now;
+  endif;
+
+  -- A turn masks the enabled paths, so the cycle after it is never held.
+  if flush_turn then short_wanted := false; endif;
 
   -- eligibility from the registered thresholds and the last pick's spend
   for path: path_t do
@@ -794,12 +818,16 @@ begin
   endif;
   if SHORT_HOLD & BROKEN = 12 then
     -- a held cycle does not hold the next
-    s.short_hold := short_now & !hold;
+    s.short_hold := short_wanted & !hold;
   elsif SHORT_HOLD then
-    s.short_hold := short_now;
+    s.short_hold := short_wanted;
+  endif;
+  s.want_before := want_now;
+  if HOLD_BOUND > 0 & s.short_hold & s.held <= HOLD_BOUND then
+    s.held := s.held + 1;
   endif;
   if SHORT_BOUND > 0 & !flush_turn then
-    if !short_now then
+    if !short_backlogged then
       s.short_run := 0;
     elsif s.short_run <= SHORT_BOUND then
       s.short_run := s.short_run + 1;
@@ -957,8 +985,12 @@ begin
   undefine pipe.next_read.data;
   pipe.chain_last := NO_PATH;
   pipe.short_hold := false;
-  for path: path_t do pipe.parked[path] := false; endfor;
+  for path: path_t do
+    pipe.want_before[path] := false;
+    pipe.parked[path] := false;
+  endfor;
   pipe.short_run := 0;
+  pipe.held := 0;
 
   pipe.pool := POOL_ALLOC;
   pipe.grant.valid := false;
@@ -1015,7 +1047,10 @@ end;
 -- and keep heads or none left, while packets stay in NEXT. With no head and
 -- no read under way, the block of the last head is kept for its NEXT entry
 -- until that entry is read. The rule stands for the cycles of the flush.
-ruleset path: path_t; keep: 0..1 do
+-- want_before is not masked by the enable, so it holds whatever the path
+-- wanted in the last cycle of its flush. That is false only when the queue
+-- in NEXT started again in that cycle, and the search takes both.
+ruleset path: path_t; keep: 0..1; wanted: boolean do
   rule "aborted flush"
     ABORTED_FLUSH & !CREDIT_MODEL
     & pipe.memory_count[path] > 0 & pipe.head_queue[path].count > keep
@@ -1054,7 +1089,9 @@ ruleset path: path_t; keep: 0..1 do
     pipe.head_queue[path].count := keep;
     pipe.eligibility[path].head0 := false;
     pipe.eligibility[path].head1 := false;
+    pipe.want_before[path] := wanted;
     pipe.short_run := 0;
+    pipe.held := 0;
   end;
 end;
 
@@ -1080,6 +1117,9 @@ invariant "path order: the head queue holds its path's oldest packets in order"
 
 invariant "refill: no enabled path stays short of heads beyond the bound"
   SHORT_BOUND = 0 | pipe.short_run <= SHORT_BOUND;
+
+invariant "refill: no more held cycles than the bound after the last aborted flush"
+  HOLD_BOUND = 0 | pipe.held <= HOLD_BOUND;
 
 -- A rule, not an invariant, so that the drain runs once for each state rather
 -- than once for each rule that reaches it.
