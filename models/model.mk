@@ -1,6 +1,7 @@
 # Murphi models of credit accounting and per-path order, run outside CI
 
 MODEL_OUT ?= build/model
+PYTHON ?= python3
 MODEL_THREADS ?= $(or $(THREADS),4)
 MODEL_TIME_LIMIT ?= 300
 MODEL_CASES := tests/cases/model_broken_rules.txt
@@ -20,9 +21,17 @@ PICK_TURN_SETTINGS := $(PICK_QUEUE_SETTINGS),FLUSH_TURNS=true
 # after the last aborted flush.
 PICK_REFILL_SETTINGS := $(PICK_QUEUE_SETTINGS),ABORTED_FLUSH=true,OTHER_READS=false,SHORT_BOUND=4,HOLD_BOUND=4
 
-.PHONY: model model-runs model-cases
+.PHONY: model model-runs model-cases read-order
 
-model: model-runs model-cases
+model: model-runs model-cases read-order
+
+# Shares and held picks from many starting states, in a cycle model of the read order and the
+# round-robin; without the hold it must fail (finding F6)
+read-order:
+	timeout $(MODEL_TIME_LIMIT) $(PYTHON) models/read_order.py --hold want_before
+	status=0; timeout $(MODEL_TIME_LIMIT) $(PYTHON) models/read_order.py --hold none || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "read-order: release 1.1's order without the hold fails, as it must"; \
+	else echo "read-order: exit $$status without the hold, where a failure was expected"; exit 1; fi
 
 model-runs:
 	$(MODEL_CHECK) credit_link models/credit_link.m - pass $(MODEL_OUT) $(MODEL_THREADS) $(MODEL_TIME_LIMIT)
