@@ -250,20 +250,24 @@ the rule below therefore holds under any packet length:
   each queue in NEXT that started again while its last entry was being read),
   plus one for each held cycle whose short path took the last packet of its
   queue in NEXT with the read before it or was disabled by the write before
-  it. A pick in a cycle in which no enabled
-  path wants a read also takes a head without giving one back, but only while
-  every backlogged path holds four heads, so it cannot make a path short.
-  Held cycles in a row number at most two for each short path while no ring
-  write changes ``ENABLE``. A path whose queue in NEXT has just started again
-  is not backlogged in the sense of this rule until it has wanted a read for a
-  cycle, and a pick that passes it over meanwhile is not held for.
+  it. A pick in a cycle in which no enabled path wants a read also takes a
+  head without giving one back, but only while every backlogged path holds
+  four heads, so it cannot make a path short. Held cycles in a row number at
+  most two for each short path while no ring write changes ``ENABLE``. A path
+  whose queue in NEXT has just started again is not backlogged in the sense of
+  this rule until it has wanted a read for a cycle, and a pick that passes it
+  over meanwhile is not held for. The rule bounds the catch-up by its held
+  cycles, not by a time: a held cycle can come one round of the group after a
+  path ran short.
 
 Queues that start from empty fill the four head flops before any packet goes
 to NEXT, so a backlog that builds up from an empty queue starts with no head
 missing. The twelve runs of the testbench that release 1.1 passes, the
 sustained workload among them, hold no cycle on release 1.2 (a count of held
 cycles on a copy of the patched RTL at c7d79f0; the first version of the patch,
-which held for every short path, held 20 cycles in the flush_bound run).
+which held for every short path, held 20 cycles in the flush_bound run). The
+bench's refill_priority case, made to reach F6, gives its two paths 8 cycles
+of catch-up after the second enable and then checks the rule over 40 picks.
 
 Releases 1.0 and 1.1 had no held cycle. With one-word packets, one read and one
 pick a cycle keep the total of the heads of the backlogged paths constant, and
