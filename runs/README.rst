@@ -34,6 +34,8 @@ m07    1.1 ECO at c291534             1.1 FAIL (F1)    +37    0       +5     161
 e01    1.1 ECO of the F1 fix          ECO, stopped                                           ``m09_release_1_1_fix.rst``
 m08    whole block at dfa0f62         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
 m09    whole block at 42dcb19         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
+e02    1.2 ECO in the working build   sign-off, record +56    0       +3     152       0     20,799 (59%) ``m10_release_1_2.rst``
+m10    whole block at 31e48bb         1.2 PASS         +56    0       +3     152       0     20,799 (59%) ``m10_release_1_2.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -45,7 +47,8 @@ m04's (record m05), and the global-route database has the same checksum in both 
 For the functional ECOs of release 1.1 (m07 to m09) the overflow is that of the ECO's own
 incremental global route, the last one before its detailed route, read from the ECO's log in
 each run's clean build: 161 edges over capacity by 163 tracks in m07, and 151 edges by 155
-tracks in m08 and m09, whose ECOs are the same. The ECO starts from release 1.0's global routes,
+tracks in m08 and m09, whose ECOs are the same; release 1.2's ECO on release 1.1's layout (e02
+and m10) gives 152 edges by 154 tracks. The ECO starts from release 1.0's global routes,
 which its router reads back from the database as 163 tracks over (release 1.0's routing stage
 reported 145 edges and 147 tracks after its last repair), reroutes only the nets that changed,
 and leaves the rest of that overflow as it was. Detailed routing then routes every ECO to 0

@@ -47,3 +47,38 @@ txs_flush,setup_slack_ns,0.050009
 txs_flush,synth_cells,47078
 txs_flush,timed_endpoints,45002
 txs_flush,wire_length_um,663759
+txs_refill,bench_credit_latency_cycles,5
+txs_refill,bench_egress_gbps,109.05
+txs_refill,bench_egress_words_per_cycle,1
+txs_refill,bench_flush_bound_cycles,611
+txs_refill,bench_flush_max_cycles,307
+txs_refill,bench_flush_min_margin_cycles,14
+txs_refill,bench_flush_min_words_per_cycle,0.7557
+txs_refill,bench_flush_priority_top_share_min,1
+txs_refill,bench_flush_priority_wrr_share_max,0.8
+txs_refill,bench_flush_priority_wrr_share_min,0.8
+txs_refill,bench_flush_words_bound_cycles,321
+txs_refill,bench_flush_words_max_cycles,75
+txs_refill,bench_flush_words_min_margin_cycles,87
+txs_refill,bench_flush_words_min_words_per_cycle,1
+txs_refill,bench_header_latency_cycles,12
+txs_refill,bench_pause_priority_top_share_min,0.69
+txs_refill,bench_pause_priority_wrr_share_max,0.8
+txs_refill,bench_pause_priority_wrr_share_min,0.8
+txs_refill,bench_refill_priority_min_words_per_cycle,1
+txs_refill,bench_refill_priority_top_share_min,1
+txs_refill,bench_refill_priority_wrr_share_max,0.8
+txs_refill,bench_refill_priority_wrr_share_min,0.8
+txs_refill,cell_area_um2,8917.49
+txs_refill,core_area_um2,35220.3
+txs_refill,die_area_um2,36304.3
+txs_refill,excepted_endpoints,2056
+txs_refill,exceptions,12
+txs_refill,hold_slack_ns,0.003365
+txs_refill,max_delays_ns,1.111
+txs_refill,period_ns,1.111
+txs_refill,power_mw,67.4202
+txs_refill,setup_slack_ns,0.056249
+txs_refill,synth_cells,46984
+txs_refill,timed_endpoints,45070
+txs_refill,wire_length_um,664781
