@@ -1,6 +1,139 @@
 Murmanite-TXS release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 keeps strict priority between groups and the weights within a
+group for backlogged paths under any packet length, which releases 1.0 and 1.1
+did not once two paths had run short of heads (review finding F6). With
+one-word packets, one NEXT read and one pick a cycle keep the heads of the
+backlogged paths at a constant total, and two paths with one head each,
+counting a read under way, then took the read and the pick in turn for as long
+as the traffic lasted: a group 3 path got half of the port beside a group 1
+path, and paths of one group got equal shares whatever their weights. Two
+paths enabled again after flushes that were cleared early start that way. In
+release 1.2 the scheduler holds its pick for a cycle after a cycle in which an
+enabled path that had wanted a read is short of heads (the refill hold). The
+short path gets its read while no head leaves, and once no path is short the
+scheduler's own order decides every pick again. The hold costs at most the
+heads that paths lacked when they joined the backlog, four for a path enabled
+again, and the twelve runs of release 1.1's bench, the sustained workload
+among them, hold no cycle on release 1.2 (interface specification,
+Scheduling, refill hold).
+
+The change is 17 registers in the path queues (``want_before``, the paths that
+wanted a read in the cycle before, and ``short_hold``) and the OR of the hold
+with the flush turn at the scheduler's input. The NEXT read order is release
+1.1's. A first version held the pick for every short path and cost a word
+every four or five cycles where an adapter feeds its path about every other
+cycle (finding F12); it never reached a release. As for release 1.1, the RTL
+and bench changes are patches (``eco/refill``), applied after release 1.1's,
+and the ECO runs on release 1.1's routed database with the same scripts
+(``eco/flush/release.mk``), so releases 1.0 and 1.1 rebuild byte for byte from
+the same commit.
+
+Release 1.2 is the layout built from commit 31e48bb by run m10 (``make
+signoff`` on a clean checkout, at the default of eight threads). The run
+rebuilt release 1.0 (``beb0a331c812ea9b``) and release 1.1
+(``f570c43b01aa7f77``) byte for byte, as checked against
+``runs/release-1.0.sha256`` and ``runs/release-1.1.sha256``, and built release
+1.2's ECO (DEF ``152d6a3ea3bf46c4``, the same as in every ECO of the working
+build). Release 1.2's sign-off (``signoff/txs_refill.toml``) gave SIGNOFF PASS (29 passed),
+with the frozen table against release 1.1's layout, equivalence with the
+patched netlist and RTL, coverage, mutants, release 1.1's flush goals and the
+refill_priority goals. Every own check passed on the ECO's layout (``make
+refill-checks``), and the bench on release 1.1's RTL fails in refill_priority
+as it must (``make refill-bench-base``). The default target signs off only
+the newest release in full; ``make signoff-all`` signs off all three.
+
+ECO
+~~~
+
+=================================== ================================================
+item                                release 1.2 (m10)
+=================================== ================================================
+new registers                       17 (``want_before[15:0]``, ``short_hold``),
+                                    appended to the scan chain of ``scan_out[23]``
+cells added                         117, the 17 registers among them, 19 tie cells
+                                    for constant inputs of the NEXT register file
+                                    that the repair split, and 11 buffers
+cells removed                       1, the port buffer of ``scan_out[23]`` (the
+                                    ECO's count and a DEF comparison without fill,
+                                    decap and taps; sign-off counts 20)
+released gates resized or moved     0
+fill and decap under new cells      166 removed, the gaps filled afresh
+nets routed again                   84
+frozen table                        ports, pins, pin order, outline, placement,
+                                    clock tree and the grid on M8 and M9 unchanged
+                                    against release 1.1; the 17 registers and the
+                                    removed buffer listed as changes
+=================================== ================================================
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ================= ==============================
+figure                              1.1 (m09)         1.2 (m10)
+=================================== ================= ==============================
+setup slack, SS (func)              +50.0 ps, pool    +56.2 ps, an input
+                                    counter; NEXT     (``in_pcie_valid``); NEXT read
+                                    read address      address +56.7 ps, pool
+                                    +65.8 ps          counter +57.8 ps
+hold slack, FF (func and shift)     +5.2 ps           +3.4 ps
+hold slack, SS                      +28.8 ps          +17.9 ps
+static IR drop, VDD                 1.58%             1.58%
+power at the workload               67.4 mW           67.4 mW
+placed standard cells               61,281            61,397
+utilization                         59.0%             59.1%
+SLVT share                          2.5%              2.5%
+insertion and skew, SS              285.0-315.9, 31.0 285.0-315.9, 30.9 ps
+gate share, enables                 92.8%, +619.5 ps  92.8%, +619.5 ps / +93.3 ps
+                                    / +93.3 ps
+workload, latency                   109.05 Gbps, 12,  unchanged
+                                    5 cycles
+flush of B blocks beside one-word   307 cycles at     unchanged
+traffic                             worst (bound
+                                    611), 0.756 words
+                                    a cycle
+priority and weights after two      fails: top share  1.000 and 0.800, no pick held
+flushes cleared early               0.875, weight-4   after the catch-up
+(refill_priority)                   share 0.725
+RTL lines / branches covered        99.6% / 98.9%     99.6% / 98.9%
+mutants caught, all / control       96.7% / 100%      96.7% / 100%
+=================================== ================= ==============================
+
+The ECO hung its 17 registers on the clock leaf of a released register of the
+same module behind the same gate. Two registers already on that leaf,
+``u_pathq.blocks[7][0]`` and ``u_sched.res_owner[2]``, now get their clock
+about 5 ps later, and the hold of the paths into them fell to +3.4 and +4.4 ps
+at FF (from +8.3 ps for the first) and to +17.9 and +19.0 ps at SS. Both still
+meet with the extracted parasitics at every corner, but the margin at FF is
+now under the 5 ps that the timing ECO of release 1.0 aimed for. The NEXT read
+address lost 9.1 ps to the loads that the ECO added on its nets, and is no
+longer the worst path (specification, NEXT read order).
+
+Known faults and limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``chain_last`` is told apart by no bench run. On release 1.2 it spares a
+  held cycle after a flush turn, in a state with two thin paths at the turn
+  that the bench does not reach (finding F10; testbench document, Release 1.2
+  bench). pause_priority runs only the three pause lengths at which release
+  1.0 reaches F7, found by a sweep, and tells no part of release 1.2 apart.
+- The catch-up of the refill hold is bounded in held cycles, not in time; the
+  bench allows refill_priority 8 cycles (interface specification, Scheduling).
+- Two adapters sending one-word packets share the enqueue, so a top-group path
+  fed that way gets about half the picks (finding F8), as in release 1.1.
+- Hold at FF is +3.4 ps, for the reason above.
+- The pick pipeline model checks the hold with two paths and no flush turn in
+  its refill run, and checks no shares; the cycle model of the read order
+  checks shares without NEXT, credit or flushes (Protocol models document).
+- The survivor of the mutant draw in the path queues' last-head test stands.
+- Release 1.1's and 1.0's limitations below hold for release 1.2 too, but for
+  the sharing of finding F6.
+
+
 Release 1.1
 -----------
 
@@ -102,8 +235,8 @@ Known faults and limitations of release 1.1
 
 - Two backlogged paths that each hold one head with no read under way still
   take the read and the pick in turn (review finding F6, medium, present since
-  release 1.0). Only a probe on release 1.0 reached that state; no bench run
-  covers it, and no fix is in the release.
+  release 1.0). The bench case refill_priority of release 1.2 reaches that
+  state on release 1.1's RTL and fails there; release 1.2 fixes it.
 - Two adapters sending one-word packets share the enqueue, so a top-group path
   fed this way gets about half of the picks without any of its packets waiting
   (finding F8, interface specification, Ingress).
