@@ -1439,6 +1439,18 @@ F6 probe:
        states of 2 to 16 paths with 0 to 4 heads, the held cycles never
        exceeded the heads lacked at the start. The pick pipeline model's
        check of the hold is in the Protocol models document.
+   * - F14, closed. The hold's load on the read select and the pick.
+     - As F14, at c7d79f0.
+     - low
+     - None in the RTL. Read in release 1.2's sign-off at SS (run m10): the
+       NEXT read address has +56.7 ps (+65.8 ps in release 1.1), every cell
+       on it being release 1.1's, so the loss is load and wire that the ECO
+       added; the pool counter's path has +57.8 ps (+50.0 ps), and the worst
+       setup path is an input at +56.2 ps. The ECO's new registers also
+       delay the clock leaf that they share with ``u_pathq.blocks[7][0]`` and
+       ``u_sched.res_owner[2]``, whose hold at FF fell to +3.4 and +4.4 ps.
+     - Release 1.2's sign-off in run m10 (specification, NEXT read order;
+       release notes).
    * - F6, closed. Two short paths took the read and the pick in turn for
        good.
      - As F6, at c7d79f0. Both paths enabled again want a read in the cycle
@@ -1446,7 +1458,10 @@ F6 probe:
        keep strict priority between groups and the 4:1 order in one group.
      - medium
      - Fixed by the RTL patch at c7d79f0, which replaces that of cc0b8cf.
-     - The F6 probes above. No bench run yet (F16).
+     - The F6 probes above, and bench case refill_priority (inside
+       flush_bound), which fails on release 1.1's RTL (top share 0.875,
+       weight-4 share 0.725) and passes on release 1.2 (1.000 and 0.800, no
+       pick held after the catch-up), closing F16; run m10.
 
 Not examined: the abstract cycle model and the pick pipeline model with
 ``want_before``, synthesis, an ECO, timing and equivalence of release 1.2,
