@@ -1461,7 +1461,10 @@ F6 probe:
      - The F6 probes above, and bench case refill_priority (inside
        flush_bound), which fails on release 1.1's RTL (top share 0.875,
        weight-4 share 0.725) and passes on release 1.2 (1.000 and 0.800, no
-       pick held after the catch-up), closing F16; run m10.
+       pick held after the catch-up), closing F16; run m10. The two broken
+       copies of F16 fail it (``tests/cases/refill_broken_no_hold.patch``
+       with release 1.1's shares, ``refill_broken_sticky_hold.patch`` on the
+       assertion on held cycles in a row; testbench document).
 
 Not examined: the abstract cycle model and the pick pipeline model with
 ``want_before``, synthesis, an ECO, timing and equivalence of release 1.2,
