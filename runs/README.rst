@@ -36,6 +36,7 @@ m08    whole block at dfa0f62         1.0, 1.1 PASS    +50    0       +5     151
 m09    whole block at 42dcb19         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
 e02    1.2 ECO in the working build   sign-off, record +56    0       +3     152       0     20,799 (59%) ``m10_release_1_2.rst``
 m10    whole block at 31e48bb         1.2 PASS         +56    0       +3     152       0     20,799 (59%) ``m10_release_1_2.rst``
+m11    whole block at c186723         all three PASS   +50    0       +5     151       0     20,785 (59%) ``m10_release_1_2.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

@@ -106,3 +106,44 @@ port buffer of ``scan_out[23]``.
 
 The whole logs are kept outside the repository; the lines above are taken from
 them.
+
+m11
+---
+
+m11 ran ``make signoff-all`` on a clean checkout of c186723 (THREADS=8,
+PNR_THREADS=8) from 04:39, to sign every release off in full at a commit whose
+code is m10's (the later commits change documents, run records and test
+inputs only). By 06:27 it had rebuilt release 1.0 and signed it off with its
+views and own checks, and built release 1.1 and signed it off with its own
+checks; both DEFs matched their checksums, and the recording sign-offs left
+``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS txs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   build/pnr/txs_eco.def: OK
+   SIGNOFF PASS txs_flush: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   equivalence: proved
+   base-expect: test=flush_bound,seed=1 fails on release 1.0's RTL, as it must
+   flush-census: the census finds the 907 cells that the ECO added
+   slack-check: func/SS/setup meets: worst +49.5 ps, 0 endpoints below zero
+   slack-check: func/FF/hold meets: worst +5.2 ps, 0 endpoints below zero
+   build/pnr/txs_flush.def: OK
+
+It then built release 1.2's ECO with m10's DEF (``152d6a3ea3bf46c4``) and
+signed it off, SIGNOFF PASS (29 passed) at 07:07, with the same figures. Its
+own checks passed as far as they had run when the session's time for landing
+ran out at 07:13 (frozen table, equivalence, the bench on release 1.1's RTL,
+census, route slack, clock checks, scan shift and reset X); the hand-off views'
+read-backs and broken cases and the clock tree report were still running and
+were stopped, so for release 1.2 they rest on m10, which ran them all.
+
+.. code-block:: text
+
+   SIGNOFF PASS txs_refill: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   equivalence: proved
+   base-expect: test=flush_bound,seed=1 fails on release 1.1's RTL, as it must
+   refill-census: the census finds the 117 cells that the ECO added
+   slack-check: func/SS/setup meets: worst +53.6 ps, 0 endpoints below zero
+   slack-check: func/FF/hold meets: worst +3.3 ps, 0 endpoints below zero
+   scan-shift: PASS in 4.7 s (24 chains, 10559 flops, 583 shift cycles, 0 scan_out errors, 0 flop errors)
