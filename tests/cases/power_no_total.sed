@@ -1,0 +1,3 @@
+# The power table without its total column
+# expect: columns
+s/\t[^\t]*$//
