@@ -1,0 +1,326 @@
+# Power and area recovery on release 1.2's routed layout, in two steps (POWER_STEP)
+#
+# pads: the flow padded hold against its own clock estimate, with a margin, in short buffers. On
+# the extracted clock many endpoints need less, and the kit's hold cells give more delay per cell,
+# so we take the pads out, give setup slack to spare to power and area, and pad again with those.
+# closure: on OpenROAD's extraction of the first step's routed layout, the few paths that the
+# new cells' wires made late, and the hold that they left short, are mended.
+# The netlist's logic, the registers, the clock tree and every untouched cell stay.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(POWER_STEP)
+load_design ${step}_in.odb ${step}_in.sdc
+set block [ord::get_db_block]
+set corners $::env(CORNERS)
+set report $::env(REPORTS_DIR)/${step}_eco.rpt
+set slack_report $::env(REPORTS_DIR)/${step}_slack.rpt
+set hold_margin [expr {$::env(POWER_HOLD_MARGIN) * 1.0}]
+set setup_margin [expr {$::env(POWER_SETUP_MARGIN) * 1.0}]
+set_propagated_clock [all_clocks]
+file delete $slack_report
+
+# OpenROAD's extraction of the start layout's DEF, as sign-off extracts it, for both corners
+foreach corner $corners {
+  log_cmd read_spef -corner $corner $::env(POWER_SPEF)
+}
+
+# Worst setup and hold of each corner in the present mode
+set summary {}
+proc note_slack {mode moment} {
+  global corners summary slack_report
+  set channel [open $slack_report a]
+  foreach corner $corners {
+    foreach check {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set name "$mode $corner [expr {$check eq "max" ? "setup" : "hold"}]"
+      dict set summary $name $moment $worst
+      puts $channel "$moment: $name [format %.1f $worst]"
+    }
+  }
+  close $channel
+}
+
+# New cells take the name of the step that made them, for the cell census.
+set named [dict create]
+proc name_new_cells {prefix} {
+  global block before named
+  set count [llength [dict filter $named key ${prefix}*]]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![dict exists $named $name]} {
+      set new $prefix[incr count]
+      $inst rename $new
+      dict set named $new $name
+    }
+  }
+}
+
+# Constraints of a mode; the shift constraints come from sign-off's second mode.
+proc use_mode {mode} {
+  set ::clock_tree_built 1
+  if {$mode eq "shift"} {
+    set_mode shift
+    source $::env(POWER_SHIFT_SDC)
+  }
+  set_propagated_clock [all_clocks]
+}
+
+note_slack func before
+
+# Cells as released, fill apart
+set fill_masters {}
+foreach pattern $::env(FILL_CELLS) {
+  foreach master [[ord::get_db] findMaster $pattern] {
+    lappend fill_masters [$master getName]
+  }
+}
+set before [dict create]
+set fill {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_masters || [string match DECAP* $master]} {
+    lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+  } else {
+    dict set before [$inst getName] [list $master [$inst getLocation]]
+  }
+}
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Cell choice
+# The flow bars RVT, the kit's narrow cells and its hold cells. Recovery may use RVT wherever
+# setup has slack, and hold padding uses only the hold cells in RVT (HB1xp67 to HB4xp67), which
+# give two to three times a buffer's delay for the same area.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach cell [get_lib_cells */*_ASAP7_75t_R] {
+  set name [get_name $cell]
+  if {![string match *xp* $name] && ![string match *x1p* $name] && ![string match ICG* $name]} {
+    unset_dont_use $cell
+  }
+}
+
+if {$step eq "pads"} {
+# Hold pads out
+# Every buffer of the flow's hold repair and of release 1.0's timing ECO goes. remove_buffers
+# with no instance would strip every buffer of the design, so the list is checked first.
+set pads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(hold|eco_func_hold|eco_shift_hold)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend pads [$inst getName]
+  }
+}
+if {[llength $pads] < 1000} {
+  error "power ECO: only [llength $pads] hold pads found"
+}
+set pad_count [llength $pads]
+set pad_nets {}
+foreach name $pads {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pad_nets [$net getName]
+    }
+  }
+}
+set pad_nets [lsort -unique $pad_nets]
+remove_buffers [get_cells $pads]
+note_slack func "pads out"
+
+# Setup slack to spare goes to power and area
+repair_timing -recover_power 100 -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+note_slack func recovered
+
+# Hold again, in hold cells only, in both modes
+set_dont_use [get_lib_cells */BUF*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+name_new_cells power_hold
+note_slack func "hold padded"
+use_mode shift
+note_slack shift before
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+name_new_cells power_hold
+note_slack shift "hold padded"
+set moments {before "pads out" recovered "hold padded"}
+
+} else {
+# Setup where the new cells' wires cost it, then hold where they left it short, in both modes
+set pad_count 0
+set pad_nets {}
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
+name_new_cells power_setup
+note_slack func "setup mended"
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+name_new_cells power_fix_hold
+note_slack func "hold mended"
+use_mode shift
+note_slack shift before
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+name_new_cells power_fix_hold
+note_slack shift "hold mended"
+set moments {before "setup mended" "hold mended"}
+}
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets at a new, moved or resized cell are routed afresh. A swap to another threshold voltage
+# keeps the cell's footprint and pins, so its wires stay.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+set added {}
+set removed {}
+set resized {}
+set swapped {}
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+dict for {name cell} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  lassign $cell master location
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
+    lappend resized $name
+    if {[footprint $now] eq [footprint $master]} {
+      lappend swapped $name
+    }
+  }
+  if {[$inst getLocation] ne $location} {
+    lappend moved $name
+  }
+}
+set touched [dict create]
+set swap_set [dict create]
+foreach name $swapped {
+  dict set swap_set $name 1
+}
+set rebuilt [lsort -unique [concat $moved [lmap name $resized {expr {[dict exists $swap_set $name] ? [continue] : $name}}]]]
+foreach inst [concat $added [lmap name $rebuilt {$block findInst $name}]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# A net that lost a pad has pins that its wire never reached.
+foreach name $pad_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+utl::info FLW 991 "[llength $added] cells added, [llength $removed] removed, [llength $resized] resized ([llength $swapped] threshold swaps), [dict size $touched] nets routed again."
+
+# Released fill goes back wherever no new, resized or moved cell now stands; rows are indexed by
+# their y.
+set taken [dict create]
+foreach inst [concat $added [lmap name [lsort -unique [concat $resized $moved]] {$block findInst $name}]] {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_removed {}
+foreach cell $fill {
+  lassign $cell name master x y orient
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set clear 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {!$clear} {
+    lappend fill_removed $name
+    continue
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+filler_placement -prefix ${step}_fill_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
+detailed_route -output_drc $::env(REPORTS_DIR)/${step}_route_drc.rpt -verbose 1
+source $::env(POST_DETAIL_ROUTE_TCL)
+
+# Summary
+set kinds [dict create]
+foreach inst $added {
+  dict incr kinds [[$inst getMaster] getName]
+}
+set channel [open $report w]
+puts $channel "hold pads taken out: $pad_count"
+puts $channel "cells added: [llength $added]"
+dict for {kind number} $kinds {
+  puts $channel "  $kind $number"
+}
+foreach {title names} [list "cells removed" $removed "cells resized" $resized "cells moved" $moved \
+    "fill and decap cells removed under new cells" $fill_removed] {
+  puts $channel "$title: [llength $names]"
+  foreach name [lsort $names] {
+    puts $channel "  $name"
+  }
+}
+puts $channel "threshold swaps among the resized cells: [llength $swapped]"
+puts $channel "nets without wires before detailed routing: $rerouted"
+set columns [concat [list "mode corner check"] $moments]
+set layout "%-24s[string repeat " %12s" [llength $moments]]"
+puts $channel [format $layout {*}$columns]
+dict for {key values} $summary {
+  set row [list $key]
+  foreach moment $moments {
+    lappend row [expr {[dict exists $values $moment] ? [format %.1f [dict get $values $moment]] : "-"}]
+  }
+  puts $channel [format $layout {*}$row]
+}
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
