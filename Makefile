@@ -86,9 +86,11 @@ PLACED_DEF = $(PNR_BUILD)/txs_place.def
 # hand-off views, from the ECO stage's layout that sign-off judges
 include scripts/views.mk
 
-# releases 1.1 (the bounded flush) and 1.2 (the refill hold), each a patch and a functional ECO
+# releases 1.1 (the bounded flush) and 1.2 (the refill hold), each a patch and a functional ECO,
+# and 1.3 (power and area recovery), a physical ECO
 include eco/flush/flush.mk
 include eco/refill/refill.mk
+include eco/power/power.mk
 
 # equivalence of the last netlist of the placement with the RTL, scan held off
 EQUIV_DIR = build/equiv
@@ -114,27 +116,31 @@ include scripts/clock.mk
 
 # releases
 # Release 1.0 is the ECO stage's layout of a clean checkout rebuilt to GDS; releases 1.1 and 1.2
-# are functional ECOs, each on the layout of the release before it. `make signoff` builds all
-# three, holds the layouts of 1.0 and 1.1 to their committed checksums, and signs off release 1.2
-# in full with its own checks. `make signoff-all` signs off every release in full, each with its
-# own checks. Every step runs, and the target fails if any of them failed.
+# are functional ECOs and release 1.3 a physical ECO, each on the layout of the release before
+# it. `make signoff` builds all four, holds the layouts of 1.0, 1.1 and 1.2 to their committed
+# checksums, and signs off release 1.3 in full with its own checks. `make signoff-all` signs off
+# every release in full, each with its own checks. Every step runs, and the target fails if any
+# of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars instead, and compares the figures with the
 # committed record rather than writing it. A recording run replaces only its own configuration's
-# rows of runs/signoff.csv, so `make signoff` leaves those of 1.0 and 1.1 as their last full
-# sign-off wrote them, and the checksums hold both layouts to that run.
+# rows of runs/signoff.csv, so `make signoff` leaves those of 1.0, 1.1 and 1.2 as their last full
+# sign-off wrote them, and the checksums hold those layouts to that run.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
   floorplan-image release-1.0-check
 FLUSH_CONFIG = signoff/txs_flush.toml
 FLUSH_CHECKS = flush-frozen flush-equiv flush-bench-base flush-checks release-1.1-check
 REFILL_CONFIG = signoff/txs_refill.toml
-REFILL_CHECKS = refill-frozen refill-equiv refill-bench-base refill-checks
+REFILL_CHECKS = refill-frozen refill-equiv refill-bench-base refill-checks release-1.2-check
+POWER_CONFIG = signoff/txs_power.toml
+POWER_CHECKS = power-frozen power-frozen-case power-checks release-check-case
 
-# The layouts of releases 1.0 and 1.1 must rebuild byte for byte.
+# The layouts of releases 1.0, 1.1 and 1.2 must rebuild byte for byte.
 RELEASE_1_0 = runs/release-1.0.sha256
 RELEASE_1_1 = runs/release-1.1.sha256
+RELEASE_1_2 = runs/release-1.2.sha256
 
-.PHONY: release-1.0-check release-1.1-check signoff-all
+.PHONY: release-1.0-check release-1.1-check release-1.2-check release-check-case signoff-all
 
 release-1.0-check: $(FINAL_DEF)
 	sha256sum --check $(RELEASE_1_0)
@@ -142,18 +148,31 @@ release-1.0-check: $(FINAL_DEF)
 release-1.1-check: $(FLUSH_DEF)
 	sha256sum --check $(RELEASE_1_1)
 
+release-1.2-check: $(REFILL_DEF)
+	sha256sum --check $(RELEASE_1_2)
+
+# A checksum that the layout does not match must fail.
+RELEASE_CASE = tests/cases/release_wrong.sha256
+
+release-check-case: $(REFILL_DEF)
+	@status=0; sha256sum --check $(RELEASE_CASE) > $(PNR_BUILD)/release_case.log 2>&1 || status=$$?; \
+	cat $(PNR_BUILD)/release_case.log; \
+	if [ $$status -ne 0 ] && grep -q ': FAILED$$' $(PNR_BUILD)/release_case.log; then \
+	  echo "release-check-case: the wrong checksum fails, as it must"; \
+	else echo "release-check-case: exit $$status on the wrong checksum"; exit 1; fi
+
 # A release is built from committed files only, patches included, and from an empty build.
 define release_start
 	@git diff --quiet HEAD -- || { echo "$@: the checkout has changes; commit them first"; exit 1; }
-	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) > /dev/null \
-	  || { echo "$@: a release patch above is not committed"; exit 1; }
+	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) > /dev/null \
+	  || { echo "$@: a release patch or ECO script above is not committed"; exit 1; }
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD) $(REFILL_BUILD) \
-	  $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR)
+	  $(POWER_BUILD) $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR) $(POWER_VIEWS_DIR)
 	$(MAKE) --no-print-directory synth final
 endef
 
-# eco_release NAME,CONFIG,CHECKS: a functional ECO release built, signed off and checked
-eco_release = if $(MAKE) --no-print-directory $(1)-src $(1)-eco; then \
+# eco_release TARGETS,CONFIG,CHECKS: an ECO release built, signed off and checked
+eco_release = if $(MAKE) --no-print-directory $(1); then \
 	  signoff run $(2) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory -k $(3) || status=1; \
 	else status=1; fi
@@ -163,7 +182,8 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory release-1.0-check || status=1; \
 	$(MAKE) --no-print-directory flush-src flush-eco release-1.1-check || status=1; \
-	$(call eco_release,refill,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
+	$(MAKE) --no-print-directory refill-src refill-eco release-1.2-check || status=1; \
+	$(call eco_release,refill-src power-eco,$(POWER_CONFIG),$(POWER_CHECKS)); \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 
 signoff-all:
@@ -172,8 +192,9 @@ signoff-all:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
-	$(call eco_release,flush,$(FLUSH_CONFIG),$(FLUSH_CHECKS)); \
-	$(call eco_release,refill,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
+	$(call eco_release,flush-src flush-eco,$(FLUSH_CONFIG),$(FLUSH_CHECKS)); \
+	$(call eco_release,refill-src refill-eco,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
+	$(call eco_release,refill-src power-eco,$(POWER_CONFIG),$(POWER_CHECKS)); \
 	[ $$status -eq 0 ] || { echo "signoff-all: a step above failed"; exit 1; }
 
 clean-syn:
