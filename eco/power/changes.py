@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Cells that release 1.3's ECO added, removed, resized or moved against release 1.2's DEF.
+
+Writes the report in the sections of the functional ECOs' reports, so that the frozen table and
+the census read it alike. Exits 1 when a DEF can't be read or a step report lacks its count.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+FILL = re.compile(r"(FILLER|DECAP|TAPCELL)")
+
+
+def components(path):
+    """name -> (master, x, y) of every component of a DEF."""
+    cells = {}
+    declared = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                declared = int(line.split()[1])
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside and line.lstrip().startswith("- "):
+                fields = line.split()
+                place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+                if not place:
+                    sys.exit(f"changes: {path}: {fields[1]} has no place on its line")
+                cells[fields[1]] = (fields[2], int(place.group(1)), int(place.group(2)))
+    if declared is None or declared != len(cells):
+        sys.exit(f"changes: {path} declares {declared} components and lists {len(cells)}")
+    return cells
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--start", required=True, help="release 1.2's DEF")
+parser.add_argument("--final", required=True, help="the ECO's DEF")
+parser.add_argument("--steps", nargs="+", required=True, help="the step reports, in order")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+start = components(args.start)
+final = components(args.final)
+
+added = sorted(name for name, cell in final.items() if name not in start and not FILL.match(cell[0]))
+removed = sorted(name for name, cell in start.items() if name not in final and not FILL.match(cell[0]))
+fill_removed = sorted(name for name, cell in start.items() if name not in final and FILL.match(cell[0]))
+resized = sorted(name for name, cell in start.items() if name in final and final[name][0] != cell[0])
+moved = sorted(name for name, cell in start.items() if name in final and final[name][1:] != cell[1:])
+footprint = lambda master: re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
+swapped = [name for name in resized if footprint(final[name][0]) == footprint(start[name][0])]
+
+rerouted = 0
+pads = None
+for path in args.steps:
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(r"^nets without wires before detailed routing: (\d+)$", text, re.M)
+    if not found:
+        sys.exit(f"changes: {path} gives no count of nets routed again")
+    rerouted += int(found.group(1))
+    found = re.search(r"^hold pads taken out: (\d+)$", text, re.M)
+    if found and int(found.group(1)):
+        pads = int(found.group(1))
+if pads is None:
+    sys.exit("changes: no step report says how many hold pads it took out")
+
+kinds = collections.Counter(final[name][0] for name in added)
+with open(args.out, "w") as out:
+    out.write(f"hold pads taken out: {pads}\n")
+    out.write(f"cells added: {len(added)}\n")
+    for kind, count in sorted(kinds.items()):
+        out.write(f"  {kind} {count}\n")
+    for title, names in [("cells removed", removed), ("cells resized", resized), ("cells moved", moved),
+                         ("fill and decap cells removed under new cells", fill_removed)]:
+        out.write(f"{title}: {len(names)}\n")
+        out.writelines(f"  {name}\n" for name in names)
+    out.write(f"threshold swaps among the resized cells: {len(swapped)}\n")
+    out.write(f"nets without wires before detailed routing: {rerouted}\n")
+print(f"changes: {len(added)} added, {len(removed)} removed, {len(resized)} resized "
+      f"({len(swapped)} threshold swaps), {len(moved)} moved, {len(fill_removed)} fill removed, "
+      f"{rerouted} nets routed again")
