@@ -9,11 +9,14 @@ POWER_START_DEF = $(REFILL_DEF)
 POWER_START_RESULTS = $(REFILL_RESULTS)
 POWER_START_CHAINS = $(REFILL_CHAINS)
 
-# Margins in ps: hold at FF in both modes, and the setup slack at SS that the pads step leaves
-# when it gives slack to power and area, and that the closure step mends to
-POWER_HOLD_MARGIN ?= 12
-POWER_PADS_SETUP_MARGIN ?= 25
-POWER_CLOSURE_SETUP_MARGIN ?= 20
+# Margins in ps: hold at FF in both modes; the setup slack at SS that the pads step leaves when it
+# gives slack to power and area, and those to which each step mends setup. The closure step's
+# margin stands 3 ps over the 20 ps goal, as its estimate of the new wires read 1.1 ps better
+# than sign-off's extraction did on trial e8.
+POWER_HOLD_MARGIN ?= 8
+POWER_RECOVER_MARGIN ?= 25
+POWER_PADS_SETUP_MARGIN ?= 20
+POWER_CLOSURE_SETUP_MARGIN ?= 23
 POWER_SHIFT_SDC ?= constraints/txs_shift.sdc
 # OpenROAD's extraction of release 1.2's DEF, as sign-off extracts it (flow.mk's rule for *_open.spef)
 POWER_SPEF = $(basename $(POWER_START_DEF))_open.spef
@@ -42,7 +45,7 @@ power-eco: $(POWER_DEF) $(POWER_REPORT) $(POWER_START_DEF)
 $(PNR_BUILD)/power.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(POWER_SCRIPT) $(POWER_SHIFT_SDC) $(POWER_ECO_HOOK); \
-	  echo "$(POWER_HOLD_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_ECO_HOOK)"; } \
+	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_ECO_HOOK)"; } \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -53,6 +56,7 @@ define power_step
 	for name in $(1)_in 6_1_fill 6_final; do \
 	  cp $(POWER_START_RESULTS)/6_final.sdc $(PNR_BUILD)/results/asap7/txs/$(2)/$$name.sdc; done
 	POWER_STEP=$(1) POWER_SPEF=$(abspath $(3)) POWER_SETUP_MARGIN=$(4) POWER_HOLD_MARGIN=$(POWER_HOLD_MARGIN) \
+	  POWER_RECOVER_MARGIN=$(POWER_RECOVER_MARGIN) \
 	  POWER_SHIFT_SDC=$(abspath $(POWER_SHIFT_SDC)) FLOW_DIR=$(abspath flow) \
 	  POWER_HOOK=$(if $(POWER_ECO_HOOK),$(abspath $(POWER_ECO_HOOK))) \
 	  $(PNR_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath $(POWER_SCRIPT)) RUN_LOG_NAME_STEM=6_0_$(1)

@@ -16,6 +16,7 @@ set report $::env(REPORTS_DIR)/${step}_eco.rpt
 set slack_report $::env(REPORTS_DIR)/${step}_slack.rpt
 set hold_margin [expr {$::env(POWER_HOLD_MARGIN) * 1.0}]
 set setup_margin [expr {$::env(POWER_SETUP_MARGIN) * 1.0}]
+set recover_margin [expr {$::env(POWER_RECOVER_MARGIN) * 1.0}]
 set_propagated_clock [all_clocks]
 file delete $slack_report
 
@@ -107,6 +108,20 @@ foreach cell [get_lib_cells */*_ASAP7_75t_R] {
   }
 }
 
+# Every cell that drives a clock, the clocks' port buffers among them, keeps its cell through
+# the repairs, so that the tree stays as released.
+set clock_cells {}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[llength [get_property $pin clocks]]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+    }
+  }
+}
+utl::info FLW 995 "[llength $clock_cells] clock cells held through the repairs."
+
 if {$step eq "pads"} {
 # Hold pads out
 # Every buffer of the flow's hold repair and of release 1.0's timing ECO goes. remove_buffers
@@ -135,8 +150,65 @@ remove_buffers [get_cells $pads]
 note_slack func "pads out"
 
 # Setup slack to spare goes to power and area
-repair_timing -recover_power 100 -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+# The repair takes itself back whole when it ends under its margin, which it can overshoot by
+# 1 to 3 ps. It then runs again with 3 ps more, up to three times.
+set area [rsz::design_area]
+for {set try 0} {$try < 4} {incr try} {
+  set margin [expr {$recover_margin + 3 * $try}]
+  repair_timing -recover_power 100 -setup_margin $margin -skip_cell_moves -skip_placing_again
+  if {[rsz::design_area] != $area} {
+    break
+  }
+}
+utl::info FLW 993 "Recovery kept at a setup margin of $margin ps, area [format %.1f [expr {$area * 1e12}]] to [format %.1f [expr {[rsz::design_area] * 1e12}]] um2."
 note_slack func recovered
+
+# Flops of drive x2 to x4 go to x1 wherever their output keeps the setup margin. The repair
+# above changes their threshold voltage but never their drive.
+set flops_down 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDFHx[234](_ASAP7_75t_\w+)$} $master -> flavor]} {
+    continue
+  }
+  set name [$inst getName]
+  set output [get_pins $name/QN]
+  set cell [get_cells $name]
+  replace_cell $cell [get_lib_cells */SDFHx1$flavor]
+  if {[get_property $output slack_max] * 1.0 < $recover_margin} {
+    replace_cell $cell [get_lib_cells */$master]
+  } else {
+    incr flops_down
+  }
+}
+utl::info FLW 994 "$flops_down flops sized down to x1."
+note_slack func "flops down"
+
+# Clock leaves a size smaller
+# The tree builder's buffers below the regional gates drive only registers, with slew to spare.
+# A size smaller they draw about a twelfth less of the tree's power, while the flops' clock pins
+# draw a little more. Every leaf slows alike by a few ps; the trunk, the SRAM drivers, the gates
+# and their clones stay as released. The port budgets follow the mean clock arrival, so inputs
+# into registers on earlier branches lose what the leaves gained, and setup is mended at once.
+set smaller {BUFx24 BUFx16f BUFx16f BUFx12f BUFx12f BUFx10 BUFx12 BUFx10 BUFx10 BUFx8 BUFx8 BUFx6f}
+set leaves 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^(BUFx\w+?)(_ASAP7_75t_\w+)$} $master -> size flavor]
+      || ![dict exists $smaller $size]} {
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */[dict get $smaller $size]$flavor]
+  $inst setDoNotTouch $held
+  incr leaves
+}
+utl::info FLW 992 "$leaves clock leaf buffers a size smaller."
+note_slack func "leaves changed"
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
+name_new_cells power_setup
+note_slack func "setup mended"
 
 # Hold again, in hold cells only, in both modes
 set_dont_use [get_lib_cells */BUF*]
@@ -149,7 +221,7 @@ note_slack shift before
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 name_new_cells power_hold
 note_slack shift "hold padded"
-set moments {before "pads out" recovered "hold padded"}
+set moments {before "pads out" recovered "flops down" "leaves changed" "setup mended" "hold padded"}
 
 } else {
 # Setup where the new cells' wires cost it, then hold where they left it short, in both modes
@@ -167,6 +239,10 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 name_new_cells power_fix_hold
 note_slack shift "hold mended"
 set moments {before "setup mended" "hold mended"}
+}
+
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
 }
 
 # Legalize only the new and resized cells
