@@ -94,15 +94,15 @@ $(POWER_REPORT): $(POWER_DEF) $(POWER_START_DEF) eco/power/changes.py
 # the one that this ECO gives.
 POWER_FROZEN = signoff/txs_power_frozen.toml
 # A resize in place is no change to the placement, so only the removed and moved cells are listed,
-# and the tree builder's leaf buffers, which may change threshold voltage in place.
+# and the tree builder's leaf buffers, which the ECO sizes down in place.
 POWER_FROZEN_OPTIONS = --kind 'power ECO' --no-except-resized --except-resized-names 'clkbuf_.*' \
   --keep ports logic pins pin_order outline placement clock_tree \
   --reason "release 1.3 recovers power and area on release 1.2's layout and leaves the function as it is. \
 The ports, pins, pin order and outline stay because they fix the block's place in the floorplan of the router above it. \
 The logic stays because a physical ECO changes only cell sizes and buffers. Every cell that the ECO does not \
-remove or move keeps its place, so the released routing, the balance of the clock tree and the IR drop stay. \
-The clock tree keeps its trunk, its regional gates and their clones, and the balance with which it was released. \
-Only the leaf buffers below the gates may change threshold voltage, in place, and they are listed. \
+remove or move keeps its place, so the released routing and the IR drop stay. \
+The clock tree keeps its trunk, its SRAM drivers, its regional gates and their clones, its sinks and every cell's place. \
+Only the tree builder's leaf buffers below the gates are a size smaller, in place, and they are listed. \
 M8, V8 and M9 carry the power grid with its straps, which the ECO leaves alone"
 
 $(POWER_BUILD)/frozen.toml: $(POWER_REPORT) eco/flush/frozen_table.py eco/power/power.mk
