@@ -108,16 +108,26 @@ foreach cell [get_lib_cells */*_ASAP7_75t_R] {
   }
 }
 
-# Every cell that drives a clock, the clocks' port buffers among them, keeps its cell through
-# the repairs, so that the tree stays as released.
+# Every cell that drives a clock keeps its cell through the repairs, so that the tree stays as
+# released. In functional mode scan_clk stops at the root muxes, so the buffers of the clock
+# ports are held by name as well.
 set clock_cells {}
+set clock_pins {}
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   if {[llength [get_property $pin clocks]]} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend clock_cells $inst
-    }
+    lappend clock_pins $pin
+  }
+}
+foreach port [get_ports {core_clk ring_clk scan_clk}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    lappend clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  }
+}
+foreach pin $clock_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend clock_cells $inst
   }
 }
 utl::info FLW 995 "[llength $clock_cells] clock cells held through the repairs."
