@@ -10,13 +10,14 @@ POWER_START_RESULTS = $(REFILL_RESULTS)
 POWER_START_CHAINS = $(REFILL_CHAINS)
 
 # Margins in ps: hold at FF in both modes; the setup slack at SS that the pads step leaves when it
-# gives slack to power and area, and those to which each step mends setup. The closure step's
-# margin stands 3 ps over the 20 ps goal, as its estimate of the new wires read 1.1 ps better
-# than sign-off's extraction did on trial e8.
+# gives slack to power and area, and those to which each step mends setup. The steps time the
+# ports on the start database's budgets, which sign-off takes again from the mean clock arrival
+# that the smaller clock leaves move, so an input path reads up to 4.1 ps better in the closure
+# step than in sign-off (trials e10 to e12); its margin stands 7 ps over the 20 ps goal.
 POWER_HOLD_MARGIN ?= 8
 POWER_RECOVER_MARGIN ?= 25
 POWER_PADS_SETUP_MARGIN ?= 20
-POWER_CLOSURE_SETUP_MARGIN ?= 23
+POWER_CLOSURE_SETUP_MARGIN ?= 27
 POWER_SHIFT_SDC ?= constraints/txs_shift.sdc
 # OpenROAD's extraction of release 1.2's DEF, as sign-off extracts it (flow.mk's rule for *_open.spef)
 POWER_SPEF = $(basename $(POWER_START_DEF))_open.spef
