@@ -10,14 +10,14 @@ POWER_START_RESULTS = $(REFILL_RESULTS)
 POWER_START_CHAINS = $(REFILL_CHAINS)
 
 # Margins in ps: hold at FF in both modes; the setup slack at SS that the pads step leaves when it
-# gives slack to power and area, and those to which each step mends setup. The steps time the
-# ports on the start database's budgets, which sign-off takes again from the mean clock arrival
-# that the smaller clock leaves move, so an input path reads up to 4.1 ps better in the closure
-# step than in sign-off (trials e10 to e12); its margin stands 7 ps over the 20 ps goal.
+# gives slack to power and area, and those to which each step mends setup. The closure step reads
+# the constraints again on the extracted layout, so its ports are timed on the budgets that
+# sign-off takes; its estimate then equalled OpenROAD's timing of the routed result (trial e15),
+# and its margin stands 3 ps over the 20 ps goal.
 POWER_HOLD_MARGIN ?= 8
 POWER_RECOVER_MARGIN ?= 25
 POWER_PADS_SETUP_MARGIN ?= 20
-POWER_CLOSURE_SETUP_MARGIN ?= 27
+POWER_CLOSURE_SETUP_MARGIN ?= 23
 POWER_SHIFT_SDC ?= constraints/txs_shift.sdc
 # OpenROAD's extraction of release 1.2's DEF, as sign-off extracts it (flow.mk's rule for *_open.spef)
 POWER_SPEF = $(basename $(POWER_START_DEF))_open.spef
@@ -95,15 +95,15 @@ $(POWER_REPORT): $(POWER_DEF) $(POWER_START_DEF) eco/power/changes.py
 # the one that this ECO gives.
 POWER_FROZEN = signoff/txs_power_frozen.toml
 # A resize in place is no change to the placement, so only the removed and moved cells are listed,
-# and the tree builder's leaf buffers, which the ECO sizes down in place.
+# and the tree builder's last buffers of core_clk, which the ECO sizes down.
 POWER_FROZEN_OPTIONS = --kind 'power ECO' --no-except-resized --except-resized-names 'clkbuf_.*' \
   --keep ports logic pins pin_order outline placement clock_tree \
   --reason "release 1.3 recovers power and area on release 1.2's layout and leaves the function as it is. \
 The ports, pins, pin order and outline stay because they fix the block's place in the floorplan of the router above it. \
 The logic stays because a physical ECO changes only cell sizes and buffers. Every cell that the ECO does not \
-remove or move keeps its place, so the released routing and the IR drop stay. \
-The clock tree keeps its trunk, its SRAM drivers, its regional gates and their clones, its sinks and every cell's place. \
-Only the tree builder's leaf buffers below the gates are a size smaller, in place, and they are listed. \
+remove or move keeps its place, so the load on the power grid stays where it was; the router draws again the nets of every changed cell, most nets of the block. \
+The clock tree keeps its trunk, its SRAM drivers, its regional gates and their clones and its sinks. \
+Only the tree builder's last buffers of core_clk are a size smaller, and they are listed. \
 M8, V8 and M9 carry the power grid with its straps, which the ECO leaves alone"
 
 $(POWER_BUILD)/frozen.toml: $(POWER_REPORT) eco/flush/frozen_table.py eco/power/power.mk

@@ -25,6 +25,15 @@ foreach corner $corners {
   log_cmd read_spef -corner $corner $::env(POWER_SPEF)
 }
 
+# The start database's constraints hold the port budgets as the flow computed them from the mean
+# clock arrival. Sign-off takes them again from the extracted layout, and the pads step's smaller
+# clock leaves move that arrival, so the closure step reads the constraints again.
+if {$step eq "closure"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # Worst setup and hold of each corner in the present mode
 set summary {}
 proc note_slack {mode moment} {
@@ -110,9 +119,16 @@ foreach cell [get_lib_cells */*_ASAP7_75t_R] {
 
 # Every cell that drives a clock keeps its cell through the repairs, so that the tree stays as
 # released. In functional mode scan_clk stops at the root muxes, so the buffers of the clock
-# ports are held by name as well.
+# ports are held by name as well. The other port buffers are held too: the hold repair would
+# otherwise make hold cells of them, which slows the port paths and the edges at the outputs
+# (review finding P2).
 set clock_cells {}
 set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  }
+}
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   if {[llength [get_property $pin clocks]]} {
     lappend clock_pins $pin
@@ -130,7 +146,7 @@ foreach pin $clock_pins {
     lappend clock_cells $inst
   }
 }
-utl::info FLW 995 "[llength $clock_cells] clock cells held through the repairs."
+utl::info FLW 995 "[llength $clock_cells] clock and port cells held through the repairs."
 
 if {$step eq "pads"} {
 # Hold pads out
@@ -195,17 +211,19 @@ utl::info FLW 994 "$flops_down flops sized down to x1."
 note_slack func "flops down"
 
 # Clock leaves a size smaller
-# The tree builder's buffers below the regional gates drive only registers, with slew to spare.
-# A size smaller they draw about a twelfth less of the tree's power, while the flops' clock pins
-# draw a little more. Every leaf slows alike by a few ps; the trunk, the SRAM drivers, the gates
-# and their clones stay as released. The port budgets follow the mean clock arrival, so inputs
-# into registers on earlier branches lose what the leaves gained, and setup is mended at once.
+# The tree builder's last buffers of core_clk drive only registers, with slew to spare. A size
+# smaller they draw about a twelfth less of the tree's power, while the flops' clock pins draw a
+# little more. Every leaf slows alike by a few ps; the builder's upper levels, the trunk, the
+# SRAM drivers, the gates and their clones and the ring_clk tree stay as released, since sizing
+# the upper levels down as well spread the tree by 23 ps (review finding P3). The port budgets
+# follow the mean clock arrival, so setup is mended at once.
 set smaller {BUFx24 BUFx16f BUFx16f BUFx12f BUFx12f BUFx10 BUFx12 BUFx10 BUFx10 BUFx8 BUFx8 BUFx6f}
 set leaves 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match clkbuf_* [$inst getName]] || ![regexp {^(BUFx\w+?)(_ASAP7_75t_\w+)$} $master -> size flavor]
-      || ![dict exists $smaller $size]} {
+  if {![string match clkbuf_leaf_* [$inst getName]] || ![regexp {^(BUFx\w+?)(_ASAP7_75t_\w+)$} $master -> size flavor]
+      || ![dict exists $smaller $size]
+      || "core_clk" ni [lmap clock [get_property [get_pins [$inst getName]/Y] clocks] {get_name $clock}]} {
     continue
   }
   set held [$inst isDoNotTouch]
