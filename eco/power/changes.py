@@ -56,7 +56,6 @@ footprint = lambda master: re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
 swapped = [name for name in resized if footprint(final[name][0]) == footprint(start[name][0])]
 
 rerouted = 0
-pads = None
 for path in args.steps:
     with open(path) as handle:
         text = handle.read()
@@ -64,15 +63,13 @@ for path in args.steps:
     if not found:
         sys.exit(f"changes: {path} gives no count of nets routed again")
     rerouted += int(found.group(1))
-    found = re.search(r"^hold pads taken out: (\d+)$", text, re.M)
-    if found and int(found.group(1)):
-        pads = int(found.group(1))
-if pads is None:
-    sys.exit("changes: no step report says how many hold pads it took out")
+pads = sum(1 for name in removed if re.fullmatch(r"(hold|eco_func_hold|eco_shift_hold)\d+", name))
+kept = sum(1 for name in final if re.fullmatch(r"(hold|eco_func_hold|eco_shift_hold)\d+", name))
 
 kinds = collections.Counter(final[name][0] for name in added)
 with open(args.out, "w") as out:
     out.write(f"hold pads taken out: {pads}\n")
+    out.write(f"hold pads kept: {kept}\n")
     out.write(f"cells added: {len(added)}\n")
     for kind, count in sorted(kinds.items()):
         out.write(f"  {kind} {count}\n")
