@@ -1489,17 +1489,17 @@ insertion, skew, gate share, enables, IR drop, the scan paths and the frozen
 items).
 
 The probes were read-only and ran on the routed layouts of two trials of the
-ECO and on their OpenROAD extraction. Trial e10 ran the script of 0bed144 with
-a closure margin of 23 ps. Trial e12 ran 9543e1c's script and margins (closure
-margin 27 ps). Its pads step gave a DEF byte for byte equal to e10's, so what
+ECO and on their OpenROAD extraction. Trial e12 ran the script of 0bed144 with
+a closure margin of 23 ps. Trial e14 ran 9543e1c's script and margins (closure
+margin 27 ps). Its pads step gave a DEF byte for byte equal to e12's, so what
 the pads step did holds for both. Timing used ``flow/route_slack.tcl`` and
 short path reports in the router at SS and FF, and in OpenROAD at TT, with two
 sets of constraints. ``constraints/txs_func.sdc`` takes the port budgets from
 the layout's mean clock arrival as sign-off does. The other set is the ECO's
 own (release 1.2's constraints as the flow wrote them, which both steps load).
 The clock figures come from ``scripts/clock_measure.tcl`` and
-``scripts/clock_report.py`` on e10, next to release 1.2's runs of the same
-script. Release 1.2's and e10's DEFs were compared cell by cell and net by net.
+``scripts/clock_report.py`` on e12, next to release 1.2's runs of the same
+script. Release 1.2's and e12's DEFs were compared cell by cell and net by net.
 Figures named "OpenROAD" come from the trials' own runs of
 ``flow/route_slack.tcl`` in OpenROAD.
 
@@ -1514,7 +1514,7 @@ Figures named "OpenROAD" come from the trials' own runs of
      - Covering test or run
    * - P1. Both steps time the ports on release 1.2's budgets, which are
        16 ps off on the new layout.
-     - On trial e12's layout the closure step reports +27.0 ps of setup at
+     - On trial e14's layout the closure step reports +27.0 ps of setup at
        SS. With ``constraints/txs_func.sdc`` OpenROAD gives +19.45 ps at
        ``u_enqueue.ingress_clk_en`` (the router +20.2 ps), so the +20 ps
        goal fails in one timer and passes by 0.2 ps in the other. The path from ``in_usb3_valid`` to that register reads
@@ -1526,7 +1526,7 @@ Figures named "OpenROAD" come from the trials' own runs of
        difference at up to 4.1 ps and raised the closure margin to 27 ps on
        that ground, but one path differs by 16.0 ps, and the closure leaves
        every path alone that it reads above 27 ps. Input hold reads worse on
-       the ECO's constraints (on e10, ``u_credit.in_hopid[10]`` +25.0 ps
+       the ECO's constraints (on e12, ``u_credit.in_hopid[10]`` +25.0 ps
        against +30.4 ps at FF), which adds hold delay on the inputs (P2).
      - high
      - Both steps read ``constraints/txs_func.sdc`` as the flow reads it
@@ -1536,9 +1536,9 @@ Figures named "OpenROAD" come from the trials' own runs of
        away slack and padded hold against the old budgets. The closure
        margin then only has to cover the closure's own routing. Each trial
        record compares the same path on both sets of constraints.
-     - None yet. Trials e10 and e12, timed as above.
+     - None yet. Trials e12 and e14, timed as above.
    * - P2. The hold repair turns port buffers into hold cells.
-     - In the pads step (e10, and e12 alike) 412 of the 661 port buffers
+     - In the pads step (e12, and e14 alike) 412 of the 661 port buffers
        (``inputN``, ``outputN``) became HB1xp67_R or HB2xp67_R: 303 on
        ``in_*``, 62 on ``ring_in_data``, 21 on ``scan_in``, 20 on ``cr_*``
        and 6 output buffers of ``ring_out_data``. ``input633``
@@ -1556,16 +1556,16 @@ Figures named "OpenROAD" come from the trials' own runs of
        are held, so that the repair pads the branch to the register that
        needs it. A port buffer that still needs a change is resized back to
        a buffer of release 1.2's drive.
-     - None yet. Trial e10, timed as above.
+     - None yet. Trial e12, timed as above.
    * - P3. The clock buffers are sized down at every level and in every
        tree, and the regions slow by different amounts.
-     - The script sizes down every ``clkbuf_*`` cell. On e10 that is 409
+     - The script sizes down every ``clkbuf_*`` cell. On e12 that is 409
        buffers: 50 of them are mid-level (``clkbuf_0_clk_tap_west7054``
        went from BUFx24 to BUFx16f), 47 are in the trees of the two ungated
        taps that clock the port registers, synchronizers and enable
        registers, and 17 are in the ring_clk tree. The script's comment and
        the frozen table's reason speak of the leaves below the regional
-       gates only, which "slow alike by a few ps". Measured on e10 at SS in
+       gates only, which "slow alike by a few ps". Measured on e12 at SS in
        func, bank group 0's mean insertion rose from 313.3 to 327.7 ps and
        the scheduler's from 289.5 to 291.1 ps. The core_clk skew rose from
        30.9 to 54.0 ps (26.5 to 31.3 ps at FF), and the latest insertion
@@ -1582,11 +1582,11 @@ Figures named "OpenROAD" come from the trials' own runs of
        few ps, or pad its branch again. The plan should say whether the
        350 ps limit applies to the late arrival or to the midpoint. The
        clock checks then run in every trial.
-     - Clock checks on e10: insertion and skew pass on the midpoint. No
+     - Clock checks on e12: insertion and skew pass on the midpoint. No
        check looks at the late arrival.
    * - P4. The released routing does not stay, and clock nets that no
        change touches are routed again.
-     - The incremental global route of e10's pads step took the wires off
+     - The incremental global route of e12's pads step took the wires off
        39,921 nets whose pins changed, the threshold swaps among them,
        although the script's comment says a swap keeps its wires. 52,941 of
        the 58,069 nets had no wires before detailed routing, and 28,927
@@ -1603,42 +1603,42 @@ Figures named "OpenROAD" come from the trials' own runs of
        the trunk, branch and SRAM clock nets as special nets with their
        shapes, or compare their wiring with release 1.2's in the ECO's
        report. Except a moved clock buffer for the move alone.
-     - None yet. DEF comparison of release 1.2 and e10.
+     - None yet. DEF comparison of release 1.2 and e12.
    * - P5. The recovery does not leave the pick loop alone.
      - The plan says that the swap to RVT keeps +20 ps of setup and so
        leaves the pick loop and the NEXT read address alone at about
        56 ps. But 56 ps is above the margin, so the recovery takes the loop
        down to its margin of 25 ps. The pool counter ``u_credit.pool[9]``
-       (+57.8 ps on release 1.2) is the ECO's worst path on e10 at +22.9 ps
-       on its own constraints, and reads +27.9 ps on e12 in OpenROAD. The
+       (+57.8 ps on release 1.2) is the ECO's worst path on e12 at +22.9 ps
+       on its own constraints, and reads +27.9 ps on e14 in OpenROAD. The
        loop that limits the design keeps no margin for a later functional
        ECO.
      - low
      - Either hold the loop's and the read address's cells out of the
        recovery (dont_touch during the recovery step), or state in the plan
        that they are recovered down to the margin.
-     - None yet. Trials e10 and e12.
+     - None yet. Trials e12 and e14.
 
 Cases worked with no fault shown. The pads step is repeatable: at eight threads
-e10 and e12 gave the same DEF, and so did trials e8 and e9. The closure steps
-of the trials had different margins and were not compared. On e10 OpenROAD
+e12 and e14 gave the same DEF, and so did trials e10 and e11. The closure steps
+of the trials had different margins and were not compared. On e12 OpenROAD
 gives +8.3 ps of hold at FF in func and +11.8 ps in shift, and +24.9 ps and
 +37.2 ps at SS. Setup in shift is +1031.8 ps, and the closure step does not
 need to mend it. The ECO times neither mode at TT, which sign-off judges. On
-e10 the func mode at TT has +16.0 ps of hold and +202.8 ps of setup, and the
+e12 the func mode at TT has +16.0 ps of hold and +202.8 ps of setup, and the
 worst slew at a register clock pin at TT is 47.8 ps (47.2 ps on release 1.2),
 within sign-off's 60 ps. The gate share stays at 92.8%. The worst enable has
 +571.4 ps of setup and +100.0 ps of hold. SLVT is 2.3% of the instances. No
-synchronizer flop changed on e10.
+synchronizer flop changed on e12.
 
 Not examined or only suspected. The script holds no synchronizer, no
-``scan_en`` tree cell and no enable register through the recovery. On e10, 421
+``scan_en`` tree cell and no enable register through the recovery. On e12, 421
 of the 543 cells of the ``scan_en`` tree were resized or swapped. Sign-off
 holds ``scan_en`` constant in both modes, so no check times that tree. With no
 capture mode no failing case follows, and none is claimed. The closure step's
 hold repair may use any buffer, not only the hold cells (it added five BUFx2_R
-on e10). A hold repair in shift mode is not followed by a functional timing
-check, and none came on e10. The review did not run the scan shift simulation,
+on e12). A hold repair in shift mode is not followed by a functional timing
+check, and none came on e12. The review did not run the scan shift simulation,
 the IR drop, sign-off's power step, the minimum pulse width check, shift mode
-at TT, or the clock checks on e12. The frozen table committed at 01a36b9 comes
+at TT, or the clock checks on e14. The frozen table committed at 01a36b9 comes
 from trial e2 and must be generated again from the release run.
