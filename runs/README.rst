@@ -31,12 +31,22 @@ m04    whole block at 23d84a6         release, PASS    +54    0       +5     145
 m05    whole block at 91e27e2         --release, PASS  +54    0       +5     145       0     20,637 (59%) ``m05_release.rst``
 m06    whole block at 88c15c8         release, PASS    +54    0       +5     145       0     20,637 (59%) ``m06_release_target.rst``
 m07    1.1 ECO at c291534             1.1 FAIL (F1)    +37    0       +5     161       0     20,680 (59%) ``m07_release_1_1.rst``
-e01    1.1 ECO of the F1 fix          ECO, stopped                                           ``m09_release_1_1_fix.rst``
+e01    1.1 ECO of the F1 fix          ECO, stopped                                                        ``m09_release_1_1_fix.rst``
 m08    whole block at dfa0f62         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
 m09    whole block at 42dcb19         1.0, 1.1 PASS    +50    0       +5     151       0     20,785 (59%) ``m09_release_1_1_fix.rst``
 e02    1.2 ECO in the working build   sign-off, record +56    0       +3     152       0     20,799 (59%) ``m10_release_1_2.rst``
 m10    whole block at 31e48bb         1.2 PASS         +56    0       +3     152       0     20,799 (59%) ``m10_release_1_2.rst``
 m11    whole block at c186723         all three PASS   +50    0       +5     151       0     20,785 (59%) ``m10_release_1_2.rst``
+e03    1.3 ECO, one step              ECO, routed      +6.4   0       +3.7   223       0     20,510 (58%) ``e03_power_trials.rst``
+e04    1.3 ECO at cdf22ad             ECO, routed      +21.0  0       +12.6  280       0     20,280 (58%) ``e03_power_trials.rst``
+e05    1.3 ECO, RVT leaves first      ECO, routed      +45.1  0       +8.7   233       1     20,448 (58%) ``e03_power_trials.rst``
+e06    1.3 ECO, recovery retried      ECO, routed      +45.0  0       +8.1   244       1     20,448 (58%) ``e03_power_trials.rst``
+e07    1.3 ECO, as e06                ECO, stopped                           244                          ``e03_power_trials.rst``
+e08    1.3 ECO, RVT leaves last       ECO, routed      -1.2   -1.2    +8.3   216       0     20,274 (58%) ``e03_power_trials.rst``
+e09    1.3 ECO, RVT leaves smaller    ECO, routed      -1.0   -1.0    +9.0   201       0     20,253 (58%) ``e03_power_trials.rst``
+e10    1.3 ECO, leaves smaller        ECO, routed      +19.0  0       +8.2   295       0     20,225 (57%) ``e03_power_trials.rst``
+e11    1.3 ECO at 80582ab             ECO, routed      +18.9  0       +8.6   295       0     20,225 (57%) ``e03_power_trials.rst``
+e12    1.3 ECO at 0bed144             ECO, routed      +19.9  0       +8.3   324       0     20,225 (57%) ``e03_power_trials.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -55,6 +65,14 @@ reported 145 edges and 147 tracks after its last repair), reroutes only the nets
 and leaves the rest of that overflow as it was. Detailed routing then routes every ECO to 0
 violations. e01 has no figure: it stopped in the legality check of its placement, before its
 global route.
+
+The power ECO's trials (e03 to e12) are timed by OpenROAD on its own extraction of each routed
+layout, which gives sign-off's figures on release 1.2's layout, and not by sign-off. Their
+overflow is that of the pads step's incremental global route, read from its log, since that
+route takes the nets of every changed cell (``e03_power_trials.rst``). The closure steps' routes printed no
+count of edges over capacity. e07 was stopped in the pads step's detailed route. The area of
+e03 to e12 is the cell area of our run of sign-off's power step on each layout, plus the
+84.4 um2 of taps and the 11,798 um2 of the macros, as in m08 to m11.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
