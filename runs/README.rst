@@ -47,6 +47,10 @@ e09    1.3 ECO, RVT leaves smaller    ECO, routed      -1.0   -1.0    +9.0   201
 e10    1.3 ECO, leaves smaller        ECO, routed      +19.0  0       +8.2   295       0     20,225 (57%) ``e03_power_trials.rst``
 e11    1.3 ECO at 80582ab             ECO, routed      +18.9  0       +8.6   295       0     20,225 (57%) ``e03_power_trials.rst``
 e12    1.3 ECO at 0bed144             ECO, routed      +19.9  0       +8.3   324       0     20,225 (57%) ``e03_power_trials.rst``
+e13    1.3 ECO, budgets read in pads  ECO, stopped                           287                          ``e03_power_trials.rst``
+e14    1.3 ECO at 9543e1c             ECO, routed      +19.4  0       +8.3   324       0     20,225 (57%) ``e03_power_trials.rst``
+e15    e14's pads, closure re-read    ECO, routed      +26.9  0       +8.3   324       0     20,225 (57%) ``e03_power_trials.rst``
+e16    1.3 ECO at fbcfbdf             ECO, routed      +23.6  0       +11.5  269       0     20,251 (57%) ``e03_power_trials.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

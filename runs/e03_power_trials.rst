@@ -1,9 +1,9 @@
-e03 to e12: trials of the power and area ECO
+e03 to e16: trials of the power and area ECO
 ============================================
 
 Release 1.3 recovers power and area on release 1.2's routed layout (DEF
 ``152d6a3e``) with a physical ECO, ``eco/power/power_eco.tcl``. These are its
-trials up to the script of 0bed144, each run in the working build at eight
+trials up to the script of fbcfbdf, each run in the working build at eight
 threads. Every trial but e03 ran the ECO's two steps, ``pads`` and
 ``closure``, as flow variants on release 1.2's database. They were started
 from a scratch copy of the make rules of ``eco/power/power.mk`` (the same
@@ -41,6 +41,10 @@ e09   e7            leaves RVT and a size smaller       8, 25, 20, 20           
 e10   e8            leaves a size smaller in LVT        8, 25, 20, 20                ``370b6228``
 e11   e9            80582ab                             8, 25, 20, 23                ``97b0449f``
 e12   e10           0bed144                             8, 25, 20, 23                ``efa7d06f``
+e13   e11           0bed144, budgets read in both steps 8, 25, 20, 23                none
+e14   e12           9543e1c                             8, 25, 20, 27                measured only
+e15   e13           e14's pads step, closure re-read    8, 25, 20, 27                measured only
+e16   e14           fbcfbdf                             8, 25, 20, 23                measured only
 ===== ============= =================================== ============================ ==================
 
 One step and two
@@ -146,6 +150,56 @@ This is review finding P1. Since fbcfbdf the closure step reads the
 constraints again on the extracted layout. e12 meets the power and area goals
 and misses the setup goal by 0.1 ps.
 
+Review findings P1 to P3
+------------------------
+
+The review of the plan and of the ECO at 9543e1c (review table, release 1.3)
+found the cause of the last misses and two faults that no trial had shown.
+These trials answer it. Their figures come from the same committed make
+rules (``eco/power/trial.mk``).
+
+e13 read ``constraints/txs_func.sdc`` again in both steps, right after the
+parasitics. In the pads step that moved the starting slack from +47.7 to
++44.2 ps on the step's own timing, and the recovery was taken back at all
+four margins (25 to 34 ps) with nothing kept. It was stopped after its pads
+step, and the re-read stayed out of the pads step.
+
+e14 is the script of 9543e1c with a closure margin of 27 ps, on the ground that
+the written budgets were up to 4.1 ps off. Its closure read +27.0 ps and the
+routed layout gave +19.4 ps, so one path was far more off than that (16 ps on
+``in_usb3_valid`` to ``u_enqueue.ingress_clk_en``, finding P1). e15 took e14's
+pads step as it was and ran only a closure that reads the constraints again
+after the parasitics: its own estimate and OpenROAD's timing of the routed
+layout both gave +26.9 ps. That is the fix of P1 (fbcfbdf), with the closure
+margin back at 23 ps.
+
+e16 is the script of fbcfbdf at the make rules' margins (hold 8, recovery 25,
+pads 20, closure 23 ps): the closure re-reads the constraints, every port
+buffer is held through the repairs with the clock drivers (finding P2: the
+hold repair had made hold cells of 412 port buffers), and only the last
+buffers of core_clk's tree (``clkbuf_leaf_*``, 347 of them) are a size
+smaller (finding P3: every ``clkbuf_*`` cell had been sized down, which
+spread the skew to 54 ps). Its pads step kept 717 clock and port cells, took
+out 7,773 hold pads (54 next to held port buffers stay) and padded hold again
+in 2,794 hold cells. The project's clock checks ran on it (``make
+clock-checks`` on its database and extraction): insertion 280.6 to 321.1 ps
+and skew 40.5 ps at SS (27.3 ps at FF), 92.8% of the flops behind the gates,
+every enable met, SLVT 2.4%. Its report gave the frozen table that the release
+run uses.
+
+=================================== ================ ================ ================
+figure                              1.2 (m10)        e14              e16
+=================================== ================ ================ ================
+logic power                         15.311 mW        13.614 mW        13.724 mW
+``cell_area_um2``                   8,917.49 um2     8,343.22 um2     8,369.31 um2
+setup at SS, func / shift           +56.2 / +1044.3  +19.4 / +1031.8  +23.6 / +1039.6
+hold at FF, func / shift            +3.4 / +10.1     +8.3 / +11.8     +11.5 / +11.8
+hold at SS, func / shift            +17.9 / +32.2    +25.1 / +37.2    +35.9 / +37.4
+=================================== ================ ================ ================
+
+Holding the port buffers and sparing the upper levels of the tree cost
+0.110 mW and 26 um2 against e14; e16 is 10.4% and 6.1% below release 1.2.
+
 Before and after
 ----------------
 
@@ -194,7 +248,7 @@ Not checked
 The trials are not sign-off. Power comes from our own run of sign-off's power
 step on each layout, and timing from OpenROAD on its own extraction, which on
 release 1.2's layout gives sign-off's figures. No trial ran DRC beyond the
-router's own count, IR drop, the clock checks (insertion, skew, gate share,
-enables), the scan shift simulation, the equivalence check or sign-off. Timing
-at TT was not read. The trials after e12, of the script that answers review
-findings P1 to P3, are not in this record.
+router's own count, IR drop, the scan shift simulation, the equivalence check
+or sign-off, and only e16 ran the clock checks (insertion, skew, gate share,
+enables). Timing at TT was not read. e14 to e16 were measured with the
+committed make rules only; the scratch copies were not run on them.
