@@ -42,9 +42,9 @@ e10   e8            leaves a size smaller in LVT        8, 25, 20, 20           
 e11   e9            80582ab                             8, 25, 20, 23                ``97b0449f``
 e12   e10           0bed144                             8, 25, 20, 23                ``efa7d06f``
 e13   e11           0bed144, budgets read in both steps 8, 25, 20, 23                none
-e14   e12           9543e1c                             8, 25, 20, 27                measured only
-e15   e13           e14's pads step, closure re-read    8, 25, 20, 27                measured only
-e16   e14           fbcfbdf                             8, 25, 20, 23                measured only
+e14   e12           9543e1c                             8, 25, 20, 27                ``10cc7906``
+e15   e13           e14's pads step, closure re-read    8, 25, 20, 27                ``7a712ca8``
+e16   e14           fbcfbdf                             8, 25, 20, 23                ``33a74f14``
 ===== ============= =================================== ============================ ==================
 
 One step and two
