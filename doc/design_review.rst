@@ -1618,6 +1618,60 @@ Figures named "OpenROAD" come from the trials' own runs of
        recovery (dont_touch during the recovery step), or state in the plan
        that they are recovered down to the margin.
      - None yet. Trials e12 and e14.
+   * - P1, closed. The ports were timed on release 1.2's budgets.
+     - As P1, at 9543e1c.
+     - high
+     - The closure step reads ``constraints/txs_func.sdc`` again after the
+       extraction of the pads step's layout, so the port budgets follow the
+       clock as sign-off takes them (fbcfbdf), and its margin is back at
+       23 ps. A re-read in the pads step too (trial e13) moved the
+       recovery's starting slack, and the recovery took itself back at every
+       margin, so the pads step keeps the start database's budgets and the
+       closure mends what they hid.
+     - Trial e15 (e14's pads step, closure with the re-read): the closure's
+       estimate and OpenROAD's timing of the routed layout both gave
+       +26.9 ps. Run m12 at e91717b: +23.6 ps at SS in sign-off.
+   * - P2, closed. The hold repair turned port buffers into hold cells.
+     - As P2, at 9543e1c.
+     - medium
+     - Every port buffer is held through the repairs with the clock drivers
+       (fbcfbdf).
+     - Trial e16 and run m12: 717 clock and port cells held, no port buffer
+       resized; 54 hold pads next to held port buffers stay, and the change
+       report counts them.
+   * - P3, closing. The clock buffers were sized down at every level.
+     - As P3, at 9543e1c.
+     - medium
+     - Only the tree builder's last buffers that carry core_clk
+       (``clkbuf_leaf_*``, 347) are a size smaller (fbcfbdf). The upper
+       levels, the ring_clk tree, the trunk, the SRAM drivers and the gates
+       stay.
+     - Run m12's clock checks: insertion 280.6 to 321.1 ps and skew 40.5 ps
+       at SS, gate share 92.8%, every enable met. Open: the checks judge the
+       midpoint of the early and late arrival, and no check holds the late
+       arrival to 350 ps.
+   * - P4, open. The released routing does not stay.
+     - As P4, at 9543e1c.
+     - low
+     - The frozen table's reason and the script now say that the router
+       draws again the nets of every changed cell, most nets of the block.
+       The clock nets' wires are not held.
+     - None. Run m12 routed 39,074 nets again (sign-off's count).
+   * - P5, closed. The recovery takes the pick loop to its margin.
+     - As P5, at 9543e1c.
+     - low
+     - The plan (Power and area) states it, and that a later functional ECO
+       on release 1.3 starts from about +23 ps on those paths.
+     - Plan.
+   * - F9, closed. The thin tier added a logic level to the read address
+       path.
+     - As F9.
+     - medium
+     - None in the RTL. The read address path's slack and cause are in the
+       specification (NEXT read order) and the release notes.
+     - Sign-off at SS: +65.8 ps on the NEXT read address in release 1.1
+       (run m09), +56.7 ps in release 1.2 (run m10); release 1.3 takes it to
+       the recovery's margin (P5).
 
 Cases worked with no fault shown. The pads step is repeatable: at eight threads
 e12 and e14 gave the same DEF, and so did trials e10 and e11. The closure steps
