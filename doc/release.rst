@@ -1,6 +1,116 @@
 Murmanite-TXS release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 recovers power and area on release 1.2's routed layout and leaves
+the function as it is: the same RTL, bench and netlist logic, in fewer and
+smaller cells. The flow had padded hold in short buffers against its own clock
+estimate with a 10 ps margin, and on the extracted clock most padded ends need
+less. The ECO (``eco/power/power_eco.tcl``, run by ``make power-eco`` on release
+1.2's routed database) takes those 7,773 pads out, gives the setup slack
+beyond 25 ps at SS to RVT and smaller cells, sizes flops of drive x2 to x4 down
+to x1 where setup allows, takes the last buffers of core_clk's tree a size
+down, and pads hold again in the kit's hold cells (HB1xp67 to HB4xp67 in RVT)
+to 8 ps at FF in both modes. A closure step then mends the design rules,
+setup and hold on OpenROAD's extraction of that layout. Every clock driver and
+port buffer keeps its cell. The plan's Power and area section gives the
+measurement of release 1.2 that led to these means, and the trials (runs
+e03 to e16) the choices among them.
+
+Release 1.3 as built by run m12 (``make signoff`` on a clean checkout of
+e91717b, eight threads) is not signed off. The run rebuilt releases 1.0, 1.1
+and 1.2 byte for byte against their checksums, and built release 1.3 with the
+DEF of trial e16 (``33a74f14``). Its sign-off (``signoff/txs_power.toml``) met
+every goal, release 1.3's own among them, passed equivalence with release
+1.2's netlist and RTL, the frozen table against release 1.2's layout, the
+bench, coverage, mutants, IR, DRC, LVS and timing in both modes at every
+corner, and failed two checks:
+
+- placement: the ECO's repairs moved 149 of the 2,896 taps, and 5,068 cells
+  stand more than 30 um from a tap;
+- electrical: some hold cells drive more than their slew and load limits
+  allow (524 pins over 320 ps at SS, five over the load limit).
+
+Every own check passed on that layout (frozen table, census, route slack,
+clock checks, scan shift, four-state check, views with their read-backs).
+The script that followed puts every tap back in its released place before it
+legalizes, repairs the design rules in the closure step, and runs the closure
+once more (``finish``) on the extraction of the closure's layout, since the
+closure's routing moved SRAM clock nets and left ten SRAM inputs 4.3 ps short
+of hold at FF in trial e17. That script has been through trials only
+(``runs/e03_power_trials.rst``), not through a release run.
+
+ECO
+~~~
+
+=================================== ================================================
+item                                release 1.3 (m12)
+=================================== ================================================
+hold pads taken out                 7,773 of 7,827; 54 next to held port buffers
+                                    stay
+cells added                         2,909: 2,794 hold cells (HB1xp67 to HB4xp67,
+                                    RVT) and the closure step's buffers
+cells resized                       39,582, of which 35,924 threshold swaps in
+                                    place; 448 flops to x1; 347 clock leaf
+                                    buffers a size smaller
+cells moved                         249 (the repairs' own moves, taps among them)
+fill and decap under new cells      964 removed, the gaps filled afresh
+nets routed again                   52,987 without wires before detailed
+                                    routing (sign-off counts 39,074 changed)
+frozen table                        ports, pins, pin order, outline, logic,
+                                    placement, clock tree and the grid on M8 and
+                                    M9 against release 1.2; the removed, moved and
+                                    resized clock cells listed as changes
+=================================== ================================================
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ================= ==============================
+figure                              1.2 (m10)         1.3 (m12)
+=================================== ================= ==============================
+logic power at the workload         15.311 mW         13.725 mW (-10.4%, goal -10%)
+power_mw (with the macros)          67.420 mW         65.833 mW
+clock / sequential / combinational  3.631 / 7.638 /   3.342 / 7.317 / 3.066 mW
+                                    4.042 mW
+``cell_area_um2``                   8,917.5 um2       8,369.3 um2 (-6.1%, goal -4%)
+placed standard cells               61,397            56,533
+setup slack, SS, func / shift       +56.2 / +1044.3   +23.6 / +1039.6 ps (goal +20)
+hold slack, FF, func / shift        +3.4 / +3.4 ps    +11.5 / +11.5 ps (goal +5)
+hold slack, SS                      +17.9 ps          +35.9 ps
+insertion and skew, SS (own)        285.0-315.9, 30.9 280.6-321.1, 40.5 ps
+gate share, enables (own)           92.8%, +619.5 /   92.8%, +577.6 / +102.4 ps
+                                    +93.3 ps
+SLVT share (own)                    2.5%              2.4%
+static IR drop, VDD                 1.58%             1.58%
+utilization                         59.1%             57.5%
+workload, latency, flush and        as in release 1.1 unchanged
+refill goals
+RTL lines / branches covered        99.6% / 98.9%     99.6% / 98.9%
+mutants caught, all / control       96.7% / 100%      96.7% / 100%
+sign-off                            SIGNOFF PASS      SIGNOFF FAIL (placement,
+                                                      electrical)
+=================================== ================= ==============================
+
+The power came off the hold pads, the flops, the netlist logic, the clock
+tree and the buffers, in that order (plan, Power and area). The recovery takes
+every path with slack to spare to its margin, the pick loop and the NEXT read
+address among them, so a later functional ECO starts from about +23 ps there.
+
+Known faults and limitations of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Not signed off: taps and the slew and load limits, as above.
+- The ECO routes most nets again, SRAM clock nets among them (review table,
+  P4). The clock checks judge insertion on the midpoint of the early and late
+  arrival (P3).
+- The router's power recovery either keeps its whole result or takes it
+  back; the script runs it again with 3 ps more margin when it is taken back,
+  and its message names the last margin tried even when none was kept.
+- Release 1.2's limitations hold for release 1.3 too.
+
 Release 1.2
 -----------
 
