@@ -16,7 +16,7 @@ causes = [cause for cause, _, _ in cell_census.CAUSES]
 at = causes.index("functional ECO 1.2: fill and decap") + 1
 cell_census.CAUSES[at:at] = [
     ("power ECO: hold cells", r"power_(fix_)?hold\d+", r".*"),
-    ("power ECO: cells", r"power_(eco|setup)\d+", r".*"),
+    ("power ECO: cells", r"power_(eco|setup|drv)\d+", r".*"),
     ("power ECO: buffers resized to hold cells",
      r"(input|output|rebuffer|wire|max_\w+|split|load_slew|fanout)\d+", r"HB.*"),
     ("power ECO: fill and decap", r"(pads|closure|power)_fill_\d+_\d+", r"FILLER.*|DECAP.*"),

@@ -3,8 +3,8 @@
 # pads: the flow padded hold against its own clock estimate, with a margin, in short buffers. On
 # the extracted clock many endpoints need less, and the kit's hold cells give more delay per cell,
 # so we take the pads out, give setup slack to spare to power and area, and pad again with those.
-# closure: on OpenROAD's extraction of the first step's routed layout, the few paths that the
-# new cells' wires made late, and the hold that they left short, are mended.
+# closure: on OpenROAD's extraction of the first step's routed layout, the design rules, the few
+# paths that the new cells' wires made late, and the hold that they left short, are mended.
 # The netlist's logic, the registers, the clock tree and every untouched cell stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -82,6 +82,16 @@ proc use_mode {mode} {
 }
 
 note_slack func before
+
+# The repairs move released cells to make room, taps among them: the first release run of this
+# ECO left 5,068 cells further than 30 um from a tap. The taps go back to their released places
+# before the new and changed cells are legalized.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend taps [list $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
 
 # Cells as released, fill apart
 set fill_masters {}
@@ -252,9 +262,14 @@ note_slack shift "hold padded"
 set moments {before "pads out" recovered "flops down" "leaves changed" "setup mended" "hold padded"}
 
 } else {
-# Setup where the new cells' wires cost it, then hold where they left it short, in both modes
+# Slew and load limits first: a hold cell of the pads step can drive more than its own limits
+# allow (the first release run found 524 pins over the 320 ps slew limit at SS), then setup
+# where the new cells' wires cost it, then hold where they left it short, in both modes.
 set pad_count 0
 set pad_nets {}
+repair_design
+name_new_cells power_drv
+note_slack func "limits mended"
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
 name_new_cells power_setup
 note_slack func "setup mended"
@@ -266,18 +281,24 @@ note_slack shift before
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 name_new_cells power_fix_hold
 note_slack shift "hold mended"
-set moments {before "setup mended" "hold mended"}
+set moments {before "limits mended" "setup mended" "hold mended"}
 }
 
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }
 
-# Legalize only the new and resized cells
+# Legalize only the new, resized and moved cells, around the taps in their released places
+foreach tap $taps {
+  lassign $tap inst location orient status
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus FIRM
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -288,6 +309,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach tap $taps {
+  lassign $tap inst location orient status
+  $inst setPlacementStatus $status
 }
 
 # Nets at a new, moved or resized cell are routed afresh. A swap to another threshold voltage
