@@ -52,6 +52,9 @@ e14    1.3 ECO at 9543e1c             ECO, routed      +19.4  0       +8.3   324
 e15    e14's pads, closure re-read    ECO, routed      +26.9  0       +8.3   324       0     20,225 (57%) ``e03_power_trials.rst``
 e16    1.3 ECO at fbcfbdf             ECO, routed      +23.6  0       +11.5  269       0     20,251 (57%) ``e03_power_trials.rst``
 m12    whole block at e91717b         1.3 FAIL (taps)  +23.6  0       +11.5  269       0     20,251 (57%) ``m12_release_1_3.rst``
+e17    1.3 ECO at b5993f6             ECO, routed      +23.2  0       -4.3   261       0     20,272 (58%) ``m12_release_1_3.rst``
+e18    e17 and a third step, hold 8   ECO, routed      +22.1  0       +2.6             0                  ``m12_release_1_3.rst``
+e19    e17 and a third step, hold 14  ECO, routed      -7.8   2 ends  +4.5   532       0                  ``m12_release_1_3.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

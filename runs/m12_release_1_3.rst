@@ -72,6 +72,32 @@ rules, and the trials timed only setup and hold. The fix runs the flow's
 design rule repair at the start of the closure step, on the extraction of the
 pads step's layout, before its setup and hold repair.
 
+After m12: trials e17 to e19
+----------------------------
+
+e17 ran the script with both fixes (b5993f6) in the working build, both steps
+at the make rules' margins, and was measured as the trials before it (DEF,
+OpenROAD's extraction, ``flow/route_slack.tcl``, and the power step re-done
+with the scratch copy of ``eco/power/trial_power.tcl``). Every tap stands
+where release 1.2 has it, and OpenROAD finds no pin over the slew or load
+limit at SS (``report_check_types -max_slew -max_capacitance``). The closure
+step's design rule repair resized 482 cells and added 18 buffers for 496 slew
+and 13 load violations. Logic power is 13.765 mW (-10.1%), cell area
+8,389.8 um2, setup +23.2 ps at SS. But hold at FF fell to -4.3 ps at ten
+SRAM data inputs of banks 4 and 5, which the closure step had read at
++8.2 ps: its routing took the wires off SRAM clock nets that no change
+touched and drew them again (review finding P4), and those SRAMs now clock
+later.
+
+e18 and e19 ran the closure's work a third time on the extraction of e17's
+layout. With an 8 ps hold margin (e18) the step read +8.1 ps and the routed
+layout gave +2.6 ps. With 14 ps (e19) it read +14.1 ps and the layout gave
++4.5 ps of hold and -7.8 ps of setup at two ends. Each routing pass moves the
+SRAM clock nets again, so the step does not converge, and it was dropped.
+The next fix is to keep the wires of the clock nets through the ECO's
+routing (P4). The committed script is e17's (frozen table from e17's
+report); it has not been through a release run.
+
 Figures before and after
 ------------------------
 
