@@ -1652,11 +1652,15 @@ Figures named "OpenROAD" come from the trials' own runs of
        arrival to 350 ps.
    * - P4, open. The released routing does not stay.
      - As P4, at 9543e1c.
-     - low
+     - medium
      - The frozen table's reason and the script now say that the router
        draws again the nets of every changed cell, most nets of the block.
        The clock nets' wires are not held.
-     - None. Run m12 routed 39,074 nets again (sign-off's count).
+     - None. Run m12 routed 39,074 nets again (sign-off's count). Trials
+       e17 to e19 show the cost: each routing pass of the closure drew SRAM
+       clock nets again, and the hold at SRAM data inputs at FF came out 5
+       to 12 ps below the step's own reading (-4.3 ps in e17). Holding the
+       clock nets' wires is the next fix.
    * - P5, closed. The recovery takes the pick loop to its margin.
      - As P5, at 9543e1c.
      - low

@@ -35,12 +35,13 @@ corner, and failed two checks:
 
 Every own check passed on that layout (frozen table, census, route slack,
 clock checks, scan shift, four-state check, views with their read-backs).
-The script that followed puts every tap back in its released place before it
-legalizes, repairs the design rules in the closure step, and runs the closure
-once more (``finish``) on the extraction of the closure's layout, since the
-closure's routing moved SRAM clock nets and left ten SRAM inputs 4.3 ps short
-of hold at FF in trial e17. That script has been through trials only
-(``runs/e03_power_trials.rst``), not through a release run.
+The script that followed (b5993f6) puts every tap back in its released place
+before it legalizes and repairs the design rules in the closure step. Its
+trial e17 has no tap moved and no slew or load violation at SS, but the
+closure's routing drew SRAM clock nets again and left ten SRAM inputs 4.3 ps
+short of hold at FF; a third pass of the closure did not converge (trials e18
+and e19). That script has been through trials only
+(``runs/m12_release_1_3.rst``), not through a release run.
 
 ECO
 ~~~
@@ -102,9 +103,10 @@ address among them, so a later functional ECO starts from about +23 ps there.
 Known faults and limitations of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Not signed off: taps and the slew and load limits, as above.
-- The ECO routes most nets again, SRAM clock nets among them (review table,
-  P4). The clock checks judge insertion on the midpoint of the early and late
+- Not signed off: taps and the slew and load limits in m12, hold at SRAM inputs
+  in the trial of the script that fixes them, as above.
+- The ECO routes most nets again, SRAM clock nets among them, which moves
+  their SRAMs' clock at each routing pass (review table, P4). The clock checks judge insertion on the midpoint of the early and late
   arrival (P3).
 - The router's power recovery either keeps its whole result or takes it
   back; the script runs it again with 3 ps more margin when it is taken back,
