@@ -55,6 +55,7 @@ m12    whole block at e91717b         1.3 FAIL (taps)  +23.6  0       +11.5  269
 e17    1.3 ECO at b5993f6             ECO, routed      +23.2  0       -4.3   261       0     20,272 (58%) ``m12_release_1_3.rst``
 e18    e17 and a third step, hold 8   ECO, routed      +22.1  0       +2.6             0                  ``m12_release_1_3.rst``
 e19    e17 and a third step, hold 14  ECO, routed      -7.8   2 ends  +4.5   532       0                  ``m12_release_1_3.rst``
+e20    e17, SRAM hold 12 ps more      ECO, routed      -4.8   1 end   +2.4   752       0                  ``m12_release_1_3.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

@@ -72,7 +72,7 @@ rules, and the trials timed only setup and hold. The fix runs the flow's
 design rule repair at the start of the closure step, on the extraction of the
 pads step's layout, before its setup and hold repair.
 
-After m12: trials e17 to e19
+After m12: trials e17 to e20
 ----------------------------
 
 e17 ran the script with both fixes (b5993f6) in the working build, both steps
@@ -94,8 +94,14 @@ layout. With an 8 ps hold margin (e18) the step read +8.1 ps and the routed
 layout gave +2.6 ps. With 14 ps (e19) it read +14.1 ps and the layout gave
 +4.5 ps of hold and -7.8 ps of setup at two ends. Each routing pass moves the
 SRAM clock nets again, so the step does not converge, and it was dropped.
-The next fix is to keep the wires of the clock nets through the ECO's
-routing (P4). The committed script is e17's (frozen table from e17's
+e20 took e17's pads step and a closure that kept 12 ps more hold in hand at
+the SRAM inputs (an added hold uncertainty on the SRAM clock pins in the
+step's session only). It inserted 608 hold cells where e17's closure had 173,
+and the routed layout gave +2.4 ps of hold at FF (bank 6) and -4.8 ps of setup
+at an ingress register, with 752 global-route edges over capacity against
+340. The extra margin moved more wires, and with them the SRAM clocks again,
+so it was not kept. The next fix is to keep the wires of the clock nets
+through the ECO's routing (P4). The committed script is e17's (frozen table from e17's
 report); it has not been through a release run.
 
 Figures before and after
