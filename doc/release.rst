@@ -40,7 +40,7 @@ before it legalizes and repairs the design rules in the closure step. Its
 trial e17 has no tap moved and no slew or load violation at SS, but the
 closure's routing drew SRAM clock nets again and left ten SRAM inputs 4.3 ps
 short of hold at FF; a third pass of the closure did not converge (trials e18
-and e19). That script has been through trials only
+and e19), nor did more hold in hand at the SRAM inputs (e20). That script has been through trials only
 (``runs/m12_release_1_3.rst``), not through a release run.
 
 ECO
