@@ -47,6 +47,42 @@ txs_flush,setup_slack_ns,0.050009
 txs_flush,synth_cells,47078
 txs_flush,timed_endpoints,45002
 txs_flush,wire_length_um,663759
+txs_power,bench_credit_latency_cycles,5
+txs_power,bench_egress_gbps,109.05
+txs_power,bench_egress_words_per_cycle,1
+txs_power,bench_flush_bound_cycles,611
+txs_power,bench_flush_max_cycles,307
+txs_power,bench_flush_min_margin_cycles,14
+txs_power,bench_flush_min_words_per_cycle,0.7557
+txs_power,bench_flush_priority_top_share_min,1
+txs_power,bench_flush_priority_wrr_share_max,0.8
+txs_power,bench_flush_priority_wrr_share_min,0.8
+txs_power,bench_flush_words_bound_cycles,321
+txs_power,bench_flush_words_max_cycles,75
+txs_power,bench_flush_words_min_margin_cycles,87
+txs_power,bench_flush_words_min_words_per_cycle,1
+txs_power,bench_header_latency_cycles,12
+txs_power,bench_pause_priority_top_share_min,0.69
+txs_power,bench_pause_priority_wrr_share_max,0.8
+txs_power,bench_pause_priority_wrr_share_min,0.8
+txs_power,bench_refill_priority_min_words_per_cycle,1
+txs_power,bench_refill_priority_top_share_min,1
+txs_power,bench_refill_priority_wrr_share_max,0.8
+txs_power,bench_refill_priority_wrr_share_min,0.8
+txs_power,cell_area_um2,8369.31
+txs_power,core_area_um2,35220.3
+txs_power,die_area_um2,36304.3
+txs_power,excepted_endpoints,2056
+txs_power,exceptions,12
+txs_power,hold_slack_ns,0.011501
+txs_power,logic_power_mw,13.7245
+txs_power,max_delays_ns,1.111
+txs_power,period_ns,1.111
+txs_power,power_mw,65.8332
+txs_power,setup_slack_ns,0.023647
+txs_power,synth_cells,46984
+txs_power,timed_endpoints,45070
+txs_power,wire_length_um,675876
 txs_refill,bench_credit_latency_cycles,5
 txs_refill,bench_egress_gbps,109.05
 txs_refill,bench_egress_words_per_cycle,1
