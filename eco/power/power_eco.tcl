@@ -171,7 +171,6 @@ foreach inst [$block getInsts] {
 if {[llength $pads] < 1000} {
   error "power ECO: only [llength $pads] hold pads found"
 }
-set pad_count [llength $pads]
 set pad_nets {}
 foreach name $pads {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -183,6 +182,8 @@ foreach name $pads {
 }
 set pad_nets [lsort -unique $pad_nets]
 remove_buffers [get_cells $pads]
+# A pad next to a held port buffer can stay.
+set pad_count [llength [lmap name $pads {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
 note_slack func "pads out"
 
 # Setup slack to spare goes to power and area
@@ -196,7 +197,11 @@ for {set try 0} {$try < 4} {incr try} {
     break
   }
 }
-utl::info FLW 993 "Recovery kept at a setup margin of $margin ps, area [format %.1f [expr {$area * 1e12}]] to [format %.1f [expr {[rsz::design_area] * 1e12}]] um2."
+if {[rsz::design_area] != $area} {
+  utl::info FLW 993 "Recovery kept at a setup margin of $margin ps, area [format %.1f [expr {$area * 1e12}]] to [format %.1f [expr {[rsz::design_area] * 1e12}]] um2."
+} else {
+  utl::warn FLW 996 "Recovery taken back at every setup margin up to $margin ps."
+}
 note_slack func recovered
 
 # Flops of drive x2 to x4 go to x1 wherever their output keeps the setup margin. The repair
