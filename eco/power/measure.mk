@@ -37,7 +37,7 @@ $(MEASURE_TIMING)/%.tsv: $(MEASURE_POWER)/report.json eco/power/hold_slack.tcl f
 	  || { grep -E "ERROR|^Error" $*.log | tail -5; exit 1; }
 
 # logic power with LVT cells swapped to RVT, class by class
-$(MEASURE_BUILD)/vt.tsv: $(MEASURE_POWER)/report.json eco/power/vt_probe.tcl
+$(MEASURE_BUILD)/vt.tsv: $(MEASURE_POWER)/report.json eco/power/vt_probe.tcl eco/power/power_session.tcl
 	@mkdir -p $(@D)
 	cd $(@D) && POWER_RUN=$(abspath $(MEASURE_POWER)) POWER_OUT=$(abspath $@) \
 	  $(MEASURE_STA) $(abspath eco/power/vt_probe.tcl) > vt.log 2>&1 \

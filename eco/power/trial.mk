@@ -51,7 +51,7 @@ $(TRIAL_OUT)/%.tsv: $(TRIAL_OUT)/layout.odb $(TRIAL_OUT)/layout_open.spef flow/r
 
 # Power at the sustained workload and cell area
 $(TRIAL_OUT)/power.tsv: $(TRIAL_OUT)/layout.odb $(TRIAL_OUT)/layout_open.spef $(TRIAL_ACTIVITY_INPUTS) \
-    eco/power/trial_power.tcl
+    eco/power/trial_power.tcl eco/power/power_session.tcl
 	TRIAL_DB=$< TRIAL_SPEF=$(TRIAL_OUT)/layout_open.spef TRIAL_SIGNOFF=$(TRIAL_SIGNOFF) TRIAL_OUT=$(TRIAL_OUT) \
 	  $(TRIAL_STA) eco/power/trial_power.tcl > $(TRIAL_OUT)/power.log 2>&1 \
 	  || { grep -E "ERROR|^Error" $(TRIAL_OUT)/power.log | tail -5; exit 1; }

@@ -1,33 +1,8 @@
 # Logic power and cell area of an ECO trial's layout, as sign-off's power step gives them
 
 set run $::env(TRIAL_SIGNOFF)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-# Session as sign-off's power step loads it: typical Liberty, the macros' own views, the layout
-# and its extraction, the port loads and the workload's activity of the signed-off release
-suppress_message STA 1212
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {RVT LVT SLVT} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] {
-      read_liberty $file
-    }
-  }
-}
-foreach file [lsort [glob $run/power/macro*.lib]] {
-  read_liberty $file
-}
-read_db $::env(TRIAL_DB)
-
-set spef $::env(TRIAL_SPEF)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $run/power/ports.sdc
-# The activity file keeps its values in a namespace of its own, which must exist.
-namespace eval ::so {}
-source $run/activity/activity.tcl
+source [file join [file dirname [info script]] power_session.tcl]
+load_power_session $run $::env(TRIAL_DB) $::env(TRIAL_SPEF)
 
 # Activity of the ECO's hold cells
 # The activity file knows only the signed-off netlist, so a hold cell that the ECO added gets the

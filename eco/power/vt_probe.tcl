@@ -1,31 +1,8 @@
 # Logic power at the sustained workload after swapping LVT cells to RVT, one class after another
 
 set run $::env(POWER_RUN)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-# Session as sign-off's power step loads it: typical Liberty, the macros' own views, the
-# layout, the typical extraction, the port loads and the workload's activity
-suppress_message STA 1212
-foreach vt {RVT LVT SLVT} {
-  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_TT_nldm_*.lib*]] {
-    read_liberty $file
-  }
-}
-foreach file [lsort [glob $run/power/macro*.lib]] {
-  read_liberty $file
-}
-read_db $run/layout/final.odb
-
-set spef $run/parasitics/TT.spef
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $run/power/ports.sdc
-# The activity file keeps its values in a namespace of its own, which must exist.
-namespace eval ::so {}
-source $run/activity/activity.tcl
+source [file join [file dirname [info script]] power_session.tcl]
+load_power_session $run $run/layout/final.odb $run/parasitics/TT.spef
 
 # Classes in the order of the swaps
 proc class_of {name master} {
