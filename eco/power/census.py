@@ -15,11 +15,11 @@ spec.loader.exec_module(importlib.util.module_from_spec(spec))
 causes = [cause for cause, _, _ in cell_census.CAUSES]
 at = causes.index("functional ECO 1.2: fill and decap") + 1
 cell_census.CAUSES[at:at] = [
-    ("power ECO: hold cells", r"power_(fix_)?hold\d+", r".*"),
+    ("power ECO: hold cells", r"power_(fix_|touch_)?hold\d+", r".*"),
     ("power ECO: cells", r"power_(eco|setup|drv)\d+", r".*"),
     ("power ECO: buffers resized to hold cells",
      r"(input|output|rebuffer|wire|max_\w+|split|load_slew|fanout)\d+", r"HB.*"),
-    ("power ECO: fill and decap", r"(pads|closure|power)_fill_\d+_\d+", r"FILLER.*|DECAP.*"),
+    ("power ECO: fill and decap", r"(pads|closure|touch)_fill_\d+_\d+", r"FILLER.*|DECAP.*"),
 ]
 cell_census.APART.add("power ECO: fill and decap")
 cell_census.STAGES.append("power")
@@ -28,7 +28,8 @@ cell_census.STAGES.append("power")
 flow_hold_endpoints = cell_census.hold_endpoints
 
 
-def hold_endpoints(path, prefixes=("hold", "eco_func_hold", "eco_shift_hold", "power_hold", "power_fix_hold")):
+def hold_endpoints(path, prefixes=("hold", "eco_func_hold", "eco_shift_hold", "power_hold", "power_fix_hold",
+                                    "power_touch_hold")):
     return flow_hold_endpoints(path, prefixes)
 
 

@@ -37,6 +37,35 @@ def components(path):
     return cells
 
 
+def clock_wiring(path):
+    """name -> routing text of every net of a DEF that is used as a clock."""
+    nets = {}
+    inside = False
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                lines = [text]
+            else:
+                lines.append(text)
+            if text.endswith(";"):
+                net = " ".join(lines)
+                if "+ USE CLOCK" in net:
+                    routed = net.find("+ ROUTED")
+                    nets[net.split()[1]] = net[routed:] if routed >= 0 else ""
+    if not nets:
+        sys.exit(f"changes: {path} has no clock nets")
+    return nets
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="release 1.2's DEF")
 parser.add_argument("--final", required=True, help="the ECO's DEF")
@@ -66,6 +95,10 @@ for path in args.steps:
 pads = sum(1 for name in removed if re.fullmatch(r"(hold|eco_func_hold|eco_shift_hold)\d+", name))
 kept = sum(1 for name in final if re.fullmatch(r"(hold|eco_func_hold|eco_shift_hold)\d+", name))
 
+start_clocks = clock_wiring(args.start)
+final_clocks = clock_wiring(args.final)
+redrawn = sorted(name for name, wiring in final_clocks.items() if start_clocks.get(name) != wiring)
+
 kinds = collections.Counter(final[name][0] for name in added)
 with open(args.out, "w") as out:
     out.write(f"hold pads taken out: {pads}\n")
@@ -79,6 +112,9 @@ with open(args.out, "w") as out:
         out.writelines(f"  {name}\n" for name in names)
     out.write(f"threshold swaps among the resized cells: {len(swapped)}\n")
     out.write(f"nets without wires before detailed routing: {rerouted}\n")
+    out.write(f"clock nets: {len(final_clocks)}\n")
+    out.write(f"clock nets drawn again: {len(redrawn)}\n")
+    out.writelines(f"  {name}\n" for name in redrawn)
 print(f"changes: {len(added)} added, {len(removed)} removed, {len(resized)} resized "
       f"({len(swapped)} threshold swaps), {len(moved)} moved, {len(fill_removed)} fill removed, "
-      f"{rerouted} nets routed again")
+      f"{rerouted} nets routed again, {len(redrawn)} of {len(final_clocks)} clock nets drawn again")

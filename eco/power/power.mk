@@ -18,6 +18,12 @@ POWER_HOLD_MARGIN ?= 8
 POWER_RECOVER_MARGIN ?= 25
 POWER_PADS_SETUP_MARGIN ?= 20
 POWER_CLOSURE_SETUP_MARGIN ?= 23
+# The touch step mends setup on the extracted closure layout, where its estimate differs from the
+# routed result only on the nets that it draws: 1.0 and 1.5 ps in trials e25 and e26. Its margin
+# stands 2 ps over the goal.
+POWER_TOUCH_SETUP_MARGIN ?= 22
+# Percent of the slew and load limits that the closure and touch steps keep in hand
+POWER_LIMIT_MARGIN ?= 20
 POWER_SHIFT_SDC ?= constraints/txs_shift.sdc
 # OpenROAD's extraction of release 1.2's DEF, as sign-off extracts it (flow.mk's rule for *_open.spef)
 POWER_SPEF = $(basename $(POWER_START_DEF))_open.spef
@@ -30,6 +36,10 @@ POWER_PADS_RESULTS = $(PNR_BUILD)/results/asap7/txs/power_pads
 POWER_PADS_ODB = $(PNR_BUILD)/txs_power_pads.odb
 POWER_PADS_DEF = $(PNR_BUILD)/txs_power_pads.def
 POWER_PADS_SPEF = $(PNR_BUILD)/txs_power_pads_open.spef
+POWER_CLOSURE_RESULTS = $(PNR_BUILD)/results/asap7/txs/power_closure
+POWER_CLOSURE_ODB = $(PNR_BUILD)/txs_power_closure.odb
+POWER_CLOSURE_DEF = $(PNR_BUILD)/txs_power_closure.def
+POWER_CLOSURE_SPEF = $(PNR_BUILD)/txs_power_closure_open.spef
 POWER_RESULTS = $(PNR_BUILD)/results/asap7/txs/power
 POWER_REPORTS = $(PNR_BUILD)/reports/asap7/txs/power
 POWER_ODB = $(PNR_BUILD)/txs_power.odb
@@ -46,7 +56,7 @@ power-eco: $(POWER_DEF) $(POWER_REPORT) $(POWER_START_DEF)
 $(PNR_BUILD)/power.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(POWER_SCRIPT) $(POWER_SHIFT_SDC) $(POWER_ECO_HOOK); \
-	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_ECO_HOOK)"; } \
+	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_TOUCH_SETUP_MARGIN) $(POWER_LIMIT_MARGIN) $(POWER_ECO_HOOK)"; } \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -57,7 +67,7 @@ define power_step
 	for name in $(1)_in 6_1_fill 6_final; do \
 	  cp $(POWER_START_RESULTS)/6_final.sdc $(PNR_BUILD)/results/asap7/txs/$(2)/$$name.sdc; done
 	POWER_STEP=$(1) POWER_SPEF=$(abspath $(3)) POWER_SETUP_MARGIN=$(4) POWER_HOLD_MARGIN=$(POWER_HOLD_MARGIN) \
-	  POWER_RECOVER_MARGIN=$(POWER_RECOVER_MARGIN) \
+	  POWER_RECOVER_MARGIN=$(POWER_RECOVER_MARGIN) POWER_LIMIT_MARGIN=$(POWER_LIMIT_MARGIN) \
 	  POWER_SHIFT_SDC=$(abspath $(POWER_SHIFT_SDC)) FLOW_DIR=$(abspath flow) \
 	  POWER_HOOK=$(if $(POWER_ECO_HOOK),$(abspath $(POWER_ECO_HOOK))) \
 	  $(PNR_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath $(POWER_SCRIPT)) RUN_LOG_NAME_STEM=6_0_$(1)
@@ -71,14 +81,23 @@ $(POWER_PADS_ODB): $(POWER_START_ODB) $(POWER_SPEF) $(PNR_BUILD)/power.inputs
 	$(call power_step,pads,power_pads,$(POWER_SPEF),$(POWER_PADS_SETUP_MARGIN))
 	cp $(POWER_PADS_RESULTS)/6_1_fill.odb $@
 
-# closure, on the pads step's layout and OpenROAD's extraction of it, then the finish report and GDS
-.SECONDARY: $(POWER_PADS_DEF)
+# closure, on the pads step's layout and OpenROAD's extraction of it
+.SECONDARY: $(POWER_PADS_DEF) $(POWER_CLOSURE_DEF)
 
-$(POWER_ODB): $(POWER_PADS_ODB) $(POWER_PADS_SPEF)
+$(POWER_CLOSURE_ODB): $(POWER_PADS_ODB) $(POWER_PADS_SPEF)
+	rm -rf $(POWER_CLOSURE_RESULTS)
+	mkdir -p $(POWER_CLOSURE_RESULTS)
+	cp $(POWER_PADS_ODB) $(POWER_CLOSURE_RESULTS)/closure_in.odb
+	$(call power_step,closure,power_closure,$(POWER_PADS_SPEF),$(POWER_CLOSURE_SETUP_MARGIN))
+	cp $(POWER_CLOSURE_RESULTS)/6_1_fill.odb $@
+
+# touch, the last hold pads on the closure's layout and OpenROAD's extraction of it, then the
+# finish report and GDS
+$(POWER_ODB): $(POWER_CLOSURE_ODB) $(POWER_CLOSURE_SPEF)
 	rm -rf $(POWER_RESULTS)
 	mkdir -p $(POWER_RESULTS)
-	cp $(POWER_PADS_ODB) $(POWER_RESULTS)/closure_in.odb
-	$(call power_step,closure,power,$(POWER_PADS_SPEF),$(POWER_CLOSURE_SETUP_MARGIN))
+	cp $(POWER_CLOSURE_ODB) $(POWER_RESULTS)/touch_in.odb
+	$(call power_step,touch,power,$(POWER_CLOSURE_SPEF),$(POWER_TOUCH_SETUP_MARGIN))
 	$(PNR_ORFS) FLOW_VARIANT=power do-6_report do-gds
 	cp $(POWER_RESULTS)/6_final.odb $@
 
@@ -86,7 +105,8 @@ $(POWER_ODB): $(POWER_PADS_ODB) $(POWER_PADS_SPEF)
 $(POWER_GDS): $(POWER_ODB) ;
 
 # The ECO's changes against release 1.2's layout, from both DEFs and the steps' reports
-POWER_STEP_REPORTS = $(PNR_BUILD)/reports/asap7/txs/power_pads/pads_eco.rpt $(POWER_REPORTS)/closure_eco.rpt
+POWER_STEP_REPORTS = $(PNR_BUILD)/reports/asap7/txs/power_pads/pads_eco.rpt \
+  $(PNR_BUILD)/reports/asap7/txs/power_closure/closure_eco.rpt $(POWER_REPORTS)/touch_eco.rpt
 
 $(POWER_REPORT): $(POWER_DEF) $(POWER_START_DEF) eco/power/changes.py
 	$(PYTHON) eco/power/changes.py --start $(POWER_START_DEF) --final $(POWER_DEF) --steps $(POWER_STEP_REPORTS) --out $@
@@ -104,6 +124,8 @@ The logic stays because a physical ECO changes only cell sizes and buffers. Ever
 remove or move keeps its place, so the load on the power grid stays where it was; the router draws again the nets of every changed cell, most nets of the block. \
 The clock tree keeps its trunk, its SRAM drivers, its regional gates and their clones and its sinks. \
 Only the tree builder's last buffers of core_clk are a size smaller, and they are listed. \
+Every clock net that no change reaches keeps its released wires, since the ECO holds them through its routing; \
+the nets at those last buffers are drawn again. \
 M8, V8 and M9 carry the power grid with its straps, which the ECO leaves alone"
 
 $(POWER_BUILD)/frozen.toml: $(POWER_REPORT) eco/flush/frozen_table.py eco/power/power.mk

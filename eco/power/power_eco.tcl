@@ -1,10 +1,12 @@
-# Power and area recovery on release 1.2's routed layout, in two steps (POWER_STEP)
+# Power and area recovery on release 1.2's routed layout, in three steps (POWER_STEP)
 #
 # pads: the flow padded hold against its own clock estimate, with a margin, in short buffers. On
 # the extracted clock many endpoints need less, and the kit's hold cells give more delay per cell,
 # so we take the pads out, give setup slack to spare to power and area, and pad again with those.
 # closure: on OpenROAD's extraction of the first step's routed layout, the design rules, the few
 # paths that the new cells' wires made late, and the hold that they left short, are mended.
+# touch: the same repairs once more on OpenROAD's extraction of the closure's routed layout, for
+# what the closure's estimates missed.
 # The netlist's logic, the registers, the clock tree and every untouched cell stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -28,7 +30,7 @@ foreach corner $corners {
 # The start database's constraints hold the port budgets as the flow computed them from the mean
 # clock arrival. Sign-off takes them again from the extracted layout, and the pads step's smaller
 # clock leaves move that arrival, so the closure step reads the constraints again.
-if {$step eq "closure"} {
+if {$step ne "pads"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
@@ -58,17 +60,41 @@ proc note_slack {mode moment} {
 
 # New cells take the name of the step that made them, for the cell census.
 set named [dict create]
+# Numbers go on from the highest that a step before has given.
 proc name_new_cells {prefix} {
   global block before named
-  set count [llength [dict filter $named key ${prefix}*]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number] && $number > $count} {
+      set count $number
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] && ![dict exists $named $name]} {
       set new $prefix[incr count]
-      $inst rename $new
+      if {![$inst rename $new]} {
+        error "power ECO: $name can't be named $new"
+      }
       dict set named $new $name
     }
   }
+}
+
+# Slew and load limits. The cells over them are the pads step's hold cells, most of them driving
+# the long nets to the SRAM inputs; they pad hold and have setup slack to spare, so they take RVT
+# cells: in trial e21 this repair made 387 of them SLVT buffers, which gave up their delay and left
+# 173 hold buffers to be added after it. A share of each limit is kept in hand (POWER_LIMIT_MARGIN,
+# in percent), since the router draws these long nets anew beside the new cells: in trial e22, 16
+# nets that this repair had passed on estimates came out over the slew limit at SS once routed,
+# the worst 18% over it, and after the touch step 4 others that it had not changed.
+proc repair_limits {} {
+  set fast_cells [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+  set_dont_use $fast_cells
+  repair_design -slew_margin $::env(POWER_LIMIT_MARGIN) -cap_margin $::env(POWER_LIMIT_MARGIN)
+  unset_dont_use $fast_cells
+  cell_choice
+  name_new_cells power_drv
 }
 
 # Constraints of a mode; the shift constraints come from sign-off's second mode.
@@ -119,13 +145,16 @@ global_route -start_incremental
 # setup has slack, and hold padding uses only the hold cells in RVT (HB1xp67 to HB4xp67), which
 # give two to three times a buffer's delay for the same area.
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-set_dont_use $::env(DONT_USE_CELLS)
-foreach cell [get_lib_cells */*_ASAP7_75t_R] {
-  set name [get_name $cell]
-  if {![string match *xp* $name] && ![string match *x1p* $name] && ![string match ICG* $name]} {
-    unset_dont_use $cell
+proc cell_choice {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  foreach cell [get_lib_cells */*_ASAP7_75t_R] {
+    set name [get_name $cell]
+    if {![string match *xp* $name] && ![string match *x1p* $name] && ![string match ICG* $name]} {
+      unset_dont_use $cell
+    }
   }
 }
+cell_choice
 
 # Every cell that drives a clock keeps its cell through the repairs, so that the tree stays as
 # released. In functional mode scan_clk stops at the root muxes, so the buffers of the clock
@@ -266,14 +295,35 @@ name_new_cells power_hold
 note_slack shift "hold padded"
 set moments {before "pads out" recovered "flops down" "leaves changed" "setup mended" "hold padded"}
 
+} elseif {$step eq "touch"} {
+# The closure judges the nets that it draws anew on estimates, and once they are routed a few
+# SRAM data inputs came out under the hold margin (trial e21: 1.4 ps at FF) and a few hold cells
+# over the slew limit. On OpenROAD's extraction of the closure's layout, where only the nets
+# that this step changes are estimated, the same repairs run once more: limits, setup to a
+# margin of its own (POWER_SETUP_MARGIN), hold in both modes.
+set pad_count 0
+set pad_nets {}
+repair_limits
+note_slack func "limits mended"
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
+name_new_cells power_setup
+note_slack func "setup mended"
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+name_new_cells power_touch_hold
+note_slack func "hold mended"
+use_mode shift
+note_slack shift before
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+name_new_cells power_touch_hold
+note_slack shift "hold mended"
+set moments {before "limits mended" "setup mended" "hold mended"}
 } else {
 # Slew and load limits first: a hold cell of the pads step can drive more than its own limits
 # allow (the first release run found 524 pins over the 320 ps slew limit at SS), then setup
 # where the new cells' wires cost it, then hold where they left it short, in both modes.
 set pad_count 0
 set pad_nets {}
-repair_design
-name_new_cells power_drv
+repair_limits
 note_slack func "limits mended"
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
 name_new_cells power_setup
@@ -423,7 +473,68 @@ foreach net [$block getNets] {
   }
 }
 orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
+
+# The router redraws untouched nets beside the ones that it routes, clock nets among them: in
+# trial e17 it moved the SRAM clock nets and left ten SRAM data inputs 4.3 ps short of hold at FF
+# (review finding P4). Every clock net that kept its wire, and every net of a hold cell that kept
+# its wire, is held through the detailed route as a special net, drawn in special wires of the
+# same shapes, with its own wire set aside; afterwards the special wires go and the wire comes
+# back as it was. The hold cells' nets are held because most of them run long to the SRAM inputs
+# near their slew limit.
+proc hold_cell_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net])} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  set special_iterms {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isSpecial]} {
+      $iterm setSpecial
+      lappend special_iterms $iterm
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $swire $special_iterms]
+}
+utl::info FLW 990 "[llength $held] clock and hold cell nets held through the detailed route."
 detailed_route -output_drc $::env(REPORTS_DIR)/${step}_route_drc.rpt -verbose 1
+foreach item $held {
+  lassign $item net wire swire special_iterms
+  if {[$net getWire] ne "NULL"} {
+    error "power ECO: the router drew a wire of the held clock net [$net getName]"
+  }
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  foreach iterm $special_iterms {
+    $iterm clearSpecial
+  }
+  $wire attach $net
+}
 source $::env(POST_DETAIL_ROUTE_TCL)
 
 # Summary
@@ -446,6 +557,7 @@ foreach {title names} [list "cells removed" $removed "cells resized" $resized "c
 }
 puts $channel "threshold swaps among the resized cells: [llength $swapped]"
 puts $channel "nets without wires before detailed routing: $rerouted"
+puts $channel "clock and hold cell nets held through the detailed route: [llength $held]"
 set columns [concat [list "mode corner check"] $moments]
 set layout "%-24s[string repeat " %12s" [llength $moments]]"
 puts $channel [format $layout {*}$columns]

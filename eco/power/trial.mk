@@ -6,7 +6,7 @@ include tools/tools.mk
 
 $(if $(FLOW_HOME),,$(error trial: FLOW_HOME is not set))
 
-# The layout router's database of the trial, the ECO's closure step by default
+# The layout router's database of the trial, the ECO's last step by default
 TRIAL_ODB ?= build/pnr/txs_power.odb
 TRIAL_OUT ?= build/power/trial
 # Release 1.2's sign-off run, for its port loads, macro views and workload activity
