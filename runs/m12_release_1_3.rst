@@ -79,8 +79,11 @@ e17 ran the script with both fixes (b5993f6) in the working build, both steps
 at the make rules' margins, and was measured as the trials before it (DEF,
 OpenROAD's extraction, ``flow/route_slack.tcl``, and the power step re-done
 with the scratch copy of ``eco/power/trial_power.tcl``). Every tap stands
-where release 1.2 has it, and OpenROAD finds no pin over the slew or load
-limit at SS (``report_check_types -max_slew -max_capacitance``). The closure
+where release 1.2 has it. OpenROAD's report at SS
+(``report_check_types -max_slew -max_capacitance -violators``) lists 31 hold
+cell outputs over the slew limit and none over the load limit; this record
+first said none, read from that report before it had ended (trials e21 to e27,
+``e21_power_trials.rst``, found the cause). The closure
 step's design rule repair resized 482 cells and added 18 buffers for 496 slew
 and 13 load violations. Logic power is 13.765 mW (-10.1%), cell area
 8,389.8 um2, setup +23.2 ps at SS. But hold at FF fell to -4.3 ps at ten
