@@ -56,6 +56,13 @@ e17    1.3 ECO at b5993f6             ECO, routed      +23.2  0       -4.3   261
 e18    e17 and a third step, hold 8   ECO, routed      +22.1  0       +2.6             0                  ``m12_release_1_3.rst``
 e19    e17 and a third step, hold 14  ECO, routed      -7.8   2 ends  +4.5   532       0                  ``m12_release_1_3.rst``
 e20    e17, SRAM hold 12 ps more      ECO, routed      -4.8   1 end   +2.4   752       0                  ``m12_release_1_3.rst``
+e21    clock nets held, touch step    ECO, routed      +21.2  0       +7.5   261       0     20,272 (58%) ``e21_power_trials.rst``
+e22    e21, RVT limit repair          ECO, routed      +21.3  0       +6.0   261       0     20,265 (58%) ``e21_power_trials.rst``
+e23    e22, limits 20% in hand        ECO, routed      +19.4  0       +7.5   261       0     20,278 (58%) ``e21_power_trials.rst``
+e24    e22, hold cells' nets held     ECO, routed      +22.5  0       +4.7   261       0     20,266 (58%) ``e21_power_trials.rst``
+e25    e24 with 20%, touch setup 21   ECO, routed      +20.2  0       +7.7   261       0     20,278 (58%) ``e21_power_trials.rst``
+e26    e24's closure, touch 20%       ECO, routed      +20.9  0       +5.4   261       0     20,276 (58%) ``e21_power_trials.rst``
+e27    1.3 ECO at 62a9817             ECO, routed      +22.3  0       +8.0   261       0     20,278 (58%) ``e21_power_trials.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -81,7 +88,9 @@ overflow is that of the pads step's incremental global route, read from its log,
 route takes the nets of every changed cell (``e03_power_trials.rst``). The closure steps' routes printed no
 count of edges over capacity. e07 was stopped in the pads step's detailed route. The area of
 e03 to e12 is the cell area of our run of sign-off's power step on each layout, plus the
-84.4 um2 of taps and the 11,798 um2 of the macros, as in m08 to m11.
+84.4 um2 of taps and the 11,798 um2 of the macros, as in m08 to m11. Trials e21 to e27 share
+e21's pads step and so its overflow; their rows give the layout of the last step that each ran,
+the touch step, measured the same way (``e21_power_trials.rst`` has each closure too).
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
