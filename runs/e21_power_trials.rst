@@ -93,7 +93,7 @@ e27 is the script of 62a9817 at the make rules' margins (touch setup 22 ps,
 limits 20%). It meets every goal of release 1.3 that a trial can measure:
 logic power 13.772 mW (-10.05% against 15.311 mW; the goal is at most
 13.780 mW), cell area 8,395.9 um2 (-5.8%), setup +22.3 ps at SS, hold +8.0
-(func) and +8.4 ps (shift) at FF, no pin over the slew or load limit at SS or
+(func) and +8.4 ps (shift) at FF, no pin over the slew or load limit at SS, TT or
 FF, no tap moved. The power margin is 8 uW. Its change report counts 390 of
 the 473 clock nets drawn again against release 1.2, all of them nets at the
 347 leaf buffers that the pads step sizes down (their input branches and
