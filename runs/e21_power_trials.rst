@@ -7,9 +7,15 @@ What was run
 Each trial ran ``eco/power/power_eco.tcl`` step by step in a scratch build from
 release 1.2's routed layout of the working build, at eight threads, with the
 make rules' margins (hold 8 ps, recovery 25 ps, pads setup 20 ps, closure
-setup 23 ps) unless a row says otherwise. e22 to e27 reuse e21's pads step,
-whose script did not change after it (its hold cells are new and have no wires
-when the routing starts, and its held clock nets are the same). Each layout
+setup 23 ps) unless a row says otherwise. e22 to e27 reuse e21's pads step.
+Its cells and wires are the same under the later script (its hold cells are
+new and have no wires when the routing starts, and its held clock nets are the
+same), but not their names: e21's script numbered the shift mode's hold cells
+from twice the count of the functional mode's (``power_hold5237`` on), since it
+counted a dictionary's keys and values, and the later script numbers them on
+from the functional mode's (``power_hold2619`` on). Run m13 built the pads step
+with the later script, and its closure and touch steps gave e25's and e27's
+reports figure for figure, and its change report e27's. Each layout
 was measured as e17 was (``runs/m12_release_1_3.rst``): its DEF written, OpenROAD's
 extraction, ``flow/route_slack.tcl`` for both modes at SS and FF, logic power
 and cell area by the scratch copy of ``eco/power/trial_power.tcl``, and
