@@ -1647,20 +1647,56 @@ Figures named "OpenROAD" come from the trials' own runs of
        levels, the ring_clk tree, the trunk, the SRAM drivers and the gates
        stay.
      - Run m12's clock checks: insertion 280.6 to 321.1 ps and skew 40.5 ps
-       at SS, gate share 92.8%, every enable met. Open: the checks judge the
-       midpoint of the early and late arrival, and no check holds the late
-       arrival to 350 ps.
-   * - P4, open. The released routing does not stay.
+       at SS, gate share 92.8%, every enable met, late arrival 345.3 ps at
+       most. Runs m13 and m14: insertion 283.0 to 336.9 ps and skew 53.9 ps,
+       with the late arrival over 350 ps at 1,015 pins (P6). Open: the
+       checks judge the midpoint of the early and late arrival, and no
+       check holds the late arrival to 350 ps.
+   * - P4, closed. The released routing did not stay.
      - As P4, at 9543e1c.
      - medium
-     - The frozen table's reason and the script now say that the router
-       draws again the nets of every changed cell, most nets of the block.
-       The clock nets' wires are not held.
-     - None. Run m12 routed 39,074 nets again (sign-off's count). Trials
-       e17 to e19 show the cost: each routing pass of the closure drew SRAM
-       clock nets again, and the hold at SRAM data inputs at FF came out 5
-       to 12 ps below the step's own reading (-4.3 ps in e17). Holding the
-       clock nets' wires is the next fix.
+     - Before each detailed route the ECO makes every clock net, and every
+       net of a hold cell, that keeps its wire a special net with special
+       wires of the same shapes, sets its wire aside and puts it back
+       afterwards (62a9817). The change report counts the clock nets whose
+       wires differ from release 1.2's, and the frozen table's reason says
+       which. A third step (touch) repairs on the extraction of the
+       closure's layout what the closure's estimates missed.
+     - Trials e21 to e27 (``runs/e21_power_trials.rst``); run m13 at
+       da1d877 and m14 at 1c4e6e2: 390 of the 473 clock nets drawn again,
+       all at the 347 leaf buffers sized down (their branches and leaves),
+       no SRAM clock, SRAM branch or trunk net among them; hold +8.0 ps at
+       FF in both modes in sign-off. The held wires lost their spacing rule
+       (P6).
+   * - P6, open. Held clock wires lose their non-default spacing.
+     - A held net is a special net while the router works. The clock nets
+       with a non-default rule (double spacing, and the trunk and SRAM
+       rules) kept release 1.2's wires but gained capacitance, which can
+       only be coupling to new neighbours; the probable cause is that the
+       router keeps only the layer's own spacing to special shapes, not the
+       rule's. On m13's layout ``clknet_0__011676_`` has
+       28.2 fF against 20.2 fF on release 1.2's extraction,
+       ``_011681_`` 13.8 against 8.9 fF and ``clk_pad7090`` 12.4 against
+       8.9 fF, and the nets named ``clk*`` with the gates' outputs together
+       2.316 against 2.222 pF. The bank
+       regions' registers now clock 15 to 18 ps later than in m12 (mean
+       early arrival at SS 306.5 and 307.6 ps against 291.8 and 289.9 ps),
+       so the skew at SS rose from 40.5 to 53.9 ps and the late arrival
+       exceeds 350 ps at 1,015 core_clk pins (362.8 ps at worst, at
+       ``u_bufmgr.g_bank[5].u_bank.sram_data[57]``); the midpoint that the
+       clock checks judge is 336.9 ps at most.
+     - medium
+     - Keep the rule's spacing free around each held wire during the
+       route, or hold only the nets without a rule and the SRAM clock nets.
+       Two probes of the pads step on layers M4 and up did not serve:
+       special shapes widened by the rule's spacing less the layer's (p1)
+       left 413 router violations against the widened shapes (width table
+       and spacing), and routing obstructions of that width around the
+       wires (p2) left 640, where wires of other held nets lie inside them.
+       Run the clock checks on every trial.
+     - Run m13's and m14's clock checks, m12's for comparison. Probes p1 and
+       p2: the pads step's router report, with a scratch copy of the script;
+       neither went further.
    * - P5, closed. The recovery takes the pick loop to its margin.
      - As P5, at 9543e1c.
      - low
