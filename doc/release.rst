@@ -9,57 +9,53 @@ the function as it is: the same RTL, bench and netlist logic, in fewer and
 smaller cells. The flow had padded hold in short buffers against its own clock
 estimate with a 10 ps margin, and on the extracted clock most padded ends need
 less. The ECO (``eco/power/power_eco.tcl``, run by ``make power-eco`` on release
-1.2's routed database) takes those 7,773 pads out, gives the setup slack
+1.2's routed database) works in three steps, each a flow variant with its own
+database. The pads step takes those 7,773 pads out, gives the setup slack
 beyond 25 ps at SS to RVT and smaller cells, sizes flops of drive x2 to x4 down
 to x1 where setup allows, takes the last buffers of core_clk's tree a size
 down, and pads hold again in the kit's hold cells (HB1xp67 to HB4xp67 in RVT)
-to 8 ps at FF in both modes. A closure step then mends the design rules,
-setup and hold on OpenROAD's extraction of that layout. Every clock driver and
-port buffer keeps its cell. The plan's Power and area section gives the
-measurement of release 1.2 that led to these means, and the trials (runs
-e03 to e16) the choices among them.
+to 8 ps at FF in both modes. The closure step, on OpenROAD's extraction of
+that layout, reads the constraints again, repairs the slew and load limits in
+RVT cells with 20% of each limit in hand, and mends setup to 23 ps and hold to
+8 ps. The touch step does the same once more on the extraction of the
+closure's layout, with setup to 22 ps. Every clock driver and port buffer
+keeps its cell, every tap its place, and in each detailed route the clock nets
+and the hold cells' nets that no change reaches keep their wires (held as
+special nets). The plan's Power and area section gives the measurement of
+release 1.2 that led to these means, and the trials (runs e03 to e27) the
+choices among them.
 
-Release 1.3 as built by run m12 (``make signoff`` on a clean checkout of
-e91717b, eight threads) is not signed off. The run rebuilt releases 1.0, 1.1
-and 1.2 byte for byte against their checksums, and built release 1.3 with the
-DEF of trial e16 (``33a74f14``). Its sign-off (``signoff/txs_power.toml``) met
-every goal, release 1.3's own among them, passed equivalence with release
-1.2's netlist and RTL, the frozen table against release 1.2's layout, the
-bench, coverage, mutants, IR, DRC, LVS and timing in both modes at every
-corner, and failed two checks:
-
-- placement: the ECO's repairs moved 149 of the 2,896 taps, and 5,068 cells
-  stand more than 30 um from a tap;
-- electrical: some hold cells drive more than their slew and load limits
-  allow (524 pins over 320 ps at SS, five over the load limit).
-
-Every own check passed on that layout (frozen table, census, route slack,
-clock checks, scan shift, four-state check, views with their read-backs).
-The script that followed (b5993f6) puts every tap back in its released place
-before it legalizes and repairs the design rules in the closure step. Its
-trial e17 has no tap moved and no slew or load violation at SS, but the
-closure's routing drew SRAM clock nets again and left ten SRAM inputs 4.3 ps
-short of hold at FF; a third pass of the closure did not converge (trials e18
-and e19), nor did more hold in hand at the SRAM inputs (e20). That script has been through trials only
-(``runs/m12_release_1_3.rst``), not through a release run.
+Release 1.3 is signed off by run m14 (``make signoff`` on a clean checkout of
+1c4e6e2, eight threads): SIGNOFF PASS, 29 checks passed, every goal met, every
+own check passed, and releases 1.0, 1.1 and 1.2 rebuilt byte for byte against
+their checksums. Run m13 at da1d877 had built the same layout and failed only
+because ``signoff/pending`` still held the two rows of m12's failures, under
+which nothing failed any more (``runs/m14_release_1_3.rst``). m12 at e91717b,
+the first release run of 1.3, had failed on moved taps and hold cells over
+their slew and load limits; the fixes and trials since are in
+``runs/m12_release_1_3.rst`` and ``runs/e21_power_trials.rst``.
 
 ECO
 ~~~
 
 =================================== ================================================
-item                                release 1.3 (m12)
+item                                release 1.3 (m14)
 =================================== ================================================
 hold pads taken out                 7,773 of 7,827; 54 next to held port buffers
                                     stay
-cells added                         2,909: 2,794 hold cells (HB1xp67 to HB4xp67,
-                                    RVT) and the closure step's buffers
-cells resized                       39,582, of which 35,924 threshold swaps in
+cells added                         3,144: 2,874 hold cells (HB1xp67 to HB4xp67
+                                    in the pads step, buffers in the closure and
+                                    touch steps) and 270 buffers of the setup and
+                                    limit repairs
+cells resized                       39,608, of which 35,940 threshold swaps in
                                     place; 448 flops to x1; 347 clock leaf
                                     buffers a size smaller
-cells moved                         249 (the repairs' own moves, taps among them)
-fill and decap under new cells      964 removed, the gaps filled afresh
-nets routed again                   52,987 without wires before detailed
-                                    routing (sign-off counts 39,074 changed)
+cells moved                         102 (the repairs' own moves; no tap)
+fill and decap under new cells      1,142 removed, the gaps filled afresh
+nets routed again                   54,717 without wires before the three
+                                    detailed routes (sign-off counts 39,373
+                                    changed); 390 of 473 clock nets, all at the
+                                    resized leaf buffers
 frozen table                        ports, pins, pin order, outline, logic,
                                     placement, clock tree and the grid on M8 and
                                     M9 against release 1.2; the removed, moved and
@@ -70,47 +66,50 @@ Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================== ================= ==============================
-figure                              1.2 (m10)         1.3 (m12)
+figure                              1.2 (m10)         1.3 (m14)
 =================================== ================= ==============================
-logic power at the workload         15.311 mW         13.725 mW (-10.4%, goal -10%)
-power_mw (with the macros)          67.420 mW         65.833 mW
-clock / sequential / combinational  3.631 / 7.638 /   3.342 / 7.317 / 3.066 mW
+logic power at the workload         15.311 mW         13.773 mW (-10.05%, goal -10%)
+power_mw (with the macros)          67.420 mW         65.882 mW
+clock / sequential / combinational  3.631 / 7.638 /   3.360 / 7.293 / 3.120 mW
                                     4.042 mW
-``cell_area_um2``                   8,917.5 um2       8,369.3 um2 (-6.1%, goal -4%)
-placed standard cells               61,397            56,533
-setup slack, SS, func / shift       +56.2 / +1044.3   +23.6 / +1039.6 ps (goal +20)
-hold slack, FF, func / shift        +3.4 / +3.4 ps    +11.5 / +11.5 ps (goal +5)
-hold slack, SS                      +17.9 ps          +35.9 ps
-insertion and skew, SS (own)        285.0-315.9, 30.9 280.6-321.1, 40.5 ps
-gate share, enables (own)           92.8%, +619.5 /   92.8%, +577.6 / +102.4 ps
+``cell_area_um2``                   8,917.5 um2       8,395.9 um2 (-5.8%, goal -4%)
+placed standard cells               61,397            56,768
+setup slack, SS, func / shift       +56.2 / +1044.3   +22.3 / +1041.1 ps (goal +20)
+hold slack, FF, func / shift        +3.4 / +3.4 ps    +8.0 / +8.0 ps (goal +5)
+hold slack, SS                      +17.9 ps          +25.6 ps
+insertion and skew, SS (own)        285.0-315.9, 30.9 283.0-336.9, 53.9 ps
+gate share, enables (own)           92.8%, +619.5 /   92.8%, +571.2 / +103.2 ps
                                     +93.3 ps
 SLVT share (own)                    2.5%              2.4%
 static IR drop, VDD                 1.58%             1.58%
-utilization                         59.1%             57.5%
+utilization                         59.1%             57.6%
+slew and load limits, taps          met               met
 workload, latency, flush and        as in release 1.1 unchanged
 refill goals
 RTL lines / branches covered        99.6% / 98.9%     99.6% / 98.9%
 mutants caught, all / control       96.7% / 100%      96.7% / 100%
-sign-off                            SIGNOFF PASS      SIGNOFF FAIL (placement,
-                                                      electrical)
+sign-off                            SIGNOFF PASS      SIGNOFF PASS
 =================================== ================= ==============================
 
 The power came off the hold pads, the flops, the netlist logic, the clock
 tree and the buffers, in that order (plan, Power and area). The recovery takes
 every path with slack to spare to its margin, the pick loop and the NEXT read
-address among them, so a later functional ECO starts from about +23 ps there.
+address among them, so a later functional ECO starts from +23.5 ps (pool
+counter) and +23.9 ps (NEXT read address) there, on OpenROAD's timing of the
+m14 layout; the worst path is an ingress register at +22.3 ps.
+The margin on the power goal is 7 uW.
 
 Known faults and limitations of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Not signed off: taps and the slew and load limits in m12, hold at SRAM inputs
-  in the trial of the script that fixes them, as above.
-- The ECO routes most nets again, SRAM clock nets among them, which moves
-  their SRAMs' clock at each routing pass (review table, P4). The clock checks judge insertion on the midpoint of the early and late
-  arrival (P3).
+- While the router works, the held clock nets are special nets, and the new
+  wires came closer to those with a non-default spacing rule: the bank
+  regions clock 15 to 18 ps later than in m12, the skew at SS is 53.9 ps
+  (limit 80), and the late arrival exceeds 350 ps at 1,015 core_clk pins
+  (362.8 ps at worst) while the midpoint that the clock checks judge stays at
+  336.9 ps (review table, P6 and P3).
 - The router's power recovery either keeps its whole result or takes it
-  back; the script runs it again with 3 ps more margin when it is taken back,
-  and its message names the last margin tried even when none was kept.
+  back; the script runs it again with 3 ps more margin when it is taken back.
 - Release 1.2's limitations hold for release 1.3 too.
 
 Release 1.2

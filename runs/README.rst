@@ -63,6 +63,8 @@ e24    e22, hold cells' nets held     ECO, routed      +22.5  0       +4.7   261
 e25    e24 with 20%, touch setup 21   ECO, routed      +20.2  0       +7.7   261       0     20,278 (58%) ``e21_power_trials.rst``
 e26    e24's closure, touch 20%       ECO, routed      +20.9  0       +5.4   261       0     20,276 (58%) ``e21_power_trials.rst``
 e27    1.3 ECO at 62a9817             ECO, routed      +22.3  0       +8.0   261       0     20,278 (58%) ``e21_power_trials.rst``
+m13    whole block at da1d877         1.3 FAIL (rows)  +22.3  0       +8.0   261       0     20,278 (58%) ``m14_release_1_3.rst``
+m14    whole block at 1c4e6e2         1.3 PASS         +22.3  0       +8.0   261       0     20,278 (58%) ``m14_release_1_3.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

@@ -1,5 +1,5 @@
 e21 to e27: the power ECO with held clock wires and a touch step
-===============================================================
+================================================================
 
 What was run
 ------------

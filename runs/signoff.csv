@@ -69,20 +69,20 @@ txs_power,bench_refill_priority_min_words_per_cycle,1
 txs_power,bench_refill_priority_top_share_min,1
 txs_power,bench_refill_priority_wrr_share_max,0.8
 txs_power,bench_refill_priority_wrr_share_min,0.8
-txs_power,cell_area_um2,8369.31
+txs_power,cell_area_um2,8395.86
 txs_power,core_area_um2,35220.3
 txs_power,die_area_um2,36304.3
 txs_power,excepted_endpoints,2056
 txs_power,exceptions,12
-txs_power,hold_slack_ns,0.011501
-txs_power,logic_power_mw,13.7245
+txs_power,hold_slack_ns,0.008014
+txs_power,logic_power_mw,13.773
 txs_power,max_delays_ns,1.111
 txs_power,period_ns,1.111
-txs_power,power_mw,65.8332
-txs_power,setup_slack_ns,0.023647
+txs_power,power_mw,65.8822
+txs_power,setup_slack_ns,0.022291
 txs_power,synth_cells,46984
 txs_power,timed_endpoints,45070
-txs_power,wire_length_um,675876
+txs_power,wire_length_um,673980
 txs_refill,bench_credit_latency_cycles,5
 txs_refill,bench_egress_gbps,109.05
 txs_refill,bench_egress_words_per_cycle,1
