@@ -295,32 +295,16 @@ name_new_cells power_hold
 note_slack shift "hold padded"
 set moments {before "pads out" recovered "flops down" "leaves changed" "setup mended" "hold padded"}
 
-} elseif {$step eq "touch"} {
-# The closure judges the nets that it draws anew on estimates, and once they are routed a few
-# SRAM data inputs came out under the hold margin (trial e21: 1.4 ps at FF) and a few hold cells
-# over the slew limit. On OpenROAD's extraction of the closure's layout, where only the nets
-# that this step changes are estimated, the same repairs run once more: limits, setup to a
-# margin of its own (POWER_SETUP_MARGIN), hold in both modes.
-set pad_count 0
-set pad_nets {}
-repair_limits
-note_slack func "limits mended"
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
-name_new_cells power_setup
-note_slack func "setup mended"
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-name_new_cells power_touch_hold
-note_slack func "hold mended"
-use_mode shift
-note_slack shift before
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-name_new_cells power_touch_hold
-note_slack shift "hold mended"
-set moments {before "limits mended" "setup mended" "hold mended"}
 } else {
-# Slew and load limits first: a hold cell of the pads step can drive more than its own limits
-# allow (the first release run found 524 pins over the 320 ps slew limit at SS), then setup
-# where the new cells' wires cost it, then hold where they left it short, in both modes.
+# closure: slew and load limits first, since a hold cell of the pads step can drive more than its
+# own limits allow (the first release run found 524 pins over the 320 ps slew limit at SS), then
+# setup where the new cells' wires cost it, then hold where they left it short, in both modes.
+# touch: the closure judges the nets that it draws anew on estimates, and once they are routed a
+# few SRAM data inputs came out under the hold margin (trial e21: 1.4 ps at FF) and a few hold
+# cells over the slew limit. On OpenROAD's extraction of the closure's layout, where only the
+# nets that this step changes are estimated, the same repairs run once more, setup to a margin of
+# its own (POWER_SETUP_MARGIN).
+set hold_prefix [expr {$step eq "touch" ? "power_touch_hold" : "power_fix_hold"}]
 set pad_count 0
 set pad_nets {}
 repair_limits
@@ -329,12 +313,12 @@ repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_
 name_new_cells power_setup
 note_slack func "setup mended"
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-name_new_cells power_fix_hold
+name_new_cells $hold_prefix
 note_slack func "hold mended"
 use_mode shift
 note_slack shift before
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-name_new_cells power_fix_hold
+name_new_cells $hold_prefix
 note_slack shift "hold mended"
 set moments {before "limits mended" "setup mended" "hold mended"}
 }
