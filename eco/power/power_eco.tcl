@@ -510,7 +510,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/${step}_route_drc.rpt -verbose 1
 foreach item $held {
   lassign $item net wire swire special_iterms
   if {[$net getWire] ne "NULL"} {
-    error "power ECO: the router drew a wire of the held clock net [$net getName]"
+    error "power ECO: the router drew a wire of the held net [$net getName]"
   }
   odb::dbSWire_destroy $swire
   $net clearSpecial
