@@ -35,11 +35,16 @@ $(CLOCK_RUNS)/%.tsv: $(CLOCK_DB) $(if $(filter spef:%,$(CLOCK_PARASITICS)),$(CLO
 CLOCK_DATA = $(foreach run,func_SS func_FF shift_SS shift_FF,$(CLOCK_RUNS)/$(run).tsv)
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py
 
-# Insertion and skew of core_clk, both judged before the target fails
+# Insertion, skew and late arrival of core_clk, all judged before the target fails. With a key
+# set, a late-arrival miss listed in signoff/pending as own:KEY:late-arrival does not fail.
+CLOCK_PENDING_KEY ?=
+
 clock-report: $(CLOCK_DATA)
 	status=0; \
 	$(CLOCK_REPORT) insertion --runs $(CLOCK_RUNS) || status=1; \
 	$(CLOCK_REPORT) skew --runs $(CLOCK_RUNS) || status=1; \
+	$(CLOCK_REPORT) late --runs $(CLOCK_RUNS) \
+	  $(if $(CLOCK_PENDING_KEY),--pending signoff/pending --key $(CLOCK_PENDING_KEY)) || status=1; \
 	[ $$status -eq 0 ]
 
 gate-share enable-slack utilization vt-share clock-slew: $(CLOCK_DATA)
@@ -75,9 +80,20 @@ CLOCK_CASE = tests/cases/clock_bad
 CLOCK_CUT_CASE = tests/cases/clock_cut
 CLOCK_CASE_LOG = $(PNR_BUILD)/clock/case/checks.log
 
+# A late-arrival miss listed in a pending list passes, and a listed row with nothing failing under
+# it fails. Rows of other keys change nothing, and a list that cannot be read cannot be judged.
+CLOCK_LATE_PASS = tests/cases/clock_late_pass
+CLOCK_LATE_PENDING = tests/cases/clock_late_pending.txt
+
+# late_case RUNS,OPTIONS,EXIT,LINE: the late check on a case's figures gives the exit and the line
+late_case = status=0; $(CLOCK_REPORT) late --runs $(1) $(2) > $(CLOCK_CASE_LOG) 2>&1 || status=$$?; \
+	if [ $$status -eq $(3) ] && grep -qF '$(4)' $(CLOCK_CASE_LOG); then \
+	  echo "clock-checks-case: late on $(notdir $(1)) $(2): exit $(3), $(4)"; \
+	else echo "clock-checks-case: late on $(notdir $(1)) $(2) gave exit $$status"; tail -3 $(CLOCK_CASE_LOG); exit 1; fi
+
 clock-checks-case:
 	@mkdir -p $(dir $(CLOCK_CASE_LOG))
-	@for check in insertion skew gate-share enables utilization vt-share clock-slew; do \
+	@for check in insertion skew late gate-share enables utilization vt-share clock-slew; do \
 	  status=0; $(CLOCK_REPORT) $$check --runs $(CLOCK_CASE) --sdc $(CLOCK_CASE)/limits.sdc \
 	    > $(CLOCK_CASE_LOG) 2>&1 || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "clock-checks-case: $$check gave exit $$status on the bad layout"; exit 1; }; \
@@ -91,3 +107,14 @@ clock-checks-case:
 	@status=0; $(CLOCK_REPORT) gate-share --runs $(CLOCK_CUT_CASE) > $(CLOCK_CASE_LOG) 2>&1 || status=$$?; \
 	[ $$status -eq 2 ] || { echo "clock-checks-case: a run cut short gave exit $$status"; exit 1; }; \
 	echo "clock-checks-case: a run cut short cannot be judged, as it must ($$(tail -1 $(CLOCK_CASE_LOG)))"
+	@$(call late_case,$(CLOCK_CASE),--pending $(CLOCK_LATE_PENDING) --key case,0,late: OPEN)
+	@grep "^LISTED late:" $(CLOCK_CASE_LOG) | sed 's/^LISTED //; s/ (own:case:late-arrival: .*)$$//' | sort \
+	  > $(CLOCK_CASE_LOG).found; \
+	grep "^late:" $(CLOCK_CASE)/expected.txt | sort > $(CLOCK_CASE_LOG).expected; \
+	cmp -s $(CLOCK_CASE_LOG).found $(CLOCK_CASE_LOG).expected \
+	  || { echo "clock-checks-case: the listed misses are not the bad layout's"; \
+	       diff $(CLOCK_CASE_LOG).expected $(CLOCK_CASE_LOG).found; exit 1; }
+	@$(call late_case,$(CLOCK_CASE),--pending $(CLOCK_LATE_PENDING) --key absent,1,late: FAIL)
+	@$(call late_case,$(CLOCK_LATE_PASS),,0,late: PASS)
+	@$(call late_case,$(CLOCK_LATE_PASS),--pending $(CLOCK_LATE_PENDING) --key case,1,FAIL late: nothing fails under own:case:late-arrival; remove the row)
+	@$(call late_case,$(CLOCK_CASE),--pending $(CLOCK_LATE_PASS)/absent --key case,2,late: cannot judge)

@@ -106,6 +106,29 @@ def spread(leaves, label):
                 mean=sum(times) / len(times), high=max(times), skew=max(times) - min(times))
 
 
+def late_spread(leaves, label):
+    """Pins, pins over the limit, and the latest pin of the late arrival at a group of leaves."""
+    if not leaves:
+        raise Unreadable(f"no clock leaves in {label}")
+    missing = [leaf["pin"] for leaf in leaves if leaf["late"] is None]
+    if missing:
+        raise Unreadable(f"{len(missing)} clock leaves of {label} have no late arrival, such as {missing[0]}")
+    latest = max(leaves, key=lambda leaf: leaf["late"])
+    return dict(count=len(leaves), over=sum(1 for leaf in leaves if leaf["late"] > INSERTION_LIMIT_PS),
+                high=latest["late"], pin=latest["pin"])
+
+
+def late_table(run, domains):
+    """Per region and for the whole clock: the late arrival."""
+    leaves = domain_leaves(run, domains)
+    regions = {}
+    for leaf in leaves:
+        regions.setdefault(leaf["region"], []).append(leaf)
+    table = {region: late_spread(regions[region], region) for region in sorted(regions)}
+    table["all"] = late_spread(leaves, "the clock")
+    return table
+
+
 def insertion_table(run, domains):
     """Per region and for the whole clock: spread of the insertion."""
     leaves = domain_leaves(run, domains)
@@ -155,6 +178,33 @@ def check_skew(runs, figures):
                      f"{whole['macros']} of them SRAM pins (at most {SKEW_LIMIT_PS:.0f} ps).")
         if whole["skew"] > SKEW_LIMIT_PS:
             failures.append(f"skew {whole['skew']:.1f} ps exceeds {SKEW_LIMIT_PS:.0f} ps in func at {corner}")
+    return lines, failures
+
+
+def check_late(runs, figures):
+    func = late_table(runs[("func", "SS")], ("core",))
+    shift = late_table(runs[("shift", "SS")], ("core",))
+    pins = {run: {leaf["pin"] for leaf in domain_leaves(runs[run])} for run in (("func", "SS"), ("shift", "SS"))}
+    if pins[("func", "SS")] != pins[("shift", "SS")]:
+        raise Unreadable("the core_clk pins in shift at SS are not those in func at SS")
+    figures["late func SS"] = func
+    figures["late shift SS"] = shift
+
+    limit = f"{INSERTION_LIMIT_PS:.0f} ps"
+    whole = func["all"]
+    lines = [f"core_clk late arrival in func at SS: at most {whole['high']:.1f} ps at {whole['pin']}, "
+             f"{whole['over']} of {whole['count']} pins over {limit}."]
+    rows = [["core_clk" if region == "all" else region, entry["count"], entry["over"], f"{entry['high']:.1f}",
+             entry["pin"], shift[region]["over"], f"{shift[region]['high']:.1f}"] for region, entry in func.items()]
+    lines += rst_table(["region", "pins", f"over {limit}", "latest (ps)", "latest pin", f"shift over {limit}",
+                        "shift latest (ps)"], rows)
+    lines.append(f"scan_clk late arrival in shift at SS at the same pins: at most {shift['all']['high']:.1f} ps at "
+                 f"{shift['all']['pin']}, {shift['all']['over']} pins over {limit}. Reported only: in shift the "
+                 "root mux passes scan_clk, so core_clk reaches no register and its limit does not apply.")
+
+    failures = [f"late arrival {entry['high']:.1f} ps at {entry['pin']} exceeds {limit} in func at SS "
+                f"({entry['over']} of {entry['count']} pins of {region} over)"
+                for region, entry in func.items() if region != "all" and entry["over"]]
     return lines, failures
 
 
@@ -269,12 +319,28 @@ def check_clock_slew(runs, figures, sdc_files):
 CHECKS = {
     "insertion": (check_insertion, [("func", "SS"), ("func", "FF")]),
     "skew": (check_skew, [("func", "SS"), ("func", "FF")]),
+    "late": (check_late, [("func", "SS"), ("shift", "SS")]),
     "gate-share": (check_gate_share, [("func", "SS")]),
     "enables": (check_enables, RUNS),
     "utilization": (check_utilization, [("func", "SS")]),
     "vt-share": (check_vt_share, [("func", "SS")]),
     "clock-slew": (check_clock_slew, RUNS),
 }
+
+
+def listed_reason(pending, key):
+    """Reason of the own:KEY:late-arrival row of a pending list, or None where it has none."""
+    name = f"own:{key}:late-arrival"
+    try:
+        rows = [line.split(None, 1) for line in pending.read_text().splitlines()]
+    except UnicodeDecodeError as error:
+        raise Unreadable(f"{pending}: {error}")
+    reasons = [row[1].strip() if len(row) > 1 else "" for row in rows if row and row[0] == name]
+    if len(reasons) > 1:
+        raise Unreadable(f"{pending} lists {name} {len(reasons)} times")
+    if reasons and not reasons[0]:
+        raise Unreadable(f"{pending}: {name} gives no reason")
+    return reasons[0] if reasons else None
 
 
 def run_check(name, runs, figures, sdc_files):
@@ -368,19 +434,20 @@ def describe_trunk(layout, masters, slow, fast):
     return lines
 
 
-def region_rows(tables, clock):
+def region_rows(tables, late, clock):
     rows = []
     for region in [name for name in tables["SS"] if name != "all"] + ["all"]:
         row = [clock if region == "all" else region, tables["SS"][region]["count"], tables["SS"][region]["macros"]]
         for corner in ("SS", "FF"):
             entry = tables[corner][region]
             row += [f"{entry['low']:.1f}", f"{entry['mean']:.1f}", f"{entry['high']:.1f}", f"{entry['skew']:.1f}"]
+        row += [f"{late[region]['high']:.1f}", late[region]["over"]]
         rows.append(row)
     return rows
 
 
 REGION_HEADER = ["region", "pins", "SRAM", "SS min", "SS mean", "SS max", "SS skew",
-                 "FF min", "FF mean", "FF max", "FF skew"]
+                 "FF min", "FF mean", "FF max", "FF skew", "SS late max", f"late over {INSERTION_LIMIT_PS:.0f}"]
 
 
 def verdict(failures, name):
@@ -421,7 +488,9 @@ def document(runs, results, failures, figures, layout, masters, image, generator
              f"{PARASITICS.get(slow['parasitics'], slow['parasitics'])} and the corners' libraries with the 5% "
              "derates of the constraints. Insertion "
              "is the rising arrival at a register or SRAM clock pin, midway between the early and the late "
-             "arrival. The SRAM views are typical only, so the figures at their clock pins are estimates.", ""]
+             "arrival. The 350 ps limit applies to the late arrival, which carries the 5% late derate, at every "
+             "core_clk register and SRAM clock pin in func at SS. The SRAM views are typical only, so the "
+             "figures at their clock pins are estimates.", ""]
     if image:
         lines += [f".. image:: {image}", "   :width: 100%", "",
                   "The trunk as routed (M6 red, M7 dark blue, lower layers grey) over the placed cells. Registers "
@@ -439,9 +508,14 @@ def document(runs, results, failures, figures, layout, masters, image, generator
     worst_hold = min((table[(name, mode, "hold")] for name in names for mode in ("func", "shift")
                       if table[(name, mode, "hold")]), default=None)
     insertion = figures["insertion func SS"]
+    late, shift = figures["late func SS"]["all"], figures["late shift SS"]["all"]
     rows = [
         ["core_clk insertion, func, SS", f"<= {INSERTION_LIMIT_PS:.0f} ps",
          f"{insertion[0]:.1f} to {insertion[1]:.1f} ps", verdict(failures, "insertion")],
+        ["core_clk late arrival, func, SS", f"<= {INSERTION_LIMIT_PS:.0f} ps",
+         f"{late['high']:.1f} ps, {late['over']} of {late['count']} pins over", verdict(failures, "late")],
+        ["scan_clk late arrival at the same pins, shift, SS", "none",
+         f"{shift['high']:.1f} ps, {shift['over']} pins over {INSERTION_LIMIT_PS:.0f} ps", "not judged"],
         ["core_clk skew, SRAM pins included, SS / FF", f"<= {SKEW_LIMIT_PS:.0f} ps",
          f"{figures['skew func SS']:.1f} / {figures['skew func FF']:.1f} ps", verdict(failures, "skew")],
         ["registers behind the regional gates", f">= {100 * GATE_SHARE_MIN:.0f}%",
@@ -491,13 +565,16 @@ def document(runs, results, failures, figures, layout, masters, image, generator
     lines += ["Insertion delay", "---------------", "",
               "Insertion in ps per region in func, on core_clk. The ungated registers hang on the two taps.", ""]
     tables = {corner: insertion_table(runs[("func", corner)], ("core",)) for corner in ("SS", "FF")}
-    lines += rst_table(REGION_HEADER, region_rows(tables, "core_clk"))
-    lines += [""] + results["insertion"][0] + results["skew"][0] + [""]
+    late = late_table(runs[("func", "SS")], ("core",))
+    lines += rst_table(REGION_HEADER, region_rows(tables, late, "core_clk"))
+    lines += [""] + results["insertion"][0] + results["skew"][0] + results["late"][0][:1] + [""]
     lines += ["In shift mode every register runs on scan_clk through the same trees, the ring_clk registers "
-              "included, and every gate is held open. The limits above are for core_clk and are not applied "
-              "to these figures.", ""]
+              "included, and every gate is held open. The root mux passes scan_clk, so core_clk reaches no "
+              "register. The limits above are for core_clk and are not applied to these figures, which are "
+              "given for integration.", ""]
     tables = {corner: insertion_table(runs[("shift", corner)], ("core", "ring")) for corner in ("SS", "FF")}
-    lines += rst_table(REGION_HEADER, region_rows(tables, "scan_clk"))
+    late = late_table(runs[("shift", "SS")], ("core", "ring"))
+    lines += rst_table(REGION_HEADER, region_rows(tables, late, "scan_clk"))
     lines.append("")
 
     lines += ["Gate enables", "------------", "",
@@ -547,7 +624,15 @@ def main():
     parser.add_argument("--layout-name", help="name of the layout in the document, if not the measured path")
     parser.add_argument("--generator", default="scripts/clock_report.py", help="command named in the document")
     parser.add_argument("--out", type=pathlib.Path, help="document to write (reStructuredText)")
+    parser.add_argument("--pending", type=pathlib.Path, help="list of open misses, such as signoff/pending (late)")
+    parser.add_argument("--key", help="KEY of the list's own:KEY:late-arrival row (late)")
     args = parser.parse_args()
+    if (args.pending is None) != (args.key is None):
+        parser.error("--pending and --key go together")
+    if args.pending and args.check not in ("late", "all"):
+        parser.error("--pending lists misses of the late check only")
+    if args.key is not None and (not args.key or ":" in args.key or args.key.split() != [args.key]):
+        parser.error(f"--key '{args.key}' must be one word without a colon")
 
     names = sorted(CHECKS) if args.check in ("all", "document") else [args.check]
     results = {}
@@ -562,6 +647,19 @@ def main():
         for name in names:
             results[name] = run_check(name, runs, figures, args.sdc)
             failures += [f"{name}: {failure}" for failure in results[name][1]]
+
+        # A late-arrival miss that the pending list names is reported and does not fail, and a row
+        # with nothing failing under it fails, as sign-off treats its own rows.
+        listed = []
+        if args.pending:
+            row = f"own:{args.key}:late-arrival"
+            reason = listed_reason(args.pending, args.key)
+            late = [failure for failure in failures if failure.startswith("late:")]
+            if reason is not None and late:
+                listed = [f"{failure} ({row}: {reason})" for failure in late]
+                failures = [failure for failure in failures if failure not in late]
+            elif reason is not None:
+                failures.append(f"late: nothing fails under {row}; remove the row")
         if args.check == "document":
             if not args.def_file or not args.out:
                 raise Unreadable("document needs --def and --out")
@@ -583,9 +681,11 @@ def main():
         print(f"layout: {runs[needed[0]]['layout']}")
         for name in names:
             print("\n".join(results[name][0]))
+        for failure in listed:
+            print(f"LISTED {failure}")
         for failure in failures:
             print(f"FAIL {failure}")
-        print(f"{args.check}: {'FAIL' if failures else 'PASS'}")
+        print(f"{args.check}: {'FAIL' if failures else 'OPEN' if listed else 'PASS'}")
         return 1 if failures else 0
     return 0
 
