@@ -87,10 +87,11 @@ PLACED_DEF = $(PNR_BUILD)/txs_place.def
 include scripts/views.mk
 
 # releases 1.1 (the bounded flush) and 1.2 (the refill hold), each a patch and a functional ECO,
-# and 1.3 (power and area recovery), a physical ECO
+# and 1.3 (power and area recovery) and 1.4 (the clock repaired), physical ECOs
 include eco/flush/flush.mk
 include eco/refill/refill.mk
 include eco/power/power.mk
+include eco/clock/clock.mk
 
 # equivalence of the last netlist of the placement with the RTL, scan held off
 EQUIV_DIR = build/equiv
@@ -116,14 +117,14 @@ include scripts/clock.mk
 
 # releases
 # Release 1.0 is the ECO stage's layout of a clean checkout rebuilt to GDS; releases 1.1 and 1.2
-# are functional ECOs and release 1.3 a physical ECO, each on the layout of the release before
-# it. `make signoff` builds all four, holds the layouts of 1.0, 1.1 and 1.2 to their committed
-# checksums, and signs off release 1.3 in full with its own checks. `make signoff-all` signs off
-# every release in full, each with its own checks. Every step runs, and the target fails if any
-# of them failed.
+# are functional ECOs and releases 1.3 and 1.4 physical ECOs, each on the layout of the release
+# before it. `make signoff` builds all five, holds the layouts of 1.0 to 1.3 to their committed
+# checksums, and signs off release 1.4 in full with its own checks. `make signoff-all` signs off
+# every release in full, each with its own checks; release 1.3's late clock arrival stays open
+# there as its pending row says. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars instead, and compares the figures with the
 # committed record rather than writing it. A recording run replaces only its own configuration's
-# rows of runs/signoff.csv, so `make signoff` leaves those of 1.0, 1.1 and 1.2 as their last full
+# rows of runs/signoff.csv, so `make signoff` leaves those of 1.0 to 1.3 as their last full
 # sign-off wrote them, and the checksums hold those layouts to that run.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
@@ -134,13 +135,17 @@ REFILL_CONFIG = signoff/txs_refill.toml
 REFILL_CHECKS = refill-frozen refill-equiv refill-bench-base refill-checks release-1.2-check
 POWER_CONFIG = signoff/txs_power.toml
 POWER_CHECKS = power-frozen power-frozen-case power-checks release-check-case
+CLOCKFIX_CONFIG = signoff/txs_clock.toml
+CLOCKFIX_CHECKS = clockfix-frozen clockfix-frozen-case clockfix-checks clock-spacing clock-spacing-case \
+  release-check-case
 
-# The layouts of releases 1.0, 1.1 and 1.2 must rebuild byte for byte.
+# The layouts of releases 1.0 to 1.3 must rebuild byte for byte.
 RELEASE_1_0 = runs/release-1.0.sha256
 RELEASE_1_1 = runs/release-1.1.sha256
 RELEASE_1_2 = runs/release-1.2.sha256
+RELEASE_1_3 = runs/release-1.3.sha256
 
-.PHONY: release-1.0-check release-1.1-check release-1.2-check release-check-case signoff-all
+.PHONY: release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-check-case signoff-all
 
 release-1.0-check: $(FINAL_DEF)
 	sha256sum --check $(RELEASE_1_0)
@@ -150,6 +155,9 @@ release-1.1-check: $(FLUSH_DEF)
 
 release-1.2-check: $(REFILL_DEF)
 	sha256sum --check $(RELEASE_1_2)
+
+release-1.3-check: $(POWER_DEF)
+	sha256sum --check $(RELEASE_1_3)
 
 # A checksum that the layout does not match must fail.
 RELEASE_CASE = tests/cases/release_wrong.sha256
@@ -164,10 +172,10 @@ release-check-case: $(REFILL_DEF)
 # A release is built from committed files only, patches included, and from an empty build.
 define release_start
 	@git diff --quiet HEAD -- || { echo "$@: the checkout has changes; commit them first"; exit 1; }
-	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) > /dev/null \
+	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) $(CLOCKFIX_ECO_FILES) > /dev/null \
 	  || { echo "$@: a release patch or ECO script above is not committed"; exit 1; }
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD) $(REFILL_BUILD) \
-	  $(POWER_BUILD) $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR) $(POWER_VIEWS_DIR)
+	  $(POWER_BUILD) $(CLOCKFIX_BUILD) $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR) $(POWER_VIEWS_DIR) $(CLOCKFIX_VIEWS_DIR)
 	$(MAKE) --no-print-directory synth final
 endef
 
@@ -183,7 +191,8 @@ signoff:
 	$(MAKE) --no-print-directory release-1.0-check || status=1; \
 	$(MAKE) --no-print-directory flush-src flush-eco release-1.1-check || status=1; \
 	$(MAKE) --no-print-directory refill-src refill-eco release-1.2-check || status=1; \
-	$(call eco_release,refill-src power-eco,$(POWER_CONFIG),$(POWER_CHECKS)); \
+	$(MAKE) --no-print-directory power-eco release-1.3-check || status=1; \
+	$(call eco_release,refill-src clock-eco,$(CLOCKFIX_CONFIG),$(CLOCKFIX_CHECKS)); \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 
 signoff-all:
@@ -194,7 +203,8 @@ signoff-all:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
 	$(call eco_release,flush-src flush-eco,$(FLUSH_CONFIG),$(FLUSH_CHECKS)); \
 	$(call eco_release,refill-src refill-eco,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
-	$(call eco_release,refill-src power-eco,$(POWER_CONFIG),$(POWER_CHECKS)); \
+	$(call eco_release,refill-src power-eco,$(POWER_CONFIG),$(POWER_CHECKS) CLOCK_PENDING_KEY=txs_power); \
+	$(call eco_release,refill-src clock-eco,$(CLOCKFIX_CONFIG),$(CLOCKFIX_CHECKS)); \
 	[ $$status -eq 0 ] || { echo "signoff-all: a step above failed"; exit 1; }
 
 clean-syn:

@@ -1,4 +1,5 @@
-# Power and area recovery on release 1.2's routed layout, in three steps (POWER_STEP)
+# Power and area recovery on release 1.2's routed layout, in three steps (POWER_STEP), and release
+# 1.4's clock repair on release 1.3's, in two more
 #
 # pads: the flow padded hold against its own clock estimate, with a margin, in short buffers. On
 # the extracted clock many endpoints need less, and the kit's hold cells give more delay per cell,
@@ -7,6 +8,9 @@
 # paths that the new cells' wires made late, and the hold that they left short, are mended.
 # touch: the same repairs once more on OpenROAD's extraction of the closure's routed layout, for
 # what the closure's estimates missed.
+# respace: release 1.4 takes off the wires of the nets that release 1.3's routing drew inside the
+# spacing rule of a clock net (POWER_REROUTE_NETS) and routes them again, with no cell changed.
+# clock_touch: the touch step's repairs on OpenROAD's extraction of the respaced layout.
 # The netlist's logic, the registers, the clock tree and every untouched cell stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -60,6 +64,7 @@ proc note_slack {mode moment} {
 
 # New cells take the name of the step that made them, for the cell census.
 set named [dict create]
+set prefix [expr {$step eq "clock_touch" ? "clock" : "power"}]
 # Numbers go on from the highest that a step before has given.
 proc name_new_cells {prefix} {
   global block before named
@@ -94,7 +99,7 @@ proc repair_limits {} {
   repair_design -slew_margin $::env(POWER_LIMIT_MARGIN) -cap_margin $::env(POWER_LIMIT_MARGIN)
   unset_dont_use $fast_cells
   cell_choice
-  name_new_cells power_drv
+  name_new_cells ${::prefix}_drv
 }
 
 # Constraints of a mode; the shift constraints come from sign-off's second mode.
@@ -295,6 +300,11 @@ name_new_cells power_hold
 note_slack shift "hold padded"
 set moments {before "pads out" recovered "flops down" "leaves changed" "setup mended" "hold padded"}
 
+} elseif {$step eq "respace"} {
+set pad_count 0
+set pad_nets {}
+set moments {before}
+
 } else {
 # closure: slew and load limits first, since a hold cell of the pads step can drive more than its
 # own limits allow (the first release run found 524 pins over the 320 ps slew limit at SS), then
@@ -304,13 +314,13 @@ set moments {before "pads out" recovered "flops down" "leaves changed" "setup me
 # cells over the slew limit. On OpenROAD's extraction of the closure's layout, where only the
 # nets that this step changes are estimated, the same repairs run once more, setup to a margin of
 # its own (POWER_SETUP_MARGIN).
-set hold_prefix [expr {$step eq "touch" ? "power_touch_hold" : "power_fix_hold"}]
+set hold_prefix [dict get {closure power_fix_hold touch power_touch_hold clock_touch clock_hold} $step]
 set pad_count 0
 set pad_nets {}
 repair_limits
 note_slack func "limits mended"
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
-name_new_cells power_setup
+name_new_cells ${prefix}_setup
 note_slack func "setup mended"
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 name_new_cells $hold_prefix
@@ -401,7 +411,19 @@ foreach inst [concat $added [lmap name $rebuilt {$block findInst $name}]] {
     }
   }
 }
-# A net that lost a pad has pins that its wire never reached.
+# A net that lost a pad has pins that its wire never reached. The respace step reroutes the nets
+# that it is given.
+if {$step eq "respace"} {
+  set channel [open $::env(POWER_REROUTE_NETS)]
+  set pad_nets [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $pad_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      error "power ECO: $::env(POWER_REROUTE_NETS) names $name, which the layout does not have"
+    }
+  }
+  utl::info FLW 989 "[llength $pad_nets] nets inside a clock net's spacing rule routed again."
+}
 foreach name $pad_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
@@ -465,6 +487,11 @@ orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
 # same shapes, with its own wire set aside; afterwards the special wires go and the wire comes
 # back as it was. The hold cells' nets are held because most of them run long to the SRAM inputs
 # near their slew limit.
+# The router keeps the layer's own spacing to a special net, not a non-default rule's, so release
+# 1.3's routing drew wires inside the rules' spacing. Release 1.4's steps leave every net with a
+# rule an ordinary net with its rule and its wire: the router then keeps the rule's spacing to it
+# and redraws only the few of them that give way (trial q2: 11 of 86).
+set hold_ruled [expr {$step ni {respace clock_touch}}]
 proc hold_cell_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
@@ -476,7 +503,8 @@ proc hold_cell_net {net} {
 set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net])} {
+  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net])
+      || (!$hold_ruled && [$net getNonDefaultRule] ne "NULL")} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -504,6 +532,12 @@ foreach net [$block getNets] {
   $wire detach
   $net setSpecial
   lappend held [list $net $wire $swire $special_iterms]
+}
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
 }
 utl::info FLW 990 "[llength $held] clock and hold cell nets held through the detailed route."
 detailed_route -output_drc $::env(REPORTS_DIR)/${step}_route_drc.rpt -verbose 1
@@ -542,6 +576,9 @@ foreach {title names} [list "cells removed" $removed "cells resized" $resized "c
 puts $channel "threshold swaps among the resized cells: [llength $swapped]"
 puts $channel "nets without wires before detailed routing: $rerouted"
 puts $channel "clock and hold cell nets held through the detailed route: [llength $held]"
+if {!$hold_ruled} {
+  puts $channel "nets with a spacing rule routed as ordinary nets: $ruled"
+}
 set columns [concat [list "mode corner check"] $moments]
 set layout "%-24s[string repeat " %12s" [llength $moments]]"
 puts $channel [format $layout {*}$columns]

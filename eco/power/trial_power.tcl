@@ -7,10 +7,10 @@ load_power_session $run $::env(TRIAL_DB) $::env(TRIAL_SPEF)
 # Activity of the ECO's hold cells
 # The activity file knows only the signed-off netlist, so a hold cell that the ECO added gets the
 # activity of the signal at the head of its chain, found through the ECO's other new buffers and
-# inverters. In a zero-delay simulation a buffer toggles exactly as its input does, so this is
-# what a new simulation of the netlist would give.
+# inverters, release 1.4's among them. In a zero-delay simulation a buffer toggles exactly as its
+# input does, so this is what a new simulation of the netlist would give.
 set block [ord::get_db_block]
-set hold_pattern {^power_\w*hold[0-9]+$}
+set hold_pattern {^(power|clock)_\w*hold[0-9]+$}
 
 # chain_source INST gives the pin or port at the head of the chain and whether an odd number of
 # new inverters stands between.
@@ -29,7 +29,7 @@ proc chain_source {inst} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match power_* [$inst getName]] || ![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(power|clock)_} [$inst getName]] || ![regexp {^(BUF|HB|INV)} $master]} {
       return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
     }
     if {[string match INV* $master]} {
@@ -72,7 +72,7 @@ proc class_of {name master} {
   if {[regexp {^clk|u_icg} $name]} { return "clock tree" }
   if {[string match SDF* $master]} { return "flops" }
   if {[regexp {hold[0-9]+$} $name]} { return "hold cells" }
-  if {[regexp {^(rebuffer|input|output|wire|max_|split|load_slew|fanout|power_setup)} $name]} {
+  if {[regexp {^(rebuffer|input|output|wire|max_|split|load_slew|fanout|power_setup|power_drv|clock_setup|clock_drv)} $name]} {
     return "setup, port and design-rule buffers"
   }
   return "netlist logic"
