@@ -1107,8 +1107,9 @@ out putting the path picked last first, since B would then get no read at all.
        and the weights within one group, as in the probe.
      - medium
      - Fixed by the RTL patch at cc0b8cf, with F12 open against it.
-     - Bench case of the 1.2 bench patch (eco/refill/bench.patch had not
-       landed when this review was written, so the lead names the case). The
+     - Bench case ``refill_priority`` of the 1.2 bench patch, inside the
+       ``flush_bound`` run (the patch had not landed when this review was
+       written; the case was named once it had). The
        probe with both paths enabled together gave A every pick after the
        held cycles in groups 3 and 1, and the 4:1 turn order in one group,
        where release 1.1's behaviour alternated.
