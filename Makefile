@@ -169,9 +169,12 @@ release-check-case: $(REFILL_DEF)
 	  echo "release-check-case: the wrong checksum fails, as it must"; \
 	else echo "release-check-case: exit $$status on the wrong checksum"; exit 1; fi
 
-# A release is built from committed files only, patches included, and from an empty build.
+# A release is built from committed files only, patches included, and from an empty build, at the
+# thread count that its checksum was made with.
 define release_start
 	@git diff --quiet HEAD -- || { echo "$@: the checkout has changes; commit them first"; exit 1; }
+	@[ "$(THREADS)" = 8 ] && [ "$(PNR_THREADS)" = 8 ] \
+	  || { echo "$@: the releases' checksums were made at 8 threads, not $(THREADS) and $(PNR_THREADS)"; exit 1; }
 	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) $(CLOCKFIX_ECO_FILES) > /dev/null \
 	  || { echo "$@: a release patch or ECO script above is not committed"; exit 1; }
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD) $(REFILL_BUILD) \

@@ -190,15 +190,57 @@ def nets_of(lines, section):
         yield current
 
 
+def taper_lengths(text, units):
+    """Length in microns of the net's wire written as taper, patches apart."""
+    length = 0
+    for statement in re.split(r"\bNEW\b|\+\s*ROUTED\b", text)[1:]:
+        statement = statement.split("+")[0]
+        if "TAPER" not in statement or "RECT" in statement:
+            continue
+        points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", statement)
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            length += abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))
+    return length / units
+
+
+def routing_text(text):
+    routed = re.search(r"\+\s*ROUTED\b.*", text)
+    return " ".join(routed.group(0).split()) if routed else ""
+
+
+def ruled_nets(path, lef_widths, lef_vias):
+    """rule, taper length and routing text of every net with a rule of a DEF."""
+    units, rules, vias, widths, lines = read_def(path, lef_widths, lef_vias)
+    nets = {}
+    for block in nets_of(lines, "NETS"):
+        text = " ".join(block)
+        rule_name = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", text)
+        if rule_name:
+            nets[text.split()[1]] = (rule_name.group(1), taper_lengths(text, units), routing_text(text))
+    if not nets:
+        raise Unreadable(f"{path}: no net has a non-default rule")
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="TSV of every wire of another net inside a rule's spacing")
-    parser.add_argument("--nets", help="names of the signal nets with a wire inside a rule's spacing")
-    parser.add_argument("--none", action="store_true", help="fail (exit 1) where any wire lies inside a rule's spacing")
+    parser.add_argument("--nets", help="names of the signal and clock nets with a wire inside a rule's spacing")
+    parser.add_argument("--none", action="store_true",
+                        help="fail (exit 1) where a signal or clock net's wire lies inside a rule's spacing")
+    parser.add_argument("--taper-reference", metavar="DEF",
+                        help="with --none, also fail where a net with a rule has more wire written as taper than here")
+    parser.add_argument("--taper-margin", type=float, default=1.0, help="microns of taper over the reference allowed")
+    parser.add_argument("--same-wires", metavar="DEF", help="with --none, also fail where a net of --same-rule is "
+                        "routed otherwise than here")
+    parser.add_argument("--same-rule", default="clk_trunk")
     args = parser.parse_args()
 
+    failures = []
     try:
         lef_widths, _, lef_vias = read_lef(args.lef)
         units, rules, vias, widths, lines = read_def(args.def_file, lef_widths, lef_vias)
@@ -218,6 +260,8 @@ def main():
                     raise Unreadable(f"net {name}: unknown rule {rule_name.group(1)}")
                 if kind == "special":
                     shapes = special_shapes(text, vias)
+                    if re.search(r"\+\s*ROUTED\b", text) and not shapes:
+                        raise Unreadable(f"special net {name} is routed but gave no shape")
                 else:
                     shapes = net_shapes(text, rule, widths, vias)
                 if rule:
@@ -254,6 +298,26 @@ def main():
                                 key = (clock, name, layer, shape[1:5])
                                 if key not in found or distance < found[key][0]:
                                     found[key] = (distance, net_kind, nearest(shape, ruled_shape))
+
+        # The router drops a rule by writing the wire as taper, where the spacing above is not
+        # asked, so more taper than on the reference is a rule given up.
+        if args.taper_reference or args.same_wires:
+            here = ruled_nets(args.def_file, lef_widths, lef_vias)
+        if args.taper_reference:
+            reference = ruled_nets(args.taper_reference, lef_widths, lef_vias)
+            for name, (rule_name, taper, _) in sorted(here.items()):
+                before = reference[name][1] if name in reference else 0.0
+                if taper > before + args.taper_margin:
+                    failures.append(f"{name} ({rule_name}) has {taper:.1f} um of wire written as taper against "
+                                    f"{before:.1f} um on {args.taper_reference}")
+        if args.same_wires:
+            reference = ruled_nets(args.same_wires, lef_widths, lef_vias)
+            held = [name for name, (rule_name, _, _) in here.items() if rule_name == args.same_rule]
+            if not held:
+                raise Unreadable(f"no net has the rule {args.same_rule}")
+            for name in sorted(held):
+                if name not in reference or reference[name][2] != here[name][2]:
+                    failures.append(f"{name} ({args.same_rule}) is routed otherwise than on {args.same_wires}")
     except Unreadable as error:
         print(f"ndr_spacing: {error}", file=sys.stderr)
         sys.exit(2)
@@ -268,12 +332,19 @@ def main():
     if args.nets:
         with open(args.nets, "w") as out:
             out.write("".join(f"{name}\n" for name in nets))
-    clocks = len({clock for clock, _, _, _ in found})
+    judged = {key for key, (_, kind, _) in found.items() if kind != "special"}
+    grid = len(found) - len(judged)
+    clocks = len({key[0] for key in judged})
     tree = len({name for (_, name, _, _), (_, kind, _) in found.items() if kind == "clock"})
-    print(f"ndr_spacing: {len(found)} wires of {len(nets)} nets ({tree} of them clock nets, special nets apart) "
-          f"inside the spacing of {clocks} of {len(ruled)} ruled clock nets")
-    if args.none and found:
-        print(f"ndr_spacing: FAIL: the rules' spacing is not kept, see {args.out}")
+    print(f"ndr_spacing: {len(judged)} wires of {len(nets)} nets ({tree} of them clock nets) inside the spacing of "
+          f"{clocks} of {len(ruled)} ruled clock nets; {grid} shapes of the power grid")
+    # The grid's vias and straps stand where the floorplan put them, before any clock wire, and
+    # no routing step can move them, so they are listed and not judged.
+    if args.none and judged:
+        failures.insert(0, f"the rules' spacing is not kept at {len(judged)} wires, see {args.out}")
+    for failure in failures:
+        print(f"ndr_spacing: FAIL: {failure}")
+    if args.none and failures:
         sys.exit(1)
 
 
@@ -281,7 +352,7 @@ def special_shapes(text, vias):
     """Rectangles of a special net: wires with their own width, and vias."""
     shapes = []
     for statement in re.split(r"\bNEW\b|\+\s*ROUTED\b|\+\s*FIXED\b|\+\s*COVER\b", text)[1:]:
-        statement = statement.split(" + ")[0]
+        statement = re.sub(r"\+\s*(SHAPE|STYLE|MASK)\s+\S+", " ", statement).split(" + ")[0]
         words = statement.replace("(", " ( ").replace(")", " ) ").split()
         if len(words) < 2:
             continue

@@ -8,9 +8,10 @@
 # paths that the new cells' wires made late, and the hold that they left short, are mended.
 # touch: the same repairs once more on OpenROAD's extraction of the closure's routed layout, for
 # what the closure's estimates missed.
-# respace: release 1.4 takes off the wires of the nets that release 1.3's routing drew inside the
-# spacing rule of a clock net (POWER_REROUTE_NETS) and routes them again, with no cell changed.
-# clock_touch: the touch step's repairs on OpenROAD's extraction of the respaced layout.
+# respace: release 1.4 takes off the wires of the nets that a routing drew inside the spacing
+# rule of a clock net (POWER_REROUTE_NETS) and routes them again, with no cell changed.
+# clock_touch: the touch step's repairs on OpenROAD's extraction of the respaced layout, which
+# release 1.4 respaces once more.
 # The netlist's logic, the registers, the clock tree and every untouched cell stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -488,10 +489,12 @@ orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
 # back as it was. The hold cells' nets are held because most of them run long to the SRAM inputs
 # near their slew limit.
 # The router keeps the layer's own spacing to a special net, not a non-default rule's, so release
-# 1.3's routing drew wires inside the rules' spacing. Release 1.4's steps leave every net with a
-# rule an ordinary net with its rule and its wire: the router then keeps the rule's spacing to it
-# and redraws only the few of them that give way (trial q2: 11 of 86).
-set hold_ruled [expr {$step ni {respace clock_touch}}]
+# 1.3's routing drew wires inside the rules' spacing. The respace step leaves every net with a
+# rule an ordinary net with its rule and its wire, and the router then keeps the rule's spacing to
+# it (trial q2). Routing new cells' nets beside such nets, it may instead redraw one and write it
+# as taper, which drops the rule (trial t1, review finding K1), so the touch step holds them and
+# a second respace step mends what its route drew inside their spacing.
+set hold_ruled [expr {$step ne "respace"}]
 proc hold_cell_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
