@@ -1737,3 +1737,354 @@ check, and none came on e12. The review did not run the scan shift simulation,
 the IR drop, sign-off's power step, the minimum pulse width check, shift mode
 at TT, or the clock checks on e14. The frozen table committed at 01a36b9 comes
 from trial e2 and must be generated again from the release run.
+
+Release 1.4 clock repair
+------------------------
+
+This review read the plan's Clock repair section and the new paragraphs of its
+Insertion budget at f5042b9, against the generated clock tables of releases
+1.2 and 1.3 (``runs/c04_clock_spacing.rst``), the insertion budget, the ECO of
+a7e95cf (``eco/power/power_eco.tcl``'s respace and touch steps,
+``eco/clock/clock.mk``, ``eco/clock/ndr_spacing.py``, the sign-off
+configuration and frozen table) and the late-arrival check of 5bb788e, and
+trial t1 (DEF ``97c6f2b5``) with its reports and measurements. Capacitance is
+the total of each net in OpenROAD's extraction of its DEF, as sign-off
+extracts. The probes q1 and q2 and the trials t1 and t2 ran before this review;
+the plan it read already gave their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - K1. The spacing check does not see a clock wire that the router has made
+       taper.
+     - ``eco/clock/ndr_spacing.py`` skips every TAPER shape of a net with a
+       rule, and taper is the way the router drops the rule (probe q1). In t1
+       the ``clock_touch`` step redrew ``clk_pad7090``, the bank group 1 pad
+       net that the record names first, moved its M7 riser 64 nm west and wrote
+       25.8 um of its M6 and M7 wire as taper (M6 from x 142.4 to 156.2 um at y
+       47.3 um, M7 at x 142.4 um from y 36.6 to 47.3 um). Releases 1.2 and 1.3
+       have 0.6 um of taper on this net, all at pin stubs. Sixteen M6 and M7
+       pieces of four nets (``net17902`` and ``net18022`` of hold cells,
+       ``_040111_``, ``_006287_``) now lie 32 to 63 nm from it, 14 of them at
+       32 nm, where the rule asks 64 nm. Its capacitance was 9.21 fF after
+       respace and is 9.90 fF in t1 (8.93 fF in release 1.2, 12.37 fF in 1.3),
+       and ``clock-spacing`` still passes t1 with no piece found. Taper on the
+       86 nets with a rule totals 446.5 um in release 1.2, 445.2 um in 1.3 and
+       476.0 um in t1, and the signal pieces inside ``CTS_NDR_0``'s spacing
+       beside taper went from 279 to 346. So the plan's "no wire inside a
+       rule's spacing" for t1, and its "near pins" for the nets that q2 redrew,
+       do not describe t1, and any later routing pass can undo the repair
+       without a check failing.
+     - high
+     - Count taper on a net with a rule as wire of the rule wherever the net
+       has more of it than in release 1.2 (or farther than a set distance from
+       a pin), fail on neighbours inside the spacing there, and add t1's DEF or
+       a cut from it as a case that must fail. After ``clock_touch``'s route,
+       give each net with a rule that the router redrew its respaced wire back
+       and route the new neighbours again, as respace does, then run the check.
+     - None yet. ``ndr_spacing.py --none`` on t1's DEF, t1's respace DEF and
+       release 1.2's (exit 0, no piece) and release 1.3's (exit 1, 1,381
+       pieces). A scratch copy that also indexes taper shapes, taper length per
+       net from the four DEFs, capacitance from the four extractions.
+   * - K2. The spacing check reads no shape of a special net.
+     - ``special_shapes`` cuts each statement at " + ", and every VDD and VSS
+       statement reads ``M7 544 + SHAPE STRIPE ( x y ) ...``, so both nets give
+       no shape and a neighbour of kind "special" can never be found, although
+       the check's message says "special nets apart". Read with the SHAPE
+       keyword taken out, release 1.2's DEF has the M3 metal of a VSS via 22 nm
+       from ``clk_pad7089``, where ``CTS_NDR_0`` asks 36 nm, and release 1.3's
+       has that one and a VDD via 34 nm from ``clknet_1_0__f__011682_``, yet
+       ``--none`` passes release 1.2. A section read as empty passes instead of
+       failing, and a held net left special by a broken step would not be seen
+       either.
+     - medium
+     - Parse SHAPE, STYLE and MASK inside special wiring, and exit 2 when a
+       routed special net gives no shape, with a case. Decide whether grid vias
+       inside the rule's spacing count, since release 1.2 then fails as well,
+       and say so in the plan.
+     - None yet. ``special_shapes`` called on t1's DEF (no shape of VDD or
+       VSS), a scratch parser on the DEFs of releases 1.2 and 1.3 and t1.
+   * - K3. The insertion budget still shows 50 ps of margin, but the late
+       arrival keeps 3.4 ps.
+     - The budget's target is 300 ps with 50 ps to the limit. On t1 the mean
+       midpoint is 299.4 ps, on target, but the latest pin
+       (``u_bufmgr.g_bank[2].u_bank.sram_data[65]``) sits 22.9 ps above the
+       mean (midpoint 322.3 ps), and its late arrival is 1.076 times that,
+       346.6 ps. Over all pins the late arrival is 1.068 to 1.083 times the
+       midpoint, not 1.05, because the derate slows the slews too. 686 pins are
+       over 340 ps and 277 over 343 ps, all of them on 27 leaf nets of the bank
+       regions, so a drift of 7 ps there fails 277 pins. The new paragraphs
+       state the rule but leave the table as it was. The late limit, the hold
+       goal and the power goal meet at the same registers: the worst hold at FF
+       (+8.3 ps) is at the SRAM data inputs of banks 2 and 3, launched by the
+       bank group 0 registers, so clocking them earlier gains late margin and
+       loses hold one for one. Sizing the 38 bank leaves back up would cost
+       about 26 uW (the e05 probe's 0.239 mW for all leaves, scaled by the bank
+       regions' 1,128 pins), more than the 22 uW left under the power goal.
+     - medium
+     - Derive the budget for the late arrival: mean midpoint, spread to the
+       latest pin, the late factor at SS (about 1.08) and the margin, with t1's
+       split (299.4, 22.9, 24.3 and 3.4 ps). State that the three margins are
+       coupled at the bank group 0 registers, and that the lever is the few
+       worst leaves (``clknet_leaf_12__011681_`` first), each sized up with the
+       hold at its SRAM inputs padded, not the whole tree.
+     - None yet. t1's func and shift clock tables at SS
+       (``scripts/clock_measure.tcl``), the leaf of every pin from t1's DEF,
+       t1's OpenROAD timing at FF.
+   * - K4. The margins hold only while the release run gives t1's DEF again.
+     - On one DEF the trial's figures are sign-off's, since both use OpenROAD's
+       extraction, the same constraints and the same clock script (release 1.3:
+       13.772 mW and +8.0 ps in e27, 13.773 mW and +8.014 ps in m14). They move
+       when the DEF moves. ``THREADS ?= 8`` can be set on the make command
+       line, and the Makefile itself says that the repair steps depend on the
+       count. t1 ran no DRC, LVS, antenna, IR drop or sign-off's electrical and
+       port checks, and a fix for any of them is one more detailed route. In t1
+       the touch step's route of 120 nets alone added 0.69 fF to
+       ``clk_pad7090`` (K1), and the respace route took hold at FF from +8.1 to
+       +1.6 ps before the touch step padded it. The power figure comes from a
+       second run of the trial power script, after the first failed on 36 hold
+       cells with no activity at the head of their chain (``clock_hold20``
+       ahead of ``power_hold1011``).
+     - medium
+     - Run sign-off's layout checks and the own clock and spacing checks on
+       t1's DEF before the release run, so that any further pass is made and
+       measured as a trial. Refuse a release target at a thread count other
+       than the recorded one. Add a case for the trial power's chain through a
+       new cell ahead of an older hold cell.
+     - None yet. t1's ``trial.log``, ``power_make.log``, ``respace_eco.rpt``
+       and ``clock_touch_eco.rpt``, the Makefile, runs/signoff.csv (release
+       1.3's rows).
+   * - K5. The issue asks the late limit in each mode, and the plan drops it in
+       shift without saying that it departs from the issue.
+     - The plan's reason holds for the tree. At every one of the 10,381
+       core_clk pins t1's late arrival in shift at SS is exactly 20.7 ps above
+       func (20.5 ps at the 190 ring_clk pins), and the whole offset arises
+       ahead of the root: scan_clk passes its port buffer ``input700`` (BUFx2)
+       and reaches the mux 23.3 ps late, core_clk 1.4 ps. So the func check
+       judges every cell and wire of the tree. But the issue says "in each
+       mode", and judged that way t1 fails with 1,285 pins over 350 ps (367.3
+       ps), and release 1.2 fails too (360.4 ps in m10), which the issue
+       expects to pass. We agree with the reading on the requirement's words
+       (core_clk's insertion), and disagree with taking it as settled.
+     - medium
+     - Say in the plan that this departs from the issue's wording, give the
+       20.7 ps offset and where it arises, and have the reading accepted before
+       sign-off. If shift must meet 350 ps, the lever is ``input700`` (about 20
+       ps), not the tree.
+     - None yet. t1's func and shift tables at SS compared pin by pin, their
+       ``clockcell`` rows, ``constraints/txs_shift.sdc``.
+   * - K6. Some gains are left unexplained by the cause, and the repair leaves
+       them.
+     - ``clknet_1_0__f__011682_``, the largest gain (+74%), did not keep its
+       wires: release 1.3 took them off because the leaf buffers that it drives
+       were resized, and its new route was 22% longer (35.0 to 42.6 um).
+       Respace routed it again (40.2 um), and it is still 6.00 fF against 5.26
+       fF in release 1.2. ``clknet_2_1__f__011681_`` (bank group 0, no rule)
+       went 28.5, 31.1 and 33.6 um, 5.27, 7.57 and 7.10 fF. Four nets that
+       gained with nothing inside their spacing keep it in t1:
+       ``clk_branch_sram7068`` +49%, ``clk_pad7115`` +21%, ``clk_pad7108`` +15%
+       and the root ``_011678_`` +5.7%. The neighbours moved off the ruled nets
+       came to the held nets without a rule: leaf nets total 1,578.6 fF against
+       1,567.4 fF (1.3) and 1,525.3 fF (1.2), and
+       ``clknet_leaf_0_clk_tap_east7055`` of the port registers 10.22 fF
+       against 8.23 and 7.60 fF. The time lost is small: bank group 0's leaf
+       inputs are back within 0.1 ps of release 1.2
+       (``clkbuf_leaf_12__011681_`` 300.1 against 300.0 ps late), and its worst
+       pin's remaining 8.3 ps is in the leaf stage (the smaller buffer and its
+       net).
+     - low
+     - The plan names the second cause (release 1.3 took the upper-level nets
+       off at every resized leaf), and the release run's record gives the
+       capacitance by class against releases 1.2 and 1.3, leaf nets and the
+       ring_clk tree included.
+     - None yet. Capacitance from the three extractions, wire length from the
+       three DEFs, the ``clockcell`` rows of the clock tables of m10, m14 and
+       t1.
+   * - K7. The plan's account of the chosen ECO does not match t1.
+     - The plan says that every net with a rule keeps its wire unless it has to
+       give way and that the other clock nets are held as release 1.3 held
+       them. Yet respace takes off the wires of the 17 clock nets in its own
+       list, one with a rule (``clknet_1_0__f__011682_``), and routes them
+       whole. t1 redrew 12 of the 86 nets with a rule (10 in respace, 7 in the
+       touch step), among them both bank gate outputs and the SRAM driver nets
+       ``clk_sram7073``, ``clk_sram7075`` and ``clk_sram7077``
+       (``clk_sram7073`` 12.34 to 12.72 fF). The plan turns down rerouting the
+       clock nets because it "would redraw the SRAM and gate nets whose time
+       release 1.3 kept", which the chosen ECO does as well. The touch step
+       added 47 hold cells and one design-rule buffer (``clock_drv1``), not 48
+       hold cells.
+     - low
+     - Correct the plan, and weigh the two candidates on what t1 shows.
+     - None yet. ``clock_eco.rpt`` (28 clock nets drawn again),
+       ``clock_touch_eco.rpt``, the nets with a rule compared across release
+       1.3's DEF, t1's respace DEF and t1's DEF.
+   * - K8. The frozen table does not hold the trunk's wires.
+     - ``keep`` has ``clock_tree``, which sign-off compares as cells, places
+       and sinks, and the layers M8, V8 and M9. Both steps leave every net with
+       a rule unheld, the three ``clk_trunk`` and ten ``clk_sram`` nets among
+       them, so a redrawn trunk passes ``[frozen]``, while the issue asks the
+       trunk to stay. t1 left the trunk as in release 1.3 and redrew three SRAM
+       driver nets (K7). The other items the issue names are held: ports, pins,
+       pin order, outline, placement (the macros and every cell but the 13
+       excepted, which are the 5 resized and 10 moved cells, two of them both),
+       the M8 and M9 grid, and the gates and clones as cells. The census adds
+       ``clock_hold``, ``clock_setup``, ``clock_drv`` and both steps' fill.
+     - low
+     - An own check, or the ECO's report failing, compares the ``clk_trunk``
+       wires with release 1.3's DEF and the SRAM driver nets within a stated
+       tolerance. The reason says what ``clock_tree`` does not compare.
+     - None yet. ``signoff help logic`` (frozen),
+       ``signoff/txs_clock_frozen.toml``, ``eco/clock/clock.mk``, t1's reports
+       and DEF.
+   * - K9. The record says more of the check than it shows.
+     - The record (c04) says that release 1.2 "has no wire of another net
+       inside any rule's spacing", and the plan "none on release 1.2's". That
+       holds for signal wires beside wire of the rule only: release 1.2 has a
+       VSS via 22 nm from ``clk_pad7089`` (K2), and 279 signal pieces lie
+       inside ``CTS_NDR_0``'s spacing beside its taper, which the check does
+       not read (K1). The record also says that its tables "come from the
+       version that the ECO uses", but t1 and t2 ran the earlier
+       ``ndr_spacing.py`` (their logs print "1315 wires ... (and special
+       nets)"). Its list of 520 nets equals the committed script's, so the
+       layout is not affected. The record gives 1,314 of 1,381 rows at the
+       layer's own spacing, the generated table 1,313 of 1,379 pieces.
+     - low
+     - Say in the record and the plan what the check reads (signal and clock
+       wires beside wire of a rule, taper and special nets left out until K1
+       and K2 are fixed), note that t1 and t2 ran the earlier version with the
+       same net list, and give one count.
+     - None yet. The record as committed (f5042b9), the generated
+       ``clock_tables.rst``, t1's and t2's ``eco.log``, the two net lists
+       compared, the scratch copy of K1 on release 1.2's DEF.
+   * - K10. Release 1.4's steps sit in release 1.3's ECO script.
+     - ``respace`` and ``clock_touch`` are branches of
+       ``eco/power/power_eco.tcl``, and ``eco/power/trial_power.tcl`` now
+       classes release 1.3's 155 ``power_drv`` cells as design-rule buffers
+       rather than netlist logic. The requirements keep the frozen design's
+       scripts as they are. Release 1.3's DEF is held by
+       ``runs/release-1.3.sha256``, but only in a full ``make signoff``, and
+       each later change for release 1.4 makes a working build run release
+       1.3's ECO again.
+     - low
+     - Keep it with the checksum and say so in the plan, or put release 1.4's
+       steps in ``eco/clock/`` with the shared procedures in one file that both
+       scripts source.
+     - None yet. ``git show a7e95cf``, release 1.3's DEF (cell counts by
+       prefix).
+   * - K1, closed. The spacing check did not see wire written as taper.
+     - As K1, at a7e95cf.
+     - high
+     - The touch step holds the nets with a rule as special nets, and a second
+       respace step routes again what its route drew inside their spacing.
+       ``make clock-spacing`` fails where a net with a rule has over 1 um more
+       taper than on release 1.2's layout (98e15aa).
+     - Trial t3: no net with a rule over release 1.2's taper
+       (``clk_pad7090`` 0.1 um), 109 nets routed again by the second respace.
+       The case of ``tests/cases/clock_spacing_taper.awk`` fails.
+   * - K2, closed. The spacing check read no special wire.
+     - As K2, at a7e95cf.
+     - medium
+     - The check drops the SHAPE, STYLE and MASK attributes of special wiring,
+       stops when a routed special net gives no shape, and lists the grid's
+       shapes inside a rule's spacing apart without judging them (98e15aa);
+       the plan and the record say why.
+     - Release 1.2's DEF: one grid shape listed. Trial t3: none.
+   * - K3, closed. The budget hid a 3.4 ps late margin.
+     - As K3, at f5042b9.
+     - medium
+     - The plan's Clock repair section derives the late margin (mean midpoint,
+       spread, late factor) and says that the late, hold and power margins
+       meet at the bank group 0 registers, and which lever a later release
+       would use. No leaf is sized up, since every pin meets the limit.
+     - Plan. Trial t3: 346.6 ps at the latest pin.
+   * - K4, closing. The margins hold only on the trial's DEF.
+     - As K4, at a7e95cf.
+     - medium
+     - The release targets refuse a thread count other than 8 (98e15aa; a
+       run with ``THREADS=4`` stops before it builds). Sign-off's layout checks
+       run in the release run. No case was added for the trial power script's
+       chain through a new cell ahead of an older hold cell, which t1's second
+       power run needed.
+     - ``make signoff THREADS=4`` on a clean checkout of 98e15aa stops with
+       the message. The release run's sign-off.
+   * - K5, open. Late arrival judged in func only, against the issue's
+       "in each mode".
+     - As K5, at f5042b9.
+     - medium
+     - The plan says that release 1.4 departs from the issue's wording, and
+       why: the requirement's limit is core_clk's, and the 20.7 ps that shift
+       adds arises ahead of the root mux, at scan_clk's port buffer. The
+       reading has not been accepted by anyone outside the project.
+     - Plan; README open items.
+   * - K6, closed. Part of the gains came from longer routes.
+     - As K6, at f5042b9.
+     - low
+     - The plan names the second cause (release 1.3 took the upper-level nets
+       off at every resized leaf buffer).
+     - Plan.
+   * - K7, closed. The plan's account did not match t1.
+     - As K7, at f5042b9.
+     - low
+     - The plan gives the nets that the router redraws (t3: 29 clock nets, 12
+       with a rule), the cells that the touch step adds (47 hold cells and one
+       design-rule buffer) and weighs rerouting the clock nets on that.
+     - Plan; t3's change report.
+   * - K8, closed. The frozen table did not hold the trunk's wires.
+     - As K8, at a7e95cf.
+     - low
+     - ``make clock-spacing`` fails where a trunk net is routed otherwise than
+       on release 1.3's DEF, and the frozen table's reason says what its
+       clock tree item compares (98e15aa).
+     - Trial t3: the three trunk nets as on release 1.3. The case with a
+       trunk wire moved fails.
+   * - K9, closed. The record said more of the check than it shows.
+     - As K9, at f5042b9.
+     - low
+     - The record says what the check reads, that t1 and t2 ran its first
+       version with the same list of nets, and gives the table's count.
+     - Record c04.
+   * - K10, closed. Release 1.4's steps sit in release 1.3's script.
+     - As K10, at a7e95cf.
+     - low
+     - Kept there, with release 1.3's DEF held to its checksum in every
+       ``make signoff``, and the plan says so.
+     - Pads, closure and touch with the script of a7e95cf gave ``4b02a5d5``
+       again (a copy of run m14's build); the release run's checksum of
+       release 1.3.
+
+Cases worked with no fault shown. The spacing check reads via metal and patches
+(723 of the 1,171 pieces it finds against wire of the rule on release 1.3 are
+shapes under 120 nm). Its gap is the distance between rectangles, edge to edge
+where they overlap in one direction and corner to corner otherwise, and the
+DEF's rules give one spacing per layer with no parallel-run table, so none is
+needed. ``CTS_NDR_0`` doubles the spacing on M1 to M9. The ``clk_trunk`` and
+``clk_sram`` rules ask no more than the layer's own spacing for their widths
+(72 nm beside their wide M5 to M7 wires), so the router keeps them anyway, and
+the check finds nothing inside them (taper aside) on any of the four DEFs.
+Apart from K1 and K2, the repair gives the capacitance back: the 73
+``CTS_NDR_0`` nets total 258.4 fF in t1 against 258.5 fF in release 1.2 and
+311.8 fF in 1.3, the gate outputs and clones 62.1 against 61.0 fF, and the nine
+ring_clk nets with a rule are within 0.25 fF of release 1.2
+(``clknet_0__011676_`` 19.97 against 20.21 fF). t1's figures are as the plan
+gives them: late arrival 346.6 ps with no pin over, skew 41.9 ps at SS and 28.1
+ps at FF, setup +24.7 ps, hold at FF +8.3 ps in func and +8.4 ps in shift,
+13.758 mW and 8,399.42 um2, empty router reports. The skew reads 41.9 ps in
+both modes, ring_clk pins included, so a skew taken in shift reads no higher.
+In ``power_eco.tcl`` the pads, closure and touch steps keep their cells, name
+prefixes, held nets and report lines, and the new count of nets with a rule
+only reads. The script's hash in t1's and t2's inputs equals the committed
+script's, and both gave DEF ``97c6f2b5`` at eight threads. The late check takes
+every core_clk register and SRAM clock pin in func at SS and fails where the
+pins of the two modes differ. The frozen table's 13 exceptions are exactly the
+resized and moved cells of the touch step.
+
+Not done or only suspected. No sign-off group, DRC, LVS, antenna or IR drop ran on t1, no clock
+table was made of t1's respace layout alone, and coupling to wires outside a
+rule's spacing or on the layers above and below was not examined. The power
+estimate in K3 scales a probe and was not run.

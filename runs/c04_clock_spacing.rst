@@ -79,12 +79,14 @@ clk_sram  10   107.4       107.9       +0.4     10              0               
 clk_trunk 3    55.8        57.0        +2.1     2               0                0
 ========= ==== =========== =========== ======== =============== ================ ================
 
-Release 1.2 has no wire of another net inside any rule's spacing. On release
+The check reads the wires of signal and clock nets beside wire of a rule.
+Wire that the router wrote as taper asks no rule's spacing and is left out,
+and the grid's vias and straps are listed apart (review findings K1, K2).
+Release 1.2 has no signal or clock wire inside a rule's spacing. On release
 1.3, 1,379 pieces of wire of other nets lie inside the spacing of 54 of the 73
 ``CTS_NDR_0`` nets (each piece counted once for each clock net that it comes
-near), and 1,314 of the 1,381 rows of ``ndr_spacing.py`` lie at exactly the
-layer's own minimum spacing (for example 24 nm on M4, where the rule asks for
-48 nm):
+near; the table's count), 1,313 of them at exactly the layer's own minimum
+spacing (for example 24 nm on M4, where the rule asks for 48 nm):
 
 .. code-block:: text
 
@@ -227,8 +229,12 @@ Not checked, or weak
   each clock net that it comes near, at the middle of the gap between them.
   A first version of it wrote a row for each shape of the clock wire instead,
   which repeated neighbours beside overlapping shapes (segment, via metal,
-  patch); the tables here come from the version that the ECO uses. Its 520
-  nets include 17 clock nets of the tree, one of them with a rule itself.
+  patch). The tables here come from the second version. Trials t1 and t2 ran
+  the first, which gave the same list of 520 nets. The 520 nets include 17
+  clock nets of the tree, one of them with a rule itself.
+- Beside release 1.2's taper, at pins, 279 pieces of signal wire lie inside
+  ``CTS_NDR_0``'s spacing, and a VSS via of the grid lies 22 nm from
+  ``clk_pad7089`` (review findings K1, K2). Neither counts above.
 - The picture shows one layer in one small area. In that area a separate
   check of the same geometry found no wire inside the spacing that
   ``ndr_spacing.py`` missed.
