@@ -137,7 +137,8 @@ clock-spacing-case: $(CLOCKFIX_DEF) $(REFILL_DEF) $(CLOCKFIX_START_DEF)
 # Frozen table of the ECO's sign-off against release 1.3's layout. The committed table must be
 # the one that this ECO gives.
 CLOCKFIX_FROZEN = signoff/txs_clock_frozen.toml
-CLOCKFIX_FROZEN_OPTIONS = --kind 'clock ECO' \
+# A resize in place is no change to the placement, so only the moved cells are listed.
+CLOCKFIX_FROZEN_OPTIONS = --kind 'clock ECO' --no-except-resized \
   --keep ports logic pins pin_order outline placement clock_tree \
   --reason "release 1.4 repairs release 1.3's clock wiring on release 1.3's layout and leaves the function as it is. \
 The ports, pins, pin order and outline stay because they fix the block's place in the floorplan of the router above it. \
