@@ -137,7 +137,7 @@ POWER_CONFIG = signoff/txs_power.toml
 POWER_CHECKS = power-frozen power-frozen-case power-checks release-check-case
 CLOCKFIX_CONFIG = signoff/txs_clock.toml
 CLOCKFIX_CHECKS = clockfix-frozen clockfix-frozen-case clockfix-checks clock-spacing clock-spacing-case \
-  release-check-case
+  clockfix-table clockfix-table-case release-check-case
 
 # The layouts of releases 1.0 to 1.3 must rebuild byte for byte.
 RELEASE_1_0 = runs/release-1.0.sha256

@@ -187,5 +187,8 @@ $(eval $(call functional_eco_checks,clockfix,CLOCKFIX))
 clockfix-census: $(CLOCKFIX_REPORT)
 
 CLOCKFIX_DESIGN = $(REFILL_DESIGN)
+
+# the before-and-after table against release 1.3
+include eco/clock/tables.mk
 # The release's sign-off configuration is txs_clock.
 CLOCKFIX_CHECK_SETTINGS += CLOCK_SIGNOFF_REPORT=build/signoff/txs_clock/report.json

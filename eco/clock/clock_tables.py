@@ -26,6 +26,9 @@ LEGEND = ("Classes, by the cell that drives the net: trunk (the port, its mux, c
 DOMAINS = {"core": "u_core_clk_mux.u_mux", "ring": "u_ring_clk_mux.u_mux"}
 PASSING = re.compile(r"(BUF|INV|CKINV|HB)")
 PAD = re.compile(r"(clk_pad|clk_ring_pad|eco_ring_pad)\d+")
+# clock_classes.tsv: capacitance in fF, and the nets with other nets' wires inside their rule's spacing
+CLASS_HEADER = ["clock", "class", "nets", "rules", "before_ff", "after_ff", "change_percent", "spaced_before",
+                "spaced_after"]
 SPACING_HEADER = ["clock_net", "rule", "layer", "net", "kind", "gap_nm", "spacing_nm", "x_um", "y_um"]
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ROUTING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
@@ -475,7 +478,7 @@ def build(args):
     every_net_rst = "\n".join(out) + "\n\n" + rst_table(header, table) + "\n"
 
     # a: class sums
-    sums = defaultdict(lambda: [0, Counter(), 0.0, 0.0])
+    sums = defaultdict(lambda: [0, Counter(), 0.0, 0.0, 0, 0])
     for row in rows:
         for key in ((row["domain"], row["class"]), (row["domain"], "all")):
             entry = sums[key]
@@ -483,15 +486,21 @@ def build(args):
             entry[1][row["rule"]] += 1
             entry[2] += row["before"]
             entry[3] += row["after"]
+            entry[4] += row["spacing_before"] > 0
+            entry[5] += row["spacing_after"] > 0
     table = []
+    class_rows = []
     for domain in DOMAINS:
         for key, label in CLASSES + [("all", "all nets")]:
             if (domain, key) not in sums:
                 continue
-            count, rules, before, after = sums[domain, key]
+            count, rules, before, after, spaced_before, spaced_after = sums[domain, key]
             rules = ", ".join(f"{'none' if rule == '-' else rule} {n}" for rule, n in sorted(rules.items()))
             table.append([f"{domain}_clk", label, count, rules,
                           f"{before:.1f}", f"{after:.1f}", change(before, after)])
+            class_rows.append(table[-1] + [spaced_before, spaced_after])
+    classes = f"# layouts\t{a}\t{b}\n" + "\t".join(CLASS_HEADER) + "\n"
+    classes += "".join("\t".join(str(value) for value in row) + "\n" for row in class_rows)
     out += ["", "a. Clock net capacitance by class (total C of the extraction's *D_NET lines, fF)", "",
             rst_table(["clock", "class", "nets", "rules (nets)", a, b, "change %"], table)]
 
@@ -635,6 +644,7 @@ def build(args):
     text = "\n".join(out) + "\n"
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "clock_nets.tsv").write_text(every_net)
+    (args.out / "clock_classes.tsv").write_text(classes)
     (args.out / "clock_nets.rst").write_text(every_net_rst)
     (args.out / "clock_tables.rst").write_text(text)
     return text
