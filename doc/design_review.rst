@@ -2031,7 +2031,7 @@ the plan it read already gave their figures.
    * - K7, closed. The plan's account did not match t1.
      - As K7, at f5042b9.
      - low
-     - The plan gives the nets that the router redraws (t3: 29 clock nets, 12
+     - The plan gives the nets that the router redraws (t3: 29 clock nets, 13
        with a rule), the cells that the touch step adds (47 hold cells and one
        design-rule buffer) and weighs rerouting the clock nets on that.
      - Plan; t3's change report.
@@ -2057,6 +2057,24 @@ the plan it read already gave their figures.
      - Pads, closure and touch with the script of a7e95cf gave ``4b02a5d5``
        again (a copy of run m14's build); the release run's checksum of
        release 1.3.
+   * - P3, closed. The late arrival was not held to 350 ps.
+     - As P3, at 9543e1c.
+     - medium
+     - The clock checks judge the late arrival at SS in func at every
+       core_clk register and SRAM clock pin (5bb788e), and the clock tree
+       report gives it.
+     - ``make clock-checks-case``; releases 1.0 to 1.2 at 339.7 ps, release
+       1.3 at 362.8 ps (a listed miss), release 1.4 at 346.6 ps (run m17).
+   * - P6, closed by release 1.4. Held clock wires lost their non-default
+       spacing.
+     - As P6.
+     - medium
+     - Release 1.4's ECO routes again the wires inside the rules' spacing
+       with the ruled nets as ordinary nets, and ``make clock-spacing`` holds
+       the spacing, the taper and the trunk. Release 1.3 keeps the fault and
+       is superseded.
+     - Run m17: no wire inside a rule's spacing, gate outputs and clones back
+       to release 1.2's capacitance (``clockfix-table``), skew 41.9 ps.
 
 Cases worked with no fault shown. The spacing check reads via metal and patches
 (723 of the 1,171 pieces it finds against wire of the rule on release 1.3 are

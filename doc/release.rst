@@ -1,6 +1,101 @@
 Murmanite-TXS release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 gives release 1.3's clock back its wiring and leaves everything
+else as it is: the same RTL, bench and netlist logic, and release 1.3's cells
+but for 48 new ones. Release 1.3's ECO held the clock nets as special nets
+while the router worked, and the router spaced the new wires to them at the
+layer's spacing, not at their rule's. The nets on the double-spacing rule
+gained 20% of capacitance, and the bank regions clocked 14 to 20 ps late.
+Release 1.4's ECO runs on release 1.3's routed database in three steps of
+the same script (``make clock-eco``). The respace step takes off the wires of
+the 520 nets that lie inside a rule's spacing and routes them again with every
+net that has a rule left an ordinary net, so that the router keeps the rule's
+spacing. The touch step mends hold, setup and the design rules on the
+extraction of that layout, with the clock nets held, and a second respace
+step routes again the 109 nets that its route drew inside a rule's spacing.
+The plan's Clock repair section gives the cause and the choice of means, and
+``runs/c04_clock_spacing.rst`` the measurement of releases 1.2 and 1.3.
+
+The insertion limit is now judged on the late arrival, which carries the 5%
+late derate, at every core_clk register and SRAM clock pin in func at SS. In
+shift, scan_clk's late arrival is reported and not judged (plan, Insertion
+budget). Releases 1.0 to 1.2 meet the late limit at 339.7 ps. Release 1.3
+misses it at 362.8 ps (1,015 pins over), and release 1.4 supersedes it.
+
+Release 1.4 is signed off by run m17 (``make signoff`` on a clean checkout of
+3028c8a, eight threads), which rebuilt releases 1.0 to 1.3 byte for byte
+against their checksums (``runs/m17_release_1_4.rst``).
+
+ECO
+~~~
+
+=================================== ================================================
+item                                release 1.4 (m17)
+=================================== ================================================
+nets taken off and routed again     520 in the first respace step, 109 in the
+                                    second; 120 more at the touch step's cells
+cells added                         48: 47 hold cells and one design-rule buffer,
+                                    RVT
+cells resized                       5, 3 of them in place
+cells moved                         10 (hold cells of release 1.3)
+fill and decap under new cells      79 removed, the gaps filled afresh
+clock nets drawn again              29 of 473, 13 of the 86 with a rule (both
+                                    bank gate outputs and three SRAM driver
+                                    nets), each with its rule; the trunk as in
+                                    release 1.3
+frozen table                        ports, pins, pin order, outline, logic,
+                                    placement, clock tree and the grid on M8 and
+                                    M9 against release 1.3; the ten moved cells
+                                    listed as changes
+=================================== ================================================
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ================= ==============================
+figure                              1.3 (m14)         1.4 (m17)
+=================================== ================= ==============================
+late arrival at SS, latest pin      362.8 ps, 1,015   346.6 ps, none over 350 ps
+                                    pins over 350 ps
+insertion at SS, midpoint           283.0-336.9 ps    280.4-322.3 ps
+core_clk skew at SS (own, sign-off) 53.9, 53.8 ps     41.9, 41.8 ps (goal 45)
+wires inside a rule's spacing       1,379             0
+clock nets, capacitance             2,234.8 fF        2,200.6 fF; gate outputs and
+                                                      clones 79.9 to 61.5 fF
+logic power at the workload         13.773 mW         13.758 mW (goal 13.780)
+``cell_area_um2``                   8,395.9 um2       8,399.4 um2 (goal 8,560.8)
+placed standard cells               56,768            56,816
+setup slack, SS, func / shift       +22.3 / +1041.1   +24.7 / +1041.3 ps (goal +20)
+hold slack, FF, func / shift        +8.0 / +8.0 ps    +8.1 / +8.1 ps (goal +5)
+gate share, enables (own)           92.8%, +571.2 /   92.8%, +571.9 / +102.3 ps
+                                    +103.2 ps
+SLVT share (own)                    2.4%              2.4%
+static IR drop, VDD                 1.58%             1.58%
+workload, latency, flush and        as in release 1.1 unchanged
+refill goals
+RTL lines / branches covered        99.6% / 98.9%     99.6% / 98.9%
+mutants caught, all / control       96.7% / 100%      96.7% / 100%
+sign-off                            SIGNOFF PASS      SIGNOFF PASS
+=================================== ================= ==============================
+
+The table of ``make clockfix-table`` in the run record gives every figure of
+the README's table for both releases, and the clock capacitance by class.
+
+Known faults and limitations of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The late arrival keeps 3.4 ps under the limit, the skew 3.1 ps under its
+  goal and the logic power 23 uW under its goal. The three meet at the bank
+  group 0 registers (review table, K3).
+- The late arrival is judged in func only, where the issue asks each mode; in
+  shift scan_clk arrives 20.7 ps later than core_clk, all of it at its port
+  buffer ahead of the root mux (review table, K5).
+- Release 1.3's limitations hold for release 1.4 too, apart from the clock.
+
 Release 1.3
 -----------
 
@@ -102,12 +197,14 @@ The margin on the power goal is 7 uW.
 Known faults and limitations of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- While the router works, the held clock nets are special nets, and the new
-  wires came closer to those with a non-default spacing rule: the bank
-  regions clock 15 to 18 ps later than in m12, the skew at SS is 53.9 ps
-  (limit 80), and the late arrival exceeds 350 ps at 1,015 core_clk pins
-  (362.8 ps at worst) while the midpoint that the clock checks judge stays at
-  336.9 ps (review table, P6 and P3).
+- Release 1.3 misses the late-arrival limit: while the router works, the held
+  clock nets are special nets, and the new wires came closer to those with a
+  non-default spacing rule, so the bank regions clock 15 to 18 ps later than
+  in m12, the skew at SS is 53.9 ps (limit 80), and the late arrival exceeds
+  350 ps at 1,015 core_clk pins (362.8 ps at worst), while the midpoint stays
+  at 336.9 ps (review table, P6 and P3). ``make signoff-all`` lists it in
+  ``signoff/pending`` (``own:txs_power:late-arrival``). Release 1.4 repairs it
+  and supersedes release 1.3.
 - The router's power recovery either keeps its whole result or takes it
   back; the script runs it again with 3 ps more margin when it is taken back.
 - Release 1.2's limitations hold for release 1.3 too.

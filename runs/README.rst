@@ -65,6 +65,14 @@ e26    e24's closure, touch 20%       ECO, routed      +20.9  0       +5.4   261
 e27    1.3 ECO at 62a9817             ECO, routed      +22.3  0       +8.0   261       0     20,278 (58%) ``e21_power_trials.rst``
 m13    whole block at da1d877         1.3 FAIL (rows)  +22.3  0       +8.0   261       0     20,278 (58%) ``m14_release_1_3.rst``
 m14    whole block at 1c4e6e2         1.3 PASS         +22.3  0       +8.0   261       0     20,278 (58%) ``m14_release_1_3.rst``
+q1     1.3's layout, rules ordinary   ECO, routed                                  0     20,278 (58%) ``m17_release_1_4.rst``
+q2     q1, 520 nets routed again      ECO, routed      +24.6  0       +1.7   66        0     20,278 (58%) ``m17_release_1_4.rst``
+t1     1.4 ECO at a7e95cf, 2 steps    ECO, routed      +24.7  0       +8.3   66        0     20,282 (58%) ``m17_release_1_4.rst``
+t2     t1 again                       ECO, routed      +24.7  0       +8.3   66        0     20,282 (58%) ``m17_release_1_4.rst``
+t3     1.4 ECO at 98e15aa, 3 steps    ECO, routed      +24.7  0       +8.1   66        0     20,282 (58%) ``m17_release_1_4.rst``
+m15    whole block at 47b15ee (t1)    1.4 FAIL frozen  +24.7  0       +8.3   66        0     20,282 (58%) ``m17_release_1_4.rst``
+m16    whole block at 98e15aa         stopped          --                                                 ``m17_release_1_4.rst``
+m17    whole block at 3028c8a (t3)    1.4 PASS         +24.7  0       +8.1   66        0     20,282 (58%) ``m17_release_1_4.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -93,6 +101,13 @@ e03 to e12 is the cell area of our run of sign-off's power step on each layout, 
 84.4 um2 of taps and the 11,798 um2 of the macros, as in m08 to m11. Trials e21 to e27 share
 e21's pads step and so its overflow; their rows give the layout of the last step that each ran,
 the touch step, measured the same way (``e21_power_trials.rst`` has each closure too).
+
+Release 1.4's probes, trials and runs (q1 to m17) are timed and measured like the power
+trials, and sign-off gave the same figures on the same DEF (m15 on t1's, m17 on t3's). Their
+overflow is that of the first respace step's incremental global route, which takes the 520
+nets; the touch step's and the second respace step's routes end with 4 and 8 edges over.
+q1 ran only a detailed route with the nets with a rule left ordinary and nothing taken off, to
+see what the router does with them.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and

@@ -16,6 +16,42 @@ txs,setup_slack_ns,0.053709
 txs,synth_cells,47210
 txs,timed_endpoints,44926
 txs,wire_length_um,659469
+txs_clock,bench_credit_latency_cycles,5
+txs_clock,bench_egress_gbps,109.05
+txs_clock,bench_egress_words_per_cycle,1
+txs_clock,bench_flush_bound_cycles,611
+txs_clock,bench_flush_max_cycles,307
+txs_clock,bench_flush_min_margin_cycles,14
+txs_clock,bench_flush_min_words_per_cycle,0.7557
+txs_clock,bench_flush_priority_top_share_min,1
+txs_clock,bench_flush_priority_wrr_share_max,0.8
+txs_clock,bench_flush_priority_wrr_share_min,0.8
+txs_clock,bench_flush_words_bound_cycles,321
+txs_clock,bench_flush_words_max_cycles,75
+txs_clock,bench_flush_words_min_margin_cycles,87
+txs_clock,bench_flush_words_min_words_per_cycle,1
+txs_clock,bench_header_latency_cycles,12
+txs_clock,bench_pause_priority_top_share_min,0.69
+txs_clock,bench_pause_priority_wrr_share_max,0.8
+txs_clock,bench_pause_priority_wrr_share_min,0.8
+txs_clock,bench_refill_priority_min_words_per_cycle,1
+txs_clock,bench_refill_priority_top_share_min,1
+txs_clock,bench_refill_priority_wrr_share_max,0.8
+txs_clock,bench_refill_priority_wrr_share_min,0.8
+txs_clock,cell_area_um2,8399.42
+txs_clock,core_area_um2,35220.3
+txs_clock,die_area_um2,36304.3
+txs_clock,excepted_endpoints,2056
+txs_clock,exceptions,12
+txs_clock,hold_slack_ns,0.0081
+txs_clock,logic_power_mw,13.758
+txs_clock,max_delays_ns,1.111
+txs_clock,period_ns,1.111
+txs_clock,power_mw,65.8666
+txs_clock,setup_slack_ns,0.024695
+txs_clock,synth_cells,46984
+txs_clock,timed_endpoints,45070
+txs_clock,wire_length_um,674332
 txs_flush,bench_credit_latency_cycles,5
 txs_flush,bench_egress_gbps,109.05
 txs_flush,bench_egress_words_per_cycle,1
