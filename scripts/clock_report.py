@@ -118,26 +118,25 @@ def late_spread(leaves, label):
                 high=latest["late"], pin=latest["pin"])
 
 
-def late_table(run, domains):
-    """Per region and for the whole clock: the late arrival."""
+def region_table(run, domains, summary):
+    """Per region and for the whole clock: a summary of the leaves."""
     leaves = domain_leaves(run, domains)
     regions = {}
     for leaf in leaves:
         regions.setdefault(leaf["region"], []).append(leaf)
-    table = {region: late_spread(regions[region], region) for region in sorted(regions)}
-    table["all"] = late_spread(leaves, "the clock")
+    table = {region: summary(regions[region], region) for region in sorted(regions)}
+    table["all"] = summary(leaves, "the clock")
     return table
+
+
+def late_table(run, domains):
+    """Per region and for the whole clock: the late arrival."""
+    return region_table(run, domains, late_spread)
 
 
 def insertion_table(run, domains):
     """Per region and for the whole clock: spread of the insertion."""
-    leaves = domain_leaves(run, domains)
-    regions = {}
-    for leaf in leaves:
-        regions.setdefault(leaf["region"], []).append(leaf)
-    table = {region: spread(regions[region], region) for region in sorted(regions)}
-    table["all"] = spread(leaves, "the clock")
-    return table
+    return region_table(run, domains, spread)
 
 
 def rst_table(header, rows):
