@@ -73,6 +73,7 @@ t3     1.4 ECO at 98e15aa, 3 steps    ECO, routed      +24.7  0       +8.1   66 
 m15    whole block at 47b15ee (t1)    1.4 FAIL frozen  +24.7  0       +8.3   66        0     20,282 (58%) ``m17_release_1_4.rst``
 m16    whole block at 98e15aa         stopped          --                                                 ``m17_release_1_4.rst``
 m17    whole block at 3028c8a (t3)    1.4 PASS         +24.7  0       +8.1   66        0     20,282 (58%) ``m17_release_1_4.rst``
+m18    whole block at 6e2ceb4         all, stopped     --                                                 ``m17_release_1_4.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

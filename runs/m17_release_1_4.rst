@@ -175,11 +175,20 @@ Failed or not checked
 ---------------------
 
 - m15 failed the frozen check (above); m16 was stopped.
-- ``make signoff-all`` has not run with release 1.4, so release 1.3's own
-  checks, with its late-arrival miss listed in ``signoff/pending``, have not
-  run through it. Release 1.3's late arrival comes from run m14's clock
-  tables, and that of releases 1.0 and 1.1 from the late check on m14's
-  rebuilt layouts.
+- m18, ``make signoff-all`` on a clean checkout of 6e2ceb4 from 21:29, was
+  stopped at 22:06 in release 1.0's sign-off (every check that had ended had
+  passed), since it could not end within the session. In its place, on m17's
+  build at 6d20cd2: sign-off of release 1.3 (``signoff run
+  signoff/txs_power.toml``, its own output folder) gave SIGNOFF PASS, 30
+  checks with the record compared, with ``signoff/pending`` holding the
+  ``own:txs_power:late-arrival`` row, which sign-off does not read; and
+  release 1.3's clock checks through make with ``CLOCK_PENDING_KEY=txs_power``
+  listed the two bank regions' misses and ended ``late: OPEN``, exit 0. The
+  rest of ``make signoff-all`` (releases 1.0 to 1.2 and 1.4 in full, release
+  1.3's other own checks in that target) has not run with release 1.4.
+  Release 1.3's late arrival in the README comes from run m14's clock tables,
+  and that of releases 1.0 and 1.1 from the late check on m14's rebuilt
+  layouts.
 - The before-and-after table ran after the release run, at 948e806, on its
   build.
 - Shift mode's late arrival is reported, not judged (review finding K5).
