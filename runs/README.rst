@@ -65,7 +65,7 @@ e26    e24's closure, touch 20%       ECO, routed      +20.9  0       +5.4   261
 e27    1.3 ECO at 62a9817             ECO, routed      +22.3  0       +8.0   261       0     20,278 (58%) ``e21_power_trials.rst``
 m13    whole block at da1d877         1.3 FAIL (rows)  +22.3  0       +8.0   261       0     20,278 (58%) ``m14_release_1_3.rst``
 m14    whole block at 1c4e6e2         1.3 PASS         +22.3  0       +8.0   261       0     20,278 (58%) ``m14_release_1_3.rst``
-q1     1.3's layout, rules ordinary   ECO, routed                                  0     20,278 (58%) ``m17_release_1_4.rst``
+q1     1.3's layout, rules ordinary   ECO, routed                                      0     20,278 (58%) ``m17_release_1_4.rst``
 q2     q1, 520 nets routed again      ECO, routed      +24.6  0       +1.7   66        0     20,278 (58%) ``m17_release_1_4.rst``
 t1     1.4 ECO at a7e95cf, 2 steps    ECO, routed      +24.7  0       +8.3   66        0     20,282 (58%) ``m17_release_1_4.rst``
 t2     t1 again                       ECO, routed      +24.7  0       +8.3   66        0     20,282 (58%) ``m17_release_1_4.rst``
