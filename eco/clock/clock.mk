@@ -34,7 +34,7 @@ CLOCKFIX_DEF = $(PNR_BUILD)/txs_clock.def
 CLOCKFIX_GDS = $(CLOCKFIX_RESULTS)/6_final.gds
 CLOCKFIX_REPORT = $(CLOCKFIX_REPORTS)/clock_eco.rpt
 
-.PHONY: clock-eco clock-spacing clock-spacing-case clockfix-frozen clockfix-frozen-case
+.PHONY: clock-eco clock-spacing clock-spacing-case
 
 clock-eco: $(CLOCKFIX_DEF) $(CLOCKFIX_REPORT) $(CLOCKFIX_START_DEF)
 
@@ -150,25 +150,9 @@ the project's clock-spacing check holds the trunk's wires to release 1.3's and e
 Every cell that the ECO does not add, resize or move keeps its place, so the load on the power grid stays where it was. \
 M8, V8 and M9 carry the power grid with its straps, which the ECO leaves alone"
 
-$(CLOCKFIX_BUILD)/frozen.toml: $(CLOCKFIX_REPORT) eco/flush/frozen_table.py eco/clock/clock.mk
-	@mkdir -p $(@D)
-	$(PYTHON) eco/flush/frozen_table.py --report $(CLOCKFIX_REPORT) --start $(CLOCKFIX_START_DEF) --out $@ \
-	  $(CLOCKFIX_FROZEN_OPTIONS)
+CLOCKFIX_MAKEFILE = eco/clock/clock.mk
 
-clockfix-frozen: $(CLOCKFIX_BUILD)/frozen.toml
-	diff -u $(CLOCKFIX_FROZEN) $< || { echo "clockfix-frozen: $(CLOCKFIX_FROZEN) is not this ECO's; copy $< over it"; exit 1; }
-
-# A table edited by hand after the ECO ran must fail the comparison.
-CLOCKFIX_FROZEN_CASE_DIR = $(CLOCKFIX_BUILD)/frozen_case
-
-clockfix-frozen-case: $(CLOCKFIX_BUILD)/frozen.toml
-	@mkdir -p $(CLOCKFIX_FROZEN_CASE_DIR)
-	sed -f $(POWER_FROZEN_CASE) $< > $(CLOCKFIX_FROZEN_CASE_DIR)/frozen.toml
-	@if $(MAKE) --no-print-directory clockfix-frozen CLOCKFIX_FROZEN=$(CLOCKFIX_FROZEN_CASE_DIR)/frozen.toml \
-	  > $(CLOCKFIX_FROZEN_CASE_DIR)/check.log 2>&1; \
-	then echo "clockfix-frozen-case: the edited table passed"; exit 1; fi; \
-	grep '^clockfix-frozen:' $(CLOCKFIX_FROZEN_CASE_DIR)/check.log; \
-	echo "clockfix-frozen-case: the edited table fails, as it must"
+$(eval $(call physical_frozen,clockfix,CLOCKFIX))
 
 # own checks
 # functional_eco_checks (eco/flush/checks.mk) gives the census and release 1.0's checks, the clock

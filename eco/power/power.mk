@@ -47,7 +47,7 @@ POWER_DEF = $(PNR_BUILD)/txs_power.def
 POWER_GDS = $(POWER_RESULTS)/6_final.gds
 POWER_REPORT = $(POWER_REPORTS)/power_eco.rpt
 
-.PHONY: power-eco power-frozen power-frozen-case
+.PHONY: power-eco
 
 power-eco: $(POWER_DEF) $(POWER_REPORT) $(POWER_START_DEF)
 
@@ -128,26 +128,35 @@ Every clock net that no change reaches keeps its released wires, since the ECO h
 the nets at those last buffers are drawn again. \
 M8, V8 and M9 carry the power grid with its straps, which the ECO leaves alone"
 
-$(POWER_BUILD)/frozen.toml: $(POWER_REPORT) eco/flush/frozen_table.py eco/power/power.mk
-	@mkdir -p $(@D)
-	$(PYTHON) eco/flush/frozen_table.py --report $(POWER_REPORT) --start $(POWER_START_DEF) --out $@ \
-	  $(POWER_FROZEN_OPTIONS)
-
-power-frozen: $(POWER_BUILD)/frozen.toml
-	diff -u $(POWER_FROZEN) $< || { echo "power-frozen: $(POWER_FROZEN) is not this ECO's; copy $< over it"; exit 1; }
-
-# A table edited by hand after the ECO ran must fail the comparison.
+POWER_MAKEFILE = eco/power/power.mk
 POWER_FROZEN_CASE = tests/cases/power_frozen_edit.sed
-POWER_FROZEN_CASE_DIR = $(POWER_BUILD)/frozen_case
 
-power-frozen-case: $(POWER_BUILD)/frozen.toml
-	@mkdir -p $(POWER_FROZEN_CASE_DIR)
-	sed -f $(POWER_FROZEN_CASE) $< > $(POWER_FROZEN_CASE_DIR)/frozen.toml
-	@if $(MAKE) --no-print-directory power-frozen POWER_FROZEN=$(POWER_FROZEN_CASE_DIR)/frozen.toml \
-	  > $(POWER_FROZEN_CASE_DIR)/check.log 2>&1; \
-	then echo "power-frozen-case: the edited table passed"; exit 1; fi; \
-	grep '^power-frozen:' $(POWER_FROZEN_CASE_DIR)/check.log; \
-	echo "power-frozen-case: the edited table fails, as it must"
+# physical_frozen NAME,PREFIX: the frozen table of a physical ECO's sign-off, generated from its
+# report against the start layout with PREFIX_FROZEN_OPTIONS, must equal the committed
+# PREFIX_FROZEN, and a table edited by hand after the ECO ran must fail the comparison.
+define physical_frozen
+
+.PHONY: $(1)-frozen $(1)-frozen-case
+
+$$($(2)_BUILD)/frozen.toml: $$($(2)_REPORT) eco/flush/frozen_table.py $$($(2)_MAKEFILE)
+	@mkdir -p $$(@D)
+	$$(PYTHON) eco/flush/frozen_table.py --report $$($(2)_REPORT) --start $$($(2)_START_DEF) --out $$@ \
+	  $$($(2)_FROZEN_OPTIONS)
+
+$(1)-frozen: $$($(2)_BUILD)/frozen.toml
+	diff -u $$($(2)_FROZEN) $$< || { echo "$(1)-frozen: $$($(2)_FROZEN) is not this ECO's; copy $$< over it"; exit 1; }
+
+$(1)-frozen-case: $$($(2)_BUILD)/frozen.toml
+	@mkdir -p $$($(2)_BUILD)/frozen_case
+	sed -f $$(POWER_FROZEN_CASE) $$< > $$($(2)_BUILD)/frozen_case/frozen.toml
+	@if $$(MAKE) --no-print-directory $(1)-frozen $(2)_FROZEN=$$($(2)_BUILD)/frozen_case/frozen.toml \
+	  > $$($(2)_BUILD)/frozen_case/check.log 2>&1; \
+	then echo "$(1)-frozen-case: the edited table passed"; exit 1; fi; \
+	grep '^$(1)-frozen:' $$($(2)_BUILD)/frozen_case/check.log; \
+	echo "$(1)-frozen-case: the edited table fails, as it must"
+endef
+
+$(eval $(call physical_frozen,power,POWER))
 
 # own checks
 # functional_eco_checks (eco/flush/checks.mk) gives the census and release 1.0's checks on the
