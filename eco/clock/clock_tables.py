@@ -10,6 +10,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).parent))
+import ndr_spacing  # noqa: E402
+
 CLASSES = [
     ("trunk", "trunk"),
     ("branch", "branches"),
@@ -48,18 +51,17 @@ def read_lefs(paths):
     """Pin direction and use of every cell, the names of the block macros, and each layer's spacing in nm."""
     pins = {}
     blocks = set()
-    spacings = {}
+    try:
+        spacings = {layer: round(value * 1000) for layer, value in ndr_spacing.read_lef(paths)[1].items()}
+    except ndr_spacing.Unreadable as error:
+        raise InputError(str(error))
     for path in paths:
-        macro = pin = layer = None
+        macro = pin = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "LAYER" and macro is None and len(words) == 2:
-                layer = words[1]
-            elif layer and words[:1] == ["SPACING"] and words[2:3] == [";"] and layer not in spacings:
-                spacings[layer] = round(float(words[1]) * 1000)
-            elif words[0] == "MACRO":
+            if words[0] == "MACRO":
                 macro = words[1]
                 pins[macro] = {}
             elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
@@ -76,8 +78,6 @@ def read_lefs(paths):
                     pin = None
                 elif words[1] == macro:
                     macro = None
-                elif words[1] == layer:
-                    layer = None
     if not pins:
         raise InputError("no MACRO in the LEF files given")
     if not spacings:
