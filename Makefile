@@ -198,16 +198,30 @@ signoff:
 	$(call eco_release,refill-src clock-eco,$(CLOCKFIX_CONFIG),$(CLOCKFIX_CHECKS)); \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 
+# signoff-all builds every release first, then signs them off side by side, SIGNOFF_SIDE_BY_SIDE at
+# a time (each at THREADS), and then runs each release's own checks, which read its sign-off report.
+# These sign-offs compare their figures with the committed record and write none, since runs side by
+# side would each rewrite runs/signoff.csv.
+SIGNOFF_SIDE_BY_SIDE ?= 3
+SIGNOFF_ALL_FLAGS ?=
+ALL_CONFIGS = $(CONFIG) $(FLUSH_CONFIG) $(REFILL_CONFIG) $(POWER_CONFIG) $(CLOCKFIX_CONFIG)
+SIGNOFF_ALL_LOGS = build/signoff_all
+
 signoff-all:
 	$(release_start)
-	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
-	$(call eco_release,flush-src flush-eco,$(FLUSH_CONFIG),$(FLUSH_CHECKS)); \
-	$(call eco_release,refill-src refill-eco,$(REFILL_CONFIG),$(REFILL_CHECKS)); \
-	$(call eco_release,refill-src power-eco,$(POWER_CONFIG),$(POWER_CHECKS) CLOCK_PENDING_KEY=txs_power); \
-	$(call eco_release,refill-src clock-eco,$(CLOCKFIX_CONFIG),$(CLOCKFIX_CHECKS)); \
+	status=0; mkdir -p $(SIGNOFF_ALL_LOGS); \
+	if $(MAKE) --no-print-directory flush-src flush-eco refill-src refill-eco power-eco clock-eco; then \
+	  printf '%s\n' $(ALL_CONFIGS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I '{}' $(SHELL) -c \
+	    'log=$(SIGNOFF_ALL_LOGS)/$$(basename {} .toml).log; s=0; \
+	     signoff run {} $(SIGNOFF_ALL_FLAGS) -j $(THREADS) > $$log 2>&1 || s=$$?; \
+	     echo "sign-off of {}: exit $$s, $$(tail -1 $$log)"; exit $$s' || status=1; \
+	  $(MAKE) --no-print-directory views || status=1; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
+	  $(MAKE) --no-print-directory -k $(FLUSH_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(REFILL_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(POWER_CHECKS) CLOCK_PENDING_KEY=txs_power || status=1; \
+	  $(MAKE) --no-print-directory -k $(CLOCKFIX_CHECKS) || status=1; \
+	else status=1; fi; \
 	[ $$status -eq 0 ] || { echo "signoff-all: a step above failed"; exit 1; }
 
 clean-syn:
