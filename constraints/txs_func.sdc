@@ -1,7 +1,13 @@
 # Murmanite-TXS functional mode (ps, fF)
 
 # clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# A speed grade sets TXS_CORE_PERIOD (ps). The 900 MHz product leaves it unset.
+if {[info exists ::env(TXS_CORE_PERIOD)]} {
+  set core_period $::env(TXS_CORE_PERIOD)
+} else {
+  set core_period 1111
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
@@ -108,15 +114,15 @@ if {$scan_enable_free} {
 # asynchronous resets
 # Both resets are asynchronous at the pins and enter two-flop synchronizers. The bound keeps
 # the pin-to-synchronizer wire within one core_clk period, and hold has no meaning there.
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ring_clk and core_clk crossing
 # The clocks are asynchronous. Requests and acknowledges pass two-flop synchronizers, and
 # address, data and status are held stable until the far side has synchronized the request,
 # so each path is only bounded to one core_clk period and hold is not checked.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # In shift mode both roots pass scan_clk, and these paths become shifts and handshakes on one
 # clock. The flow therefore keeps their hold check, at the clocks' common edge, so that it
 # repairs them as shift mode needs; the functional mode drops it.

@@ -5,6 +5,14 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# core_clk's period, which bounds the reset wires below
+# A speed grade sets TXS_CORE_PERIOD (ps). The 900 MHz product leaves it unset.
+if {[info exists ::env(TXS_CORE_PERIOD)]} {
+  set core_period $::env(TXS_CORE_PERIOD)
+} else {
+  set core_period 1111
+}
+
 # mode
 # Shift mode: both root muxes pass scan_clk, so core_clk and ring_clk reach no register.
 set_case_analysis 1 [get_ports test_mode]
@@ -44,5 +52,5 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers, which run on
 # scan_clk here. The bound keeps the pin-to-synchronizer wire within one core_clk period,
 # and hold has no meaning there.
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
