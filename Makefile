@@ -62,7 +62,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,'$(SYNTH_VERSION)' '$(SYNTH_EFFORT)')
+	$(call content_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,'$(SYNTH_VERSION)' '$(SYNTH_EFFORT)' '$(TXS_CORE_PERIOD)')
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/run
@@ -93,6 +93,9 @@ include eco/refill/refill.mk
 include eco/power/power.mk
 include eco/clock/clock.mk
 
+# release 1.5, the 1 GHz grade
+include grade/grade.mk
+
 # equivalence of the last netlist of the placement with the RTL, scan held off
 EQUIV_DIR = build/equiv
 
@@ -118,14 +121,16 @@ include scripts/clock.mk
 # releases
 # Release 1.0 is the ECO stage's layout of a clean checkout rebuilt to GDS; releases 1.1 and 1.2
 # are functional ECOs and releases 1.3 and 1.4 physical ECOs, each on the layout of the release
-# before it. `make signoff` builds all five, holds the layouts of 1.0 to 1.3 to their committed
-# checksums, and signs off release 1.4 in full with its own checks. `make signoff-all` signs off
-# every release in full, each with its own checks; release 1.3's late clock arrival stays open
-# there as its pending row says. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--release applies the release bars instead, and compares the figures with the
-# committed record rather than writing it. A recording run replaces only its own configuration's
-# rows of runs/signoff.csv, so `make signoff` leaves those of 1.0 to 1.3 as their last full
-# sign-off wrote them, and the checksums hold those layouts to that run.
+# before it. Release 1.5, the 1 GHz grade, is release 1.2's sources through the whole flow with
+# release 1.3's and 1.4's steps on its own layout. `make signoff` builds all six, holds the layouts
+# of 1.0 to 1.4 to their committed checksums, and signs off release 1.5 in full with its own
+# checks. `make signoff-all` signs off every release in full, each with its own checks; release
+# 1.3's late clock arrival stays open there as its pending row says. Every step runs, and the
+# target fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars instead,
+# and compares the figures with the committed record rather than writing it. A recording run
+# replaces only its own configuration's rows of runs/signoff.csv, so `make signoff` leaves those
+# of 1.0 to 1.4 as their last full sign-off wrote them, and the checksums hold those layouts to
+# that run.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = check-floorplan cell-census route-slack clock-checks checks views-check views-cases clock-tree-report \
   floorplan-image release-1.0-check
@@ -139,13 +144,15 @@ CLOCKFIX_CONFIG = signoff/txs_clock.toml
 CLOCKFIX_CHECKS = clockfix-frozen clockfix-frozen-case clockfix-checks clock-spacing clock-spacing-case \
   clockfix-table clockfix-table-case release-check-case
 
-# The layouts of releases 1.0 to 1.3 must rebuild byte for byte.
+# The layouts of releases 1.0 to 1.4 must rebuild byte for byte.
 RELEASE_1_0 = runs/release-1.0.sha256
 RELEASE_1_1 = runs/release-1.1.sha256
 RELEASE_1_2 = runs/release-1.2.sha256
 RELEASE_1_3 = runs/release-1.3.sha256
+RELEASE_1_4 = runs/release-1.4.sha256
 
-.PHONY: release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-check-case signoff-all
+.PHONY: release-1.0-check release-1.1-check release-1.2-check release-1.3-check release-1.4-check release-check-case \
+  signoff-all
 
 release-1.0-check: $(FINAL_DEF)
 	sha256sum --check $(RELEASE_1_0)
@@ -158,6 +165,9 @@ release-1.2-check: $(REFILL_DEF)
 
 release-1.3-check: $(POWER_DEF)
 	sha256sum --check $(RELEASE_1_3)
+
+release-1.4-check: $(CLOCKFIX_DEF)
+	sha256sum --check $(RELEASE_1_4)
 
 # A checksum that the layout does not match must fail.
 RELEASE_CASE = tests/cases/release_wrong.sha256
@@ -175,10 +185,11 @@ define release_start
 	@git diff --quiet HEAD -- || { echo "$@: the checkout has changes; commit them first"; exit 1; }
 	@[ "$(THREADS)" = 8 ] && [ "$(PNR_THREADS)" = 8 ] \
 	  || { echo "$@: the releases' checksums were made at 8 threads, not $(THREADS) and $(PNR_THREADS)"; exit 1; }
-	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) $(CLOCKFIX_ECO_FILES) > /dev/null \
+	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) $(CLOCKFIX_ECO_FILES) grade/grade.mk > /dev/null \
 	  || { echo "$@: a release patch or ECO script above is not committed"; exit 1; }
 	rm -rf $(SYNTH_DIR) $(PNR_BUILD) $(EQUIV_DIR) $(STAMPS) build/views $(FLUSH_BUILD) $(REFILL_BUILD) \
-	  $(POWER_BUILD) $(CLOCKFIX_BUILD) $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR) $(POWER_VIEWS_DIR) $(CLOCKFIX_VIEWS_DIR)
+	  $(POWER_BUILD) $(CLOCKFIX_BUILD) $(FLUSH_VIEWS_DIR) $(REFILL_VIEWS_DIR) $(POWER_VIEWS_DIR) $(CLOCKFIX_VIEWS_DIR) \
+	  $(GRADE_BUILD) $(GRADE_VIEWS_DIR)
 	$(MAKE) --no-print-directory synth final
 endef
 
@@ -195,7 +206,8 @@ signoff:
 	$(MAKE) --no-print-directory flush-src flush-eco release-1.1-check || status=1; \
 	$(MAKE) --no-print-directory refill-src refill-eco release-1.2-check || status=1; \
 	$(MAKE) --no-print-directory power-eco release-1.3-check || status=1; \
-	$(call eco_release,refill-src clock-eco,$(CLOCKFIX_CONFIG),$(CLOCKFIX_CHECKS)); \
+	$(MAKE) --no-print-directory refill-src clock-eco release-1.4-check || status=1; \
+	$(call eco_release,grade-eco,$(GRADE_CONFIG),grade-checks release-check-case); \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 
 # signoff-all builds every release first, then signs them off side by side, SIGNOFF_SIDE_BY_SIDE at
@@ -204,13 +216,13 @@ signoff:
 # side would each rewrite runs/signoff.csv.
 SIGNOFF_SIDE_BY_SIDE ?= 3
 SIGNOFF_ALL_FLAGS ?=
-ALL_CONFIGS = $(CONFIG) $(FLUSH_CONFIG) $(REFILL_CONFIG) $(POWER_CONFIG) $(CLOCKFIX_CONFIG)
+ALL_CONFIGS = $(CONFIG) $(FLUSH_CONFIG) $(REFILL_CONFIG) $(POWER_CONFIG) $(CLOCKFIX_CONFIG) $(GRADE_CONFIG)
 SIGNOFF_ALL_LOGS = build/signoff_all
 
 signoff-all:
 	$(release_start)
 	status=0; mkdir -p $(SIGNOFF_ALL_LOGS); \
-	if $(MAKE) --no-print-directory flush-src flush-eco refill-src refill-eco power-eco clock-eco; then \
+	if $(MAKE) --no-print-directory flush-src flush-eco refill-src refill-eco power-eco clock-eco grade-eco; then \
 	  printf '%s\n' $(ALL_CONFIGS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I '{}' $(SHELL) -c \
 	    'log=$(SIGNOFF_ALL_LOGS)/$$(basename {} .toml).log; s=0; \
 	     signoff run {} $(SIGNOFF_ALL_FLAGS) -j $(THREADS) > $$log 2>&1 || s=$$?; \
@@ -221,6 +233,7 @@ signoff-all:
 	  $(MAKE) --no-print-directory -k $(REFILL_CHECKS) || status=1; \
 	  $(MAKE) --no-print-directory -k $(POWER_CHECKS) CLOCK_PENDING_KEY=txs_power || status=1; \
 	  $(MAKE) --no-print-directory -k $(CLOCKFIX_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory grade-checks || status=1; \
 	else status=1; fi; \
 	[ $$status -eq 0 ] || { echo "signoff-all: a step above failed"; exit 1; }
 

@@ -15,7 +15,7 @@ eco: $(PNR_BUILD)/txs_eco.def
 
 $(PNR_BUILD)/eco.inputs: FORCE
 	@mkdir -p $(PNR_BUILD)
-	@{ cat eco/eco.tcl eco/eco.mk $(ECO_SHIFT_SDC); echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SPEF)"; } | sha256sum > $@.new
+	@{ cat eco/eco.tcl eco/eco.mk $(ECO_SHIFT_SDC); echo "$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SPEF) $(TXS_CORE_PERIOD)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(PNR_BUILD)/txs_eco.odb: $(PNR_BUILD)/txs_final.odb $(ECO_OPEN_SPEF) $(PNR_BUILD)/eco.inputs $(ECO_SHIFT_SDC)

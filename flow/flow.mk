@@ -57,7 +57,7 @@ final: $(PNR_BUILD)/txs_final.def $(PNR_BUILD)/txs_eco.def
 $(PNR_BUILD)/%.inputs: FORCE
 	@mkdir -p $(PNR_BUILD)
 	@cat $(PNR_$(shell echo $* | tr a-z A-Z)_INPUTS) /dev/null | sha256sum > $@.new
-	@echo "$(PNR_THREADS) $(PNR_CELL_AREA) $(PNR_DONT_USE) $(OPENROAD_EXE)" | sha256sum >> $@.new
+	@echo "$(PNR_THREADS) $(PNR_CELL_AREA) $(PNR_DONT_USE) $(OPENROAD_EXE) $(TXS_CORE_PERIOD)" | sha256sum >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Floorplan: outline, pins, macros, scan swap, taps and the power grid

@@ -48,6 +48,15 @@ def port_budgets(sdc):
     return budgets
 
 
+def clock_period(sdc, clock):
+    """A clock's period from the block's written constraints."""
+    pattern = re.compile(r"^create_clock\s+-name\s+" + clock + r"\s+-period\s+([\d.]+)\s")
+    periods = [found.group(1) for found in map(pattern.match, Path(sdc).read_text().splitlines()) if found]
+    if len(periods) != 1:
+        sys.exit(f"readback_top: {len(periods)} periods of {clock} in {sdc}")
+    return periods[0]
+
+
 def clock_exceptions(sdc):
     """The block's exceptions between whole clocks, which bound its ports' crossings too."""
     text = Path(sdc).read_text().replace("\\\n", " ")
@@ -103,8 +112,8 @@ def main():
     # propagated, so the model's arcs run from its clock pins, where the clocks arrive at 0.
     data_inputs = [f"{copy}_{name}" for direction, _, _, name in ports if direction == "input"
                    and name not in SHARED for copy in COPIES]
-    sdc = ["create_clock -name core_clk -period 1111 [get_ports core_clk]",
-           "create_clock -name ring_clk -period 10000 [get_ports ring_clk]",
+    sdc = [f"create_clock -name core_clk -period {clock_period(args.sdc, 'core_clk')} [get_ports core_clk]",
+           f"create_clock -name ring_clk -period {clock_period(args.sdc, 'ring_clk')} [get_ports ring_clk]",
            "set_propagated_clock [all_clocks]",
            "set_clock_uncertainty -setup 35 [get_clocks {core_clk ring_clk}]",
            "set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]",

@@ -82,9 +82,10 @@ $(addprefix views-check-liberty-,$(VIEWS_CORNERS)): views-check-liberty-%: $(VIE
 # The view netlist in the four-state simulator with the bench's short run, on the kit's cell
 # models as the scan and reset checks use them.
 VIEWS_SIM_CELLS = $(VIEWS_CHECK_DIR)/cells/kit_cells.v
-VIEWS_SIM_TEST = +test=short +seed=1 +period_ns=1.111
 CHECK_DESIGN ?= design.json
 VIEWS_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
+VIEWS_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
+VIEWS_SIM_TEST = +test=short +seed=1 +period_ns=$(VIEWS_PERIOD_NS)
 
 # netlist_list NETLIST,LIST
 netlist_list = printf '%s\n' "-v $(VIEWS_SIM_CELLS)" $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(1) $(VIEWS_BENCH_FILES) > $(2)

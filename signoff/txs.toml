@@ -1,5 +1,5 @@
 # Murmanite-TXS, one flat level
-include = ["signoff/txs.limits.toml", "signoff/txs_common.toml"]
+include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,13 +1,4 @@
-# Murmanite-TXS: modes, macros, crossings and scan, shared by every release's sign-off
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/txs_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/txs_shift.sdc"]
+# Murmanite-TXS: macros, crossings and scan, shared by every release's sign-off
 
 # macros: the kit's abstract and typical view, the project's own models
 [[macro]]

@@ -1,5 +1,5 @@
 # Murmanite-TXS release 1.1: the bounded flush, as a functional ECO on release 1.0's layout
-include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_flush_frozen.toml"]
+include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_modes.toml", "signoff/txs_flush_frozen.toml"]
 design = "build/flush/src/design.json"
 
 [files]

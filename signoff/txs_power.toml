@@ -1,5 +1,5 @@
 # Murmanite-TXS release 1.3: power and area recovery, as a physical ECO on release 1.2's layout
-include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_power_frozen.toml"]
+include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_modes.toml", "signoff/txs_power_frozen.toml"]
 design = "build/refill/src/design.json"
 
 # Release 1.2's netlist and RTL: equiv proves the ECO's netlist against the netlist, rtl against the RTL.

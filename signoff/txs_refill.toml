@@ -1,5 +1,5 @@
 # Murmanite-TXS release 1.2: the refill hold, as a functional ECO on release 1.1's layout
-include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_refill_frozen.toml"]
+include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_modes.toml", "signoff/txs_refill_frozen.toml"]
 design = "build/refill/src/design.json"
 
 [files]

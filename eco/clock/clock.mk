@@ -55,7 +55,7 @@ $(CLOCKFIX_TOUCH_NETS): $(CLOCKFIX_TOUCH_DEF) eco/clock/ndr_spacing.py
 $(PNR_BUILD)/clock.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(POWER_SCRIPT) $(POWER_SHIFT_SDC); \
-	  echo "$(CLOCKFIX_HOLD_MARGIN) $(CLOCKFIX_SETUP_MARGIN) $(CLOCKFIX_LIMIT_MARGIN)"; } | sha256sum > $@.new
+	  echo "$(CLOCKFIX_HOLD_MARGIN) $(CLOCKFIX_SETUP_MARGIN) $(CLOCKFIX_LIMIT_MARGIN) $(TXS_CORE_PERIOD)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # clock_step STEP,VARIANT,SPEF,NETS runs one step of the ECO script as a flow variant of its own,
@@ -115,16 +115,19 @@ $(CLOCKFIX_REPORT): $(CLOCKFIX_DEF) $(CLOCKFIX_START_DEF) eco/power/changes.py
 # rule may have more wire written as taper than on release 1.2's layout, and the trunk keeps
 # release 1.3's wires. Release 1.3's layout, and this layout with a trunk wire written as taper,
 # must fail.
-CLOCKFIX_SPACING_CHECK = $(CLOCKFIX_SPACING) --none --taper-reference $(REFILL_DEF) --same-wires $(CLOCKFIX_START_DEF)
+CLOCKFIX_TAPER_REFERENCE ?= $(REFILL_DEF)
+CLOCKFIX_SPACING_CHECK = $(CLOCKFIX_SPACING) --none --taper-reference $(CLOCKFIX_TAPER_REFERENCE) --same-wires $(CLOCKFIX_START_DEF)
 CLOCKFIX_TAPER_CASE = tests/cases/clock_spacing_taper.awk
+# a layout with wires inside the rules' spacing
+CLOCKFIX_SPACING_CASE_DEF ?= $(CLOCKFIX_START_DEF)
 
-clock-spacing: $(CLOCKFIX_DEF) $(REFILL_DEF) $(CLOCKFIX_START_DEF)
+clock-spacing: $(CLOCKFIX_DEF) $(CLOCKFIX_TAPER_REFERENCE) $(CLOCKFIX_START_DEF)
 	$(CLOCKFIX_SPACING_CHECK) --def $< --out $(CLOCKFIX_BUILD)/spacing.tsv
 
-clock-spacing-case: $(CLOCKFIX_DEF) $(REFILL_DEF) $(CLOCKFIX_START_DEF)
+clock-spacing-case: $(CLOCKFIX_DEF) $(CLOCKFIX_TAPER_REFERENCE) $(CLOCKFIX_START_DEF) $(CLOCKFIX_SPACING_CASE_DEF)
 	@mkdir -p $(CLOCKFIX_BUILD)
 	awk -f $(CLOCKFIX_TAPER_CASE) $(CLOCKFIX_DEF) > $(CLOCKFIX_BUILD)/taper_case.def
-	@for case in "$(CLOCKFIX_START_DEF):the rules' spacing is not kept" \
+	@for case in "$(CLOCKFIX_SPACING_CASE_DEF):the rules' spacing is not kept" \
 	  "$(CLOCKFIX_BUILD)/taper_case.def:written as taper" "$(CLOCKFIX_BUILD)/taper_case.def:routed otherwise"; do \
 	  def=$${case%%:*}; expect=$${case#*:}; \
 	  status=0; $(CLOCKFIX_SPACING_CHECK) --def $$def --out $(CLOCKFIX_BUILD)/spacing_case.tsv \
@@ -175,4 +178,5 @@ CLOCKFIX_DESIGN = $(REFILL_DESIGN)
 # the before-and-after table against release 1.3
 include eco/clock/tables.mk
 # The release's sign-off configuration is txs_clock.
-CLOCKFIX_CHECK_SETTINGS += CLOCK_SIGNOFF_REPORT=build/signoff/txs_clock/report.json
+CLOCKFIX_SIGNOFF ?= txs_clock
+CLOCKFIX_CHECK_SETTINGS += CLOCK_SIGNOFF_REPORT=build/signoff/$(CLOCKFIX_SIGNOFF)/report.json

@@ -56,7 +56,7 @@ power-eco: $(POWER_DEF) $(POWER_REPORT) $(POWER_START_DEF)
 $(PNR_BUILD)/power.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(POWER_SCRIPT) $(POWER_SHIFT_SDC) $(POWER_ECO_HOOK); \
-	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_TOUCH_SETUP_MARGIN) $(POWER_LIMIT_MARGIN) $(POWER_ECO_HOOK)"; } \
+	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_TOUCH_SETUP_MARGIN) $(POWER_LIMIT_MARGIN) $(POWER_ECO_HOOK) $(TXS_CORE_PERIOD)"; } \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
