@@ -18,7 +18,7 @@ spacing. The touch step mends hold, setup and the design rules on the
 extraction of that layout, with the clock nets held, and a second respace
 step routes again the 109 nets that its route drew inside a rule's spacing.
 The plan's Clock repair section gives the cause and the choice of means, and
-``runs/c04_clock_spacing.rst`` the measurement of releases 1.2 and 1.3.
+run record c04 the measurement of releases 1.2 and 1.3.
 
 The insertion limit is now judged on the late arrival, which carries the 5%
 late derate, at every core_clk register and SRAM clock pin in func at SS. In
@@ -28,7 +28,7 @@ misses it at 362.8 ps (1,015 pins over), and release 1.4 supersedes it.
 
 Release 1.4 is signed off by run m17 (``make signoff`` on a clean checkout of
 3028c8a, eight threads), which rebuilt releases 1.0 to 1.3 byte for byte
-against their checksums (``runs/m17_release_1_4.rst``).
+against their checksums (run record m15 to m17).
 
 ECO
 ~~~
@@ -85,15 +85,48 @@ sign-off                            SIGNOFF PASS      SIGNOFF PASS
 The table of ``make clockfix-table`` in the run record gives every figure of
 the README's table for both releases, and the clock capacitance by class.
 
+Probes and trials
+~~~~~~~~~~~~~~~~~
+
+The ECO's steps were chosen on copies of run m14's database, each measured on
+OpenROAD's extraction of its DEF with the project's clock checks (run record
+m15 to m17 gives each one's figures).
+
+- Probe q1 routed release 1.3's layout again with the nets that have a rule
+  left ordinary nets. The router found the rule's spacing broken at 704 places
+  and wrote the clock wire there as taper, which drops the rule, rather than
+  moving the neighbour. So the neighbours have to be taken off.
+- Probe q2 took the 520 nets inside a rule's spacing off and routed them
+  again. Every region met the late limit (345.9 ps at most), but hold at FF
+  fell to +1.7 ps at the bank SRAMs' data inputs, because the bank registers
+  that launch them clocked earlier again while the SRAM clock nets kept their
+  time. The touch step pads it.
+- Trials t1 and t2 (a7e95cf) ran respace and then the touch step with the
+  ruled nets left ordinary. Both gave DEF ``97c6f2b5``. The touch step's route
+  redrew ``clk_pad7090``, bank group 1's pad net, beside its new nets and
+  wrote 26 um of it as taper, with neighbours at the layer's spacing (review
+  finding K1).
+- Trial t3 (98e15aa) holds every clock net in the touch step and routes again,
+  in a second respace step, the 109 nets that the touch step drew inside a
+  rule's spacing. Its DEF (``28fcaa39``) is the one that run m17 built again.
+
+Widening the held special shapes by the rule's spacing (probe p1) and routing
+obstructions around them (probe p2) left router violations and were not
+repeated (review finding P6). Run m15 built t1's layout and failed only the
+frozen check, on three cells resized in place that its table listed. m16 was
+stopped, and m17 signed off t3's layout.
+
 Known faults and limitations of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The late arrival keeps 3.4 ps under the limit, the skew 3.1 ps under its
-  goal and the logic power 23 uW under its goal. The three meet at the bank
+  goal and the logic power 22 uW under its goal. The three meet at the bank
   group 0 registers (review table, K3).
-- The late arrival is judged in func only, where the issue asks each mode; in
-  shift scan_clk arrives 20.7 ps later than core_clk, all of it at its port
-  buffer ahead of the root mux (review table, K5).
+- Shift mode's late arrival is reported, not judged. The insertion limit
+  names core_clk, which reaches no register in shift because both root muxes
+  pass scan_clk there. scan_clk arrives 20.7 ps later than core_clk at every
+  pin (367.3 ps at most in run m17), and all of it arises at scan_clk's port
+  buffer ahead of the root mux (review table, K5, closed).
 - Release 1.3's limitations hold for release 1.4 too, apart from the clock.
 
 Release 1.3
@@ -117,7 +150,7 @@ closure's layout, with setup to 22 ps. Every clock driver and port buffer
 keeps its cell, every tap its place, and in each detailed route the clock nets
 and the hold cells' nets that no change reaches keep their wires (held as
 special nets). The plan's Power and area section gives the measurement of
-release 1.2 that led to these means, and the trials (runs e03 to e27) the
+release 1.2 that led to these means, and the trials below (e03 to e27) the
 choices among them.
 
 Release 1.3 is signed off by run m14 (``make signoff`` on a clean checkout of
@@ -125,10 +158,7 @@ Release 1.3 is signed off by run m14 (``make signoff`` on a clean checkout of
 own check passed, and releases 1.0, 1.1 and 1.2 rebuilt byte for byte against
 their checksums. Run m13 at da1d877 had built the same layout and failed only
 because ``signoff/pending`` still held the two rows of m12's failures, under
-which nothing failed any more (``runs/m14_release_1_3.rst``). m12 at e91717b,
-the first release run of 1.3, had failed on moved taps and hold cells over
-their slew and load limits; the fixes and trials since are in
-``runs/m12_release_1_3.rst`` and ``runs/e21_power_trials.rst``.
+which nothing failed any more (run record m13 and m14).
 
 ECO
 ~~~
@@ -187,12 +217,68 @@ sign-off                            SIGNOFF PASS      SIGNOFF PASS
 =================================== ================= ==============================
 
 The power came off the hold pads, the flops, the netlist logic, the clock
-tree and the buffers, in that order (plan, Power and area). The recovery takes
+tree and the buffers, in that order. The recovery takes
 every path with slack to spare to its margin, the pick loop and the NEXT read
 address among them, so a later functional ECO starts from +23.5 ps (pool
 counter) and +23.9 ps (NEXT read address) there, on OpenROAD's timing of the
 m14 layout; the worst path is an ingress register at +22.3 ps.
 The margin on the power goal is 7 uW.
+
+Trials and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The means and margins of the ECO were chosen in trials on release 1.2's
+layout. Each trial was measured with ``make -f eco/power/trial.mk``, on
+OpenROAD's extraction and with the power computed as sign-off computes it, and
+run records e03 to e16 and e21 to e27 give every one of them.
+
+- A single step (e03) ended at +6.4 ps of setup, because its repairs timed the
+  nets that they changed on stale or missing parasitics. From e04 on a second
+  step mends setup and hold on the extraction of the first step's layout.
+- Clock leaves in RVT (e05 to e09) save only 0.117 mW and slow every leaf. In
+  e08 and e09 the layout ended at -1.2 and -1.0 ps on an input path, whose
+  budget follows the mean clock arrival. From e10 on the leaves go one size
+  smaller in LVT.
+- e11, e12 and e14 ended under the setup goal at
+  ``u_enqueue.ingress_clk_en`` although their closure read its margin there,
+  because the constraints as the flow wrote them time the ports on release
+  1.2's reference register (review finding P1). From e15 on the closure reads
+  the constraints again.
+- e16, the script of fbcfbdf, answers review findings P1 to P3 at the make
+  rules' margins. It is 10.4% below release 1.2 in logic power and 6.1% in
+  cell area, with +23.6 ps of setup at SS and +11.5 ps (func) and +11.8 ps
+  (shift) of hold at FF on OpenROAD's timing, and the clock checks pass on it
+  (insertion 280.6 to 321.1 ps and skew 40.5 ps at SS).
+
+Run m12 built e16's layout in a release run. Sign-off met every goal and
+found two faults that no trial had looked for. The repairs had moved 149 taps
+(5,068 cells more than 30 um from a tap), and some hold cells drove more than
+their slew and load limits (524 pins at SS). The script of b5993f6 puts the
+taps back before it legalizes and repairs the design rules at the start of
+the closure step. Its trial e17 clears both (13.765 mW, 8,389.8 um2, +23.2 ps
+of setup) but ends 4.3 ps short of hold at ten SRAM inputs at FF, because the
+closure's routing draws SRAM clock nets again (review finding P4). A third
+pass of the closure moved them again each time (e18, e19), and 12 ps more hold
+in hand at the SRAM inputs moved more wires and did no better (e20). Run
+record m12 gives these runs.
+
+Trials e21 to e27 hold the clock nets' wires through the routing, which took
+most of that gap away, and found two more causes. The closure's limit repair
+made 387 hold cells SLVT buffers, which gave up their delay, so it now works in
+RVT alone (25 uW less). And every layout since e17, e17 itself among them (31
+pins), had hold cells over the slew limit once routed, since their long nets
+to the SRAM inputs were drawn afresh or gained coupling from the new nets
+beside them. The limits are now repaired with 20% in hand, and once more in
+the touch step on the extraction. e27, at the make rules' margins, gives
+13.772 mW (-10.05%), 8,395.9 um2, +22.3 ps of setup, +8.0 ps of hold at FF and
+no pin over a limit at SS, TT or FF, 8 uW under the power goal. Runs m13 and
+m14 built that layout in release runs, and m14 signed it off (13.773 mW, 7 uW
+under the goal).
+
+Holding the clock wires has a cost that the trials did not measure. The new
+wires came closer to the clock nets with a non-default spacing rule, the bank
+regions clock 15 to 18 ps later than in m12, and the late arrival passes
+350 ps at 1,015 pins (review finding P6). Release 1.4 repairs it.
 
 Known faults and limitations of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,3 +677,65 @@ Known limitations
 - A path flush has no completion bound while enabled paths send one-word
   packets back to back, since the flush then never gets the NEXT read port
   (interface specification, Path flush).
+
+
+Figures of every release
+------------------------
+
+The README's table of targets carries the newest releases. This table keeps
+every column from release 1.0 on. Each column comes from the run in its
+heading: run m09 at 42dcb19 for releases 1.0 and 1.1, m10 at 31e48bb for 1.2,
+m14 at 1c4e6e2 for 1.3 and m17 at 3028c8a for 1.4.
+
+======================================= ============= ============= =============== =============== =============== ===============
+target                                  limit or goal 1.0 (m09)     1.1 (m09)       1.2 (m10)       1.3 (m14)       1.4 (m17)
+======================================= ============= ============= =============== =============== =============== ===============
+egress throughput, sustained workload   >= 80 Gbps    109.05 Gbps   109.05 Gbps     109.05 Gbps     109.05 Gbps     109.05 Gbps
+lowest egress words per cycle           >= 0.99       1.000         1.000           1.000           1.000           1.000
+header latency, last beat to header     <= 14 cycles  12            12              12              12              12
+credit latency, grant to pick           <= 5 cycles   5             5               5               5               5
+flush of B blocks, any traffic, cycles  <= 4B + 1     no end        307 (bound 611) 307 (bound 611) 307 (bound 611) 307 (bound 611)
+enabled words a cycle while it waits    >= 0.75       1.000         0.756           0.756           0.756           0.756
+top / weight-4 share, cleared flushes   1.000 / 0.800 not run       fails (F6)      1.000 / 0.800   1.000 / 0.800   1.000 / 0.800
+RTL lines / branches covered            >= 90%        99.6% / 98.8% 99.6% / 98.9%   99.6% / 98.9%   99.6% / 98.9%   99.6% / 98.9%
+mutants caught, all / control           85% / 70%     93.3% / 100%  96.7% / 100%    96.7% / 100%    96.7% / 100%    96.7% / 100%
+logic power at the workload             1.3: -10%     15.264 mW     15.293 mW       15.311 mW       13.773 mW       13.758 mW
+standard-cell area (``cell_area_um2``)  1.3: -4%      8,839.7 um2   8,903.0 um2     8,917.5 um2     8,395.9 um2     8,399.4 um2
+setup slack, worst mode, SS             >= 0; 1.3: 20 +53.7 ps      +50.0 ps        +56.2 ps        +22.3 ps        +24.7 ps
+hold slack, worst mode, FF              >= 0; 1.3: 5  +5.2 ps       +5.2 ps         +3.4 ps         +8.0 ps         +8.1 ps
+core_clk late arrival at SS, latest pin <= 350 ps     339.7 ps      339.7 ps        339.7 ps        362.8 ps (miss) 346.6 ps
+core_clk insertion at SS, midpoint      --            284.9-315.9   285.0-315.9     285.0-315.9     283.0-336.9     280.4-322.3
+core_clk skew at SS, SRAM pins included <=80; 1.4: 45 31.0 ps       31.0 ps         30.9 ps         53.9 ps         41.9 ps
+flops behind the regional gates         >= 85%        92.8%         92.8%           92.8%           92.8%           92.8%
+gate enables, worst setup / hold (ps)   >= 0          +619.5/+93.3  +619.5/+93.3    +619.5/+93.3    +571.2/+103.2   +571.9/+102.3
+SLVT share of instances                 <= 32%        1.5%          2.5%            2.5%            2.4%            2.4%
+static IR drop, worst rail              <= 3%         1.58%         1.58%           1.58%           1.58%           1.58%
+router violations, DRC, LVS             0, clean      0, clean      0, clean        0, clean        0, clean        0, clean
+wires inside a clock rule's spacing     1.4: 0        0             0               0               1,379           0
+slew and load limits                    met           met           met             met             met             met
+taps within 30 um of every cell         met           met           met             met             met             met
+placed standard cells                   --            60,620        61,281          61,397          56,768          56,816
+scan shift, 24 chains; reset X check    pass          pass; pass    pass; pass      pass; pass      pass; pass      pass; pass
+hand-off views read back                pass          pass          pass            pass            pass            pass
+ECO: cells added / removed / resized    --            --            907 / 246 / 27  117 / 1 / 0     3,144 / 7,773 / 48 / 0 / 5
+                                                                                                    39,608
+sign-off                                SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+======================================= ============= ============= =============== =============== =============== ===============
+
+Three rows have other sources. The logic power of releases 1.0 and 1.1 comes
+from run m11 (``make signoff-all`` at c186723), which signed off releases 1.0
+to 1.2 again with the same figures. The late arrival of releases 1.0 and 1.1
+comes from the late check of 5bb788e, run on the layouts that run m14 rebuilt
+to their checksums, and that of release 1.2 from m10's clock table (run record
+c04). The spacing row is the project's ``clock-spacing`` check
+(``eco/clock/ndr_spacing.py``) on each release's DEF, which every release run
+holds to its checksum.
+
+Logic power is ``power_mw`` less ``macro_power_mw``. The power at the workload
+with the macros' estimate was 67.4 mW for releases 1.0 to 1.2 and 65.9 mW for
+1.3 and 1.4. The share row is the refill_priority case of the bench, which
+fails on release 1.1's RTL and so checks review finding F6. The clock figures
+come from the project's clock checks on OpenROAD's extraction of each layout,
+as sign-off extracts it. The late arrival carries the 5% late derate and is
+judged in func. Release 1.3's is a listed miss (``signoff/pending``), and
+release 1.4 supersedes release 1.3.

@@ -23,6 +23,10 @@ chain through the ECO's new buffers, and logic power moved by less than
 figures: 15.311 mW of logic power, 8,917.49 um2, +56.2 ps of setup at SS and
 +3.4 ps of hold at FF.
 
+The trial power script computes the power at the workload as sign-off's power
+step does, with the activity and port loads of release 1.2's sign-off run, and
+gives each new hold cell the activity of the signal that it pads.
+
 Commit messages up to 9543e1c name these trials by their place in the working
 build. The runs table numbers them on from e02. The recovery margin is that of
 its first try.
@@ -46,6 +50,25 @@ e14   e12           9543e1c                             8, 25, 20, 27           
 e15   e13           e14's pads step, closure re-read    8, 25, 20, 27                ``7a712ca8``
 e16   e14           fbcfbdf                             8, 25, 20, 23                ``33a74f14``
 ===== ============= =================================== ============================ ==================
+
+Figures of the routed trials (logic power, ``cell_area_um2``, worst setup at
+SS in func, worst hold at FF in each mode):
+
+===== ================================================ ========= ========= ======= ============
+trial change                                           logic mW  area um2  setup   hold FF
+                                                                           SS ps   func/shift ps
+===== ================================================ ========= ========= ======= ============
+e03   one step, pads out, hold cells at 12 ps          14.504    8,628.3   +6.4    +3.7/+13.8
+e04   two steps, recovery at 25 ps kept                13.943    8,397.8   +21.0   +12.6/+14.5
+e05   leaves in RVT before the recovery, hold at 8 ps  14.401    8,565.7   +45.1   +8.7/+12.6
+e08   recovery, flops to x1, then leaves in RVT        13.806    8,391.8   -1.2    +8.3/+11.7
+e09   leaves in RVT and a size smaller                 13.529    8,370.7   -1.0    +9.0/+11.4
+e10   leaves a size smaller in LVT, closure at 20 ps   13.616    8,343.1   +19.0   +8.2/+11.7
+e12   clock ports' buffers held, closure at 23 ps      13.613    8,343.4   +19.9   +8.3/+11.8
+e14   closure at 27 ps                                 13.614    8,343.2   +19.4   +8.3/+11.8
+e15   e14's pads step, closure reads the constraints   13.614    8,343.1   +26.9   +8.3/+11.8
+e16   port buffers held, last level of core_clk only   13.724    8,369.3   +23.6   +11.5/+11.8
+===== ================================================ ========= ========= ======= ============
 
 One step and two
 ----------------
@@ -100,8 +123,8 @@ same pads step, was stopped while its detailed route ran. We have not found
 what made the repair end below its margin in e03 and e05 to e07, where it kept
 its result at once in e04 and from e08 on.
 
-e08 ran the recovery first, at 25 ps, then took 459 flops of drive x2 to x4
-to x1, and only then put the leaves in RVT. That cost 36 ps of setup at SS in
+e08 ran the recovery first, at 25 ps, then took 459 of the 690 flops of drive
+x2 to x4 to x1, and only then put the leaves in RVT. That cost 36 ps of setup at SS in
 the pads step's own timing:
 
 .. code-block:: text
@@ -199,6 +222,9 @@ hold at SS, func / shift            +17.9 / +32.2    +25.1 / +37.2    +35.9 / +3
 
 Holding the port buffers and sparing the upper levels of the tree cost
 0.110 mW and 26 um2 against e14; e16 is 10.4% and 6.1% below release 1.2.
+Its power comes off the hold pads, the flops, the clock tree, the netlist
+logic and the buffers, in that order. The split by class was tabulated for
+e10 and e12 only (below).
 
 Before and after
 ----------------

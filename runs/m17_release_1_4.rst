@@ -3,8 +3,7 @@ m15 to m17: release 1.4 signed off
 
 Release 1.4 repairs release 1.3's clock wiring with a physical ECO on release
 1.3's routed database (plan, Clock repair; review table, release 1.4). The
-measurement that led to it is in ``c04_clock_spacing.rst``. No RTL or bench
-changes.
+measurement that led to it is in run record c04. No RTL or bench changes.
 
 Probes and trials
 -----------------
@@ -25,9 +24,32 @@ were measured on OpenROAD's extraction of their DEFs with
   nets ordinary). Both gave DEF ``97c6f2b5``. The review found that the touch
   step's route had redrawn ``clk_pad7090`` with 26 um of taper (K1).
 - t3: the ECO of 98e15aa (respace, touch with every clock net held, respace
-  again). DEF ``28fcaa39``: no wire inside a rule's spacing, no new taper, the
-  trunk as in release 1.3, late arrival 346.6 ps, skew 41.9 ps, setup +24.7 ps,
-  hold +8.1 ps at FF, logic power 13.757 mW.
+  again) at the make rules' settings. DEF ``28fcaa39``: no wire inside a
+  rule's spacing, no new taper, the trunk as in release 1.3, late arrival
+  346.6 ps, skew 41.9 ps, setup +24.7 ps, hold +8.1 ps at FF, logic power
+  13.757 mW. The touch step added 47 hold cells and one design-rule buffer
+  (RVT), resized 5 cells and moved 10, and the second respace step routed
+  109 nets again.
+
+t3 against release 1.3, on OpenROAD's extraction as sign-off extracts:
+
+================================== =============== ===============
+figure                             release 1.3     trial t3
+================================== =============== ===============
+late arrival at SS, latest pin     362.8 ps        346.6 ps
+pins over 350 ps late              1,015           0
+core_clk skew at SS (own check)    53.9 ps         41.9 ps
+setup at SS, func                  +22.3 ps        +24.7 ps
+hold at FF, func / shift           +8.0 / +8.0 ps  +8.1 / +8.4 ps
+logic power                        13.773 mW       13.757 mW
+``cell_area_um2``                  8,395.9 um2     8,399.4 um2
+wires inside a rule's spacing      1,379           0
+================================== =============== ===============
+
+Two earlier probes of review finding P6, on the pads step of release 1.3
+(p1, special shapes widened by the rule's spacing, and p2, routing
+obstructions of that width), left router violations and were not repeated
+(review table, release 1.3).
 
 Release runs
 ------------
