@@ -213,8 +213,10 @@ signoff:
 # signoff-all builds every release first, then signs them off side by side, SIGNOFF_SIDE_BY_SIDE at
 # a time (each at THREADS), and then runs each release's own checks, which read its sign-off report.
 # These sign-offs compare their figures with the committed record and write none, since runs side by
-# side would each rewrite runs/signoff.csv.
-SIGNOFF_SIDE_BY_SIDE ?= 3
+# side would each rewrite runs/signoff.csv. A sign-off at 8 threads held about 6 GB in its own
+# process and 1.4 GB in each timing session (run m19), up to 18 GB in all, and three side by side
+# beside a layout run ran out of memory there, so two go at a time.
+SIGNOFF_SIDE_BY_SIDE ?= 2
 SIGNOFF_ALL_FLAGS ?=
 ALL_CONFIGS = $(CONFIG) $(FLUSH_CONFIG) $(REFILL_CONFIG) $(POWER_CONFIG) $(CLOCKFIX_CONFIG) $(GRADE_CONFIG)
 SIGNOFF_ALL_LOGS = build/signoff_all
