@@ -15,7 +15,14 @@ GRADE_SETTINGS = TXS_CORE_PERIOD=$(GRADE_PERIOD) \
   SYNTH_DIR=$(GRADE_BUILD)/syn STAMPS=$(GRADE_BUILD)/stamps PNR_BUILD=$(GRADE_PNR) \
   POWER_BUILD=$(GRADE_BUILD)/power CLOCKFIX_BUILD=$(GRADE_BUILD)/clock \
   POWER_START_ODB=$(GRADE_PNR)/txs_eco.odb POWER_START_DEF=$(GRADE_PNR)/txs_eco.def \
-  POWER_START_RESULTS=$(GRADE_ECO_RESULTS) POWER_START_CHAINS=$(GRADE_PNR)/scan_chains.tsv
+  POWER_START_RESULTS=$(GRADE_ECO_RESULTS) POWER_START_CHAINS=$(GRADE_PNR)/scan_chains.tsv \
+  CLOCKFIX_HOLD_MARGIN=$(GRADE_CLOCK_HOLD_MARGIN) CLOCKFIX_HOLD_RULED_SIGNALS=1
+
+# The clock steps' last routing, which moves the neighbours of the ruled clock nets, took up to
+# 4.4 ps of hold from three bank 3 SRAM data inputs after the touch step had padded them to 8 ps
+# (trial g02: +3.8 ps at FF in sign-off), so the touch step pads to 12 ps here.
+GRADE_CLOCK_HOLD_MARGIN = 12
+# The clock touch step holds the trunk's nets too (eco/power/power_eco.tcl, trial g03).
 
 # grade_make TARGETS runs the release's targets on release 1.2's sources.
 grade_make = TXS_CORE_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_SETTINGS) \
@@ -52,13 +59,14 @@ grade-eco: refill-src $(GRADE_DESIGN)
 # routing broke the rules' spacing, is the case that must fail.
 GRADE_CONFIG = signoff/txs_1g.toml
 GRADE_VIEWS_DIR = build/views_grade
+GRADE_SPACING_CASE_DEF ?= $(POWER_DEF)
 GRADE_CHECK_SETTINGS = CLOCKFIX_DESIGN=$(GRADE_DESIGN) CLOCKFIX_SIGNOFF=txs_1g CLOCKFIX_VIEWS_DIR=$(GRADE_VIEWS_DIR) \
-  CLOCKFIX_TAPER_REFERENCE=$(GRADE_PNR)/txs_eco.def CLOCKFIX_SPACING_CASE_DEF=$(POWER_DEF) \
-  FLOORPLAN_IMAGE=runs/txs_1g_floorplan.png
+  CLOCKFIX_TAPER_REFERENCE=$(GRADE_PNR)/txs_eco.def CLOCKFIX_SPACING_CASE_DEF=$(GRADE_SPACING_CASE_DEF) \
+  FLOORPLAN_IMAGE=runs/txs_1g_floorplan.png RESET_CASE_ROOT=$(REFILL_BUILD)/src/
 GRADE_CHECKS = check-floorplan cell-census floorplan-image power-census power-census-case clockfix-checks \
   clock-spacing clock-spacing-case
 
 .PHONY: grade-checks
 
-grade-checks: $(POWER_DEF)
+grade-checks: $(GRADE_SPACING_CASE_DEF)
 	$(call grade_make,-k $(GRADE_CHECKS) $(GRADE_CHECK_SETTINGS)) || { echo "grade-checks: a check above failed"; exit 1; }

@@ -114,16 +114,17 @@ reset-x-netlist: check-netlist $(KIT_MODELS)
 	  > $(CHECKS_DIR)/reset_netlist/files.f
 	$(call reset_runs,reset-x netlist,$(CHECKS_DIR)/reset_netlist/files.f)
 
-# An RTL copy with one reset term removed must fail. The case patches paths below the design
-# file's folder.
+# An RTL copy with one reset term removed must fail. The case patches paths below RESET_CASE_ROOT,
+# the design file's folder unless a release keeps its sources apart from it.
 RESET_CASE = tests/cases/reset_x_framer.patch
 RESET_CASE_DIR = $(CHECKS_DIR)/reset_case
+RESET_CASE_ROOT ?= $(dir $(CHECK_DESIGN))
 
 reset-x-case: $(KIT_MODELS)
 	rm -rf $(RESET_CASE_DIR)
 	mkdir -p $(RESET_CASE_DIR)
 	cp --parents $(CHECK_RTL) $(CHECK_MACRO_MODELS) $(RESET_CASE_DIR)/
-	patch -s -p1 -d $(RESET_CASE_DIR)/$(dir $(CHECK_DESIGN)) < $(RESET_CASE) \
+	patch -s -p1 -d $(RESET_CASE_DIR)/$(RESET_CASE_ROOT) < $(RESET_CASE) \
 	  || { echo "reset-x-case: $(RESET_CASE) does not apply to the RTL"; exit 1; }
 	printf '%s\n' $(addprefix $(RESET_CASE_DIR)/,$(CHECK_RTL) $(CHECK_MACRO_MODELS)) $(RESET_BENCH) \
 	  > $(RESET_CASE_DIR)/files.f

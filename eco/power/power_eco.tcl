@@ -495,6 +495,12 @@ orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
 # as taper, which drops the rule (trial t1, review finding K1), so the touch step holds them and
 # a second respace step mends what its route drew inside their spacing.
 set hold_ruled [expr {$step ne "respace"}]
+# The trunk's nets carry a rule but are signal nets, so they are held only where the run asks for
+# it (POWER_HOLD_RULED_SIGNALS). In the 1 GHz grade's trial g03 the clock touch step's route moved a
+# west trunk wire inside a gate subtree's spacing, and the respace step after it drew the whole
+# west trunk again on M2 to M5, 25 ps later at the west gates.
+set hold_ruled_signals [expr {$hold_ruled && [info exists ::env(POWER_HOLD_RULED_SIGNALS)]
+  && $::env(POWER_HOLD_RULED_SIGNALS) eq "1"}]
 proc hold_cell_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
@@ -506,7 +512,8 @@ proc hold_cell_net {net} {
 set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net])
+  set ruled_signal [expr {$hold_ruled_signals && [$net getNonDefaultRule] ne "NULL"}]
+  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net] && !$ruled_signal)
       || (!$hold_ruled && [$net getNonDefaultRule] ne "NULL")} {
     continue
   }
