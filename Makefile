@@ -183,6 +183,8 @@ release-check-case: $(REFILL_DEF)
 # thread count that its checksum was made with.
 define release_start
 	@git diff --quiet HEAD -- || { echo "$@: the checkout has changes; commit them first"; exit 1; }
+	@[ -z "$(TXS_CORE_PERIOD)" ] \
+	  || { echo "$@: TXS_CORE_PERIOD is set ($(TXS_CORE_PERIOD)); releases 1.0 to 1.4 run at 1111 ps and release 1.5 sets its own"; exit 1; }
 	@[ "$(THREADS)" = 8 ] && [ "$(PNR_THREADS)" = 8 ] \
 	  || { echo "$@: the releases' checksums were made at 8 threads, not $(THREADS) and $(PNR_THREADS)"; exit 1; }
 	@git ls-files --error-unmatch $(REFILL_SRC_PATCHES) $(POWER_ECO_FILES) $(CLOCKFIX_ECO_FILES) grade/grade.mk > /dev/null \
