@@ -260,6 +260,43 @@ foreach inst [$block getInsts] {
 utl::info FLW 994 "$flops_down flops sized down to x1."
 note_slack func "flops down"
 
+# SLVT back to LVT
+# Where the run sets POWER_VT_MARGIN (ps), an SLVT cell goes back to LVT wherever its outputs keep
+# that much setup slack. The router's repair before detailed routing sizes every cell together,
+# paths that met among them: in the 1 GHz grade's trial g02, 4,523 of 5,729 SLVT cells sat on paths
+# with 50 ps or more to spare.
+set vt_back 0
+set vt_moment {}
+if {[info exists ::env(POWER_VT_MARGIN)] && $::env(POWER_VT_MARGIN) ne ""} {
+  set vt_margin $::env(POWER_VT_MARGIN)
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {^(\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set lvt [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    if {![llength $lvt]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    replace_cell $cell $lvt
+    set worst ""
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst * 1.0 < $vt_margin} {
+      replace_cell $cell [get_lib_cells */${base}_ASAP7_75t_SL]
+    } else {
+      incr vt_back
+    }
+  }
+  utl::info FLW 988 "$vt_back SLVT cells back to LVT at a setup margin of $vt_margin ps."
+  note_slack func "SLVT given back"
+  set vt_moment [list "SLVT given back"]
+}
+
 # Clock leaves a size smaller
 # The tree builder's last buffers of core_clk drive only registers, with slew to spare. A size
 # smaller they draw about a twelfth less of the tree's power, while the flops' clock pins draw a
@@ -299,7 +336,7 @@ note_slack shift before
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 name_new_cells power_hold
 note_slack shift "hold padded"
-set moments {before "pads out" recovered "flops down" "leaves changed" "setup mended" "hold padded"}
+set moments [concat {before "pads out" recovered "flops down"} $vt_moment {"leaves changed" "setup mended" "hold padded"}]
 
 } elseif {$step eq "respace"} {
 set pad_count 0
@@ -495,12 +532,12 @@ orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
 # as taper, which drops the rule (trial t1, review finding K1), so the touch step holds them and
 # a second respace step mends what its route drew inside their spacing.
 set hold_ruled [expr {$step ne "respace"}]
-# The trunk's nets carry a rule but are signal nets, so they are held only where the run asks for
-# it (POWER_HOLD_RULED_SIGNALS). In the 1 GHz grade's trial g03 the clock touch step's route moved a
-# west trunk wire inside a gate subtree's spacing, and the respace step after it drew the whole
-# west trunk again on M2 to M5, 25 ps later at the west gates.
-set hold_ruled_signals [expr {$hold_ruled && [info exists ::env(POWER_HOLD_RULED_SIGNALS)]
-  && $::env(POWER_HOLD_RULED_SIGNALS) eq "1"}]
+# Nets whose rule the run names in POWER_HOLD_RULES are held in every step, the respace steps
+# included. For clk_trunk and clk_sram the layers' own spacing for a wire as wide as theirs is at
+# least the rule's (72 nm on M4 to M7), so the router keeps their spacing to a held net too. Left
+# ordinary in the 1 GHz grade's trials, the west trunk was drawn again on M2 to M5 (g03, 25 ps
+# later at the west gates) and an SRAM clock net's M7 wire was left with a notch (g04, g05).
+set hold_rules [expr {[info exists ::env(POWER_HOLD_RULES)] ? $::env(POWER_HOLD_RULES) : ""}]
 proc hold_cell_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
@@ -512,9 +549,10 @@ proc hold_cell_net {net} {
 set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
-  set ruled_signal [expr {$hold_ruled_signals && [$net getNonDefaultRule] ne "NULL"}]
-  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net] && !$ruled_signal)
-      || (!$hold_ruled && [$net getNonDefaultRule] ne "NULL")} {
+  set rule [$net getNonDefaultRule]
+  set named_rule [expr {$rule ne "NULL" && [$rule getName] in $hold_rules}]
+  if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net] && !$named_rule)
+      || (!$hold_ruled && $rule ne "NULL" && !$named_rule)} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -550,7 +588,62 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 990 "[llength $held] clock and hold cell nets held through the detailed route."
-detailed_route -output_drc $::env(REPORTS_DIR)/${step}_route_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/${step}_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# A route that does not close is tried once more with the wires taken off of the nets that its
+# violations name and of the nets without a rule that pass within 2 um of a violation. The 1 GHz
+# grade's touch step left a short on M2 at a ring node flop (trial g02), and its respace step a
+# notch on an SRAM clock net's M7 wire that routing the net alone again did not mend (trial g04).
+proc route_violations {report} {
+  set names {}
+  set boxes {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names [string map {\\ ""} $name]
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $channel
+  return [list [lsort -unique $names] $boxes]
+}
+lassign [route_violations $drc_report] left boxes
+if {[llength $left] || [llength $boxes]} {
+  set units [$block getDefUnits]
+  set reach [expr {2 * $units}]
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set take [expr {[$net getName] in $left}]
+    if {!$take && [$net getNonDefaultRule] eq "NULL"} {
+      set box [$wire getBBox]
+      foreach violation $boxes {
+        lassign [lmap value $violation {expr {round($value * $units)}}] x0 y0 x1 y1
+        if {[$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach
+            && [$box yMin] <= $y1 + $reach && [$box yMax] >= $y0 - $reach} {
+          set take 1
+          break
+        }
+      }
+    }
+    if {$take} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::warn FLW 987 "The route left [llength $boxes] violations; $cleared nets at them are routed again."
+  detailed_route -output_drc $drc_report -verbose 1
+  lassign [route_violations $drc_report] left boxes
+  if {[llength $boxes]} {
+    error "power ECO: the route left [llength $boxes] violations, on the nets [lrange $left 0 9]"
+  }
+}
 foreach item $held {
   lassign $item net wire swire special_iterms
   if {[$net getWire] ne "NULL"} {
@@ -584,6 +677,9 @@ foreach {title names} [list "cells removed" $removed "cells resized" $resized "c
   }
 }
 puts $channel "threshold swaps among the resized cells: [llength $swapped]"
+if {$step eq "pads" && [llength $vt_moment]} {
+  puts $channel "SLVT cells back to LVT: $vt_back"
+}
 puts $channel "nets without wires before detailed routing: $rerouted"
 puts $channel "clock and hold cell nets held through the detailed route: [llength $held]"
 if {!$hold_ruled} {
