@@ -2110,3 +2110,112 @@ Not done or only suspected. No sign-off group, DRC, LVS, antenna or IR drop ran 
 table was made of t1's respace layout alone, and coupling to wires outside a
 rule's spacing or on the layers above and below was not examined. The power
 estimate in K3 scales a probe and was not run.
+
+Release 1.5 grade plan
+----------------------
+
+This review read the plan's section on the 1 GHz grade as first written, with
+release 1.4 timed at 1,000 ps (run g01), against the grade's sign-off
+configuration, the locked limits, ``grade/grade.mk``, the constraints and the
+first layouts: sign-off's timing, power and placement checks on g02 and g03,
+the step reports, the grade's own checks on g03 and an OpenROAD session of its
+own on g03's DEF (worst setup +4.96 ps, as sign-off's). Trials g02 and g03 ran
+before this review, and the first layout that it read was already built; the
+release run came after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - G1. The last respace step drew the west trunk again.
+     - In g03 the clock touch step's route moved a wire of
+       ``clk_trunk_west8034`` inside the spacing of the ingress gate's subtree
+       net. The trunk is a signal net with a rule, so no step held it, and the
+       last respace step took it off and drew it again on M2 to M5. The bank0,
+       ingress and ungated regions clocked 20 to 29 ps later, and
+       ``clock-spacing`` failed ("routed otherwise than on txs_power.def").
+     - high
+     - Hold the ruled signal nets in the clock touch step
+       (``POWER_HOLD_RULED_SIGNALS``, set by the grade). Holding the trunk in
+       the respace steps as well left eight wires 32 nm from it (g06), since
+       its wires are written at the layers' width, so it stays ordinary there.
+     - g06: the trunk keeps the power steps' wires, late arrival 346.6 ps
+       with no pin over, skew 35.8 ps (own clock checks).
+   * - G2. The insertion limit was judged by a mean.
+     - The plan gave g02's mean arrival, 300.5 ps, against the 350 ps limit,
+       which binds the late arrival at every pin. g03 failed the own late
+       check at 377.1 ps with 4,885 pins over, and an estimate from g02's
+       sink arrivals put 139 bank0 registers at up to 352.8 ps.
+     - high
+     - The plan gives the late arrival from the own clock checks for every
+       trial, and the grade's checks run them.
+     - g06: 346.6 ps at ``g_bank[2].sram_data[50]``, 0 of 10,381 pins over.
+   * - G3. The 12 ps hold margin was set without a run that showed it.
+     - The only run with it, g03, missed hold (-2.7 ps at FF) and setup
+       (+5.0 ps) in sign-off, through G1.
+     - high
+     - Judge the margin on a layout without G1.
+     - g06, sign-off's timing checks (see the closing rows).
+   * - G4. The skew margin was 2.2 ps, and no lever was named.
+     - g03: 65.1 ps at SS, through G1.
+     - high
+     - With G1 mended, judge skew on every trial; the lever is release 1.4's
+       (leaf sizing at bank group 0).
+     - g06: 35.8 ps own.
+   * - G5. A router short stayed in every step after the touch step.
+     - g02 and g03: a short on M2 at ``u_ring_node.rx_data[36]`` (net19919),
+       reported by the router (DRT-9910) and never judged, since no routing
+       check ran on the grade.
+     - high
+     - A step whose route leaves a violation routes again the nets at it,
+       and stops if one remains. The retry takes the named nets and the nets
+       without a rule within 2 um of each violation.
+     - g04 stopped on a notch of an SRAM clock net's M7 wire, which routing
+       that net alone did not mend (g05 stopped too). Holding the SRAM clock
+       nets through every route, whose wide wires the layers' own spacing
+       keeps at the rule's 72 nm, left none (g06).
+   * - G6. The figures could not be tied to a layout.
+     - g03 wrote over g02's layout while g02's sign-off read it, and the
+       grade's checks started layout steps in the same folder.
+     - medium
+     - Each trial's DEF is kept with its hash before a sign-off reads it;
+       no check runs while a layout step writes. Run records for g01 to g07.
+     - Run records g01 and g02 to g07. The release run builds every stage
+       afresh on a clean checkout.
+   * - G7. The Vt statement did not describe the flow.
+     - The pads step's recovery was taken back at every margin in g02, and
+       SLVT rose from 4.7% after synthesis to 9.4% on the layout, 4,523 of
+       the 5,729 SLVT cells on paths with 50 ps or more to spare.
+     - medium
+     - The pads step gives SLVT back to LVT wherever 30 ps of setup remain
+       (``POWER_VT_MARGIN``, set by the grade).
+     - g04: 4,428 cells given back.
+   * - G8. Two own checks failed on their wiring, and the bench had not run at
+       1,000 ps.
+     - The reset case patched below the grade's design file, whose sources
+       lie with release 1.2's; the netlist swap case expected the 900 MHz
+       short run's first header.
+     - medium
+     - ``RESET_CASE_ROOT``; the swap case accepts either period's header, both
+       for bits 5 and 6 exchanged. The bench runs at 1,000 ps in the grade's
+       sign-off.
+     - The grade's checks on g03 (both cases fail as they must after the fix),
+       release run.
+   * - G9. The class table left out RVT stages in four rows.
+     - Run g01's classes.
+     - low
+     - Corrected.
+     - Plan, section on the 1 GHz grade.
+   * - G10. The period could leak into the 900 MHz releases, and the plan
+       gave the port-register bar at 900 MHz only.
+     - Nothing refused a ``TXS_CORE_PERIOD`` set in the environment of
+       ``make signoff``. The bar is 5% of the period, 50 ps at 1 GHz.
+     - low
+     - The release targets refuse a set ``TXS_CORE_PERIOD``; the plan gives
+       both bars.
+     - ``make signoff`` with the variable set stops at once.

@@ -16,14 +16,15 @@ GRADE_SETTINGS = TXS_CORE_PERIOD=$(GRADE_PERIOD) \
   POWER_BUILD=$(GRADE_BUILD)/power CLOCKFIX_BUILD=$(GRADE_BUILD)/clock \
   POWER_START_ODB=$(GRADE_PNR)/txs_eco.odb POWER_START_DEF=$(GRADE_PNR)/txs_eco.def \
   POWER_START_RESULTS=$(GRADE_ECO_RESULTS) POWER_START_CHAINS=$(GRADE_PNR)/scan_chains.tsv \
-  CLOCKFIX_HOLD_MARGIN=$(GRADE_CLOCK_HOLD_MARGIN) CLOCKFIX_HOLD_RULES='$(GRADE_HOLD_RULES)' POWER_VT_MARGIN=$(GRADE_VT_MARGIN)
+  CLOCKFIX_HOLD_MARGIN=$(GRADE_CLOCK_HOLD_MARGIN) CLOCKFIX_HOLD_RULES='$(GRADE_HOLD_RULES)' CLOCKFIX_HOLD_RULED_SIGNALS=1 POWER_VT_MARGIN=$(GRADE_VT_MARGIN)
 
 # The clock steps' last routing, which moves the neighbours of the ruled clock nets, took up to
 # 4.4 ps of hold from three bank 3 SRAM data inputs after the touch step had padded them to 8 ps
 # (trial g02: +3.8 ps at FF in sign-off), so the touch step pads to 12 ps here.
 GRADE_CLOCK_HOLD_MARGIN = 12
-# The clock steps hold the trunk's and the SRAM clock nets through every route (trials g03 to g05).
-GRADE_HOLD_RULES = clk_trunk clk_sram
+# The clock steps hold the SRAM clock nets through every route, and the clock touch step holds the
+# trunk's nets as well (trials g03 to g06, eco/power/power_eco.tcl).
+GRADE_HOLD_RULES = clk_sram
 
 # The pads step gives SLVT back to LVT wherever 30 ps of setup slack remain, 10 ps over the margin
 # to which it mends setup, since the router's repair sized paths that met as well (trial g02).

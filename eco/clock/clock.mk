@@ -14,8 +14,10 @@ CLOCKFIX_START_CHAINS = $(POWER_START_CHAINS)
 CLOCKFIX_HOLD_MARGIN ?= 8
 CLOCKFIX_SETUP_MARGIN ?= 22
 CLOCKFIX_LIMIT_MARGIN ?= 20
-# Rules whose nets are held through every step's route, the respace steps' too
+# Rules whose nets are held through every step's route, the respace steps' too, and 1 to hold the
+# ruled signal nets, the trunk's, where the clock nets are held
 CLOCKFIX_HOLD_RULES ?=
+CLOCKFIX_HOLD_RULED_SIGNALS ?=
 
 CLOCKFIX_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CLOCKFIX_SPACING = $(PYTHON) eco/clock/ndr_spacing.py --lef $(CLOCKFIX_TECH_LEF)
@@ -57,7 +59,7 @@ $(CLOCKFIX_TOUCH_NETS): $(CLOCKFIX_TOUCH_DEF) eco/clock/ndr_spacing.py
 $(PNR_BUILD)/clock.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(POWER_SCRIPT) $(POWER_SHIFT_SDC); \
-	  echo "$(CLOCKFIX_HOLD_MARGIN) $(CLOCKFIX_SETUP_MARGIN) $(CLOCKFIX_LIMIT_MARGIN) $(TXS_CORE_PERIOD) $(CLOCKFIX_HOLD_RULES)"; } \
+	  echo "$(CLOCKFIX_HOLD_MARGIN) $(CLOCKFIX_SETUP_MARGIN) $(CLOCKFIX_LIMIT_MARGIN) $(TXS_CORE_PERIOD) $(CLOCKFIX_HOLD_RULES) $(CLOCKFIX_HOLD_RULED_SIGNALS)"; } \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -70,6 +72,7 @@ define clock_step
 	POWER_STEP=$(1) POWER_SPEF=$(abspath $(3)) POWER_SETUP_MARGIN=$(CLOCKFIX_SETUP_MARGIN) \
 	  POWER_HOLD_MARGIN=$(CLOCKFIX_HOLD_MARGIN) POWER_RECOVER_MARGIN=0 POWER_LIMIT_MARGIN=$(CLOCKFIX_LIMIT_MARGIN) \
 	  POWER_REROUTE_NETS=$(if $(4),$(abspath $(4))) POWER_HOLD_RULES='$(CLOCKFIX_HOLD_RULES)' \
+	  POWER_HOLD_RULED_SIGNALS=$(CLOCKFIX_HOLD_RULED_SIGNALS) \
 	  POWER_SHIFT_SDC=$(abspath $(POWER_SHIFT_SDC)) FLOW_DIR=$(abspath flow) POWER_HOOK= \
 	  $(PNR_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath $(POWER_SCRIPT)) RUN_LOG_NAME_STEM=6_0_$(1)
 endef

@@ -533,11 +533,17 @@ orfs_write_db $::env(RESULTS_DIR)/${step}_placed.odb
 # a second respace step mends what its route drew inside their spacing.
 set hold_ruled [expr {$step ne "respace"}]
 # Nets whose rule the run names in POWER_HOLD_RULES are held in every step, the respace steps
-# included. For clk_trunk and clk_sram the layers' own spacing for a wire as wide as theirs is at
-# least the rule's (72 nm on M4 to M7), so the router keeps their spacing to a held net too. Left
-# ordinary in the 1 GHz grade's trials, the west trunk was drawn again on M2 to M5 (g03, 25 ps
-# later at the west gates) and an SRAM clock net's M7 wire was left with a notch (g04, g05).
+# included. For clk_sram the layers' own spacing for a wire as wide as its is the rule's (72 nm on
+# M4 to M7), so the router keeps that spacing to a held net too. Left ordinary in the 1 GHz grade's
+# trials g04 and g05, an SRAM clock net was drawn again with a notch in its M7 wire. The trunk's
+# wires are written at the layers' width, so it cannot be held where neighbours are routed again
+# (trial g06: eight wires at 32 nm from it). Its nets carry a rule but are signal nets, so the
+# steps that hold the ruled nets hold them only where the run asks (POWER_HOLD_RULED_SIGNALS): in
+# trial g03 the clock touch step's route moved a west trunk wire, and the respace step after it
+# drew the whole west trunk again on M2 to M5, 25 ps later at the west gates.
 set hold_rules [expr {[info exists ::env(POWER_HOLD_RULES)] ? $::env(POWER_HOLD_RULES) : ""}]
+set hold_ruled_signals [expr {$hold_ruled && [info exists ::env(POWER_HOLD_RULED_SIGNALS)]
+  && $::env(POWER_HOLD_RULED_SIGNALS) eq "1"}]
 proc hold_cell_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
@@ -550,7 +556,7 @@ set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   set rule [$net getNonDefaultRule]
-  set named_rule [expr {$rule ne "NULL" && [$rule getName] in $hold_rules}]
+  set named_rule [expr {$rule ne "NULL" && ([$rule getName] in $hold_rules || $hold_ruled_signals)}]
   if {[$net isSpecial] || $wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![hold_cell_net $net] && !$named_rule)
       || (!$hold_ruled && $rule ne "NULL" && !$named_rule)} {
     continue
