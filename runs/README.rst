@@ -74,6 +74,14 @@ m15    whole block at 47b15ee (t1)    1.4 FAIL frozen  +24.7  0       +8.3   66 
 m16    whole block at 98e15aa         stopped          --                                                 ``m17_release_1_4.rst``
 m17    whole block at 3028c8a (t3)    1.4 PASS         +24.7  0       +8.1   66        0     20,282 (58%) ``m17_release_1_4.rst``
 m18    whole block at 6e2ceb4         all, stopped     --                                                 ``m17_release_1_4.rst``
+m19    whole block at 88df085         all, stopped     --                                                 ``m19_signoff_all.rst``
+g01    1.4's layout at 1,000 ps       timing           -86.3  --      +8.1                                    ``g01_measure.rst``
+g02    1.5 at 1 GHz, bfc0ea4          clock steps      +21.1  0       +3.8             1     20,511 (58%) ``g02_grade_trials.rst``
+g03    g02, clock hold 12 ps          clock steps      +5.0   0       -2.7             1                  ``g02_grade_trials.rst``
+g04    g03, SLVT back, retry          respace, stopped --                                                 ``g02_grade_trials.rst``
+g05    g04's power steps, retry 2 um  respace, stopped --                                                 ``g02_grade_trials.rst``
+g06    g04's, SRAM clocks and trunk   clock steps      --                      0                          ``g02_grade_trials.rst``
+g07    g04's, trunk held in touch     clock steps      +22.0  0       +5.6             0                  ``g02_grade_trials.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -109,6 +117,11 @@ overflow is that of the first respace step's incremental global route, which tak
 nets; the touch step's and the second respace step's routes end with 4 and 8 edges over.
 q1 ran only a detailed route with the nets with a rule left ordinary and nothing taken off, to
 see what the router does with them.
+Run g01 timed release 1.4's layout at 1,000 ps on sign-off's extraction, with no change to the
+layout; its hold is at FF. The grade's trials g02 to g07 are timed by sign-off's slack check
+where it ran (g02, g03, g07), and g06 only by the project's clock checks. Their DRC column is
+the router's count after the last step that ran, and g02's area is sign-off's cell area plus
+the taps and macros.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
