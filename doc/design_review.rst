@@ -2219,3 +2219,64 @@ release run came after it.
      - The release targets refuse a set ``TXS_CORE_PERIOD``; the plan gives
        both bars.
      - ``make signoff`` with the variable set stops at once.
+   * - G1, open in part. The trunk is held where its wires moved.
+     - As G1, at bfc0ea4.
+     - high
+     - The clock touch step holds the trunk's nets and every step of the
+       clock repair the SRAM clock nets (a64bac0). In run m20 the west trunk
+       keeps its route but for a few microns near one branch, which the first
+       respace step moved (M4 5.4 against 4.6 um), and the spacing check fails
+       on that term.
+     - m20: late arrival 345.6 ps, no pin over; ``clock-spacing`` fails
+       ("routed otherwise"), listed in ``signoff/pending``.
+   * - G2, closed. The late arrival is judged at every pin on every trial.
+     - As G2.
+     - high
+     - The plan gives the own clock checks' late arrival, and the grade's
+       checks run them.
+     - m20: 345.6 ps at most, 0 of 10,381 pins over 350 ps.
+   * - G3, closed. The 12 ps hold margin was judged on layouts without G1.
+     - As G3.
+     - high
+     - None beyond G1's fix.
+     - g07 and m20 (same DEF): hold +5.6 ps at FF in both modes in sign-off,
+       0.6 ps over the goal at bank 4's ``wd_in[9]``; the next pin has +9.3 ps on
+       OpenROAD's extraction.
+   * - G4, closed. Skew is judged on every trial.
+     - As G4.
+     - high
+     - None beyond G1's fix.
+     - m20: 35.2 ps in sign-off and in the own checks.
+   * - G5, closed. No step leaves a router violation.
+     - As G5.
+     - high
+     - The retry of G5's fix, and the SRAM clock nets held.
+     - m20: every step's router report empty; sign-off's routing, DRC and LVS
+       pass.
+   * - G6, closed. Each figure names its layout.
+     - As G6.
+     - medium
+     - Run records g02 to g07 and m20 with each DEF's hash.
+     - m20 built every stage afresh and gave g07's DEF ``92f3e982``.
+   * - G7, closed. SLVT goes back to LVT where slack allows.
+     - As G7.
+     - medium
+     - As G7's fix.
+     - m20: 4,428 cells given back, SLVT 2.3% of the instances.
+   * - G8, closed. The grade's checks run as wired, and the bench at 1,000 ps.
+     - As G8.
+     - medium
+     - As G8's fix.
+     - m20: the reset case and the netlist swap case fail as they must, and
+       sign-off's bench passes 17 of 17 items at 1,000 ps.
+   * - G9, closed.
+     - As G9.
+     - low
+     - As G9's fix.
+     - Plan.
+   * - G10, closed. A period set from outside is refused.
+     - As G10.
+     - low
+     - As G10's fix.
+     - ``TXS_CORE_PERIOD=1000 make signoff`` on a clean clone of a64bac0
+       stops with "TXS_CORE_PERIOD is set (1000)".

@@ -153,6 +153,54 @@ paths between them, or between them and shared neighbours, are to keep the
 margins above. ``ring_clk`` and ``core_clk`` are asynchronous, and the block
 crosses between them only in its own synchronized handshake.
 
+The 1 GHz grade
+---------------
+
+Release 1.5 runs ``core_clk`` at 1.000 ns (1 GHz) and is otherwise placed as
+the 900 MHz product: its LEF is byte for byte release 1.4's (same outline,
+pins, layers and straps, m20 views against m17's), and so are the port
+budgets, the drivers, the loads and the modes. Three things differ for
+integration.
+
+- Period. Only this grade may be clocked at 1.000 ns; the product's views
+  are closed at 1.111 ns.
+  The crossing bounds between ``ring_clk`` and ``core_clk`` and the reset
+  bound to the synchronizers become 1,000 ps, and ``ring_clk`` and
+  ``scan_clk`` stay at 10 ns.
+- Port timing. The budgets are the same absolute delays (500, 450 and 560 ps),
+  so every port path has 111 ps less than at 900 MHz. The worst slack of each
+  port group in func, from run m20's sign-off timing (ps):
+
+  ====================== ============ =========== ===========
+  ports                  setup, SS    hold, SS    hold, FF
+  ====================== ============ =========== ===========
+  ``in_*_valid``         +160.3       +113.5      +34.5
+  other ``in_*`` inputs  +90.4        +103.1      +30.9
+  ``in_*_ready``         +94.8        +135.6      +73.3
+  ``in_path_full``       +166.9       +231.2      +120.1
+  ``eg_ready``           +210.9       +71.1       +29.1
+  ``cr_*``               +156.4       +69.5       +25.7
+  ``eg_*`` outputs       +75.5        +136.6      +71.6
+  ====================== ============ =========== ===========
+
+  Sign-off lists the worst path to every endpoint, so an input's path appears
+  here only where it is the worst path to its register; the Liberty
+  read-back of the m20 views times every port against these budgets and
+  passes at both corners. The thinnest hold is again on the credit grant and
+  ``eg_ready`` inputs at FF.
+- Insertion. The tree and trunk are the product's. ``core_clk`` arrives at
+  the reference register at 295.0 ps (273.3 to 316.7) at SS and 182.2 ps
+  (168.8 to 195.5) at FF, and ``ring_clk`` at 293.9 ps (274.6 to 313.1) at SS
+  and 171.9 ps (160.7 to 183.0) at FF (m20 views, ``txs_ss.clocks`` and
+  ``txs_ff.clocks``). Within the block the insertion is 285.2 to 320.4 ps at
+  SS with 35.2 ps of skew, and the late arrival 345.6 ps at most (m20, the
+  clock tree report of release 1.5). The registers on port paths sit within
+  5% of the period of the mean arrival, 50 ps at 1 GHz.
+
+The grade's views are written like the product's, one corner a session, from
+its final layout into ``build/views_grade``, and their ``MANIFEST`` names
+commit 2eadfe2 and the DEF ``92f3e982``.
+
 Resets and bring-up
 -------------------
 

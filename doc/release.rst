@@ -1,6 +1,125 @@
 Murmanite-TXS release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a 1 GHz speed grade of release 1.2's function: the same RTL,
+bench, outline, pins, floorplan, grid and trunk, with ``core_clk`` at 1,000 ps
+in func. Unlike releases 1.1 to 1.4 it is not an ECO. Release 1.2's sources
+go through the whole flow at the new period (``make grade-eco``, in
+``build/grade``), release 1.0's ECO runs on the routed layout, and then release
+1.3's pads, closure and touch steps and release 1.4's respace, clock touch and
+respace steps run on the grade's own layout. The port budgets stay as they are
+and the crossing and reset bounds become 1,000 ps. The plan's section on the
+1 GHz grade gives the classes of paths that release 1.4 fails at 1,000 ps, the
+choices and their reasons.
+
+Five settings differ from the product's steps, each set by the grade only:
+
+- the pads step gives an SLVT cell back to LVT wherever its outputs keep 30 ps
+  of setup slack;
+- the clock touch step pads hold to 12 ps rather than 8;
+- the clock touch step holds the trunk's nets, which carry a rule but are
+  signal nets;
+- every route of the clock steps holds the SRAM clock nets, whose wide wires
+  get their rule's spacing from the layers' own spacing table;
+- a route that leaves a violation is routed again around it, and the step
+  stops if one remains (this one holds for every release; releases 1.3 and 1.4
+  leave none and build byte for byte as before).
+
+Release 1.5 is built and signed off by run m20 (``make signoff`` on a clean
+checkout of 2eadfe2, eight threads), which also rebuilt releases 1.0 to 1.4
+byte for byte against their checksums (run record m20).
+
+Build
+~~~~~
+
+=================================== ================================================
+item                                release 1.5 (m20)
+=================================== ================================================
+netlist                             49,921 cells, 6,962 um2 after synthesis at
+                                    1,000 ps (release 1.2: 46,984, 6,901 um2)
+placed standard cells               60,710 (release 1.4: 56,816)
+power steps                         6,473 hold pads out, 44 kept; 5,089 cells
+                                    added (hold cells and repair); 4,428 SLVT
+                                    cells back to LVT; 699 flops to x1
+clock steps                         184 cells added, 27 resized, 32 moved;
+                                    1,203 nets routed again; 35 of 498 clock nets
+                                    drawn again
+router violations                   0 after every step
+DEF                                 ``92f3e982``, equal to trial g07's
+=================================== ================================================
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ================= ==============================
+figure                              1.4 (m17)         1.5 (m20)
+=================================== ================= ==============================
+core_clk period                     1.111 ns          1.000 ns
+setup slack, SS, func / shift       +24.7 / +1041.3   +22.0 / +899.6 ps (goal +10)
+hold slack, FF, func / shift        +8.1 / +8.1 ps    +5.6 / +5.6 ps (goal +5)
+late arrival at SS, latest pin      346.6 ps          345.6 ps, none over 350 ps
+insertion at SS, midpoint           280.4-322.3 ps    285.2-320.4 ps
+core_clk skew at SS (own, sign-off) 41.9, 41.8 ps     35.2, 35.2 ps (goal 45)
+logic power at the workload         13.758 mW         15.291 mW (goal 17.01)
+``cell_area_um2``                   8,399.4 um2       8,633.1 um2 (goal 9,630.9)
+SLVT share (own)                    2.4%              2.3%
+gate share, enables (own)           92.8%, +571.9 /   92.8%, +445.2 / +95.3 ps
+                                    +102.3 ps
+static IR drop, VDD                 1.58%             1.62%
+egress throughput                   109.05 Gbps       121.25 Gbps
+latencies, header / credit          12 / 5 cycles     12 / 5 cycles
+flush, refill goals                 met               met (flush 307 cycles, bound
+                                                      639; 0.756 words a cycle)
+RTL lines / branches covered        99.6% / 98.9%     99.4% / 98.7%
+mutants caught, all / control       96.7% / 100%      96.7% / 100%
+wires inside a rule's spacing       0                 0
+sign-off                            SIGNOFF PASS      SIGNOFF PASS
+=================================== ================= ==============================
+
+Release 1.4's column is at 1,111 ps. The bench runs at the design file's
+period, so the grade's throughput rises with the clock, in the same cycles.
+At 1 GHz the bench leaves two lines and one branch of the ring node and
+classifier uncovered that it covers at 900 MHz. The survivor is the same
+mutant as release 1.4's (review finding T2). Release 1.4 timed at 1,000 ps
+failed 1,090 endpoints (run g01); release 1.5 fails none, and its worst path
+in each class has +22.0 ps or more (run record m20).
+
+Trials
+~~~~~~
+
+Trials g02 to g07 built the grade in the working build (run record g02 to
+g07). The first layout missed hold at FF by 1.2 ps (g02), so the clock touch
+step pads to 12 ps. In g03 the clock touch step's route moved a west trunk
+wire and the last respace step drew the whole trunk again on M2 to M5, which
+made the west regions 20 to 25 ps late (377.1 ps late arrival). g04 gave SLVT
+back and stopped on a notch of an SRAM clock net's M7 wire, which a second
+route around it did not mend (g05). g06 held the SRAM clock nets and the trunk
+in every step, which closed the route and the clock (346.6 ps) but left eight
+wires 32 nm from the trunk, whose wires are written at the layers' width.
+g07 holds the trunk in the clock touch step only, and run m20 built its
+layout again byte for byte.
+
+Known faults and limitations of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The project's clock spacing check fails on two of its terms, though no wire
+  lies inside a rule's spacing: six nets with ``CTS_NDR_0`` carry more wire
+  written as taper than on the grade's own routed layout (``clk_pad8060``
+  57.1 um against 0.2 um, bank group 1's gate output ``_011718_`` 14.7 um),
+  and the first respace step moved the west trunk's wires near one branch.
+  Taper has the layers' spacing only. The late arrival and skew above are
+  measured with these wires (``signoff/pending``).
+- Hold at FF keeps 0.6 ps over its goal, at bank 4's ``wd_in[9]``; the next
+  pin has +9.3 ps on OpenROAD's extraction.
+- ``make signoff`` ended failed on that check alone; every other own check
+  and every sign-off check passed.
+- ``make signoff-all`` has not run to its end (run m19 ran out of memory).
+- Release 1.4's limitations hold for the grade as well, apart from its
+  margins.
+
 Release 1.4
 -----------
 

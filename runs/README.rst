@@ -82,6 +82,7 @@ g04    g03, SLVT back, retry          respace, stopped --                       
 g05    g04's power steps, retry 2 um  respace, stopped --                                                 ``g02_grade_trials.rst``
 g06    g04's, SRAM clocks and trunk   clock steps      --                      0                          ``g02_grade_trials.rst``
 g07    g04's, trunk held in touch     clock steps      +22.0  0       +5.6             0                  ``g02_grade_trials.rst``
+m20    whole block at 2eadfe2 (g07)   1.5 PASS         +22.0  0       +5.6             0     20,515 (58%) ``m20_release_1_5.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage

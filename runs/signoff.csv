@@ -16,6 +16,42 @@ txs,setup_slack_ns,0.053709
 txs,synth_cells,47210
 txs,timed_endpoints,44926
 txs,wire_length_um,659469
+txs_1g,bench_credit_latency_cycles,5
+txs_1g,bench_egress_gbps,121.25
+txs_1g,bench_egress_words_per_cycle,1
+txs_1g,bench_flush_bound_cycles,639
+txs_1g,bench_flush_max_cycles,307
+txs_1g,bench_flush_min_margin_cycles,14
+txs_1g,bench_flush_min_words_per_cycle,0.7557
+txs_1g,bench_flush_priority_top_share_min,1
+txs_1g,bench_flush_priority_wrr_share_max,0.8
+txs_1g,bench_flush_priority_wrr_share_min,0.8
+txs_1g,bench_flush_words_bound_cycles,161
+txs_1g,bench_flush_words_max_cycles,75
+txs_1g,bench_flush_words_min_margin_cycles,86
+txs_1g,bench_flush_words_min_words_per_cycle,1
+txs_1g,bench_header_latency_cycles,12
+txs_1g,bench_pause_priority_top_share_min,0.69
+txs_1g,bench_pause_priority_wrr_share_max,0.8
+txs_1g,bench_pause_priority_wrr_share_min,0.8
+txs_1g,bench_refill_priority_min_words_per_cycle,1
+txs_1g,bench_refill_priority_top_share_min,1
+txs_1g,bench_refill_priority_wrr_share_max,0.8
+txs_1g,bench_refill_priority_wrr_share_min,0.8
+txs_1g,cell_area_um2,8633.14
+txs_1g,core_area_um2,35220.3
+txs_1g,die_area_um2,36304.3
+txs_1g,excepted_endpoints,2056
+txs_1g,exceptions,12
+txs_1g,hold_slack_ns,0.005645
+txs_1g,logic_power_mw,15.2909
+txs_1g,max_delays_ns,1
+txs_1g,period_ns,1
+txs_1g,power_mw,68.4952
+txs_1g,setup_slack_ns,0.022015
+txs_1g,synth_cells,49921
+txs_1g,timed_endpoints,45070
+txs_1g,wire_length_um,681186
 txs_clock,bench_credit_latency_cycles,5
 txs_clock,bench_egress_gbps,109.05
 txs_clock,bench_egress_words_per_cycle,1
