@@ -7,8 +7,6 @@ GRADE_PERIOD = 1000
 GRADE_BUILD = build/grade
 GRADE_PNR = $(GRADE_BUILD)/pnr
 GRADE_DESIGN = $(GRADE_BUILD)/src/design.json
-GRADE_ODB = $(GRADE_PNR)/txs_clock.odb
-GRADE_DEF = $(GRADE_PNR)/txs_clock.def
 GRADE_ECO_RESULTS = $(GRADE_PNR)/results/asap7/txs/eco
 
 GRADE_SETTINGS = TXS_CORE_PERIOD=$(GRADE_PERIOD) \
