@@ -41,7 +41,7 @@ grade_measure_clock = $(if $(filter $(GRADE_MEASURE_PRODUCT_PERIOD),$(grade_meas
 grade_measure_spef = $(if $(filter FF,$(grade_measure_corner)),$(GRADE_MEASURE_FF_SPEF),$(GRADE_MEASURE_SPEF))
 
 $(GRADE_MEASURE_OUT)/%.summary.tsv: $(GRADE_MEASURE_LAYOUT) $(GRADE_MEASURE_SPEF) $(GRADE_MEASURE_FF_SPEF) \
-  grade/measure.tcl grade/classes.py constraints/txs_func.sdc constraints/txs_shift.sdc \
+  grade/measure.tcl grade/classes.py flow/corner_libs.tcl constraints/txs_func.sdc constraints/txs_shift.sdc \
   $(call grade_measure_libs,SS) $(call grade_measure_libs,FF)
 	@mkdir -p $(@D)
 	$(grade_measure_clock) MEASURE_MODE=$(grade_measure_mode) MEASURE_CORNER=$(grade_measure_corner) \

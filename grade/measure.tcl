@@ -10,15 +10,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # libraries
 # The sequential views come from MEASURE_LIBS, copies without the clock gates' when condition on
 # CLK to GCLK, as sign-off reads them, so that the gated clocks time as they do there.
-set nldm $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
-  }
-  read_liberty [lindex [glob $::env(MEASURE_LIBS)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeram_256x128.lib
-read_liberty $nldm/fakeregfile_128x64.lib
+source $root/flow/corner_libs.tcl
+read_corner_libs $corner $::env(MEASURE_LIBS)
 
 # layout
 # The router's own databases are of a newer schema than OpenROAD reads, so a DEF is read with
