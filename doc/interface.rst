@@ -86,8 +86,13 @@ length in the last beat are ignored. ``in_a_valid`` may be dropped between beats
 and ``in_a_ready`` may fall at any beat.
 
 The block classifies a packet by matching (adapter number, HopID) against the
-ingress adapter and ingress HopID of every enabled path. If several paths
-match, the lowest path number wins. The outcomes of a packet:
+ingress adapter and ingress HopID of every enabled path, with the configuration
+in force in the cycle in which the port takes the packet's first beat. If
+several paths match, the lowest path number wins. The packet keeps that outcome
+until it is queued or dropped. It is never matched again, not even while it is
+held for a full path or a free block or waits in its port behind another
+packet, so a later change of ``ENABLE`` does not change it. Only a flush of its path
+releases it (Path flush). The outcomes of a packet:
 
 ================================ ===========================================
 case                             outcome
@@ -100,16 +105,19 @@ length 0 or above 256            every beat accepted, packet dropped,
 ``in_a_last`` on a beat other    every beat up to ``in_a_last`` accepted,
 than beat ceil(len/8)-1          packet dropped, ``LEN_ERR_COUNT`` incremented
 path at its block ceiling        first beat held (``in_a_ready`` low) until the
-                                 path has room; never dropped
+                                 path has room, whatever ``ENABLE`` does
+                                 meanwhile; dropped only by a flush
 no free block                    first beat held until a block is free
+path flushed while the packet    every beat accepted, packet dropped, nothing
+is inside the block              counted, its block given back (Path flush)
 ================================ ===========================================
 
 A packet for a full path stalls its adapter, including packets behind it for
 other paths. ``in_path_full[p]`` is a registered copy of path p's full
 condition, so an adapter can offer packets for other paths first. The check is
-made when a packet is classified, and the count rises when the packet is
-queued, so packets between the two can pass it. A path holds at most its
-ceiling plus 8 blocks.
+made when a packet is admitted to its path, at its first beat and again while
+it is held, and the count rises when the packet is queued, so packets between
+the two can pass it. A path holds at most its ceiling plus 8 blocks.
 
 Completed packets are queued one a cycle, oldest first. When two adapters send
 one-word packets back to back, each gets about every other enqueue, so neither
@@ -203,16 +211,23 @@ increasing path number, wrapping around.
 
 Pool reservation. The first backlogged path in pick order is the path of the
 highest group with a backlogged path that holds the turn, if it has picks of
-its weight left, and otherwise the next backlogged path of that group after
-it. When that path lacks only pool credit (its dedicated counter falls short,
-and the pool falls short or is reserved for another path), and its cost is no
-more than ``POOL_ALLOC``, the pool is reserved for it from the next cycle.
-While the pool is reserved, no other path spends pool credit. The reservation
-is held until that path is picked, from either counter, or disabled, and only
-a path of a higher group that also lacks only pool credit can take it over.
-In the cycle after the holder is picked, no path spends pool credit, and a
-path whose dedicated counter falls short counts as lacking only pool credit in
-that cycle, so it may take the reservation.
+its weight left, and otherwise the next backlogged path of that group after it.
+A path is short of pool credit when its dedicated counter and the pool both
+fall short of the cost of its head packet, and that cost is no more than
+``POOL_ALLOC``. When the first backlogged path in pick order is short of pool
+credit, the pool is reserved for it from the next cycle. While the pool is
+reserved, no other path spends pool credit. The reservation is held until that
+path is picked, from either counter, or disabled. Only a path of a higher group
+can take it over, when it is first in pick order, its dedicated counter falls
+short of its cost and that cost is no more than ``POOL_ALLOC``. In the cycle in
+which the holder is picked or disabled, the reservation passes to the first
+path in pick order if that path is short of pool credit, and otherwise it ends,
+so no reservation stands while the pool covers the paths. If another backlogged
+path is short of pool credit in the cycle in which the holder is picked, no
+path spends pool credit in the next cycle, and in that cycle a path counts as
+short of pool credit only by the counters, as in any other cycle. In the cycle
+after a ring write to ``POOL_COUNT``, no path spends pool credit, no path
+counts as short of pool credit, and no path takes the reservation.
 With the reservation, a path of cost 4 waits for at most 8 pool credits to be
 returned while a path of cost 1 competes with it in its group.
 
@@ -282,10 +297,17 @@ accepted. Packets of different paths have no order between them.
 Path flush
 ~~~~~~~~~~
 
-A path that is disabled is never picked. Setting ``FLUSH`` while ``ENABLE`` is
-low releases the path's queued blocks without sending them or spending credit;
-a packet that was classified to the path before it was disabled is released as
-well when it completes. ``PATH_STATUS.EMPTY`` rises when the queue is empty.
+A path that is disabled is never picked.
+Setting ``FLUSH`` while ``ENABLE`` is low releases the path's queued blocks
+without sending them or spending credit. It also releases every packet
+classified to the path that is still inside the block, whether it is held for
+room or a free block, waits in its port behind another packet, is still being
+received or waits for its enqueue. Such a packet is dropped instead of being
+queued, without counting in ``DROP_COUNT``, and its block is given back. This
+holds even if ``FLUSH`` is cleared and the entry is reused before the packet
+completes.
+``PATH_STATUS.EMPTY`` rises when the queue is empty. It does not wait for the
+packets released inside the block, since none of them will be queued.
 The egress HopID, ingress match and dedicated counter of a path
 (``PATH_HOPID`` and ``PATH_CREDIT``) may be written only while ``ENABLE`` is
 low and ``EMPTY`` is high; otherwise the write is refused with status 3. A
@@ -319,9 +341,10 @@ cycle after the write), and B the blocks then queued on all flushing paths
 together. The queued blocks of every flushing path then reach 0, and ``EMPTY``
 reads 1, at the latest in cycle KB + 1, which is 4B + 1. The bound holds under
 any traffic of the enabled paths, as long as no path starts or ends a flush
-after cycle 0 and no packet joins a flushing path after it. A packet that
-completes later starts the count again from its enqueue, with the blocks queued
-then.
+after cycle 0 and no packet joins a flushing path after it. Packets released
+inside the block never join, so only a packet that was already being queued
+when ``FLUSH`` applied can still join, in the first two cycles in which it
+applies.
 
 The bound follows from the order of the heads. A head may leave at once, except
 the last one in the flops, which must wait until the NEXT entry of its block
@@ -546,7 +569,8 @@ RC    read only, cleared by a read; a write is refused with status 3
      - RC
      - 0
      - packets of adapter a (0 pcie, 1 usb3, 2 dp, 3 dma) that matched no
-       enabled path; saturating, and cleared as above
+       enabled path when the port took their first beat; saturating, and
+       cleared as above. A packet released by a flush is not counted.
    * - 0x00C + a
      - LEN_ERR_COUNT a
      - 15:0
@@ -569,7 +593,8 @@ RC    read only, cleared by a read; a write is refused with status 3
      - FLUSH
      - RW
      - 0
-     - with ENABLE low, releases the queued blocks without sending them
+     - with ENABLE low, releases the queued blocks and the packets of the
+       path still inside the block, without sending them (Path flush)
    * -
      -
      - 3:2
@@ -598,8 +623,8 @@ RC    read only, cleared by a read; a write is refused with status 3
      - CEILING
      - RW
      - 0
-     - block ceiling, checked when a packet is classified; 0 stops the path
-       accepting packets
+     - block ceiling, checked when a packet is admitted to the path; 0 stops
+       the path accepting packets
    * -
      -
      -
@@ -695,22 +720,24 @@ Bring-up, after both resets have ended:
 
 Tear-down of path p, without a core reset:
 
-1. Write PATH_CONFIG p with ENABLE clear, the other fields unchanged. No new
-   packet is classified to the path from the next cycle, and it is no longer
-   picked.
+1. Write PATH_CONFIG p with ENABLE clear, the other fields unchanged. From
+   the next cycle no packet whose first beat the port takes is classified to
+   the path, and the path is no longer picked. Packets classified to it before
+   keep it and are queued on it.
 2. Write PATH_CONFIG p with FLUSH set and ENABLE clear. The queued blocks are
-   released, lowest flushing path first, within the bound of Path flush.
+   released, lowest flushing path first, within the bound of Path flush, and
+   so is every packet of the path still inside the block.
 3. Read PATH_STATUS p until EMPTY is 1.
 4. Read PATH_STATUS p until the pool debt is 0. Grants for the path still
    repay it after the flush. An entry that is given a new egress HopID before
    then leaves the pool short by that debt.
 
-FLUSH stays set while the entry is unused. Note that EMPTY does not cover a
-packet whose first beat was classified to the path before ENABLE fell and whose
-last beat is still to come. That packet is queued on the path when it
-completes, and the flush that is still set releases it. Software must
-therefore know from the adapter that every packet for the old ingress HopID has
-ended before it reuses the entry.
+FLUSH stays set while the entry is unused. EMPTY covers the queue only. A
+packet classified to the path before ENABLE fell can still be inside the block
+when EMPTY rises, held for room or a block, waiting in its port or with its
+last beat still to come. The flush of step 2 has released it, so it is dropped
+when it completes and never leaves under the entry's next use, and the entry
+may be reused once step 4 is done.
 
 Reuse of path p for a new path, after the tear-down: write PATH_HOPID p and
 PATH_CREDIT p with the new path's values, then PATH_CONFIG p with the new
@@ -728,6 +755,8 @@ a pick or grant on the pool        in the next cycle; the pick's spend and the
                                    grant of that cycle are lost to the pool
 ring write to ``PATH_CONFIG`` of   the pick uses the old configuration; the new
 a path being picked                one applies from the next cycle
+ring write to ``PATH_CONFIG`` and  the packet is classified with the old
+a first beat taken in that cycle   configuration
 ring write to ``PATH_CREDIT`` and  the written value stands, and the grant's
 a grant for that path              dedicated credits are lost; the part of the
                                    grant that repays the path's pool debt

@@ -143,6 +143,8 @@ type
       valid: boolean;
       path: path_t;
     end;
+    -- the path picked last held the reservation and another path was short
+    closed: boolean;
     turn: array [group_t] of path_t;
     used: array [group_t] of 0..MAX_WEIGHT;
 
@@ -288,7 +290,7 @@ end;
 
 function pool_open(var s: pipe_t; path: path_t): boolean;
 begin
-  return !s.reservation.valid | s.reservation.path = path;
+  return (!s.reservation.valid | s.reservation.path = path) & !s.closed;
 end;
 
 -- An enqueue goes straight into the head queue when nothing of its path is
@@ -425,6 +427,9 @@ var
   first_group: group_t;
   first_path: path_t;
   lacks_pool: boolean;
+  short_pool: boolean;
+  other_short: boolean;
+  next_closed: boolean;
   holds: boolean;
   next_reservation_valid: boolean;
   next_reservation_path: path_t;
@@ -544,6 +549,7 @@ begin
     endif;
   endfor;
   lacks_pool := false;
+  short_pool := false;
   if first_found then
     candidate := s.turn[first_group];
     if group(candidate) = first_group & has_head[candidate]
@@ -561,10 +567,18 @@ begin
     endif;
     lacks_pool := !dedicated_covers[first_path] & !pool_covers[first_path]
                   & s.head_queue[first_path].slot[0].cost <= POOL_ALLOC;
+    short_pool := !dedicated_covers[first_path] & !pool_ok(s, first_path)
+                  & s.head_queue[first_path].slot[0].cost <= POOL_ALLOC;
   endif;
+  other_short := CREDIT_MODEL & exists path: path_t do
+                   has_head[path] & !(s.reservation.valid & s.reservation.path = path)
+                   & !dedicated_covers[path] & !pool_ok(s, path)
+                   & s.head_queue[path].slot[0].cost <= POOL_ALLOC
+                 endexists;
   if BROKEN = 3 | !CREDIT_MODEL then
     -- no reservation
     lacks_pool := false;
+    short_pool := false;
   endif;
 
   holds := s.reservation.valid & !(picked & pick_path = s.reservation.path);
@@ -580,10 +594,11 @@ begin
        & group(first_path) > group(s.reservation.path) then
       next_reservation_path := first_path;
     endif;
-  elsif lacks_pool then
+  elsif short_pool then
     next_reservation_valid := true;
     next_reservation_path := first_path;
   endif;
+  next_closed := s.reservation.valid & picked & pick_path = s.reservation.path & other_short;
 
   -- counters: the pick's spend and the decoded grant both apply
   new_pool := s.pool;
@@ -857,6 +872,7 @@ begin
     undefine s.pick.block;
   endif;
 
+  s.closed := next_closed;
   s.reservation.valid := next_reservation_valid;
   if next_reservation_valid then
     s.reservation.path := next_reservation_path;
@@ -1003,6 +1019,7 @@ begin
   undefine pipe.pick.block;
   pipe.reservation.valid := false;
   undefine pipe.reservation.path;
+  pipe.closed := false;
   for g: group_t do
     pipe.turn[g] := NUM_PATHS-1;
     pipe.used[g] := 0;
