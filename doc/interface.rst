@@ -342,9 +342,9 @@ together. The queued blocks of every flushing path then reach 0, and ``EMPTY``
 reads 1, at the latest in cycle KB + 1, which is 4B + 1. The bound holds under
 any traffic of the enabled paths, as long as no path starts or ends a flush
 after cycle 0 and no packet joins a flushing path after it. Packets released
-inside the block never join, so only a packet that was already being queued
-when ``FLUSH`` applied can still join, in the first two cycles in which it
-applies.
+inside the block never join, so only a packet that the enqueue unit took
+before ``FLUSH`` applied, or in the first cycle in which it applies, can still
+join, in the first three cycles in which it applies.
 
 The bound follows from the order of the heads. A head may leave at once, except
 the last one in the flops, which must wait until the NEXT entry of its block
