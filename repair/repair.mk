@@ -69,10 +69,13 @@ repair-reset: $(REPAIR_DESIGN) $(REPAIR_BUILD)/base/design.json
 # hold from SRAM data inputs, so the clock touch step pads hold to 12 ps. The SRAM clock nets are
 # held through every clock step's route, and the trunk through the clock touch step's.
 REPAIR_SETTINGS = POWER_VT_MARGIN=30 CLOCKFIX_HOLD_MARGIN=12 CLOCKFIX_HOLD_RULES=clk_sram CLOCKFIX_HOLD_RULED_SIGNALS=1
+# At 1 GHz the last respace step took 8 ps of hold from a bank 5 SRAM data input that the clock
+# touch step had padded to 12 ps (trial d03: +2.1 ps at FF in sign-off), so that step pads to 18 ps.
+REPAIR_1G_SETTINGS = CLOCKFIX_HOLD_MARGIN=18
 
-# repair_grade NAME,PREFIX,PERIOD,CONFIG gives a grade's targets NAME-synth, NAME-place, NAME-equiv,
+# repair_grade NAME,PREFIX,PERIOD,CONFIG,SETTINGS gives a grade's targets NAME-synth, NAME-place, NAME-equiv,
 # NAME-layout, NAME-early, NAME-checks and NAME-make, each a make of its own in build/NAME with core_clk at PERIOD ps
-# (empty: the constraints' 1111 ps) and sign-off configuration CONFIG.
+# (empty: the constraints' 1111 ps), sign-off configuration CONFIG and settings of its own.
 define repair_grade
 
 $(2)_BUILD = build/$(1)
@@ -89,7 +92,7 @@ $(2)_MAKE_SETTINGS = $(if $(3),TXS_CORE_PERIOD=$(3)) \
   POWER_BUILD=$$($(2)_BUILD)/power CLOCKFIX_BUILD=$$($(2)_BUILD)/clock \
   POWER_START_ODB=$$($(2)_PNR)/txs_eco.odb POWER_START_DEF=$$($(2)_PNR)/txs_eco.def \
   POWER_START_RESULTS=$$($(2)_ECO_RESULTS) POWER_START_CHAINS=$$($(2)_PNR)/scan_chains.tsv \
-  $$(REPAIR_SETTINGS)
+  $$(REPAIR_SETTINGS) $(5)
 
 # The release's design file with core_clk at the grade's period, which the bench runs at
 $$($(2)_DESIGN): $$(REPAIR_DESIGN) repair/repair.mk
@@ -145,7 +148,7 @@ repair_make = $(if $($(1)_PERIOD),TXS_CORE_PERIOD=$($(1)_PERIOD)) $(MAKE) --no-p
   RTL_FILES="$(call design_files,$($(1)_DESIGN))" $(2)
 
 $(eval $(call repair_grade,repair,REPAIR_900,,signoff/txs_repair.toml))
-$(eval $(call repair_grade,repair-1g,REPAIR_1G,1000,signoff/txs_repair_1g.toml))
+$(eval $(call repair_grade,repair-1g,REPAIR_1G,1000,signoff/txs_repair_1g.toml,$(REPAIR_1G_SETTINGS)))
 
 # both grades' design files, and release 1.2 with the release's bench
 repair-src: $(REPAIR_900_DESIGN) $(REPAIR_1G_DESIGN) $(REPAIR_BUILD)/base/design.json
