@@ -112,6 +112,14 @@ path flushed while the packet    every beat accepted, packet dropped, nothing
 is inside the block              counted, its block given back (Path flush)
 ================================ ===========================================
 
+A malformed packet is counted in ``LEN_ERR_COUNT`` alone, whether or not a path
+matches it. A flush that releases a malformed packet does not change that.
+``in_a_ready`` is a register, so the port can take up to three beats beyond a
+held packet's first beat before it falls; they wait inside the block, in order.
+A packet with a length of 1 to 256 for a full path is held like any other, and
+is dropped once the path has room if its ``in_a_last`` then comes early or
+late; a length of 0 or above 256 is dropped at once.
+
 A packet for a full path stalls its adapter, including packets behind it for
 other paths. ``in_path_full[p]`` is a registered copy of path p's full
 condition, so an adapter can offer packets for other paths first. The check is
@@ -186,8 +194,9 @@ occupancy of its buffer above the path's dedicated allocation, and returns
 credit per path. Grants for a path that was disabled or flushed after it sent
 still repay its pool debt, so tearing a path down never leaks pool credit. A
 grant that matches no path is dropped and counted in ``GRANT_DROP_COUNT``. An
-entry that is given a new egress HopID before its debt (``PATH_STATUS`` bits
-27:16) has reached 0 leaves the pool short by that debt. A counter that would exceed its
+entry that is given a new egress HopID before its debt has reached 0 keeps that
+debt, and the first grants for the new egress HopID repay it to the pool, so
+the new path gets that much less dedicated credit. A counter that would exceed its
 width saturates and sets the sticky bit ``CREDIT_OVF`` in ``STATUS``. No counter
 goes below zero.
 
@@ -209,7 +218,8 @@ keeps the turn for up to ``WEIGHT`` consecutive picks (0 counts as 1) while it
 stays eligible; the turn then moves to the next eligible path of the group in
 increasing path number, wrapping around.
 
-Pool reservation. The first backlogged path in pick order is the path of the
+Pool reservation. In this paragraph a backlogged path is an enabled path with
+a packet queued. The first backlogged path in pick order is the path of the
 highest group with a backlogged path that holds the turn, if it has picks of
 its weight left, and otherwise the next backlogged path of that group after it.
 A path is short of pool credit when its dedicated counter and the pool both
@@ -219,8 +229,9 @@ credit, the pool is reserved for it from the next cycle. While the pool is
 reserved, no other path spends pool credit. The reservation is held until that
 path is picked, from either counter, or disabled. Only a path of a higher group
 can take it over, when it is first in pick order, its dedicated counter falls
-short of its cost and that cost is no more than ``POOL_ALLOC``. In the cycle in
-which the holder is picked or disabled, the reservation passes to the first
+short of its cost and that cost is no more than ``POOL_ALLOC``. A takeover is
+judged only in a cycle in which the holder is neither picked nor disabled. In
+the cycle in which the holder is picked or disabled, the reservation passes to the first
 path in pick order if that path is short of pool credit, and otherwise it ends,
 so no reservation stands while the pool covers the paths. If another backlogged
 path is short of pool credit in the cycle in which the holder is picked, no
@@ -228,8 +239,9 @@ path spends pool credit in the next cycle, and in that cycle a path counts as
 short of pool credit only by the counters, as in any other cycle. In the cycle
 after a ring write to ``POOL_COUNT``, no path spends pool credit, no path
 counts as short of pool credit, and no path takes the reservation.
-With the reservation, a path of cost 4 waits for at most 8 pool credits to be
-returned while a path of cost 1 competes with it in its group.
+With the reservation, a path of cost 4 and ``WEIGHT`` 0 or 1 waits for at most
+8 pool credits to be returned while a path of cost 1 and ``WEIGHT`` 2 at most
+competes with it in its group.
 
 A path can send only if its dedicated allocation or ``POOL_ALLOC`` is at least
 the cost of its largest packet, so software keeps one of them at 4 or more.
@@ -312,7 +324,10 @@ The egress HopID, ingress match and dedicated counter of a path
 (``PATH_HOPID`` and ``PATH_CREDIT``) may be written only while ``ENABLE`` is
 low and ``EMPTY`` is high; otherwise the write is refused with status 3. A
 ``PATH_CONFIG`` write that changes ``ADAPTER`` is refused on the same terms,
-and so is one that sets ``ENABLE`` and ``FLUSH`` together. When several paths
+and so is one that sets ``ENABLE`` and ``FLUSH`` together. Such a write
+releases no packet: without a flush, a packet classified to the path before
+``ENABLE`` fell is queued when it completes, with the egress HopID in force
+at that time. When several paths
 flush at once, the lowest path number goes first, and at most one block a cycle
 is released in all.
 
@@ -344,7 +359,8 @@ any traffic of the enabled paths, as long as no path starts or ends a flush
 after cycle 0 and no packet joins a flushing path after it. Packets released
 inside the block never join, so only a packet that the enqueue unit took
 before ``FLUSH`` applied, or in the first cycle in which it applies, can still
-join, in the first three cycles in which it applies.
+join, and it is counted in the path's queue from the fourth cycle in which
+``FLUSH`` applies at the latest.
 
 The bound follows from the order of the heads. A head may leave at once, except
 the last one in the flops, which must wait until the NEXT entry of its block
@@ -402,9 +418,8 @@ releases 1.0 and 1.1 two paths enabled again this way could share the port
 for good (finding F6).
 
 After a core reset the round-robin turn of every group stands at the highest
-path number with no picks used, so path 0 is first. A change of ``WEIGHT``
-takes effect at the holder's next pick. ``in_path_full`` is all ones while the
-core domain is in reset.
+path number with no picks used, so that path, if eligible, takes its weight
+first, and otherwise the lowest eligible path of the group is first.
 
 Register ring
 -------------
@@ -432,8 +447,9 @@ transaction with DONE set, or with HOPS above 0, is forwarded 2 ``ring_clk``
 cycles after it arrives, with HOPS decremented when DONE is clear. A
 transaction with DONE clear and HOPS equal to 0 is performed by this node: it
 is forwarded with DONE set, the status and, for a read, the data, when the core
-domain has answered. While the core domain is in reset the node answers at once
-with status 2 and does not reach the core. A second transaction for this node
+domain has answered. While the core domain is in reset the node answers 2
+``ring_clk`` cycles after the transaction arrives, with status 2, and does not
+reach the core. A second transaction for this node
 that arrives while one is held is forwarded with DONE set and status 0, or
 status 2 while the core domain is in reset. The
 node raises a new request to the core only after the previous acknowledge has
@@ -455,7 +471,8 @@ status meaning                    register and DATA of the answer
 2      core domain in reset       a write is not applied; DATA holds the request's
                                   data
 0      not performed              the node was holding another transaction; send it
-                                  again once that one has returned
+                                  again once that one has returned. DATA holds the
+                                  request's data
 ====== ========================== ==================================================
 
 A read of an RC register clears it, so software reads each counter once and
@@ -529,7 +546,8 @@ RC    read only, cleared by a read; a write is refused with status 3
      - CREDIT_OVF
      - W1C
      - 0
-     - sticky, set when any counter saturates. Writing 1 clears it, unless an
+     - sticky, set when a dedicated counter, a pool debt or the pool counter
+       saturates. Writing 1 clears it, unless an
        overflow comes in the same cycle.
    * -
      -
@@ -551,8 +569,9 @@ RC    read only, cleared by a read; a write is refused with status 3
      - free blocks
      - RO
      - 128
-     - blocks not holding a queued or sending packet; blocks that adapters
-       hold ahead of use count as free. Reads 128 whenever the block is at
+     - blocks not holding a packet (being received, waiting for enqueue,
+       queued or sending); blocks that adapters hold ahead of use count as
+       free. Reads 128 whenever the block is at
        rest.
    * - 0x005
      - GRANT_DROP_COUNT
@@ -615,8 +634,9 @@ RC    read only, cleared by a read; a write is refused with status 3
      - WEIGHT
      - RW
      - 0
-     - consecutive picks of the turn (0 counts as 1); a change takes effect
-       at the holder's next pick
+     - consecutive picks of the turn (0 counts as 1); a change applies to
+       the turn under way: the holder keeps the turn while its picks in it
+       are fewer than the new WEIGHT (0 counts as 1)
    * -
      -
      - 22:16
@@ -730,7 +750,9 @@ Tear-down of path p, without a core reset:
 3. Read PATH_STATUS p until EMPTY is 1.
 4. Read PATH_STATUS p until the pool debt is 0. Grants for the path still
    repay it after the flush. An entry that is given a new egress HopID before
-   then leaves the pool short by that debt.
+   its debt has reached 0 keeps that debt, and the first grants for the new
+   egress HopID repay it to the pool, so the new path gets that much less
+   dedicated credit.
 
 FLUSH stays set while the entry is unused. EMPTY covers the queue only. A
 packet classified to the path before ENABLE fell can still be inside the block
@@ -797,7 +819,9 @@ ring_rst_n   40 ns (4 ``ring_clk``       ends any ring transaction; no output
 Outputs follow the synchronized reset. Every ``in_a_ready`` and ``eg_valid``
 is low from the third rising edge of ``core_clk`` after ``core_rst_n`` falls
 (two synchronizer edges and one register edge) until the second edge after it
-rises, and ``ring_out_valid`` likewise on ``ring_clk``.
+rises, and ``ring_out_valid`` likewise on ``ring_clk``. ``in_path_full`` is all
+ones from the fifth rising edge of ``core_clk`` after ``core_rst_n`` falls until
+the reset ends.
 
 After a core reset ends, ``in_a_ready`` rises within 16 cycles for a packet
 that is offered. A ring access that meets a core reset answers status 2, and a
