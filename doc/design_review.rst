@@ -256,7 +256,7 @@ Found while writing the specification
 -------------------------------------
 
 These weaknesses were found while the specification and the RTL were written.
-S1 to S4 are settled in the interface specification. S5 is open.
+S1 to S5 are settled in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +285,10 @@ S1 to S4 are settled in the interface specification. S5 is open.
        are dropped, and the pool stays 4 short.
      - medium
      - Grants match a path whether enabled or not, so a torn-down path's debt
-       is repaid. A path given a new egress HopID before its debt is 0 leaves
-       the pool short, and the interface says so.
+       is repaid. An entry that is given a new egress HopID before its debt has
+       reached 0 keeps that debt, and the first grants for the new egress HopID
+       repay it to the pool, so the new path gets that much less dedicated
+       credit, as the interface says.
      - Bench run credit: teardown of a path with pool debt, then the
        partner's grants for it. The pool returns to its allocation. Passes.
    * - S3. ``in_path_full`` was fixed at 32 bits.
@@ -312,9 +314,14 @@ S1 to S4 are settled in the interface specification. S5 is open.
        path. ``STATUS`` then shows a reservation that the interface does not
        give.
      - low
-     - Open. Either the interface counts a closed pool as falling short, or
-       the scheduler takes the pool test alone in that cycle.
-     - None yet. The bench does not read ``STATUS`` in that cycle.
+     - Settled by release 1.6, in the same words in the interface and the
+       specification: in the cycle after a ring write to ``POOL_COUNT`` no
+       path counts as short of pool credit and none takes the reservation,
+       and in the cycle after the holder's pick a path counts as short only
+       by the counters.
+     - Bench run short, pool_rate (the ``POOL_COUNT`` write case): one word
+       a cycle after the write. ``make model`` does not model ring writes to
+       ``POOL_COUNT``. The bench still reads ``STATUS`` in no closed cycle.
 
 Review of the refill order after the RTL freeze
 -----------------------------------------------
@@ -2280,3 +2287,135 @@ release run came after it.
      - As G10's fix.
      - ``TXS_CORE_PERIOD=1000 make signoff`` on a clean clone of a64bac0
        stops with "TXS_CORE_PERIOD is set (1000)".
+
+Release 1.6 review
+------------------
+
+This review read release 1.6's RTL and bench patches, the rules that they
+restate in the interface specification and the specification, and the reports
+of the release's first layouts (trial d02), against the four defects that the
+release mends. The release's sources had been written and their bench cases
+passed before it; the registered flushing paths and the bank gate causes came
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - D1. Under bursty pool credit a cost-4 path loses turns to a cost-1
+       path.
+     - Two paths of one group with no dedicated credit: A sends cost-4
+       packets, B one-word packets, both ``WEIGHT`` 0, the pool empty and
+       refilled in bursts. B holds the reservation and is picked with the pool
+       at 4. A is not short by the counters in that cycle, since 4 covers it
+       before B's spend, so the pool does not close. In the next cycle no
+       reservation is in force yet, A cannot go on 3 credits, and the
+       round-robin picks B again. With bursts of 3 or 4 credits A sends one
+       packet for every two of B's, half the turns that the round-robin gives
+       it; release 1.2, which closed the pool after every pick of the holder,
+       alternates. No stated rule is broken: the turn rule covers paths that
+       have credit, and the wait bound holds.
+     - medium
+     - Open. Close the pool for a cycle after a pick of the holder that leaves
+       another backlogged path short of pool credit with the pool less the
+       spend. That needs the eligibility register to carry the pool test less
+       the holder's cost, a term in the 1 GHz grade's worst path class, and a
+       change of the rule in both documents and in the pick pipeline model, so
+       it was not made in this release.
+     - Probe d05 (run record d01 to d04): 864 Verilator runs of a scenario of
+       its own on releases 1.6 and 1.2, all passing the bench's checks. A's
+       packets against the stated alternation, release 1.6 / 1.2, at 0.1
+       credits a cycle: bursts of 3 or 4 at ``WEIGHT`` 0, 0.50 / 0.98 to
+       1.00; bursts of 4 to 8 at ``WEIGHT`` 2 on B, 0.75 to 0.82 / 1.00; a
+       pool that never runs dry, 0.99 to 1.01 on both. No bench run checks
+       the share under bursty pool credit.
+   * - D2. The reservation rule did not say that a backlogged path is
+       enabled.
+     - A disabled path keeps its queued packets until a flush, so read as
+       written, a disabled path first in pick order and short of pool credit
+       could take the reservation and hold the pool while it can never be
+       picked.
+     - medium
+     - The rule says, in both documents, that in it a backlogged path is an
+       enabled path with a packet queued. The RTL already counts only enabled
+       paths (``ready`` takes ``cfg_path_enable``) and ends a disabled
+       holder's reservation.
+     - ``txs_sched.sv`` read. No bench case disables a path that is first in
+       pick order while the pool is short.
+   * - D3. A takeover and a pass could both apply in the holder's pick cycle.
+     - The holder is picked while a higher group's path, first in pick order,
+       lacks dedicated credit. The takeover sentence gives that path the
+       reservation, and the pass sentence gives it only if the pool falls short
+       of it.
+     - low
+     - Both documents say that a takeover is judged only in a cycle in which
+       the holder is neither picked nor disabled, as the RTL does (``holds``).
+     - ``txs_sched.sv`` read.
+   * - D4. The wait bound was stated for any weights.
+     - A cost-1 path keeps the turn for ``WEIGHT`` picks, and while it holds
+       the turn with picks left it is first in pick order, so every pool
+       credit that returns in that time goes to it. The cost-4 path's wait
+       therefore grows with the cost-1 path's weight, and the pick pipeline
+       model checks the bound of 8 with weights 1 and 2 only.
+     - low
+     - The interface states the bound for a cost-4 path of ``WEIGHT`` 0 or 1
+       against a cost-1 path of ``WEIGHT`` 2 at most, as modelled.
+     - ``make model``, pick_pipe credit run on the release 1.6 rules: no
+       error in 350,528 states (protocol models document, Results). Weights
+       above 2 have not been modelled or simulated.
+   * - D5. The bank gates' causes left out work held in the ingress.
+     - A packet held for a full path or a block is taken up when the path
+       gets room, with no new beat, and its words are then written to the
+       banks, which opens a bank gate. The ingress gate's assertion and table
+       row counted held work, and the bank gates' did not.
+     - medium
+     - The bank0 and bank1 assertions count held ingress work as a cause, and
+       the plan's table of causes says so (932fa97). The assertions are
+       outside synthesis.
+     - Bench runs on the release. No case has been seen or written that
+       opens a bank gate for held work 40 cycles after the last other cause,
+       and the bench's own gate probe still counts a held packet for the
+       ingress gate only.
+   * - D6. A ``PATH_HOPID`` write without a flush sends an old packet under
+       the new egress HopID.
+     - Path Q is disabled and empty with a packet of its old ingress HopID
+       still inside the block. Without ``FLUSH``, software writes a new egress
+       HopID and enables Q again. The packet is queued when it completes and
+       leaves under the new egress HopID.
+     - medium
+     - The interface says that such a write releases no packet, and that
+       without a flush the packet is queued with the egress HopID in force
+       when it completes. Tear-down keeps its flush step.
+     - Bench run errors, classify_hold: the reuse after a flush (defect case
+       B). No case reuses an entry without a flush.
+   * - D7. The flush bound's exception gave the cycle of the join loosely.
+     - With the flushing paths registered, a packet that the enqueue unit
+       takes in the first cycle of a flush has ``enq_valid`` in the second,
+       the path state's ``enq_hit`` in the third, and is counted in the queue
+       from the fourth.
+     - low
+     - The interface says the packet is counted in the path's queue from the
+       fourth cycle in which ``FLUSH`` applies at the latest.
+     - ``txs_enqueue.sv`` and ``txs_pathq.sv`` read. Bench run flush_bound
+       passes on the release.
+   * - D8. A malformed packet that a flush releases had no stated counter.
+     - The outcome table counts a malformed packet in ``LEN_ERR_COUNT`` and
+       a released one nowhere.
+     - low
+     - The interface says that a malformed packet is counted in
+       ``LEN_ERR_COUNT`` alone, also when a flush releases it, as the RTL
+       does (``len_err_inc_next`` takes the length fault alone).
+     - ``txs_ingress.sv`` read. No bench case flushes a malformed packet.
+   * - D9. The plan said that every other field of a path changes only while
+       ``ENABLE`` is low.
+     - ``CEILING``, ``PRIORITY`` and ``WEIGHT`` can be written while a path
+       is enabled.
+     - low
+     - The plan names the fields that the classifier reads (``ADAPTER`` and
+       the HopIDs).
+     - Plan.

@@ -240,8 +240,8 @@ short of pool credit only by the counters, as in any other cycle. In the cycle
 after a ring write to ``POOL_COUNT``, no path spends pool credit, no path
 counts as short of pool credit, and no path takes the reservation.
 With the reservation, a path of cost 4 and ``WEIGHT`` 0 or 1 waits for at most
-8 pool credits to be returned while a path of cost 1 and ``WEIGHT`` 2 at most
-competes with it in its group.
+8 pool credits to be returned after its last pick while a path of cost 1 and
+``WEIGHT`` 2 at most competes with it in its group.
 
 A path can send only if its dedicated allocation or ``POOL_ALLOC`` is at least
 the cost of its largest packet, so software keeps one of them at 4 or more.
