@@ -201,6 +201,46 @@ The grade's views are written like the product's, one corner a session, from
 its final layout into ``build/views_grade``, and their ``MANIFEST`` names
 commit 2eadfe2 and the DEF ``92f3e982``.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the function, not the level: its LEF has the outline,
+pins, layers and straps above in both grades, and the port budgets, drivers,
+loads and modes are unchanged. Each grade is a layout of its own, so its
+views replace release 1.4's (900 MHz) and release 1.5's (1 GHz). They are
+written one corner a session from each grade's final layout into
+``build/views_repair`` and ``build/views_repair-1g``, and their ``MANIFEST``
+names commit 932fa97 and the DEFs ``5242c899`` and ``729aa221`` (run m21).
+
+The Liberty read-back times two copies against the port budgets. Its worst
+slack of each port group at SS, in ps (m21 views):
+
+====================== ================== ==================
+ports                  900 MHz, setup /   1 GHz, setup /
+                       hold               hold
+====================== ================== ==================
+``in_*_valid``         +83.6 / +111.3     +53.4 / +96.3
+other ``in_*`` inputs  +259.4 / +61.4     +106.3 / +68.8
+``in_*_ready``         +46.1 / +133.5     +54.4 / +122.7
+``in_path_full``       +51.9 / +272.7     +81.0 / +232.3
+``eg_ready``           +231.3 / +105.5    +162.7 / +67.8
+``cr_*``               +171.6 / +90.3     +103.6 / +80.2
+``eg_*`` outputs       +66.6 / +147.1     +58.5 / +102.8
+``ring_in_*``          +5,445.9 / +74.2   +5,549.9 / +52.6
+``scan_in``            +262.2 / +63.1     +123.5 / +76.5
+====================== ================== ==================
+
+At FF the worst hold is +23.6 ps at 900 MHz (``scan_in[11]``) and +20.0 ps at
+1 GHz (``ring_in_data[12]``). ``core_clk`` arrives at the reference register
+at 294.5 ps (271.9 to 317.2) at SS and 178.9 ps (165.7 to 192.0) at FF in the
+900 MHz grade, and at 295.9 ps (272.6 to 319.1) and 180.5 ps (167.0 to
+194.0) in the 1 GHz grade; ``ring_clk`` at 295.4 and 172.5 ps, and 293.5 and
+172.0 ps (m21 views, ``txs_ss.clocks`` and ``txs_ff.clocks``). Within the
+block the insertion at SS is 286.8 to 314.2 ps with 27.4 ps of skew at
+900 MHz and 287.3 to 319.8 ps with 32.5 ps at 1 GHz, and the late arrival
+338.2 and 345.3 ps at most (the clock tree reports of release 1.6). Only the
+1 GHz grade may be clocked at 1.000 ns.
+
 Resets and bring-up
 -------------------
 

@@ -83,6 +83,15 @@ g05    g04's power steps, retry 2 um  respace, stopped --                       
 g06    g04's, SRAM clocks and trunk   clock steps      --                      0                          ``g02_grade_trials.rst``
 g07    g04's, trunk held in touch     clock steps      +22.0  0       +5.6             0                  ``g02_grade_trials.rst``
 m20    whole block at 2eadfe2 (g07)   1.5 PASS         +22.0  0       +5.6             0     20,515 (58%) ``m20_release_1_5.rst``
+d01    1.2 through the 900 MHz flow   clock steps      +23.3  0       +11.0            0     20,195 (57%) ``d01_release_1_6_trials.rst``
+d02    1.6 at 900 MHz, d059237        sign-off, FAIL   +24.2  0       +6.4             0     20,304 (58%) ``d01_release_1_6_trials.rst``
+d02    1.6 at 1 GHz, d059237          clock steps      +9.1   0       +6.7             0                  ``d01_release_1_6_trials.rst``
+d03    1.6 at 900 MHz, 4c7013e        clock steps      +23.5  0       +10.4            0     20,281 (58%) ``d01_release_1_6_trials.rst``
+d03    1.6 at 1 GHz, 4c7013e          clock steps      +23.5  0       +2.1             0     20,482 (58%) ``d01_release_1_6_trials.rst``
+d04    d03 at 1 GHz, hold 18 ps       clock steps      +21.5  0       +11.1            0     20,892 (59%) ``d01_release_1_6_trials.rst``
+d05    1.6 and 1.2, pool share probe  simulation       --                                                 ``d01_release_1_6_trials.rst``
+m21    1.6 at 900 MHz, 932fa97 (d03)  1.6 PASS         +23.5  0       +10.4            0     20,281 (58%) ``m21_release_1_6.rst``
+m21    1.6 at 1 GHz, 932fa97 (d04)    1.6 PASS         +21.5  0       +11.1            0     20,892 (59%) ``m21_release_1_6.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -123,6 +132,11 @@ layout; its hold is at FF. The grade's trials g02 to g07 are timed by sign-off's
 where it ran (g02, g03, g07), and g06 only by the project's clock checks. Their DRC column is
 the router's count after the last step that ran, and g02's area is sign-off's cell area plus
 the taps and macros.
+
+Release 1.6's trials d01 to d04 and its run m21 are timed by sign-off (the slack check, and in
+d02 at 900 MHz and m21 the whole sign-off); their overflow was not read, and their DRC column is
+the router's count after the last step, which stops on any violation. d05 is a simulation probe
+with no layout.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and

@@ -190,3 +190,75 @@ txs_refill,setup_slack_ns,0.056249
 txs_refill,synth_cells,46984
 txs_refill,timed_endpoints,45070
 txs_refill,wire_length_um,664781
+txs_repair,bench_credit_latency_cycles,5
+txs_repair,bench_egress_gbps,109.05
+txs_repair,bench_egress_words_per_cycle,1
+txs_repair,bench_flush_bound_cycles,611
+txs_repair,bench_flush_max_cycles,307
+txs_repair,bench_flush_min_margin_cycles,14
+txs_repair,bench_flush_min_words_per_cycle,0.7557
+txs_repair,bench_flush_priority_top_share_min,1
+txs_repair,bench_flush_priority_wrr_share_max,0.8
+txs_repair,bench_flush_priority_wrr_share_min,0.8
+txs_repair,bench_flush_words_bound_cycles,321
+txs_repair,bench_flush_words_max_cycles,75
+txs_repair,bench_flush_words_min_margin_cycles,87
+txs_repair,bench_flush_words_min_words_per_cycle,1
+txs_repair,bench_header_latency_cycles,12
+txs_repair,bench_pause_priority_top_share_min,0.69
+txs_repair,bench_pause_priority_wrr_share_max,0.8
+txs_repair,bench_pause_priority_wrr_share_min,0.8
+txs_repair,bench_refill_priority_min_words_per_cycle,1
+txs_repair,bench_refill_priority_top_share_min,1
+txs_repair,bench_refill_priority_wrr_share_max,0.8
+txs_repair,bench_refill_priority_wrr_share_min,0.8
+txs_repair,cell_area_um2,8483.1
+txs_repair,core_area_um2,35220.3
+txs_repair,die_area_um2,36304.3
+txs_repair,excepted_endpoints,2056
+txs_repair,exceptions,12
+txs_repair,hold_slack_ns,0.010426
+txs_repair,logic_power_mw,13.7726
+txs_repair,max_delays_ns,1.111
+txs_repair,period_ns,1.111
+txs_repair,power_mw,65.8808
+txs_repair,setup_slack_ns,0.023488
+txs_repair,synth_cells,49919
+txs_repair,timed_endpoints,44950
+txs_repair,wire_length_um,710934
+txs_repair_1g,bench_credit_latency_cycles,5
+txs_repair_1g,bench_egress_gbps,121.25
+txs_repair_1g,bench_egress_words_per_cycle,1
+txs_repair_1g,bench_flush_bound_cycles,639
+txs_repair_1g,bench_flush_max_cycles,307
+txs_repair_1g,bench_flush_min_margin_cycles,14
+txs_repair_1g,bench_flush_min_words_per_cycle,0.7557
+txs_repair_1g,bench_flush_priority_top_share_min,1
+txs_repair_1g,bench_flush_priority_wrr_share_max,0.8
+txs_repair_1g,bench_flush_priority_wrr_share_min,0.8
+txs_repair_1g,bench_flush_words_bound_cycles,161
+txs_repair_1g,bench_flush_words_max_cycles,75
+txs_repair_1g,bench_flush_words_min_margin_cycles,86
+txs_repair_1g,bench_flush_words_min_words_per_cycle,1
+txs_repair_1g,bench_header_latency_cycles,12
+txs_repair_1g,bench_pause_priority_top_share_min,0.69
+txs_repair_1g,bench_pause_priority_wrr_share_max,0.8
+txs_repair_1g,bench_pause_priority_wrr_share_min,0.8
+txs_repair_1g,bench_refill_priority_min_words_per_cycle,1
+txs_repair_1g,bench_refill_priority_top_share_min,1
+txs_repair_1g,bench_refill_priority_wrr_share_max,0.8
+txs_repair_1g,bench_refill_priority_wrr_share_min,0.8
+txs_repair_1g,cell_area_um2,9094.77
+txs_repair_1g,core_area_um2,35220.3
+txs_repair_1g,die_area_um2,36304.3
+txs_repair_1g,excepted_endpoints,2056
+txs_repair_1g,exceptions,12
+txs_repair_1g,hold_slack_ns,0.011098
+txs_repair_1g,logic_power_mw,15.3964
+txs_repair_1g,max_delays_ns,1
+txs_repair_1g,period_ns,1
+txs_repair_1g,power_mw,68.5998
+txs_repair_1g,setup_slack_ns,0.02152
+txs_repair_1g,synth_cells,50276
+txs_repair_1g,timed_endpoints,44948
+txs_repair_1g,wire_length_um,726016
