@@ -68,7 +68,8 @@ repair-reset: $(REPAIR_DESIGN) $(REPAIR_BUILD)/base/design.json
 # clock steps' last routing moves the neighbours of the ruled clock nets and took up to 4.4 ps of
 # hold from SRAM data inputs, so the clock touch step pads hold to 12 ps. The SRAM clock nets are
 # held through every clock step's route, and the trunk through the clock touch step's.
-REPAIR_SETTINGS = POWER_VT_MARGIN=30 CLOCKFIX_HOLD_MARGIN=12 CLOCKFIX_HOLD_RULES=clk_sram CLOCKFIX_HOLD_RULED_SIGNALS=1
+REPAIR_SETTINGS = POWER_VT_MARGIN=30 CLOCKFIX_HOLD_RULES=clk_sram CLOCKFIX_HOLD_RULED_SIGNALS=1
+REPAIR_900_SETTINGS = CLOCKFIX_HOLD_MARGIN=12
 # At 1 GHz the last respace step took 8 ps of hold from a bank 5 SRAM data input that the clock
 # touch step had padded to 12 ps (trial d03: +2.1 ps at FF in sign-off), so that step pads to 18 ps.
 REPAIR_1G_SETTINGS = CLOCKFIX_HOLD_MARGIN=18
@@ -147,7 +148,7 @@ endef
 repair_make = $(if $($(1)_PERIOD),TXS_CORE_PERIOD=$($(1)_PERIOD)) $(MAKE) --no-print-directory $($(1)_MAKE_SETTINGS) \
   RTL_FILES="$(call design_files,$($(1)_DESIGN))" $(2)
 
-$(eval $(call repair_grade,repair,REPAIR_900,,signoff/txs_repair.toml))
+$(eval $(call repair_grade,repair,REPAIR_900,,signoff/txs_repair.toml,$(REPAIR_900_SETTINGS)))
 $(eval $(call repair_grade,repair-1g,REPAIR_1G,1000,signoff/txs_repair_1g.toml,$(REPAIR_1G_SETTINGS)))
 
 # both grades' design files, and release 1.2 with the release's bench
