@@ -38,6 +38,34 @@ foreach gate $gates {
   replace_cell $gate [get_lib_cells */$gate_cell]
 }
 
+# A gate grows to the right in place, and one that stood against a tap cell now overlaps it. The
+# gates are firm, so the tree builder's legalizer would leave them there: where one overlaps a
+# fixed cell, they move for one legalization.
+set overlaps 0
+foreach gate $gates {
+  set box [[sta::sta_to_db_inst $gate] getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {LOCKED FIXED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      utl::info FLW 943 "[get_full_name $gate] overlaps [$inst getName] at its new size."
+      incr overlaps
+    }
+  }
+}
+if {$overlaps} {
+  foreach gate $gates {
+    [sta::sta_to_db_inst $gate] setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach gate $gates {
+    [sta::sta_to_db_inst $gate] setPlacementStatus FIRM
+  }
+}
+
 # A region's registers far from its gate move behind a clone of the gate, placed at their centroid
 # and driven by the same enable, where there are enough of them to pay for it. The ingress region
 # has a few hundred registers beside the framer, and its tree would otherwise span the die.
