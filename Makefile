@@ -96,7 +96,7 @@ include eco/clock/clock.mk
 # release 1.5, the 1 GHz grade of release 1.2
 include grade/grade.mk
 
-# release 1.6, four defects mended, in both grades
+# release 1.7, release 1.6 with the pool's closed cycle mended, in both grades
 include repair/repair.mk
 
 # equivalence of the last netlist of the placement with the RTL, scan held off
@@ -122,16 +122,17 @@ endif
 include scripts/clock.mk
 
 # releases
-# Release 1.6 is release 1.2's function with four defects mended, built through the whole flow in
+# Release 1.7 is release 1.6 with the pool's closed cycle mended, built through the whole flow in
 # both speed grades (repair/repair.mk). `make signoff` builds both grades side by side, signs each
 # off in full, one after the other, and runs each grade's own checks, the release's bench in both
-# simulators with the clock gate probe, and its new cases on release 1.2's RTL. Every step runs,
-# and the target fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars
-# instead, and compares the figures with the committed record rather than writing it. A recording run replaces only its own configuration's
-# rows of runs/signoff.csv. Releases 1.0 to 1.5, the functional and physical ECOs of the releases
-# before, and the 1 GHz grade of release 1.2 are built and checked by `make signoff` at commit
-# 805aef5; their make files stay included for the physical steps, copies and checks that release
-# 1.6 takes from them.
+# simulators with the clock gate probe, and its new cases on release 1.2's and release 1.6's RTL.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release applies the
+# release bars instead, and compares the figures with the committed record rather than writing it.
+# A recording run replaces only its own configuration's rows of runs/signoff.csv. Releases 1.0 to
+# 1.5, the functional and physical ECOs of the releases before, and the 1 GHz grade of release 1.2
+# are built and checked by `make signoff` at commit 805aef5, and release 1.6 at commit 385810f;
+# their make files stay included for the physical steps, copies and checks that release 1.7 takes
+# from them.
 SIGNOFF_FLAGS ?= --record
 RELEASE_LOGS = build/release_logs
 
@@ -165,6 +166,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory repair-bench || status=1; \
 	$(MAKE) --no-print-directory repair-bench-base || status=1; \
+	$(MAKE) --no-print-directory repair-bench-16 || status=1; \
 	$(MAKE) --no-print-directory repair-reset || status=1; \
 	[ $$status -eq 0 ] || { echo "signoff: a step above failed"; exit 1; }
 

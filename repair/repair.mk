@@ -1,17 +1,22 @@
-# Release 1.6: release 1.2's function with four defects mended, in both speed grades. The mends are
-# a patch on release 1.2's sources, with a bench patch of their own. Each grade runs the whole flow
-# in a make of its own, with its folders under build/, and is then closed by release 1.3's and 1.4's
-# physical steps on its own routed layout, as release 1.5 was.
+# Release 1.7: release 1.2's function with five defects mended, in both speed grades. Release 1.6's
+# four mends are a patch on release 1.2's sources, and release 1.7's mend of the pool's closed cycle
+# a patch on those, each with a bench patch of its own. Each grade runs the whole flow in a make of
+# its own, with its folders under build/, and is then closed by release 1.3's and 1.4's physical
+# steps on its own routed layout, as release 1.5 was.
 
 REPAIR_BUILD = build/repair
 REPAIR_RTL_PATCH = repair/rtl.patch
 REPAIR_BENCH_PATCH = repair/bench.patch
-REPAIR_SRC_PATCHES = $(REFILL_SRC_PATCHES) $(REPAIR_RTL_PATCH) $(REPAIR_BENCH_PATCH)
-REPAIR_BASE_PATCHES = $(REFILL_SRC_PATCHES) $(REPAIR_BENCH_PATCH)
+REPAIR_POOL_PATCH = repair/pool.patch
+REPAIR_POOL_BENCH_PATCH = repair/pool_bench.patch
+REPAIR_SRC_PATCHES = $(REFILL_SRC_PATCHES) $(REPAIR_RTL_PATCH) $(REPAIR_BENCH_PATCH) $(REPAIR_POOL_PATCH) \
+  $(REPAIR_POOL_BENCH_PATCH)
+REPAIR_BASE_PATCHES = $(REFILL_SRC_PATCHES) $(REPAIR_BENCH_PATCH) $(REPAIR_POOL_BENCH_PATCH)
 REPAIR_DESIGN = $(REPAIR_BUILD)/src/design.json
 
 # sources
-# src is the release; base is release 1.2 with the release's bench, on which each new case must fail
+# src is the release; base is release 1.2 with the release's bench, on which each case of release
+# 1.6 must fail
 $(REPAIR_DESIGN): $(ECO_SOURCES) $(REPAIR_SRC_PATCHES) eco/flush/rebase_design.py
 	$(call copy_sources,$(REPAIR_BUILD)/src,$(REPAIR_SRC_PATCHES))
 
@@ -153,3 +158,6 @@ $(eval $(call repair_grade,repair-1g,REPAIR_1G,1000,signoff/txs_repair_1g.toml,$
 
 # both grades' design files, and release 1.2 with the release's bench
 repair-src: $(REPAIR_900_DESIGN) $(REPAIR_1G_DESIGN) $(REPAIR_BUILD)/base/design.json
+
+# release 1.6's RTL with the release's bench
+include repair/pool.mk

@@ -1,4 +1,4 @@
-# Murmanite-TXS release 1.6 at 900 MHz: release 1.2's function with four defects mended, through the whole flow
+# Murmanite-TXS release 1.7 at 900 MHz: release 1.2's function with five defects mended, through the whole flow
 include = ["signoff/txs.limits.toml", "signoff/txs_common.toml", "signoff/txs_modes.toml"]
 design = "build/repair/design.json"
 
