@@ -143,7 +143,7 @@ type
       valid: boolean;
       path: path_t;
     end;
-    -- the path picked last held the reservation and another path was short
+    -- the last pick left the pool short of a backlogged path
     closed: boolean;
     turn: array [group_t] of path_t;
     used: array [group_t] of 0..MAX_WEIGHT;
@@ -428,8 +428,10 @@ var
   first_path: path_t;
   lacks_pool: boolean;
   short_pool: boolean;
-  other_short: boolean;
   next_closed: boolean;
+  closing: boolean;
+  next_dedicated: boolean;
+  next_pool: boolean;
   holds: boolean;
   next_reservation_valid: boolean;
   next_reservation_path: path_t;
@@ -570,11 +572,6 @@ begin
     short_pool := !dedicated_covers[first_path] & !pool_ok(s, first_path)
                   & s.head_queue[first_path].slot[0].cost <= POOL_ALLOC;
   endif;
-  other_short := CREDIT_MODEL & exists path: path_t do
-                   has_head[path] & !(s.reservation.valid & s.reservation.path = path)
-                   & !dedicated_covers[path] & !pool_ok(s, path)
-                   & s.head_queue[path].slot[0].cost <= POOL_ALLOC
-                 endexists;
   if BROKEN = 3 | !CREDIT_MODEL then
     -- no reservation
     lacks_pool := false;
@@ -598,7 +595,6 @@ begin
     next_reservation_valid := true;
     next_reservation_path := first_path;
   endif;
-  next_closed := s.reservation.valid & picked & pick_path = s.reservation.path & other_short;
 
   -- counters: the pick's spend and the decoded grant both apply
   new_pool := s.pool;
@@ -754,6 +750,44 @@ begin
       new_eligibility[path].pool1 := s.pool >= cost1;
     endif;
   endfor;
+
+  -- Pool closing: after a pick that spends the pool, or a pick of the holder,
+  -- the next cycle's tests against every backlogged path, the picked one with
+  -- the packet it sends and with its next packet
+  next_closed := false;
+  closing := CREDIT_MODEL & picked;
+  if closing then
+    closing := pick_pool | (s.reservation.valid & s.reservation.path = pick_path);
+  endif;
+  if closing then
+    for path: path_t do
+      if new_eligibility[path].head0 then
+        next_pool := new_eligibility[path].pool0[pick_pool ? pick_cost : 0];
+        if BROKEN = 1 & path = pick_path then
+          next_pool := new_eligibility[path].pool0[0];
+        endif;
+        if !new_eligibility[path].dedicated0 & !next_pool
+           & kept[path].slot[0].cost <= POOL_ALLOC then
+          next_closed := true;
+        endif;
+      endif;
+      if path = pick_path & new_eligibility[path].head1 then
+        if pick_pool then
+          next_dedicated := new_eligibility[path].dedicated1;
+          next_pool := new_eligibility[path].pool01;
+        else
+          next_dedicated := new_eligibility[path].dedicated01;
+          next_pool := new_eligibility[path].pool1;
+        endif;
+        if BROKEN = 1 then
+          next_pool := new_eligibility[path].pool1;
+        endif;
+        if !next_dedicated & !next_pool & kept[path].slot[1].cost <= POOL_ALLOC then
+          next_closed := true;
+        endif;
+      endif;
+    endfor;
+  endif;
 
   -- clock edge
   if write_valid then
