@@ -26,6 +26,8 @@ POWER_TOUCH_SETUP_MARGIN ?= 22
 POWER_LIMIT_MARGIN ?= 20
 # Setup slack in ps at which the pads step gives SLVT cells back to LVT; empty leaves them
 POWER_VT_MARGIN ?=
+# Sizes by which the pads step makes the clock leaves smaller; empty is one
+POWER_LEAF_STEPS ?=
 POWER_SHIFT_SDC ?= constraints/txs_shift.sdc
 # OpenROAD's extraction of release 1.2's DEF, as sign-off extracts it (flow.mk's rule for *_open.spef)
 POWER_SPEF = $(basename $(POWER_START_DEF))_open.spef
@@ -58,7 +60,7 @@ power-eco: $(POWER_DEF) $(POWER_REPORT) $(POWER_START_DEF)
 $(PNR_BUILD)/power.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(POWER_SCRIPT) $(POWER_SHIFT_SDC) $(POWER_ECO_HOOK); \
-	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_TOUCH_SETUP_MARGIN) $(POWER_LIMIT_MARGIN) $(POWER_ECO_HOOK) $(TXS_CORE_PERIOD) $(POWER_VT_MARGIN)"; } \
+	  echo "$(POWER_HOLD_MARGIN) $(POWER_RECOVER_MARGIN) $(POWER_PADS_SETUP_MARGIN) $(POWER_CLOSURE_SETUP_MARGIN) $(POWER_TOUCH_SETUP_MARGIN) $(POWER_LIMIT_MARGIN) $(POWER_ECO_HOOK) $(TXS_CORE_PERIOD) $(POWER_VT_MARGIN)$(if $(POWER_LEAF_STEPS), $(POWER_LEAF_STEPS))"; } \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -70,6 +72,7 @@ define power_step
 	  cp $(POWER_START_RESULTS)/6_final.sdc $(PNR_BUILD)/results/asap7/txs/$(2)/$$name.sdc; done
 	POWER_STEP=$(1) POWER_SPEF=$(abspath $(3)) POWER_SETUP_MARGIN=$(4) POWER_HOLD_MARGIN=$(POWER_HOLD_MARGIN) \
 	  POWER_RECOVER_MARGIN=$(POWER_RECOVER_MARGIN) POWER_LIMIT_MARGIN=$(POWER_LIMIT_MARGIN) POWER_VT_MARGIN=$(POWER_VT_MARGIN) \
+	  $(if $(POWER_LEAF_STEPS),POWER_LEAF_STEPS=$(POWER_LEAF_STEPS)) \
 	  POWER_SHIFT_SDC=$(abspath $(POWER_SHIFT_SDC)) FLOW_DIR=$(abspath flow) \
 	  POWER_HOOK=$(if $(POWER_ECO_HOOK),$(abspath $(POWER_ECO_HOOK))) \
 	  $(PNR_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath $(POWER_SCRIPT)) RUN_LOG_NAME_STEM=6_0_$(1)

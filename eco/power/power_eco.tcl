@@ -305,6 +305,11 @@ if {[info exists ::env(POWER_VT_MARGIN)] && $::env(POWER_VT_MARGIN) ne ""} {
 # the upper levels down as well spread the tree by 23 ps (review finding P3). The port budgets
 # follow the mean clock arrival, so setup is mended at once.
 set smaller {BUFx24 BUFx16f BUFx16f BUFx12f BUFx12f BUFx10 BUFx12 BUFx10 BUFx10 BUFx8 BUFx8 BUFx6f}
+# Where the run sets POWER_LEAF_STEPS, the leaves go that many sizes smaller.
+set leaf_steps 1
+if {[info exists ::env(POWER_LEAF_STEPS)] && $::env(POWER_LEAF_STEPS) ne ""} {
+  set leaf_steps $::env(POWER_LEAF_STEPS)
+}
 set leaves 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -313,13 +318,17 @@ foreach inst [$block getInsts] {
       || "core_clk" ni [lmap clock [get_property [get_pins [$inst getName]/Y] clocks] {get_name $clock}]} {
     continue
   }
+  set target $size
+  for {set step 0} {$step < $leaf_steps && [dict exists $smaller $target]} {incr step} {
+    set target [dict get $smaller $target]
+  }
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  replace_cell [get_cells [$inst getName]] [get_lib_cells */[dict get $smaller $size]$flavor]
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */$target$flavor]
   $inst setDoNotTouch $held
   incr leaves
 }
-utl::info FLW 992 "$leaves clock leaf buffers a size smaller."
+utl::info FLW 992 "$leaves clock leaf buffers $leaf_steps size(s) smaller."
 note_slack func "leaves changed"
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -few_cells
 name_new_cells power_setup
