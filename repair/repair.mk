@@ -74,10 +74,16 @@ repair-reset: $(REPAIR_DESIGN) $(REPAIR_BUILD)/base/design.json
 # hold from SRAM data inputs, so the clock touch step pads hold to 12 ps. The SRAM clock nets are
 # held through every clock step's route, and the trunk through the clock touch step's.
 REPAIR_SETTINGS = POWER_VT_MARGIN=30 CLOCKFIX_HOLD_RULES=clk_sram CLOCKFIX_HOLD_RULED_SIGNALS=1
-REPAIR_900_SETTINGS = CLOCKFIX_HOLD_MARGIN=12
+# At 900 MHz release 1.7's layout drew 13.854 mW of logic power against the goal of 13.78 mW
+# (trial d06), 171 of its clock leaves BUFx10 at 8 uW each after the pads step's one size down;
+# two sizes down gave 13.622 mW with setup +23.1 ps and hold +10.3 ps (trial d10).
+REPAIR_900_SETTINGS = CLOCKFIX_HOLD_MARGIN=12 POWER_LEAF_STEPS=2
 # At 1 GHz the last respace step took 8 ps of hold from a bank 5 SRAM data input that the clock
 # touch step had padded to 12 ps (trial d03: +2.1 ps at FF in sign-off), so that step pads to 18 ps.
-REPAIR_1G_SETTINGS = CLOCKFIX_HOLD_MARGIN=18
+# Its route also takes setup from the classifier's HopID match: with the clock steps mending setup
+# to 22 ps, release 1.7 ended at +9.7 ps against the goal of +10 ps (trial d06), and with 26 ps at
+# +10.3 ps (trial d09).
+REPAIR_1G_SETTINGS = CLOCKFIX_HOLD_MARGIN=18 CLOCKFIX_SETUP_MARGIN=26
 
 # repair_grade NAME,PREFIX,PERIOD,CONFIG,SETTINGS gives a grade's targets NAME-synth, NAME-place, NAME-equiv,
 # NAME-layout, NAME-early, NAME-checks and NAME-make, each a make of its own in build/NAME with core_clk at PERIOD ps
