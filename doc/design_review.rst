@@ -2307,33 +2307,31 @@ after it.
      - Severity
      - Fix
      - Covering test or run
-   * - D1. Under bursty pool credit a cost-4 path loses turns to a cost-1
-       path.
+   * - D1, closed in release 1.7. Under bursty pool credit a cost-4 path got
+       a third of the picks against a cost-1 path of equal weight.
      - Two paths of one group with no dedicated credit: A sends cost-4
        packets, B one-word packets, both ``WEIGHT`` 0, the pool empty and
        refilled in bursts. B holds the reservation and is picked with the pool
-       at 4. A is not short by the counters in that cycle, since 4 covers it
-       before B's spend, so the pool does not close. In the next cycle no
-       reservation is in force yet, A cannot go on 3 credits, and the
-       round-robin picks B again. With bursts of 3 or 4 credits A sends one
-       packet for every two of B's, half the turns that the round-robin gives
-       it; release 1.2, which closed the pool after every pick of the holder,
-       alternates. No stated rule is broken: the turn rule covers paths that
-       have credit, and the wait bound holds.
+       at 4, which covers A before B's spend, so the pool stays open. In the
+       next cycle no reservation is in force yet, A cannot go on 3 credits,
+       and the round-robin picks B again. The same follows a pick of B with no
+       reservation standing that leaves the pool short of A. Release 1.6 gave
+       A about a third of the picks, where the specification (Pool
+       reservation) gives it half, and release 1.2 alternates.
      - medium
-     - Open. Close the pool for a cycle after a pick of the holder that leaves
-       another backlogged path short of pool credit with the pool less the
-       spend. That needs the eligibility register to carry the pool test less
-       the holder's cost, a term in the 1 GHz grade's worst path class, and a
-       change of the rule in both documents and in the pick pipeline model, so
-       it was not made in this release.
-     - Probe d05 (run record d01 to d04): 864 Verilator runs of a scenario of
-       its own on releases 1.6 and 1.2, all passing the bench's checks. A's
-       packets against the stated alternation, release 1.6 / 1.2, at 0.1
-       credits a cycle: bursts of 3 or 4 at ``WEIGHT`` 0, 0.50 / 0.98 to
-       1.00; bursts of 4 to 8 at ``WEIGHT`` 2 on B, 0.75 to 0.82 / 1.00; a
-       pool that never runs dry, 0.99 to 1.01 on both. No bench run checks
-       the share under bursty pool credit.
+     - A pick that spends pool credit, or a pick of the holder, closes the
+       pool for the next cycle if the pool less its spend leaves a backlogged
+       path short of pool credit, each path with the packet at its head at the
+       pick and the picked path also with its next packet (both documents,
+       Pool reservation). The test is made ahead of the pick for every spend,
+       so it counts every backlogged path, not only the one that the pick
+       makes first in pick order.
+     - Bench run short, pool_share (testbench document, Release 1.7 bench):
+       grants of 4 every 40 cycles and two burst schedules give the cost-4
+       path 0.500, 0.500 and 0.337 of the picks on release 1.7 and release
+       1.2, and fail on release 1.6 with 0.342, 0.405 and 0.293
+       (``make repair-bench-16``). The pipeline model with the closing rule
+       passes, and passes without it too (it checks no share).
    * - D2. The reservation rule did not say that a backlogged path is
        enabled.
      - A disabled path keeps its queued packets until a flush, so read as

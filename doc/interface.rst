@@ -218,8 +218,8 @@ keeps the turn for up to ``WEIGHT`` consecutive picks (0 counts as 1) while it
 stays eligible; the turn then moves to the next eligible path of the group in
 increasing path number, wrapping around.
 
-Pool reservation. In this paragraph a backlogged path is an enabled path with
-a packet queued. The first backlogged path in pick order is the path of the
+Pool reservation. In this paragraph a backlogged path is an enabled path with a
+packet queued. The first backlogged path in pick order is the path of the
 highest group with a backlogged path that holds the turn, if it has picks of
 its weight left, and otherwise the next backlogged path of that group after it.
 A path is short of pool credit when its dedicated counter and the pool both
@@ -231,17 +231,19 @@ path is picked, from either counter, or disabled. Only a path of a higher group
 can take it over, when it is first in pick order, its dedicated counter falls
 short of its cost and that cost is no more than ``POOL_ALLOC``. A takeover is
 judged only in a cycle in which the holder is neither picked nor disabled. In
-the cycle in which the holder is picked or disabled, the reservation passes to the first
-path in pick order if that path is short of pool credit, and otherwise it ends,
-so no reservation stands while the pool covers the paths. If another backlogged
-path is short of pool credit in the cycle in which the holder is picked, no
-path spends pool credit in the next cycle, and in that cycle a path counts as
-short of pool credit only by the counters, as in any other cycle. In the cycle
-after a ring write to ``POOL_COUNT``, no path spends pool credit, no path
-counts as short of pool credit, and no path takes the reservation.
-With the reservation, a path of cost 4 and ``WEIGHT`` 0 or 1 waits for at most
-8 pool credits to be returned after its last pick while a path of cost 1 and
-``WEIGHT`` 2 at most competes with it in its group.
+the cycle in which the holder is picked or disabled, the reservation passes to
+the first path in pick order if that path is short of pool credit, and
+otherwise it ends, so no reservation stands while the pool covers the paths. A
+pick that spends pool credit, or a pick of the holder, closes the pool for the
+next cycle if the pool less that pick's spend leaves a backlogged path short of
+pool credit, each path counted with the packet at its head at the pick and the
+picked path also with its next packet. In that cycle no path spends pool
+credit, and a path counts as short of pool credit only by the counters, as in
+any other cycle. In the cycle after a ring write to ``POOL_COUNT``, no path
+spends pool credit, no path counts as short of pool credit, and no path takes
+the reservation. With the reservation, a path of cost 4 and ``WEIGHT`` 0 or 1
+waits for at most 8 pool credits to be returned after its last pick while a
+path of cost 1 and ``WEIGHT`` 2 at most competes with it in its group.
 
 A path can send only if its dedicated allocation or ``POOL_ALLOC`` is at least
 the cost of its largest packet, so software keeps one of them at 4 or more.
