@@ -92,6 +92,12 @@ d04    d03 at 1 GHz, hold 18 ps       clock steps      +21.5  0       +11.1     
 d05    1.6 and 1.2, pool share probe  simulation       --                                                 ``d01_release_1_6_trials.rst``
 m21    1.6 at 900 MHz, 932fa97 (d03)  1.6 PASS         +23.5  0       +10.4            0     20,281 (58%) ``m21_release_1_6.rst``
 m21    1.6 at 1 GHz, 932fa97 (d04)    1.6 PASS         +21.5  0       +11.1            0     20,892 (59%) ``m21_release_1_6.rst``
+d06    1.7 at 900 MHz, be8cc15        sign-off, FAIL   +23.5  0       +8.2             0     20,336 (58%) ``d06_release_1_7_trials.rst``
+d06    1.7 at 1 GHz, be8cc15          sign-off, FAIL   +9.7   0       +10.1            0     21,062 (60%) ``d06_release_1_7_trials.rst``
+d07    d06 at 900, recovery 22 ps     clock steps      +23.1  0       +7.4             0     20,492 (58%) ``d06_release_1_7_trials.rst``
+d08    d06 at 900, margins lower      clock steps      +22.2  0       +11.1            0     20,332 (58%) ``d06_release_1_7_trials.rst``
+d09    d06 at 1 GHz, setup 26 ps      clock steps      +10.3  0       +10.9            0     21,062 (60%) ``d06_release_1_7_trials.rst``
+d10    d06 at 900, leaves x2 down     clock steps      +23.1  0       +10.3            0     20,332 (58%) ``d06_release_1_7_trials.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -137,6 +143,9 @@ Release 1.6's trials d01 to d04 and its run m21 are timed by sign-off (the slack
 d02 at 900 MHz and m21 the whole sign-off); their overflow was not read, and their DRC column is
 the router's count after the last step, which stops on any violation. d05 is a simulation probe
 with no layout.
+
+Release 1.7's trials d06 to d10 and its run m22 are measured the same way: d06 and m22 by the
+whole sign-off, d07 to d10 by sign-off's placement, slack and power checks.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and
