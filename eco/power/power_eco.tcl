@@ -319,7 +319,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set target $size
-  for {set step 0} {$step < $leaf_steps && [dict exists $smaller $target]} {incr step} {
+  for {set size_step 0} {$size_step < $leaf_steps && [dict exists $smaller $target]} {incr size_step} {
     set target [dict get $smaller $target]
   }
   set held [$inst isDoNotTouch]
