@@ -98,6 +98,10 @@ d07    d06 at 900, recovery 22 ps     clock steps      +23.1  0       +7.4      
 d08    d06 at 900, margins lower      clock steps      +22.2  0       +11.1            0     20,332 (58%) ``d06_release_1_7_trials.rst``
 d09    d06 at 1 GHz, setup 26 ps      clock steps      +10.3  0       +10.9            0     21,062 (60%) ``d06_release_1_7_trials.rst``
 d10    d06 at 900, leaves x2 down     clock steps      +23.1  0       +10.3            0     20,332 (58%) ``d06_release_1_7_trials.rst``
+m22    1.7 at 900 MHz, e3e98df (d10)  1.7 PASS         +23.1  0       +10.3            0     20,332 (58%) ``m23_release_1_7.rst``
+m22    1.7 at 1 GHz, e3e98df (d09)    cut off          --     --      --               --    --           ``m23_release_1_7.rst``
+m23    1.7 at 900 MHz, 6235094        1.7 PASS         +23.1  0       +10.3            0     20,332 (58%) ``m23_release_1_7.rst``
+m23    1.7 at 1 GHz, 6235094 (d09)    1.7 PASS         +10.3  0       +10.9            0     21,062 (60%) ``m23_release_1_7.rst``
 ====== ============================== ================ ====== ======= ====== ========= ===== ============ ==========================
 
 The overflow of m01 to m05 is the count that the last global route of the routing stage
@@ -144,8 +148,9 @@ d02 at 900 MHz and m21 the whole sign-off); their overflow was not read, and the
 the router's count after the last step, which stops on any violation. d05 is a simulation probe
 with no layout.
 
-Release 1.7's trials d06 to d10 and its run m22 are measured the same way: d06 and m22 by the
-whole sign-off, d07 to d10 by sign-off's placement, slack and power checks.
+Release 1.7's trials d06 to d10 and its runs m22 and m23 are measured the same way: d06, m22
+and m23 by the whole sign-off, d07 to d10 by sign-off's placement, slack and power checks. m22
+was cut off by a stop of the machine during its 1 GHz sign-off, and its build went with it.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and

@@ -212,20 +212,20 @@ txs_repair,bench_refill_priority_min_words_per_cycle,1
 txs_repair,bench_refill_priority_top_share_min,1
 txs_repair,bench_refill_priority_wrr_share_max,0.8
 txs_repair,bench_refill_priority_wrr_share_min,0.8
-txs_repair,cell_area_um2,8483.1
+txs_repair,cell_area_um2,8533.89
 txs_repair,core_area_um2,35220.3
 txs_repair,die_area_um2,36304.3
 txs_repair,excepted_endpoints,2056
 txs_repair,exceptions,12
-txs_repair,hold_slack_ns,0.010426
-txs_repair,logic_power_mw,13.7726
+txs_repair,hold_slack_ns,0.010273
+txs_repair,logic_power_mw,13.6219
 txs_repair,max_delays_ns,1.111
 txs_repair,period_ns,1.111
-txs_repair,power_mw,65.8808
-txs_repair,setup_slack_ns,0.023488
-txs_repair,synth_cells,49919
+txs_repair,power_mw,65.7334
+txs_repair,setup_slack_ns,0.023122
+txs_repair,synth_cells,49930
 txs_repair,timed_endpoints,44950
-txs_repair,wire_length_um,710934
+txs_repair,wire_length_um,714850
 txs_repair_1g,bench_credit_latency_cycles,5
 txs_repair_1g,bench_egress_gbps,121.25
 txs_repair_1g,bench_egress_words_per_cycle,1
@@ -248,17 +248,17 @@ txs_repair_1g,bench_refill_priority_min_words_per_cycle,1
 txs_repair_1g,bench_refill_priority_top_share_min,1
 txs_repair_1g,bench_refill_priority_wrr_share_max,0.8
 txs_repair_1g,bench_refill_priority_wrr_share_min,0.8
-txs_repair_1g,cell_area_um2,9094.77
+txs_repair_1g,cell_area_um2,9264.23
 txs_repair_1g,core_area_um2,35220.3
 txs_repair_1g,die_area_um2,36304.3
 txs_repair_1g,excepted_endpoints,2056
 txs_repair_1g,exceptions,12
-txs_repair_1g,hold_slack_ns,0.011098
-txs_repair_1g,logic_power_mw,15.3964
+txs_repair_1g,hold_slack_ns,0.010859
+txs_repair_1g,logic_power_mw,15.4207
 txs_repair_1g,max_delays_ns,1
 txs_repair_1g,period_ns,1
-txs_repair_1g,power_mw,68.5998
-txs_repair_1g,setup_slack_ns,0.02152
-txs_repair_1g,synth_cells,50276
+txs_repair_1g,power_mw,68.6249
+txs_repair_1g,setup_slack_ns,0.010253
+txs_repair_1g,synth_cells,51720
 txs_repair_1g,timed_endpoints,44948
-txs_repair_1g,wire_length_um,726016
+txs_repair_1g,wire_length_um,717541
