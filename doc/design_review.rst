@@ -2329,8 +2329,11 @@ after it.
      - Bench run short, pool_share (testbench document, Release 1.7 bench):
        grants of 4 every 40 cycles and two burst schedules give the cost-4
        path 0.500, 0.500 and 0.337 of the picks on release 1.7 and release
-       1.2, and fail on release 1.6 with 0.342, 0.405 and 0.293
-       (``make repair-bench-16``). The pipeline model with the closing rule
+       1.2, and fail on release 1.6 with 0.342, 0.405 and 0.293; a weight-2
+       path of alternating sizes gets 0.669 on release 1.7 and 0.665 on
+       release 1.2 in turn order, and fails on release 1.6 (0.571) and on a
+       copy of release 1.7 without its next packet in the test
+       (``make repair-bench-16``, run m23). The pipeline model with the closing rule
        passes, and passes without it too (it checks no share).
    * - D2. The reservation rule did not say that a backlogged path is
        enabled.

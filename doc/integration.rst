@@ -241,6 +241,53 @@ block the insertion at SS is 286.8 to 314.2 ps with 27.4 ps of skew at
 338.2 and 345.3 ps at most (the clock tree reports of release 1.6). Only the
 1 GHz grade may be clocked at 1.000 ns.
 
+Release 1.7
+-----------
+
+Release 1.7 changes the scheduler's pool closing, not the level: its LEF has
+the outline, pins, layers and straps above in both grades, and the port
+budgets, drivers, loads and modes are unchanged. Both grades are laid out
+again, so their views replace release 1.6's. They are written one corner a
+session from each grade's final layout into ``build/views_repair`` and
+``build/views_repair-1g``, and their ``MANIFEST`` names commit 6235094 and
+the DEFs ``44e7c2bb`` and ``7e42cd17`` (run m23). The ``MANIFEST`` also says
+that the checkout had local changes: they are the sign-off record and the
+layout picture that the run itself writes before the views.
+
+The Liberty read-back times two copies against the port budgets. Its worst
+slack of each port group at SS, in ps (m23 views):
+
+====================== ================== ==================
+ports                  900 MHz, setup /   1 GHz, setup /
+                       hold               hold
+====================== ================== ==================
+``in_*_valid``         +18.9 / +99.6      +62.1 / +101.3
+other ``in_*`` inputs  +206.8 / +92.8     +116.5 / +85.0
+``in_*_ready``         +149.0 / +155.8    +61.5 / +104.0
+``in_path_full``       +95.8 / +194.0     +126.5 / +206.6
+``eg_ready``           +231.5 / +99.8     +168.9 / +59.0
+``cr_*``               +201.3 / +75.6     +162.4 / +60.8
+``eg_*`` outputs       +58.8 / +136.6     +21.6 / +111.5
+``ring_in_*``          +5,380.0 / +70.9   +5,483.9 / +68.8
+``scan_in``            +254.5 / +95.0     +123.1 / +58.6
+====================== ================== ==================
+
+The 900 MHz grade's ``in_*_valid`` inputs have 18.9 ps against their budget
+(``in_pcie_valid``, whose setup time in the Liberty view is 233.1 ps), where
+release 1.6 had 83.6 ps; the path inside the block that sets it was not
+traced. The budget is met, and the chip's timing of these inputs should keep
+its own margin. At FF the worst hold is +26.1 ps at
+900 MHz and +20.6 ps at 1 GHz (``ring_in_data[10]`` and ``ring_in_data[13]``).
+``core_clk`` arrives at the reference register at 292.3 ps (269.1 to 315.5)
+at SS and 179.1 ps (165.7 to 192.5) at FF in the 900 MHz grade, and at
+296.5 ps (273.7 to 319.2) and 181.6 ps (168.4 to 194.9) in the 1 GHz grade;
+``ring_clk`` at 298.1 and 173.8 ps, and 299.0 and 175.5 ps (m23 views,
+``txs_ss.clocks`` and ``txs_ff.clocks``). Within the block the insertion at
+SS is 276.1 to 310.6 ps with 34.6 ps of skew at 900 MHz and 284.2 to
+314.9 ps with 30.7 ps at 1 GHz, and the late arrival 335.3 and 340.0 ps at
+most (the clock tree reports of release 1.7). Only the 1 GHz grade may be
+clocked at 1.000 ns.
+
 Resets and bring-up
 -------------------
 

@@ -1,6 +1,134 @@
 Murmanite-TXS release notes
 ===========================
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with one more fault of the pool reservation mended
+(design review, D1), laid out from its RTL in both speed grades as release 1.6
+was: the 900 MHz product (``core_clk`` at 1,111 ps) and the 1 GHz grade
+(1,000 ps). It supersedes release 1.6. The mend is a patch on release 1.6's
+sources (``repair/pool.patch``) with a bench case as a patch on release 1.6's
+bench (``repair/pool_bench.patch``), and each grade goes through the whole flow
+in ``build/repair`` and ``build/repair-1g`` with release 1.0's ECO and release
+1.3's and 1.4's physical steps on its own layout. Outline, pins, floorplan,
+grid and trunk are those of release 1.4.
+
+Function
+~~~~~~~~
+
+- Under bursty pool credit a cost-4 path gets half the picks against a cost-1
+  path of equal weight in its group, as the specification states (Pool
+  reservation) and release 1.2 gave. In release 1.6 a pick could leave the
+  pool short of the path that it made first in pick order, and a smaller
+  packet then took the pool again in the cycle before that path's reservation
+  was in force, so the cost-4 path got about a third of the picks.
+- A pick that spends pool credit, or a pick of the holder, now closes the pool
+  for the next cycle if the pool less that pick's spend leaves a backlogged
+  path short of pool credit, each path counted with the packet at its head at
+  the pick and the picked path also with its next packet. The test is made
+  ahead of the pick for every amount that it can spend, so it takes in every
+  backlogged path: the pool also closes for a cycle when it falls short of a
+  path that the turn has not reached, or of the packet just sent. While the
+  pool covers every backlogged path it never closes, and pool-funded paths
+  keep one word a cycle.
+- The interface specification and the specification state the rule in the
+  same words. The pick pipeline model follows it.
+
+Two grade settings are new, each from a goal that the first layouts missed:
+at 900 MHz the pads step takes the clock leaves two sizes smaller rather than
+one (``POWER_LEAF_STEPS=2``), and at 1 GHz the clock steps mend setup to
+26 ps rather than 22 (plan, Release 1.7 in both grades; run record d06 to
+d10). Release 1.7 is built and signed off by run m23 (``make signoff`` on a
+clean checkout of 6235094, eight threads). Its 1 GHz DEF is trial d09's again,
+byte for byte (``7e42cd17``). Its 900 MHz DEF (``44e7c2bb``) is not trial
+d10's (``b491e509``): as d10 ran it, the power steps' script named the fill
+cells wrongly when it took the leaves two sizes down, and m23 ran it mended
+(c74b563); the sign-off figures are d10's. An earlier release run, m22 at
+e3e98df, was cut off by a stop of the machine during the 1 GHz sign-off (run
+record m22 and m23).
+
+Build
+~~~~~
+
+=================================== ======================== ========================
+item                                900 MHz (m23)            1 GHz (m23)
+=================================== ======================== ========================
+netlist                             49,930 cells             51,720 cells
+placed standard cells               59,831                   69,246
+power steps                         6,122 hold pads out, 57  6,018 hold pads out, 57
+                                    kept; 3,565 cells added; kept; 5,252 cells added;
+                                    704 SLVT cells back to   5,407 SLVT cells back to
+                                    LVT                      LVT
+clock steps                         122 cells added, 3       6,074 cells added, 32
+                                    resized, 49 moved; 1,158 resized, 198 moved;
+                                    nets routed again; 17 of 13,322 nets routed again;
+                                    432 clock nets drawn     31 of 482 clock nets
+                                    again                    drawn again
+router violations                   0 after every step       0 after every step
+DEF                                 ``44e7c2bb``             ``7e42cd17``
+=================================== ======================== ========================
+
+Figures against the release it supersedes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ============== ============== ============== ==============
+figure                              1.6, 900 MHz   1.7, 900 MHz   1.6, 1 GHz     1.7, 1 GHz
+                                    (m21)          (m23)          (m21)          (m23)
+=================================== ============== ============== ============== ==============
+setup slack, SS, func               +23.5 ps       +23.1 ps       +21.5 ps       +10.3 ps
+hold slack, FF, func and shift      +10.4 ps       +10.3 ps       +11.1 ps       +10.9 ps
+late arrival at SS, latest pin      338.2 ps       335.3 ps       345.3 ps       340.0 ps
+core_clk skew at SS (own)           27.4 ps        34.6 ps        32.5 ps        30.7 ps
+logic power at the workload         13.773 mW      13.622 mW      15.396 mW      15.421 mW
+``cell_area_um2``                   8,483.1 um2    8,533.9 um2    9,094.8 um2    9,264.2 um2
+placed standard cells               59,723         59,831         67,499         69,246
+RTL lines / branches covered        99.2 / 98.4%   99.2 / 98.4%   99.0 / 98.2%   99.1 / 98.2%
+mutants caught, all / control       96.7 / 100%    96.7 / 100%    96.7 / 100%    96.7 / 100%
+egress throughput                   109.05 Gbps    109.05 Gbps    121.25 Gbps    121.25 Gbps
+sign-off                            SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
+=================================== ============== ============== ============== ==============
+
+The closing test adds 26 lines to the RTL that coverage counts (1,498 against
+1,472); at 900 MHz none of the scheduler's lines is among the 12 left
+uncovered. The 1 GHz grade lost 11.2 ps of setup slack:
+release 1.7's first 1 GHz layout ended at +9.7 ps on the classifier's HopID
+match, which the last respace step's route moves, and the clock steps' setup
+margin of 26 ps brought it to +10.3 ps (run record d06 to d10). Its area and
+cell count carry the clock steps' 6,074 added cells (6,071 of them hold cells
+of the 18 ps margin), 332 more than release 1.6's. The 900 MHz grade's logic power has 158 uW in hand against its goal,
+where release 1.6 had 7 uW.
+
+Known faults and limitations of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- At 900 MHz and at 1 GHz the project's clock spacing check fails, though no
+  wire lies inside a rule's spacing: ruled nets with ``CTS_NDR_0`` carry more
+  wire written as taper than on the grade's own routed layout, five nets at
+  900 MHz (``clknet_1_0__f__011688_`` 10.6 um against 0.6 um, ``_011688_``
+  5.0 um against 0.2 um, three under 2 um) and eight at 1 GHz
+  (``clknet_1_0__f__011688_`` 28.6 um against 0.3 um, ``clk_pad8550`` 8.5 um
+  against 0.3 um, six under 6 um), and at 1 GHz the west trunk is routed
+  otherwise than after the power steps. Release 1.6's 900 MHz layout passed
+  this check; at 1 GHz releases 1.5 and 1.6 failed it on the same terms. The
+  late arrival and skew above are measured with these wires
+  (``signoff/pending``; design review, K1). ``make signoff`` ended failed on
+  that check alone.
+- The pool also closes for a cycle when it falls short of a backlogged path
+  that the pick does not make first in pick order, so a path funded from a low
+  pool can lose a cycle there, and the bench would not notice a mend that
+  closed the pool more often than the rule says (testbench document, Release
+  1.7 bench, Gaps).
+- The 1 GHz grade's setup slack is 0.3 ps over its goal.
+- The free list's release of a dropped packet's block is reached by no run of
+  sign-off's coverage, at 1 GHz neither is the scheduler's takeover of the
+  reservation by a higher group, and the bank gates' assertion cause of held
+  ingress work by no known case (design review, D5).
+- Releases 1.0 to 1.5 are not rebuilt by this release's ``make signoff``; they
+  build at 805aef5, and release 1.6 builds at 385810f.
+- Release 1.4's and 1.5's other limitations hold: the DRC deck's sampled
+  windows, the macros without layout in the GDS, IR per macro node.
+
 Release 1.6
 -----------
 
@@ -108,9 +236,9 @@ Known faults and limitations of release 1.6
   and the west trunk is routed otherwise than after the power steps, as in
   release 1.5. The late arrival and skew above are measured with these wires
   (``signoff/pending``). ``make signoff`` ended failed on that check alone.
-- Under bursty pool credit a cost-4 path gets half the turns that the
-  round-robin gives it against a cost-1 path of its group (probe d05; design
-  review, D1).
+- Under bursty pool credit a cost-4 path gets about a third of the picks
+  against a cost-1 path of equal weight in its group, where the specification
+  gives half (design review, D1). Release 1.7 mends it.
 - The 900 MHz logic power has 7 uW in hand against its goal.
 - The free list's release of a dropped packet's block is reached by no run of
   sign-off's coverage, and the bank gates' new assertion cause by no known
@@ -923,7 +1051,8 @@ Figures of every release
 The README's table of targets carries the newest releases. This table keeps
 every column from release 1.0 on. Each column comes from the run in its
 heading: run m09 at 42dcb19 for releases 1.0 and 1.1, m10 at 31e48bb for 1.2,
-m14 at 1c4e6e2 for 1.3, m17 at 3028c8a for 1.4 and m20 at 2eadfe2 for 1.5.
+m14 at 1c4e6e2 for 1.3, m17 at 3028c8a for 1.4 and m20 at 2eadfe2 for 1.5;
+release 1.6's columns stand in a second table below.
 Release 1.5's column is at 1,000 ps against its own goals (setup +10 ps, logic
 power 17.01 mW, ``cell_area_um2`` 9,630.9 um2), and its spacing row is the
 taper and trunk miss of its known faults.
@@ -962,6 +1091,42 @@ ECO: cells added / removed / resized    --            --            907 / 246 / 
                                                                                                     39,608
 sign-off                                SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
 ======================================= ============= ============= =============== =============== =============== =============== ================
+
+Release 1.6's columns come from run m21 at 932fa97, at 900 MHz against
+release 1.4's goals and at 1 GHz against release 1.5's:
+
+======================================= ================ ================== ================ ==================
+target                                  limit or goal    1.6, 900 MHz (m21) goal at 1 GHz    1.6, 1 GHz (m21)
+======================================= ================ ================== ================ ==================
+egress throughput, sustained workload   >= 80 Gbps       109.05 Gbps        >= 80 Gbps       121.25 Gbps
+lowest egress words per cycle           >= 0.99          1.000              >= 0.99          1.000
+header latency, last beat to header     <= 14 cycles     12                 <= 14 cycles     12
+credit latency, grant to pick           <= 5 cycles      5                  <= 5 cycles      5
+flush of B blocks, any traffic, cycles  <= 4B + 1        307 (bound 611)    <= 4B + 1        307 (bound 639)
+enabled words a cycle while it waits    >= 0.75          0.756              >= 0.75          0.756
+top / weight-4 share, cleared flushes   1.000 / 0.800    1.000 / 0.800      1.000 / 0.800    1.000 / 0.800
+RTL lines / branches covered            >= 90%           99.2% / 98.4%      >= 90%           99.0% / 98.2%
+mutants caught, all / control           85% / 70%        96.7% / 100%       85% / 70%        96.7% / 100%
+logic power at the workload             <= 13.78 mW      13.773 mW          <= 17.01 mW      15.396 mW
+standard-cell area (``cell_area_um2``)  <= 8,560.79 um2  8,483.1 um2        <= 9,630.89 um2  9,094.8 um2
+setup slack, worst mode, SS             >= +20 ps        +23.5 ps           >= +10 ps        +21.5 ps
+hold slack, worst mode, FF              >= +5 ps         +10.4 ps           >= +5 ps         +11.1 ps
+core_clk late arrival at SS, latest pin <= 350 ps        338.2 ps           <= 350 ps        345.3 ps
+core_clk insertion at SS, midpoint      --               286.8-314.2        --               287.3-319.8
+core_clk skew at SS, SRAM pins included <= 45 ps         27.4 ps            <= 45 ps         32.5 ps
+flops behind the regional gates         >= 85%           92.5%              >= 85%           92.5%
+gate enables, worst setup / hold (ps)   >= 0             +519.8 / +112.8    >= 0             +336.8 / +125.5
+SLVT share of instances                 <= 32%           1.2%               <= 32%           1.3%
+static IR drop, worst rail              <= 3%            1.56%              <= 3%            1.61%
+router violations, DRC, LVS             0, clean         0, clean           0, clean         0, clean
+wires inside a clock rule's spacing     0                0                  0                0 (taper open)
+slew and load limits                    met              met                met              met
+taps within 30 um of every cell         met              met                met              met
+placed standard cells                   --               59,723             --               67,499
+scan shift, 24 chains; reset X check    pass             pass; pass         pass             pass; pass
+hand-off views read back                pass             pass               pass             pass
+sign-off                                SIGNOFF PASS     SIGNOFF PASS       SIGNOFF PASS     SIGNOFF PASS
+======================================= ================ ================== ================ ==================
 
 Three rows have other sources. The logic power of releases 1.0 and 1.1 comes
 from run m11 (``make signoff-all`` at c186723), which signed off releases 1.0
