@@ -110,7 +110,9 @@ Known faults and limitations of release 1.7
   (``clknet_1_0__f__011688_`` 28.6 um against 0.3 um, ``clk_pad8550`` 8.5 um
   against 0.3 um, six under 6 um), and at 1 GHz the west trunk is routed
   otherwise than after the power steps. Release 1.6's 900 MHz layout passed
-  this check; at 1 GHz releases 1.5 and 1.6 failed it on the same terms. The
+  this check; with one leaf size in the pads step release 1.7's 900 MHz
+  layout has taper on two of these nets as well (trial d11). At 1 GHz
+  releases 1.5 and 1.6 failed it on the same terms. The
   late arrival and skew above are measured with these wires
   (``signoff/pending``; design review, K1). ``make signoff`` ended failed on
   that check alone.

@@ -98,6 +98,7 @@ d07    d06 at 900, recovery 22 ps     clock steps      +23.1  0       +7.4      
 d08    d06 at 900, margins lower      clock steps      +22.2  0       +11.1            0     20,332 (58%) ``d06_release_1_7_trials.rst``
 d09    d06 at 1 GHz, setup 26 ps      clock steps      +10.3  0       +10.9            0     21,062 (60%) ``d06_release_1_7_trials.rst``
 d10    d06 at 900, leaves x2 down     clock steps      +23.1  0       +10.3            0     20,332 (58%) ``d06_release_1_7_trials.rst``
+d11    d06 again at bba0a7f           clock steps      +23.5  0       +8.2             0     20,336 (58%) ``d06_release_1_7_trials.rst``
 m22    1.7 at 900 MHz, e3e98df (d10)  1.7 PASS         +23.1  0       +10.3            0     20,332 (58%) ``m23_release_1_7.rst``
 m22    1.7 at 1 GHz, e3e98df (d09)    cut off          --     --      --               --    --           ``m23_release_1_7.rst``
 m23    1.7 at 900 MHz, 6235094        1.7 PASS         +23.1  0       +10.3            0     20,332 (58%) ``m23_release_1_7.rst``
@@ -151,6 +152,8 @@ with no layout.
 Release 1.7's trials d06 to d10 and its runs m22 and m23 are measured the same way: d06, m22
 and m23 by the whole sign-off, d07 to d10 by sign-off's placement, slack and power checks. m22
 was cut off by a stop of the machine during its 1 GHz sign-off, and its build went with it.
+d11 is d06's 900 MHz layout again, byte for byte, with d06's figures; only the spacing check ran
+on it.
 
 The area is the cell area that sign-off reports plus the 11,798 um2 of the ten macros, with
 its share of the core in parentheses. m02 and m03 have a core of 35,364 um2, and m01, m04 and

@@ -93,3 +93,27 @@ path ended at +10.3 ps. DEFs ``b491e509`` (d10) and ``7e42cd17`` (d09). The
 release takes d10's and d09's settings (adeb818). The own clock checks (late
 arrival, skew by the project's extraction, spacing) did not run on d09 and
 d10; m22 runs them.
+
+d11: the spacing check with one leaf size
+-----------------------------------------
+
+Release run m23's 900 MHz layout failed the project's clock spacing check on
+taper on five ruled nets, where release 1.6's layout (m21) passed it. d11 laid
+out the 900 MHz grade again at bba0a7f in the working build with release 1.6's
+setting, one leaf size in the pads step (``make repair-layout
+REPAIR_900_SETTINGS=CLOCKFIX_HOLD_MARGIN=12``, eight threads). Its ECO DEF
+(``666a4412``) and final DEF (``dcf9d916``) are d06's again, byte for byte, so
+its sign-off figures are d06's. The spacing check (``eco/clock/ndr_spacing.py``
+with the taper reference ``txs_eco.def`` and the trunk reference
+``txs_power.def``, as ``repair-checks`` runs it) failed on taper on two nets:
+
+.. code-block:: text
+
+   ndr_spacing: 0 wires of 0 nets (0 of them clock nets) inside the spacing of 0 of 80 ruled clock nets; 1 shapes of the power grid
+   ndr_spacing: FAIL: _011688_ (CTS_NDR_0) has 5.9 um of wire written as taper against 0.2 um on build/repair/pnr/txs_eco.def
+   ndr_spacing: FAIL: clknet_1_0__f__011688_ (CTS_NDR_0) has 29.5 um of wire written as taper against 0.6 um on build/repair/pnr/txs_eco.def
+
+So the second leaf size did not bring the taper: release 1.7's layout has it on
+the same two nets with one leaf size, as the 1 GHz grade has since release 1.5,
+and the second size changed which other nets carry it (m23: 10.6 um on
+``clknet_1_0__f__011688_``, 5.0 um on ``_011688_`` and three nets under 2 um).
