@@ -276,8 +276,8 @@ The 900 MHz grade's ``in_*_valid`` inputs have 18.9 ps against their budget
 (``in_pcie_valid``, whose setup time in the Liberty view is 233.1 ps), where
 release 1.6 had 83.6 ps; the path inside the block that sets it was not
 traced. The budget is met, and the chip's timing of these inputs should keep
-its own margin. At FF the worst hold is +26.1 ps at
-900 MHz and +20.6 ps at 1 GHz (``ring_in_data[10]`` and ``ring_in_data[13]``).
+its own margin. At FF the worst hold is +26.1 ps at 900 MHz and +20.6 ps at
+1 GHz (``ring_in_data[10]`` and ``ring_in_data[13]``).
 ``core_clk`` arrives at the reference register at 292.3 ps (269.1 to 315.5)
 at SS and 179.1 ps (165.7 to 192.5) at FF in the 900 MHz grade, and at
 296.5 ps (273.7 to 319.2) and 181.6 ps (168.4 to 194.9) in the 1 GHz grade;

@@ -91,13 +91,13 @@ sign-off                            SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS  
 
 The closing test adds 26 lines to the RTL that coverage counts (1,498 against
 1,472); at 900 MHz none of the scheduler's lines is among the 12 left
-uncovered. The 1 GHz grade lost 11.2 ps of setup slack:
-release 1.7's first 1 GHz layout ended at +9.7 ps on the classifier's HopID
-match, which the last respace step's route moves, and the clock steps' setup
-margin of 26 ps brought it to +10.3 ps (run record d06 to d10). Its area and
-cell count carry the clock steps' 6,074 added cells (6,071 of them hold cells
-of the 18 ps margin), 332 more than release 1.6's. The 900 MHz grade's logic power has 158 uW in hand against its goal,
-where release 1.6 had 7 uW.
+uncovered. The 1 GHz grade lost 11.2 ps of setup slack: release 1.7's first
+1 GHz layout ended at +9.7 ps on the classifier's HopID match, which the last
+respace step's route moves, and the clock steps' setup margin of 26 ps brought
+it to +10.3 ps (run record d06 to d10). Its area and cell count carry the
+clock steps' 6,074 added cells (6,071 of them hold cells of the 18 ps
+margin), 332 more than release 1.6's. The 900 MHz grade's logic power has
+158 uW in hand against its goal, where release 1.6 had 7 uW.
 
 Known faults and limitations of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,20 +112,19 @@ Known faults and limitations of release 1.7
   otherwise than after the power steps. Release 1.6's 900 MHz layout passed
   this check; with one leaf size in the pads step release 1.7's 900 MHz
   layout has taper on two of these nets as well (trial d11). At 1 GHz
-  releases 1.5 and 1.6 failed it on the same terms. The
-  late arrival and skew above are measured with these wires
-  (``signoff/pending``; design review, K1). ``make signoff`` ended failed on
-  that check alone.
+  releases 1.5 and 1.6 failed it on the same terms. The late arrival and
+  skew above are measured with these wires (``signoff/pending``; design
+  review, K1). ``make signoff`` ended failed on that check alone.
 - The pool also closes for a cycle when it falls short of a backlogged path
   that the pick does not make first in pick order, so a path funded from a low
   pool can lose a cycle there, and the bench would not notice a mend that
   closed the pool more often than the rule says (testbench document, Release
   1.7 bench, Gaps).
 - The 1 GHz grade's setup slack is 0.3 ps over its goal.
-- The free list's release of a dropped packet's block is reached by no run of
-  sign-off's coverage, at 1 GHz neither is the scheduler's takeover of the
-  reservation by a higher group, and the bank gates' assertion cause of held
-  ingress work by no known case (design review, D5).
+- No run of sign-off's coverage reaches the free list's release of a dropped
+  packet's block, nor at 1 GHz the scheduler's takeover of the reservation by
+  a higher group, and no known case reaches the bank gates' assertion cause of
+  held ingress work (design review, D5).
 - Releases 1.0 to 1.5 are not rebuilt by this release's ``make signoff``; they
   build at 805aef5, and release 1.6 builds at 385810f.
 - Release 1.4's and 1.5's other limitations hold: the DRC deck's sampled
